@@ -1,0 +1,570 @@
+Lough-KSB interface
+===================
+
+Lough-KSB sits between the raster output partition's depth and blend unit
+(south) and the shader interface hub (north). Raster hands it quads on their
+way to shading, the depth unit returns late-z results, the hub sends squash
+queries and completions, and the block releases each surviving quad's color
+write to blend in per-pixel order. This document specifies everything that
+can be seen at the ports and registers. It is written so that a testbench can
+be built from it alone.
+
+Terms
+-----
+
+A *quad* is a 2x2 group of pixels. Pixel ``i`` of a quad is at column
+``i[0]`` and row ``i[1]``, so pixel 0 is the top-left and pixel 3 the
+bottom-right. Every four-bit mask in this document has bit ``i`` for pixel
+``i``.
+
+A *tile* is 16x16 pixels, or 8x8 quad positions. The block keeps 16 tiles
+resident (``TILES`` = 2 x ``BANKS``, with ``BANKS`` = 8).
+
+A *slot* (0 to 511) names one quad in flight, from its acceptance until it
+retires.
+
+A *ticket* is a 4-bit number, counted modulo 16, that each covered pixel
+gives a quad in acceptance order. At most 15 quads can be pending at one
+pixel.
+
+A quad is *pending* from acceptance until it retires. It *retires* once it
+has both its late-z result and its completion and every older quad at its
+covered pixels has retired. A retiring quad releases a write for its
+covered pixels that passed depth and are not dead, or retires silently when
+there are none.
+
+A pixel of a quad is *dead* when a younger quad that covers the same pixel
+has reported an opaque late-z pass there.
+
+Ports
+-----
+
+All ports except the register port are synchronous to ``clk``. The register
+port is synchronous to ``reg_clk``. Outputs are driven from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 900 MHz (1111 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``quad_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - quad offered
+   * - ``quad_ready``
+     - out
+     - 1
+     - clk
+     - south
+     - quad accepted when both are high
+   * - ``quad_data``
+     - in
+     - 96
+     - clk
+     - south
+     - quad, see below
+   * - ``quad_slot_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - slot return, one cycle a quad, no backpressure
+   * - ``quad_slot``
+     - out
+     - 9
+     - clk
+     - south
+     - slot of the next accepted quad
+   * - ``kill_valid``, ``kill_ready``
+     - in, out
+     - 1
+     - clk
+     - south
+     - late-z result handshake
+   * - ``kill_data``
+     - in
+     - 32
+     - clk
+     - south
+     - late-z result
+   * - ``rel_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - write release offered
+   * - ``rel_ready``
+     - in
+     - 1
+     - clk
+     - south
+     - write release taken when both are high
+   * - ``rel_data``
+     - out
+     - 32
+     - clk
+     - south
+     - write release
+   * - ``sq_valid``, ``sq_ready``
+     - in, out
+     - 1
+     - clk
+     - north
+     - squash query handshake
+   * - ``sq_data``
+     - in
+     - 40
+     - clk
+     - north
+     - four slots, each with a valid bit
+   * - ``sq_rsp_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - squash response, one cycle, no backpressure
+   * - ``sq_rsp_data``
+     - out
+     - 16
+     - clk
+     - north
+     - four live masks
+   * - ``cmpl_valid``, ``cmpl_ready``
+     - in, out
+     - 1
+     - clk
+     - north
+     - completion handshake
+   * - ``cmpl_data``
+     - in
+     - 9
+     - clk
+     - north
+     - slot of the completed quad
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - west
+     - register-port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - register-port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - west
+     - access request
+   * - ``reg_write``
+     - in
+     - 1
+     - reg_clk
+     - west
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 6
+     - reg_clk
+     - west
+     - register number (word address)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - west
+     - access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - west
+     - read data, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 0 in use; 1 bypasses the reset synchronizers for test
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - west
+     - scan shift enable, 0 in use
+   * - ``scan_in``
+     - in
+     - 9
+     - clk, reg_clk
+     - west
+     - chain inputs (chain 8 is on ``reg_clk``)
+   * - ``scan_out``
+     - out
+     - 9
+     - clk, reg_clk
+     - west
+     - chain outputs
+
+Handshakes
+~~~~~~~~~~
+
+``quad``, ``kill``, ``cmpl``, ``sq`` and ``rel`` are valid/ready links. A
+transfer happens at a rising edge of ``clk`` where valid and ready are both
+high. The sender holds valid and data steady until the transfer. The block
+never lowers a valid it has raised before the transfer, except in reset. The
+block's readies may be high or low whatever the valid is, and a sender must
+not wait for ready before raising valid.
+
+``quad_slot_valid`` and ``sq_rsp_valid`` have no ready. The receiver must
+take every pulse.
+
+Quad intake
+-----------
+
+.. list-table:: ``quad_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - ``qx``
+     - quad column on the screen (pixel x / 2)
+   * - 23:12
+     - ``qy``
+     - quad row on the screen (pixel y / 2)
+   * - 27:24
+     - ``cover``
+     - coverage mask
+   * - 43:28
+     - ``warp``
+     - warp slot; bits 1:0 give the quad's place in its warp's group of four
+   * - 95:44
+     - reserved
+     - ignored
+
+The quad's tile tag is ``{qy[11:3], qx[11:3]}`` and its offset in the tile is
+``qy[2:0]`` and ``qx[2:0]``. A quad whose tag is resident uses that tile.
+Otherwise the block takes a tile with no pending quad. If there is none, or
+no slot is free, ``quad_ready`` stays low until a quad retires.
+
+On acceptance the quad gets a slot and, at each covered pixel, the next
+ticket of that pixel. When a covered pixel already has 15 pending quads, the
+quad waits until a quad at that pixel retires. Younger quads at other pixels
+and other tiles keep flowing, but per-pixel ticket order always equals
+acceptance order.
+
+A quad with an empty coverage mask is legal. It takes a slot and a tile, gets
+no ticket, and retires silently once it has both events.
+
+Slot return
+~~~~~~~~~~~
+
+Each accepted quad's slot is returned once on ``quad_slot`` with
+``quad_slot_valid`` high for one cycle, in acceptance order, after its
+tickets are assigned. Its neighbors learn of a slot only from this port, so
+no late-z result, completion or squash query may name a slot before it has
+been returned.
+
+The slot comes from one of four groups of 128 slots, group ``g`` holding the
+slots whose bits 1:0 equal ``g``. A quad takes its slot from group
+``warp[1:0]`` and only falls back to another group when that one is empty.
+Which free slot of a group is taken is free. A squash query for a warp whose
+four quads have four different ``warp[1:0]`` therefore names slots in four
+groups whenever the groups are not empty.
+
+Late-z results
+--------------
+
+.. list-table:: ``kill_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 8:0
+     - ``slot``
+     - the quad
+   * - 12:9
+     - ``pass``
+     - pixels that passed the depth test
+   * - 13
+     - ``opaque``
+     - the quad is opaque and writes depth
+   * - 31:14
+     - reserved
+     - ignored
+
+Every quad gets exactly one late-z result and one completion, in either
+order, in the same cycle or in any cycles apart.
+
+An opaque result kills, at each pixel that is covered and passed, every
+older pending quad at that pixel. Pixels that did not pass are never written.
+A translucent result (``opaque`` = 0) kills nothing.
+
+Completions
+-----------
+
+``cmpl_data[8:0]`` is the slot of a quad whose shading has finished.
+
+Squash queries
+--------------
+
+.. list-table:: ``sq_data`` and ``sq_rsp_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``sq_data[10*i+8 : 10*i]``
+     - ``slot`` of lane ``i``
+     - a quad of the warp (i = 0 to 3)
+   * - ``sq_data[10*i+9]``
+     - ``valid`` of lane ``i``
+     - the lane names a quad
+   * - ``sq_rsp_data[4*i+3 : 4*i]``
+     - ``live`` of lane ``i``
+     - live mask of lane ``i``'s quad, 0 for an unused lane
+
+A live pixel is covered and not dead. Pixels that failed depth are still
+live here, because a squash query asks only about occlusion by younger
+quads. Responses come in query order, one ``sq_rsp_valid`` pulse a query.
+A query with no valid lane gets a response of all zeros.
+
+Write release
+-------------
+
+.. list-table:: ``rel_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 8:0
+     - ``slot``
+     - the retiring quad
+   * - 12:9
+     - ``write``
+     - pixels to write: covered, passed and not dead, never zero
+   * - 28:13
+     - ``warp``
+     - the quad's warp slot as given at intake
+   * - 31:29
+     - reserved
+     - driven 0
+
+Releases of quads that share a pixel leave in ticket order at that pixel.
+Releases of quads with no pixel in common leave in any order. The slot is
+free for reuse once its quad has retired, so a slot can be returned again on
+``quad_slot`` after its release.
+
+Outcomes where requests meet
+----------------------------
+
+Every rule below is stated at the ports. *Accepted* means the cycle of the
+transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two quads at one pixel
+     - tickets follow acceptance order, also across a wait at 15 pending
+   * - late-z result and completion of one slot in one cycle
+     - the late-z result counts as the earlier one; the quad retires with
+       its own pass mask and kill applied
+   * - late-z result of a younger quad K accepted before, or in the same
+       cycle as, the later event of an older quad Q at a shared pixel
+     - K's kill acts on Q's release
+   * - late-z result of K accepted after Q's later event
+     - free: it may or may not act on Q's release
+   * - squash query and a late-z result in flight
+     - free; a query accepted after 32 cycles in which no link transferred
+       anything reflects every accepted late-z result
+   * - squash query naming a slot whose completion was accepted
+     - the lane's mask is unspecified
+   * - intake, late-z, retire and squash work on one word in one cycle or
+       back to back
+     - applied one at a time in an order the block chooses, each seeing the
+       effect of every earlier one; the rows above bound that order
+   * - late-z result or completion naming a slot that is not in flight
+     - ignored; sets an error flag
+   * - second late-z result or second completion for a slot
+     - ignored; sets an error flag
+   * - squash lane naming a slot that is not in flight
+     - live mask 0; sets an error flag
+   * - register write to a counter in a cycle where it counts
+     - the written value is kept and that cycle's count is lost
+   * - register access during a core reset
+     - answered after the reset and the clearing sweep end
+
+Throughput and latency
+----------------------
+
+The block accepts one quad per cycle and retires one quad per cycle when the
+quads spread over the banks (bank conflicts are defined in the
+specification), and answers one squash query every two cycles. Updates to
+one scoreboard word from intake, late-z and retire can follow each other in
+consecutive cycles.
+
+A quad releases its write within 8 cycles of the later of its second event's
+acceptance and the acceptance of the release of the last older quad at its
+pixels, while ``rel_ready`` is high and fewer than 48 quads wait for head.
+Beyond that the waiting quads are held in slower storage (see the
+specification), and a release can take longer.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The master drives
+``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. The
+block performs the access, drives ``reg_rdata`` for a read, and raises
+``reg_ack``. The master then lowers ``reg_req``, and the block lowers
+``reg_ack``. Address, write flag and write data must be steady while
+``reg_req`` is high, and ``reg_rdata`` is steady while ``reg_ack`` is high.
+The next request may be raised once ``reg_ack`` is low. An access takes
+about 8 cycles of ``reg_clk``.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4B53_4201
+     - block identifier and version
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] ``intake_enable``: 0 holds ``quad_ready`` low; other bits read 0
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 
+     - [0] ``ready``: clearing sweep done; [10:1] quads in flight; [16:11]
+       quads waiting in the reorder buffer; [21:17] tiles with pending quads
+   * - 0x03
+     - ``ERROR``
+     - R, write 1 to clear
+     - 0
+     - [0] late-z result for a slot not in flight; [1] second late-z result;
+       [2] completion for a slot not in flight; [3] second completion; [4]
+       squash lane for a slot not in flight
+   * - 0x04
+     - ``QUAD_COUNT``
+     - RW
+     - 0
+     - quads accepted
+   * - 0x05
+     - ``RETIRE_COUNT``
+     - RW
+     - 0
+     - quads retired, with or without a release
+   * - 0x06
+     - ``RELEASE_COUNT``
+     - RW
+     - 0
+     - write releases sent
+   * - 0x07
+     - ``LATEZ_COUNT``
+     - RW
+     - 0
+     - late-z results accepted
+   * - 0x08
+     - ``SQUASH_COUNT``
+     - RW
+     - 0
+     - squash queries accepted
+   * - 0x09
+     - ``STALL_COUNT``
+     - RW
+     - 0
+     - cycles in which an intake waited at a pixel with 15 pending quads
+   * - 0x0A
+     - ``PARK_COUNT``
+     - RW
+     - 0
+     - quads that waited outside the reorder buffer
+
+Counters are 32 bits and wrap. Other addresses read 0 and ignore writes.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released synchronously
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - all core state: tiles, slots, tickets, events, reorder buffer,
+       control and status registers, counters, error flags
+     - the register handshake's core side, so an access in progress is
+       answered
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk``
+     - the register handshake on both clocks
+     - all core state and the registers' contents
+
+While ``rst_n`` is low, and for up to 4 cycles of ``clk`` after it falls,
+the core readies and valids go low. A transfer accepted in the cycles
+between the fall of ``rst_n`` and the fall of a ready is lost. After
+``rst_n`` rises, the block clears every scoreboard word in 128 cycles, and
+only then raises its readies, so the first transfer can be in the cycle
+where ``quad_ready`` is first seen high. ``STATUS.ready`` tells the same.
+
+While ``reg_rst_n`` is low, ``reg_ack`` is low and no access is taken. An
+access cut by ``reg_rst_n`` is dropped, and has written its register or not.
+After ``reg_rst_n`` rises, a new request may be raised once ``reg_ack`` is
+seen low, and is answered.
+
+Both resets may be asserted together or in any order, and either may fall
+or rise in any cycle of a register access.
+
+Errors
+------
+
+The block ignores a message that names a slot that is not in flight and a
+second late-z result or completion for a slot, and records the case in
+``ERROR``. A message that names a slot which was taken but not yet returned
+on ``quad_slot`` breaks the protocol, and its effect is undefined.
