@@ -29,7 +29,7 @@ package ksb_pkg;
     pixel_mask_t pass;
     logic [15:0] warp;
     tickets_t tickets;
-    pixel_mask_t cover;
+    pixel_mask_t coverage;
     logic [2:0] quad_y;
     logic [2:0] quad_x;
     tile_t tile;
@@ -51,7 +51,7 @@ package ksb_pkg;
     op_kind_e kind;
     bank_t bank;
     word_t word;
-    pixel_mask_t cover;
+    pixel_mask_t coverage;
     tickets_t tickets;
     pixel_mask_t kill;
     slot_t slot;
@@ -80,6 +80,54 @@ package ksb_pkg;
 
   function automatic word_t word_of(tile_t tile, logic [2:0] quad_y);
     return {tile, quad_y};
+  endfunction
+
+  // Intake ops carry the bank's intake epoch in this tag bit. A bank drops
+  // every intake op of the old epoch after one stalls, so younger intake ops
+  // already in flight write nothing and are sent again.
+  localparam int TAG_EPOCH_BIT = 4;
+
+  // Each half of the banks takes at most one intake and one retire op a cycle
+  localparam int HALF_BANKS = BANKS / 2;
+
+  function automatic logic is_retire_kind(op_kind_e kind);
+    return (kind == OP_RETIRE) || (kind == OP_KILL_RETIRE);
+  endfunction
+
+  // A quad waiting for head, as the reorder buffer and the retire contexts hold it
+  typedef struct packed {
+    slot_t slot;
+    bank_t bank;
+    word_t word;
+    pixel_mask_t coverage;
+    tickets_t tickets;
+    pixel_mask_t pass;
+    logic [15:0] warp;
+  } waiting_quad_t;
+
+  function automatic waiting_quad_t waiting_quad_of(slot_t slot, slot_record_t record);
+    waiting_quad_t quad;
+    quad.slot = slot;
+    quad.bank = bank_of(record.quad_x, record.quad_y);
+    quad.word = word_of(record.tile, record.quad_y);
+    quad.coverage = record.coverage;
+    quad.tickets = record.tickets;
+    quad.pass = record.pass;
+    quad.warp = record.warp;
+    return quad;
+  endfunction
+
+  function automatic bank_op_t retire_op_of(waiting_quad_t quad, logic [TAG_W-1:0] tag);
+    bank_op_t op;
+    op.kind = OP_RETIRE;
+    op.bank = quad.bank;
+    op.word = quad.word;
+    op.coverage = quad.coverage;
+    op.tickets = quad.tickets;
+    op.kill = '0;
+    op.slot = quad.slot;
+    op.tag = tag;
+    return op;
   endfunction
 
 endpackage

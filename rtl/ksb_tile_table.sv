@@ -1,0 +1,120 @@
+// Resident tiles: tag match, allocation of an idle tile and pending quad counts
+module ksb_tile_table
+  import ksb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              clock_gate_test,
+  input  logic [17:0]       lookup_tag,
+  output logic              lookup_ok,
+  output tile_t             lookup_tile,
+  input  logic              allocate,
+  input  logic [1:0]        retire_valid,
+  input  tile_t [1:0]       retire_tile,
+  output logic [4:0]        busy_tiles
+);
+
+  localparam int COUNT_W = SLOT_W + 1;
+
+  logic [TILES-1:0]   tag_valid;
+  logic [17:0]        tags [TILES];
+  logic [COUNT_W-1:0] pending [TILES];
+  logic [TILES-1:0]   idle;
+  logic [TILES-1:0]   hit;
+
+  // Lookup
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      idle[t] = (pending[t] == '0);
+      hit[t] = tag_valid[t] && (tags[t] == lookup_tag);
+    end
+  end
+
+  tile_t hit_tile;
+  tile_t idle_tile;
+
+  always_comb begin
+    hit_tile = '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (hit[t]) begin
+        hit_tile = hit_tile | tile_t'(t);
+      end
+    end
+  end
+
+  always_comb begin
+    idle_tile = '0;
+    for (int t = TILES - 1; t >= 0; t--) begin
+      if (idle[t]) begin
+        idle_tile = tile_t'(t);
+      end
+    end
+  end
+
+  assign lookup_ok = (|hit) || (|idle);
+  assign lookup_tile = (|hit) ? hit_tile : idle_tile;
+
+  // Entries
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    logic               tile_clk;
+    logic               take;
+    logic               retag;
+    logic [1:0]         release_count;
+    logic               valid_q;
+    logic [17:0]        tag_q;
+    logic [COUNT_W-1:0] pending_q;
+
+    assign take = allocate && (lookup_tile == tile_t'(t));
+    assign retag = take && !(|hit);
+    assign release_count = {1'b0, retire_valid[0] && (retire_tile[0] == tile_t'(t))}
+                           + {1'b0, retire_valid[1] && (retire_tile[1] == tile_t'(t))};
+
+    ksb_clock_gate tile_gate (
+      .clk(clk),
+      .enable(take | (|release_count) | reset),
+      .test_enable(clock_gate_test),
+      .gclk(tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        pending_q <= '0;
+      end else begin
+        pending_q <= pending_q + COUNT_W'(take) - COUNT_W'(release_count);
+        if (retag) begin
+          valid_q <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge tile_clk) begin
+      if (retag) begin
+        tag_q <= lookup_tag;
+      end
+    end
+
+    assign tag_valid[t] = valid_q;
+    assign tags[t] = tag_q;
+    assign pending[t] = pending_q;
+  end
+
+  // Tiles with pending quads
+  logic [4:0] busy_count;
+
+  always_comb begin
+    busy_count = '0;
+    for (int t = 0; t < TILES; t++) begin
+      busy_count = busy_count + 5'(!idle[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_tiles <= '0;
+    end else begin
+      busy_tiles <= busy_count;
+    end
+  end
+
+endmodule
