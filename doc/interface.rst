@@ -40,7 +40,8 @@ Ports
 -----
 
 All ports except the register port are synchronous to ``clk``. The register
-port is synchronous to ``reg_clk``. Outputs are driven from registers.
+port is synchronous to ``reg_clk``. Outputs are driven from registers, through
+at most the gate that holds them low in reset.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ port is synchronous to ``reg_clk``. Outputs are driven from registers.
      - 9
      - clk
      - south
-     - slot of the next accepted quad
+     - slot of the oldest accepted quad whose slot is not yet returned
    * - ``kill_valid``, ``kill_ready``
      - in, out
      - 1
@@ -216,9 +217,9 @@ port is synchronous to ``reg_clk``. Outputs are driven from registers.
    * - ``scan_en``
      - in
      - 1
-     - clk
+     - clk, reg_clk
      - west
-     - scan shift enable, 0 in use
+     - scan shift enable for all nine chains, 0 in use
    * - ``scan_in``
      - in
      - 9
@@ -435,11 +436,22 @@ specification), and answers one squash query every two cycles. Updates to
 one scoreboard word from intake, late-z and retire can follow each other in
 consecutive cycles.
 
-A quad releases its write within 8 cycles of the later of its second event's
-acceptance and the acceptance of the release of the last older quad at its
-pixels, while ``rel_ready`` is high and fewer than 48 quads wait for head.
-Beyond that the waiting quads are held in slower storage (see the
-specification), and a release can take longer.
+A quad is *at head* once every older quad at its covered pixels has
+retired. The release latency of a quad Q runs from its start cycle to the
+first cycle in which ``rel_valid`` is high with Q's release. The start cycle
+is the latest of:
+
+- the cycle in which Q's second event was accepted;
+- for each older quad P at Q's pixels that releases a write, the cycle in
+  which P's release was accepted;
+- for each older quad P at Q's pixels that retires silently, P's own start
+  cycle plus 8, the latest cycle in which P could have retired;
+- the cycle in which the release just ahead of Q on ``rel_data`` was
+  accepted, because the link carries one release a cycle.
+
+The latency is at most 8 cycles while ``rel_ready`` is high and fewer than
+48 quads wait for head. Beyond that the waiting quads are held in slower
+storage (see the specification), and a release can take longer.
 
 Register port
 -------------
@@ -546,9 +558,10 @@ inside the block.
      - the register handshake on both clocks
      - all core state and the registers' contents
 
-While ``rst_n`` is low, and for up to 4 cycles of ``clk`` after it falls,
-the core readies and valids go low. A transfer accepted in the cycles
-between the fall of ``rst_n`` and the fall of a ready is lost. After
+The core readies and valids fall within 4 cycles of ``clk`` after ``rst_n``
+falls and stay low until the clearing sweep after the reset has ended. A
+transfer accepted in the cycles between the fall of ``rst_n`` and the fall of
+a ready is lost. After
 ``rst_n`` rises, the block clears every scoreboard word in 128 cycles, and
 only then raises its readies, so the first transfer can be in the cycle
 where ``quad_ready`` is first seen high. ``STATUS.ready`` tells the same.
