@@ -566,7 +566,8 @@ a ready is lost. After
 only then raises its readies, so the first transfer can be in the cycle
 where ``quad_ready`` is first seen high. ``STATUS.ready`` tells the same.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and no access is taken. An
+``reg_ack`` falls within 2 cycles of ``reg_clk`` after ``reg_rst_n`` falls
+and stays low while it is low, and no access is taken. An
 access cut by ``reg_rst_n`` is dropped, and has written its register or not.
 After ``reg_rst_n`` rises, a new request may be raised once ``reg_ack`` is
 seen low, and is answered.
