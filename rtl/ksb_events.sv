@@ -1,0 +1,226 @@
+// Event side of the block: late-z, completions, retire, release and squash
+module ksb_events
+  import ksb_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     clock_gate_test,
+  input  logic                     core_ready,
+
+  input  logic                     kill_valid,
+  output logic                     kill_ready,
+  input  logic [31:0]              kill_data,
+  input  logic                     cmpl_valid,
+  output logic                     cmpl_ready,
+  input  logic [8:0]               cmpl_data,
+  input  logic                     sq_valid,
+  output logic                     sq_ready,
+  input  logic [39:0]              sq_data,
+  output logic                     sq_rsp_valid,
+  output logic [15:0]              sq_rsp_data,
+  output logic                     rel_valid,
+  input  logic                     rel_ready,
+  output logic [31:0]              rel_data,
+
+  input  logic                     rec_wr_valid,
+  output logic                     rec_wr_ready,
+  input  slot_t                    rec_wr_slot,
+  input  slot_record_t             rec_wr_data,
+  input  logic                     slot_return_valid,
+  input  slot_t                    slot_return_slot,
+  output logic [1:0]               retire_valid,
+  output slot_t [1:0]              retire_slot,
+  output tile_t [1:0]              retire_tile,
+
+  output logic                     wake_valid,
+  output bank_op_t                 wake_op,
+  input  logic                     wake_gnt,
+  output logic [1:0]               event_valid,
+  output bank_op_t [1:0]           event_op,
+  input  logic [1:0]               event_ready,
+  output logic [1:0]               test_valid,
+  output bank_op_t [1:0]           test_op,
+  input  logic [1:0]               test_gnt,
+  output logic                     park_valid,
+  output bank_op_t                 park_op,
+  input  logic                     park_gnt,
+  input  bank_result_t [BANKS-1:0] bank_result,
+
+  output logic [1:0]               count_retire,
+  output logic                     count_release,
+  output logic                     count_latez,
+  output logic                     count_squash,
+  output logic [1:0]               count_park,
+  output logic [5:0]               status_waiting,
+  output logic [4:0]               error_set
+);
+
+  logic latez_valid;
+  slot_t latez_slot;
+  pixel_mask_t latez_pass;
+  logic latez_opaque;
+  logic latez_take;
+  pixel_mask_t kill_coverage;
+  pixel_mask_t kill_pass;
+  logic kill_opaque;
+  logic kill_retire;
+  op_kind_e kill_kind;
+  pixel_mask_t kill_mask;
+  logic kill_op_needed;
+
+  logic [SLOTS-1:0] in_flight;
+  logic [1:0] event_read_valid;
+  slot_t [1:0] event_read_slot;
+  logic pass_reserve_valid;
+  logic [1:0] pass_reserve_group;
+  logic pass_write_valid;
+  slot_t pass_write_slot;
+  pixel_mask_t pass_write_pass;
+  logic field_read_valid;
+  slot_t field_read_slot;
+  logic field_read_gnt;
+  logic park_read_valid;
+  logic park_read_urgent;
+  slot_t park_read_slot;
+  logic park_read_gnt;
+  logic [3:0] squash_read_valid;
+  word_t [3:0] squash_read_index;
+  logic [3:0] squash_read_gnt;
+  slot_record_t [3:0] read_data;
+  logic [3:0] error_event;
+  logic error_squash;
+
+  ksb_kill kill (
+    .clk(clk),
+    .reset(reset),
+    .core_ready(core_ready),
+    .kill_valid(kill_valid),
+    .kill_ready(kill_ready),
+    .kill_data(kill_data),
+    .count_latez(count_latez),
+    .latez_valid(latez_valid),
+    .latez_slot(latez_slot),
+    .latez_pass(latez_pass),
+    .latez_opaque(latez_opaque),
+    .latez_take(latez_take),
+    .op_coverage(kill_coverage),
+    .op_pass(kill_pass),
+    .op_opaque(kill_opaque),
+    .op_retire(kill_retire),
+    .kill_kind(kill_kind),
+    .kill_mask(kill_mask),
+    .kill_op_needed(kill_op_needed)
+  );
+
+  ksb_retire retire (
+    .clk(clk),
+    .reset(reset),
+    .clock_gate_test(clock_gate_test),
+    .core_ready(core_ready),
+    .latez_valid(latez_valid),
+    .latez_slot(latez_slot),
+    .latez_pass(latez_pass),
+    .latez_opaque(latez_opaque),
+    .latez_take(latez_take),
+    .kill_coverage(kill_coverage),
+    .kill_pass(kill_pass),
+    .kill_opaque(kill_opaque),
+    .kill_retire(kill_retire),
+    .kill_kind(kill_kind),
+    .kill_mask(kill_mask),
+    .kill_op_needed(kill_op_needed),
+    .cmpl_valid(cmpl_valid),
+    .cmpl_ready(cmpl_ready),
+    .cmpl_data(cmpl_data),
+    .slot_return_valid(slot_return_valid),
+    .slot_return_slot(slot_return_slot),
+    .in_flight(in_flight),
+    .event_read_valid(event_read_valid),
+    .event_read_slot(event_read_slot),
+    .pass_reserve_valid(pass_reserve_valid),
+    .pass_reserve_group(pass_reserve_group),
+    .pass_write_valid(pass_write_valid),
+    .pass_write_slot(pass_write_slot),
+    .pass_write_pass(pass_write_pass),
+    .field_read_valid(field_read_valid),
+    .field_read_slot(field_read_slot),
+    .field_read_gnt(field_read_gnt),
+    .park_read_valid(park_read_valid),
+    .park_read_urgent(park_read_urgent),
+    .park_read_slot(park_read_slot),
+    .park_read_gnt(park_read_gnt),
+    .read_data(read_data),
+    .wake_valid(wake_valid),
+    .wake_op(wake_op),
+    .wake_gnt(wake_gnt),
+    .event_valid(event_valid),
+    .event_op(event_op),
+    .event_ready(event_ready),
+    .park_valid(park_valid),
+    .park_op(park_op),
+    .park_gnt(park_gnt),
+    .bank_result(bank_result),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_data(rel_data),
+    .retire_valid(retire_valid),
+    .retire_slot(retire_slot),
+    .retire_tile(retire_tile),
+    .count_retire(count_retire),
+    .count_release(count_release),
+    .count_park(count_park),
+    .status_waiting(status_waiting),
+    .error_event(error_event)
+  );
+
+  ksb_squash squash (
+    .clk(clk),
+    .reset(reset),
+    .core_ready(core_ready),
+    .sq_valid(sq_valid),
+    .sq_ready(sq_ready),
+    .sq_data(sq_data),
+    .sq_rsp_valid(sq_rsp_valid),
+    .sq_rsp_data(sq_rsp_data),
+    .in_flight(in_flight),
+    .read_valid(squash_read_valid),
+    .read_index(squash_read_index),
+    .read_gnt(squash_read_gnt),
+    .read_data(read_data),
+    .test_valid(test_valid),
+    .test_op(test_op),
+    .test_gnt(test_gnt),
+    .bank_result(bank_result),
+    .count_squash(count_squash),
+    .error_squash(error_squash)
+  );
+
+  ksb_slot_table slot_table (
+    .clk(clk),
+    .event_read_valid(event_read_valid),
+    .event_read_slot(event_read_slot),
+    .field_read_valid(field_read_valid),
+    .field_read_slot(field_read_slot),
+    .field_read_gnt(field_read_gnt),
+    .park_read_valid(park_read_valid),
+    .park_read_urgent(park_read_urgent),
+    .park_read_slot(park_read_slot),
+    .park_read_gnt(park_read_gnt),
+    .squash_read_valid(squash_read_valid),
+    .squash_read_index(squash_read_index),
+    .squash_read_gnt(squash_read_gnt),
+    .read_data(read_data),
+    .pass_reserve_valid(pass_reserve_valid),
+    .pass_reserve_group(pass_reserve_group),
+    .pass_write_valid(pass_write_valid),
+    .pass_write_slot(pass_write_slot),
+    .pass_write_pass(pass_write_pass),
+    .rec_wr_valid(rec_wr_valid),
+    .rec_wr_ready(rec_wr_ready),
+    .rec_wr_slot(rec_wr_slot),
+    .rec_wr_data(rec_wr_data)
+  );
+
+  assign error_set = {error_squash, error_event};
+
+endmodule

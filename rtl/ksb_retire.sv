@@ -1,0 +1,785 @@
+// Event stage, retire ops, reorder buffer, parking and write release.
+// Late-z results and completions meet in one stage that owns the per-slot
+// flags, so the second event of a quad is found exactly once. It reads the
+// record and sends OP_KILL, OP_KILL_RETIRE or OP_RETIRE on two in-order
+// lanes. Every retire-kind op holds a context (its quad, pass mask and warp)
+// until its result, and a context whose release waits for rel_ready is held
+// until the release register takes it, so a full release path stalls new
+// retire ops rather than dropping a release. A failed head test goes to the
+// word's field, the reorder buffer or the parked vector, in that order.
+module ksb_retire
+  import ksb_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     clock_gate_test,
+  input  logic                     core_ready,
+
+  input  logic                     latez_valid,
+  input  slot_t                    latez_slot,
+  input  pixel_mask_t              latez_pass,
+  input  logic                     latez_opaque,
+  output logic                     latez_take,
+
+  output pixel_mask_t              kill_coverage,
+  output pixel_mask_t              kill_pass,
+  output logic                     kill_opaque,
+  output logic                     kill_retire,
+  input  op_kind_e                 kill_kind,
+  input  pixel_mask_t              kill_mask,
+  input  logic                     kill_op_needed,
+
+  input  logic                     cmpl_valid,
+  output logic                     cmpl_ready,
+  input  logic [8:0]               cmpl_data,
+
+  input  logic                     slot_return_valid,
+  input  slot_t                    slot_return_slot,
+  output logic [SLOTS-1:0]         in_flight,
+
+  output logic [1:0]               event_read_valid,
+  output slot_t [1:0]              event_read_slot,
+  output logic                     pass_reserve_valid,
+  output logic [1:0]               pass_reserve_group,
+  output logic                     pass_write_valid,
+  output slot_t                    pass_write_slot,
+  output pixel_mask_t              pass_write_pass,
+  output logic                     field_read_valid,
+  output slot_t                    field_read_slot,
+  input  logic                     field_read_gnt,
+  output logic                     park_read_valid,
+  output logic                     park_read_urgent,
+  output slot_t                    park_read_slot,
+  input  logic                     park_read_gnt,
+  input  slot_record_t [3:0]       read_data,
+
+  output logic                     wake_valid,
+  output bank_op_t                 wake_op,
+  input  logic                     wake_gnt,
+  output logic [1:0]               event_valid,
+  output bank_op_t [1:0]           event_op,
+  input  logic [1:0]               event_ready,
+  output logic                     park_valid,
+  output bank_op_t                 park_op,
+  input  logic                     park_gnt,
+  input  bank_result_t [BANKS-1:0] bank_result,
+
+  output logic                     rel_valid,
+  input  logic                     rel_ready,
+  output logic [31:0]              rel_data,
+
+  output logic [1:0]               retire_valid,
+  output slot_t [1:0]              retire_slot,
+  output tile_t [1:0]              retire_tile,
+
+  output logic [1:0]               count_retire,
+  output logic                     count_release,
+  output logic [1:0]               count_park,
+  output logic [5:0]               status_waiting,
+  output logic [3:0]               error_event
+);
+
+  // Context partition: six for each event lane, three for the wake port, one for the park port
+  localparam int CONTEXTS = 16;
+  localparam int LANE0_FIRST = 0;
+  localparam int LANE1_FIRST = 6;
+  localparam int WAKE_FIRST = 12;
+  localparam int PARK_FIRST = 15;
+  localparam int FIELD_DEPTH = 4;
+
+  typedef struct packed {
+    logic [1:0] valid;
+    op_kind_e kind0;
+    pixel_mask_t kill0;
+    waiting_quad_t quad0;
+    waiting_quad_t quad1;
+  } event_pair_t;
+
+  // ---------------------------------------------------------------------------
+  // Event stage
+
+  logic cmpl_head_valid;
+  slot_t cmpl_slot;
+  logic cmpl_take;
+  logic [2:0] latez_flags;
+  logic [2:0] cmpl_flags;
+  logic latez_ok;
+  logic cmpl_ok;
+  logic same_slot;
+  logic merge;
+  logic latez_second;
+  logic latez_read;
+  logic cmpl_second;
+  logic conflict;
+  logic stage_go;
+
+  logic [1:0] read_valid_q;
+  logic read_fresh;
+  slot_t [1:0] read_slot_q;
+  pixel_mask_t read_pass;
+  logic read_opaque;
+  logic read_retire;
+  slot_record_t [1:0] hold;
+  slot_record_t [1:0] record;
+  logic read_move;
+
+  logic [1:0] retire_clear;
+  slot_t [1:0] retire_clear_slot;
+
+  ksb_link_buffer #(
+    .WIDTH(9)
+  ) cmpl_link (
+    .clk(clk),
+    .reset(reset),
+    .enable(core_ready),
+    .in_valid(cmpl_valid),
+    .in_ready(cmpl_ready),
+    .in_data(cmpl_data),
+    .out_valid(cmpl_head_valid),
+    .out_data(cmpl_slot),
+    .out_take(cmpl_take)
+  );
+
+  ksb_slot_flags flags (
+    .clk(clk),
+    .reset(reset),
+    .clock_gate_test(clock_gate_test),
+    .in_flight_set(slot_return_valid),
+    .in_flight_slot(slot_return_slot),
+    .latez_set(latez_take & latez_ok),
+    .latez_set_slot(latez_slot),
+    .completed_set(cmpl_take & cmpl_ok),
+    .completed_set_slot(cmpl_slot),
+    .retire_clear(retire_clear),
+    .retire_clear_slot(retire_clear_slot),
+    .latez_lookup_slot(latez_slot),
+    .latez_lookup(latez_flags),
+    .completed_lookup_slot(cmpl_slot),
+    .completed_lookup(cmpl_flags),
+    .in_flight(in_flight)
+  );
+
+  // Flags are {completed, latez_done, in_flight}. A late-z result and a
+  // completion of one slot in one cycle merge into one OP_KILL_RETIRE.
+  assign latez_ok = latez_valid & latez_flags[0] & ~latez_flags[1];
+  assign cmpl_ok = cmpl_head_valid & cmpl_flags[0] & ~cmpl_flags[2];
+  assign same_slot = latez_slot == cmpl_slot;
+  assign merge = latez_ok & cmpl_ok & same_slot;
+  assign latez_second = latez_ok & (latez_flags[2] | merge);
+  assign latez_read = latez_ok & (latez_second | (latez_opaque & (latez_pass != 4'd0)));
+  assign cmpl_second = cmpl_ok & ~merge & cmpl_flags[1];
+  assign conflict = latez_read & cmpl_second & (latez_slot[1:0] == cmpl_slot[1:0]);
+
+  assign stage_go = ~(|read_valid_q) | read_move;
+  assign latez_take = latez_valid & stage_go;
+  assign cmpl_take = cmpl_head_valid & stage_go & ~conflict;
+
+  assign event_read_valid[0] = stage_go & latez_read;
+  assign event_read_slot[0] = latez_slot;
+  assign event_read_valid[1] = cmpl_take & cmpl_second;
+  assign event_read_slot[1] = cmpl_slot;
+
+  // Every accepted late-z result writes its pass mask, so a later record read
+  // (the completion or a retest) sees it.
+  assign pass_reserve_valid = latez_valid;
+  assign pass_reserve_group = latez_slot[1:0];
+  assign pass_write_valid = latez_take & latez_ok;
+  assign pass_write_slot = latez_slot;
+  assign pass_write_pass = latez_pass;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_event <= '0;
+    end else begin
+      error_event[0] <= latez_take & ~latez_flags[0];
+      error_event[1] <= latez_take & latez_flags[0] & latez_flags[1];
+      error_event[2] <= cmpl_take & ~cmpl_flags[0];
+      error_event[3] <= cmpl_take & cmpl_flags[0] & cmpl_flags[2];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record read
+
+  logic pairs_room;
+  event_pair_t pair_in;
+  event_pair_t push_entry;
+  event_pair_t issue;
+  logic issue_from_queue;
+  logic pair_push;
+
+  assign read_move = (|read_valid_q) & pairs_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid_q <= '0;
+      read_fresh <= 1'b0;
+    end else begin
+      if (stage_go) begin
+        read_valid_q <= event_read_valid;
+      end
+      read_fresh <= stage_go & (|event_read_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_go) begin
+      read_slot_q <= event_read_slot;
+      read_pass <= latez_pass;
+      read_opaque <= latez_opaque;
+      read_retire <= latez_second;
+    end
+  end
+
+  // The SRAM output is only good in the cycle after the read, so a stalled
+  // pair keeps its records here.
+  always_ff @(posedge clk) begin
+    if (read_fresh & ~read_move) begin
+      hold[0] <= read_data[read_slot_q[0][1:0]];
+      hold[1] <= read_data[read_slot_q[1][1:0]];
+    end
+  end
+
+  assign record[0] = read_fresh ? read_data[read_slot_q[0][1:0]] : hold[0];
+  assign record[1] = read_fresh ? read_data[read_slot_q[1][1:0]] : hold[1];
+
+  assign kill_coverage = record[0].coverage;
+  assign kill_pass = read_pass;
+  assign kill_opaque = read_opaque;
+  assign kill_retire = read_retire;
+
+  always_comb begin
+    pair_in.valid[0] = read_valid_q[0] & kill_op_needed;
+    pair_in.valid[1] = read_valid_q[1];
+    pair_in.kind0 = kill_kind;
+    pair_in.kill0 = kill_mask;
+    pair_in.quad0 = waiting_quad_of(read_slot_q[0], record[0]);
+    pair_in.quad0.pass = read_pass;
+    pair_in.quad1 = waiting_quad_of(read_slot_q[1], record[1]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue of event pairs
+
+  event_pair_t [1:0] pairs;
+  logic [1:0] pair_count;
+  logic [1:0] pair_count_next;
+  logic pair_pop;
+  logic [1:0] lane_accept;
+  logic [1:0] head_left;
+  logic [CONTEXTS-1:0] context_busy;
+  waiting_quad_t [CONTEXTS-1:0] context_quad;
+  pixel_mask_t [CONTEXTS-1:0] context_write;
+  logic [3:0] lane0_context;
+  logic [3:0] lane1_context;
+  logic [3:0] wake_context;
+  logic lane0_free;
+  logic lane1_free;
+  logic wake_free;
+  logic park_free;
+
+  // Free contexts
+  always_comb begin
+    lane0_free = 1'b0;
+    lane1_free = 1'b0;
+    wake_free = 1'b0;
+    lane0_context = 4'(LANE0_FIRST);
+    lane1_context = 4'(LANE1_FIRST);
+    wake_context = 4'(WAKE_FIRST);
+    for (int c = LANE1_FIRST - 1; c >= LANE0_FIRST; c--) begin
+      if (!context_busy[c]) begin
+        lane0_free = 1'b1;
+        lane0_context = 4'(c);
+      end
+    end
+    for (int c = WAKE_FIRST - 1; c >= LANE1_FIRST; c--) begin
+      if (!context_busy[c]) begin
+        lane1_free = 1'b1;
+        lane1_context = 4'(c);
+      end
+    end
+    for (int c = PARK_FIRST - 1; c >= WAKE_FIRST; c--) begin
+      if (!context_busy[c]) begin
+        wake_free = 1'b1;
+        wake_context = 4'(c);
+      end
+    end
+    park_free = ~context_busy[PARK_FIRST];
+  end
+
+  // A pair goes to the scheduler straight from the record read when no older
+  // pair waits, and only what is left over is queued. The scheduler keeps
+  // lane 0 ahead of lane 1 when both name one bank.
+  assign issue_from_queue = pair_count != 2'd0;
+
+  always_comb begin
+    issue = issue_from_queue ? pairs[0] : pair_in;
+    if (!issue_from_queue) begin
+      issue.valid = pair_in.valid & {2{read_move}};
+    end
+  end
+
+  assign event_valid[0] = issue.valid[0] & ((issue.kind0 == OP_KILL) | lane0_free);
+  assign event_valid[1] = issue.valid[1] & lane1_free;
+
+  always_comb begin
+    event_op[0].kind = issue.kind0;
+    event_op[0].bank = issue.quad0.bank;
+    event_op[0].word = issue.quad0.word;
+    event_op[0].coverage = issue.quad0.coverage;
+    event_op[0].tickets = issue.quad0.tickets;
+    event_op[0].kill = issue.kill0;
+    event_op[0].slot = issue.quad0.slot;
+    event_op[0].tag = TAG_W'(lane0_context);
+    event_op[1] = retire_op_of(issue.quad1, TAG_W'(lane1_context));
+  end
+
+  assign lane_accept = event_valid & event_ready;
+  assign head_left = issue.valid & ~lane_accept;
+
+  always_comb begin
+    push_entry = pair_in;
+    if (issue_from_queue) begin
+      pair_pop = head_left == 2'b00;
+      pair_push = read_move & (|pair_in.valid);
+    end else begin
+      pair_pop = 1'b0;
+      pair_push = |head_left;
+      push_entry.valid = head_left;
+    end
+  end
+
+  always_comb begin
+    pair_count_next = pair_count;
+    if (pair_push & ~pair_pop) begin
+      pair_count_next = pair_count + 2'd1;
+    end else if (pair_pop & ~pair_push) begin
+      pair_count_next = pair_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_count <= '0;
+    end else begin
+      pair_count <= pair_count_next;
+    end
+  end
+
+  assign pairs_room = pair_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (pair_pop) begin
+      pairs[0] <= (pair_count == 2'd2) ? pairs[1] : push_entry;
+    end else if (!issue_from_queue) begin
+      pairs[0] <= push_entry;
+    end else begin
+      pairs[0].valid <= head_left;
+    end
+    if (pair_push & (((pair_count == 2'd1) & ~pair_pop) | ((pair_count == 2'd2) & pair_pop))) begin
+      pairs[1] <= push_entry;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Wake and park ports
+
+  logic field_queue_valid;
+  slot_t field_queue_slot;
+  logic field_op_valid;
+  waiting_quad_t field_quad;
+  logic field_take;
+  logic park_pick_valid;
+  slot_t park_pick_slot;
+  logic park_op_valid;
+  waiting_quad_t park_quad;
+  logic park_urgent;
+  logic park_take;
+  logic buffer_wake_valid;
+  waiting_quad_t buffer_wake_quad;
+  logic buffer_take;
+  logic wake_from_field;
+  logic wake_from_park;
+  logic [1:0] park_set;
+  slot_t [1:0] park_set_slot;
+
+  ksb_retest field_retest (
+    .clk(clk),
+    .reset(reset),
+    .source_valid(field_queue_valid),
+    .source_slot(field_queue_slot),
+    .read_valid(field_read_valid),
+    .read_slot(field_read_slot),
+    .read_gnt(field_read_gnt),
+    .read_data(read_data),
+    .op_valid(field_op_valid),
+    .op_quad(field_quad),
+    .op_take(field_take)
+  );
+
+  ksb_park_sweeper sweeper (
+    .clk(clk),
+    .reset(reset),
+    .clock_gate_test(clock_gate_test),
+    .park_set(park_set),
+    .park_slot(park_set_slot),
+    .pick_valid(park_pick_valid),
+    .pick_slot(park_pick_slot),
+    .pick_take(park_read_valid & park_read_gnt),
+    .busy(park_read_valid | park_op_valid),
+    .progress(park_take),
+    .urgent(park_urgent)
+  );
+
+  ksb_retest park_retest (
+    .clk(clk),
+    .reset(reset),
+    .source_valid(park_pick_valid),
+    .source_slot(park_pick_slot),
+    .read_valid(park_read_valid),
+    .read_slot(park_read_slot),
+    .read_gnt(park_read_gnt),
+    .read_data(read_data),
+    .op_valid(park_op_valid),
+    .op_quad(park_quad),
+    .op_take(park_take)
+  );
+
+  assign park_read_urgent = park_urgent;
+
+  // Wake port order: field retest, aged parked retest, woken buffer entry
+  assign wake_from_field = field_op_valid;
+  assign wake_from_park = ~field_op_valid & park_op_valid & park_urgent;
+  assign wake_valid = (field_op_valid | (park_op_valid & park_urgent) | buffer_wake_valid) & wake_free;
+
+  always_comb begin
+    if (wake_from_field) begin
+      wake_op = retire_op_of(field_quad, TAG_W'(wake_context));
+    end else if (wake_from_park) begin
+      wake_op = retire_op_of(park_quad, TAG_W'(wake_context));
+    end else begin
+      wake_op = retire_op_of(buffer_wake_quad, TAG_W'(wake_context));
+    end
+  end
+
+  assign field_take = wake_valid & wake_gnt & wake_from_field;
+  assign buffer_take = wake_valid & wake_gnt & ~wake_from_field & ~wake_from_park;
+
+  assign park_valid = park_op_valid & ~park_urgent & park_free;
+  assign park_op = retire_op_of(park_quad, TAG_W'(PARK_FIRST));
+  assign park_take = (park_valid & park_gnt) | (wake_valid & wake_gnt & wake_from_park);
+
+  // ---------------------------------------------------------------------------
+  // Retire results
+
+  logic [1:0] result_valid;
+  bank_t [1:0] result_bank;
+  bank_result_t [1:0] result;
+  waiting_quad_t [1:0] result_quad;
+  logic [1:0] result_ok;
+  pixel_mask_t [1:0] result_write;
+  logic [1:0] result_release;
+  logic [1:0] insert_valid;
+  logic [1:0] insert_accept;
+  logic [1:0] field_push;
+  logic [1:0] field_accept;
+
+  // The scheduler grants at most two retire-kind ops a cycle.
+  always_comb begin
+    result_valid = '0;
+    result_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_result[b].valid && is_retire_kind(bank_result[b].kind)) begin
+        if (!result_valid[0]) begin
+          result_valid[0] = 1'b1;
+          result_bank[0] = bank_t'(b);
+        end else if (!result_valid[1]) begin
+          result_valid[1] = 1'b1;
+          result_bank[1] = bank_t'(b);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      result[r] = bank_result[result_bank[r]];
+      result_quad[r] = context_quad[result[r].tag[3:0]];
+      result_ok[r] = result_valid[r] & result[r].ok;
+      result_write[r] = result[r].live & result_quad[r].pass;
+      result_release[r] = result_ok[r] & (result_write[r] != 4'd0);
+      insert_valid[r] = result_valid[r] & ~result[r].ok & ~result[r].parked;
+      field_push[r] = result_ok[r] & result[r].field_valid;
+      retire_clear[r] = result_ok[r];
+      retire_clear_slot[r] = result[r].slot;
+    end
+  end
+
+  ksb_reorder_buffer buffer (
+    .clk(clk),
+    .reset(reset),
+    .clock_gate_test(clock_gate_test),
+    .insert_valid(insert_valid),
+    .insert_quad(result_quad),
+    .insert_accept(insert_accept),
+    .check_valid(result_ok),
+    .check_bank(result_bank),
+    .check_word({result[1].word, result[0].word}),
+    .check_heads({result[1].tickets, result[0].tickets}),
+    .wake_valid(buffer_wake_valid),
+    .wake_quad(buffer_wake_quad),
+    .wake_take(buffer_take),
+    .waiting(status_waiting)
+  );
+
+  // Field slots returned by a retire wait here for their record read. When
+  // the queue is full they are parked instead.
+  slot_t [FIELD_DEPTH-1:0] field_queue;
+  logic [2:0] field_count;
+  logic field_pop;
+  logic [2:0] field_count_next;
+  slot_t [FIELD_DEPTH-1:0] field_queue_next;
+
+  assign field_pop = field_read_valid & field_read_gnt;
+  assign field_queue_valid = field_count != 3'd0;
+  assign field_queue_slot = field_queue[0];
+
+  always_comb begin
+    logic [2:0] fill;
+    field_queue_next = field_queue;
+    fill = field_count;
+    if (field_pop) begin
+      for (int i = 0; i < FIELD_DEPTH - 1; i++) begin
+        field_queue_next[i] = field_queue[i+1];
+      end
+      fill = fill - 3'd1;
+    end
+    for (int r = 0; r < 2; r++) begin
+      field_accept[r] = 1'b0;
+      if (field_push[r] && (fill != 3'(FIELD_DEPTH))) begin
+        field_accept[r] = 1'b1;
+        field_queue_next[fill[1:0]] = result[r].field_slot;
+        fill = fill + 3'd1;
+      end
+    end
+    field_count_next = fill;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      field_count <= '0;
+    end else begin
+      field_count <= field_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    field_queue <= field_queue_next;
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      park_set[r] = (insert_valid[r] & ~insert_accept[r]) | (field_push[r] & ~field_accept[r]);
+      park_set_slot[r] = result_ok[r] ? result[r].field_slot : result[r].slot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release
+
+  logic release_valid_q;
+  logic release_accept;
+  logic release_free;
+  logic [3:0] fifo [CONTEXTS];
+  logic [4:0] fifo_read;
+  logic [4:0] fifo_write;
+  logic fifo_empty;
+  logic fifo_pop;
+  logic [1:0] direct;
+  logic [1:0] push;
+  logic [3:0] head_context;
+
+  assign release_accept = release_valid_q & rel_ready;
+  assign release_free = ~release_valid_q | release_accept;
+  assign fifo_empty = fifo_read == fifo_write;
+  assign fifo_pop = release_free & ~fifo_empty;
+  assign head_context = fifo[fifo_read[3:0]];
+
+  // Releases leave in result order. Results of one cycle come from
+  // different banks, so they share no pixel.
+  always_comb begin
+    direct = '0;
+    if (release_free & fifo_empty) begin
+      if (result_release[0]) begin
+        direct[0] = 1'b1;
+      end else if (result_release[1]) begin
+        direct[1] = 1'b1;
+      end
+    end
+    push = result_release & ~direct;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_read <= '0;
+      fifo_write <= '0;
+    end else begin
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 5'd1;
+      end
+      fifo_write <= fifo_write + 5'(push[0]) + 5'(push[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push[0]) begin
+      fifo[fifo_write[3:0]] <= result[0].tag[3:0];
+    end
+    if (push[1]) begin
+      fifo[push[0] ? fifo_write[3:0] + 4'd1 : fifo_write[3:0]] <= result[1].tag[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid_q <= 1'b0;
+    end else if (fifo_pop | (|direct)) begin
+      release_valid_q <= 1'b1;
+    end else if (release_accept) begin
+      release_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      rel_data <= {3'd0, context_quad[head_context].warp, context_write[head_context], context_quad[head_context].slot};
+    end else if (direct[0]) begin
+      rel_data <= {3'd0, result_quad[0].warp, result_write[0], result_quad[0].slot};
+    end else if (direct[1]) begin
+      rel_data <= {3'd0, result_quad[1].warp, result_write[1], result_quad[1].slot};
+    end
+  end
+
+  assign rel_valid = release_valid_q & ~reset;
+
+  // ---------------------------------------------------------------------------
+  // Contexts
+
+  logic [CONTEXTS-1:0] context_take;
+  logic [CONTEXTS-1:0] context_done;
+  logic [CONTEXTS-1:0] context_keep;
+
+  always_comb begin
+    context_take = '0;
+    context_done = '0;
+    context_keep = '0;
+    if (lane_accept[0] && (issue.kind0 != OP_KILL)) begin
+      context_take[lane0_context] = 1'b1;
+    end
+    if (lane_accept[1]) begin
+      context_take[lane1_context] = 1'b1;
+    end
+    if (wake_valid & wake_gnt) begin
+      context_take[wake_context] = 1'b1;
+    end
+    if (park_valid & park_gnt) begin
+      context_take[PARK_FIRST] = 1'b1;
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (result_valid[r]) begin
+        if (push[r]) begin
+          context_keep[result[r].tag[3:0]] = 1'b1;
+        end else begin
+          context_done[result[r].tag[3:0]] = 1'b1;
+        end
+      end
+    end
+    if (fifo_pop) begin
+      context_done[head_context] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_busy <= '0;
+    end else begin
+      context_busy <= (context_busy | context_take) & ~context_done;
+    end
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic context_clock;
+    waiting_quad_t stored_quad;
+    pixel_mask_t stored_write;
+
+    assign context_quad[c] = stored_quad;
+    assign context_write[c] = stored_write;
+
+    ksb_clock_gate gate (
+      .clk(clk),
+      .enable(reset | context_take[c] | context_keep[c]),
+      .test_enable(clock_gate_test),
+      .gclk(context_clock)
+    );
+
+    always_ff @(posedge context_clock) begin
+      if (context_take[c]) begin
+        if ((c >= LANE0_FIRST) && (c < LANE1_FIRST)) begin
+          stored_quad <= issue.quad0;
+        end else if ((c >= LANE1_FIRST) && (c < WAKE_FIRST)) begin
+          stored_quad <= issue.quad1;
+        end else if ((c >= WAKE_FIRST) && (c < PARK_FIRST)) begin
+          stored_quad <= wake_from_field ? field_quad : (wake_from_park ? park_quad : buffer_wake_quad);
+        end else begin
+          stored_quad <= park_quad;
+        end
+      end
+      if (context_keep[c]) begin
+        stored_write <= (result[0].tag[3:0] == 4'(c)) ? result_write[0] : result_write[1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot free, counters
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= '0;
+      count_retire <= '0;
+      count_park <= '0;
+      count_release <= 1'b0;
+    end else begin
+      retire_valid <= result_ok;
+      count_retire <= result_ok;
+      count_release <= release_accept;
+      for (int r = 0; r < 2; r++) begin
+        count_park[r] <= result_valid[r] & ~result[r].ok & (result[r].parked | ~insert_accept[r]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      retire_slot[r] <= result[r].slot;
+      retire_tile[r] <= result[r].word[6:3];
+    end
+  end
+
+  // Checks
+  logic [3:0] retire_results;
+
+  always_comb begin
+    retire_results = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      retire_results = retire_results + 4'(bank_result[b].valid & is_retire_kind(bank_result[b].kind));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (retire_results <= 4'd2);
+    end
+  end
+
+endmodule

@@ -1,0 +1,127 @@
+// Slot records in four SRAMs, one per slot group, with read and write arbitration.
+// The event stage always gets its read port, then field retests, an aged
+// parked retest, squash lookups and last the parked sweeper. The late-z pass
+// write is reserved from the moment a late-z result reaches the head of its
+// buffer, so intake's record write to that group waits for it.
+module ksb_slot_table
+  import ksb_pkg::*;
+(
+  input  logic                clk,
+
+  input  logic [1:0]          event_read_valid,
+  input  slot_t [1:0]         event_read_slot,
+
+  input  logic                field_read_valid,
+  input  slot_t               field_read_slot,
+  output logic                field_read_gnt,
+
+  input  logic                park_read_valid,
+  input  logic                park_read_urgent,
+  input  slot_t               park_read_slot,
+  output logic                park_read_gnt,
+
+  input  logic [3:0]          squash_read_valid,
+  input  word_t [3:0]         squash_read_index,
+  output logic [3:0]          squash_read_gnt,
+
+  output slot_record_t [3:0]  read_data,
+
+  input  logic                pass_reserve_valid,
+  input  logic [1:0]          pass_reserve_group,
+  input  logic                pass_write_valid,
+  input  slot_t               pass_write_slot,
+  input  pixel_mask_t         pass_write_pass,
+
+  input  logic                rec_wr_valid,
+  output logic                rec_wr_ready,
+  input  slot_t               rec_wr_slot,
+  input  slot_record_t        rec_wr_data
+);
+
+  logic [3:0] read_enable;
+  word_t [3:0] read_addr;
+  logic [3:0] write_enable;
+  word_t [3:0] write_addr;
+  logic [3:0][63:0] write_data;
+  logic [3:0][63:0] write_mask;
+  logic [3:0] field_gnt_group;
+  logic [3:0] park_gnt_group;
+  slot_record_t pass_record;
+
+  assign rec_wr_ready = ~(pass_reserve_valid & (pass_reserve_group == rec_wr_slot[1:0]));
+
+  always_comb begin
+    pass_record = '0;
+    pass_record.pass = pass_write_pass;
+  end
+
+  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_group
+    logic event_hit0;
+    logic event_hit1;
+    logic field_hit;
+    logic park_hit;
+
+    assign event_hit0 = event_read_valid[0] & (event_read_slot[0][1:0] == group);
+    assign event_hit1 = event_read_valid[1] & (event_read_slot[1][1:0] == group);
+    assign field_hit = field_read_valid & (field_read_slot[1:0] == group);
+    assign park_hit = park_read_valid & (park_read_slot[1:0] == group);
+
+    // Read arbitration
+    always_comb begin
+      read_enable[group] = 1'b1;
+      field_gnt_group[group] = 1'b0;
+      park_gnt_group[group] = 1'b0;
+      squash_read_gnt[group] = 1'b0;
+      if (event_hit0) begin
+        read_addr[group] = event_read_slot[0][8:2];
+      end else if (event_hit1) begin
+        read_addr[group] = event_read_slot[1][8:2];
+      end else if (field_hit) begin
+        read_addr[group] = field_read_slot[8:2];
+        field_gnt_group[group] = 1'b1;
+      end else if (park_hit & park_read_urgent) begin
+        read_addr[group] = park_read_slot[8:2];
+        park_gnt_group[group] = 1'b1;
+      end else if (squash_read_valid[group]) begin
+        read_addr[group] = squash_read_index[group];
+        squash_read_gnt[group] = 1'b1;
+      end else if (park_hit) begin
+        read_addr[group] = park_read_slot[8:2];
+        park_gnt_group[group] = 1'b1;
+      end else begin
+        read_addr[group] = '0;
+        read_enable[group] = 1'b0;
+      end
+    end
+
+    // Write arbitration
+    always_comb begin
+      if (pass_write_valid & (pass_write_slot[1:0] == group)) begin
+        write_enable[group] = 1'b1;
+        write_addr[group] = pass_write_slot[8:2];
+        write_data[group] = pass_record;
+        write_mask[group] = RECORD_PASS_MASK;
+      end else begin
+        write_enable[group] = rec_wr_valid & rec_wr_ready & (rec_wr_slot[1:0] == group);
+        write_addr[group] = rec_wr_slot[8:2];
+        write_data[group] = rec_wr_data;
+        write_mask[group] = '1;
+      end
+    end
+
+    sram_1r1w_128x64 sram (
+      .clk(clk),
+      .read_enable(read_enable[group]),
+      .read_addr(read_addr[group]),
+      .read_data(read_data[group]),
+      .write_enable(write_enable[group]),
+      .write_addr(write_addr[group]),
+      .write_data(write_data[group]),
+      .write_mask(write_mask[group])
+    );
+  end
+
+  assign field_read_gnt = |field_gnt_group;
+  assign park_read_gnt = |park_gnt_group;
+
+endmodule
