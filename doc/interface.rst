@@ -382,9 +382,10 @@ Write release
      - driven 0
 
 Releases of quads that share a pixel leave in ticket order at that pixel.
-Releases of quads with no pixel in common leave in any order. The slot is
-free for reuse once its quad has retired, so a slot can be returned again on
-``quad_slot`` after its release.
+Releases of quads with no pixel in common leave in any order. A slot is free
+for reuse once its quad's release has been accepted on ``rel_data``, or once
+the quad has retired silently, so a slot is never returned again on
+``quad_slot`` while its earlier quad's release is still offered.
 
 Outcomes where requests meet
 ----------------------------
@@ -515,7 +516,7 @@ about 8 cycles of ``reg_clk``.
      - ``LATEZ_COUNT``
      - RW
      - 0
-     - late-z results accepted
+     - late-z results accepted, ignored ones included
    * - 0x08
      - ``SQUASH_COUNT``
      - RW
@@ -530,9 +531,12 @@ about 8 cycles of ``reg_clk``.
      - ``PARK_COUNT``
      - RW
      - 0
-     - quads that waited outside the reorder buffer
+     - times a waiting quad was put into a word's field or the parked
+       vector (a quad can be counted more than once)
 
-Counters are 32 bits and wrap. Other addresses read 0 and ignore writes.
+Counters are 32 bits and wrap. A counter or error flag can trail the port
+event that it counts by up to 8 cycles of ``clk``. Other addresses read 0 and
+ignore writes.
 
 Resets
 ------

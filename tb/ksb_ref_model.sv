@@ -1,0 +1,850 @@
+// Reference model of the block's transactions at its ports, used as the scoreboard
+package ksb_ref_model_pkg;
+
+  localparam int SLOTS = 512;
+  localparam int NONE = -1;
+  localparam int NEVER = -1000000;
+  localparam int FOREVER = 2000000000;
+
+  // A slot freed this many cycles ago must be seen as free by the allocator
+  localparam int FREE_LAG = 16;
+
+  // Counters, flags and status may trail the port event by this many cycles
+  localparam int COUNT_LAG = 8;
+
+  // Register numbers
+  localparam int REG_ID = 0;
+  localparam int REG_CONTROL = 1;
+  localparam int REG_STATUS = 2;
+  localparam int REG_ERROR = 3;
+  localparam int REG_QUAD_COUNT = 4;
+  localparam int REG_RETIRE_COUNT = 5;
+  localparam int REG_RELEASE_COUNT = 6;
+  localparam int REG_LATEZ_COUNT = 7;
+  localparam int REG_SQUASH_COUNT = 8;
+  localparam int REG_STALL_COUNT = 9;
+  localparam int REG_PARK_COUNT = 10;
+  localparam bit [31:0] ID_VALUE = 32'h4B53_4201;
+
+  // Latency classes
+  localparam int MEASURE_NONE = 0;
+  localparam int MEASURE_BOUND = 1;
+  localparam int MEASURE_PARKED = 2;
+  localparam int LATENCY_BOUND = 8;
+
+  class ksb_quad;
+    int id;
+    bit [11:0] qx;
+    bit [11:0] qy;
+    bit [3:0] coverage;
+    bit [15:0] warp;
+    int accepted = NONE;
+    int returned = NONE;
+    int slot = NONE;
+    int latez = NONE;
+    bit [3:0] pass;
+    bit opaque;
+    int completed = NONE;
+    int offered = NONE;
+    int retired = NONE;
+    bit released;
+    bit silent;
+    bit [3:0] write_mask;
+    int latency = NONE;
+    bit [3:0] kill_mask[$];
+    int kill_cycle[$];
+
+    // Plan for the bench: event delays after the slot return, NONE for a manual event
+    int latez_delay = NONE;
+    int complete_delay = NONE;
+    bit [3:0] plan_pass;
+    bit plan_opaque;
+    int measure = MEASURE_NONE;
+    int position;
+    int tag;
+    bit both;
+    int later = NONE;
+    bit latez_sent;
+    bit complete_sent;
+
+  endclass
+
+  class ksb_event_window;
+    int counter;
+    int low;
+    int high;
+    bit optional;
+  endclass
+
+  class ksb_error_event;
+    int index;
+    int at;
+    bit definite;
+  endclass
+
+  class ksb_query;
+    bit [39:0] data;
+    int accepted;
+    int cutoff;
+    int owner[4];
+    bit free[4];
+  endclass
+
+  class ksb_ref_model;
+    ksb_quad quads[$];
+    int first_id;
+    int cycle;
+    int errors;
+    int error_limit = 20;
+    bit verbose;
+
+    // Quads in flight per screen position, oldest first
+    int members[int][$];
+    int pending_return[$];
+    int slot_owner[SLOTS];
+    int slot_freed[SLOTS];
+    int open_quads;
+    int waiting_quads;
+    int last_release_at[int];
+    int possible_pending[int];
+
+    // Squash queries between acceptance and response
+    ksb_query queries[$];
+
+    // Release on the link but not yet taken
+    int offer_slot = NONE;
+    int offer_cycle;
+
+    // Quiet-link tracking for the squash rule
+    int last_transfer = NEVER;
+    int settle_cutoff = NEVER;
+
+    // Register model
+    ksb_event_window counter_events[$];
+    bit [31:0] counter_base[11];
+    int counter_write_low[11];
+    int counter_write_high[11];
+    bit counter_unknown[11];
+    ksb_error_event error_events[$];
+    int error_clear_low[5];
+    int error_clear_high[5];
+    bit error_unknown[5];
+    bit control_value;
+    bit control_unknown;
+    int intake_off_since = NONE;
+    int core_reset_low = NEVER;
+    int core_reset_high = NEVER;
+    int stall_cycles[];
+    int max_cycles;
+
+    // Figures and statistics
+    int latency_max;
+    int parked_latency_max;
+    int latency_count;
+    int parked_latency_count;
+    int latency_skipped;
+    int releases;
+    int silent_retires;
+
+    function new(int max_cycles);
+      this.max_cycles = max_cycles;
+      stall_cycles = new[max_cycles + 2];
+      for (int i = 0; i < 11; i++) counter_unknown[i] = 0;
+      control_value = 1;
+      reset_state(0);
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function string describe(int id);
+      ksb_quad q = quads[id];
+      return $sformatf("quad %0d (slot %0d at %0d,%0d coverage %b)", id, q.slot, q.qx, q.qy, q.coverage);
+    endfunction
+
+    function string history(int id);
+      ksb_quad q = quads[id];
+      string text = $sformatf("%s accepted %0d returned %0d late-z %0d (pass %b opaque %0d) completion %0d",
+                              describe(id), q.accepted, q.returned, q.latez, q.pass, q.opaque, q.completed);
+      foreach (q.kill_mask[i]) text = {text, $sformatf(", killed %b in %0d", q.kill_mask[i], q.kill_cycle[i])};
+      return text;
+    endfunction
+
+    // Quads created by the bench
+    function int new_quad(bit [11:0] qx, bit [11:0] qy, bit [3:0] coverage, bit [15:0] warp);
+      ksb_quad q = new;
+      q.id = quads.size();
+      q.qx = qx;
+      q.qy = qy;
+      q.coverage = coverage;
+      q.warp = warp;
+      q.position = {qy, qx};
+      q.tag = {qy[11:3], qx[11:3]};
+      quads.push_back(q);
+      return q.id;
+    endfunction
+
+    // Core reset clears every transaction in flight
+    function void reset_state(int now);
+      first_id = quads.size();
+      members.delete();
+      pending_return.delete();
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_owner[s] = NONE;
+        slot_freed[s] = NEVER;
+      end
+      open_quads = 0;
+      waiting_quads = 0;
+      last_release_at.delete();
+      possible_pending.delete();
+      queries.delete();
+      last_transfer = now;
+      settle_cutoff = NEVER;
+    endfunction
+
+    function void core_reset_fall(int now);
+      reset_state(now);
+      core_reset_low = now;
+      core_reset_high = FOREVER;
+      counter_events.delete();
+      error_events.delete();
+      for (int i = 0; i < 11; i++) begin
+        counter_base[i] = 0;
+        counter_write_low[i] = now;
+        counter_write_high[i] = FOREVER;
+        counter_unknown[i] = 0;
+      end
+      for (int b = 0; b < 5; b++) begin
+        error_clear_low[b] = now;
+        error_clear_high[b] = FOREVER;
+        error_unknown[b] = 0;
+      end
+      control_value = 1;
+      control_unknown = 0;
+      intake_off_since = NONE;
+    endfunction
+
+    // Readies rose: the clearing sweep is over
+    function void core_ready(int now);
+      core_reset_high = now;
+      for (int i = 0; i < 11; i++)
+        if (counter_write_high[i] == FOREVER) counter_write_high[i] = now;
+      for (int b = 0; b < 5; b++)
+        if (error_clear_high[b] == FOREVER) error_clear_high[b] = now;
+    endfunction
+
+    function void count_event(int index, int low, int high, bit optional);
+      ksb_event_window event_window = new;
+      event_window.counter = index;
+      event_window.low = low;
+      event_window.high = high;
+      event_window.optional = optional;
+      counter_events.push_back(event_window);
+    endfunction
+
+    function void error_event(int bit_index, int now, bit definite);
+      ksb_error_event error = new;
+      error.index = bit_index;
+      error.at = now;
+      error.definite = definite;
+      error_events.push_back(error);
+    endfunction
+
+    // Per-cycle bookkeeping
+    function void tick(int now, bit transfer, bit stall_possible);
+      cycle = now;
+      if (transfer)
+        last_transfer = now;
+      else if (now - last_transfer >= 32)
+        settle_cutoff = last_transfer;
+      if (now <= max_cycles) begin
+        stall_cycles[now + 1] = stall_cycles[now] + (stall_possible ? 1 : 0);
+      end
+    endfunction
+
+    function bit intake_may_stall();
+      foreach (pending_return[i]) begin
+        ksb_quad q = quads[pending_return[i]];
+        for (int p = 0; p < 4; p++)
+          if (q.coverage[p] && possible_pending.exists(q.position * 4 + p) &&
+              possible_pending[q.position * 4 + p] >= 16)
+            return 1;
+      end
+      return 0;
+    endfunction
+
+    // Kills on a quad: those that must act and those that may
+    function bit [3:0] mandatory_kills(ksb_quad q, int last_cycle);
+      bit [3:0] mask = 0;
+      foreach (q.kill_mask[i])
+        if (q.kill_cycle[i] <= last_cycle) mask |= q.kill_mask[i];
+      return mask;
+    endfunction
+
+    function bit [15:0] reachable_unions(ksb_quad q, int from_cycle, int to_cycle);
+      bit [15:0] reach = 16'h0001;
+      foreach (q.kill_mask[i])
+        if (q.kill_cycle[i] > from_cycle && q.kill_cycle[i] < to_cycle)
+          for (int u = 0; u < 16; u++)
+            if (reach[u]) reach[u | q.kill_mask[i]] = 1;
+      return reach;
+    endfunction
+
+    function bit [3:0] optional_kills(ksb_quad q, int from_cycle, int to_cycle);
+      bit [3:0] mask = 0;
+      foreach (q.kill_mask[i])
+        if (q.kill_cycle[i] > from_cycle && q.kill_cycle[i] < to_cycle) mask |= q.kill_mask[i];
+      return mask;
+    endfunction
+
+    function void remove_member(ksb_quad q);
+      int key = q.position;
+      for (int i = 0; i < members[key].size(); i++)
+        if (members[key][i] == q.id) begin
+          members[key].delete(i);
+          break;
+        end
+      if (members[key].size() == 0) members.delete(key);
+      for (int p = 0; p < 4; p++)
+        if (q.coverage[p]) possible_pending[key * 4 + p]--;
+    endfunction
+
+    function void retire_quad(ksb_quad q, int now, bit silent, int high);
+      q.retired = now;
+      q.silent = silent;
+      remove_member(q);
+      if (q.slot != NONE && slot_owner[q.slot] == q.id) begin
+        slot_owner[q.slot] = NONE;
+        slot_freed[q.slot] = now;
+      end
+      waiting_quads--;
+      count_event(REG_RETIRE_COUNT, q.later + 1, high, 0);
+      if (silent) silent_retires++;
+    endfunction
+
+    // A quad that has not released must have retired silently by `bound`, after every older quad
+    function bit infer_retired(int id, int bound, output int blocker);
+      ksb_quad q = quads[id];
+      int key = q.position;
+      blocker = NONE;
+      if (q.retired != NONE) return 1;
+      if (q.accepted == NONE || !q.both || q.later >= bound) begin
+        blocker = id;
+        return 0;
+      end
+      if ((q.coverage & q.pass & ~mandatory_kills(q, q.later) &
+           ~optional_kills(q, q.later, bound)) != 0) begin
+        blocker = id;
+        return 0;
+      end
+      if (!older_retired(q, bound, blocker)) return 0;
+      retire_quad(q, cycle, 1, cycle);
+      return 1;
+    endfunction
+
+    function bit older_retired(ksb_quad q, int bound, output int blocker);
+      int key = q.position;
+      int older[$];
+      blocker = NONE;
+      if (!members.exists(key)) return 1;
+      foreach (members[key][i])
+        if (members[key][i] < q.id && (quads[members[key][i]].coverage & q.coverage) != 0)
+          older.push_back(members[key][i]);
+      foreach (older[i])
+        if (!infer_retired(older[i], bound, blocker)) return 0;
+      return 1;
+    endfunction
+
+    // Quad intake
+    function void on_accept(int id, int now);
+      ksb_quad q = quads[id];
+      int key = q.position;
+      if (open_quads >= SLOTS)
+        fail($sformatf("%s accepted while %0d quads hold slots without both events", describe(id), open_quads));
+      if (intake_off_since != NONE && now > intake_off_since)
+        fail($sformatf("%s accepted while CONTROL.intake_enable is 0", describe(id)));
+      q.accepted = now;
+      pending_return.push_back(id);
+      members[key].push_back(id);
+      for (int p = 0; p < 4; p++)
+        if (q.coverage[p]) begin
+          if (!possible_pending.exists(key * 4 + p)) possible_pending[key * 4 + p] = 0;
+          possible_pending[key * 4 + p]++;
+        end
+      open_quads++;
+      count_event(REG_QUAD_COUNT, now, now + COUNT_LAG, 0);
+    endfunction
+
+    // Slot return
+    function void on_return(int slot, int now);
+      ksb_quad q;
+      int id;
+      int blocker;
+      int group;
+      int free_slots;
+      if (pending_return.size() == 0) begin
+        fail($sformatf("slot %0d returned with no accepted quad waiting for its slot", slot));
+        return;
+      end
+      id = pending_return.pop_front();
+      q = quads[id];
+      q.returned = now;
+      q.slot = slot;
+
+      // Previous owner gone, and its release taken
+      if (slot_owner[slot] != NONE) begin
+        int previous = slot_owner[slot];
+        if (!infer_retired(previous, now, blocker)) begin
+          if (offer_slot == slot)
+            fail($sformatf("slot %0d returned for quad %0d while the release of %s, offered in cycle %0d, is not yet taken",
+                           slot, id, describe(previous), offer_cycle));
+          else
+            fail($sformatf("slot %0d returned for quad %0d while %s is still in flight, held by %s",
+                           slot, id, history(previous), history(blocker)));
+        end
+      end
+
+      // Slot group rule
+      group = slot % 4;
+      if (group != q.warp[1:0]) begin
+        free_slots = 0;
+        for (int s = q.warp[1:0]; s < SLOTS; s += 4)
+          if (slot_owner[s] == NONE && slot_freed[s] <= q.accepted - FREE_LAG) free_slots++;
+        if (free_slots > 0)
+          fail($sformatf("quad %0d with warp %h got slot %0d of group %0d while group %0d had %0d free slots",
+                         id, q.warp, slot, group, q.warp[1:0], free_slots));
+      end
+
+      // At most 15 tickets pending at a pixel
+      for (int p = 0; p < 4; p++)
+        if (q.coverage[p]) begin
+          int open = 0;
+          foreach (members[q.position][i]) begin
+            ksb_quad older = quads[members[q.position][i]];
+            if (older.id < id && older.coverage[p] && !older.both) open++;
+          end
+          if (open >= 15)
+            fail($sformatf("%s got its ticket at pixel %0d behind %0d pending quads", describe(id), p, open));
+        end
+
+      check_tiles(q);
+      slot_owner[slot] = id;
+    endfunction
+
+    // A tag needs a tile with no pending quad
+    function void check_tiles(ksb_quad q);
+      int tags[int];
+      int busy[int];
+      foreach (members[key]) tags[((key >> 15) << 9) | ((key >> 3) & 'h1ff)] = 1;
+      if (tags.num() <= 16) return;
+      foreach (members[key])
+        foreach (members[key][i]) begin
+          ksb_quad other = quads[members[key][i]];
+          if (other.returned != NONE && other.returned < q.accepted && !other.both &&
+              other.tag != q.tag)
+            busy[other.tag] = 1;
+        end
+      if (busy.num() >= 16)
+        fail($sformatf("%s started while 16 other tiles held pending quads", describe(q.id)));
+    endfunction
+
+    // Late-z results
+    function void on_latez(bit [31:0] data, int now);
+      int slot = data[8:0];
+      int owner = slot_owner[slot];
+      ksb_quad q;
+      if (owner == NONE) begin
+        error_event(0, now, slot_freed[slot] <= now - FREE_LAG && pending_return.size() == 0);
+        count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 1);
+        return;
+      end
+      q = quads[owner];
+      if (q.latez != NONE) begin
+        if (q.completed == NONE) begin
+          error_event(1, now, 1);
+        end else begin
+          error_event(0, now, 0);
+          error_event(1, now, 0);
+        end
+        count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 1);
+        return;
+      end
+      q.latez = now;
+      q.pass = data[12:9];
+      q.opaque = data[13];
+      count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 0);
+      if (q.completed != NONE) begin
+        q.both = 1;
+        q.later = now;
+        open_quads--;
+        waiting_quads++;
+      end
+
+      // Kill older quads at the pixels that passed
+      if (q.opaque && (q.coverage & q.pass) != 0) begin
+        bit [3:0] mask = q.coverage & q.pass;
+        foreach (members[q.position][i]) begin
+          ksb_quad older = quads[members[q.position][i]];
+          if (older.id < q.id && (older.coverage & mask) != 0) begin
+            older.kill_mask.push_back(older.coverage & mask);
+            older.kill_cycle.push_back(now);
+          end
+        end
+      end
+    endfunction
+
+    // Completions
+    function void on_complete(bit [8:0] slot, int now);
+      int owner = slot_owner[slot];
+      ksb_quad q;
+      if (owner == NONE) begin
+        error_event(2, now, slot_freed[slot] <= now - FREE_LAG && pending_return.size() == 0);
+        return;
+      end
+      q = quads[owner];
+      if (q.completed != NONE) begin
+        if (q.latez == NONE) begin
+          error_event(3, now, 1);
+        end else begin
+          error_event(2, now, 0);
+          error_event(3, now, 0);
+        end
+        return;
+      end
+      q.completed = now;
+      if (q.latez != NONE) begin
+        q.both = 1;
+        q.later = now;
+        open_quads--;
+        waiting_quads++;
+      end
+    endfunction
+
+    // Squash queries
+    function void on_query(bit [39:0] data, int now);
+      ksb_query query = new;
+      for (int lane = 0; lane < 4; lane++) begin
+        int slot = data[10 * lane +: 9];
+        query.owner[lane] = slot_owner[slot];
+        query.free[lane] = slot_owner[slot] == NONE && slot_freed[slot] <= now - FREE_LAG &&
+                           pending_return.size() == 0;
+      end
+      query.data = data;
+      query.accepted = now;
+      query.cutoff = settle_cutoff;
+      queries.push_back(query);
+      count_event(REG_SQUASH_COUNT, now, now + COUNT_LAG, 0);
+    endfunction
+
+    function void on_response(bit [15:0] live, int now);
+      ksb_query query;
+      bit [39:0] data;
+      int accepted;
+      int cutoff;
+      if (queries.size() == 0) begin
+        fail($sformatf("squash response %h with no query outstanding", live));
+        return;
+      end
+      query = queries.pop_front();
+      data = query.data;
+      accepted = query.accepted;
+      cutoff = query.cutoff;
+      for (int lane = 0; lane < 4; lane++) begin
+        bit [3:0] seen = live[4 * lane +: 4];
+        if (!data[10 * lane + 9]) begin
+          if (seen != 0)
+            fail($sformatf("squash lane %0d unused but live mask %b (query of cycle %0d)", lane, seen, accepted));
+        end else if (query.owner[lane] == NONE) begin
+          if (query.free[lane]) begin
+            if (seen != 0)
+              fail($sformatf("squash lane %0d names free slot %0d but live mask %b", lane, data[10 * lane +: 9], seen));
+            error_event(4, accepted, 1);
+          end else begin
+            error_event(4, accepted, 0);
+          end
+        end else begin
+          ksb_quad q = quads[query.owner[lane]];
+          if (q.completed != NONE && q.completed < now) begin
+            error_event(4, accepted, 0);
+          end else begin
+            bit [3:0] must = mandatory_kills(q, cutoff);
+            bit [15:0] reach = reachable_unions(q, cutoff, now);
+            bit ok = 0;
+            for (int u = 0; u < 16; u++)
+              if (reach[u] && ((q.coverage & ~must & ~u[3:0]) == seen)) ok = 1;
+            if (!ok)
+              fail($sformatf("squash lane %0d for %s: live %b, allowed coverage %b minus kills %b and any of the later ones %b (query of cycle %0d)",
+                             lane, describe(q.id), seen, q.coverage, must, optional_kills(q, cutoff, now), accepted));
+          end
+        end
+      end
+    endfunction
+
+    // Write releases
+    function void on_release(bit [31:0] data, int offered, int now);
+      int slot = data[8:0];
+      bit [3:0] write = data[12:9];
+      int owner = slot_owner[slot];
+      ksb_quad q;
+      bit [3:0] base;
+      bit [3:0] must;
+      bit [15:0] reach;
+      bit ok;
+      int blocker;
+      int silent_before;
+      int reference;
+      if (data[31:29] != 0) fail($sformatf("release %h drives reserved bits", data));
+      if (write == 0) fail($sformatf("release of slot %0d with an empty write mask", slot));
+      if (owner == NONE) begin
+        fail($sformatf("release of slot %0d, which is not in flight", slot));
+        return;
+      end
+      q = quads[owner];
+      q.offered = offered;
+      if (!q.both || q.later >= offered) begin
+        fail($sformatf("release of %s offered in cycle %0d before both its events (late-z %0d, completion %0d)",
+                       describe(owner), offered, q.latez, q.completed));
+        return;
+      end
+      if (data[28:13] != q.warp)
+        fail($sformatf("release of %s carries warp %h, expected %h", describe(owner), data[28:13], q.warp));
+
+      // Per-pixel order
+      silent_before = silent_retires;
+      if (!older_retired(q, offered, blocker))
+        fail($sformatf("release of %s offered in cycle %0d before older %s (late-z %0d, completion %0d)",
+                       describe(owner), offered, describe(blocker), quads[blocker].latez, quads[blocker].completed));
+
+      // Write mask
+      base = q.coverage & q.pass;
+      must = mandatory_kills(q, q.later);
+      reach = reachable_unions(q, q.later, offered);
+      ok = 0;
+      for (int u = 0; u < 16; u++)
+        if (reach[u] && ((base & ~must & ~u[3:0]) == write)) ok = 1;
+      if (!ok)
+        fail($sformatf("release of %s writes %b, allowed coverage&pass %b minus kills %b and any of the later ones %b",
+                       describe(owner), write, base, must, optional_kills(q, q.later, offered)));
+
+      // Latency from the later of the second event and the last older release
+      reference = q.later;
+      for (int p = 0; p < 4; p++)
+        if (q.coverage[p] && last_release_at.exists(q.position * 4 + p) &&
+            last_release_at[q.position * 4 + p] > reference)
+          reference = last_release_at[q.position * 4 + p];
+      q.latency = offered - 1 - reference;
+      if (q.measure != MEASURE_NONE) begin
+        if (silent_retires != silent_before) begin
+          latency_skipped++;
+        end else if (q.measure == MEASURE_BOUND) begin
+          latency_count++;
+          if (q.latency > latency_max) latency_max = q.latency;
+          if (q.latency > LATENCY_BOUND)
+            fail($sformatf("release of %s took %0d cycles, bound is %0d", describe(owner), q.latency, LATENCY_BOUND));
+        end else begin
+          parked_latency_count++;
+          if (q.latency > parked_latency_max) parked_latency_max = q.latency;
+        end
+      end
+
+      for (int p = 0; p < 4; p++)
+        if (q.coverage[p]) last_release_at[q.position * 4 + p] = now;
+      q.released = 1;
+      q.write_mask = write;
+      releases++;
+      retire_quad(q, now, 0, offered);
+      count_event(REG_RELEASE_COUNT, offered, now + COUNT_LAG, 0);
+    endfunction
+
+    // Every quad still in flight must be able to have retired silently
+    function void audit(int now);
+      int blocker;
+      int keys[$];
+      if (pending_return.size() != 0)
+        fail($sformatf("%0d accepted quads never got their slot, first %s", pending_return.size(),
+                       describe(pending_return[0])));
+      if (queries.size() != 0)
+        fail($sformatf("%0d squash queries never answered", queries.size()));
+      foreach (members[key]) keys.push_back(key);
+      foreach (keys[k])
+        while (members.exists(keys[k])) begin
+          int id = members[keys[k]][0];
+          if (!infer_retired(id, now, blocker)) begin
+            fail($sformatf("%s never released (late-z %0d, completion %0d)", describe(blocker),
+                           quads[blocker].latez, quads[blocker].completed));
+            remove_member(quads[blocker]);
+            quads[blocker].retired = now;
+          end
+        end
+    endfunction
+
+    // Quads that must still release
+    function int must_release(int now);
+      int count = 0;
+      foreach (members[key])
+        foreach (members[key][i]) begin
+          ksb_quad q = quads[members[key][i]];
+          if (!q.both ||
+              (q.coverage & q.pass & ~mandatory_kills(q, q.later) & ~optional_kills(q, q.later, now)) != 0)
+            count++;
+        end
+      return count;
+    endfunction
+
+    // Register writes
+    function void on_write(int address, bit [31:0] data, int low, int high, bit certain);
+      if (address == REG_CONTROL) begin
+        control_value = data[0];
+        control_unknown = !certain;
+        intake_off_since = (certain && !data[0]) ? high : NONE;
+      end else if (address == REG_ERROR) begin
+        for (int b = 0; b < 5; b++)
+          if (data[b]) begin
+            error_clear_low[b] = low;
+            error_clear_high[b] = high;
+            error_unknown[b] = !certain;
+          end
+      end else if (address >= REG_QUAD_COUNT && address <= REG_PARK_COUNT) begin
+        counter_base[address] = data;
+        counter_write_low[address] = low;
+        counter_write_high[address] = high;
+        counter_unknown[address] = !certain;
+      end
+    endfunction
+
+    // A CONTROL write is on its way: intake may come back on
+    function void control_write_started();
+      intake_off_since = NONE;
+    endfunction
+
+    function bit counter_in_range(bit [31:0] value, longint low, longint high);
+      bit [31:0] offset = value - low[31:0];
+      return offset <= high - low;
+    endfunction
+
+    function void check_counter(int address, bit [31:0] value, int low, int high, string name);
+      longint definite = 0;
+      longint possible = 0;
+      int written_low = counter_write_low[address];
+      int written_high = counter_write_high[address];
+      if (counter_unknown[address]) return;
+      if (address == REG_RETIRE_COUNT) begin
+        foreach (counter_events[i]) begin
+          ksb_event_window w = counter_events[i];
+          if (w.counter != address) continue;
+          if (w.low > written_high && w.high + COUNT_LAG <= low) definite++;
+          if (w.high + COUNT_LAG > written_low && w.low <= high) possible++;
+        end
+        for (int id = first_id; id < quads.size(); id++)
+          if (quads[id].accepted != NONE && quads[id].retired == NONE && quads[id].both &&
+              quads[id].later < high)
+            possible++;
+      end else if (address == REG_STALL_COUNT) begin
+        int from = written_low - COUNT_LAG < 0 ? 0 : written_low - COUNT_LAG;
+        int to = high > max_cycles ? max_cycles : high;
+        possible = stall_cycles[to] - stall_cycles[from];
+      end else if (address == REG_PARK_COUNT) begin
+        for (int id = first_id; id < quads.size(); id++)
+          if (quads[id].both && quads[id].later <= high &&
+              (quads[id].retired == NONE || quads[id].retired + COUNT_LAG > written_low))
+            possible++;
+      end else begin
+        foreach (counter_events[i]) begin
+          ksb_event_window w = counter_events[i];
+          if (w.counter != address) continue;
+          if (!w.optional && w.low > written_high && w.high <= low) definite++;
+          if (w.high > written_low && w.low <= high) possible++;
+        end
+      end
+      if (!counter_in_range(value, counter_base[address] + definite, counter_base[address] + possible))
+        fail($sformatf("%s reads %0d, expected %0d to %0d", name, value,
+                       counter_base[address] + definite, counter_base[address] + possible));
+    endfunction
+
+    function void check_status(bit [31:0] value, int low, int high);
+      int in_flight_low = 0;
+      int in_flight_high = 0;
+      int waiting_possible = 0;
+      int tiles_low[int];
+      int tiles_high[int];
+      int in_flight;
+      int waiting;
+      int tiles;
+      if (value[0] !== 1) fail($sformatf("STATUS %h: ready is 0 after the sweep", value));
+      if (value[31:22] != 0) fail($sformatf("STATUS %h drives reserved bits", value));
+      for (int id = first_id; id < quads.size(); id++) begin
+        ksb_quad q = quads[id];
+        int gone = q.released ? q.offered : q.retired;
+        if (q.accepted == NONE) continue;
+        if (q.accepted + COUNT_LAG <= low && !(q.latez != NONE && q.latez <= high && q.completed != NONE && q.completed <= high)) begin
+          in_flight_low++;
+          if (q.returned != NONE) tiles_low[q.tag] = 1;
+        end
+        if (q.accepted <= high && !(gone != NONE && gone + COUNT_LAG <= low)) begin
+          in_flight_high++;
+          tiles_high[q.tag] = 1;
+          if (q.both && q.later <= high) waiting_possible++;
+        end
+      end
+      in_flight = value[10:1];
+      waiting = value[16:11];
+      tiles = value[21:17];
+      if (in_flight < in_flight_low || in_flight > in_flight_high)
+        fail($sformatf("STATUS quads in flight %0d, expected %0d to %0d", in_flight, in_flight_low, in_flight_high));
+      if (waiting > 48 || waiting > waiting_possible)
+        fail($sformatf("STATUS waiting quads %0d, at most %0d can wait", waiting, waiting_possible));
+      if (tiles < tiles_low.num() || tiles > tiles_high.num())
+        fail($sformatf("STATUS busy tiles %0d, expected %0d to %0d", tiles, tiles_low.num(), tiles_high.num()));
+    endfunction
+
+    function void check_error(bit [31:0] value, int low, int high);
+      if (value[31:5] != 0) fail($sformatf("ERROR %h drives reserved bits", value));
+      for (int b = 0; b < 5; b++) begin
+        bit definite = 0;
+        bit possible = 0;
+        if (error_unknown[b]) continue;
+        foreach (error_events[i]) begin
+          int at = error_events[i].at;
+          if (error_events[i].index != b) continue;
+          if (error_events[i].definite && at > error_clear_high[b] && at + COUNT_LAG <= low) definite = 1;
+          if (at + COUNT_LAG > error_clear_low[b] && at <= high) possible = 1;
+        end
+        if (definite && !value[b]) fail($sformatf("ERROR bit %0d is 0 after its error", b));
+        if (!possible && value[b]) fail($sformatf("ERROR bit %0d is 1 with no error to set it", b));
+      end
+    endfunction
+
+    // Register reads; `low` and `high` bound the core cycle of the access
+    function void check_read(int address, bit [31:0] value, int low, int high, bit reset_overlap);
+      if (address == REG_ID) begin
+        if (value != ID_VALUE) fail($sformatf("ID reads %h", value));
+        return;
+      end
+      if (address > REG_PARK_COUNT) begin
+        if (value != 0) fail($sformatf("unused register %0d reads %h", address, value));
+        return;
+      end
+      if (reset_overlap) return;
+      case (address)
+        REG_CONTROL:
+          if (!control_unknown && value != {31'b0, control_value})
+            fail($sformatf("CONTROL reads %h, expected %h", value, control_value));
+        REG_STATUS: check_status(value, low, high);
+        REG_ERROR: check_error(value, low, high);
+        REG_QUAD_COUNT: check_counter(address, value, low, high, "QUAD_COUNT");
+        REG_RETIRE_COUNT: check_counter(address, value, low, high, "RETIRE_COUNT");
+        REG_RELEASE_COUNT: check_counter(address, value, low, high, "RELEASE_COUNT");
+        REG_LATEZ_COUNT: check_counter(address, value, low, high, "LATEZ_COUNT");
+        REG_SQUASH_COUNT: check_counter(address, value, low, high, "SQUASH_COUNT");
+        REG_STALL_COUNT: check_counter(address, value, low, high, "STALL_COUNT");
+        REG_PARK_COUNT: check_counter(address, value, low, high, "PARK_COUNT");
+        default: ;
+      endcase
+    endfunction
+
+  endclass
+
+endpackage

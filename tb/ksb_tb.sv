@@ -1,0 +1,1766 @@
+// Lough-KSB top-level testbench
+module ksb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ksb_ref_model_pkg::*;
+
+  localparam int MAX_CYCLES = 60000;
+
+  // Core states seen from the ports
+  localparam int CORE_UNKNOWN = 0;
+  localparam int CORE_RESET = 1;
+  localparam int CORE_SWEEP = 2;
+  localparam int CORE_RUN = 3;
+
+  // Intake streams
+  localparam int STREAM_NONE = 0;
+  localparam int STREAM_PEAK = 1;
+  localparam int STREAM_RANDOM = 2;
+  localparam int STREAM_WORD = 3;
+  localparam int STREAM_MIXED = 4;
+
+  typedef struct {
+    int id;
+    int due;
+    bit [95:0] data;
+  } link_item_t;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic quad_valid;
+  logic quad_ready;
+  logic [95:0] quad_data;
+  logic quad_slot_valid;
+  logic [8:0] quad_slot;
+  logic kill_valid;
+  logic kill_ready;
+  logic [31:0] kill_data;
+  logic rel_valid;
+  logic rel_ready;
+  logic [31:0] rel_data;
+  logic sq_valid;
+  logic sq_ready;
+  logic [39:0] sq_data;
+  logic sq_rsp_valid;
+  logic [15:0] sq_rsp_data;
+  logic cmpl_valid;
+  logic cmpl_ready;
+  logic [8:0] cmpl_data;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic reg_req;
+  logic reg_write;
+  logic [5:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode;
+  logic scan_en;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  ksb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .quad_valid(quad_valid),
+    .quad_ready(quad_ready),
+    .quad_data(quad_data),
+    .quad_slot_valid(quad_slot_valid),
+    .quad_slot(quad_slot),
+    .kill_valid(kill_valid),
+    .kill_ready(kill_ready),
+    .kill_data(kill_data),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_data(rel_data),
+    .sq_valid(sq_valid),
+    .sq_ready(sq_ready),
+    .sq_data(sq_data),
+    .sq_rsp_valid(sq_rsp_valid),
+    .sq_rsp_data(sq_rsp_data),
+    .cmpl_valid(cmpl_valid),
+    .cmpl_ready(cmpl_ready),
+    .cmpl_data(cmpl_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "peak_workload";
+  int seed = 1;
+  real period_ns = 1.111;
+  real reg_period_ns = 10.0;
+  real reg_phase_ns = 3.3;
+  int run_limit = MAX_CYCLES;
+
+  ksb_ref_model model;
+  int cycle;
+  int reg_cycle;
+
+  // Clocks
+  initial begin
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns - period_ns / 2.0) clk = 0;
+    end
+  end
+
+  initial begin
+    reg_clk = 0;
+    #(reg_phase_ns);
+    forever begin
+      #(reg_period_ns / 2.0) reg_clk = 1;
+      #(reg_period_ns / 2.0) reg_clk = 0;
+    end
+  end
+
+  // Link queues and settings
+  link_item_t intake_queue[$];
+  link_item_t kill_queue[$];
+  link_item_t complete_queue[$];
+  link_item_t squash_queue[$];
+  int quad_percent = 100;
+  int kill_percent = 100;
+  int complete_percent = 100;
+  int squash_percent = 100;
+  int release_percent = 100;
+  int release_force = -1;
+  int squash_random_percent = 0;
+  bit idle_noise;
+  bit keep_intake_in_reset;
+
+  // Stream state
+  int stream_kind = STREAM_NONE;
+  int stream_left;
+  int stream_count;
+  int stream_positions[$];
+  int stream_max_delay = 20;
+  int stream_opaque_percent = 60;
+  int stream_zero_cover_percent = 5;
+  int stream_next_due;
+
+  // Core state from the ports
+  int core_state = CORE_UNKNOWN;
+  int reset_fall_cycle;
+  int reset_rise_cycle;
+  int ready_cycle;
+  int intake_ready_cycle;
+  bit release_pending;
+  bit [31:0] release_held;
+  int release_offer;
+  int progress_cycle;
+  int watchdog_limit = 3000;
+  bit watchdog_hold;
+  int squash_accepts[$];
+  int squash_responses[$];
+  int transfers_total;
+  int intake_refused;
+
+  // Register agent state
+  bit reg_busy;
+  bit reg_lock;
+  bit reg_reset_hit;
+  bit core_reset_hit;
+  bit reg_state_known;
+  bit reg_ack_previous;
+  bit reg_req_previous;
+  bit [31:0] reg_rdata_previous;
+  int reg_timeouts;
+  int reg_reset_cycles;
+
+  function automatic void finish_run();
+    if (model.errors == 0 && reg_timeouts == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches", model.errors + reg_timeouts);
+      $error("bench failed");
+    end
+    $finish;
+  endfunction
+
+  function automatic void abort_run(string message);
+    model.fail(message);
+    $display("run %s stopped at cycle %0d", test_name, cycle);
+    finish_run();
+  endfunction
+
+  // Queue helpers
+  function automatic void insert_by_due(ref link_item_t queue[$], input link_item_t item);
+    int at = queue.size();
+    while (at > 0 && queue[at - 1].due > item.due) at--;
+    queue.insert(at, item);
+  endfunction
+
+  function automatic bit [95:0] quad_word(int id);
+    ksb_quad q = model.quads[id];
+    bit [95:0] data;
+    data = {$urandom, $urandom, $urandom};
+    data[11:0] = q.qx;
+    data[23:12] = q.qy;
+    data[27:24] = q.coverage;
+    data[43:28] = q.warp;
+    return data;
+  endfunction
+
+  function automatic int add_quad(int qx, int qy, bit [3:0] coverage, bit [15:0] warp, int due = 0);
+    link_item_t item;
+    int id = model.new_quad(qx[11:0], qy[11:0], coverage, warp);
+    item.id = id;
+    item.due = due;
+    item.data = quad_word(id);
+    intake_queue.push_back(item);
+    return id;
+  endfunction
+
+  function automatic void plan_events(int id, int latez_delay, int complete_delay, bit [3:0] pass, bit opaque);
+    model.quads[id].latez_delay = latez_delay;
+    model.quads[id].complete_delay = complete_delay;
+    model.quads[id].plan_pass = pass;
+    model.quads[id].plan_opaque = opaque;
+  endfunction
+
+  function automatic void queue_latez(int id, bit [3:0] pass, bit opaque, int delay = 0);
+    link_item_t item;
+    item.id = id;
+    item.due = cycle + delay;
+    item.data = {$urandom, $urandom, $urandom};
+    item.data[8:0] = model.quads[id].slot;
+    item.data[12:9] = pass;
+    item.data[13] = opaque;
+    model.quads[id].latez_sent = 1;
+    insert_by_due(kill_queue, item);
+  endfunction
+
+  function automatic void queue_complete(int id, int delay = 0);
+    link_item_t item;
+    item.id = id;
+    item.due = cycle + delay;
+    item.data = {$urandom, $urandom, $urandom};
+    item.data[8:0] = model.quads[id].slot;
+    model.quads[id].complete_sent = 1;
+    insert_by_due(complete_queue, item);
+  endfunction
+
+  function automatic void queue_raw_latez(int slot, bit [3:0] pass, bit opaque);
+    link_item_t item;
+    item.id = NONE;
+    item.due = cycle;
+    item.data = {$urandom, $urandom, $urandom};
+    item.data[8:0] = slot;
+    item.data[12:9] = pass;
+    item.data[13] = opaque;
+    insert_by_due(kill_queue, item);
+  endfunction
+
+  function automatic void queue_raw_complete(int slot);
+    link_item_t item;
+    item.id = NONE;
+    item.due = cycle;
+    item.data = {$urandom, $urandom, $urandom};
+    item.data[8:0] = slot;
+    insert_by_due(complete_queue, item);
+  endfunction
+
+  function automatic void queue_query(bit [39:0] data);
+    link_item_t item;
+    item.id = NONE;
+    item.due = cycle;
+    item.data = {56'b0, data};
+    squash_queue.push_back(item);
+  endfunction
+
+  function automatic bit [9:0] lane(int id);
+    return {1'b1, model.quads[id].slot[8:0]};
+  endfunction
+
+  function automatic void flush_links();
+    intake_queue.delete();
+    kill_queue.delete();
+    complete_queue.delete();
+    squash_queue.delete();
+    stream_left = 0;
+    release_pending = 0;
+  endfunction
+
+  // Intake streams
+  function automatic void stream_next();
+    int id;
+    int position;
+    int qx;
+    int qy;
+    bit [3:0] coverage;
+    int k = stream_count++;
+    stream_left--;
+    case (stream_kind)
+      STREAM_PEAK: begin
+        int tile = (k / 64) % 24;
+        qx = (tile % 6) * 8 + k % 8;
+        qy = (tile / 6) * 8 + (k % 64) / 8;
+        id = add_quad(qx, qy, 4'hF, {k[15:2], k[1:0]});
+        plan_events(id, 1 + (k % 2) * 2, 3 - (k % 2) * 2, 4'hF, 1);
+      end
+      STREAM_MIXED: begin
+        stream_next_due = stream_next_due + 2 > cycle ? stream_next_due + 2 : cycle;
+        id = add_quad(stream_positions[0] & 'hfff, stream_positions[0] >> 12, 4'b0001 << (k % 4),
+                      k[15:0], stream_next_due);
+        plan_events(id, 2, 1, 4'hF, 0);
+      end
+      default: begin
+        position = stream_positions[$urandom % stream_positions.size()];
+        qx = position & 'hfff;
+        qy = position >> 12;
+        coverage = ($urandom % 100 < stream_zero_cover_percent) ? 4'h0 : 4'($urandom % 15 + 1);
+        id = add_quad(qx, qy, coverage, 16'($urandom));
+        if ($urandom % 2)
+          plan_events(id, $urandom % (stream_max_delay + 1), $urandom % (stream_max_delay + 1),
+                      4'($urandom), $urandom % 100 < stream_opaque_percent);
+        else
+          plan_events(id, $urandom % 3, $urandom % 3, 4'($urandom), $urandom % 100 < stream_opaque_percent);
+      end
+    endcase
+  endfunction
+
+  // Random squash query over quads that have not completed
+  function automatic void random_query();
+    bit [39:0] data = 40'($urandom) << 8 ^ 40'($urandom);
+    for (int l = 0; l < 4; l++) begin
+      data[10 * l + 9] = 0;
+      if ($urandom % 100 < 85)
+        for (int attempt = 0; attempt < 6; attempt++) begin
+          int slot = $urandom % SLOTS;
+          int owner = model.slot_owner[slot];
+          if (owner != NONE && model.quads[owner].completed == NONE && !model.quads[owner].complete_sent) begin
+            data[10 * l +: 10] = {1'b1, slot[8:0]};
+            break;
+          end
+        end
+    end
+    queue_query(data);
+  endfunction
+
+  // Output checks for the reset windows
+  function automatic bit any_ready();
+    return quad_ready === 1'b1 || kill_ready === 1'b1 || cmpl_ready === 1'b1 || sq_ready === 1'b1;
+  endfunction
+
+  function automatic bit any_core_output();
+    return quad_ready !== 1'b0 || kill_ready !== 1'b0 || cmpl_ready !== 1'b0 || sq_ready !== 1'b0 ||
+           quad_slot_valid !== 1'b0 || sq_rsp_valid !== 1'b0 || rel_valid !== 1'b0;
+  endfunction
+
+  function automatic void check_unknown();
+    if ($isunknown({quad_ready, kill_ready, cmpl_ready, sq_ready, quad_slot_valid, sq_rsp_valid, rel_valid}))
+      model.fail("control output unknown after reset");
+    if (quad_slot_valid === 1'b1 && $isunknown(quad_slot)) model.fail("quad_slot unknown while valid");
+    if (sq_rsp_valid === 1'b1 && $isunknown(sq_rsp_data)) model.fail("sq_rsp_data unknown while valid");
+    if (rel_valid === 1'b1 && $isunknown(rel_data)) model.fail("rel_data unknown while valid");
+  endfunction
+
+  // Resets from the ports
+  always @(negedge rst_n) begin
+    core_state = CORE_RESET;
+    reset_fall_cycle = cycle;
+    model.core_reset_fall(cycle);
+    if (reg_busy) core_reset_hit = 1;
+    if (!keep_intake_in_reset) flush_links();
+    release_pending = 0;
+    stream_left = keep_intake_in_reset ? stream_left : 0;
+  end
+
+  always @(posedge rst_n) begin
+    if (core_state == CORE_RESET) begin
+      core_state = CORE_SWEEP;
+      reset_rise_cycle = cycle;
+    end
+  end
+
+  // Core monitor, scoreboard calls and link drivers
+  always @(posedge clk) begin
+    bit quad_go;
+    bit kill_go;
+    bit complete_go;
+    bit squash_go;
+    bit release_go;
+    bit running;
+    bit busy;
+    int returned_id;
+    ksb_quad returned_quad;
+
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > run_limit) abort_run($sformatf("watchdog: run limit of %0d cycles", run_limit));
+
+    quad_go = quad_valid === 1'b1 && quad_ready === 1'b1;
+    kill_go = kill_valid === 1'b1 && kill_ready === 1'b1;
+    complete_go = cmpl_valid === 1'b1 && cmpl_ready === 1'b1;
+    squash_go = sq_valid === 1'b1 && sq_ready === 1'b1;
+    release_go = rel_valid === 1'b1 && rel_ready === 1'b1;
+
+    // Reset windows
+    if (core_state == CORE_RESET && cycle - reset_fall_cycle > 4 && any_core_output())
+      model.fail("core ready or valid high more than 4 cycles into rst_n");
+    if (core_state == CORE_SWEEP) begin
+      if (any_ready()) begin
+        if (cycle - reset_rise_cycle < 128)
+          model.fail($sformatf("ready high %0d cycles after rst_n rose, before the 128-cycle sweep",
+                               cycle - reset_rise_cycle));
+        core_state = CORE_RUN;
+        ready_cycle = cycle;
+        intake_ready_cycle = NONE;
+        model.core_ready(cycle);
+      end else if (quad_slot_valid !== 1'b0 || sq_rsp_valid !== 1'b0 || rel_valid !== 1'b0) begin
+        model.fail("valid output during the clearing sweep");
+      end
+    end
+    running = core_state == CORE_RUN;
+    if (running && intake_ready_cycle == NONE && quad_ready === 1'b1) intake_ready_cycle = cycle;
+    if (core_state != CORE_UNKNOWN && (core_state != CORE_RESET || cycle - reset_fall_cycle > 4))
+      check_unknown();
+
+    // Transfers into the block
+    if (quad_go) begin
+      if (running) model.on_accept(intake_queue[0].id, cycle);
+      void'(intake_queue.pop_front());
+    end
+    if (kill_go) begin
+      if (running) model.on_latez(kill_queue[0].data[31:0], cycle);
+      void'(kill_queue.pop_front());
+    end
+    if (complete_go) begin
+      if (running) model.on_complete(complete_queue[0].data[8:0], cycle);
+      void'(complete_queue.pop_front());
+    end
+    if (squash_go) begin
+      if (running) begin
+        model.on_query(squash_queue[0].data[39:0], cycle);
+        squash_accepts.push_back(cycle);
+      end
+      void'(squash_queue.pop_front());
+    end
+
+    // Releases
+    if (running) begin
+      if (release_pending && rel_valid !== 1'b1)
+        model.fail("rel_valid dropped before its transfer");
+      if (rel_valid === 1'b1) begin
+        if (!release_pending) begin
+          release_offer = cycle;
+          release_held = rel_data;
+          progress_cycle = cycle;
+        end else if (rel_data !== release_held) begin
+          model.fail($sformatf("rel_data changed from %h to %h before its transfer", release_held, rel_data));
+          release_held = rel_data;
+        end
+        release_pending = !release_go;
+        model.offer_slot = release_go ? NONE : rel_data[8:0];
+        model.offer_cycle = release_offer;
+        if (release_go) model.on_release(rel_data, release_offer, cycle);
+      end else begin
+        release_pending = 0;
+        model.offer_slot = NONE;
+      end
+
+      // Slot returns and squash responses
+      if (quad_slot_valid === 1'b1) begin
+        returned_id = model.pending_return.size() ? model.pending_return[0] : NONE;
+        model.on_return(quad_slot, cycle);
+        progress_cycle = cycle;
+        if (returned_id != NONE) begin
+          returned_quad = model.quads[returned_id];
+          if (returned_quad.latez_delay != NONE)
+            queue_latez(returned_id, returned_quad.plan_pass, returned_quad.plan_opaque, returned_quad.latez_delay);
+          if (returned_quad.complete_delay != NONE)
+            queue_complete(returned_id, returned_quad.complete_delay);
+        end
+      end
+      if (sq_rsp_valid === 1'b1) begin
+        model.on_response(sq_rsp_data, cycle);
+        squash_responses.push_back(cycle);
+        progress_cycle = cycle;
+      end
+    end
+
+    if (quad_valid === 1'b1 && quad_ready !== 1'b1) intake_refused++;
+    if (quad_go || kill_go || complete_go || squash_go || release_go) begin
+      progress_cycle = cycle;
+      transfers_total++;
+    end
+    model.tick(cycle, quad_go || kill_go || complete_go || squash_go || release_go,
+               running && model.pending_return.size() != 0 && model.intake_may_stall());
+
+    // Watchdog
+    busy = intake_queue.size() || kill_queue.size() || complete_queue.size() || squash_queue.size() ||
+           model.pending_return.size() || model.queries.size() || release_pending;
+    if (running && busy && !watchdog_hold && cycle - progress_cycle > watchdog_limit)
+      abort_run($sformatf("watchdog: no transfer for %0d cycles with work outstanding (intake %0d, late-z %0d, completions %0d, queries %0d, slots owed %0d)",
+                          watchdog_limit, intake_queue.size(), kill_queue.size(), complete_queue.size(),
+                          squash_queue.size(), model.pending_return.size()));
+    if (model.errors >= model.error_limit) abort_run("too many mismatches");
+
+    // Streams
+    while (stream_left > 0 && intake_queue.size() < 6) stream_next();
+    if (running && squash_random_percent > 0 && squash_queue.size() == 0 && $urandom % 100 < squash_random_percent)
+      random_query();
+
+    // Drivers
+    if (!(quad_valid === 1'b1 && !quad_go)) begin
+      if (intake_queue.size() && intake_queue[0].due <= cycle && $urandom % 100 < quad_percent) begin
+        quad_valid <= 1;
+        quad_data <= intake_queue[0].data;
+      end else begin
+        quad_valid <= 0;
+        if (idle_noise) quad_data <= {$urandom, $urandom, $urandom};
+      end
+    end
+    if (!(kill_valid === 1'b1 && !kill_go)) begin
+      if (kill_queue.size() && kill_queue[0].due <= cycle && $urandom % 100 < kill_percent) begin
+        kill_valid <= 1;
+        kill_data <= kill_queue[0].data[31:0];
+      end else begin
+        kill_valid <= 0;
+        if (idle_noise) kill_data <= $urandom;
+      end
+    end
+    if (!(cmpl_valid === 1'b1 && !complete_go)) begin
+      if (complete_queue.size() && complete_queue[0].due <= cycle && $urandom % 100 < complete_percent) begin
+        cmpl_valid <= 1;
+        cmpl_data <= complete_queue[0].data[8:0];
+      end else begin
+        cmpl_valid <= 0;
+        if (idle_noise) cmpl_data <= 9'($urandom);
+      end
+    end
+    if (!(sq_valid === 1'b1 && !squash_go)) begin
+      if (squash_queue.size() && squash_queue[0].due <= cycle && $urandom % 100 < squash_percent) begin
+        sq_valid <= 1;
+        sq_data <= squash_queue[0].data[39:0];
+      end else begin
+        sq_valid <= 0;
+        if (idle_noise) sq_data <= {$urandom, $urandom};
+      end
+    end
+    if (release_force >= 0) rel_ready <= release_force[0];
+    else rel_ready <= $urandom % 100 < release_percent;
+  end
+
+  // Register port monitor
+  always @(negedge reg_rst_n) begin
+    if (reg_busy) reg_reset_hit = 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    if (reg_rst_n === 1'b0) begin
+      reg_state_known = 1;
+      reg_reset_cycles++;
+      if (reg_ack !== 1'b0)
+        model.fail($sformatf("reg_ack high in cycle %0d of reg_clk with reg_rst_n low", reg_reset_cycles));
+      reg_ack_previous = 0;
+    end else if (reg_state_known) begin
+      reg_reset_cycles = 0;
+      if ($isunknown(reg_ack)) model.fail("reg_ack unknown after reset");
+      if (reg_ack === 1'b1 && !reg_ack_previous && reg_req !== 1'b1)
+        model.fail("reg_ack rose with no request");
+      if (reg_ack === 1'b0 && reg_ack_previous && reg_req_previous)
+        model.fail("reg_ack fell while the request was still high");
+      if (reg_ack === 1'b1 && reg_ack_previous && reg_rdata !== reg_rdata_previous)
+        model.fail("reg_rdata changed while reg_ack was high");
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata)) model.fail("reg_rdata unknown while reg_ack is high");
+      reg_ack_previous = reg_ack === 1'b1;
+    end
+    reg_req_previous = reg_req === 1'b1;
+    reg_rdata_previous = reg_rdata;
+  end
+
+  // One access on the register port; `done` is 0 when a register-port reset cut it
+  task automatic reg_access(input bit write, input int address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit done);
+    int request_cycle;
+    int waited;
+    bit overlap;
+    done = 0;
+    rdata = 0;
+    while (reg_lock) @(negedge reg_clk);
+    reg_lock = 1;
+    @(negedge reg_clk);
+    while (reg_rst_n !== 1'b1 || reg_ack !== 1'b0) @(negedge reg_clk);
+    reg_addr = address[5:0];
+    reg_write = write;
+    reg_wdata = wdata;
+    reg_req = 1;
+    reg_busy = 1;
+    reg_reset_hit = 0;
+    core_reset_hit = core_state != CORE_RUN;
+    request_cycle = cycle;
+    if (write && address == REG_CONTROL) model.control_write_started();
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_reset_hit) break;
+      if (reg_ack === 1'b1) break;
+      if (core_state == CORE_RUN) waited++;
+      if (waited > 300) begin
+        model.fail($sformatf("register access to %0d not answered in 300 cycles of reg_clk", address));
+        reg_timeouts++;
+        break;
+      end
+    end
+
+    if (reg_reset_hit) begin
+      if (write) model.on_write(address, wdata, request_cycle, FOREVER, 0);
+    end else if (reg_ack === 1'b1) begin
+      overlap = core_reset_hit;
+      rdata = reg_rdata;
+      if (overlap && core_state != CORE_RUN && request_cycle > reset_fall_cycle)
+        model.fail("register access made during a core reset answered before the sweep ended");
+      if (write) model.on_write(address, wdata, request_cycle, cycle, !overlap);
+      else model.check_read(address, rdata, request_cycle, cycle, overlap);
+      done = 1;
+    end
+
+    @(negedge reg_clk);
+    reg_req = 0;
+    reg_busy = 0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && reg_rst_n === 1'b1 && waited < 300) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited >= 300) begin
+      model.fail("reg_ack stayed high after the request fell");
+      reg_timeouts++;
+    end
+    reg_lock = 0;
+  endtask
+
+  task automatic reg_read(input int address, output bit [31:0] value);
+    bit done;
+    reg_access(0, address, 0, value, done);
+  endtask
+
+  task automatic reg_write_word(input int address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit done;
+    reg_access(1, address, value, unused, done);
+  endtask
+
+  task automatic reg_check(input int address);
+    bit [31:0] value;
+    reg_read(address, value);
+  endtask
+
+  task automatic read_all_registers();
+    for (int address = 0; address <= REG_PARK_COUNT; address++) reg_check(address);
+  endtask
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_returned(int id);
+    while (model.quads[id].returned == NONE) @(negedge clk);
+  endtask
+
+  task automatic wait_released(int id);
+    while (model.quads[id].retired == NONE) @(negedge clk);
+  endtask
+
+  task automatic wait_core_ready();
+    while (core_state != CORE_RUN) @(negedge clk);
+  endtask
+
+  task automatic wait_links_empty();
+    while (intake_queue.size() || kill_queue.size() || complete_queue.size() || squash_queue.size() ||
+           model.pending_return.size() || model.queries.size() || stream_left > 0)
+      @(negedge clk);
+  endtask
+
+  // No transfer on any link for `count` cycles
+  task automatic wait_quiet(int count);
+    wait_links_empty();
+    while (cycle - model.last_transfer < count) @(negedge clk);
+  endtask
+
+  // Give every quad its missing events and wait until nothing is left to release
+  task automatic drain(bit audit = 1);
+    int settled = 0;
+    release_force = 1;
+    while (settled < 24) begin
+      wait_cycles(8);
+      for (int id = model.first_id; id < model.quads.size(); id++) begin
+        ksb_quad q = model.quads[id];
+        if (q.returned == NONE || q.retired != NONE) continue;
+        if (!q.latez_sent && q.latez == NONE) queue_latez(id, q.coverage, $urandom % 2);
+        if (!q.complete_sent && q.completed == NONE) queue_complete(id, $urandom % 4);
+      end
+      if (intake_queue.size() || kill_queue.size() || complete_queue.size() || squash_queue.size() ||
+          model.pending_return.size() || model.queries.size() || stream_left > 0 || release_pending ||
+          model.must_release(cycle) != 0)
+        settled = 0;
+      else
+        settled += 8;
+    end
+    if (audit) model.audit(cycle);
+  endtask
+
+  // Core reset for `length` cycles of clk, with the readies waited for
+  task automatic core_reset(int length, bit wait_ready = 1);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(length);
+    rst_n = 1;
+    if (wait_ready) wait_core_ready();
+  endtask
+
+  task automatic reg_reset(int length);
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1;
+  endtask
+
+  // Power-up: both resets from an unknown state
+  task automatic power_up();
+    rst_n = 1;
+    reg_rst_n = 1;
+    #(2.0 * period_ns);
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (6) @(negedge reg_clk);
+    @(negedge clk);
+    rst_n = 1;
+    reg_rst_n = 1;
+    wait_core_ready();
+  endtask
+
+  function automatic int position_of(int qx, int qy);
+    return (qy << 12) | qx;
+  endfunction
+
+  function automatic int per_kcycle(int count, int cycles);
+    if (cycles <= 0) return 0;
+    return (1000 * count + cycles / 2) / cycles;
+  endfunction
+
+  // Scenario helpers
+  int next_position;
+
+  function automatic int fresh_position();
+    int k = next_position++;
+    int tile = (k / 64) % 8;
+    return position_of((tile % 4) * 8 + k % 8, (tile / 4) * 8 + (k % 64) / 8);
+  endfunction
+
+  function automatic int add_quad_at(int position, bit [3:0] coverage);
+    return add_quad(position & 'hfff, position >> 12, coverage, 16'($urandom));
+  endfunction
+
+  task automatic wait_returned_within(int id, int limit);
+    int start = cycle;
+    while (model.quads[id].returned == NONE) begin
+      @(negedge clk);
+      if (cycle - start > limit) abort_run($sformatf("watchdog: %s not returned in %0d cycles", model.describe(id), limit));
+    end
+  endtask
+
+  task automatic wait_released_within(int id, int limit);
+    int start = cycle;
+    while (model.quads[id].retired == NONE) begin
+      @(negedge clk);
+      if (cycle - start > limit) abort_run($sformatf("watchdog: %s not released in %0d cycles", model.describe(id), limit));
+    end
+  endtask
+
+  task automatic expect_field(int address, int low_bit, int width, int expected, string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (((value >> low_bit) & ((1 << width) - 1)) != expected)
+      model.fail($sformatf("%s reads %0d, expected %0d", name, (value >> low_bit) & ((1 << width) - 1), expected));
+  endtask
+
+  // Four blockers in one tile with `count` waiting quads behind them
+  task automatic fill_reorder_buffer(int tile_qx, int tile_qy, int count, output int blockers[4]);
+    int left = count;
+    int last;
+    for (int b = 0; b < 4; b++) begin
+      int position = position_of(tile_qx + b, tile_qy);
+      int followers = left > 14 ? 14 : left;
+      left -= followers;
+      blockers[b] = add_quad_at(position, 4'hF);
+      plan_events(blockers[b], 0, NONE, 4'hF, 0);
+      for (int f = 0; f < followers; f++) begin
+        last = add_quad_at(position, 4'hF);
+        plan_events(last, $urandom % 3, $urandom % 3, 4'hF, 0);
+      end
+    end
+    wait_returned_within(last, 2000);
+    wait_cycles(60);
+  endtask
+
+  task automatic release_blockers(int blockers[4]);
+    for (int b = 0; b < 4; b++) queue_complete(blockers[b], b);
+    for (int b = 0; b < 4; b++) wait_released_within(blockers[b], 2000);
+  endtask
+
+  // Sustained intake and retire over all banks
+  task automatic test_peak_workload();
+    int first = model.quads.size();
+    int start;
+    int stop;
+    int accepted = 0;
+    int released = 0;
+    int refused_at_start;
+    release_force = 1;
+    stream_kind = STREAM_PEAK;
+    stream_count = 0;
+    stream_left = 9000;
+    wait_cycles(400);
+    start = cycle;
+    refused_at_start = intake_refused;
+    fork
+      wait_cycles(8000);
+      repeat (3) begin
+        wait_cycles(1500);
+        reg_check(REG_QUAD_COUNT);
+        reg_check(REG_RELEASE_COUNT);
+        reg_check(REG_STATUS);
+      end
+    join
+    stop = start + 8000;
+    $display("peak window: quad_ready low in %0d of %0d cycles with a quad offered",
+             intake_refused - refused_at_start, stop - start);
+    drain();
+    for (int id = first; id < model.quads.size(); id++) begin
+      ksb_quad q = model.quads[id];
+      if (q.accepted >= start && q.accepted < stop) accepted++;
+      if (q.released && q.retired >= start && q.retired < stop) released++;
+    end
+    $display("FIGURE intake_per_kcycle %0d", per_kcycle(accepted, stop - start));
+    $display("FIGURE retire_per_kcycle %0d", per_kcycle(released, stop - start));
+    $display("FIGURE steady_start_ns %0d", $rtoi(start * period_ns));
+    $display("FIGURE steady_end_ns %0d", $rtoi(stop * period_ns));
+  endtask
+
+  // Squash queries over warps of 2x2, 1x4 and 4x1 quads
+  task automatic test_squash_rate();
+    int warp_quads[96][4];
+    int occluders[96];
+    int first_accept;
+    int count = 600;
+    int offsets[3][4][2] = '{'{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 1}},
+                             '{'{0, 0}, '{1, 0}, '{2, 0}, '{3, 0}},
+                             '{'{0, 0}, '{0, 1}, '{0, 2}, '{0, 3}}};
+    release_force = 1;
+    for (int w = 0; w < 96; w++) begin
+      int shape = w % 3;
+      int i = w / 3;
+      int j = i % 16;
+      int tile_qx = (shape * 2 + i / 16) * 8;
+      int base_x;
+      int base_y;
+      case (shape)
+        0: begin base_x = 2 * (j % 4); base_y = 2 * (j / 4); end
+        1: begin base_x = 4 * (j % 2); base_y = j / 2; end
+        default: begin base_x = j % 8; base_y = 4 * (j / 8); end
+      endcase
+      for (int place = 0; place < 4; place++)
+        warp_quads[w][place] = add_quad(tile_qx + base_x + offsets[shape][place][0],
+                                        8 + base_y + offsets[shape][place][1],
+                                        4'($urandom % 15 + 1), {14'(w), 2'(place)});
+    end
+    for (int w = 0; w < 96; w++) begin
+      ksb_quad q = model.quads[warp_quads[w][$urandom % 4]];
+      occluders[w] = add_quad(q.qx, q.qy, 4'($urandom % 15 + 1), {14'(200 + w), 2'(w % 4)});
+    end
+    wait_returned_within(occluders[95], 4000);
+    for (int w = 0; w < 96; w++) begin
+      queue_latez(occluders[w], 4'($urandom), 1);
+      if (w % 3 == 0) queue_latez(warp_quads[w][w % 4], 4'($urandom), 0);
+    end
+    wait_quiet(40);
+
+    first_accept = squash_accepts.size();
+    for (int n = 0; n < count; n++) begin
+      int w = (n * 7) % 96;
+      bit [39:0] data = 0;
+      for (int l = 0; l < 4; l++) data[10 * l +: 10] = lane(warp_quads[w][(l + n) % 4]);
+      if (n % 5 == 4) data[10 * (n % 4) + 9] = 0;
+      queue_query(data);
+    end
+    wait_links_empty();
+    $display("FIGURE squash_per_kcycle %0d",
+             per_kcycle(count - 1, squash_accepts[first_accept + count - 1] - squash_accepts[first_accept]));
+
+    squash_random_percent = 30;
+    drain();
+    squash_random_percent = 0;
+  endtask
+
+  function automatic int span_of(int ids[$], bit releases);
+    int low = FOREVER;
+    int high = 0;
+    foreach (ids[i]) begin
+      int at = releases ? model.quads[ids[i]].retired : model.quads[ids[i]].returned;
+      if (at < low) low = at;
+      if (at > high) high = at;
+    end
+    return high - low;
+  endfunction
+
+  // Back-to-back updates of one scoreboard word
+  task automatic test_same_word();
+    int position = position_of(3, 2);
+    int ids[$];
+    int rate;
+    int lowest = FOREVER;
+    int first;
+    int start;
+    int stop;
+    int updates = 0;
+    release_force = 1;
+
+    // Intake, then late-z first and retires
+    for (int i = 0; i < 60; i++) ids.push_back(add_quad_at(position, 4'b0001 << (i % 4)));
+    wait_returned_within(ids[59], 2000);
+    rate = per_kcycle(59, span_of(ids, 0));
+    $display("same word intake: %0d per kcycle, first accepted in cycle %0d, last in %0d", rate,
+             model.quads[ids[0]].accepted, model.quads[ids[59]].accepted);
+    if (rate < lowest) lowest = rate;
+    foreach (ids[i]) queue_latez(ids[i], 4'hF, 0);
+    wait_quiet(20);
+    foreach (ids[i]) queue_complete(ids[i]);
+    wait_released_within(ids[59], 2000);
+    rate = per_kcycle(59, span_of(ids, 1));
+    $display("same word retire: %0d per kcycle", rate);
+    if (rate < lowest) lowest = rate;
+
+    // Intake, then completions first and kill-and-retire
+    ids.delete();
+    for (int i = 0; i < 60; i++) ids.push_back(add_quad_at(position, 4'b0001 << (i % 4)));
+    wait_returned_within(ids[59], 2000);
+    rate = per_kcycle(59, span_of(ids, 0));
+    if (rate < lowest) lowest = rate;
+    foreach (ids[i]) queue_complete(ids[i]);
+    wait_quiet(20);
+    foreach (ids[i]) queue_latez(ids[i], 4'hF, 0);
+    wait_released_within(ids[59], 2000);
+    rate = per_kcycle(59, span_of(ids, 1));
+    $display("same word kill and retire: %0d per kcycle", rate);
+    if (rate < lowest) lowest = rate;
+
+    // Intake and retire interleaved
+    first = model.quads.size();
+    stream_positions.delete();
+    stream_positions.push_back(position);
+    stream_kind = STREAM_MIXED;
+    stream_count = 0;
+    stream_next_due = cycle;
+    stream_left = 500;
+    wait_cycles(150);
+    start = cycle;
+    wait_cycles(600);
+    stop = cycle;
+    for (int id = first; id < model.quads.size(); id++) begin
+      ksb_quad q = model.quads[id];
+      if (q.accepted >= start && q.accepted < stop) updates++;
+      if (q.released && q.retired >= start && q.retired < stop) updates++;
+    end
+    rate = per_kcycle(updates, stop - start);
+    $display("same word intake and retire: %0d per kcycle", rate);
+    if (rate < lowest) lowest = rate;
+    drain();
+    $display("FIGURE same_word_per_kcycle %0d", lowest);
+  endtask
+
+  // Release latency in every way a quad reaches head
+  task automatic test_release_latency();
+    int blockers[4];
+    int id;
+    int other;
+    int younger;
+    int blocker;
+    int followers[$];
+    int position;
+    release_force = 1;
+
+    // Both events, either order, gap 0 to 8
+    for (int order = 0; order < 2; order++)
+      for (int gap = 0; gap <= 8; gap++) begin
+        id = add_quad_at(fresh_position(), 4'($urandom % 15 + 1));
+        model.quads[id].measure = MEASURE_BOUND;
+        wait_returned_within(id, 500);
+        wait_cycles(12);
+        if (order == 0) begin
+          queue_latez(id, 4'hF, $urandom % 2);
+          wait_cycles(gap);
+          queue_complete(id);
+        end else begin
+          queue_complete(id);
+          wait_cycles(gap);
+          queue_latez(id, 4'hF, $urandom % 2);
+        end
+        wait_released_within(id, 500);
+        wait_cycles(4);
+      end
+
+    // Late-z second at head, then a younger quad at the same pixels keeps its writes
+    for (int same_cycle = 0; same_cycle < 2; same_cycle++) begin
+      position = fresh_position();
+      id = add_quad_at(position, 4'hF);
+      younger = add_quad_at(position, 4'hF);
+      model.quads[id].measure = MEASURE_BOUND;
+      model.quads[younger].measure = MEASURE_BOUND;
+      wait_returned_within(younger, 500);
+      queue_complete(id);
+      if (!same_cycle) wait_cycles(6);
+      queue_latez(id, 4'hF, 1);
+      wait_released_within(id, 500);
+      wait_cycles(6);
+      queue_latez(younger, 4'hF, 1);
+      queue_complete(younger);
+      wait_released_within(younger, 500);
+    end
+
+    // Woken from the reorder buffer
+    position = fresh_position();
+    blocker = add_quad_at(position, 4'b0001);
+    id = add_quad_at(position, 4'b0001);
+    wait_returned_within(id, 500);
+    queue_latez(blocker, 4'hF, 0);
+    queue_latez(id, 4'hF, 0);
+    queue_complete(id);
+    wait_cycles(20);
+    model.quads[id].measure = MEASURE_BOUND;
+    queue_complete(blocker);
+    wait_released_within(id, 500);
+
+    position = fresh_position();
+    blocker = add_quad_at(position, 4'hF);
+    followers.delete();
+    for (int p = 0; p < 4; p++) followers.push_back(add_quad_at(position, 4'b0001 << p));
+    wait_returned_within(followers[3], 500);
+    queue_latez(blocker, 4'hF, 0);
+    foreach (followers[i]) begin
+      queue_latez(followers[i], 4'hF, 0);
+      queue_complete(followers[i], i);
+      model.quads[followers[i]].measure = MEASURE_BOUND;
+    end
+    wait_cycles(20);
+    queue_complete(blocker);
+    foreach (followers[i]) wait_released_within(followers[i], 500);
+
+    position = fresh_position();
+    blocker = add_quad_at(position, 4'b0001);
+    other = add_quad_at(position, 4'b0010);
+    id = add_quad_at(position, 4'b0011);
+    wait_returned_within(id, 500);
+    queue_latez(blocker, 4'hF, 0);
+    queue_latez(other, 4'hF, 0);
+    queue_latez(id, 4'hF, 0);
+    queue_complete(id);
+    model.quads[id].measure = MEASURE_BOUND;
+    wait_cycles(20);
+    queue_complete(blocker);
+    wait_cycles(20);
+    queue_complete(other);
+    wait_released_within(id, 500);
+
+    // Completions in reverse ticket order at one word
+    for (int full = 0; full < 2; full++) begin
+      position = fresh_position();
+      followers.delete();
+      for (int i = 0; i < 15; i++) followers.push_back(add_quad_at(position, full ? 4'hF : 4'b0001));
+      wait_returned_within(followers[14], 500);
+      foreach (followers[i]) begin
+        queue_latez(followers[i], 4'hF, 0);
+        model.quads[followers[i]].measure = MEASURE_BOUND;
+      end
+      wait_quiet(10);
+      for (int i = 14; i >= 1; i--) queue_complete(followers[i], 14 - i);
+      wait_cycles(40);
+      queue_complete(followers[0]);
+      wait_released_within(followers[14], 1000);
+    end
+    drain(0);
+
+    // 47 quads waiting, so at most one free entry can cache a record
+    fill_reorder_buffer(32, 0, 47, blockers);
+    id = add_quad_at(fresh_position(), 4'hF);
+    other = add_quad_at(fresh_position(), 4'hF);
+    wait_returned_within(other, 500);
+    model.quads[id].measure = MEASURE_BOUND;
+    model.quads[other].measure = MEASURE_BOUND;
+    queue_latez(id, 4'hF, 0);
+    queue_latez(other, 4'hF, 0);
+    queue_complete(id, 4);
+    queue_complete(other, 8);
+    wait_released_within(id, 500);
+    wait_released_within(other, 500);
+    release_blockers(blockers);
+    drain(0);
+
+    // A full buffer sends the next waiting quad to its word's field
+    fill_reorder_buffer(32, 0, 53, blockers);
+    position = fresh_position();
+    blocker = add_quad_at(position, 4'b0001);
+    id = add_quad_at(position, 4'b0001);
+    wait_returned_within(id, 500);
+    queue_latez(blocker, 4'hF, 0);
+    queue_latez(id, 4'hF, 0);
+    queue_complete(id);
+    wait_cycles(40);
+    release_blockers(blockers);
+    wait_quiet(40);
+    model.quads[id].measure = MEASURE_BOUND;
+    queue_complete(blocker);
+    wait_released_within(id, 1000);
+    drain(0);
+
+    // Beyond the buffer and the field: released while the buffer is still full
+    fill_reorder_buffer(32, 0, 53, blockers);
+    position = fresh_position();
+    blocker = add_quad_at(position, 4'hF);
+    followers.delete();
+    for (int i = 0; i < 5; i++) followers.push_back(add_quad_at(position, 4'b0001 << (i % 4)));
+    wait_returned_within(followers[4], 500);
+    queue_latez(blocker, 4'hF, 0);
+    foreach (followers[i]) begin
+      queue_latez(followers[i], 4'hF, 0);
+      queue_complete(followers[i], i);
+      model.quads[followers[i]].measure = MEASURE_PARKED;
+    end
+    wait_cycles(60);
+    queue_complete(blocker);
+    foreach (followers[i]) wait_released_within(followers[i], 5000);
+    release_blockers(blockers);
+    drain();
+
+    if (model.latency_count == 0 || model.parked_latency_count == 0)
+      model.fail("release latency run measured no release");
+    if (model.latency_skipped != 0)
+      model.fail($sformatf("%0d latency samples lost to silent retires", model.latency_skipped));
+    $display("release latency: %0d bounded samples, %0d parked samples", model.latency_count,
+             model.parked_latency_count);
+    $display("FIGURE release_latency_max %0d", model.latency_max);
+    $display("FIGURE parked_release_latency_max %0d", model.parked_latency_max);
+  endtask
+
+  // Full buffer, fields and the parked vector under load
+  task automatic test_parking();
+    int blockers[4];
+    int bank_blockers[5];
+    int parked[$];
+    int first_accept;
+    int first_response;
+    int count = 200;
+    int worst = 0;
+    int worst_latency = 0;
+    bit [31:0] value;
+    release_force = 1;
+    fill_reorder_buffer(32, 0, 53, blockers);
+
+    // A quad goes to its field while the quad ahead of it retires
+    for (int offset = -2; offset <= 3; offset++) begin
+      int position = fresh_position();
+      int ahead = add_quad_at(position, 4'b0001);
+      int behind = add_quad_at(position, 4'b0001);
+      wait_returned_within(behind, 500);
+      queue_latez(ahead, 4'hF, 0);
+      queue_latez(behind, 4'hF, 0);
+      wait_cycles(10);
+      model.quads[behind].measure = MEASURE_PARKED;
+      if (offset >= 0) begin
+        queue_complete(ahead);
+        queue_complete(behind, offset);
+      end else begin
+        queue_complete(behind);
+        queue_complete(ahead, -offset);
+      end
+      wait_released_within(behind, 5000);
+    end
+
+    // Many parked quads at bank 1 while squash queries need that bank
+    for (int k = 0; k < 5; k++) begin
+      int position = position_of(8 * (k + 1) + 1, 16);
+      bank_blockers[k] = add_quad_at(position, 4'b0001);
+      plan_events(bank_blockers[k], 0, NONE, 4'hF, 0);
+      for (int f = 0; f < 4; f++) begin
+        int id = add_quad_at(position, 4'b0001);
+        plan_events(id, 0, 1, 4'hF, 0);
+        model.quads[id].measure = MEASURE_PARKED;
+        parked.push_back(id);
+      end
+    end
+    wait_returned_within(parked[19], 1000);
+    wait_cycles(80);
+    reg_read(REG_PARK_COUNT, value);
+    if (value == 0) model.fail("PARK_COUNT is 0 with quads waiting beyond the buffer and the fields");
+
+    first_accept = squash_accepts.size();
+    first_response = squash_responses.size();
+    for (int n = 0; n < count; n++) begin
+      bit [39:0] data = 0;
+      data[9:0] = lane(bank_blockers[n % 5]);
+      for (int l = 1; l < 4; l++) data[10 * l +: 10] = lane(blockers[(n + l) % 4]);
+      queue_query(data);
+    end
+    wait_links_empty();
+    for (int n = 0; n < count; n++) begin
+      int latency = squash_responses[first_response + n] - squash_accepts[first_accept + n];
+      if (latency > worst) worst = latency;
+    end
+    if (worst > 100) model.fail($sformatf("squash response took %0d cycles while parked quads were retested", worst));
+    $display("squash while sweeping: worst response %0d cycles", worst);
+    $display("FIGURE squash_sweep_per_kcycle %0d",
+             per_kcycle(count - 1, squash_accepts[first_accept + count - 1] - squash_accepts[first_accept]));
+
+    // Drain the buffer, then the parked quads
+    release_blockers(blockers);
+    wait_quiet(20);
+    for (int k = 0; k < 5; k++) queue_complete(bank_blockers[k], k);
+    foreach (parked[i]) wait_released_within(parked[i], 10000);
+    foreach (parked[i])
+      if (model.quads[parked[i]].latency > worst_latency) worst_latency = model.quads[parked[i]].latency;
+    $display("parked quads released, worst latency %0d cycles", worst_latency);
+    drain();
+  endtask
+
+  // A pixel at 15 pending quads with younger quads at its word and bank
+  task automatic test_pixel_limit();
+    int position = position_of(0, 0);
+    int pending[$];
+    int stalled;
+    int beside;
+    int others[3];
+    bit [31:0] value;
+    release_force = 1;
+    for (int i = 0; i < 15; i++) pending.push_back(add_quad_at(position, 4'b0001));
+    stalled = add_quad_at(position, 4'b0011);
+    beside = add_quad_at(position, 4'b0010);
+    others[0] = add_quad(6, 1, 4'hF, 16'($urandom));
+    others[1] = add_quad(8, 0, 4'hF, 16'($urandom));
+    others[2] = add_quad(1, 0, 4'hF, 16'($urandom));
+    plan_events(stalled, 0, 1, 4'hF, 1);
+    plan_events(beside, 1, 0, 4'hF, 1);
+    foreach (others[i]) plan_events(others[i], 0, 2, 4'hF, 1);
+    watchdog_hold = 1;
+    wait_returned_within(pending[14], 500);
+    wait_cycles(200);
+    reg_read(REG_STALL_COUNT, value);
+    if (value == 0) model.fail("STALL_COUNT is 0 while a quad waits at a pixel with 15 pending");
+    if (model.quads[stalled].returned != NONE) model.fail("quad at a pixel with 15 pending got its slot");
+    watchdog_hold = 0;
+    queue_latez(pending[0], 4'b0001, 0);
+    queue_complete(pending[0]);
+    wait_returned_within(others[2], 1000);
+    pending.shuffle();
+    foreach (pending[i]) begin
+      if (pending[i] == model.quads[pending[i]].id && model.quads[pending[i]].latez_sent) continue;
+      queue_latez(pending[i], 4'($urandom), $urandom % 2, $urandom % 20);
+      queue_complete(pending[i], $urandom % 20);
+    end
+    drain(0);
+
+    // Ticket wrap and stalls at one bank under backpressure
+    stream_positions.delete();
+    stream_positions.push_back(position_of(0, 0));
+    stream_positions.push_back(position_of(0, 0));
+    stream_positions.push_back(position_of(6, 1));
+    stream_positions.push_back(position_of(8, 0));
+    stream_positions.push_back(position_of(14, 1));
+    stream_kind = STREAM_WORD;
+    stream_max_delay = 30;
+    stream_opaque_percent = 50;
+    quad_percent = 80;
+    kill_percent = 80;
+    complete_percent = 80;
+    release_force = -1;
+    release_percent = 70;
+    squash_random_percent = 10;
+    stream_left = 600;
+    wait_links_empty();
+    squash_random_percent = 0;
+    quad_percent = 100;
+    kill_percent = 100;
+    complete_percent = 100;
+    drain();
+  endtask
+
+  // All 512 slots, slot groups and tile thrash
+  task automatic test_capacity();
+    int ids[$];
+    int extra;
+    int freed;
+    int blockers[16];
+    int late[$];
+    bit [31:0] value;
+    release_force = 1;
+    watchdog_hold = 1;
+    for (int k = 0; k < 512; k++) begin
+      int tile = k / 32;
+      ids.push_back(add_quad(8 * (tile % 8) + k % 8, 8 * (tile / 8) + (k % 32) / 8,
+                             4'($urandom % 15 + 1), {14'(k), 2'b00}));
+    end
+    extra = add_quad(1, 1, 4'hF, 16'h0000);
+    wait_returned_within(ids[511], 4000);
+    wait_cycles(200);
+    if (model.quads[extra].accepted != NONE) model.fail("quad accepted with all 512 slots in flight");
+    reg_check(REG_STATUS);
+    expect_field(REG_STATUS, 1, 10, 512, "STATUS quads in flight");
+    expect_field(REG_STATUS, 17, 5, 16, "STATUS busy tiles");
+
+    // Free 32 slots of group 1
+    freed = 0;
+    foreach (ids[i])
+      if (freed < 32 && model.quads[ids[i]].slot % 4 == 1) begin
+        queue_latez(ids[i], 4'hF, 0);
+        queue_complete(ids[i]);
+        freed++;
+      end
+    wait_returned_within(extra, 2000);
+
+    // Free 10 slots of group 0: the next quads of group 0 must take them
+    freed = 0;
+    foreach (ids[i])
+      if (freed < 10 && model.quads[ids[i]].slot % 4 == 0) begin
+        queue_latez(ids[i], 4'hF, 0);
+        queue_complete(ids[i]);
+        freed++;
+        late.push_back(ids[i]);
+      end
+    foreach (late[i]) wait_released_within(late[i], 2000);
+    wait_cycles(40);
+    late.delete();
+    for (int k = 0; k < 4; k++) late.push_back(add_quad(2, 2, 4'hF, {14'(600 + k), 2'b00}));
+    wait_returned_within(late[3], 2000);
+    foreach (late[i])
+      if (model.quads[late[i]].slot % 4 != 0)
+        model.fail($sformatf("quad %0d of group 0 got slot %0d with group 0 slots free", late[i], model.quads[late[i]].slot));
+    watchdog_hold = 0;
+    drain(0);
+
+    // Tile thrash: 16 busy tiles, then a stream over 32 other tags
+    watchdog_hold = 1;
+    for (int t = 0; t < 16; t++) blockers[t] = add_quad(8 * (t % 8), 8 * (t / 8), 4'hF, 16'($urandom));
+    stream_positions.delete();
+    for (int t = 16; t < 48; t++) begin
+      stream_positions.push_back(position_of(8 * (t % 8) + 3, 8 * (t / 8) + 5));
+      stream_positions.push_back(position_of(8 * (t % 8) + 4, 8 * (t / 8) + 2));
+    end
+    stream_kind = STREAM_WORD;
+    stream_max_delay = 4;
+    stream_opaque_percent = 50;
+    stream_left = 200;
+    wait_cycles(200);
+    expect_field(REG_STATUS, 17, 5, 16, "STATUS busy tiles");
+    for (int t = 0; t < 16; t++) begin
+      queue_latez(blockers[t], 4'hF, 0);
+      queue_complete(blockers[t]);
+      wait_cycles(t == 0 ? 400 : 60);
+    end
+    watchdog_hold = 0;
+    wait_links_empty();
+    drain();
+  endtask
+
+  // Kill against retire order at one pixel
+  task automatic kill_order_cases();
+    for (int offset = -3; offset <= 3; offset++) begin
+      int position = fresh_position();
+      int older = add_quad_at(position, 4'hF);
+      int younger = add_quad_at(position, 4'hF);
+      wait_returned_within(younger, 500);
+      queue_latez(older, 4'hF, 0);
+      wait_cycles(10);
+      if (offset >= 0) begin
+        queue_latez(younger, 4'($urandom % 15 + 1), 1);
+        queue_complete(older, offset);
+      end else begin
+        queue_complete(older);
+        queue_latez(younger, 4'($urandom % 15 + 1), 1, -offset);
+      end
+      wait_cycles(20);
+      queue_complete(younger);
+      wait_released_within(younger, 500);
+    end
+    drain(0);
+  endtask
+
+  // Random traffic with backpressure on every link
+  task automatic test_random();
+    bit heavy = seed % 2 == 0;
+    int registers[6] = '{REG_QUAD_COUNT, REG_RETIRE_COUNT, REG_RELEASE_COUNT, REG_LATEZ_COUNT, REG_SQUASH_COUNT, REG_STATUS};
+    kill_order_cases();
+
+    stream_positions.delete();
+    for (int k = 0; k < (heavy ? 64 : 128); k++) stream_positions.push_back(position_of(k % 16, k / 16));
+    for (int k = 0; k < 24; k++) stream_positions.push_back(position_of(8 * ($urandom % 40) + $urandom % 8, 64 + $urandom % 64));
+    stream_kind = STREAM_RANDOM;
+    stream_max_delay = heavy ? 60 : 25;
+    stream_opaque_percent = heavy ? 80 : 60;
+    stream_zero_cover_percent = 5;
+    quad_percent = heavy ? 95 : 85;
+    kill_percent = 85;
+    complete_percent = 85;
+    squash_percent = 90;
+    release_force = -1;
+    release_percent = heavy ? 35 : 75;
+    squash_random_percent = 15;
+    idle_noise = 1;
+    stream_left = heavy ? 2000 : 2500;
+    fork
+      wait_links_empty();
+      repeat (12) begin
+        wait_cycles(200 + $urandom % 200);
+        reg_check(registers[$urandom % 6]);
+      end
+    join
+    squash_random_percent = 0;
+    quad_percent = 100;
+    kill_percent = 100;
+    complete_percent = 100;
+    squash_percent = 100;
+    drain();
+  endtask
+
+  // Messages that break no rule but name the wrong slot
+  task automatic test_errors();
+    int position = fresh_position();
+    int older;
+    int first;
+    int second;
+    int gone;
+    int free_slot;
+    bit [39:0] data;
+    bit [31:0] value;
+    release_force = 1;
+    older = add_quad_at(position, 4'hF);
+    first = add_quad_at(position, 4'hF);
+    second = add_quad_at(fresh_position(), 4'hF);
+    gone = add_quad_at(fresh_position(), 4'hF);
+    plan_events(gone, 0, 0, 4'hF, 0);
+    wait_returned_within(gone, 500);
+    wait_released_within(gone, 500);
+    queue_latez(older, 4'hF, 0);
+    queue_latez(first, 4'b0011, 0);
+    queue_complete(second);
+    wait_quiet(40);
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (model.slot_owner[s] == NONE && model.slot_freed[s] == NEVER) begin
+        free_slot = s;
+        break;
+      end
+    expect_field(REG_ERROR, 0, 32, 0, "ERROR");
+
+    // Late-z for a free slot, and for a retired one
+    queue_raw_latez(free_slot, 4'hF, 1);
+    wait_quiet(40);
+    expect_field(REG_ERROR, 0, 32, 1, "ERROR");
+    reg_write_word(REG_ERROR, 1);
+    expect_field(REG_ERROR, 0, 32, 0, "ERROR");
+    queue_raw_latez(model.quads[gone].slot, 4'hF, 1);
+    wait_quiet(40);
+    expect_field(REG_ERROR, 0, 32, 1, "ERROR");
+
+    // Second late-z, opaque over the older quad, must be ignored
+    queue_latez(first, 4'hF, 1);
+    wait_quiet(40);
+    expect_field(REG_ERROR, 0, 32, 3, "ERROR");
+
+    // Completion for a free slot and a second completion
+    queue_raw_complete(free_slot);
+    queue_complete(second);
+    wait_quiet(40);
+    expect_field(REG_ERROR, 0, 32, 'hF, "ERROR");
+
+    // Squash lanes: a live quad, a free slot, unused lanes with stray slot bits
+    data = {$urandom, $urandom};
+    data[9:0] = lane(first);
+    data[19:10] = {1'b1, 9'(free_slot)};
+    data[29] = 0;
+    data[39] = 0;
+    queue_query(data);
+    queue_query({$urandom, $urandom} & 40'h7F_DFF7_FDFF);
+    wait_quiet(40);
+    expect_field(REG_ERROR, 0, 32, 'h1F, "ERROR");
+
+    // Clear some bits, then the rest
+    reg_write_word(REG_ERROR, 'h5);
+    expect_field(REG_ERROR, 0, 32, 'h1A, "ERROR");
+    reg_write_word(REG_ERROR, 'hFFFF_FFFF);
+    expect_field(REG_ERROR, 0, 32, 0, "ERROR");
+
+    // The older quad writes all its pixels, the first quad keeps its own pass mask
+    queue_complete(older);
+    queue_complete(first);
+    queue_latez(second, 4'hF, 0);
+    wait_released_within(first, 500);
+    if (model.quads[older].write_mask != 4'hF) model.fail("ignored late-z result killed an older quad");
+    if (model.quads[first].write_mask != 4'b0011) model.fail("second late-z result replaced the pass mask");
+    drain();
+    reg_check(REG_ERROR);
+  endtask
+
+  // Every register
+  task automatic test_registers();
+    bit [31:0] value;
+    int ids[$];
+    read_all_registers();
+    for (int address = 11; address < 64; address += 13) reg_check(address);
+    reg_check(63);
+
+    // Read-only and unused registers ignore writes
+    reg_write_word(REG_ID, 'h1234_5678);
+    reg_write_word(REG_STATUS, 'hFFFF_FFFF);
+    reg_write_word(20, 'hFFFF_FFFF);
+    reg_write_word(63, 'hFFFF_FFFF);
+    reg_check(REG_ID);
+    reg_check(REG_STATUS);
+    reg_check(20);
+    reg_check(63);
+
+    // Intake held off by CONTROL
+    reg_write_word(REG_CONTROL, 0);
+    reg_check(REG_CONTROL);
+    watchdog_hold = 1;
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(add_quad_at(fresh_position(), 4'hF));
+      plan_events(ids[i], 1, 2, 4'hF, 1);
+    end
+    wait_cycles(300);
+    if (model.quads[ids[0]].accepted != NONE) model.fail("quad accepted with intake disabled");
+    reg_check(REG_QUAD_COUNT);
+    reg_write_word(REG_CONTROL, 'hFFFF_FFFF);
+    reg_check(REG_CONTROL);
+    watchdog_hold = 0;
+    wait_returned_within(ids[7], 1000);
+    wait_quiet(40);
+    read_all_registers();
+
+    // Counters hold written values
+    for (int address = REG_QUAD_COUNT; address <= REG_PARK_COUNT; address++)
+      reg_write_word(address, 32'h1234_5670 + address);
+    for (int address = REG_QUAD_COUNT; address <= REG_PARK_COUNT; address++) reg_check(address);
+
+    // Counters written while they count, and wrap
+    reg_write_word(REG_QUAD_COUNT, 'hFFFF_FFF0);
+    reg_write_word(REG_SQUASH_COUNT, 0);
+    stream_positions.delete();
+    for (int k = 0; k < 64; k++) stream_positions.push_back(position_of(k % 8 + 16, k / 8));
+    stream_kind = STREAM_RANDOM;
+    stream_max_delay = 10;
+    squash_random_percent = 40;
+    release_force = -1;
+    release_percent = 80;
+    stream_left = 600;
+    for (int i = 0; i < 4; i++) begin
+      reg_write_word(REG_QUAD_COUNT, 1000 * i);
+      reg_check(REG_QUAD_COUNT);
+      reg_write_word(REG_LATEZ_COUNT, 7);
+      reg_check(REG_LATEZ_COUNT);
+      reg_check(REG_RETIRE_COUNT);
+      reg_check(REG_SQUASH_COUNT);
+      reg_write_word(REG_RELEASE_COUNT, 'hFFFF_FFFE);
+      reg_check(REG_RELEASE_COUNT);
+      reg_check(REG_STATUS);
+    end
+    wait_links_empty();
+    squash_random_percent = 0;
+    drain();
+    read_all_registers();
+  endtask
+
+  // Resets alone, together and against register transfers
+  task automatic random_traffic(int count);
+    stream_positions.delete();
+    for (int k = 0; k < 96; k++) stream_positions.push_back(position_of(k % 12, k / 12));
+    stream_kind = STREAM_RANDOM;
+    stream_max_delay = 15;
+    quad_percent = 90;
+    kill_percent = 90;
+    complete_percent = 90;
+    release_force = -1;
+    release_percent = 70;
+    squash_random_percent = 10;
+    stream_left = count;
+  endtask
+
+  task automatic access_after_core_reset();
+    int ids[4];
+    bit [31:0] value;
+    bit done;
+    quad_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      ids[i] = add_quad_at(fresh_position(), 4'hF);
+      plan_events(ids[i], 0, 1, 4'hF, 1);
+    end
+    reg_access(0, REG_QUAD_COUNT, 0, value, done);
+    if (!done) model.fail("access after the core reset was not answered");
+    if (model.quads[ids[0]].accepted != intake_ready_cycle)
+      model.fail($sformatf("first quad after reset accepted in cycle %0d, quad_ready first high in cycle %0d",
+                           model.quads[ids[0]].accepted, intake_ready_cycle));
+    wait_released_within(ids[3], 1000);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit done;
+    int phase;
+
+    // Core reset alone in traffic, at its minimum length
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(100000);
+      wait_cycles(150 + $urandom % 150);
+      fork
+        core_reset(8, 0);
+        begin
+          @(negedge rst_n);
+          wait_cycles(1);
+          stream_left = 0;
+          @(posedge rst_n);
+          access_after_core_reset();
+        end
+      join
+      drain();
+      reg_check(REG_QUAD_COUNT);
+      reg_check(REG_ERROR);
+    end
+
+    // Register-port reset alone, in each cycle of a transfer, with traffic running
+    random_traffic(100000);
+    for (phase = 0; phase < 14; phase++) begin
+      fork
+        reg_access(phase % 2, phase % 2 ? REG_LATEZ_COUNT : REG_QUAD_COUNT, 100 * phase, value, done);
+        begin
+          @(posedge reg_req);
+          repeat (phase) @(negedge reg_clk);
+          reg_reset(4);
+        end
+      join
+      reg_access(0, REG_ID, 0, value, done);
+      if (!done) model.fail("access after the register-port reset was not answered");
+      reg_write_word(REG_LATEZ_COUNT, phase);
+      reg_check(REG_LATEZ_COUNT);
+      reg_check(REG_QUAD_COUNT);
+    end
+    stream_left = 0;
+    drain();
+    reg_write_word(REG_QUAD_COUNT, 0);
+
+    // Core reset in each cycle of a transfer
+    for (phase = 0; phase < 14; phase += 1) begin
+      random_traffic(100000);
+      wait_cycles(100);
+      fork
+        begin
+          reg_access(phase % 3 == 0, REG_CONTROL, 1, value, done);
+          if (!done) model.fail("access cut by a core reset");
+        end
+        begin
+          @(posedge reg_req);
+          repeat (phase) @(negedge reg_clk);
+          stream_left = 0;
+          core_reset(8);
+        end
+      join
+      wait_core_ready();
+      reg_check(REG_CONTROL);
+      reg_check(REG_QUAD_COUNT);
+    end
+    drain();
+
+    // Both resets together and overlapping, from traffic
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(100000);
+      wait_cycles(120);
+      stream_left = 0;
+      fork
+        begin
+          if (round == 1) repeat (2) @(negedge reg_clk);
+          core_reset(round == 3 ? 40 : 8, 0);
+        end
+        begin
+          if (round == 2) repeat (40) @(negedge clk);
+          reg_reset(4);
+        end
+      join
+      fork
+        begin
+          reg_access(0, REG_STATUS, 0, value, done);
+          if (!done) model.fail("access after both resets was not answered");
+        end
+        access_after_core_reset();
+      join
+      drain();
+      read_all_registers();
+    end
+  endtask
+
+
+  // Main
+  initial begin
+    int value;
+    model = new(MAX_CYCLES);
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", value)) seed = value;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    void'($urandom(seed));
+    reg_phase_ns = 1.0 + (seed % 7) * 1.13;
+
+    quad_valid = 0;
+    kill_valid = 0;
+    cmpl_valid = 0;
+    sq_valid = 0;
+    rel_ready = 1;
+    quad_data = 0;
+    kill_data = 0;
+    cmpl_data = 0;
+    sq_data = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    $display("run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "peak_workload": test_peak_workload();
+      "squash_rate": test_squash_rate();
+      "same_word": test_same_word();
+      "release_latency": test_release_latency();
+      "parking": test_parking();
+      "pixel_limit": test_pixel_limit();
+      "capacity": test_capacity();
+      "random": test_random();
+      "errors": test_errors();
+      "registers": test_registers();
+      "resets": test_resets();
+      default: abort_run($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet(64);
+    read_all_registers();
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d quads, %0d releases, %0d silent retires, %0d squash responses, %0d cycles",
+             test_name, model.quads.size(), model.releases, model.silent_retires, squash_responses.size(), cycle);
+    finish_run();
+  end
+
+endmodule
