@@ -1,0 +1,19 @@
+# Global placement with scan flops, then the chains by location
+source [file dirname [info script]]/settings.tcl
+
+# The constraints are read after the swap, because the swap replaces the
+# flop instances and the timer would drop exceptions that name them.
+read_db $results_dir/2_pdn.odb
+read_libs
+source [file dirname [info script]]/scan_swap.tcl
+read_constraints
+set_layers
+
+global_placement -timing_driven -density $place_density
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+report_design_area
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $results_dir/3_place.v
