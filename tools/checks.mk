@@ -1,0 +1,139 @@
+# The project's own checks: four-state reset, scan shift, utilization and Vt share
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_OPENROAD := openroad -threads 4 -no_splash -exit
+CHECK_TIMEOUT ?= 900
+SRAM_MODEL := sim/fakeregfile_128x64.sv
+
+.PHONY: check-four-state check-four-state-rtl check-four-state-netlist check-scan check-util check-vt \
+  check-bad-inputs
+
+# Cell models
+# The kit ships Verilog for RVT only. The LVT and SLVT cells are the same
+# logic under other names, so the models are copied and renamed. Their UDPs
+# are renamed by family as well, because every file defines its own, and are
+# moved ahead of the modules, because the simulator resolves a UDP only after
+# it has been declared.
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+
+$(CHECK_CELLS):
+	mkdir -p $(@D)
+	for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  family=$$(basename $$model | cut -d_ -f2); \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e "s/\baltos_/altos_$${family}_$${vt}_/g" $$model; \
+	  done; \
+	done > $@.all
+	awk '/^primitive/ {udp = 1} udp {print} /^endprimitive/ {udp = 0}' $@.all > $@.new
+	awk '/^primitive/ {udp = 1} !udp {print} /^endprimitive/ {udp = 0}' $@.all >> $@.new
+	test $$(grep -c '^primitive' $@.new) -gt 0
+	mv $@.new $@
+	rm $@.all
+
+# Four-state reset
+# Registers start unknown, both resets are held for their minimum length,
+# and every control output must be known from the first edge after the
+# reset has acted. Modules that design.json does not list are taken from
+# the RTL folder.
+FOUR_STATE_DIR ?= $(CHECKS_DIR)/four_state
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_NETLIST ?= $(BUILD)/synth/ksb.v
+FOUR_STATE_SEED ?= 1
+ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+define four_state_run
+	timeout $(CHECK_TIMEOUT) poppy sim -f $(1)/files.f --top four_state_tb --seed $(FOUR_STATE_SEED) $(2) \
+	  > $(1)/sim.log 2>&1; status=$$?; \
+	grep -E '^(X |quad_ready|register |samples|unknown|FOUR-STATE)|FOUR-STATE FAIL|: error:' $(1)/sim.log | head -30; \
+	if [ $$status -eq 0 ] && grep -q '^FOUR-STATE PASS' $(1)/sim.log; then \
+	  echo "PASS four-state $(3)"; else echo "FAIL four-state $(3) (exit $$status, $(1)/sim.log)"; exit 1; fi
+endef
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	@test -n "$(RTL_FILES)" || { echo "FAIL four-state: design.json lists no RTL"; exit 1; }
+	mkdir -p $(FOUR_STATE_DIR)/rtl
+	printf '%s\n' $(patsubst rtl/%,$(FOUR_STATE_RTL)/%,$(RTL_FILES)) '-y $(FOUR_STATE_RTL)' '+libext+.sv' \
+	  $(SRAM_MODEL) '-v $(ICG_MODEL)' checks/four_state_tb.sv > $(FOUR_STATE_DIR)/rtl/files.f
+	@$(call four_state_run,$(FOUR_STATE_DIR)/rtl,,RTL in $(FOUR_STATE_RTL))
+
+# The netlist runs without its specify blocks, which only carry timing checks.
+check-four-state-netlist: $(FOUR_STATE_NETLIST) $(CHECK_CELLS)
+	mkdir -p $(FOUR_STATE_DIR)/netlist
+	printf '%s\n' $(FOUR_STATE_NETLIST) $(SRAM_MODEL) '-v $(CHECK_CELLS)' checks/four_state_tb.sv \
+	  > $(FOUR_STATE_DIR)/netlist/files.f
+	@$(call four_state_run,$(FOUR_STATE_DIR)/netlist,-nospecify,netlist $(FOUR_STATE_NETLIST))
+
+# Scan shift
+# The final DEF is written out as Verilog, every chain is traced from its
+# scan input, and a generated testbench shifts each domain on its own clock.
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_DEF ?= $(BUILD)/pnr/final.def
+SCAN_ORDER ?= $(BUILD)/pnr/scan_chains.txt
+SCAN_CHAINS ?= 9
+SCAN_DOMAINS ?= 0-7=clk 8=reg_clk
+
+define scan_run
+	mkdir -p $(1)
+	rm -f $(1)/scan_tb.sv $(1)/chains.json $(1)/sim.log
+	$(PYTHON) checks/scan_shift.py trace $(2) --out $(1) --chains $(3) $(addprefix --domain ,$(4)) $(5) \
+	  > $(1)/trace.log 2>&1; traced=$$?; cat $(1)/trace.log; \
+	test -f $(1)/scan_tb.sv || exit 1; \
+	timeout $(CHECK_TIMEOUT) poppy sim $(2) $(SRAM_MODEL) -v $(CHECK_CELLS) $(1)/scan_tb.sv --top scan_tb \
+	  --seed 1 -nospecify > $(1)/sim.log 2>&1; \
+	$(PYTHON) checks/scan_shift.py result $(1)/sim.log --out $(1); judged=$$?; \
+	exit $$((traced | judged))
+endef
+
+check-scan: $(CHECK_CELLS)
+	@test -f $(SCAN_DEF) || { echo "FAIL scan: no $(SCAN_DEF)"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/ksb_scan.v $(CHECK_OPENROAD) checks/scan_shift.tcl \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	@$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/ksb_scan.v,$(SCAN_CHAINS),$(SCAN_DOMAINS),--order $(SCAN_ORDER))
+
+# Utilization and Vt share
+# The floorplan sizes the core at 53% from the synthesized netlist. Scan,
+# the clock tree and repair add area afterwards, so the window reaches the
+# floorplan check's ceiling of 65% for a placed design.
+CHECK_DEF ?= $(BUILD)/pnr/final.def
+UTIL_TARGET ?= 0.53
+UTIL_TOLERANCE ?= 0.12
+VT_SLVT_MAX ?= 0.35
+
+check-util:
+	CHECK_DEF=$(CHECK_DEF) UTIL_TARGET=$(UTIL_TARGET) UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
+	  $(CHECK_OPENROAD) checks/utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+check-vt:
+	CHECK_DEF=$(CHECK_DEF) VT_SLVT_MAX=$(VT_SLVT_MAX) \
+	  $(CHECK_OPENROAD) checks/vt_share.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# Bad inputs
+# Each check must fail on its own bad input, with the failure it was built
+# to find. A check that fails for another reason, such as a missing tool,
+# does not count.
+BAD_DIR := $(CHECKS_DIR)/bad
+
+define expect_failure
+	@echo "== $(1)"
+	@$(2) > $(BAD_DIR)/$(1).log 2>&1; status=$$?; cat $(BAD_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -qE '$(3)' $(BAD_DIR)/$(1).log; then \
+	  echo "FAILED AS EXPECTED: $(1)"; else echo "NOT CAUGHT: $(1)"; exit 1; fi
+endef
+
+check-bad-inputs: $(CHECK_CELLS)
+	rm -rf $(BAD_DIR)
+	mkdir -p $(BAD_DIR)
+	cp -r rtl $(BAD_DIR)/rtl
+	patch -p1 -d $(BAD_DIR) < tests/cases/four_state_link_fill_no_reset.patch
+	$(call expect_failure,four_state,$(MAKE) --no-print-directory check-four-state-rtl FOUR_STATE_RTL=$(BAD_DIR)/rtl FOUR_STATE_DIR=$(BAD_DIR)/four_state,^X CONTROL (kill|cmpl)_ready = x)
+	$(call expect_failure,scan,$(MAKE) --no-print-directory -s scan-bad-input,broken after stage 1 \(a_1\))
+	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util CHECK_DEF=tests/cases/dense_slvt.def,^FAIL utilization 0.850)
+	$(call expect_failure,vt_share,$(MAKE) --no-print-directory check-vt CHECK_DEF=tests/cases/dense_slvt.def,^FAIL SLVT share 80.0%)
+	@echo "PASS every check failed on its bad input"
+
+.PHONY: scan-bad-input
+scan-bad-input: $(CHECK_CELLS)
+	@$(call scan_run,$(BAD_DIR)/scan,tests/cases/scan_broken_si.v,2,0=clk 1=reg_clk,)
