@@ -89,6 +89,12 @@ module ksb_events
   slot_record_t [3:0] read_data;
   logic [3:0] error_event;
   logic error_squash;
+  logic retest_valid;
+  bank_op_t retest_op;
+  logic retest_gnt;
+  logic [2:0] squash_test_valid;
+  bank_op_t [2:0] squash_test_op;
+  logic [2:0] squash_test_gnt;
 
   ksb_kill kill (
     .clk(clk),
@@ -156,9 +162,9 @@ module ksb_events
     .event_valid(event_valid),
     .event_op(event_op),
     .event_ready(event_ready),
-    .park_valid(park_valid),
-    .park_op(park_op),
-    .park_gnt(park_gnt),
+    .park_valid(retest_valid),
+    .park_op(retest_op),
+    .park_gnt(retest_gnt),
     .bank_result(bank_result),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
@@ -187,9 +193,9 @@ module ksb_events
     .read_index(squash_read_index),
     .read_gnt(squash_read_gnt),
     .read_data(read_data),
-    .test_valid(test_valid),
-    .test_op(test_op),
-    .test_gnt(test_gnt),
+    .test_valid(squash_test_valid),
+    .test_op(squash_test_op),
+    .test_gnt(squash_test_gnt),
     .bank_result(bank_result),
     .count_squash(count_squash),
     .error_squash(error_squash)
@@ -220,6 +226,14 @@ module ksb_events
     .rec_wr_slot(rec_wr_slot),
     .rec_wr_data(rec_wr_data)
   );
+
+  // Squash tests on the two test ports, and on the park port while the sweeper leaves it idle
+  assign test_valid = squash_test_valid[1:0];
+  assign test_op = squash_test_op[1:0];
+  assign park_valid = retest_valid | squash_test_valid[2];
+  assign park_op = retest_valid ? retest_op : squash_test_op[2];
+  assign retest_gnt = park_gnt & retest_valid;
+  assign squash_test_gnt = {park_gnt & ~retest_valid, test_gnt};
 
   assign error_set = {error_squash, error_event};
 

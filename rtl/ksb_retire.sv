@@ -79,11 +79,13 @@ module ksb_retire
   output logic [3:0]               error_event
 );
 
-  // Context partition: six for each event lane, three for the wake port, one for the park port
+  // Context partition: six for lane 0, five for lane 1, four for the wake
+  // port, one for the park port. A wake op holds its context for four
+  // cycles, so the wake port needs four to issue one op a cycle.
   localparam int CONTEXTS = 16;
   localparam int LANE0_FIRST = 0;
   localparam int LANE1_FIRST = 6;
-  localparam int WAKE_FIRST = 12;
+  localparam int WAKE_FIRST = 11;
   localparam int PARK_FIRST = 15;
   localparam int FIELD_DEPTH = 4;
 
@@ -598,9 +600,16 @@ module ksb_retire
   logic [1:0] direct;
   logic [1:0] push;
   logic [3:0] head_context;
+  tile_t release_tile;
+  logic [1:0] free_count;
+  logic [1:0] free_count_next;
 
   assign release_accept = release_valid_q & rel_ready;
-  assign release_free = ~release_valid_q | release_accept;
+  // The release register only loads while the slot-free queue is sure to
+  // have room for the slot of that release. The test uses the registered
+  // count, which keeps it off the path from the bank results.
+  assign release_free = (~release_valid_q | release_accept)
+                        & ((free_count == 2'd0) | ((free_count == 2'd1) & ~release_accept));
   assign fifo_empty = fifo_read == fifo_write;
   assign fifo_pop = release_free & ~fifo_empty;
   assign head_context = fifo[fifo_read[3:0]];
@@ -653,10 +662,13 @@ module ksb_retire
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       rel_data <= {3'd0, context_quad[head_context].warp, context_write[head_context], context_quad[head_context].slot};
+      release_tile <= context_quad[head_context].word[6:3];
     end else if (direct[0]) begin
       rel_data <= {3'd0, result_quad[0].warp, result_write[0], result_quad[0].slot};
+      release_tile <= result_quad[0].word[6:3];
     end else if (direct[1]) begin
       rel_data <= {3'd0, result_quad[1].warp, result_write[1], result_quad[1].slot};
+      release_tile <= result_quad[1].word[6:3];
     end
   end
 
@@ -668,6 +680,7 @@ module ksb_retire
   logic [CONTEXTS-1:0] context_take;
   logic [CONTEXTS-1:0] context_done;
   logic [CONTEXTS-1:0] context_keep;
+  logic [CONTEXTS-1:0] context_from_park;
 
   always_comb begin
     context_take = '0;
@@ -707,6 +720,20 @@ module ksb_retire
     end
   end
 
+  // Sweeper retests, so that a failed one going back to the vector is not a new park
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_from_park <= '0;
+    end else begin
+      if (wake_valid & wake_gnt) begin
+        context_from_park[wake_context] <= wake_from_park;
+      end
+      if (park_valid & park_gnt) begin
+        context_from_park[PARK_FIRST] <= 1'b1;
+      end
+    end
+  end
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic context_clock;
     waiting_quad_t stored_quad;
@@ -743,6 +770,86 @@ module ksb_retire
   // ---------------------------------------------------------------------------
   // Slot free, counters
 
+  // A silent retire frees its slot and tile at once. A releasing quad frees
+  // them only once rel_data has been taken, because intake may hand the slot
+  // to a new quad at once. Those frees use the lanes that silent retires
+  // leave over, and wait in a two-entry queue otherwise.
+  logic [1:0] free_valid;
+  slot_t [1:0] free_slot;
+  tile_t [1:0] free_tile;
+  logic [3:0] free_wait;
+  slot_t [3:0] free_wait_slot;
+  tile_t [3:0] free_wait_tile;
+  slot_t [1:0] free_queue_slot;
+  tile_t [1:0] free_queue_tile;
+  logic [1:0] free_sent;
+  logic [1:0] vector_park;
+
+  always_comb begin
+    free_wait[0] = free_count != 2'd0;
+    free_wait[1] = free_count == 2'd2;
+    free_wait[2] = release_accept;
+    free_wait[3] = 1'b0;
+    free_wait_slot = {9'd0, rel_data[8:0], free_queue_slot[1], free_queue_slot[0]};
+    free_wait_tile = {4'd0, release_tile, free_queue_tile[1], free_queue_tile[0]};
+    if (free_count == 2'd1) begin
+      free_wait[1] = release_accept;
+      free_wait[2] = 1'b0;
+      free_wait_slot[1] = rel_data[8:0];
+      free_wait_tile[1] = release_tile;
+    end else if (free_count == 2'd0) begin
+      free_wait[0] = release_accept;
+      free_wait[2] = 1'b0;
+      free_wait_slot[0] = rel_data[8:0];
+      free_wait_tile[0] = release_tile;
+    end
+
+    free_sent = '0;
+    for (int r = 0; r < 2; r++) begin
+      free_valid[r] = result_ok[r] & ~result_release[r];
+      free_slot[r] = result[r].slot;
+      free_tile[r] = result[r].word[6:3];
+    end
+    if (!free_valid[0]) begin
+      free_valid[0] = free_wait[0];
+      free_slot[0] = free_wait_slot[0];
+      free_tile[0] = free_wait_tile[0];
+      free_sent[0] = free_wait[0];
+    end
+    if (!free_valid[1]) begin
+      free_valid[1] = free_wait[2'(free_sent[0])];
+      free_slot[1] = free_wait_slot[2'(free_sent[0])];
+      free_tile[1] = free_wait_tile[2'(free_sent[0])];
+      free_sent[1] = free_wait[2'(free_sent[0])];
+    end
+    free_count_next = 2'(free_count + 2'(release_accept) - 2'(free_sent[0]) - 2'(free_sent[1]));
+  end
+
+  // Waiting frees move up by the number sent
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= '0;
+    end else begin
+      free_count <= free_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      logic [1:0] from;
+      from = 2'(i) + 2'(free_sent[0]) + 2'(free_sent[1]);
+      free_queue_slot[i] <= free_wait_slot[from];
+      free_queue_tile[i] <= free_wait_tile[from];
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      vector_park[r] = (insert_valid[r] & ~insert_accept[r] & ~context_from_park[result[r].tag[3:0]])
+                       | (field_push[r] & ~field_accept[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_valid <= '0;
@@ -750,20 +857,18 @@ module ksb_retire
       count_park <= '0;
       count_release <= 1'b0;
     end else begin
-      retire_valid <= result_ok;
+      retire_valid <= free_valid;
       count_retire <= result_ok;
       count_release <= release_accept;
       for (int r = 0; r < 2; r++) begin
-        count_park[r] <= result_valid[r] & ~result[r].ok & (result[r].parked | ~insert_accept[r]);
+        count_park[r] <= (result_valid[r] & ~result[r].ok & result[r].parked) | vector_park[r];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      retire_slot[r] <= result[r].slot;
-      retire_tile[r] <= result[r].word[6:3];
-    end
+    retire_slot <= free_slot;
+    retire_tile <= free_tile;
   end
 
   // Checks
@@ -779,6 +884,7 @@ module ksb_retire
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (retire_results <= 4'd2);
+      assert (free_count_next != 2'd3);
     end
   end
 

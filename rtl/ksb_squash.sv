@@ -1,7 +1,8 @@
 // Squash queries: four record lookups and four dead tests per query.
-// Up to four queries are held at once. Each lane reads its record on any
-// idle slot-table port, sends an OP_TEST through one of the two test ports and
-// collects its live mask from the bank results by tag. The oldest query
+// Up to eight queries are held at once. Each lane reads its record on any
+// idle slot-table port, sends an OP_TEST through one of three test ports and
+// collects its live mask from the bank results by tag. The third port shares
+// the parked-retest port, which the sweeper seldom uses. The oldest query
 // answers once all its lanes are done, so responses leave in query order.
 module ksb_squash
   import ksb_pkg::*;
@@ -23,9 +24,9 @@ module ksb_squash
   input  logic [3:0]          read_gnt,
   input  slot_record_t [3:0]  read_data,
 
-  output logic [1:0]          test_valid,
-  output bank_op_t [1:0]      test_op,
-  input  logic [1:0]          test_gnt,
+  output logic [2:0]          test_valid,
+  output bank_op_t [2:0]      test_op,
+  input  logic [2:0]          test_gnt,
 
   input  bank_result_t [BANKS-1:0] bank_result,
 
@@ -33,7 +34,10 @@ module ksb_squash
   output logic                error_squash
 );
 
-  localparam int QUERIES = 4;
+  localparam int QUERY_W = 3;
+  localparam int QUERIES = 1 << QUERY_W;
+  localparam int TEST_PORTS = 3;
+  localparam int TEST_WINDOW = 4;
 
   typedef enum logic [2:0] {
     LANE_DONE = 3'd0,
@@ -58,33 +62,35 @@ module ksb_squash
   lane_state_e [QUERIES-1:0][3:0] lane_state_next;
   lane_t [QUERIES-1:0][3:0] lane_next;
 
-  logic [1:0] head;
-  logic [1:0] tail;
-  logic [2:0] used;
-  logic [2:0] used_next;
+  logic [QUERY_W-1:0] head;
+  logic [QUERY_W-1:0] tail;
+  logic [QUERY_W:0] used;
+  logic [QUERY_W:0] used_next;
   logic ready_q;
   logic accept;
   logic respond;
   logic fresh_valid;
-  logic [1:0] fresh_query;
+  logic [QUERY_W-1:0] fresh_query;
   logic [3:0] fresh_live;
   logic [3:0] fresh_error;
 
   logic [3:0] grant_valid;
-  logic [3:0][1:0] grant_query;
+  logic [3:0][QUERY_W-1:0] grant_query;
   logic [3:0][1:0] grant_lane;
   logic [3:0] read_pick_valid;
-  logic [3:0][1:0] read_pick_query;
+  logic [3:0][QUERY_W-1:0] read_pick_query;
   logic [3:0][1:0] read_pick_lane;
-  logic [1:0] test_pick_valid;
-  logic [1:0][1:0] test_pick_query;
-  logic [1:0][1:0] test_pick_lane;
+  logic [TEST_PORTS-1:0] test_pick_valid;
+  logic [TEST_PORTS-1:0][QUERY_W-1:0] test_pick_query;
+  logic [TEST_PORTS-1:0][1:0] test_pick_lane;
   logic head_done;
+  logic [QUERIES-1:0][3:0] result_hit;
+  pixel_mask_t [QUERIES-1:0][3:0] result_live;
 
   // Link
   assign sq_ready = ready_q & core_ready & ~reset;
   assign accept = sq_valid & sq_ready;
-  assign used_next = used + {2'd0, accept} - {2'd0, respond};
+  assign used_next = used + (QUERY_W+1)'(accept) - (QUERY_W+1)'(respond);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -95,13 +101,13 @@ module ksb_squash
       count_squash <= 1'b0;
     end else begin
       used <= used_next;
-      ready_q <= used_next != 3'(QUERIES);
+      ready_q <= used_next != (QUERY_W+1)'(QUERIES);
       count_squash <= accept;
       if (accept) begin
-        tail <= tail + 2'd1;
+        tail <= tail + 1'b1;
       end
       if (respond) begin
-        head <= head + 2'd1;
+        head <= head + 1'b1;
       end
     end
   end
@@ -138,8 +144,8 @@ module ksb_squash
     for (int group = 0; group < 4; group++) begin
       for (int k = 0; k < QUERIES; k++) begin
         for (int l = 0; l < 4; l++) begin
-          logic [1:0] q;
-          q = head + 2'(k);
+          logic [QUERY_W-1:0] q;
+          q = head + QUERY_W'(k);
           if (!read_pick_valid[group] && query_valid[q] && (lane_state[q][l] == LANE_READ)
               && (lane[q][l].slot[1:0] == 2'(group))
               && !(fresh_valid && (fresh_query == q) && !fresh_live[l])) begin
@@ -172,24 +178,30 @@ module ksb_squash
     grant_lane <= read_pick_lane;
   end
 
-  // Dead tests, two ports
+  // Dead tests, oldest lanes first. The scheduler takes one op a bank, so
+  // the ports are given lanes at different banks. Only the four oldest
+  // queries are looked at, to keep the pick chain short.
   always_comb begin
+    logic [BANKS-1:0] bank_used;
     test_pick_valid = '0;
     test_pick_query = '0;
     test_pick_lane = '0;
-    for (int k = 0; k < QUERIES; k++) begin
+    bank_used = '0;
+    for (int k = 0; k < TEST_WINDOW; k++) begin
       for (int l = 0; l < 4; l++) begin
-        logic [1:0] q;
-        q = head + 2'(k);
-        if (query_valid[q] && (lane_state[q][l] == LANE_TEST)) begin
-          if (!test_pick_valid[0]) begin
-            test_pick_valid[0] = 1'b1;
-            test_pick_query[0] = q;
-            test_pick_lane[0] = 2'(l);
-          end else if (!test_pick_valid[1]) begin
-            test_pick_valid[1] = 1'b1;
-            test_pick_query[1] = q;
-            test_pick_lane[1] = 2'(l);
+        logic [QUERY_W-1:0] q;
+        logic placed;
+        q = head + QUERY_W'(k);
+        placed = 1'b0;
+        if (query_valid[q] && (lane_state[q][l] == LANE_TEST) && !bank_used[lane[q][l].bank]) begin
+          for (int port = 0; port < TEST_PORTS; port++) begin
+            if (!placed && !test_pick_valid[port]) begin
+              placed = 1'b1;
+              test_pick_valid[port] = 1'b1;
+              test_pick_query[port] = q;
+              test_pick_lane[port] = 2'(l);
+              bank_used[lane[q][l].bank] = 1'b1;
+            end
           end
         end
       end
@@ -197,7 +209,7 @@ module ksb_squash
   end
 
   always_comb begin
-    for (int port = 0; port < 2; port++) begin
+    for (int port = 0; port < TEST_PORTS; port++) begin
       test_valid[port] = test_pick_valid[port];
       test_op[port].kind = OP_TEST;
       test_op[port].bank = lane[test_pick_query[port]][test_pick_lane[port]].bank;
@@ -206,7 +218,24 @@ module ksb_squash
       test_op[port].tickets = lane[test_pick_query[port]][test_pick_lane[port]].tickets;
       test_op[port].kill = '0;
       test_op[port].slot = lane[test_pick_query[port]][test_pick_lane[port]].slot;
-      test_op[port].tag = {2'b00, test_pick_query[port], test_pick_lane[port]};
+      test_op[port].tag = TAG_W'({test_pick_query[port], test_pick_lane[port]});
+    end
+  end
+
+  // Test results by tag
+  always_comb begin
+    for (int q = 0; q < QUERIES; q++) begin
+      for (int l = 0; l < 4; l++) begin
+        result_hit[q][l] = 1'b0;
+        result_live[q][l] = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (bank_result[b].valid && (bank_result[b].kind == OP_TEST)
+              && (bank_result[b].tag == TAG_W'({QUERY_W'(q), 2'(l)}))) begin
+            result_hit[q][l] = lane_state[q][l] == LANE_RESULT;
+            result_live[q][l] = bank_result[b].live;
+          end
+        end
+      end
     end
   end
 
@@ -237,7 +266,7 @@ module ksb_squash
       end
     end
 
-    for (int port = 0; port < 2; port++) begin
+    for (int port = 0; port < TEST_PORTS; port++) begin
       if (test_valid[port] && test_gnt[port]) begin
         lane_state_next[test_pick_query[port]][test_pick_lane[port]] = LANE_RESULT;
       end
@@ -245,12 +274,9 @@ module ksb_squash
 
     for (int q = 0; q < QUERIES; q++) begin
       for (int l = 0; l < 4; l++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          if ((lane_state[q][l] == LANE_RESULT) && bank_result[b].valid && (bank_result[b].kind == OP_TEST)
-              && (bank_result[b].tag[3:0] == {2'(q), 2'(l)})) begin
-            lane_state_next[q][l] = LANE_DONE;
-            lane_next[q][l].live = bank_result[b].live;
-          end
+        if (result_hit[q][l]) begin
+          lane_state_next[q][l] = LANE_DONE;
+          lane_next[q][l].live = result_live[q][l];
         end
       end
     end
@@ -276,11 +302,11 @@ module ksb_squash
     lane <= lane_next;
   end
 
-  // Response in query order
+  // Response in query order, in the cycle the last result of the oldest query arrives
   always_comb begin
     head_done = query_valid[head];
     for (int l = 0; l < 4; l++) begin
-      if (lane_state[head][l] != LANE_DONE) begin
+      if ((lane_state[head][l] != LANE_DONE) && !result_hit[head][l]) begin
         head_done = 1'b0;
       end
     end
@@ -314,7 +340,7 @@ module ksb_squash
   always_ff @(posedge clk) begin
     if (respond) begin
       for (int l = 0; l < 4; l++) begin
-        sq_rsp_data[4*l+:4] <= lane[head][l].live;
+        sq_rsp_data[4*l+:4] <= result_hit[head][l] ? result_live[head][l] : lane[head][l].live;
       end
     end
   end
