@@ -12,6 +12,10 @@ package ksb_ref_model_pkg;
   // Counters, flags and status may trail the port event by this many cycles
   localparam int COUNT_LAG = 8;
 
+  // A quad whose second event is this old has had its first head test
+  localparam int PARK_SETTLE = 256;
+  localparam int BUFFER_ENTRIES = 48;
+
   // Register numbers
   localparam int REG_ID = 0;
   localparam int REG_CONTROL = 1;
@@ -51,6 +55,8 @@ package ksb_ref_model_pkg;
     bit silent;
     bit [3:0] write_mask;
     int latency = NONE;
+    int start = NONE;
+    bit uncertain;
     bit [3:0] kill_mask[$];
     int kill_cycle[$];
 
@@ -103,10 +109,18 @@ package ksb_ref_model_pkg;
     int pending_return[$];
     int slot_owner[SLOTS];
     int slot_freed[SLOTS];
-    int open_quads;
-    int waiting_quads;
+    int holders;
     int last_release_at[int];
     int possible_pending[int];
+
+    // Release latency bookkeeping: per-pixel retire history and per-cycle conditions
+    int silent_frontier[int];
+    bit pixel_uncertain[int];
+    int release_accepted_last = NEVER;
+    int both_quads[$];
+    int waiting_for_head;
+    int ready_low_sum[];
+    int crowded_sum[];
 
     // Squash queries between acceptance and response
     ksb_query queries[$];
@@ -138,17 +152,28 @@ package ksb_ref_model_pkg;
     int max_cycles;
 
     // Figures and statistics
-    int latency_max;
-    int parked_latency_max;
-    int latency_count;
-    int parked_latency_count;
-    int latency_skipped;
-    int releases;
-    int silent_retires;
+    int latency_max = 0;
+    int parked_latency_max = 0;
+    int latency_count = 0;
+    int parked_latency_count = 0;
+    int latency_skipped = 0;
+    int checked_max = 0;
+    int checked_count = 0;
+    int releases = 0;
+    int silent_retires = 0;
 
     function new(int max_cycles);
       this.max_cycles = max_cycles;
+      errors = 0;
+      cycle = 0;
       stall_cycles = new[max_cycles + 2];
+      ready_low_sum = new[max_cycles + 2];
+      crowded_sum = new[max_cycles + 2];
+      foreach (stall_cycles[i]) begin
+        stall_cycles[i] = 0;
+        ready_low_sum[i] = 0;
+        crowded_sum[i] = 0;
+      end
       for (int i = 0; i < 11; i++) counter_unknown[i] = 0;
       control_value = 1;
       reset_state(0);
@@ -196,10 +221,14 @@ package ksb_ref_model_pkg;
         slot_owner[s] = NONE;
         slot_freed[s] = NEVER;
       end
-      open_quads = 0;
-      waiting_quads = 0;
+      holders = 0;
       last_release_at.delete();
       possible_pending.delete();
+      silent_frontier.delete();
+      pixel_uncertain.delete();
+      release_accepted_last = NEVER;
+      both_quads.delete();
+      waiting_for_head = 0;
       queries.delete();
       last_transfer = now;
       settle_cutoff = NEVER;
@@ -253,16 +282,95 @@ package ksb_ref_model_pkg;
       error_events.push_back(error);
     endfunction
 
-    // Per-cycle bookkeeping
+    // Per-cycle bookkeeping, before and after the cycle's transfers
+    function void open_cycle(int now, bit release_ready);
+      cycle = now;
+      if (now <= max_cycles) begin
+        ready_low_sum[now + 1] = ready_low_sum[now] + (release_ready ? 0 : 1);
+        crowded_sum[now + 1] = crowded_sum[now] + (waiting_for_head >= BUFFER_ENTRIES ? 1 : 0);
+      end
+    endfunction
+
     function void tick(int now, bit transfer, bit stall_possible);
       cycle = now;
       if (transfer)
         last_transfer = now;
       else if (now - last_transfer >= 32)
         settle_cutoff = last_transfer;
+      resolve_silent(now);
       if (now <= max_cycles) begin
         stall_cycles[now + 1] = stall_cycles[now] + (stall_possible ? 1 : 0);
+        if (waiting_for_head >= BUFFER_ENTRIES && crowded_sum[now + 1] == crowded_sum[now])
+          crowded_sum[now + 1]++;
       end
+    endfunction
+
+    // Cycles in (from, to] with rel_ready low, or with 48 or more quads possibly waiting for head
+    function int count_in(ref int sums[], input int from, input int to);
+      if (from < -1) from = -1;
+      if (to > cycle) to = cycle;
+      if (to > max_cycles) to = max_cycles;
+      if (to <= from) return 0;
+      return sums[to + 1] - sums[from + 1];
+    endfunction
+
+    function bit at_head(ksb_quad q);
+      if (!members.exists(q.position)) return 1;
+      foreach (members[q.position][i]) begin
+        ksb_quad older = quads[members[q.position][i]];
+        if (older.id < q.id && (older.coverage & q.coverage) != 0) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Start cycle from the retire history at the quad's pixels
+    function int start_of(ksb_quad q, bit on_link, output bit uncertain);
+      int start = q.later;
+      uncertain = 0;
+      for (int p = 0; p < 4; p++)
+        if (q.coverage[p]) begin
+          int key = q.position * 4 + p;
+          if (last_release_at.exists(key) && last_release_at[key] > start) start = last_release_at[key];
+          if (silent_frontier.exists(key) && silent_frontier[key] > start) start = silent_frontier[key];
+          if (pixel_uncertain.exists(key) && pixel_uncertain[key]) uncertain = 1;
+        end
+      if (on_link && release_accepted_last > start) start = release_accepted_last;
+      return start;
+    endfunction
+
+    // A silent quad at head has retired by its start plus the bound; mark those and count the rest
+    // Counters here are summed at the end of the loop body, because Verilator 5.046 folds a local
+    // counter to a constant when a method call follows its increment in the same loop.
+    function void resolve_silent(int now);
+      int waiting = 0;
+      int kept[$];
+      foreach (both_quads[i]) begin
+        ksb_quad q = quads[both_quads[i]];
+        bit waits;
+        bit gone;
+        bit uncertain;
+        waits = 0;
+        gone = 0;
+        if (q.retired != NONE || q.id < first_id) begin
+          gone = 1;
+        end else if (!at_head(q)) begin
+          waits = 1;
+        end else if ((q.coverage & q.pass & ~mandatory_kills(q, q.later)) == 0 &&
+                     start_of(q, 0, uncertain) + LATENCY_BOUND <= now) begin
+          retire_quad(q, now, 1, now);
+          gone = 1;
+        end
+        if (!gone) kept.push_back(q.id);
+        waiting = waiting + waits;
+      end
+      both_quads = kept;
+      waiting_for_head = waiting;
+    endfunction
+
+    function void add_both(int id);
+      int at = both_quads.size();
+      while (at > 0 && both_quads[at - 1] > id) at--;
+      both_quads.insert(at, id);
     endfunction
 
     function bit intake_may_stall();
@@ -315,12 +423,28 @@ package ksb_ref_model_pkg;
     function void retire_quad(ksb_quad q, int now, bit silent, int high);
       q.retired = now;
       q.silent = silent;
+
+      // A silent retire moves the pixels' frontier; if its own bound may not hold, younger quads are not judged
+      if (silent) begin
+        bit uncertain;
+        q.start = start_of(q, 0, uncertain);
+        q.uncertain = uncertain || count_in(ready_low_sum, q.start, q.start + LATENCY_BOUND) != 0 ||
+                      count_in(crowded_sum, q.later, q.start + LATENCY_BOUND) != 0;
+        for (int p = 0; p < 4; p++)
+          if (q.coverage[p]) begin
+            int key = q.position * 4 + p;
+            if (!silent_frontier.exists(key) || silent_frontier[key] < q.start + LATENCY_BOUND)
+              silent_frontier[key] = q.start + LATENCY_BOUND;
+            if (q.uncertain) pixel_uncertain[key] = 1;
+          end
+      end
+
       remove_member(q);
       if (q.slot != NONE && slot_owner[q.slot] == q.id) begin
         slot_owner[q.slot] = NONE;
         slot_freed[q.slot] = now;
       end
-      waiting_quads--;
+      holders--;
       count_event(REG_RETIRE_COUNT, q.later + 1, high, 0);
       if (silent) silent_retires++;
     endfunction
@@ -358,12 +482,52 @@ package ksb_ref_model_pkg;
       return 1;
     endfunction
 
+    // Quads that surely still hold their slot: an event missing, or a write still owed
+    function int definite_holders();
+      int count = 0;
+      foreach (members[key])
+        foreach (members[key][i]) begin
+          ksb_quad q = quads[members[key][i]];
+          bit holds;
+          if (q.accepted == NONE) continue;
+          holds = !q.both || (q.coverage & q.pass & ~mandatory_kills(q, q.later) &
+                              ~optional_kills(q, q.later, FOREVER)) != 0;
+          count = count + holds;
+        end
+      return count;
+    endfunction
+
+    // Quads that surely waited for head at `at` since a second event after `after`
+    function int definite_waiting(int at, int after);
+      int count = 0;
+      foreach (members[key]) begin
+        bit [3:0] blocked;
+        blocked = 0;
+        foreach (members[key][i]) begin
+          ksb_quad q = quads[members[key][i]];
+          bit complete;
+          complete = q.latez != NONE && q.latez <= at && q.completed != NONE && q.completed <= at;
+          if (q.accepted == NONE || q.accepted > at) continue;
+          if (complete && (q.coverage & blocked) != 0) begin
+            if (q.later > after && q.later <= at - PARK_SETTLE) count++;
+            blocked |= q.coverage;
+          end else if (!complete) begin
+            blocked |= q.coverage;
+          end
+        end
+      end
+      return count;
+    endfunction
+
     // Quad intake
     function void on_accept(int id, int now);
       ksb_quad q = quads[id];
       int key = q.position;
-      if (open_quads >= SLOTS)
-        fail($sformatf("%s accepted while %0d quads hold slots without both events", describe(id), open_quads));
+      if (holders >= SLOTS) begin
+        int certain = definite_holders();
+        if (certain >= SLOTS)
+          fail($sformatf("%s accepted while %0d quads hold their slots", describe(id), certain));
+      end
       if (intake_off_since != NONE && now > intake_off_since)
         fail($sformatf("%s accepted while CONTROL.intake_enable is 0", describe(id)));
       q.accepted = now;
@@ -374,7 +538,7 @@ package ksb_ref_model_pkg;
           if (!possible_pending.exists(key * 4 + p)) possible_pending[key * 4 + p] = 0;
           possible_pending[key * 4 + p]++;
         end
-      open_quads++;
+      holders++;
       count_event(REG_QUAD_COUNT, now, now + COUNT_LAG, 0);
     endfunction
 
@@ -458,7 +622,7 @@ package ksb_ref_model_pkg;
       ksb_quad q;
       if (owner == NONE) begin
         error_event(0, now, slot_freed[slot] <= now - FREE_LAG && pending_return.size() == 0);
-        count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 1);
+        count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 0);
         return;
       end
       q = quads[owner];
@@ -469,7 +633,7 @@ package ksb_ref_model_pkg;
           error_event(0, now, 0);
           error_event(1, now, 0);
         end
-        count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 1);
+        count_event(REG_LATEZ_COUNT, now, now + COUNT_LAG, 0);
         return;
       end
       q.latez = now;
@@ -479,8 +643,7 @@ package ksb_ref_model_pkg;
       if (q.completed != NONE) begin
         q.both = 1;
         q.later = now;
-        open_quads--;
-        waiting_quads++;
+        add_both(q.id);
       end
 
       // Kill older quads at the pixels that passed
@@ -518,8 +681,7 @@ package ksb_ref_model_pkg;
       if (q.latez != NONE) begin
         q.both = 1;
         q.later = now;
-        open_quads--;
-        waiting_quads++;
+        add_both(q.id);
       end
     endfunction
 
@@ -594,8 +756,6 @@ package ksb_ref_model_pkg;
       bit [15:0] reach;
       bit ok;
       int blocker;
-      int silent_before;
-      int reference;
       if (data[31:29] != 0) fail($sformatf("release %h drives reserved bits", data));
       if (write == 0) fail($sformatf("release of slot %0d with an empty write mask", slot));
       if (owner == NONE) begin
@@ -613,7 +773,6 @@ package ksb_ref_model_pkg;
         fail($sformatf("release of %s carries warp %h, expected %h", describe(owner), data[28:13], q.warp));
 
       // Per-pixel order
-      silent_before = silent_retires;
       if (!older_retired(q, offered, blocker))
         fail($sformatf("release of %s offered in cycle %0d before older %s (late-z %0d, completion %0d)",
                        describe(owner), offered, describe(blocker), quads[blocker].latez, quads[blocker].completed));
@@ -629,21 +788,25 @@ package ksb_ref_model_pkg;
         fail($sformatf("release of %s writes %b, allowed coverage&pass %b minus kills %b and any of the later ones %b",
                        describe(owner), write, base, must, optional_kills(q, q.later, offered)));
 
-      // Latency from the later of the second event and the last older release
-      reference = q.later;
-      for (int p = 0; p < 4; p++)
-        if (q.coverage[p] && last_release_at.exists(q.position * 4 + p) &&
-            last_release_at[q.position * 4 + p] > reference)
-          reference = last_release_at[q.position * 4 + p];
-      q.latency = offered - 1 - reference;
+      // Latency from the start cycle to the offer
+      q.start = start_of(q, 1, q.uncertain);
+      q.latency = offered - q.start;
+      if (!q.uncertain && count_in(ready_low_sum, q.start, offered) == 0 &&
+          count_in(crowded_sum, q.later, offered) == 0) begin
+        if (q.latency > LATENCY_BOUND)
+          fail($sformatf("release of %s offered in cycle %0d took %0d cycles from its start in cycle %0d (second event %0d), bound is %0d",
+                         describe(owner), offered, q.latency, q.start, q.later, LATENCY_BOUND));
+        if (q.latency > checked_max) checked_max = q.latency;
+        checked_count = checked_count + 1;
+      end
       if (q.measure != MEASURE_NONE) begin
-        if (silent_retires != silent_before) begin
+        if (q.uncertain) begin
           latency_skipped++;
         end else if (q.measure == MEASURE_BOUND) begin
           latency_count++;
           if (q.latency > latency_max) latency_max = q.latency;
           if (q.latency > LATENCY_BOUND)
-            fail($sformatf("release of %s took %0d cycles, bound is %0d", describe(owner), q.latency, LATENCY_BOUND));
+            fail($sformatf("release of %s took %0d cycles in a directed case, bound is %0d", describe(owner), q.latency, LATENCY_BOUND));
         end else begin
           parked_latency_count++;
           if (q.latency > parked_latency_max) parked_latency_max = q.latency;
@@ -651,7 +814,11 @@ package ksb_ref_model_pkg;
       end
 
       for (int p = 0; p < 4; p++)
-        if (q.coverage[p]) last_release_at[q.position * 4 + p] = now;
+        if (q.coverage[p]) begin
+          last_release_at[q.position * 4 + p] = now;
+          pixel_uncertain[q.position * 4 + p] = 0;
+        end
+      release_accepted_last = now;
       q.released = 1;
       q.write_mask = write;
       releases++;
@@ -747,10 +914,10 @@ package ksb_ref_model_pkg;
         int to = high > max_cycles ? max_cycles : high;
         possible = stall_cycles[to] - stall_cycles[from];
       end else if (address == REG_PARK_COUNT) begin
-        for (int id = first_id; id < quads.size(); id++)
-          if (quads[id].both && quads[id].later <= high &&
-              (quads[id].retired == NONE || quads[id].retired + COUNT_LAG > written_low))
-            possible++;
+        // Quads can be counted again on every retest, so only the floor is known
+        definite = definite_waiting(low, written_high) - BUFFER_ENTRIES;
+        if (definite < 0) definite = 0;
+        possible = definite + 'h7FFF_FFFF;
       end else begin
         foreach (counter_events[i]) begin
           ksb_event_window w = counter_events[i];

@@ -104,9 +104,10 @@ module ksb_tb;
   real reg_phase_ns = 3.3;
   int run_limit = MAX_CYCLES;
 
+  // Every variable starts known, because gate-level runs fill uninitialised ones at random
   ksb_ref_model model;
-  int cycle;
-  int reg_cycle;
+  int cycle = 0;
+  int reg_cycle = 0;
 
   // Clocks
   initial begin
@@ -138,47 +139,48 @@ module ksb_tb;
   int release_percent = 100;
   int release_force = -1;
   int squash_random_percent = 0;
-  bit idle_noise;
-  bit keep_intake_in_reset;
+  bit idle_noise = 0;
+  bit keep_intake_in_reset = 0;
 
   // Stream state
   int stream_kind = STREAM_NONE;
-  int stream_left;
-  int stream_count;
+  int stream_left = 0;
+  int stream_count = 0;
   int stream_positions[$];
   int stream_max_delay = 20;
   int stream_opaque_percent = 60;
   int stream_zero_cover_percent = 5;
-  int stream_next_due;
+  int stream_next_due = 0;
+  int stream_mode = 0;
 
   // Core state from the ports
   int core_state = CORE_UNKNOWN;
-  int reset_fall_cycle;
-  int reset_rise_cycle;
-  int ready_cycle;
-  int intake_ready_cycle;
-  bit release_pending;
-  bit [31:0] release_held;
-  int release_offer;
-  int progress_cycle;
+  int reset_fall_cycle = 0;
+  int reset_rise_cycle = 0;
+  int ready_cycle = 0;
+  int intake_ready_cycle = 0;
+  bit release_pending = 0;
+  bit [31:0] release_held = 0;
+  int release_offer = 0;
+  int progress_cycle = 0;
   int watchdog_limit = 3000;
-  bit watchdog_hold;
+  bit watchdog_hold = 0;
   int squash_accepts[$];
   int squash_responses[$];
-  int transfers_total;
-  int intake_refused;
+  int transfers_total = 0;
+  int intake_refused = 0;
 
   // Register agent state
-  bit reg_busy;
-  bit reg_lock;
-  bit reg_reset_hit;
-  bit core_reset_hit;
-  bit reg_state_known;
-  bit reg_ack_previous;
-  bit reg_req_previous;
-  bit [31:0] reg_rdata_previous;
-  int reg_timeouts;
-  int reg_reset_cycles;
+  bit reg_busy = 0;
+  bit reg_lock = 0;
+  bit reg_reset_hit = 0;
+  bit core_reset_hit = 0;
+  bit reg_state_known = 0;
+  bit reg_ack_previous = 0;
+  bit reg_req_previous = 0;
+  bit [31:0] reg_rdata_previous = 0;
+  int reg_timeouts = 0;
+  int reg_reset_cycles = 0;
 
   function automatic void finish_run();
     if (model.errors == 0 && reg_timeouts == 0) begin
@@ -312,10 +314,12 @@ module ksb_tb;
         plan_events(id, 1 + (k % 2) * 2, 3 - (k % 2) * 2, 4'hF, 1);
       end
       STREAM_MIXED: begin
-        stream_next_due = stream_next_due + 2 > cycle ? stream_next_due + 2 : cycle;
+        int gap = stream_mode == 0 ? 2 : 3;
+        stream_next_due = stream_next_due + gap > cycle ? stream_next_due + gap : cycle;
         id = add_quad(stream_positions[0] & 'hfff, stream_positions[0] >> 12, 4'b0001 << (k % 4),
                       k[15:0], stream_next_due);
-        plan_events(id, 2, 1, 4'hF, 0);
+        if (stream_mode == 0) plan_events(id, 2, 1, 4'hF, 0);
+        else plan_events(id, 0, 2, 4'b0001 << (k % 4), 1);
       end
       default: begin
         position = stream_positions[$urandom % stream_positions.size()];
@@ -375,6 +379,12 @@ module ksb_tb;
     model.core_reset_fall(cycle);
     if (reg_busy) core_reset_hit = 1;
     if (!keep_intake_in_reset) flush_links();
+
+    // The links start again empty, so an offer held across the reset must not reach the block after it
+    if (!keep_intake_in_reset) quad_valid <= 0;
+    kill_valid <= 0;
+    cmpl_valid <= 0;
+    sq_valid <= 0;
     release_pending = 0;
     stream_left = keep_intake_in_reset ? stream_left : 0;
   end
@@ -399,7 +409,7 @@ module ksb_tb;
     ksb_quad returned_quad;
 
     cycle++;
-    model.cycle = cycle;
+    model.open_cycle(cycle, rel_ready === 1'b1);
     if (cycle > run_limit) abort_run($sformatf("watchdog: run limit of %0d cycles", run_limit));
 
     quad_go = quad_valid === 1'b1 && quad_ready === 1'b1;
@@ -430,6 +440,9 @@ module ksb_tb;
       check_unknown();
 
     // Transfers into the block
+    if ((quad_go && intake_queue.size() == 0) || (kill_go && kill_queue.size() == 0) ||
+        (complete_go && complete_queue.size() == 0) || (squash_go && squash_queue.size() == 0))
+      abort_run("transfer on a link with nothing offered");
     if (quad_go) begin
       if (running) model.on_accept(intake_queue[0].id, cycle);
       void'(intake_queue.pop_front());
@@ -563,13 +576,16 @@ module ksb_tb;
   always @(posedge reg_clk) begin
     reg_cycle++;
     if (reg_rst_n === 1'b0) begin
-      reg_state_known = 1;
       reg_reset_cycles++;
-      if (reg_ack !== 1'b0)
-        model.fail($sformatf("reg_ack high in cycle %0d of reg_clk with reg_rst_n low", reg_reset_cycles));
+
+      // reg_ack may still be high at the first two edges, while the reset synchronizer asserts
+      if (reg_reset_cycles > 2) begin
+        reg_state_known = 1;
+        if (reg_ack !== 1'b0)
+          model.fail($sformatf("reg_ack high at edge %0d of reg_clk after reg_rst_n fell", reg_reset_cycles));
+      end
       reg_ack_previous = 0;
     end else if (reg_state_known) begin
-      reg_reset_cycles = 0;
       if ($isunknown(reg_ack)) model.fail("reg_ack unknown after reset");
       if (reg_ack === 1'b1 && !reg_ack_previous && reg_req !== 1'b1)
         model.fail("reg_ack rose with no request");
@@ -580,6 +596,7 @@ module ksb_tb;
       if (reg_ack === 1'b1 && $isunknown(reg_rdata)) model.fail("reg_rdata unknown while reg_ack is high");
       reg_ack_previous = reg_ack === 1'b1;
     end
+    if (reg_rst_n === 1'b1) reg_reset_cycles = 0;
     reg_req_previous = reg_req === 1'b1;
     reg_rdata_previous = reg_rdata;
   end
@@ -757,7 +774,7 @@ module ksb_tb;
   endfunction
 
   // Scenario helpers
-  int next_position;
+  int next_position = 0;
 
   function automatic int fresh_position();
     int k = next_position++;
@@ -921,68 +938,104 @@ module ksb_tb;
     return high - low;
   endfunction
 
-  // Back-to-back updates of one scoreboard word
+  // Updates of one word from accepts, late-z results that come first, and retires in [start, stop)
+  function automatic int word_updates(int first, int start, int stop);
+    int updates = 0;
+    for (int id = first; id < model.quads.size(); id++) begin
+      ksb_quad q = model.quads[id];
+      if (q.accepted >= start && q.accepted < stop) updates++;
+      if (q.latez >= start && q.latez < stop && q.latez < q.completed) updates++;
+      if (q.released && q.retired >= start && q.retired < stop) updates++;
+    end
+    return updates;
+  endfunction
+
+  // One word under a steady stream, measured after it settles
+  task automatic same_word_phase(int position, int mode, string name, inout int lowest);
+    int first = model.quads.size();
+    int start;
+    int stop;
+    int rate;
+    stream_positions.delete();
+    stream_positions.push_back(position);
+    stream_kind = STREAM_MIXED;
+    stream_mode = mode;
+    stream_count = 0;
+    stream_next_due = cycle;
+    stream_left = 400;
+    wait_cycles(100);
+    start = cycle;
+    wait_cycles(600);
+    stop = cycle;
+    rate = per_kcycle(word_updates(first, start, stop), stop - start);
+    $display("same word %s: %0d updates per kcycle", name, rate);
+    if (rate < lowest) lowest = rate;
+    wait_links_empty();
+    drain();
+  endtask
+
+  // Back-to-back updates of one scoreboard word, below 15 pending at every pixel
   task automatic test_same_word();
     int position = position_of(3, 2);
     int ids[$];
     int rate;
     int lowest = FOREVER;
-    int first;
-    int start;
-    int stop;
-    int updates = 0;
+    int burst;
+    int stalled;
+    bit [31:0] value;
     release_force = 1;
 
-    // Intake, then late-z first and retires
-    for (int i = 0; i < 60; i++) ids.push_back(add_quad_at(position, 4'b0001 << (i % 4)));
-    wait_returned_within(ids[59], 2000);
-    rate = per_kcycle(59, span_of(ids, 0));
-    $display("same word intake: %0d per kcycle, first accepted in cycle %0d, last in %0d", rate,
-             model.quads[ids[0]].accepted, model.quads[ids[59]].accepted);
-    if (rate < lowest) lowest = rate;
-    foreach (ids[i]) queue_latez(ids[i], 4'hF, 0);
-    wait_quiet(20);
-    foreach (ids[i]) queue_complete(ids[i]);
-    wait_released_within(ids[59], 2000);
-    rate = per_kcycle(59, span_of(ids, 1));
-    $display("same word retire: %0d per kcycle", rate);
-    if (rate < lowest) lowest = rate;
+    // Intake and retire interleaved, then all three updates interleaved
+    same_word_phase(position, 0, "intake and retire", lowest);
+    same_word_phase(position, 1, "intake, late-z and retire", lowest);
 
-    // Intake, then completions first and kill-and-retire
-    ids.delete();
-    for (int i = 0; i < 60; i++) ids.push_back(add_quad_at(position, 4'b0001 << (i % 4)));
-    wait_returned_within(ids[59], 2000);
-    rate = per_kcycle(59, span_of(ids, 0));
-    if (rate < lowest) lowest = rate;
+    // Completions first, then a burst of late-z results: one kill and retire each
+    for (int i = 0; i < 48; i++) ids.push_back(add_quad_at(position, 4'b0001 << (i % 4)));
+    wait_returned_within(ids[47], 2000);
     foreach (ids[i]) queue_complete(ids[i]);
     wait_quiet(20);
     foreach (ids[i]) queue_latez(ids[i], 4'hF, 0);
-    wait_released_within(ids[59], 2000);
-    rate = per_kcycle(59, span_of(ids, 1));
-    $display("same word kill and retire: %0d per kcycle", rate);
+    wait_released_within(ids[47], 2000);
+    rate = per_kcycle(47, span_of(ids, 1));
+    $display("same word kill and retire: %0d updates per kcycle", rate);
     if (rate < lowest) lowest = rate;
 
-    // Intake and retire interleaved
-    first = model.quads.size();
-    stream_positions.delete();
-    stream_positions.push_back(position);
-    stream_kind = STREAM_MIXED;
-    stream_count = 0;
-    stream_next_due = cycle;
-    stream_left = 500;
-    wait_cycles(150);
-    start = cycle;
-    wait_cycles(600);
-    stop = cycle;
-    for (int id = first; id < model.quads.size(); id++) begin
-      ksb_quad q = model.quads[id];
-      if (q.accepted >= start && q.accepted < stop) updates++;
-      if (q.released && q.retired >= start && q.retired < stop) updates++;
-    end
-    rate = per_kcycle(updates, stop - start);
-    $display("same word intake and retire: %0d per kcycle", rate);
+    // Late-z results first, then a burst of completions: one retire each
+    foreach (ids[i]) ids[i] = add_quad_at(position, 4'b0001 << (i % 4));
+    wait_returned_within(ids[47], 2000);
+    foreach (ids[i]) queue_latez(ids[i], 4'hF, 0);
+    wait_quiet(20);
+    foreach (ids[i]) queue_complete(ids[i]);
+    wait_released_within(ids[47], 2000);
+    rate = per_kcycle(47, span_of(ids, 1));
+    $display("same word retire: %0d updates per kcycle", rate);
     if (rate < lowest) lowest = rate;
     drain();
+
+    // A burst past 15 pending waits at the pixel and resumes after a retire there
+    ids.delete();
+    for (int i = 0; i < 18; i++) ids.push_back(add_quad_at(position, 4'b0001));
+    watchdog_hold = 1;
+    wait_returned_within(ids[14], 1000);
+    wait_cycles(100);
+    for (int i = 15; i < 18; i++)
+      if (model.quads[ids[i]].returned != NONE)
+        model.fail($sformatf("%s got its ticket with 15 quads pending at its pixel", model.describe(ids[i])));
+    reg_read(REG_STALL_COUNT, value);
+    if (value == 0) model.fail("STALL_COUNT is 0 with an intake waiting at a full pixel");
+    watchdog_hold = 0;
+    for (int i = 0; i < 3; i++) begin
+      queue_latez(ids[i], 4'hF, 0);
+      queue_complete(ids[i]);
+      wait_returned_within(ids[15 + i], 1000);
+    end
+    for (int i = 3; i < 18; i++) begin
+      queue_latez(ids[i], 4'hF, i % 3 == 0);
+      queue_complete(ids[i], i % 4);
+    end
+    wait_released_within(ids[17], 2000);
+    drain();
+
     $display("FIGURE same_word_per_kcycle %0d", lowest);
   endtask
 
@@ -1152,10 +1205,11 @@ module ksb_tb;
     if (model.latency_count == 0 || model.parked_latency_count == 0)
       model.fail("release latency run measured no release");
     if (model.latency_skipped != 0)
-      model.fail($sformatf("%0d latency samples lost to silent retires", model.latency_skipped));
-    $display("release latency: %0d bounded samples, %0d parked samples", model.latency_count,
-             model.parked_latency_count);
-    $display("FIGURE release_latency_max %0d", model.latency_max);
+      model.fail($sformatf("%0d directed latency samples lost behind an older silent quad", model.latency_skipped));
+    $display("release latency: %0d directed samples, worst %0d, %0d parked samples", model.latency_count,
+             model.latency_max, model.parked_latency_count);
+    $display("FIGURE release_latency_max %0d",
+             model.latency_max > model.checked_max ? model.latency_max : model.checked_max);
     $display("FIGURE parked_release_latency_max %0d", model.parked_latency_max);
   endtask
 
@@ -1206,7 +1260,7 @@ module ksb_tb;
       end
     end
     wait_returned_within(parked[19], 1000);
-    wait_cycles(80);
+    wait_cycles(PARK_SETTLE + 40);
     reg_read(REG_PARK_COUNT, value);
     if (value == 0) model.fail("PARK_COUNT is 0 with quads waiting beyond the buffer and the fields");
 
@@ -1757,6 +1811,8 @@ module ksb_tb;
 
     wait_quiet(64);
     read_all_registers();
+    $display("release latency checked on %0d of %0d releases, worst %0d cycles", model.checked_count,
+             model.releases, model.checked_max);
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d quads, %0d releases, %0d silent retires, %0d squash responses, %0d cycles",
              test_name, model.quads.size(), model.releases, model.silent_retires, squash_responses.size(), cycle);
