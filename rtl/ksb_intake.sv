@@ -43,7 +43,9 @@ module ksb_intake
 
   localparam int RING = 16;
   localparam int RING_W = $clog2(RING);
-  localparam int QUEUE_DEPTH = 4;
+  // An intake op keeps its queue place for five cycles, from the push to the
+  // registered result, so six places let one bank take a quad every cycle.
+  localparam int QUEUE_DEPTH = 6;
   localparam int QUEUE_W = RING_W + WORD_W + 4;
   localparam int QUAD_W = 44;
   localparam int RETRY_W = 6;
@@ -51,6 +53,7 @@ module ksb_intake
   // Input buffer. Two entries let quad_ready come from a register and still
   // take a quad every cycle.
   logic              ready_q;
+  logic              ready_next;
   logic [QUAD_W-1:0] skid [2];
   logic              skid_read_ptr;
   logic              skid_write_ptr;
@@ -70,7 +73,7 @@ module ksb_intake
       skid_count <= '0;
       count_quad <= 1'b0;
     end else begin
-      ready_q <= core_ready && intake_enable && (skid_count_next < 2'd2);
+      ready_q <= ready_next;
       skid_read_ptr <= skid_read_ptr ^ proceed;
       skid_write_ptr <= skid_write_ptr ^ accept;
       skid_count <= skid_count_next;
@@ -111,6 +114,12 @@ module ksb_intake
   logic  slot_ok;
   slot_t slot;
 
+  logic [17:0] offer_tag;
+  logic        offer_resident;
+  logic [2:0]  idle_at_least;
+
+  assign offer_tag = {quad_data[23:15], quad_data[11:3]};
+
   ksb_tile_table tile_table (
     .clk(clk),
     .reset(reset),
@@ -118,6 +127,9 @@ module ksb_intake
     .lookup_tag(tile_tag),
     .lookup_ok(tile_ok),
     .lookup_tile(tile),
+    .offer_tag(offer_tag),
+    .offer_resident(offer_resident),
+    .idle_at_least(idle_at_least),
     .allocate(proceed),
     .retire_valid(retire_valid),
     .retire_tile(retire_tile),
@@ -135,6 +147,30 @@ module ksb_intake
     .release_slot(retire_slot),
     .in_flight(status_in_flight)
   );
+
+  // Ready for the next cycle. Every quad already taken will hold a slot and
+  // may take an idle tile, so the next one is only let in when a slot and an
+  // idle tile are left over after all of them.
+  logic [10:0] slots_claimed;
+  logic        slot_room;
+  logic [1:0]  quads_ahead;
+  logic        tile_room;
+  logic        offer_fits;
+
+  assign slots_claimed = 11'(status_in_flight) + 11'(skid_count);
+  assign slot_room = accept ? (slots_claimed < 11'(SLOTS - 1)) : (slots_claimed < 11'(SLOTS));
+  assign quads_ahead = skid_count + 2'(accept);
+  assign tile_room = idle_at_least[quads_ahead];
+
+  // Short of idle tiles, a waiting quad whose tag is resident can still come
+  // in, because nothing ahead of it can take that tile away. The sender holds
+  // the quad steady while ready is low, so its tag is the next one we see.
+  assign offer_fits = quad_valid && !ready_q && offer_resident
+                      && ((skid_count == 2'd0)
+                          || ((skid_count == 2'd1) && (tile_tag == offer_tag)));
+
+  assign ready_next = core_ready && intake_enable && (skid_count_next < 2'd2)
+                      && slot_room && (tile_room || offer_fits);
 
   // Ring
   logic [RING_W-1:0]  ring_head;

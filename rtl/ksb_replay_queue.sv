@@ -1,6 +1,6 @@
 // Per-bank intake op queue that keeps each op until its result, so a stall can resend
 module ksb_replay_queue #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 6,
   parameter int WIDTH = 15
 ) (
   input  logic             clk,
@@ -16,34 +16,55 @@ module ksb_replay_queue #(
   input  logic             rewind
 );
 
-  localparam int PTR_W = $clog2(DEPTH) + 1;
+  localparam int INDEX_W = $clog2(DEPTH);
 
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] issue_ptr;
-  logic [PTR_W-1:0] commit_ptr;
+  // Pointers are an index and a wrap bit, so DEPTH need not be a power of two
+  typedef struct packed {
+    logic               wrap;
+    logic [INDEX_W-1:0] index;
+  } pointer_t;
+
+  function automatic pointer_t advance(pointer_t pointer);
+    pointer_t next;
+    next = pointer;
+    if (pointer.index == INDEX_W'(DEPTH - 1)) begin
+      next.index = '0;
+      next.wrap = !pointer.wrap;
+    end else begin
+      next.index = pointer.index + 1'b1;
+    end
+    return next;
+  endfunction
+
+  pointer_t         write_ptr;
+  pointer_t         issue_ptr;
+  pointer_t         commit_ptr;
   logic [WIDTH-1:0] entries [DEPTH];
   logic             entries_clk;
 
-  // Pointers
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
       issue_ptr <= '0;
       commit_ptr <= '0;
     end else begin
-      write_ptr <= write_ptr + PTR_W'(push);
-      commit_ptr <= commit_ptr + PTR_W'(commit);
+      if (push) begin
+        write_ptr <= advance(write_ptr);
+      end
+      if (commit) begin
+        commit_ptr <= advance(commit_ptr);
+      end
       if (rewind) begin
         issue_ptr <= commit_ptr;
-      end else begin
-        issue_ptr <= issue_ptr + PTR_W'(issue);
+      end else if (issue) begin
+        issue_ptr <= advance(issue_ptr);
       end
     end
   end
 
-  assign full = (write_ptr - commit_ptr) == PTR_W'(DEPTH);
+  assign full = (write_ptr.index == commit_ptr.index) && (write_ptr.wrap != commit_ptr.wrap);
   assign issue_valid = (issue_ptr != write_ptr);
-  assign issue_data = entries[issue_ptr[PTR_W-2:0]];
+  assign issue_data = entries[issue_ptr.index];
 
   // Entries
   ksb_clock_gate entries_gate (
@@ -55,7 +76,7 @@ module ksb_replay_queue #(
 
   always_ff @(posedge entries_clk) begin
     if (push) begin
-      entries[write_ptr[PTR_W-2:0]] <= push_data;
+      entries[write_ptr.index] <= push_data;
     end
   end
 

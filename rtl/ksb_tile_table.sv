@@ -8,6 +8,9 @@ module ksb_tile_table
   input  logic [17:0]       lookup_tag,
   output logic              lookup_ok,
   output tile_t             lookup_tile,
+  input  logic [17:0]       offer_tag,
+  output logic              offer_resident,
+  output logic [2:0]        idle_at_least,
   input  logic              allocate,
   input  logic [1:0]        retire_valid,
   input  tile_t [1:0]       retire_tile,
@@ -53,6 +56,35 @@ module ksb_tile_table
 
   assign lookup_ok = (|hit) || (|idle);
   assign lookup_tile = (|hit) ? hit_tile : idle_tile;
+
+  // Tag of the quad on the port, for the ready decision
+  logic [TILES-1:0] offer_hit;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      offer_hit[t] = tag_valid[t] && (tags[t] == offer_tag);
+    end
+  end
+
+  assign offer_resident = |offer_hit;
+
+  // Idle tiles, summed in groups of four to keep the adders shallow
+  logic [2:0] idle_part [TILES/4];
+  logic [4:0] idle_count;
+
+  always_comb begin
+    idle_count = '0;
+    for (int g = 0; g < TILES / 4; g++) begin
+      idle_part[g] = 3'(idle[4*g]) + 3'(idle[4*g+1]) + 3'(idle[4*g+2]) + 3'(idle[4*g+3]);
+      idle_count = idle_count + 5'(idle_part[g]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      idle_at_least[k] = (idle_count > 5'(k));
+    end
+  end
 
   // Entries
   for (genvar t = 0; t < TILES; t++) begin : g_tile
@@ -100,20 +132,11 @@ module ksb_tile_table
   end
 
   // Tiles with pending quads
-  logic [4:0] busy_count;
-
-  always_comb begin
-    busy_count = '0;
-    for (int t = 0; t < TILES; t++) begin
-      busy_count = busy_count + 5'(!idle[t]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_tiles <= '0;
     end else begin
-      busy_tiles <= busy_count;
+      busy_tiles <= 5'(TILES) - idle_count;
     end
   end
 
