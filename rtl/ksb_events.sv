@@ -71,8 +71,6 @@ module ksb_events
   logic [SLOTS-1:0] in_flight;
   logic [1:0] event_read_valid;
   slot_t [1:0] event_read_slot;
-  logic pass_reserve_valid;
-  logic [1:0] pass_reserve_group;
   logic pass_write_valid;
   slot_t pass_write_slot;
   pixel_mask_t pass_write_pass;
@@ -143,8 +141,6 @@ module ksb_events
     .in_flight(in_flight),
     .event_read_valid(event_read_valid),
     .event_read_slot(event_read_slot),
-    .pass_reserve_valid(pass_reserve_valid),
-    .pass_reserve_group(pass_reserve_group),
     .pass_write_valid(pass_write_valid),
     .pass_write_slot(pass_write_slot),
     .pass_write_pass(pass_write_pass),
@@ -203,6 +199,7 @@ module ksb_events
 
   ksb_slot_table slot_table (
     .clk(clk),
+    .reset(reset),
     .event_read_valid(event_read_valid),
     .event_read_slot(event_read_slot),
     .field_read_valid(field_read_valid),
@@ -216,8 +213,6 @@ module ksb_events
     .squash_read_index(squash_read_index),
     .squash_read_gnt(squash_read_gnt),
     .read_data(read_data),
-    .pass_reserve_valid(pass_reserve_valid),
-    .pass_reserve_group(pass_reserve_group),
     .pass_write_valid(pass_write_valid),
     .pass_write_slot(pass_write_slot),
     .pass_write_pass(pass_write_pass),

@@ -39,8 +39,6 @@ module ksb_retire
 
   output logic [1:0]               event_read_valid,
   output slot_t [1:0]              event_read_slot,
-  output logic                     pass_reserve_valid,
-  output logic [1:0]               pass_reserve_group,
   output logic                     pass_write_valid,
   output slot_t                    pass_write_slot,
   output pixel_mask_t              pass_write_pass,
@@ -183,8 +181,6 @@ module ksb_retire
 
   // Every accepted late-z result writes its pass mask, so a later record read
   // (the completion or a retest) sees it.
-  assign pass_reserve_valid = latez_valid;
-  assign pass_reserve_group = latez_slot[1:0];
   assign pass_write_valid = latez_take & latez_ok;
   assign pass_write_slot = latez_slot;
   assign pass_write_pass = latez_pass;
@@ -590,8 +586,12 @@ module ksb_retire
   // Release
 
   logic release_valid_q;
+  logic release_silent_q;
   logic release_accept;
   logic release_free;
+  logic release_clear;
+  logic [1:0] result_silent;
+  logic [1:0] silent_hold;
   logic [3:0] fifo [CONTEXTS];
   logic [4:0] fifo_read;
   logic [4:0] fifo_write;
@@ -604,7 +604,7 @@ module ksb_retire
   logic [1:0] free_count;
   logic [1:0] free_count_next;
 
-  assign release_accept = release_valid_q & rel_ready;
+  assign release_accept = release_valid_q & (rel_ready | release_silent_q);
   // The release register only loads while the slot-free queue is sure to
   // have room for the slot of that release. The test uses the registered
   // count, which keeps it off the path from the bank results.
@@ -613,9 +613,21 @@ module ksb_retire
   assign fifo_empty = fifo_read == fifo_write;
   assign fifo_pop = release_free & ~fifo_empty;
   assign head_context = fifo[fifo_read[3:0]];
+  assign release_clear = fifo_empty & (~release_valid_q | release_accept);
 
   // Releases leave in result order. Results of one cycle come from
-  // different banks, so they share no pixel.
+  // different banks, so they share no pixel. A silent retire behind a
+  // release that is not yet taken queues with the releases and frees its
+  // slot only from the release register, where it is taken without showing
+  // on rel_valid. Freeing it earlier would let intake reuse the slot before an
+  // older quad at a shared pixel has released.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      result_silent[r] = result_ok[r] & ~result_release[r];
+      silent_hold[r] = result_silent[r] & ~release_clear;
+    end
+  end
+
   always_comb begin
     direct = '0;
     if (release_free & fifo_empty) begin
@@ -625,7 +637,7 @@ module ksb_retire
         direct[1] = 1'b1;
       end
     end
-    push = result_release & ~direct;
+    push = (result_release & ~direct) | silent_hold;
   end
 
   always_ff @(posedge clk) begin
@@ -660,6 +672,14 @@ module ksb_retire
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      release_silent_q <= 1'b0;
+    end else if (fifo_pop | (|direct)) begin
+      release_silent_q <= fifo_pop & (context_write[head_context] == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (fifo_pop) begin
       rel_data <= {3'd0, context_quad[head_context].warp, context_write[head_context], context_quad[head_context].slot};
       release_tile <= context_quad[head_context].word[6:3];
@@ -672,7 +692,7 @@ module ksb_retire
     end
   end
 
-  assign rel_valid = release_valid_q & ~reset;
+  assign rel_valid = release_valid_q & ~release_silent_q & ~reset;
 
   // ---------------------------------------------------------------------------
   // Contexts
@@ -770,10 +790,11 @@ module ksb_retire
   // ---------------------------------------------------------------------------
   // Slot free, counters
 
-  // A silent retire frees its slot and tile at once. A releasing quad frees
-  // them only once rel_data has been taken, because intake may hand the slot
-  // to a new quad at once. Those frees use the lanes that silent retires
-  // leave over, and wait in a two-entry queue otherwise.
+  // A silent retire with no release ahead of it frees its slot and tile at
+  // once. Any other quad frees them only once the release register has taken
+  // it, because intake may hand the slot to a new quad at once. Those frees
+  // use the lanes that silent retires leave over, and wait in a two-entry
+  // queue otherwise.
   logic [1:0] free_valid;
   slot_t [1:0] free_slot;
   tile_t [1:0] free_tile;
@@ -806,7 +827,7 @@ module ksb_retire
 
     free_sent = '0;
     for (int r = 0; r < 2; r++) begin
-      free_valid[r] = result_ok[r] & ~result_release[r];
+      free_valid[r] = result_silent[r] & release_clear;
       free_slot[r] = result[r].slot;
       free_tile[r] = result[r].word[6:3];
     end
@@ -859,7 +880,7 @@ module ksb_retire
     end else begin
       retire_valid <= free_valid;
       count_retire <= result_ok;
-      count_release <= release_accept;
+      count_release <= release_accept & ~release_silent_q;
       for (int r = 0; r < 2; r++) begin
         count_park[r] <= (result_valid[r] & ~result[r].ok & result[r].parked) | vector_park[r];
       end

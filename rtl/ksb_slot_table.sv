@@ -1,12 +1,15 @@
 // Slot records in four SRAMs, one per slot group, with read and write arbitration.
 // The event stage always gets its read port, then field retests, an aged
-// parked retest, squash lookups and last the parked sweeper. The late-z pass
-// write is reserved from the moment a late-z result reaches the head of its
-// buffer, so intake's record write to that group waits for it.
+// parked retest, squash lookups and last the parked sweeper. A late-z pass
+// write goes first at the write port, and an intake record that meets one in
+// its group waits in that group's held record and is written at the next free
+// cycle, so intake keeps one record a cycle. Reads and pass writes of a held
+// slot use the held record.
 module ksb_slot_table
   import ksb_pkg::*;
 (
   input  logic                clk,
+  input  logic                reset,
 
   input  logic [1:0]          event_read_valid,
   input  slot_t [1:0]         event_read_slot,
@@ -26,8 +29,6 @@ module ksb_slot_table
 
   output slot_record_t [3:0]  read_data,
 
-  input  logic                pass_reserve_valid,
-  input  logic [1:0]          pass_reserve_group,
   input  logic                pass_write_valid,
   input  slot_t               pass_write_slot,
   input  pixel_mask_t         pass_write_pass,
@@ -48,7 +49,11 @@ module ksb_slot_table
   logic [3:0] park_gnt_group;
   slot_record_t pass_record;
 
-  assign rec_wr_ready = ~(pass_reserve_valid & (pass_reserve_group == rec_wr_slot[1:0]));
+  logic [3:0] held_valid;
+  word_t [3:0] held_index;
+  slot_record_t [3:0] held_record;
+
+  assign rec_wr_ready = ~held_valid[rec_wr_slot[1:0]];
 
   always_comb begin
     pass_record = '0;
@@ -60,6 +65,13 @@ module ksb_slot_table
     logic event_hit1;
     logic field_hit;
     logic park_hit;
+    logic pass_hit;
+    logic pass_on_held;
+    logic pass_to_sram;
+    logic record_hit;
+    logic bypass;
+    slot_record_t held_merged;
+    slot_record_t sram_data;
 
     assign event_hit0 = event_read_valid[0] & (event_read_slot[0][1:0] == group);
     assign event_hit1 = event_read_valid[1] & (event_read_slot[1][1:0] == group);
@@ -94,18 +106,61 @@ module ksb_slot_table
       end
     end
 
+    // Write sources
+    assign pass_hit = pass_write_valid & (pass_write_slot[1:0] == group);
+    assign pass_on_held = pass_hit & held_valid[group] & (pass_write_slot[8:2] == held_index[group]);
+    assign pass_to_sram = pass_hit & ~pass_on_held;
+    assign record_hit = rec_wr_valid & ~held_valid[group] & (rec_wr_slot[1:0] == group);
+
+    always_comb begin
+      held_merged = held_record[group];
+      if (pass_on_held) begin
+        held_merged.pass = pass_write_pass;
+      end
+    end
+
     // Write arbitration
     always_comb begin
-      if (pass_write_valid & (pass_write_slot[1:0] == group)) begin
-        write_enable[group] = 1'b1;
+      write_enable[group] = 1'b1;
+      write_mask[group] = '1;
+      if (pass_to_sram) begin
         write_addr[group] = pass_write_slot[8:2];
         write_data[group] = pass_record;
         write_mask[group] = RECORD_PASS_MASK;
+      end else if (held_valid[group]) begin
+        write_addr[group] = held_index[group];
+        write_data[group] = held_merged;
       end else begin
-        write_enable[group] = rec_wr_valid & rec_wr_ready & (rec_wr_slot[1:0] == group);
+        write_enable[group] = record_hit;
         write_addr[group] = rec_wr_slot[8:2];
         write_data[group] = rec_wr_data;
-        write_mask[group] = '1;
+      end
+    end
+
+    // Held record
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held_valid[group] <= 1'b0;
+      end else begin
+        held_valid[group] <= pass_to_sram & (held_valid[group] | record_hit);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (record_hit & pass_hit) begin
+        held_index[group] <= rec_wr_slot[8:2];
+        held_record[group] <= rec_wr_data;
+      end
+    end
+
+    // A read of the held slot takes the held record. The held record can't be
+    // replaced at the edge after such a read, so it is good in the cycle after
+    // the read, which is the only cycle in which every reader uses read data.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bypass <= 1'b0;
+      end else if (read_enable[group]) begin
+        bypass <= held_valid[group] & (read_addr[group] == held_index[group]);
       end
     end
 
@@ -113,12 +168,14 @@ module ksb_slot_table
       .clk(clk),
       .read_enable(read_enable[group]),
       .read_addr(read_addr[group]),
-      .read_data(read_data[group]),
+      .read_data(sram_data),
       .write_enable(write_enable[group]),
       .write_addr(write_addr[group]),
       .write_data(write_data[group]),
       .write_mask(write_mask[group])
     );
+
+    assign read_data[group] = bypass ? held_record[group] : sram_data;
   end
 
   assign field_read_gnt = |field_gnt_group;
