@@ -4,8 +4,11 @@ Lough-KSB design review
 Before design work the plan was checked against the requirements by working
 concrete cases through it, step by step. Each fault that this showed is
 listed below with its failing case and what became of it, followed by the
-faults found later while the micro-architecture and the specification were
-written. A test named ``+test=NAME`` is a testbench run.
+faults found later, while the micro-architecture and the specification were
+written and once the testbench ran. A test named ``+test=NAME`` is a
+testbench run, and every figure below comes from a bench run at the commit
+named with it. Besides its directed cases, every run checks each release
+against the latency bound of *Lough-KSB interface* in its reference model.
 
 Plan review
 -----------
@@ -28,8 +31,10 @@ Plan review
        kill and its retire go to the bank through the same in-order event
        queue, and a late-z result that is the second event sends one
        combined kill and retire op.
-     - Planned: bank pipeline model, ``+test=reorder`` (late-z result as the second
-       event at head, alone and in the completion's cycle)
+     - ``+test=release_latency`` (late-z result second at head, alone and
+       in the completion's cycle), ``+test=same_word`` (a burst of kill and
+       retire ops at one word), ``+test=random`` (kill against retire order
+       at one pixel), bank pipeline model
    * - A stalled intake op is overtaken at the same word. Quad A covers
        pixels 0 and 1 of word W and pixel 0 has 15 pending, so A stalls.
        Quad B, accepted next and covering pixel 1 only, takes ticket 3
@@ -38,7 +43,9 @@ Plan review
      - Once an intake op stalls, every younger intake op of that bank,
        queued or already granted, writes nothing and is sent again after it
        in acceptance order. The bank drops them by an epoch bit in the op.
-     - Planned: bank pipeline model, ``+test=stall_order``
+     - ``+test=pixel_limit`` (this case, with younger quads at other words
+       of the bank too), ``+test=same_word`` (a burst past 15 pending), bank
+       pipeline model
    * - Two events of one quad can take two reorder-buffer entries. The
        late-z result for slot 37 arrives in cycle 0 and its completion in
        cycle 1. Both miss in the buffer during the two-cycle record read and
@@ -47,8 +54,8 @@ Plan review
      - high
      - Both event streams pass one event stage that owns 512-bit late-z
        done and completed flags in flops and merges the events of a slot.
-     - Planned: protocol model, ``+test=reorder`` (events in one cycle and one to
-       three cycles apart)
+     - ``+test=release_latency`` (both events in either order, zero to eight
+       cycles apart), ``+test=random``, protocol model
    * - The release path took 9 cycles, not 8. Input register, two cycles of
        record read, grant, transport, bank read, rules, return transport and
        release register add up to 9 with the read and 7 without, where 8
@@ -56,10 +63,13 @@ Plan review
      - high
      - The grant register drives the bank SRAM's address, the grant is
        formed in the cycle the record arrives, and the bank's result
-       register drives the central release register. That is 6 cycles with
-       the read and 4 without, and the retire path has fixed priority at
-       the read port and the grant.
-     - Planned: ``+test=release_latency`` (``release_latency_max``, at most 8)
+       register drives the central release register. As built, that is 6
+       cycles from a second event, which always reads the record, and 4 or
+       5 from the acceptance of the older quad's release for a quad woken
+       from the buffer or a field. The event reads have fixed priority at
+       the read ports and the wake port at the grant.
+     - ``+test=release_latency`` (``release_latency_max`` 7 against 8,
+       bench run +test=release_latency at commit 58c32b4)
    * - A full reorder buffer parks a quad at head, or deadlocks. 48 entries
        hold younger quads waiting at word W, and quad X, at head, gets its
        late-z result. Waiting for an entry stalls the late-z link and
@@ -71,7 +81,8 @@ Plan review
        the retire op straight from the record. Only a quad that fails its
        head test waits, first in its word's field, then in a buffer entry,
        then in the parked vector, which a round-robin sweeper retests.
-     - Planned: protocol model with a two-entry buffer, ``+test=reorder``
+     - ``+test=release_latency`` (a full buffer, a wait in a field, parked
+       quads), ``+test=parking``, protocol model with a small buffer
    * - Waking every entry of a word retests them all. Fifteen quads at one
        word complete in reverse ticket order. Waking every entry on each
        retire costs 14 failed tests and then 105 woken tests on one bank,
@@ -80,7 +91,8 @@ Plan review
      - Each successful retire returns the word's new head tickets, and only
        entries whose tickets equal them at every covered pixel are woken,
        ahead of other ops. The retire unit can send two bank ops a cycle.
-     - Planned: ``+test=release_latency`` (reverse-order completions at one word)
+     - ``+test=release_latency`` (fifteen completions in reverse ticket
+       order at one word, on one pixel and on four)
    * - Reset clashes with full scan, ports in reset and the register
        crossing. ASAP7 scan flops have no asynchronous reset. With a
        synchronous reset, a registered ready of 1 accepts a quad at the edge
@@ -94,7 +106,9 @@ Plan review
        synchronously. Every ready, valid and acknowledge output is gated
        with the internal reset, clock gates are forced on in reset, and the
        core side of the register handshake runs on the register-port reset.
-     - Planned: ``+test=resets``, scan shift simulation of all nine chains
+     - ``+test=resets`` (each reset alone and both together, at minimum
+       length, in each cycle of a register transfer), scan shift simulation
+       of all nine chains
    * - Squash queries pile onto one slot-table SRAM or one bank. A thin
        triangle puts a warp's four quads at qx = 5, qy = 0 to 3. With bank =
        qx all four dead tests go to bank 5, and slots 0, 4, 8 and 12 all sit
@@ -103,18 +117,28 @@ Plan review
      - high
      - Bank = (qx + 2 qy) mod 8, which puts any 2x2, 1x4 or 4x1 group in
        four banks. A quad's slot group is its warp slot's two low bits. The
-       squash unit holds several queries and uses any idle read port.
-     - Planned: ``+test=squash_rate`` (``squash_per_kcycle``, at least 500)
+       squash unit reads on idle ports. With four queries held and two test
+       ports the run gave 445 queries per 1000 cycles (before commit
+       133e486), so the unit now holds eight queries and also tests on the
+       park port while the sweeper leaves it idle.
+     - ``+test=squash_rate`` (``squash_per_kcycle`` 792 against at least
+       500, bench run +test=squash_rate at commit 58c32b4)
    * - Slot-table reads were counted per quad instead of per event. When a
        quad's late-z result comes first and no copy of the record is kept,
        its completion reads the record again, so late-z, retire and squash
        need 4 of the 4 read ports at the stated rates.
      - medium
-     - Free reorder-buffer entries cache the late-z lookup's record and are
-       dropped when a waiting quad needs them. Reads are 3 of 4 while the
-       buffer has room, and the retire path takes the port first.
-     - Planned: ``+test=peak_workload`` and ``+test=squash_rate``, with the read
-       conflicts counted in their run records
+     - Not fixed as proposed. The plan let free reorder-buffer entries cache
+       the late-z lookup's record, but a completion that skips its read also
+       skips its place in the event path and can overtake a younger quad's
+       kill (see Later findings). No cache was built, so every completion
+       that is the second event reads its record, and reads are 4 of 4 at
+       full late-z, completion and squash rates together. The event reads
+       take the ports first, so the squash lookups are what waits.
+     - ``+test=peak_workload`` (1000 quads and 1000 retires per 1000
+       cycles, no squash queries) and ``+test=squash_rate`` (792, no
+       intake), bench runs at commit 58c32b4. No run has all three rates
+       at once.
    * - The grid and the buses compete for the strip's layers. The plan's
        70 mW estimate over 272 x 68 um is 3.8 W/mm2, over a strip only two
        bumps deep, and estimates scaled from other ASAP7 grids fell on both
@@ -126,8 +150,8 @@ Plan review
        and M9 give each rail about a quarter of their area, the buses use
        M4 and M6 in the bands and M6 over the row, and M7 takes the larger
        power share.
-     - Planned: grid-only IR run on the first floorplan, congestion map of the first
-       placement
+     - Planned: grid-only IR run on the first floorplan, congestion map of
+       the first placement
 
 Later findings
 --------------
@@ -151,17 +175,22 @@ Later findings
      - Fixed. The failing retire op writes its own slot into the field in
        the same bank pass, so the head test and the park are one step. The
        field is now the first place a waiting quad goes.
-     - Planned: bank pipeline model, ``+test=reorder``
+     - ``+test=parking`` (a quad goes to its field zero to three cycles
+       around the retire of the quad ahead), ``+test=release_latency`` (a
+       wait in a field), bank pipeline model
    * - Sweeper retests at retire priority starve the squash query that the
        head quad needs. Five words of bank 0 each hold 15 quads, so 70 wait
        and 17 are in the parked vector. Retests at one per cycle take bank 0
        in every cycle. The heads' warps wait for squash responses that are
        never granted, so they never complete.
      - high
-     - Fixed. Parked retests go at the lowest priority. A retest that has
-       waited the age limit rises above the squash tests for one grant, so
+     - Fixed. Parked retests go on the park port, at the lowest priority,
+       and give way to any squash test at their bank. When the sweeper has
+       made no progress for 64 cycles, its record read rises above the
+       squash lookups and its retest goes once through the wake port, so
        the sweep still progresses.
-     - Planned: ``+test=reorder`` (parked quads and squash queries at one bank)
+     - ``+test=parking`` (parked quads at bank 1 while squash queries need
+       that bank, each response within 100 cycles)
    * - Resets assert asynchronously into logic that is still running.
        ``reg_rst_n`` alone falls just before a ``clk`` edge during a register
        write. Its synchronizer's output changes at once and moves a live
@@ -171,8 +200,8 @@ Later findings
      - Fixed. Two plain flops follow the two asynchronous-clear flops of
        every reset synchronizer, so each internal reset asserts and releases
        at a clock edge.
-     - Planned: ``+test=resets`` (a fall in each cycle of a register transfer),
-       clock-domain crossing check
+     - ``+test=resets`` (each reset falling in each cycle of a register
+       transfer), clock-domain crossing check of sign-off
    * - A completion that arrives during its quad's kill op misses the
        8-cycle release. With a kill return, the late-z result comes in
        cycle 0, the kill is granted in 3 and returns in 6. The completion,
@@ -183,19 +212,19 @@ Later findings
        kill ahead of any later retire at its word, so a late-z result is
        done on acceptance, and a completion that comes while its kill is
        queued sends its retire at once.
-     - Planned: ``+test=release_latency`` (a completion one to six cycles after
-       its late-z result)
+     - ``+test=release_latency`` (a completion zero to eight cycles after its
+       late-z result)
    * - Quads in the parked vector break the 8-cycle release by hundreds of
        cycles. 34 words each hold 15 quads, so 476 wait and at least 394 of
        them (476 less 48 entries and 34 fields) are in the parked vector. A
        quad in the vector that reaches head waits for the round-robin
        sweeper.
      - medium
-     - Open. Such a quad's release is bounded only by the sweep. The
-       requirement's bound holds while fewer than 48 quads wait, and the
-       worst parked case is measured.
-     - Planned: ``+test=release_latency`` (``parked_release_latency_max``, figure to
-       come)
+     - Accepted. Such a quad's release is bounded only by the sweep.
+       *Lough-KSB interface* bounds the latency only while fewer than 48
+       quads wait, and the worst parked case is recorded.
+     - ``+test=release_latency`` (``parked_release_latency_max`` 36, bench
+       run +test=release_latency at commit 58c32b4)
    * - A cached completion can overtake the kill of a younger quad. Quad K
        is younger than quad Q at pixel p, and a buffer entry caches Q's
        record. K's opaque late-z result is accepted in cycle 0 and reads
@@ -204,12 +233,12 @@ Later findings
        edge 3. Q releases p, although the interface requires K's kill to
        act on Q's release.
      - high
-     - Fixed. Event ops enter the bank queues in the order their messages
-       were accepted, so a cached op waits behind any older event still in
-       its record read. Its release then takes at most the 6 cycles of the
-       read path.
-     - Planned: ``+test=reorder`` (late-z results one and two cycles ahead of an
-       older quad's cached completion)
+     - Moot. The record cache was not built (see slot-table reads above),
+       so no completion skips its record read, and event ops enter the bank
+       queues in the order the event stage takes them. The event stage's own
+       order across the two links is a separate fault, listed below.
+     - ``+test=random`` (a younger quad's late-z result three cycles before
+       to three cycles after an older quad's completion at one pixel)
    * - A late-z result that is the second event leaves no pass mask in the
        record. Q's completion comes first and its late-z result (passed
        ``1111``) second. The kill and retire op fails because an older quad
@@ -220,8 +249,9 @@ Later findings
      - high
      - Fixed. Every late-z result writes its pass mask into the record,
        whichever event comes first.
-     - Planned: ``+test=reorder`` (late-z second, then a wait in a field and in the
-       parked vector)
+     - ``+test=release_latency`` and ``+test=parking`` (a full buffer of
+       quads whose events come in random order, retested later from fields
+       and the parked vector)
    * - A buffer entry written late misses its wake-up and hangs. Word W's
        field holds another slot. X (ticket 1) fails its retire, with its
        result at edge c, and Y (ticket 0) passes at c + 1 with new head 1.
@@ -231,8 +261,8 @@ Later findings
      - high
      - Fixed. A failed result's entry is written at the next edge, so the
        next result from that bank is compared against it.
-     - Planned: ``+test=reorder`` (back-to-back retires at one word with the field
-       taken)
+     - Planned: a directed case (back-to-back retires at one word with the
+       field taken). ``+test=random`` may reach it but is not aimed at it.
    * - Bursts of quads reaching head exceed the 8-cycle bound. In one cycle
        retires at banks 0 and 1 each free four pixels whose next quads,
        covering one pixel each and already completed, wait in the buffer,
@@ -240,18 +270,61 @@ Later findings
        quads are at head, the wake port and ``rel_data`` take one a cycle,
        and the last leaves about 14 cycles after its older quad's release.
      - medium
-     - Open. No design that releases one quad a cycle can avoid this. The
-       port bound needs a third start, the acceptance of the release just
-       ahead on ``rel_data``, and is listed as open until the interface
-       adds it.
-     - Planned: ``+test=release_latency`` (a burst of woken quads)
+     - Resolved in the interface. No design that releases one quad a cycle
+       can avoid this, so *Lough-KSB interface* now also starts a quad's
+       count at the acceptance of the release just ahead of it on
+       ``rel_data``.
+     - ``+test=release_latency`` (four quads woken by one retire)
    * - The port bound has no start when the older quad retires silently.
        Y is at head and dead at every pixel, and X waits behind it with both
        events. Y retires without a release, so the bound's start, the
        acceptance of Y's release, never comes and X's latency can't be
        checked at the ports.
      - low
-     - Open. The interface must define the start for a silent older quad.
-       Inside the block the count starts when X reaches head, which the
-       testbench can't see.
-     - Planned: ``+test=release_latency`` (a silent older quad)
+     - Resolved in the interface, which starts the count 8 cycles after a
+       silent older quad's own start, the latest cycle in which it could
+       have retired.
+     - The reference model's check of every release, in every run
+   * - The event stage takes late-z results and completions out of
+       acceptance order. The stage stalls with late-z result L0 in its link
+       buffer. Late-z result L of a younger quad K is accepted, and in the
+       next cycle completion C of an older quad Q at pixel p. The stage then
+       takes L0 and C together and L a cycle later, so Q's retire reaches
+       the bank ahead of K's kill and Q releases p.
+     - high
+     - Open. The stage must take the heads of the two link buffers in
+       acceptance order, for example by an acceptance stamp per entry.
+     - Planned: a directed case with a stalled event stage
+   * - A slot comes back before its earlier release is taken. Quad Q
+       retires with a release while ``rel_ready`` is low. Its slot s is
+       freed at retire, intake gives s to a new quad R and returns it on
+       ``quad_slot`` while Q's release of s is still offered, so the
+       neighbors can't tell Q's release from R's events.
+     - high
+     - Fixed in commit 133e486. A releasing quad keeps its slot and tile
+       until its release is accepted on ``rel_data``. A silent retire frees
+       its slot once every release ahead of it has been accepted (commit
+       58c32b4).
+     - ``+test=random`` and ``+test=pixel_limit`` (``rel_ready`` held low
+       for part of the time)
+   * - Intake accepts a quad with no slot left. ``quad_ready`` looked at free
+       slots and idle tiles but not at the quads already in the input
+       buffer. With one slot free and one quad buffered, ready stayed high
+       and a second quad was taken with no slot for it.
+     - medium
+     - Fixed in commit fe5965a. Ready counts buffered quads against free
+       slots and idle tiles. Short of idle tiles, a quad whose tag is
+       resident is let in one per two cycles.
+     - ``+test=capacity`` (no quad accepted with 512 slots in flight, 16
+       busy tiles and tile thrash)
+   * - Pass writes hold back intake records. A late-z pass write and an
+       intake record for one slot-table SRAM in one cycle let the pass write
+       go first, and intake waited. At full rate this cost a cycle often
+       enough that ``+test=peak_workload`` gave 857 quads per 1000 cycles
+       before commit 58c32b4.
+     - high
+     - Fixed in commit 58c32b4. The record waits in a held record per SRAM,
+       which reads and later pass writes of that slot see, and intake
+       moves on.
+     - ``+test=peak_workload`` (1000 quads and 1000 retires per 1000
+       cycles, bench run +test=peak_workload at commit 58c32b4)

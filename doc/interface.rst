@@ -274,7 +274,7 @@ Quad intake
 The quad's tile tag is ``{qy[11:3], qx[11:3]}`` and its offset in the tile is
 ``qy[2:0]`` and ``qx[2:0]``. A quad whose tag is resident uses that tile.
 Otherwise the block takes a tile with no pending quad. If there is none, or
-no slot is free, ``quad_ready`` stays low until a quad retires.
+no slot is free, ``quad_ready`` stays low until a tile or slot is freed.
 
 On acceptance the quad gets a slot and, at each covered pixel, the next
 ticket of that pixel. When a covered pixel already has 15 pending quads, the
@@ -383,8 +383,9 @@ Write release
 
 Releases of quads that share a pixel leave in ticket order at that pixel.
 Releases of quads with no pixel in common leave in any order. A slot is free
-for reuse once its quad's release has been accepted on ``rel_data``, or once
-the quad has retired silently, so a slot is never returned again on
+for reuse once its quad's release has been accepted on ``rel_data``, or, for
+a quad that retires silently, once every release offered ahead of it has been
+accepted, so a slot is never returned again on
 ``quad_slot`` while its earlier quad's release is still offered.
 
 Outcomes where requests meet
@@ -488,7 +489,8 @@ about 8 cycles of ``reg_clk``.
      - ``STATUS``
      - R
      - 
-     - [0] ``ready``: clearing sweep done; [10:1] quads in flight; [16:11]
+     - [0] ``ready``: clearing sweep done (an access waits for the sweep, so
+       a read returns 1); [10:1] quads in flight; [16:11]
        quads waiting in the reorder buffer; [21:17] tiles with pending quads
    * - 0x03
      - ``ERROR``
@@ -526,7 +528,8 @@ about 8 cycles of ``reg_clk``.
      - ``STALL_COUNT``
      - RW
      - 0
-     - cycles in which an intake waited at a pixel with 15 pending quads
+     - cycles in which an intake op was held back at a pixel with 15 pending
+       quads (the cycles in which a held op is resent are not counted)
    * - 0x0A
      - ``PARK_COUNT``
      - RW
@@ -570,7 +573,7 @@ a ready is lost. After
 only then raises its readies, so the first transfer can be in the cycle
 where ``quad_ready`` is first seen high. ``STATUS.ready`` tells the same.
 
-``reg_ack`` falls within 2 cycles of ``reg_clk`` after ``reg_rst_n`` falls
+``reg_ack`` falls within 3 cycles of ``reg_clk`` after ``reg_rst_n`` falls
 and stays low while it is low, and no access is taken. An
 access cut by ``reg_rst_n`` is dropped, and has written its register or not.
 After ``reg_rst_n`` rises, a new request may be raised once ``reg_ack`` is

@@ -16,8 +16,8 @@ scoreboard is a read-modify-write of one word in a short bank pipeline, and
 back-to-back operations on one word see each other through a bypass. Around
 the banks sit a slot table in four more SRAMs, the intake unit, the event
 path that turns late-z results and completions into bank operations, a
-48-entry reorder buffer for quads that complete before they reach head, and
-the squash unit.
+48-entry reorder buffer for quads that fail their head test, and the squash
+unit.
 
 The block is one flat level in ASAP7 at 900 MHz with twelve 128x64 1R1W SRAMs
 and about 48,000 standard cells (plan estimate). What is seen at the ports and
@@ -63,12 +63,13 @@ The units are:
      - SRAMs
      - cells (plan estimate)
    * - ``ksb_intake``
-     - tile table, free slot lists, intake ops in order per bank, slot
-       return
+     - input buffer, tile table, free slot lists, intake ops in order per
+       bank, record write, slot return
      -
      - 7,000
    * - ``ksb_slot_table``
-     - four SRAM wrappers with read and write arbitration
+     - four SRAM wrappers with read and write arbitration and one held
+       record per SRAM
      - 4
      - 3,000
    * - ``ksb_bank_sched``
@@ -85,13 +86,13 @@ The units are:
      -
      - 2,000
    * - ``ksb_retire``
-     - event stage with the per-slot flags, reorder buffer, wake-up,
-       parking, release
+     - event stage with the per-slot flags, retire contexts, reorder
+       buffer, wake-up, parking, release, slot free
      -
      - 10,000
    * - ``ksb_squash``
-     - four record lookups and four dead tests per query, responses in
-       order
+     - up to eight queries, four record lookups and four dead tests per
+       query, responses in order
      -
      - 3,000
    * - ``ksb_regs``
@@ -259,9 +260,10 @@ per field would need two reads a cycle on its single read port.
 Per-slot flags
 ~~~~~~~~~~~~~~
 
-Four 512-bit vectors in flops live in the event stage of ``ksb_retire``.
-Keeping a quad's first event here means neither the slot table nor the
-reorder buffer has to remember it.
+Three 512-bit vectors in flops (``ksb_slot_flags``) live in the event stage
+of ``ksb_retire``. Keeping a quad's first event here means neither the slot
+table nor the reorder buffer has to remember it. A fourth vector, the parked
+vector, belongs to the sweeper (``ksb_park_sweeper``).
 
 .. list-table::
    :header-rows: 1
@@ -273,14 +275,18 @@ reorder buffer has to remember it.
      - the slot leaves on ``quad_slot``
      - the quad retires
    * - ``latez_done``
-     - its late-z result is accepted
+     - its late-z result is taken by the event stage
      - the quad retires
    * - ``completed``
-     - its completion is accepted
+     - its completion is taken by the event stage
      - the quad retires
-   * - ``parked``
+   * - parked
      - the slot enters the parked vector
-     - a retest from the vector is sent
+     - the sweeper's record read for the slot is granted
+
+A retire clears the flags at once, but the slot itself is freed later (see
+Release), so a slot is never returned while its flags still hold an old
+quad's events.
 
 Reorder-buffer entry
 ~~~~~~~~~~~~~~~~~~~~
@@ -307,13 +313,15 @@ with everything its retire op needs, so a woken entry needs no record read.
      - 4
    * - ``warp``
      - 16
-   * - valid, cached
+   * - valid, woken
      - 2
 
-An entry that no waiting quad needs may instead cache the record that a
-first-event late-z result has just read, marked cached, so that the quad's
-completion can skip its own read. A cached entry is dropped whenever a
-waiting quad needs an entry.
+Entries hold waiting quads only. An earlier version of the design also let
+free entries cache the record that a first-event late-z result had read, so
+that the completion could skip its own read. That cache was not built,
+because a completion that skips the read also skips its place in the event
+path and could reach the bank ahead of an older late-z result's kill. Every completion that is the
+second event reads the record (see Budgets for what this costs).
 
 Ticket rules
 ------------
@@ -383,27 +391,52 @@ Such a tile can be given to a new tag as it stands, with no clearing.
 Intake
 ------
 
-``ksb_intake`` looks the tag up in a 16-entry tile table. A miss takes a tile
-whose pending count is zero, and if there is none, or the slot group and all
-fallbacks are empty, ``quad_ready`` stays low. The tile's pending count is
-incremented on acceptance and decremented at retire (up to two retires a
-cycle).
+Accepted quads enter a two-entry input buffer, which lets ``quad_ready``
+come from a register and still take a quad every cycle. The quad at the head
+of the buffer looks its tag up in the 16-entry tile table. A miss takes the
+lowest-numbered tile whose pending count is zero. The quad then takes a slot
+from group ``warp[1:0]``, or from the next group that has one, and leaves the
+buffer. Its tile's pending count is incremented at that point and decremented
+when its slot is freed (up to two a cycle, see Release), so a tile stays busy
+until the release of its last quad has been accepted.
 
-Each accepted quad becomes one intake op at its bank. Intake ops for one
-bank are sent in acceptance order, and this order must never be broken,
-because it is the per-pixel ticket order. A stalled op is the one case that
-could break it, so the rule is this. Once an intake op stalls, every younger
-intake op for that bank, whether queued or already granted, writes nothing
-and is sent again after it in acceptance order. The bank does this with an
-epoch bit carried in the op's tag. A stall flips the bank's epoch, and the
-bank drops every intake op of the old epoch. The stalled op leaves the
-pipeline, so retires at its word still reach the bank, and it is retried after
-a retire at its word, or periodically when none comes.
+``quad_ready`` for the next cycle is high only if every quad already in the
+input buffer, and the one being accepted, can still get a slot and an idle
+tile. Slots are counted exactly (slots in flight plus buffered quads against
+512). Tiles are counted as if every buffered quad needed an idle tile of its
+own. When no idle tile is left over, a quad waiting on the port whose tag is
+already resident may still come in, because nothing ahead of it can take
+that tile away. We only let it in from a cycle in which ``quad_ready`` is low
+and the buffer is empty or holds one quad of the same tag, so such quads come
+one per two cycles. For example, with all 16 tiles busy, a stream of quads
+that all hit resident tiles is accepted in every other cycle.
 
-When an intake op's result returns the quad's tickets, intake writes the
-record to the slot table. The slot leaves on ``quad_slot`` only after that
-write is accepted, in acceptance order. A quad with no coverage still takes a
-slot and a tile and keeps its place in that order.
+Each quad that leaves the buffer becomes one intake op at its bank, and
+takes a place in a 16-entry ring that keeps acceptance order for the slot
+return. Intake ops for one bank wait in a replay queue of six places and are
+sent in acceptance order, which must never be broken, because it is the
+per-pixel ticket order. An op keeps its place from the push until its result
+is back at intake, which is five cycles, so six places let one bank take an
+intake op in every cycle.
+
+A stalled op is the one case that could break the order, so the rule is
+this. Once an intake op stalls, every younger intake op for that bank,
+whether queued or already granted, writes nothing and is sent again after it
+in acceptance order. The bank does this with an epoch bit carried in the
+op's tag. A stall flips the bank's epoch, and the bank drops every intake op
+of the old epoch. When the stall comes back, intake flips its own copy of the
+epoch, rewinds that bank's queue to the stalled op and holds it. The stalled
+op has left the pipeline, so retires at its word still reach the bank. It is
+sent again after the next successful retire at its word, or at the next tick
+of a free-running 64-cycle timer when none comes.
+
+When an intake op's result returns the quad's tickets, its ring entry is
+complete. The ring head writes its record to the slot table, and the slot
+leaves on ``quad_slot`` in the cycle after the slot table accepts the write,
+so slots leave in acceptance order. The scheduler grants at most one intake
+op per half of the banks each cycle, so intake collects at most two ticket
+results a cycle. A quad with no coverage sends no intake op, but still takes
+a slot and a tile and keeps its place in the ring.
 
 Bank pipeline
 -------------
@@ -454,27 +487,36 @@ requesters have this priority, highest first.
      - requester
      - ports
    * - 1
-     - wake: woken reorder-buffer entries and field slots
+     - wake: field retests, aged parked retests and woken reorder-buffer
+       entries
      - 1
    * - 2
-     - event ops (kill, retire, kill and retire), through an in-order queue
-       per bank
-     - 2 lanes
+     - event ops (kill, retire, kill and retire), from an in-order queue of
+       two places per bank
+     - 2 push lanes
    * - 3
-     - intake, in order per bank
-     - 1
+     - intake, from the per-bank replay queues
+     - 1 per bank
    * - 4
      - squash dead tests
      - 2
    * - 5
-     - parked-vector retests
+     - park port: a parked retest, or a third squash test while the
+       sweeper leaves it idle
      - 1
 
-At most two retire-kind grants (``OP_RETIRE``, ``OP_KILL_RETIRE``) are made
-per cycle over all banks, so the retire unit sees at most two retire results
-a cycle. A parked retest that has waited the sweeper's age limit without a
-grant is placed above the squash tests for that one grant, both here and at
-the slot-table read port.
+On top of this, each half of the banks (0 to 3 and 4 to 7) takes at most one
+intake op and at most one retire-kind op (``OP_RETIRE``, ``OP_KILL_RETIRE``)
+per cycle. A wake op counts as the retire-kind op of its half. Where several
+banks of a half ask, a start point that rotates every cycle picks one. So
+the retire unit sees at most two retire results a cycle and intake at most
+two ticket results. Kill ops and tests have no such cap. A parked retest on
+the park port also gives way at a bank that either test port names that
+cycle.
+
+Lane 0 of the event queues carries late-z ops and lane 1 completion ops.
+When both name one bank in one cycle, lane 0 goes in first and lane 1 needs
+two free places.
 
 Every bank's result register is broadcast to ``ksb_intake``, ``ksb_retire``
 and ``ksb_squash``, and each picks out its own results by op kind and tag.
@@ -488,10 +530,10 @@ Event path
 ----------
 
 Late-z results and completions each pass a two-entry link buffer and then
-one event stage in ``ksb_retire``, which owns the per-slot flags. Two events
-of one slot, in the same cycle or close together, meet in this stage and are
-handled once. When both arrive in one cycle, the late-z result counts as the
-first.
+one event stage in ``ksb_retire``, which owns the per-slot flags. The stage
+takes the heads of both buffers together. Two events of one slot, in the
+same cycle or close together, meet in this stage and are handled once. When
+both arrive in one cycle, the late-z result counts as the first.
 
 .. list-table::
    :header-rows: 1
@@ -501,43 +543,56 @@ first.
      - action
    * - late-z result
      - no
-     - read the record, write ``pass`` into it, send ``OP_KILL`` (none when
-       the kill mask is empty)
+     - write ``pass`` into the record. If the result is opaque with a
+       passing pixel, read the record and send ``OP_KILL`` with the kill
+       mask (covered, passed and opaque), unless that mask is empty.
    * - completion
      - no
      - set ``completed``
    * - late-z result
      - yes, or in the same cycle
-     - read the record, write ``pass`` into it, send ``OP_KILL_RETIRE``
-       with the pass mask from the message
+     - write ``pass`` into the record, read the record, send
+       ``OP_KILL_RETIRE`` with the pass mask from the message
    * - completion
      - yes
-     - read the record, or use a cached copy, and send ``OP_RETIRE``
+     - read the record and send ``OP_RETIRE``
 
 Every late-z result writes its pass mask into the record, whichever event
 comes first, because a quad that later waits in a word's field or in the
-parked vector is retested from its record. The pass write has priority over
-intake's record write to the same SRAM.
+parked vector is retested from its record. The late-z read and the
+completion read use the read ports of their own slot-table SRAMs, ahead of
+every other reader. When both fall on one SRAM in one cycle, the completion
+waits a cycle.
+
+The read address is registered at the next edge, the record comes out of
+the SRAM in the cycle after it, and the op is formed from it in that same
+cycle. Ops of one cycle travel as a pair (late-z op on lane 0, completion op
+on lane 1) into the bank event queues. A pair that can't be placed because a
+queue is full or no retire context is free waits in a two-pair queue, and
+when that is full the event stage stops taking events. Every retire-kind op
+holds a retire context until its result (six for lane 0, five for lane 1,
+four for the wake port and one for the park port).
 
 A late-z result counts as done once it is accepted. We don't wait for its
 kill op to come back from the bank, and there is no kill return path. What
 makes that safe is the per-bank event queue. The kill op of quad K and any
 later event op of a quad Q that shares a pixel with K go to the same bank and
-word, through the same queue, in the order their messages were accepted. So
-K's kill is applied before Q's retire, whenever K's late-z result was accepted
-before or in the same cycle as Q's later event, and Q's release sees it. The
-same holds for a quad's own kill and its own retire. Lane 0 carries the older
-event of a cycle.
+word, through the same queue, in the order the event stage took them. So K's
+kill is applied before Q's retire whenever K's late-z result was taken before
+Q's later event or in the same cycle, and Q's release sees it. The same holds
+for a quad's own kill and its own retire.
 
-This only works if event ops enter the bank queues in the order their
-messages were accepted at the ports. A completion with a cached record skips
-the two read cycles, so it must wait behind any older event that is still in
-its record read. Otherwise it could overtake the kill of a younger quad at a
-shared pixel.
+This only works if the event stage takes events in the order their messages
+were accepted at the ports. Within one link it does. Across the two links it
+does as long as both link buffers hold the same number of events, which is
+the normal case. A stall of the event stage can leave the late-z buffer one
+event deeper than the completion buffer, and then a completion accepted
+after a late-z result can be taken in the cycle before it. This is an open
+item (see Open items).
 
-A completion that arrives while its own quad's kill op is still queued now
-sends its retire at once, behind the kill in the same queue. With a kill
-return it would have waited for the return and missed the 8-cycle release.
+A completion that arrives while its own quad's kill op is still queued sends
+its retire at once, behind the kill in the same queue. With a kill return it
+would have waited for the return and missed the 8-cycle release.
 
 Waiting quads
 -------------
@@ -551,8 +606,7 @@ waits in the first of these places that has room.
    between them.
 #. A reorder-buffer entry. The entry is written at the edge after the failed
    result, so the next result from that bank is already compared against it.
-#. The parked vector, a 512-bit vector (the ``parked`` flags) that a
-   round-robin sweeper retests.
+#. The parked vector, a 512-bit vector that a round-robin sweeper retests.
 
 A successful retire returns the word's four new head tickets and, if the
 field holds a slot, that slot, and clears the field. The retire unit then
@@ -560,116 +614,153 @@ wakes
 
 * every buffer entry at that bank and word whose tickets equal the new heads
   at every covered pixel, and
-* the returned field slot, which needs its record read again first.
+* the returned field slot, which waits in a four-place queue for its record
+  read (and goes to the parked vector when that queue is full).
 
-Woken entries and field slots go to the bank through the wake port, ahead of
-every other op. Only a quad that is truly at head is woken from the buffer,
-so a waiting quad costs at most one failed test. A field slot is retested
-whether or not it is at head. If it fails again it waits again, in the field
-if no other quad has taken it since the retire that emptied it.
+One woken entry a cycle moves from the buffer into the wake register. The
+wake port takes a field retest first, then an aged parked retest, then the
+woken entry, and goes to the bank ahead of every other op. Only a quad that
+is truly at head is woken from the buffer, so a waiting quad costs at most
+one failed test. A field slot is retested whether or not it is at head. If
+it fails again it waits again, in the field if no other quad has taken it
+since the retire that emptied it.
 
-The sweeper picks the next parked slot in round-robin order, reads its record
-at the lowest priority, and sends a retest at the lowest priority. Both steps
-rise above the squash unit once the retest has waited the age limit, so the
-sweep always progresses without taking a bank from the squash tests in more
-than one cycle per age limit. A parked slot that fails its retest parks
-again, in the field, the buffer or the vector.
+The sweeper keeps a slot pointer and offers the next parked slot at or after
+it, so every parked slot is retested within one pass. Its record read has
+the lowest priority at the slot-table read port, and its retest goes on the
+park port, the lowest priority at the bank. When the sweeper has made no
+progress for 64 cycles, its read rises above the squash lookups and its
+retest goes through the wake port instead. So the sweep always progresses,
+and takes a bank from the squash tests in at most one cycle per 64. A parked
+slot that fails its retest parks again, in the field, the buffer or the
+vector.
 
 Release
 -------
 
 A successful retire result carries the live pixels. The write mask is live &
-pass. A nonzero mask goes into the release queue with the slot and the warp
-(which the retire unit keeps with the op) and leaves on ``rel_data``. A zero
-mask retires silently. Either way the slot is freed and the tile's pending
-count drops. When ``rel_ready`` is low and the queue fills, new retire ops
-are held back. A release is never dropped.
+pass, formed from the result and the pass mask that the retire context
+keeps with the op. A nonzero mask is a release. It goes straight into the
+release register, which drives ``rel_data`` and ``rel_valid``, when nothing
+is queued ahead of it, and otherwise into a 16-entry queue of retire
+contexts. Releases leave in result order. The two results of one cycle come
+from different banks, so they share no pixel. A zero mask retires silently.
+
+A retired quad keeps its slot and its place in the tile's pending count
+until its release has been accepted on ``rel_data``, because intake may hand
+a freed slot to a new quad at once. A silent retire with no release queued or
+offered ahead of it frees its slot at once. Behind a release that is not yet
+taken, it queues with the releases and frees its slot when it passes the
+release register, where it is taken without showing on ``rel_valid``.
+Freeing it earlier would let intake reuse the slot before an older quad at a
+shared pixel has released. Up to two slots are freed a cycle. Silent retires
+take those lanes first, and frees from accepted releases use what is left
+over and wait in a two-entry queue otherwise. The release register only
+loads while that queue is sure to have room.
+
+A context whose release has not been taken stays busy. When ``rel_ready`` is
+low for long, the contexts fill, new retire ops wait for one, the event
+stage stops taking events and the late-z and completion links close. A
+release is never dropped.
 
 Latency
 ~~~~~~~
 
-Release latency is counted from the later of two edges, the one that accepts
-the quad's second event and the one at which the quad reaches head, to the
-edge that loads the release register and raises ``rel_valid``. A quad
-reaches head at the edge that loads the result register of the older quad's
-retire.
+*Lough-KSB interface* bounds the release latency at 8 cycles, counted from a
+start cycle that it defines at the ports, while ``rel_ready`` is high and
+fewer than 48 quads wait for head. Inside the block, a quad takes one of
+three paths to the release register. The table counts edges from the edge
+that starts each path, which is the acceptance of the second event, or the
+edge that loads the result register of the older quad's successful retire.
 
-.. list-table:: Stages, counted in edges after the start
+.. list-table:: Stages, counted in edges
    :header-rows: 1
 
    * - step
-     - second event, record read
-     - second event, cached record
-     - woken from a field
+     - second event
      - woken from the buffer
-   * - event in the input register, or older quad's result register
+     - woken from a field
+   * - event in the link buffer, or older quad's result register
      - 0
      - 0
      - 0
-     - 0
-   * - slot-table read address registered
+   * - slot-table read address taken, record out
      - 1
      -
-     - 1
      -
-   * - record out of the SRAM
+   * - entry marked woken, or field slot in its queue
+     -
+     - 1
+     - 1
+   * - field slot's record read
+     -
+     -
      - 2
-     -
+   * - op in the bank's event queue, wake register or retest register
      - 2
-     -
-   * - grant register (grant formed from the record in the same cycle)
+     - 2
      - 3
-     - 1
+   * - grant register
      - 3
-     - 1
+     - 3
+     - 4
    * - bank op register and bank SRAM read
      - 4
-     - 2
      - 4
-     - 2
+     - 5
    * - rules into the result register
      - 5
-     - 3
      - 5
-     - 3
+     - 6
    * - release register, ``rel_valid`` high
      - 6
-     - 4
      - 6
-     - 4
+     - 7
 
-That is 6 cycles with the record read and 4 without, against the
-specification's 8. The two spare cycles cover a wake op or an older event op
-ahead at the same bank, and a second release from the same cycle. To hold
-these counts, the retire path has fixed priority at the slot-table read port
-and at the grant, the grant register drives the bank SRAM's address
-directly, and the bank's result register drives the central release register
-directly, with the write mask formed at the bank. Each of these strip
-crossings must fit in one cycle. A cached completion that waits behind an
-older event's record read (see Event path) takes at most the 6 cycles of the
-read path.
+A second event therefore gives a release 6 cycles after its acceptance. For
+a woken quad the interface starts the count when the older quad's release is
+accepted, which is at the earliest 2 edges after that quad's result register
+loads (one edge into the release register and one for the transfer). That
+leaves 6 - 2 = 4 cycles from the buffer and 7 - 2 = 5 from a field. The spare
+cycles cover a wake op or an older event op ahead at the same bank and a
+second release from the same cycle. To hold these counts the event reads
+have fixed priority at the slot-table read ports, the wake port has fixed
+priority at the bank, the grant register drives the bank SRAM's address
+directly, and the bank's result register drives the central release
+register directly. Each of these strip crossings must fit in one cycle.
 
-A quad in the parked vector is outside this bound. It waits for the sweeper,
-which in the worst case visits several hundred parked slots first. The
-testbench records the worst case (``parked_release_latency_max``), and it
-stands as an open item.
+Two further cases are covered by the interface's definition of the start.
+One retire result can bring up to four quads to head (one per pixel), and
+two results can come in one cycle, while the wake port and ``rel_data`` take
+one quad a cycle. The interface starts each such quad's count at the
+acceptance of the release just ahead of it on ``rel_data``. When the older
+quad retires silently, the count starts 8 cycles after that quad's own start.
 
-A single release port also limits bursts. One retire result can bring up to
-four quads to head (one per pixel), and two results can come in one cycle,
-while the wake port and ``rel_data`` each take one quad a cycle. A quad behind
-such a burst is released one cycle after the release ahead of it. The port
-bound in *Lough-KSB interface* does not count that wait yet.
+A quad in the parked vector waits for the sweeper and is outside the bound,
+which the interface allows once 48 quads wait.
+
+Both worst cases, as measured by ``+test=release_latency``, are listed under
+Verification.
 
 Squash queries
 --------------
 
-A query names up to four slots. ``ksb_squash`` holds up to four queries at
-once. Each lane reads its record on any idle slot-table read port, sends an
-``OP_TEST`` through one of the two test ports, and collects its live mask
-from the bank results by tag. The oldest query answers on ``sq_rsp_data``
-once all its lanes are done, so responses leave in query order. Four tests
-over two ports give one query every two cycles. A lane whose slot is not in
-flight answers 0 without a test and sets the error flag.
+A query names up to four slots. ``ksb_squash`` holds up to eight queries at
+once. Each lane reads its record on the read port of its slot's SRAM in a
+cycle that no higher reader takes, oldest query first. From the record it
+forms an ``OP_TEST`` and collects its live mask from the bank results by tag.
+Tests are picked from the lanes of the four oldest queries, oldest first and
+at most one per bank in a cycle, onto three ports: the two test ports and the
+park port while the sweeper leaves it idle. The oldest query answers on
+``sq_rsp_data`` at the edge after its last result arrives, so responses leave
+in query order. A lane whose slot is not in flight answers 0 without a read
+or a test and sets the error flag.
+
+Four tests over two ports would give one query every two cycles with no slack
+for bank conflicts. Before commit 133e486 the unit held four queries and used
+two test ports, and ``+test=squash_rate`` gave 445 queries per 1000 cycles
+against the limit of 500. With eight queries and the third port the run is
+well above the limit (see Verification).
 
 Budgets
 -------
@@ -684,11 +775,11 @@ retire per cycle and one query every two cycles.
      - reads
      - per cycle
    * - late-z result
-     - 1 each
+     - 1 if second, or first and opaque with a passing pixel
      - 1
    * - completion as the second event
-     - 1, or 0 with a cached record
-     - 0 to 1
+     - 1
+     - 1
    * - completion as the first event
      - 0
      - 0
@@ -700,13 +791,26 @@ retire per cycle and one query every two cycles.
      - idle ports only, apart from the aged parked retest
    * - total
      -
-     - 3 of 4 with the cache, 4 of 4 without it
+     - 4 of 4
 
-The retire path takes the read port first, then field retests, then an aged
-parked retest, then the squash lookups, and last the sweeper. Writes are one
-intake record and one pass mask per cycle, 2 of the 4 write ports. A pass
-write and an intake write to the same SRAM in one cycle let the pass write go
-first, and intake waits.
+At full late-z, completion and squash rates together the read ports are
+fully used, with nothing left for retests or for two readers that want the
+same SRAM. The ports go to the event reads first, then field retests, then
+an aged parked retest, then the squash lookups, and last the sweeper, so
+under that load it is the squash lookups that wait. The locked rate goals
+are each met in a run of their own. ``+test=peak_workload`` runs intake,
+late-z results and completions at full rate with no squash queries.
+``+test=squash_rate`` sends queries with no intake. Both meet their goals
+(see Verification), but no run measures all three rates at once.
+
+Writes are one intake record and one pass mask per cycle, 2 of the 4 write
+ports, but both can fall on one SRAM. The pass write then goes first, and
+the intake record waits in that SRAM's held record and is written in the
+next cycle without a pass write to that SRAM. Reads of the held slot return
+the held record, and a pass write to the held slot is merged into it. While
+a record is held, the next record for the same SRAM waits. Before commit
+58c32b4 the intake record simply waited behind the pass write, and
+``+test=peak_workload`` gave 857 quads per 1000 cycles.
 
 .. list-table:: Bank ops, 8 banks
    :header-rows: 1
@@ -714,15 +818,15 @@ first, and intake waits.
    * - user
      - ops per cycle
    * - intake
-     - 1
+     - 1 sustained, up to 2 (one per half)
    * - kill (first-event late-z)
      - up to 1
    * - retire, kill and retire
-     - 1 sustained, up to 2
+     - 1 sustained, up to 2 (one per half)
    * - squash tests
-     - 2
+     - 2 sustained, up to 3
    * - total
-     - 5 sustained, 6 at most, of 8
+     - 5 sustained of 8
 
 Wake ops come on top, one per quad that failed its head test.
 
@@ -742,9 +846,13 @@ buses cross without synchronizers. Each is constrained to a maximum delay of
 one core period (1.111 ns), which is less than the two-flop delay of the
 handshake that follows it.
 
-The core side of the handshake (request synchronizer, acknowledge and
-read-data registers) is reset by ``reg_reset_core`` and not by the core
-reset. A read acknowledged before a core reset therefore returns its data,
+The core side of the handshake is the acknowledge flop, which is reset by
+``reg_reset_core`` and not by the core reset. The synchronizer flops and the
+read-data register have no reset. The synchronizers empty while their inputs
+are held low in reset, and read data is only used while the acknowledge is
+high. The core performs an access only while neither
+``core_reset`` nor ``reg_reset_core`` is asserted and ``core_ready`` is
+high. A read acknowledged before a core reset therefore returns its data,
 and a request made during a core reset waits for ``core_ready`` and is
 answered after the clearing sweep.
 
@@ -755,17 +863,19 @@ Each reset pin is asserted asynchronously and enters the block only through
 its reset synchronizer, ``ksb_reset_sync``. It has two flops with an
 asynchronous clear, which catch the pin's fall even with the clock stopped,
 and then two plain flops, so that the internal reset both asserts and
-releases at a clock edge. ``test_mode`` selects the pin itself instead.
-Every other register resets synchronously from the synchronizer's output,
-because ASAP7 has no scan flop with an asynchronous reset.
+releases at a clock edge. ``test_mode`` selects the inverted pin itself
+instead. Every other register resets synchronously from the synchronizer's
+output, because ASAP7 has no scan flop with an asynchronous reset.
 
 The plain flops are there because a reset that reached running logic at an
 arbitrary phase would change live flops' inputs inside their setup window,
 for example during a register write when ``reg_rst_n`` falls just before a
-``clk`` edge. With them, the
-internal reset asserts at the second or third edge after the pin falls (the
-third when the fall lands in the first plain flop's setup window) and
-releases at the fourth or fifth edge after the pin rises.
+``clk`` edge. With them, the internal reset asserts at the second edge after
+the pin falls, or the third when the fall lands in the first plain flop's
+setup window. It releases at the fourth edge after the pin rises, or the
+fifth when the rise lands in the recovery window of the first clearing flop.
+A pulse on the pin shorter than a cycle is therefore still stretched to a
+reset of at least two edges.
 
 Three synchronizers are used: ``rst_n`` in ``clk`` (``core_reset``),
 ``reg_rst_n`` in ``reg_clk`` (``reg_reset``) and ``reg_rst_n`` in ``clk``
@@ -792,7 +902,8 @@ Three synchronizers are used: ``rst_n`` in ``clk`` (``core_reset``),
 Every ready, valid and acknowledge output is gated with its domain's
 internal reset, and the core's readies also with ``core_ready``, which rises
 when the clearing sweep ends. A port therefore refuses transfers from the
-edge at which the logic behind it enters reset. A transfer taken between the
+edge at which the logic behind it enters reset, which is at most 3 edges
+after the pin falls. A transfer taken between the
 pin's fall and that edge was taken by running logic and is then cleared with
 it. Clock gates are forced on while their domain is in reset, so gated
 registers see the reset too.
@@ -804,30 +915,35 @@ synchronizer and then 128 cycles of sweep.
 
 The minimum lengths are set as follows.
 
-* ``rst_n``, 8 cycles of ``clk``. The synchronizer needs at most 3 edges to
-  assert, so the pin must be low for at least 3 cycles for the reset to reach
-  the logic before the pin rises. Once asserted, every plain register clears
-  at the next edge. A gated register needs one more edge, because its clock
-  gate latches the forced-on enable in the low phase before the edge that
-  clocks it. The bank pipelines, event queues, link buffers and handshakes
-  between units all clear at those edges, since they all reset synchronously
-  from the same signal. In normal mode the internal reset then stays high at
-  least 8 edges (from the third edge until the pin rises, plus three edges of
-  release). In ``test_mode`` the synchronizer is bypassed and the pin's own
-  length is all there is, and 8 cycles still gives four times the two edges
-  that a gated register needs.
-* ``reg_rst_n``, 4 cycles of ``reg_clk`` (40 ns). The register side's
-  request and acknowledge flops clear at the edge after the synchronizer
-  asserts, which is at most 3 cycles (30 ns) after the fall. The cleared
-  request then passes the two ``clk`` flops of its synchronizer within about
-  3 ns, before ``reg_reset_core`` can release (4 or 5 ``clk`` edges after the
-  pin rises, so at least 43 ns after the fall). The core acknowledge clears
-  within 4 ``clk`` edges of the fall and passes the two ``reg_clk`` flops of
-  its synchronizer within 30 ns more, before ``reg_reset`` releases (at least
-  70 ns after the fall). Neither side therefore leaves reset with a stale
-  request or acknowledge in a synchronizer, so a cut access is never
-  performed twice. ``reg_reset_core`` stays high for about 36 ``clk`` cycles,
-  far more than the core side's own registers need.
+* ``rst_n``, 8 cycles of ``clk``. Every register that ``rst_n`` clears does
+  so at the first edge at which it sees ``core_reset`` high. That includes
+  gated registers, because their gate enables are ORed with the reset and
+  the gate's latch passes the enable in the low phase before that edge.
+  Nothing in the core needs more than that one edge, since the scoreboard
+  words are cleared by the sweep after the release and not during the reset.
+  With the pin low for 8 cycles, the logic sees the internal reset at no
+  fewer than (8 - 3) + 4 = 9 edges in normal mode (asserted at the third
+  edge at worst, released at the fourth edge after the rise at best). In
+  ``test_mode`` the pin drives the reset directly and the logic sees it at 8
+  edges. Either way the margin over the single edge needed is wide.
+* ``reg_rst_n``, 4 cycles of ``reg_clk`` (40 ns). This length is set by the
+  request crossing. The register side's request flop clears at the edge
+  after ``reg_reset`` asserts, which is at most about 30 ns after the fall
+  (the fourth ``reg_clk`` edge when the fall lands in the setup window). The
+  cleared request then needs two ``clk`` edges, about 2.2 ns, to pass its
+  synchronizer, so the core side sees it low by about 33 ns after the fall.
+  ``reg_reset_core`` releases at the fourth or fifth ``clk`` edge after the
+  pin rises, which with a 40 ns pulse is at least 40 + 3 x 1.111 = 43 ns
+  after the fall, about 10 ns after the request is seen low. The other
+  direction has more room. The core acknowledge
+  clears within 4 ``clk`` edges (4.4 ns) of the fall and passes the two
+  ``reg_clk`` flops of its synchronizer within 20 ns more, while
+  ``reg_reset`` releases at least 40 + 30 = 70 ns after the fall. Neither
+  side therefore leaves reset with a stale request or acknowledge in a
+  synchronizer, so a cut access is never performed twice. In ``test_mode`` both sides clear at
+  their first edge and the synchronizers empty within 20 ns, well inside the
+  40 ns. ``reg_reset_core`` stays high for at least 36 ``clk`` cycles, far
+  more than the core side's own registers need.
 
 Each reset alone behaves as the table says. A core reset alone leaves an
 access in progress to finish after the sweep. A register-port reset alone
@@ -1038,51 +1154,94 @@ testbench case.
      - what it covers
      - figures (specification's limit)
    * - ``+test=peak_workload``
-     - all opaque quads, intake every cycle, retires over every bank and no
-       bank conflicts, which also gives the activity for power
+     - all-opaque quads at full intake over every bank, late-z results and
+       completions one to three cycles later, no squash queries, which also
+       gives the activity for power
      - ``intake_per_kcycle`` (at least 1000), ``retire_per_kcycle`` (at
        least 1000)
    * - ``+test=squash_rate``
-     - a query offered every cycle, warps of 2x2, 1x4 and 4x1 quads
+     - a query offered every cycle over warps of 2x2, 1x4 and 4x1 quads with
+       occluders, no intake while it is measured
      - ``squash_per_kcycle`` (at least 500)
    * - ``+test=same_word``
-     - updates to one word in consecutive cycles from intake, late-z and
-       retire
+     - one word updated in consecutive cycles by intake, late-z results and
+       retires, bursts of kill-and-retire and of retire ops, a burst past 15
+       pending
      - ``same_word_per_kcycle`` (at least 1000)
    * - ``+test=release_latency``
-     - quads at head with and without the record read, both events in one
-       cycle, woken from the buffer and from a field, reverse-order
-       completions at one word, a completion while its kill is queued
+     - both events in either order, zero to eight cycles apart, late-z result
+       second at head alone and in the completion's cycle, quads woken from
+       the buffer (four at once among them), reverse-order completions at
+       one word, a full buffer, a wait in a field, parked quads
      - ``release_latency_max`` (at most 8), ``parked_release_latency_max``
        (recorded)
-   * - ``+test=stall_order``
+   * - ``+test=parking``
+     - a full buffer, field parks against a retire at the same word, parked
+       quads at one bank while squash queries need that bank
+     - ``squash_sweep_per_kcycle`` (recorded)
+   * - ``+test=pixel_limit``
      - a pixel at 15 pending with younger quads at the same word and at
-       other words of the bank, ticket wrap
+       other words of the bank, ticket wrap and stalls under backpressure
      -
-   * - ``+test=tiles_slots``
-     - all 16 tiles busy, tile thrash, all 512 slots in flight, slot-group
-       fallback
+   * - ``+test=capacity``
+     - all 512 slots in flight, slot groups and their fallback, all 16 tiles
+       busy and tile thrash
      -
-   * - ``+test=reorder``
-     - events in either order, in one cycle and one to three cycles apart, a
-       full reorder buffer, fields and the parked vector, late-z results
-       just ahead of an older quad's cached completion
+   * - ``+test=random`` (seeds 1 and 2)
+     - a younger quad's late-z result three cycles before to three cycles
+       after an older quad's completion at one pixel, then random traffic
+       with backpressure on every link and quads with no coverage
      -
-   * - ``+test=backpressure``
-     - ready and valid held low on every link
+   * - ``+test=errors``
+     - every error case of the interface and clearing ``ERROR``
      -
-   * - ``+test=errors_regs``
-     - protocol errors, every register, counters written while counting
+   * - ``+test=registers``
+     - every register and unused addresses, ``CONTROL`` holding intake off,
+       counters written while they count and wrapping
      -
    * - ``+test=resets``
-     - each reset alone in mid-traffic, both together, at minimum length
-       from a random start state, in each cycle of a register transfer, and
-       an access in the first cycle after each reset ends
+     - each reset alone in mid-traffic at its minimum length, in each cycle
+       of a register transfer, both together and overlapping, and an access
+       in the first cycle after each reset ends
      -
 
 Each run prints its figures as ``FIGURE name value`` lines, which sign-off
-reads as ``bench_name``. The run records of the peak and squash runs also
-count the slot-table read conflicts.
+reads as ``bench_name``. In every run the reference model checks each
+release against the interface's latency bound whenever ``rel_ready`` stayed
+high and fewer than 48 quads waited. At commit 58c32b4 the bench runs gave
+the figures below.
+
+.. list-table:: Bench figures at commit 58c32b4
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - limit
+   * - ``intake_per_kcycle``
+     - 1000
+     - +test=peak_workload
+     - at least 1000
+   * - ``retire_per_kcycle``
+     - 1000
+     - +test=peak_workload
+     - at least 1000
+   * - ``squash_per_kcycle``
+     - 792
+     - +test=squash_rate
+     - at least 500
+   * - ``same_word_per_kcycle``
+     - 1000
+     - +test=same_word
+     - at least 1000
+   * - ``release_latency_max``
+     - 7
+     - +test=release_latency
+     - at most 8
+   * - ``parked_release_latency_max``
+     - 36
+     - +test=release_latency
+     - recorded
 
 Beyond the testbench, the sign-off command checks the testbench on the RTL
 and the netlists, coverage and mutants, equivalence, the clock-domain
@@ -1107,10 +1266,20 @@ follow in the run records.
 Open items
 ----------
 
+* The event stage takes the heads of the late-z and completion link buffers
+  together, without comparing when each was accepted. Say the stage stalls
+  (the event queues are full or no retire context is free) with late-z
+  result L0 in its buffer. Late-z result L of a younger quad K is accepted,
+  and in the next cycle completion C of an older quad Q at a shared pixel.
+  When the stage moves on it takes L0 and C together, and L a cycle later,
+  so Q's retire reaches the bank before K's kill and Q releases the pixel.
+  *Lough-KSB interface* requires K's kill to act on Q's release. A fix must
+  take the two links in acceptance order, for example with an acceptance
+  stamp per buffer entry. No testbench run aims at this case.
+* Slot-table reads are 4 of 4 at full late-z, completion and squash rates
+  together, with no port to spare when two readers want one SRAM. The rate
+  goals are met in separate runs, and no run measures the three together.
 * A quad in the parked vector can wait far longer than 8 cycles after it
-  reaches head, bounded only by the sweep. The worst case is measured by
-  ``+test=release_latency`` and will be entered with its run.
-* A burst of quads reaching head together is released one per cycle, which
-  the interface's 8-cycle bound does not yet allow for.
-* The interface's bound counts from the release of the last older quad, and
-  has no start when that quad retires silently.
+  reaches head, bounded only by the sweep. The interface allows this once 48
+  quads wait, and ``parked_release_latency_max`` records the worst case
+  seen.
