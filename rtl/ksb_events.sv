@@ -60,6 +60,8 @@ module ksb_events
   pixel_mask_t latez_pass;
   logic latez_opaque;
   logic latez_take;
+  logic [1:0] latez_count;
+  logic latez_push;
   pixel_mask_t kill_coverage;
   pixel_mask_t kill_pass;
   logic kill_opaque;
@@ -107,6 +109,8 @@ module ksb_events
     .latez_pass(latez_pass),
     .latez_opaque(latez_opaque),
     .latez_take(latez_take),
+    .latez_count(latez_count),
+    .latez_push(latez_push),
     .op_coverage(kill_coverage),
     .op_pass(kill_pass),
     .op_opaque(kill_opaque),
@@ -126,6 +130,8 @@ module ksb_events
     .latez_pass(latez_pass),
     .latez_opaque(latez_opaque),
     .latez_take(latez_take),
+    .latez_count(latez_count),
+    .latez_push(latez_push),
     .kill_coverage(kill_coverage),
     .kill_pass(kill_pass),
     .kill_opaque(kill_opaque),

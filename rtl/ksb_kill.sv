@@ -16,6 +16,8 @@ module ksb_kill
   output pixel_mask_t  latez_pass,
   output logic         latez_opaque,
   input  logic         latez_take,
+  output logic [1:0]   latez_count,
+  output logic         latez_push,
 
   input  pixel_mask_t  op_coverage,
   input  pixel_mask_t  op_pass,
@@ -39,8 +41,11 @@ module ksb_kill
     .in_data(kill_data[13:0]),
     .out_valid(latez_valid),
     .out_data(head),
-    .out_take(latez_take)
+    .out_take(latez_take),
+    .fill(latez_count)
   );
+
+  assign latez_push = kill_valid & kill_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin

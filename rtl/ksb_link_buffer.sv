@@ -10,10 +10,10 @@ module ksb_link_buffer #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_take
+  input  logic             out_take,
+  output logic [1:0]       fill
 );
 
-  logic [1:0] fill;
   logic [1:0] fill_next;
   logic ready_q;
   logic push;

@@ -20,6 +20,8 @@ module ksb_retire
   input  pixel_mask_t              latez_pass,
   input  logic                     latez_opaque,
   output logic                     latez_take,
+  input  logic [1:0]               latez_count,
+  input  logic                     latez_push,
 
   output pixel_mask_t              kill_coverage,
   output pixel_mask_t              kill_pass,
@@ -100,6 +102,8 @@ module ksb_retire
 
   logic cmpl_head_valid;
   slot_t cmpl_slot;
+  logic [1:0] cmpl_count;
+  logic cmpl_due;
   logic cmpl_take;
   logic [2:0] latez_flags;
   logic [2:0] cmpl_flags;
@@ -137,8 +141,46 @@ module ksb_retire
     .in_data(cmpl_data),
     .out_valid(cmpl_head_valid),
     .out_data(cmpl_slot),
-    .out_take(cmpl_take)
+    .out_take(cmpl_take),
+    .fill(cmpl_count)
   );
+
+  // Acceptance order across the two links. Each buffered completion counts
+  // the late-z results still buffered that were accepted in its cycle or
+  // before. The late-z head always leaves when the stage goes, so a
+  // completion may go along with it, but must wait while a second older
+  // late-z result is behind the head. Otherwise its retire could reach the
+  // bank before that result's kill.
+  logic [1:0] latez_after;
+  logic [1:0][1:0] latez_ahead;
+  logic [1:0][1:0] latez_ahead_next;
+
+  assign latez_after = latez_count + 2'(latez_push) - 2'(latez_take);
+
+  always_comb begin
+    latez_ahead_next = latez_ahead;
+    if (cmpl_take) begin
+      latez_ahead_next[0] = latez_ahead[1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (latez_take && (latez_ahead_next[i] != 2'd0)) begin
+        latez_ahead_next[i] = latez_ahead_next[i] - 2'd1;
+      end
+    end
+    if (cmpl_valid & cmpl_ready) begin
+      latez_ahead_next[1'(cmpl_count - 2'(cmpl_take))] = latez_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      latez_ahead <= '0;
+    end else begin
+      latez_ahead <= latez_ahead_next;
+    end
+  end
+
+  assign cmpl_due = cmpl_head_valid & ~latez_ahead[0][1];
 
   ksb_slot_flags flags (
     .clk(clk),
@@ -162,7 +204,7 @@ module ksb_retire
   // Flags are {completed, latez_done, in_flight}. A late-z result and a
   // completion of one slot in one cycle merge into one OP_KILL_RETIRE.
   assign latez_ok = latez_valid & latez_flags[0] & ~latez_flags[1];
-  assign cmpl_ok = cmpl_head_valid & cmpl_flags[0] & ~cmpl_flags[2];
+  assign cmpl_ok = cmpl_due & cmpl_flags[0] & ~cmpl_flags[2];
   assign same_slot = latez_slot == cmpl_slot;
   assign merge = latez_ok & cmpl_ok & same_slot;
   assign latez_second = latez_ok & (latez_flags[2] | merge);
@@ -172,7 +214,7 @@ module ksb_retire
 
   assign stage_go = ~(|read_valid_q) | read_move;
   assign latez_take = latez_valid & stage_go;
-  assign cmpl_take = cmpl_head_valid & stage_go & ~conflict;
+  assign cmpl_take = cmpl_due & stage_go & ~conflict;
 
   assign event_read_valid[0] = stage_go & latez_read;
   assign event_read_slot[0] = latez_slot;
@@ -318,7 +360,10 @@ module ksb_retire
   end
 
   assign event_valid[0] = issue.valid[0] & ((issue.kind0 == OP_KILL) | lane0_free);
-  assign event_valid[1] = issue.valid[1] & lane1_free;
+  // Lane 1 never goes ahead of a lane-0 op that waits for a context. The
+  // scheduler already holds it back behind a lane-0 op it can't queue at the
+  // same bank.
+  assign event_valid[1] = issue.valid[1] & lane1_free & (~issue.valid[0] | event_valid[0]);
 
   always_comb begin
     event_op[0].kind = issue.kind0;
