@@ -292,9 +292,12 @@ Later findings
        takes L0 and C together and L a cycle later, so Q's retire reaches
        the bank ahead of K's kill and Q releases p.
      - high
-     - Open. The stage must take the heads of the two link buffers in
-       acceptance order, for example by an acceptance stamp per entry.
-     - Planned: a directed case with a stalled event stage
+     - Fixed in commit 4c07c64. Each buffered completion counts the late-z
+       results accepted no later than itself and leaves only with the last
+       of them. The same review of the path found that lane 1 of a pair
+       could enter a bank queue ahead of a kill held on lane 0 while lane 0
+       waited for a retire context, and lane 1 now waits too.
+     - Directed cases with a stalled event stage, in ``+test=release_latency``
    * - A slot comes back before its earlier release is taken. Quad Q
        retires with a release while ``rel_ready`` is low. Its slot s is
        freed at retire, intake gives s to a new quad R and returns it on

@@ -531,7 +531,9 @@ Event path
 
 Late-z results and completions each pass a two-entry link buffer and then
 one event stage in ``ksb_retire``, which owns the per-slot flags. The stage
-takes the heads of both buffers together. Two events of one slot, in the
+takes the two buffers in port acceptance order. Each buffered completion
+carries a count of the late-z results accepted no later than itself that are
+still buffered, and it may leave only with the last of them. Two events of one slot, in the
 same cycle or close together, meet in this stage and are handled once. When
 both arrive in one cycle, the late-z result counts as the first.
 
@@ -583,12 +585,12 @@ Q's later event or in the same cycle, and Q's release sees it. The same holds
 for a quad's own kill and its own retire.
 
 This only works if the event stage takes events in the order their messages
-were accepted at the ports. Within one link it does. Across the two links it
-does as long as both link buffers hold the same number of events, which is
-the normal case. A stall of the event stage can leave the late-z buffer one
-event deeper than the completion buffer, and then a completion accepted
-after a late-z result can be taken in the cycle before it. This is an open
-item (see Open items).
+were accepted at the ports, which the completion's count of older late-z
+results ensures across the two links. Inside a pair the same holds at the
+bank queues: lane 1 waits while lane 0 is short of a retire context, so an
+older quad's retire on lane 1 can't enter a bank queue ahead of a kill that
+lane 0 still holds. Both faults were found by reading the RTL and fixed in
+commit 4c07c64.
 
 A completion that arrives while its own quad's kill op is still queued sends
 its retire at once, behind the kill in the same queue. With a kill return it
@@ -1266,16 +1268,6 @@ follow in the run records.
 Open items
 ----------
 
-* The event stage takes the heads of the late-z and completion link buffers
-  together, without comparing when each was accepted. Say the stage stalls
-  (the event queues are full or no retire context is free) with late-z
-  result L0 in its buffer. Late-z result L of a younger quad K is accepted,
-  and in the next cycle completion C of an older quad Q at a shared pixel.
-  When the stage moves on it takes L0 and C together, and L a cycle later,
-  so Q's retire reaches the bank before K's kill and Q releases the pixel.
-  *Lough-KSB interface* requires K's kill to act on Q's release. A fix must
-  take the two links in acceptance order, for example with an acceptance
-  stamp per buffer entry. No testbench run aims at this case.
 * Slot-table reads are 4 of 4 at full late-z, completion and squash rates
   together, with no port to spare when two readers want one SRAM. The rate
   goals are met in separate runs, and no run measures the three together.
