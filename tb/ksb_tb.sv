@@ -1039,6 +1039,61 @@ module ksb_tb;
     $display("FIGURE same_word_per_kcycle %0d", lowest);
   endtask
 
+  // Kill of a younger quad K on an older quad Q behind a stalled event stage
+  // The filler counts and the two-cycle spacing are exact. With releases held, the filler retires
+  // use up the event stage's retire contexts, so K's result still sits in the late-z buffer when
+  // Q's completion is accepted after it (or with it) and the stage starts again.
+  task automatic kill_behind_stalled_stage(bit same_cycle);
+    int fillers = same_cycle ? 7 : 10;
+    int filler[$];
+    int x;
+    int q;
+    int k;
+    int at;
+
+    // Fillers along row 0, then X, Q and K
+    for (int i = 0; i < fillers; i++) filler.push_back(add_quad(i, 0, 4'hF, 16'h0000, cycle + 2 * i));
+    x = add_quad(0, 8, 4'hF, 16'h0000, cycle + 2 * fillers);
+    q = add_quad(0, 4, 4'b0011, 16'h0001, cycle + 2 * fillers + 2);
+    k = add_quad(0, 4, 4'b0001, 16'h0000, cycle + 2 * fillers + 4);
+    wait_returned_within(k, 500);
+    wait_cycles(8);
+
+    // Filler completions and Q's translucent result
+    foreach (filler[i]) queue_complete(filler[i], 2 * i);
+    queue_latez(q, 4'b0011, 0, 2 * fillers);
+    wait_cycles(2 * fillers + 11);
+
+    // Releases held while the event stage fills up
+    release_force = 0;
+    if (!same_cycle) begin
+      foreach (filler[i]) queue_latez(filler[i], 4'hF, 0, 2 * i + 1);
+      queue_latez(x, 4'hF, 0, 2 * fillers + 1);
+      queue_latez(k, 4'b0001, 1, 2 * fillers + 3);
+      at = 2 * fillers + 5;
+      queue_complete(q, at);
+    end else begin
+      queue_complete(k, 1);
+      foreach (filler[i]) queue_latez(filler[i], 4'hF, 0, 2 * i + 3);
+      at = 2 * fillers + 12;
+      queue_latez(k, 4'b0001, 1, at);
+      queue_complete(q, at);
+      queue_latez(x, 4'hF, 0, at + 2);
+    end
+    wait_cycles(at + 21);
+    if (same_cycle && model.quads[k].latez != model.quads[q].completed)
+      $display("note: late-z result of K in cycle %0d and completion of Q in cycle %0d, not in one cycle",
+               model.quads[k].latez, model.quads[q].completed);
+    release_force = 1;
+
+    // K and X finish
+    wait_cycles(40);
+    if (!same_cycle) queue_complete(k);
+    queue_complete(x, 2);
+    wait_released_within(x, 500);
+    drain(0);
+  endtask
+
   // Release latency in every way a quad reaches head
   task automatic test_release_latency();
     int blockers[4];
@@ -1049,6 +1104,7 @@ module ksb_tb;
     int followers[$];
     int position;
     release_force = 1;
+    kill_behind_stalled_stage(0);
 
     // Both events, either order, gap 0 to 8
     for (int order = 0; order < 2; order++)
@@ -1302,6 +1358,7 @@ module ksb_tb;
     int others[3];
     bit [31:0] value;
     release_force = 1;
+    kill_behind_stalled_stage(1);
     for (int i = 0; i < 15; i++) pending.push_back(add_quad_at(position, 4'b0001));
     stalled = add_quad_at(position, 4'b0011);
     beside = add_quad_at(position, 4'b0010);
