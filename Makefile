@@ -13,10 +13,14 @@ export MACRO_LIB ?= $(BUILD)/views/fakeregfile_128x64.lib
 export SDC_FILE ?= constraints/ksb_func.sdc
 
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+GDS_MERGE := $(KLAYOUT_PYTHON)
 
 include tools/*.mk
 
-.PHONY: all floorplan pdn ir_grid place detail_place picture ci-place check-floorplan FORCE
+.PHONY: all floorplan pdn ir_grid place detail_place picture ci-place check-floorplan FORCE \
+  cts route eco final gds views route_picture flow check-clock-tree check-clock-tree-bad \
+  check-floorplan-bad
 
 all: detail_place ir_grid picture
 
@@ -52,6 +56,39 @@ $(PNR_DIR)/detail_place.hash: $(SETTINGS) flow/detail_place.tcl $(CONSTRAINTS) $
 $(PNR_DIR)/picture.hash: flow/picture.tcl $(PNR_DIR)/4_detail_place.def FORCE
 	$(content_hash)
 
+# Clock tree to hand-off
+LATE_SETTINGS := $(SETTINGS) flow/corners.tcl $(MACRO_LIB)
+
+$(PNR_DIR)/cts.hash: $(LATE_SETTINGS) flow/cts.tcl $(CONSTRAINTS) $(PNR_DIR)/4_detail_place.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/repair.hash: $(LATE_SETTINGS) flow/repair_timing.tcl $(CONSTRAINTS) $(PNR_DIR)/5_1_cts.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/global_route.hash: $(LATE_SETTINGS) flow/global_route.tcl $(CONSTRAINTS) $(PNR_DIR)/5_2_repair.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/detail_route.hash: $(LATE_SETTINGS) flow/detail_route.tcl $(PNR_DIR)/6_1_global_route.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/fill.hash: $(LATE_SETTINGS) flow/fill.tcl $(PNR_DIR)/6_2_detail_route.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/eco.hash: $(LATE_SETTINGS) flow/eco.tcl $(CONSTRAINTS) $(PNR_DIR)/6_3_fill.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/final.hash: $(LATE_SETTINGS) flow/final.tcl $(CONSTRAINTS) $(PNR_DIR)/7_eco.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/gds.hash: flow/gds.py $(PNR_DIR)/final.def FORCE
+	$(content_hash)
+
+$(PNR_DIR)/views.hash: $(LATE_SETTINGS) flow/views.tcl $(CONSTRAINTS) $(PNR_DIR)/8_final.odb FORCE
+	$(content_hash)
+
+$(PNR_DIR)/route_picture.hash: flow/route_picture.tcl $(PNR_DIR)/final.def FORCE
+	$(content_hash)
+
 # Stages
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.hash
 	$(PNR) flow/floorplan.tcl
@@ -74,12 +111,60 @@ $(PNR_DIR)/4_detail_place.def: $(PNR_DIR)/4_detail_place.odb
 $(PNR_DIR)/ksb_placed.png: $(PNR_DIR)/picture.hash
 	$(VIEWER) flow/picture.tcl
 
+$(PNR_DIR)/5_1_cts.odb: $(PNR_DIR)/cts.hash
+	$(PNR) flow/cts.tcl
+
+$(PNR_DIR)/5_2_repair.odb: $(PNR_DIR)/repair.hash
+	$(PNR) flow/repair_timing.tcl
+
+$(PNR_DIR)/6_1_global_route.odb: $(PNR_DIR)/global_route.hash
+	$(PNR) flow/global_route.tcl
+
+$(PNR_DIR)/6_2_detail_route.odb: $(PNR_DIR)/detail_route.hash
+	$(PNR_ROUTE) flow/detail_route.tcl
+
+$(PNR_DIR)/6_3_fill.odb: $(PNR_DIR)/fill.hash
+	$(PNR) flow/fill.tcl
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/eco.hash
+	$(PNR_ROUTE) flow/eco.tcl
+
+$(PNR_DIR)/8_final.odb: $(PNR_DIR)/final.hash
+	$(PNR) flow/final.tcl
+
+FINAL_VIEWS := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
+$(FINAL_VIEWS): $(PNR_DIR)/8_final.odb
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.hash
+	$(GDS_MERGE) flow/gds.py
+
+# Each corner's timing view is written in a session of its own, because a
+# session with both corners loaded mixes their clock-to-output delays.
+$(PNR_DIR)/views/ksb_slow.lib: $(PNR_DIR)/views.hash
+	VIEW_CORNER=slow $(PNR) flow/views.tcl
+
+$(PNR_DIR)/views/ksb_fast.lib: $(PNR_DIR)/views.hash $(PNR_DIR)/views/ksb_slow.lib
+	VIEW_CORNER=fast $(PNR) flow/views.tcl
+
+$(PNR_DIR)/views/ksb.lef: $(PNR_DIR)/views/ksb_slow.lib
+
+$(PNR_DIR)/ksb_routed.png: $(PNR_DIR)/route_picture.hash
+	$(VIEWER) flow/route_picture.tcl
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 ir_grid: $(PNR_DIR)/reports/ir_grid.txt
 place: $(PNR_DIR)/3_place.odb
 detail_place: $(PNR_DIR)/4_detail_place.odb
 picture: $(PNR_DIR)/ksb_placed.png
+cts: $(PNR_DIR)/5_2_repair.odb
+route: $(PNR_DIR)/6_3_fill.odb
+eco: $(PNR_DIR)/7_eco.odb
+final: $(PNR_DIR)/8_final.odb
+gds: $(PNR_DIR)/final.gds
+views: $(PNR_DIR)/views/ksb_slow.lib $(PNR_DIR)/views/ksb_fast.lib
+route_picture: $(PNR_DIR)/ksb_routed.png
+flow: detail_place cts route eco final gds views route_picture check-clock-tree
 
 # Checks
 # The flow through global placement, held to its constraints, the macros,
@@ -90,5 +175,45 @@ ci-place: $(PNR_DIR)/3_place.odb
 
 check-floorplan: $(PNR_DIR)/4_detail_place.odb
 	CHECK_DB=$(PNR_DIR)/4_detail_place.odb $(PNR_CHECK) checks/floorplan_check.tcl
+
+# The clock tree at both corners, on the final database
+check-clock-tree: $(PNR_DIR)/8_final.odb $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
+	CHECK_DB=$(PNR_DIR)/8_final.odb $(PNR_CHECK) checks/clock_tree.tcl
+
+# The clock tree check must fail on a damaged tree
+BAD_CLOCK_TREE := $(PNR_DIR)/bad/clock_tree_bad.odb
+
+check-clock-tree-bad: $(PNR_DIR)/5_2_repair.odb
+	@mkdir -p $(dir $(BAD_CLOCK_TREE))
+	SOURCE_DB=$(PNR_DIR)/5_2_repair.odb BAD_DB=$(BAD_CLOCK_TREE) $(PNR_CHECK) tests/cases/damage_clock_tree.tcl
+	@CHECK_DB=$(BAD_CLOCK_TREE) $(PNR_CHECK) checks/clock_tree.tcl > $(dir $(BAD_CLOCK_TREE))/clock_tree_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)|clock_tree' $(dir $(BAD_CLOCK_TREE))/clock_tree_check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL clk slow SRAMs' $(dir $(BAD_CLOCK_TREE))/clock_tree_check.log \
+	  && grep -q '^FAIL clk slew' $(dir $(BAD_CLOCK_TREE))/clock_tree_check.log; then \
+	  echo "FAILED AS EXPECTED: clock tree check"; else echo "NOT CAUGHT: clock tree check"; exit 1; fi
+
+# The floorplan check must fail on a damaged placement
+BAD_FLOORPLAN := $(PNR_DIR)/bad/floorplan_bad.odb
+
+check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
+	@mkdir -p $(dir $(BAD_FLOORPLAN))
+	SOURCE_DB=$(PNR_DIR)/4_detail_place.odb BAD_DB=$(BAD_FLOORPLAN) $(PNR_CHECK) tests/cases/damage_floorplan.tcl
+	@CHECK_DB=$(BAD_FLOORPLAN) $(PNR_CHECK) checks/floorplan_check.tcl > $(dir $(BAD_FLOORPLAN))/floorplan_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)|floorplan_check' $(dir $(BAD_FLOORPLAN))/floorplan_check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL macro_orient' $(dir $(BAD_FLOORPLAN))/floorplan_check.log \
+	  && grep -q '^FAIL chains' $(dir $(BAD_FLOORPLAN))/floorplan_check.log; then \
+	  echo "FAILED AS EXPECTED: floorplan check"; else echo "NOT CAUGHT: floorplan check"; exit 1; fi
+
+# Landing checks, as CI runs them
+.PHONY: ci model model-seeded
+ci:
+	checks/ci.sh
+
+# Protocol and bank models, outside CI
+model:
+	$(MAKE) -C model model
+
+model-seeded:
+	$(MAKE) -C model seeded
 
 FORCE:
