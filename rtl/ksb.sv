@@ -48,7 +48,9 @@ module ksb
 
   // Resets
   logic core_reset;
+  logic core_reset_next;
   logic reg_reset;
+  logic reg_reset_next;
   logic reg_reset_core;
   logic clock_gate_test;
 
@@ -56,22 +58,27 @@ module ksb
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .reset(core_reset)
+    .reset(core_reset),
+    .reset_next(core_reset_next)
   );
 
   ksb_reset_sync reg_reset_sync (
     .clk(reg_clk),
     .arst_n(reg_rst_n),
     .test_mode(test_mode),
-    .reset(reg_reset)
+    .reset(reg_reset),
+    .reset_next(reg_reset_next)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   ksb_reset_sync reg_reset_core_sync (
     .clk(clk),
     .arst_n(reg_rst_n),
     .test_mode(test_mode),
-    .reset(reg_reset_core)
+    .reset(reg_reset_core),
+    .reset_next()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   assign clock_gate_test = scan_en | test_mode;
 
@@ -80,6 +87,7 @@ module ksb
 
   // Unit connections
   logic                     core_ready;
+  logic                     core_ready_next;
   logic                     port_open;
   logic                     intake_enable;
 
@@ -113,12 +121,6 @@ module ksb
   logic                     park_gnt;
   bank_result_t [BANKS-1:0] bank_result;
 
-  logic                     events_kill_ready;
-  logic                     events_cmpl_ready;
-  logic                     events_sq_ready;
-  logic                     events_sq_rsp_valid;
-  logic                     events_rel_valid;
-
   logic                     count_quad;
   logic [1:0]               count_retire;
   logic                     count_release;
@@ -131,17 +133,16 @@ module ksb
   logic [4:0]               status_tiles;
   logic [4:0]               error_set;
 
-  // Every core ready and valid is closed while the core is in reset or sweeping
-  assign port_open = core_ready & ~core_reset;
+  // Every core ready and valid is closed while the core is in reset or
+  // sweeping. The enable has its own flop, loaded with what core_ready and the
+  // reset will be after the edge, so the ports stay off the reset net.
+  always_ff @(posedge clk) begin
+    port_open <= core_ready_next & ~core_reset_next;
+  end
 
   assign quad_ready = intake_quad_ready & port_open;
   assign quad_slot_valid = intake_slot_valid & port_open;
   assign quad_slot = intake_slot;
-  assign kill_ready = events_kill_ready & port_open;
-  assign cmpl_ready = events_cmpl_ready & port_open;
-  assign sq_ready = events_sq_ready & port_open;
-  assign sq_rsp_valid = events_sq_rsp_valid & port_open;
-  assign rel_valid = events_rel_valid & port_open;
 
   // Register port
   ksb_regs regs (
@@ -150,6 +151,7 @@ module ksb
     .reg_reset_core(reg_reset_core),
     .reg_clk(reg_clk),
     .reg_reset(reg_reset),
+    .reg_reset_next(reg_reset_next),
     .clock_gate_test(clock_gate_test),
     .reg_req(reg_req),
     .reg_write(reg_write),
@@ -207,6 +209,7 @@ module ksb
     .reset(core_reset),
     .clock_gate_test(clock_gate_test),
     .core_ready(core_ready),
+    .core_ready_next(core_ready_next),
     .intake_valid(intake_valid),
     .intake_op(intake_op),
     .intake_gnt(intake_gnt),
@@ -230,19 +233,19 @@ module ksb
     .clk(clk),
     .reset(core_reset),
     .clock_gate_test(clock_gate_test),
-    .core_ready(core_ready),
+    .port_open(port_open),
     .kill_valid(kill_valid),
-    .kill_ready(events_kill_ready),
+    .kill_ready(kill_ready),
     .kill_data(kill_data),
     .cmpl_valid(cmpl_valid),
-    .cmpl_ready(events_cmpl_ready),
+    .cmpl_ready(cmpl_ready),
     .cmpl_data(cmpl_data),
     .sq_valid(sq_valid),
-    .sq_ready(events_sq_ready),
+    .sq_ready(sq_ready),
     .sq_data(sq_data),
-    .sq_rsp_valid(events_sq_rsp_valid),
+    .sq_rsp_valid(sq_rsp_valid),
     .sq_rsp_data(sq_rsp_data),
-    .rel_valid(events_rel_valid),
+    .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_data(rel_data),
     .rec_wr_valid(rec_wr_valid),

@@ -11,6 +11,7 @@ module ksb_bank_sched
   input  logic                      reset,
   input  logic                      clock_gate_test,
   output logic                      core_ready,
+  output logic                      core_ready_next,
 
   input  logic [BANKS-1:0]          intake_valid,
   input  bank_op_t [BANKS-1:0]      intake_op,
@@ -60,6 +61,7 @@ module ksb_bank_sched
   end
 
   assign core_ready = core_ready_q;
+  assign core_ready_next = ~reset & (core_ready_q | (sweep_active_q & (sweep_word_q == word_t'(WORDS - 1))));
 
   // Event queues
   logic [BANKS-1:0]            queue_valid;

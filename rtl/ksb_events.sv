@@ -5,7 +5,7 @@ module ksb_events
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     clock_gate_test,
-  input  logic                     core_ready,
+  input  logic                     port_open,
 
   input  logic                     kill_valid,
   output logic                     kill_ready,
@@ -99,7 +99,7 @@ module ksb_events
   ksb_kill kill (
     .clk(clk),
     .reset(reset),
-    .core_ready(core_ready),
+    .port_open(port_open),
     .kill_valid(kill_valid),
     .kill_ready(kill_ready),
     .kill_data(kill_data),
@@ -124,7 +124,7 @@ module ksb_events
     .clk(clk),
     .reset(reset),
     .clock_gate_test(clock_gate_test),
-    .core_ready(core_ready),
+    .port_open(port_open),
     .latez_valid(latez_valid),
     .latez_slot(latez_slot),
     .latez_pass(latez_pass),
@@ -184,7 +184,7 @@ module ksb_events
   ksb_squash squash (
     .clk(clk),
     .reset(reset),
-    .core_ready(core_ready),
+    .port_open(port_open),
     .sq_valid(sq_valid),
     .sq_ready(sq_ready),
     .sq_data(sq_data),

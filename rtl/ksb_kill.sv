@@ -4,7 +4,7 @@ module ksb_kill
 (
   input  logic         clk,
   input  logic         reset,
-  input  logic         core_ready,
+  input  logic         port_open,
 
   input  logic         kill_valid,
   output logic         kill_ready,
@@ -35,7 +35,7 @@ module ksb_kill
   ) link (
     .clk(clk),
     .reset(reset),
-    .enable(core_ready),
+    .enable(port_open),
     .in_valid(kill_valid),
     .in_ready(kill_ready),
     .in_data(kill_data[13:0]),

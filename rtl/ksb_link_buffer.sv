@@ -20,9 +20,10 @@ module ksb_link_buffer #(
   logic pop;
   logic [WIDTH-1:0] second;
 
-  // The ready register only says there is room. Gating it with the reset and
-  // the sweep keeps the link closed while the logic behind it is cleared.
-  assign in_ready = ready_q & enable & ~reset;
+  // The ready register only says there is room. The enable is low in reset
+  // and during the sweep, which keeps the link closed while the logic behind
+  // it is cleared.
+  assign in_ready = ready_q & enable;
   assign push = in_valid & in_ready;
   assign out_valid = fill != 2'd0;
   assign pop = out_valid & out_take;

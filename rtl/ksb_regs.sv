@@ -10,6 +10,7 @@ module ksb_regs (
   input  logic        reg_reset_core,
   input  logic        reg_clk,
   input  logic        reg_reset,
+  input  logic        reg_reset_next,
   input  logic        clock_gate_test,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -97,7 +98,14 @@ module ksb_regs (
     read_data <= core_read_data;
   end
 
-  assign reg_ack = acknowledge & ~reg_reset;
+  // Port enable in its own flop, off the reset net
+  logic reg_open;
+
+  always_ff @(posedge reg_clk) begin
+    reg_open <= ~reg_reset_next;
+  end
+
+  assign reg_ack = acknowledge & reg_open;
   assign reg_rdata = read_data & {32{reg_ack}};
 
   // Crossings

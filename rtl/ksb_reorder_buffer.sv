@@ -160,13 +160,8 @@ module ksb_reorder_buffer
     end
   end
 
-  // Occupancy
-  always_comb begin
-    count_next = '0;
-    for (int e = 0; e < ROB_ENTRIES; e++) begin
-      count_next = count_next + 6'(valid_next[e]);
-    end
-  end
+  // Occupancy, counted rather than summed over the entries
+  assign count_next = waiting + 6'(insert_accept[0]) + 6'(insert_accept[1]) - 6'(load);
 
   always_ff @(posedge clk) begin
     if (reset) begin

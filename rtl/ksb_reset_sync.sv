@@ -3,7 +3,8 @@ module ksb_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_next
 );
 
   logic [1:0] clear_n;
@@ -26,5 +27,6 @@ module ksb_reset_sync (
   end
 
   assign reset = test_mode ? ~arst_n : hold[1];
+  assign reset_next = test_mode ? ~arst_n : hold[0];
 
 endmodule

@@ -13,7 +13,7 @@ module ksb_retire
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     clock_gate_test,
-  input  logic                     core_ready,
+  input  logic                     port_open,
 
   input  logic                     latez_valid,
   input  slot_t                    latez_slot,
@@ -135,7 +135,7 @@ module ksb_retire
   ) cmpl_link (
     .clk(clk),
     .reset(reset),
-    .enable(core_ready),
+    .enable(port_open),
     .in_valid(cmpl_valid),
     .in_ready(cmpl_ready),
     .in_data(cmpl_data),
@@ -737,7 +737,7 @@ module ksb_retire
     end
   end
 
-  assign rel_valid = release_valid_q & ~release_silent_q & ~reset;
+  assign rel_valid = release_valid_q & ~release_silent_q & port_open;
 
   // ---------------------------------------------------------------------------
   // Contexts

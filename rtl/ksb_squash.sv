@@ -9,7 +9,7 @@ module ksb_squash
 (
   input  logic                clk,
   input  logic                reset,
-  input  logic                core_ready,
+  input  logic                port_open,
 
   input  logic                sq_valid,
   output logic                sq_ready,
@@ -38,6 +38,7 @@ module ksb_squash
   localparam int QUERIES = 1 << QUERY_W;
   localparam int TEST_PORTS = 3;
   localparam int TEST_WINDOW = 4;
+  localparam int CANDIDATES = 4 * TEST_WINDOW;
 
   typedef enum logic [2:0] {
     LANE_DONE = 3'd0,
@@ -63,6 +64,7 @@ module ksb_squash
   lane_t [QUERIES-1:0][3:0] lane_next;
 
   logic [QUERY_W-1:0] head;
+  logic [QUERIES-1:0] head_hot;
   logic [QUERY_W-1:0] tail;
   logic [QUERY_W:0] used;
   logic [QUERY_W:0] used_next;
@@ -75,20 +77,35 @@ module ksb_squash
   logic [3:0] fresh_error;
 
   logic [3:0] grant_valid;
+  logic [3:0] read_cancel;
   logic [3:0][QUERY_W-1:0] grant_query;
   logic [3:0][1:0] grant_lane;
   logic [3:0] read_pick_valid;
   logic [3:0][QUERY_W-1:0] read_pick_query;
   logic [3:0][1:0] read_pick_lane;
   logic [TEST_PORTS-1:0] test_pick_valid;
-  logic [TEST_PORTS-1:0][QUERY_W-1:0] test_pick_query;
-  logic [TEST_PORTS-1:0][1:0] test_pick_lane;
+  logic [TEST_PORTS-1:0][CANDIDATES-1:0] pick_hot;
+  logic [CANDIDATES-1:0] candidate_ready;
+  bank_op_t [CANDIDATES-1:0] candidate_op;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] same_bank;
+  logic [TEST_PORTS-1:0] port_valid;
+  bank_op_t [TEST_PORTS-1:0] port_op;
+  logic [TEST_PORTS-1:0] port_free;
+  logic [TEST_PORTS-1:0] port_load;
+  logic [TEST_PORTS-1:0] port_move;
+  logic [TEST_PORTS-1:0][1:0] port_source;
+  logic [TEST_PORTS-1:0] pick_taken;
+  logic [TEST_PORTS-1:0] pick_usable;
+  logic [TEST_PORTS-1:0][TEST_PORTS-1:0] pick_clash;
+  logic [CANDIDATES-1:0][TEST_PORTS-1:0] candidate_clash;
+  logic [QUERIES-1:0][3:0] in_port;
+  bank_op_t [TEST_PORTS-1:0] pick_op;
   logic head_done;
   logic [QUERIES-1:0][3:0] result_hit;
   pixel_mask_t [QUERIES-1:0][3:0] result_live;
 
   // Link
-  assign sq_ready = ready_q & core_ready & ~reset;
+  assign sq_ready = ready_q & port_open;
   assign accept = sq_valid & sq_ready;
   assign used_next = used + (QUERY_W+1)'(accept) - (QUERY_W+1)'(respond);
 
@@ -97,6 +114,7 @@ module ksb_squash
       used <= '0;
       ready_q <= 1'b0;
       head <= '0;
+      head_hot <= QUERIES'(1);
       tail <= '0;
       count_squash <= 1'b0;
     end else begin
@@ -108,6 +126,7 @@ module ksb_squash
       end
       if (respond) begin
         head <= head + 1'b1;
+        head_hot <= {head_hot[QUERIES-2:0], head_hot[QUERIES-1]};
       end
     end
   end
@@ -136,40 +155,67 @@ module ksb_squash
     end
   end
 
-  // Record reads, oldest query first
+  // Record reads, oldest query first. The search runs in place from the head
+  // up and then from the bottom, so no lane is rotated. A lane of the newest
+  // query may be read before its slot check is known. One that fails the
+  // check drops its read at the grant register, which keeps the flag lookup
+  // off the read address.
+  function automatic logic [4*QUERIES-1:0] first_lane(logic [4*QUERIES-1:0] request);
+    logic [4*QUERIES-1:0] first;
+    for (int i = 0; i < 4 * QUERIES; i++) begin
+      first[i] = request[i] & ~(|(request & (4*QUERIES)'((64'd1 << i) - 1)));
+    end
+    return first;
+  endfunction
+
   always_comb begin
-    read_pick_valid = '0;
-    read_pick_query = '0;
-    read_pick_lane = '0;
+    logic [4*QUERIES-1:0] from_head;
+    for (int q = 0; q < QUERIES; q++) begin
+      from_head[4*q+:4] = {4{|(head_hot & QUERIES'((2 << q) - 1))}};
+    end
+
     for (int group = 0; group < 4; group++) begin
-      for (int k = 0; k < QUERIES; k++) begin
+      logic [4*QUERIES-1:0] request;
+      logic [4*QUERIES-1:0] upper;
+      logic [4*QUERIES-1:0] hot;
+      for (int q = 0; q < QUERIES; q++) begin
         for (int l = 0; l < 4; l++) begin
-          logic [QUERY_W-1:0] q;
-          q = head + QUERY_W'(k);
-          if (!read_pick_valid[group] && query_valid[q] && (lane_state[q][l] == LANE_READ)
-              && (lane[q][l].slot[1:0] == 2'(group))
-              && !(fresh_valid && (fresh_query == q) && !fresh_live[l])) begin
-            read_pick_valid[group] = 1'b1;
-            read_pick_query[group] = q;
-            read_pick_lane[group] = 2'(l);
+          request[4*q+l] = query_valid[q] && (lane_state[q][l] == LANE_READ)
+                           && (lane[q][l].slot[1:0] == 2'(group));
+        end
+      end
+      upper = request & from_head;
+      hot = (|upper) ? first_lane(upper) : first_lane(request);
+
+      read_pick_valid[group] = |request;
+      read_pick_query[group] = '0;
+      read_pick_lane[group] = '0;
+      read_index[group] = '0;
+      for (int q = 0; q < QUERIES; q++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (hot[4*q+l]) begin
+            read_pick_query[group] = read_pick_query[group] | QUERY_W'(q);
+            read_pick_lane[group] = read_pick_lane[group] | 2'(l);
+            read_index[group] = read_index[group] | lane[q][l].slot[8:2];
           end
         end
       end
     end
   end
 
-  always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      read_valid[group] = read_pick_valid[group];
-      read_index[group] = lane[read_pick_query[group]][read_pick_lane[group]].slot[8:2];
-    end
-  end
+  assign read_valid = read_pick_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid <= '0;
     end else begin
-      grant_valid <= read_valid & read_gnt;
+      grant_valid <= read_valid & read_gnt & ~read_cancel;
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      read_cancel[group] = (read_pick_query[group] == fresh_query) & fresh_error[read_pick_lane[group]];
     end
   end
 
@@ -179,48 +225,157 @@ module ksb_squash
   end
 
   // Dead tests, oldest lanes first. The scheduler takes one op a bank, so
-  // the ports are given lanes at different banks. Only the four oldest
-  // queries are looked at, to keep the pick chain short.
+  // the picks name different banks. Only the four oldest queries are looked
+  // at, found through a one-hot copy of the head. Each pick is the first
+  // candidate left after the earlier picks and their banks are struck out,
+  // which keeps the chain to three short steps.
   always_comb begin
-    logic [BANKS-1:0] bank_used;
-    test_pick_valid = '0;
-    test_pick_query = '0;
-    test_pick_lane = '0;
-    bank_used = '0;
     for (int k = 0; k < TEST_WINDOW; k++) begin
       for (int l = 0; l < 4; l++) begin
-        logic [QUERY_W-1:0] q;
-        logic placed;
-        q = head + QUERY_W'(k);
-        placed = 1'b0;
-        if (query_valid[q] && (lane_state[q][l] == LANE_TEST) && !bank_used[lane[q][l].bank]) begin
-          for (int port = 0; port < TEST_PORTS; port++) begin
-            if (!placed && !test_pick_valid[port]) begin
-              placed = 1'b1;
-              test_pick_valid[port] = 1'b1;
-              test_pick_query[port] = q;
-              test_pick_lane[port] = 2'(l);
-              bank_used[lane[q][l].bank] = 1'b1;
-            end
+        candidate_ready[4*k+l] = 1'b0;
+        candidate_op[4*k+l] = '0;
+        for (int q = 0; q < QUERIES; q++) begin
+          bank_op_t op;
+          op.kind = OP_TEST;
+          op.bank = lane[q][l].bank;
+          op.word = lane[q][l].word;
+          op.coverage = lane[q][l].coverage;
+          op.tickets = lane[q][l].tickets;
+          op.kill = '0;
+          op.slot = lane[q][l].slot;
+          op.tag = TAG_W'({QUERY_W'(q), 2'(l)});
+          if (head_hot[(q + QUERIES - k) % QUERIES]) begin
+            candidate_ready[4*k+l] = candidate_ready[4*k+l]
+                                     | (query_valid[q] & (lane_state[q][l] == LANE_TEST) & ~in_port[q][l]);
+            candidate_op[4*k+l] = candidate_op[4*k+l] | op;
           end
+        end
+      end
+    end
+
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        same_bank[i][j] = candidate_op[i].bank == candidate_op[j].bank;
+      end
+      for (int port = 0; port < TEST_PORTS; port++) begin
+        candidate_clash[i][port] = port_valid[port] && (port_op[port].bank == candidate_op[i].bank);
+      end
+    end
+  end
+
+  // A lane stays in LANE_TEST while a port holds it
+  always_comb begin
+    for (int q = 0; q < QUERIES; q++) begin
+      for (int l = 0; l < 4; l++) begin
+        in_port[q][l] = 1'b0;
+        for (int port = 0; port < TEST_PORTS; port++) begin
+          in_port[q][l] = in_port[q][l] | (port_valid[port] && (port_op[port].tag[4:0] == {QUERY_W'(q), 2'(l)}));
+        end
+      end
+    end
+  end
+
+  function automatic logic [CANDIDATES-1:0] first_of(logic [CANDIDATES-1:0] request);
+    logic [CANDIDATES-1:0] first;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      first[i] = request[i] & ~(|(request & CANDIDATES'((1 << i) - 1)));
+    end
+    return first;
+  endfunction
+
+  always_comb begin
+    logic [CANDIDATES-1:0] left;
+    left = candidate_ready;
+    for (int pick = 0; pick < TEST_PORTS; pick++) begin
+      pick_hot[pick] = first_of(left);
+      test_pick_valid[pick] = |left;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (|(pick_hot[pick] & same_bank[i])) begin
+          left[i] = 1'b0;
         end
       end
     end
   end
 
   always_comb begin
-    for (int port = 0; port < TEST_PORTS; port++) begin
-      test_valid[port] = test_pick_valid[port];
-      test_op[port].kind = OP_TEST;
-      test_op[port].bank = lane[test_pick_query[port]][test_pick_lane[port]].bank;
-      test_op[port].word = lane[test_pick_query[port]][test_pick_lane[port]].word;
-      test_op[port].coverage = lane[test_pick_query[port]][test_pick_lane[port]].coverage;
-      test_op[port].tickets = lane[test_pick_query[port]][test_pick_lane[port]].tickets;
-      test_op[port].kill = '0;
-      test_op[port].slot = lane[test_pick_query[port]][test_pick_lane[port]].slot;
-      test_op[port].tag = TAG_W'({test_pick_query[port], test_pick_lane[port]});
+    for (int pick = 0; pick < TEST_PORTS; pick++) begin
+      pick_op[pick] = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        pick_op[pick] = pick_op[pick] | ({$bits(bank_op_t){pick_hot[pick][i]}} & candidate_op[i]);
+      end
     end
   end
+
+  // Test ports. Each port holds its op until the scheduler grants it, and a
+  // port that is idle or granted loads the next pick, so the requests come
+  // straight from registers. The third port waits while the sweeper has the
+  // park port, so its op moves to a free test port rather than block there.
+  always_comb begin
+    port_free = ~port_valid | test_gnt;
+    port_move = '0;
+    if (port_valid[2] && !test_gnt[2]) begin
+      if (port_free[0]) begin
+        port_move[0] = 1'b1;
+      end else if (port_free[1]) begin
+        port_move[1] = 1'b1;
+      end
+    end
+    if (|port_move) begin
+      port_free[2] = 1'b1;
+    end
+
+    // A pick at the bank of a port that is not granted waits
+    for (int pick = 0; pick < TEST_PORTS; pick++) begin
+      pick_usable[pick] = test_pick_valid[pick] && !(|(pick_clash[pick] & ~test_gnt));
+    end
+
+    pick_taken = '0;
+    for (int port = 0; port < TEST_PORTS; port++) begin
+      port_load[port] = 1'b0;
+      port_source[port] = '0;
+      for (int pick = 0; pick < TEST_PORTS; pick++) begin
+        if (port_free[port] && !port_move[port] && !port_load[port] && pick_usable[pick] && !pick_taken[pick]) begin
+          port_load[port] = 1'b1;
+          port_source[port] = 2'(pick);
+          pick_taken[pick] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int pick = 0; pick < TEST_PORTS; pick++) begin
+      pick_clash[pick] = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        pick_clash[pick] = pick_clash[pick] | ({TEST_PORTS{pick_hot[pick][i]}} & candidate_clash[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= '0;
+    end else begin
+      for (int port = 0; port < TEST_PORTS; port++) begin
+        if (port_free[port]) begin
+          port_valid[port] <= port_load[port] | port_move[port];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < TEST_PORTS; port++) begin
+      if (port_move[port]) begin
+        port_op[port] <= port_op[2];
+      end else if (port_load[port]) begin
+        port_op[port] <= pick_op[port_source[port]];
+      end
+    end
+  end
+
+  assign test_valid = port_valid;
+  assign test_op = port_op;
 
   // Test results by tag
   always_comb begin
@@ -244,15 +399,6 @@ module ksb_squash
     lane_state_next = lane_state;
     lane_next = lane;
 
-    if (fresh_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (fresh_error[l]) begin
-          lane_state_next[fresh_query][l] = LANE_DONE;
-          lane_next[fresh_query][l].live = '0;
-        end
-      end
-    end
-
     for (int group = 0; group < 4; group++) begin
       if (read_valid[group] && read_gnt[group]) begin
         lane_state_next[read_pick_query[group]][read_pick_lane[group]] = LANE_WAIT;
@@ -267,8 +413,17 @@ module ksb_squash
     end
 
     for (int port = 0; port < TEST_PORTS; port++) begin
-      if (test_valid[port] && test_gnt[port]) begin
-        lane_state_next[test_pick_query[port]][test_pick_lane[port]] = LANE_RESULT;
+      if (port_valid[port] && test_gnt[port]) begin
+        lane_state_next[port_op[port].tag[4:2]][port_op[port].tag[1:0]] = LANE_RESULT;
+      end
+    end
+
+    if (fresh_valid) begin
+      for (int l = 0; l < 4; l++) begin
+        if (fresh_error[l]) begin
+          lane_state_next[fresh_query][l] = LANE_DONE;
+          lane_next[fresh_query][l].live = '0;
+        end
       end
     end
 
@@ -345,6 +500,6 @@ module ksb_squash
     end
   end
 
-  assign sq_rsp_valid = response_valid & ~reset;
+  assign sq_rsp_valid = response_valid & port_open;
 
 endmodule

@@ -57,6 +57,18 @@ module ksb_tile_table
   assign lookup_ok = (|hit) || (|idle);
   assign lookup_tile = (|hit) ? hit_tile : idle_tile;
 
+  // The same choice one-hot, for the entry updates
+  logic [TILES-1:0] idle_first;
+  logic [TILES-1:0] chosen;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      idle_first[t] = idle[t] && !(|(idle & TILES'((1 << t) - 1)));
+    end
+  end
+
+  assign chosen = (|hit) ? hit : idle_first;
+
   // Tag of the quad on the port, for the ready decision
   logic [TILES-1:0] offer_hit;
 
@@ -96,7 +108,7 @@ module ksb_tile_table
     logic [17:0]        tag_q;
     logic [COUNT_W-1:0] pending_q;
 
-    assign take = allocate && (lookup_tile == tile_t'(t));
+    assign take = allocate && chosen[t];
     assign retag = take && !(|hit);
     assign release_count = {1'b0, retire_valid[0] && (retire_tile[0] == tile_t'(t))}
                            + {1'b0, retire_valid[1] && (retire_tile[1] == tile_t'(t))};
