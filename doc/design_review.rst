@@ -5,10 +5,11 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it, step by step. Each fault that this showed is
 listed below with its failing case and what became of it, followed by the
 faults found later, while the micro-architecture and the specification were
-written and once the testbench ran. A test named ``+test=NAME`` is a
-testbench run, and every figure below comes from a bench run at the commit
-named with it. Besides its directed cases, every run checks each release
-against the latency bound of *Lough-KSB interface* in its reference model.
+written, by the protocol models and once the testbench ran. A test named
+``+test=NAME`` is a testbench run, and every figure below comes from a bench
+run at the commit named with it. Besides its directed cases, every run checks
+each release against the latency bound of *Lough-KSB interface* in its
+reference model.
 
 Plan review
 -----------
@@ -122,7 +123,8 @@ Plan review
        133e486), so the unit now holds eight queries and also tests on the
        park port while the sweeper leaves it idle.
      - ``+test=squash_rate`` (``squash_per_kcycle`` 792 against at least
-       500, bench run +test=squash_rate at commit 58c32b4)
+       500 at commit 58c32b4, and 685 after the port registers, bench run
+       +test=squash_rate at commit df76156)
    * - Slot-table reads were counted per quad instead of per event. When a
        quad's late-z result comes first and no copy of the record is kept,
        its completion reads the record again, so late-z, retire and squash
@@ -136,8 +138,8 @@ Plan review
        full late-z, completion and squash rates together. The event reads
        take the ports first, so the squash lookups are what waits.
      - ``+test=peak_workload`` (1000 quads and 1000 retires per 1000
-       cycles, no squash queries) and ``+test=squash_rate`` (792, no
-       intake), bench runs at commit 58c32b4. No run has all three rates
+       cycles, no squash queries) and ``+test=squash_rate`` (685, no
+       intake), bench runs at commit df76156. No run has all three rates
        at once.
    * - The grid and the buses compete for the strip's layers. The plan's
        70 mW estimate over 272 x 68 um is 3.8 W/mm2, over a strip only two
@@ -331,3 +333,25 @@ Later findings
        moves on.
      - ``+test=peak_workload`` (1000 quads and 1000 retires per 1000
        cycles, bench run +test=peak_workload at commit 58c32b4)
+   * - Held-back bank results deadlock the result path. The plan let a
+       receiver with no room hold back a bank's result. With results held
+       back, the protocol model found a deadlock on the result path.
+     - high
+     - Fixed. Bank results are never back-pressured. The result register
+       has no ready, and an op is granted only once its result has a place
+       (a retire context, the intake op's replay-queue place and ring entry,
+       or the squash lane). A low ``rel_ready`` keeps retire contexts busy,
+       which holds retire ops back ahead of the grant.
+     - ``make model``, and ``+test=pixel_limit`` (stalls with ``rel_ready``
+       held low for part of the time)
+   * - A stalled intake op loses its rewind to a grant in the same cycle.
+       The stall comes back in the cycle in which the bank's next intake op
+       is granted, and the grant advances the replay queue after the rewind.
+       The stalled op is then not the next one sent, and a younger op at its
+       word can take tickets ahead of it.
+     - high
+     - Fixed. In the replay queue a rewind takes precedence over a grant
+       in the same cycle. The op granted in that cycle carries the old
+       epoch, so the bank drops it and it is sent again in order.
+     - ``make model`` (the bank model's stall run), and
+       ``+test=pixel_limit`` (younger quads at the same bank behind a stall)

@@ -113,12 +113,13 @@ Here is one quad from intake to release, before the details.
 
 Quad A arrives on ``quad_data`` at quad position (37, 18) with coverage
 ``1111`` and warp slot ``0x0012``. Masks are written with pixel 3 on the
-left, so ``0011`` covers pixels 0 and 1. Its tile tag is ``{18 >> 3, 37 >> 3}`` =
-``{2, 4}``, and we find it resident at tile index 6. Its offset in the tile is
-qx = 5, qy = 2, so it lives in bank 1, word 50. All four of its pixels have
-head = tail = 3, so A takes ticket 3 at each and the tails become 4. A takes
-slot 162 from group 2 (its warp slot's two low bits), its record goes to
-slot-table SRAM 2, word 40, and slot 162 leaves on ``quad_slot``.
+left, so ``0011`` covers pixels 0 and 1. Its tile tag is
+``{18 >> 3, 37 >> 3}`` = ``{2, 4}``, and we find it resident at tile index 6.
+Its offset in the tile is qx = 5, qy = 2, so it lives in bank 1, word 50.
+All four of its pixels have head = tail = 3, so A takes ticket 3 at each and
+the tails become 4. A takes slot 162 from group 2 (its warp slot's two low
+bits), its record goes to slot-table SRAM 2, word 40, and slot 162 leaves on
+``quad_slot``.
 
 Quad B arrives next at the same position with coverage ``0011`` and takes
 ticket 4 at pixels 0 and 1. B's late-z result says opaque, passed ``0011``.
@@ -320,8 +321,14 @@ Entries hold waiting quads only. An earlier version of the design also let
 free entries cache the record that a first-event late-z result had read, so
 that the completion could skip its own read. That cache was not built,
 because a completion that skips the read also skips its place in the event
-path and could reach the bank ahead of an older late-z result's kill. Every completion that is the
-second event reads the record (see Budgets for what this costs).
+path and could reach the bank ahead of an older late-z result's kill. Every
+completion that is the second event reads the record (see Budgets for what
+this costs).
+
+The number of entries in use, which ``STATUS`` reports, is kept in a counter.
+Each cycle it adds the entries written (up to two) and subtracts the one
+moved into the wake register. A sum over the 48 valid bits would give the
+same value with a much deeper adder tree.
 
 Ticket rules
 ------------
@@ -430,6 +437,12 @@ op has left the pipeline, so retires at its word still reach the bank. It is
 sent again after the next successful retire at its word, or at the next tick
 of a free-running 64-cycle timer when none comes.
 
+The queue may grant its next op in the same cycle as the rewind. That op
+still carries the old epoch and is dropped at the bank. The rewind takes
+precedence over the grant's advance of the queue, which leaves the stalled
+op as the next one sent. The bank model found the opposite order in the
+plan (see Protocol models).
+
 When an intake op's result returns the quad's tickets, its ring entry is
 complete. The ring head writes its record to the slot table, and the slot
 leaves on ``quad_slot`` in the cycle after the slot table accepts the write,
@@ -533,9 +546,10 @@ Late-z results and completions each pass a two-entry link buffer and then
 one event stage in ``ksb_retire``, which owns the per-slot flags. The stage
 takes the two buffers in port acceptance order. Each buffered completion
 carries a count of the late-z results accepted no later than itself that are
-still buffered, and it may leave only with the last of them. Two events of one slot, in the
-same cycle or close together, meet in this stage and are handled once. When
-both arrive in one cycle, the late-z result counts as the first.
+still buffered, and it may leave only with the last of them. Two events of
+one slot, in the same cycle or close together, meet in this stage and are
+handled once. When both arrive in one cycle, the late-z result counts as the
+first.
 
 .. list-table::
    :header-rows: 1
@@ -751,18 +765,34 @@ A query names up to four slots. ``ksb_squash`` holds up to eight queries at
 once. Each lane reads its record on the read port of its slot's SRAM in a
 cycle that no higher reader takes, oldest query first. From the record it
 forms an ``OP_TEST`` and collects its live mask from the bank results by tag.
-Tests are picked from the lanes of the four oldest queries, oldest first and
-at most one per bank in a cycle, onto three ports: the two test ports and the
-park port while the sweeper leaves it idle. The oldest query answers on
-``sq_rsp_data`` at the edge after its last result arrives, so responses leave
-in query order. A lane whose slot is not in flight answers 0 without a read
-or a test and sets the error flag.
+Tests leave from three port registers: the two test ports and the park port
+while the sweeper leaves it idle. Each port register holds its op until the
+scheduler grants it, and a port that is idle or granted in a cycle loads a new
+pick at the next edge, so every request the scheduler sees comes straight from
+a register. The picks are made in parallel from the lanes of the four oldest
+queries, which are found through a one-hot copy of the query head. Each pick
+takes the oldest lane left once the earlier picks and their banks are struck
+out, so the picks name different banks, and a pick at the bank of a port
+that is still waiting stays where it is. An op held on the third port while
+the sweeper has the park port moves to a free test port instead of blocking
+there.
+
+The oldest query answers on ``sq_rsp_data`` at the edge after its last result
+arrives, so responses leave in query order. The in-flight check of a new
+query's slots takes a cycle, and its lanes may already have won a record read
+by then. A lane whose slot is not in flight drops that read at the grant
+register, gets no test, answers 0 and sets the error flag. The read port it
+won is lost for that cycle.
 
 Four tests over two ports would give one query every two cycles with no slack
 for bank conflicts. Before commit 133e486 the unit held four queries and used
 two test ports, and ``+test=squash_rate`` gave 445 queries per 1000 cycles
-against the limit of 500. With eight queries and the third port the run is
-well above the limit (see Verification).
+against the limit of 500. Eight queries and the third port raised this to 792
+at commit 58c32b4, but there the picks fed the scheduler's grant in the same
+cycle, which made the longest path in synthesis. The port registers were
+added in commit df76156 to cut that path. They cost a cycle between a pick
+and its grant, and the run fell to 685, still above the limit (see
+Verification).
 
 Budgets
 -------
@@ -901,14 +931,23 @@ Three synchronizers are used: ``rst_n`` in ``clk`` (``core_reset``),
      - all core state and the registers' contents
      - 4 cycles of ``reg_clk``
 
-Every ready, valid and acknowledge output is gated with its domain's
-internal reset, and the core's readies also with ``core_ready``, which rises
-when the clearing sweep ends. A port therefore refuses transfers from the
-edge at which the logic behind it enters reset, which is at most 3 edges
-after the pin falls. A transfer taken between the
-pin's fall and that edge was taken by running logic and is then cleared with
-it. Clock gates are forced on while their domain is in reset, so gated
-registers see the reset too.
+Every ready, valid and acknowledge output is gated by a port enable in a
+flop of its own beside the ports, not by the reset net, which fans out to
+every register. On ``clk`` the enable is ``port_open``, loaded at each edge
+with the values that ``core_ready`` and ``core_reset`` will take at that edge,
+so it is high exactly while the core is out of reset and ``core_ready`` is
+high. ``core_ready`` rises when the clearing sweep ends. On ``reg_clk`` the
+enable is ``reg_open``, loaded in the same way from ``reg_reset``, and it gates
+``reg_ack``. A port therefore refuses transfers from the edge at which the
+internal reset asserts, which is at most 3 edges after the pin falls. A
+transfer taken between the pin's fall and that edge was taken by running
+logic and is then cleared with it. Clock gates are forced on while their
+domain is in reset, so gated registers see the reset too.
+
+In ``test_mode`` the internal reset follows the pin without a flop, but the
+enables still change only at an edge. The ports then close at the first edge
+after the pin falls, which is the edge at which the logic clears, so a quad
+or message accepted at that edge is cleared with the rest.
 
 After ``core_reset`` releases, every bank writes zero to its 128 words, one a
 cycle, all banks together. Then ``core_ready`` rises, the readies follow and
@@ -937,15 +976,15 @@ The minimum lengths are set as follows.
   ``reg_reset_core`` releases at the fourth or fifth ``clk`` edge after the
   pin rises, which with a 40 ns pulse is at least 40 + 3 x 1.111 = 43 ns
   after the fall, about 10 ns after the request is seen low. The other
-  direction has more room. The core acknowledge
-  clears within 4 ``clk`` edges (4.4 ns) of the fall and passes the two
-  ``reg_clk`` flops of its synchronizer within 20 ns more, while
-  ``reg_reset`` releases at least 40 + 30 = 70 ns after the fall. Neither
-  side therefore leaves reset with a stale request or acknowledge in a
-  synchronizer, so a cut access is never performed twice. In ``test_mode`` both sides clear at
-  their first edge and the synchronizers empty within 20 ns, well inside the
-  40 ns. ``reg_reset_core`` stays high for at least 36 ``clk`` cycles, far
-  more than the core side's own registers need.
+  direction has more room. The core acknowledge clears within 4 ``clk``
+  edges (4.4 ns) of the fall and passes the two ``reg_clk`` flops of its
+  synchronizer within 20 ns more, while ``reg_reset`` releases at least
+  40 + 30 = 70 ns after the fall. Neither side therefore leaves reset with a
+  stale request or acknowledge in a synchronizer, so a cut access is never
+  performed twice. In ``test_mode`` both sides clear at their first edge and
+  the synchronizers empty within 20 ns, well inside the 40 ns.
+  ``reg_reset_core`` stays high for at least 36 ``clk`` cycles, far more
+  than the core side's own registers need.
 
 Each reset alone behaves as the table says. A core reset alone leaves an
 access in progress to finish after the sweep. A register-port reset alone
@@ -1137,17 +1176,8 @@ accepts either. The self-checking testbench is written from this document
 and the interface by someone other than the RTL's author, and compares the
 block with the model.
 
-Two small Murphi models check the protocol before its RTL is written. One
-models the messages (intake, slot return, late-z results, completions,
-kills, retires and their results), with an unexpected message as an error. It
-checks order per pixel, no write from a dead quad, no deadlock with a full
-reorder buffer, and events in either order and in one cycle. The other models
-one bank's pipeline cycle by cycle, with its bypass, the stalled intake and
-the combined kill and retire op. Both run at two pixels, a few slots and a
-two-entry buffer, the smallest size at which requests collide. ``make model``
-runs them. What they found, what they leave out and what had to be decided
-will be added here once they have run, and each counterexample becomes a
-testbench case.
+Two small Murphi models check the ordering rules, one at the level of the
+messages and one for a bank's pipeline (see Protocol models).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1210,10 +1240,11 @@ testbench case.
 Each run prints its figures as ``FIGURE name value`` lines, which sign-off
 reads as ``bench_name``. In every run the reference model checks each
 release against the interface's latency bound whenever ``rel_ready`` stayed
-high and fewer than 48 quads waited. At commit 58c32b4 the bench runs gave
-the figures below.
+high and fewer than 48 quads waited. The figures below are from the bench
+runs at commit df76156, apart from ``parked_release_latency_max``, which was
+last recorded at commit 58c32b4.
 
-.. list-table:: Bench figures at commit 58c32b4
+.. list-table:: Bench figures
    :header-rows: 1
 
    * - figure
@@ -1229,7 +1260,7 @@ the figures below.
      - +test=peak_workload
      - at least 1000
    * - ``squash_per_kcycle``
-     - 792
+     - 685
      - +test=squash_rate
      - at least 500
    * - ``same_word_per_kcycle``
@@ -1242,7 +1273,7 @@ the figures below.
      - at most 8
    * - ``parked_release_latency_max``
      - 36
-     - +test=release_latency
+     - +test=release_latency at commit 58c32b4
      - recorded
 
 Beyond the testbench, the sign-off command checks the testbench on the RTL
@@ -1264,6 +1295,114 @@ a check of the placed design against this floorplan (utilization, keep-outs,
 pin sides, macro orientation, chains and routing layers), and a check of each
 target that the sign-off command doesn't measure. Figures from these runs
 follow in the run records.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the ordering rules at the smallest sizes at which
+requests collide. The protocol model follows the messages at one scoreboard
+word. It covers intake with tickets in acceptance order and the pending
+limit, late-z results and completions in either order or in one cycle, the
+per-slot flags of the event stage, the record read, the bank's in-order event
+queue, retire results, wake-up from the reorder buffer, and the word's field
+and the parked vector with its sweeper. The bank model follows one bank's
+pipeline cycle by cycle, with the bypass from the result and write-back
+registers, the stalled intake rule, the combined kill and retire op and the
+field write. It compares every result with a copy of the word to which the
+same ops are applied one at a time in grant order.
+
+Both models treat a message that its receiver does not expect as an error
+and check ticket order at every release. The protocol model also checks each
+release's write mask against the late-z results accepted before the quad's
+later event. Liveness is checked as "from every reachable state all slots can
+become free again". ``make model`` runs the four configurations below, and
+``make seeded`` runs the seeded faults, each of which must give a
+counterexample. The sizes were cut so that every run ends within five
+minutes on four threads. Each run's log gives its state count and time.
+
+.. list-table:: Model configurations
+   :header-rows: 1
+
+   * - run
+     - model
+     - size
+     - what it covers
+   * - ``protocol``
+     - protocol
+     - 3 slots, 2 pixels, tickets modulo 3, 2 pending, 2-entry buffer
+     - ticket wrap, the stall, kills at one or both pixels, order, the field
+   * - ``protocol_parking``
+     - protocol
+     - 4 slots, 1 pixel, tickets modulo 5, 4 pending, 1-entry buffer
+     - a full buffer, the field and the parked vector together
+   * - ``bank_kill``
+     - bank
+     - 3 slots, 1 word, 2 pixels, 2 pending, 2-entry buffer
+     - bypass, kills, combined ops, field, wake-up, with liveness
+   * - ``bank_stall``
+     - bank
+     - 3 slots, 2 words, 2 pixels, 1 pending, 2-entry buffer
+     - bypass across words, the stall and resending of younger intake ops,
+       safety only
+
+.. list-table:: Seeded faults
+   :header-rows: 1
+
+   * - run
+     - fault
+     - failing check
+   * - ``protocol_bug1``
+     - a completion that hits a cached record skips the record-read order
+     - release writes a pixel killed before the later event
+   * - ``protocol_bug3``
+     - retire results wake no reorder-buffer entry
+     - waiting quad at head is woken
+   * - ``protocol_bug4``
+     - a retire never returns the slot held in the word's field
+     - quad in the field is not at head
+   * - ``bank_bug1``
+     - no bypass from the write-back register
+     - pipelined result differs from one op at a time
+   * - ``bank_bug2``
+     - younger intake ops are not held back after a stall
+     - stall of a quad that is not the oldest
+   * - ``bank_bug3``
+     - a kill op granted after its own retire, without the pending guard
+     - kill ticket is pending
+
+The models found two faults in the planned pipeline.
+
+* Result-path deadlock (protocol model). The plan let a receiver hold back a
+  bank's result while it had no room for it, and with results held back the
+  model found a deadlock on the result path. As built, bank results are
+  never back-pressured. The result register has no ready, and an op is
+  granted only once its result has a place: a retire-kind op holds a retire
+  context from the push to its result, an intake op keeps its replay-queue
+  place and ring entry, and a squash test keeps its lane. A kill returns
+  nothing. A low ``rel_ready`` is absorbed ahead of the grant
+  instead, by retire contexts that stay busy (see Release).
+* Intake rewind lost to a same-cycle grant (bank model). In the plan, a grant
+  of a bank's next intake op in the cycle in which the stall came back
+  advanced the queue after the rewind, so the stalled op was not the next
+  one sent and a younger op could take tickets ahead of it. As built, the
+  replay queue's rewind takes precedence over a grant in the same cycle,
+  and the op granted in that cycle is dropped at the bank by its old epoch
+  (see Intake).
+
+In the RTL both cases are exercised by ``+test=pixel_limit``, which stalls
+intake at a pixel with 15 pending while younger quads wait at the same bank
+and ``rel_ready`` is held low for part of the time.
+
+The models leave some things out. The protocol model has one bank and one
+word, so it has no bank conflicts, no tile reuse and no second retire lane.
+Its default runs use opaque late-z results only and no squash queries, which
+two of its constants put back. A late-z result and a completion for
+different slots in one cycle are covered only as the two orders in
+sequence, with the late-z result first. Release backpressure, the register
+port and resets are not modeled. The bank model leaves out squash tests
+(again behind a constant), partial kill masks and the sweeper's round-robin
+order, which is any order here. The liveness check allows the environment to
+help, so it shows that all slots can become free, not that they must.
 
 Open items
 ----------
