@@ -204,6 +204,14 @@ check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
 	  && grep -q '^FAIL chains' $(dir $(BAD_FLOORPLAN))/floorplan_check.log; then \
 	  echo "FAILED AS EXPECTED: floorplan check"; else echo "NOT CAUGHT: floorplan check"; exit 1; fi
 
+
+# Sign-off: the whole flow to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff: flow
+	signoff run signoff/ksb.toml -j 8; status=$$?; \
+	$(MAKE) check-four-state check-scan check-util check-vt check-clock-tree || status=1; \
+	exit $$status
+
 # Landing checks, as CI runs them
 .PHONY: ci model model-seeded
 ci:

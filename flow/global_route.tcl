@@ -31,8 +31,10 @@ foreach inst [$block getInsts] {
 # corners of the slot-table SRAMs, where M4 is cut by the SRAM and M6 alone
 # crosses the row. So M4 and M6 keep no reserve, and M2 and M3 keep less
 # than the 0.25 of the placement stages, which let the short nets at those
-# corners stay low.
-set_global_routing_layer_adjustment M2 0.15
+# corners stay low. On the df76156 netlist one M2 edge in the south band,
+# below the intake and scheduler, stayed one track over through every
+# congestion pass while M2 as a whole was a quarter full, so M2 keeps 0.10.
+set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.20
@@ -53,6 +55,16 @@ repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_repair.rpt
 set overflow [report_entries $reports_dir/6_1_congestion_repair.rpt]
+
+# The incremental route keeps the old guides around the cells that repair
+# moved, and on the df76156 netlist it left one vertical edge one track
+# over, where the first full route had none. A full route with the repaired
+# placement clears such leftovers.
+if {$overflow > 0} {
+  file delete $reports_dir/6_1_congestion_repair.rpt
+  global_route -verbose -congestion_iterations 100 -congestion_report_file $reports_dir/6_1_congestion_repair.rpt
+  set overflow [report_entries $reports_dir/6_1_congestion_repair.rpt]
+}
 
 # Antennas
 # The kit's LEF has no antenna rules, so the check normally finds none.

@@ -37,3 +37,29 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted asynchronously only in their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so the tester drives every reset directly, with both clocks stopped while a reset changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.request", "regs.core_ack"]
+reason = "four-phase register handshake: the request enters a two-flop synchronizer in clk and the acknowledge one in reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.access_write", "regs.access_addr", "regs.access_wdata", "regs.core_read_data"]
+reason = "held steady while the request or the acknowledge is high; the core loads them only after the synchronized request, the register side only after the synchronized acknowledge"
+
+# Feed points under the bump pads: seven bumps per rail at 50 um, three
+# points on the M9 straps under each 16 um pad (written by the grid-only
+# IR stage of the layout flow for the 349.92 x 87.48 um die)
+[power]
+workload = "test=peak_workload"
+sources.VDD = [["M9", 31.480, 11.740], ["M9", 31.480, 18.740], ["M9", 31.480, 25.740], ["M9", 25.080, 11.740], ["M9", 25.080, 18.740], ["M9", 25.080, 25.740], ["M9", 18.680, 11.740], ["M9", 18.680, 18.740], ["M9", 18.680, 25.740], ["M9", 127.480, 11.740], ["M9", 127.480, 18.740], ["M9", 127.480, 25.740], ["M9", 121.080, 11.740], ["M9", 121.080, 18.740], ["M9", 121.080, 25.740], ["M9", 229.880, 11.740], ["M9", 229.880, 18.740], ["M9", 229.880, 25.740], ["M9", 223.480, 11.740], ["M9", 223.480, 18.740], ["M9", 223.480, 25.740], ["M9", 325.880, 11.740], ["M9", 325.880, 18.740], ["M9", 325.880, 25.740], ["M9", 319.480, 11.740], ["M9", 319.480, 18.740], ["M9", 319.480, 25.740], ["M9", 76.280, 61.740], ["M9", 76.280, 68.740], ["M9", 76.280, 75.740], ["M9", 69.880, 61.740], ["M9", 69.880, 68.740], ["M9", 69.880, 75.740], ["M9", 178.680, 61.740], ["M9", 178.680, 68.740], ["M9", 178.680, 75.740], ["M9", 172.280, 61.740], ["M9", 172.280, 68.740], ["M9", 172.280, 75.740], ["M9", 281.080, 61.740], ["M9", 281.080, 68.740], ["M9", 281.080, 75.740], ["M9", 274.680, 61.740], ["M9", 274.680, 68.740], ["M9", 274.680, 75.740], ["M9", 268.280, 61.740], ["M9", 268.280, 68.740], ["M9", 268.280, 75.740]]
+sources.VSS = [["M9", 79.480, 11.740], ["M9", 79.480, 18.740], ["M9", 79.480, 25.740], ["M9", 73.080, 11.740], ["M9", 73.080, 18.740], ["M9", 73.080, 25.740], ["M9", 181.880, 11.740], ["M9", 181.880, 18.740], ["M9", 181.880, 25.740], ["M9", 175.480, 11.740], ["M9", 175.480, 18.740], ["M9", 175.480, 25.740], ["M9", 169.080, 11.740], ["M9", 169.080, 18.740], ["M9", 169.080, 25.740], ["M9", 277.880, 11.740], ["M9", 277.880, 18.740], ["M9", 277.880, 25.740], ["M9", 271.480, 11.740], ["M9", 271.480, 18.740], ["M9", 271.480, 25.740], ["M9", 28.280, 61.740], ["M9", 28.280, 68.740], ["M9", 28.280, 75.740], ["M9", 21.880, 61.740], ["M9", 21.880, 68.740], ["M9", 21.880, 75.740], ["M9", 130.680, 61.740], ["M9", 130.680, 68.740], ["M9", 130.680, 75.740], ["M9", 124.280, 61.740], ["M9", 124.280, 68.740], ["M9", 124.280, 75.740], ["M9", 117.880, 61.740], ["M9", 117.880, 68.740], ["M9", 117.880, 75.740], ["M9", 226.680, 61.740], ["M9", 226.680, 68.740], ["M9", 226.680, 75.740], ["M9", 220.280, 61.740], ["M9", 220.280, 68.740], ["M9", 220.280, 75.740], ["M9", 329.080, 61.740], ["M9", 329.080, 68.740], ["M9", 329.080, 75.740], ["M9", 322.680, 61.740], ["M9", 322.680, 68.740], ["M9", 322.680, 75.740]]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
