@@ -239,8 +239,10 @@ while {[llength $loads] > $scan_buffer_fanout} {
   set group_index 0
   set count [expr {([llength $loads] + $scan_buffer_fanout - 1) / $scan_buffer_fanout}]
   foreach group [split_groups $loads $count] {
+    # Buffer and net get different names, because a netlist reader refuses a
+    # cell that shares its name with a wire.
     set name scan_en_l${level}_$group_index
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     set sum_x 0
