@@ -145,6 +145,38 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Channel taps
+# The hard strips beside the pin edges split every channel row, so the cells
+# and fillers in the middle of a row share no n-well with the end caps. A tap
+# at the start of each row's middle part ties that well.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_w [$tap_master getWidth]
+set site_dbu [expr {round($site_width * $dbu)}]
+set channel_y0 [expr {round($macro_y * $dbu)}]
+set channel_y1 [expr {round($macro_top * $dbu)}]
+set channel_taps 0
+foreach channel $channels {
+  lassign $channel channel_x0 channel_x1
+  set keep_x0 [expr {round(($channel_x0 + $macro_halo + $pin_keepout) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_y0 || [$box yMax] > $channel_y1} {
+      continue
+    }
+    set origin_x [lindex [$row getOrigin] 0]
+    set tap_x [expr {$origin_x + int(ceil(double($keep_x0 - $origin_x) / $site_dbu)) * $site_dbu}]
+    if {$tap_x < [$box xMin] || $tap_x + $tap_w > [$box xMax]} {
+      continue
+    }
+    set tap [odb::dbInst_create $block $tap_master channel_tap_$channel_taps]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $tap_x [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr channel_taps
+  }
+}
+puts "channel taps: $channel_taps"
+
 # Pins
 # Buses keep their bit order along the edge, bit 0 to the west on the south
 # and north edges and to the south on the west edge.
