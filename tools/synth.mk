@@ -72,6 +72,8 @@ $(SYNTH_DIR)/units/units.txt: $(SYNTH_NETLIST)
 	@cat $@
 
 # Equivalence of a netlist and the RTL
+# Layout repair swaps cells to RVT, so a placed netlist needs every flavour.
+EQ_LIB_FILES := $(call asap7_ss,LVT) $(call asap7_ss,SLVT) $(call asap7_ss,RVT)
 EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/stages
@@ -85,7 +87,7 @@ eqcheck: $(EQ_NETLIST)
 	  || { cat $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/strip_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/ksb.v
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	libs=$$(for lib in $(SLOW_LIB_FILES) $(MACRO_LIB); do printf "'%s', " $$(realpath $$lib); done); \
+	libs=$$(for lib in $(EQ_LIB_FILES) $(MACRO_LIB); do printf "'%s', " $$(realpath $$lib); done); \
 	sed -e "s|@TOP@|$(DESIGN_TOP)|" -e "s|@LIBS@|$${libs%, }|" -e "s|@WALL@|$(EQ_WALL_S)|" \
 	  tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
