@@ -9,6 +9,11 @@ source [file dirname [info script]]/scan_swap.tcl
 read_constraints
 set_layers
 
+# Port buffers
+# Every switching port gets a buffer of its own. The scan ports get theirs
+# when the chains are stitched.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $place_density
 
 source [file dirname [info script]]/scan_stitch.tcl

@@ -174,13 +174,28 @@ proc free_output {name} {
   }
 }
 
+# Port buffers
+# Each scan port gets a buffer of its own beside the flop at its end of the
+# chain, like every other switching port, so the port sees one cell.
+proc port_buffer {name near} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $net
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
 # Stitching
 set order_file [open $results_dir/scan_chains.txt w]
 puts $order_file "# chain position instance"
 set index 0
 foreach entry $ordered {
   lassign $entry domain insts
-  set previous [port_net scan_in\[$index\]]
+  lassign [port_buffer scan_in_buffer_$index [lindex $insts 0]] buffer previous
+  [$buffer findITerm A] connect [port_net scan_in\[$index\]]
   set position 0
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
@@ -192,7 +207,9 @@ foreach entry $ordered {
     puts $order_file "$index [incr position] [$inst getName]"
   }
   free_output scan_out\[$index\]
-  [$block findBTerm scan_out\[$index\]] connect $previous
+  lassign [port_buffer scan_out_buffer_$index [lindex $insts end]] buffer port
+  [$buffer findITerm A] connect $previous
+  [$block findBTerm scan_out\[$index\]] connect $port
   puts [format "Chain %d (%s): %d flops, %s to %s" $index $domain [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
   incr index

@@ -24,6 +24,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Reserved bits of the links
+[[allow]]
+what = "unread_input"
+names = ["kill_data[14]", "kill_data[15]", "kill_data[16]", "kill_data[17]", "kill_data[18]", "kill_data[19]", "kill_data[20]", "kill_data[21]", "kill_data[22]", "kill_data[23]", "kill_data[24]", "kill_data[25]", "kill_data[26]", "kill_data[27]", "kill_data[28]", "kill_data[29]", "kill_data[30]", "kill_data[31]", "quad_data[44]", "quad_data[45]", "quad_data[46]", "quad_data[47]", "quad_data[48]", "quad_data[49]", "quad_data[50]", "quad_data[51]", "quad_data[52]", "quad_data[53]", "quad_data[54]", "quad_data[55]", "quad_data[56]", "quad_data[57]", "quad_data[58]", "quad_data[59]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]", "quad_data[64]", "quad_data[65]", "quad_data[66]", "quad_data[67]", "quad_data[68]", "quad_data[69]", "quad_data[70]", "quad_data[71]", "quad_data[72]", "quad_data[73]", "quad_data[74]", "quad_data[75]", "quad_data[76]", "quad_data[77]", "quad_data[78]", "quad_data[79]", "quad_data[80]", "quad_data[81]", "quad_data[82]", "quad_data[83]", "quad_data[84]", "quad_data[85]", "quad_data[86]", "quad_data[87]", "quad_data[88]", "quad_data[89]", "quad_data[90]", "quad_data[91]", "quad_data[92]", "quad_data[93]", "quad_data[94]", "quad_data[95]"]
+reason = "reserved bits of the late-z and quad links, which the interface says the block ignores"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -37,12 +43,6 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted asynchronously only in their reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so the tester drives every reset directly, with both clocks stopped while a reset changes"
 
 [[crossing]]
 scheme = "synchroniser"
