@@ -833,6 +833,49 @@ module ksb_tb;
     for (int b = 0; b < 4; b++) wait_released_within(blockers[b], 2000);
   endtask
 
+  // Second events at two a cycle, switching between the halves of the banks every eight
+  // cycles, so one half still works off its backlog while the other fills up. The low half
+  // gets only banks 0 and 1, so two of its banks have retire ops waiting at once. Nothing
+  // passes depth, so the retires are silent and the release link does not limit them.
+  task automatic half_burst();
+    int low[$];
+    int high[$];
+    for (int k = 0; k < 256; k++) begin
+      int x = k % 32;
+      int y = k / 32;
+      int bank = (x + 2 * (y % 4)) % 8;
+      if (bank < 2 && low.size() < 64) low.push_back(add_quad(x, y, 4'hF, 16'(k)));
+      else if (bank >= 4 && high.size() < 64) high.push_back(add_quad(x, y, 4'hF, 16'(k)));
+    end
+    wait_returned_within(high[high.size() - 1], 1000);
+    wait_returned_within(low[low.size() - 1], 1000);
+    for (int i = 0; i < 64; i++) begin
+      if (i % 2) begin
+        queue_latez(low[i], 4'h0, 0);
+        queue_latez(high[i], 4'h0, 0);
+      end else begin
+        queue_complete(low[i]);
+        queue_complete(high[i]);
+      end
+    end
+    wait_quiet(20);
+    for (int t = 0; t < 64; t++) begin
+      int pair = (t / 16) * 8 + t % 8;
+      if ((t / 8) % 2) begin
+        queue_latez(high[2 * pair], 4'h0, 0, t);
+        queue_complete(high[2 * pair + 1], t);
+      end else begin
+        queue_latez(low[2 * pair], 4'h0, 0, t);
+        queue_complete(low[2 * pair + 1], t);
+      end
+    end
+    wait_links_empty();
+    drain();
+    wait_cycles(20);
+    expect_field(REG_STATUS, 1, 10, 0, "STATUS quads in flight");
+    reg_check(REG_RETIRE_COUNT);
+  endtask
+
   // Sustained intake and retire over all banks
   task automatic test_peak_workload();
     int first = model.quads.size();
@@ -866,6 +909,7 @@ module ksb_tb;
       if (q.accepted >= start && q.accepted < stop) accepted++;
       if (q.released && q.retired >= start && q.retired < stop) released++;
     end
+    half_burst();
     $display("FIGURE intake_per_kcycle %0d", per_kcycle(accepted, stop - start));
     $display("FIGURE retire_per_kcycle %0d", per_kcycle(released, stop - start));
     $display("FIGURE steady_start_ns %0d", $rtoi(start * period_ns));
@@ -1036,6 +1080,26 @@ module ksb_tb;
     wait_released_within(ids[17], 2000);
     drain();
 
+    // One intake held back at a full pixel in every bank
+    for (int b = 0; b < 8; b++) begin
+      ids.delete();
+      for (int i = 0; i < 16; i++) ids.push_back(add_quad(b, 4, 4'b0001 << (b % 4), 16'($urandom)));
+      watchdog_hold = 1;
+      wait_returned_within(ids[14], 1000);
+      wait_cycles(40);
+      if (model.quads[ids[15]].returned != NONE)
+        model.fail($sformatf("%s got its ticket with 15 quads pending at its pixel", model.describe(ids[15])));
+      watchdog_hold = 0;
+      queue_latez(ids[0], 4'hF, 0);
+      queue_complete(ids[0]);
+      wait_returned_within(ids[15], 1000);
+      for (int i = 1; i < 16; i++) begin
+        queue_latez(ids[i], 4'hF, i % 5 == 0);
+        queue_complete(ids[i], i % 3);
+      end
+    end
+    drain();
+
     $display("FIGURE same_word_per_kcycle %0d", lowest);
   endtask
 
@@ -1091,6 +1155,91 @@ module ksb_tb;
     if (!same_cycle) queue_complete(k);
     queue_complete(x, 2);
     wait_released_within(x, 500);
+    drain(0);
+  endtask
+
+  // Quads ahead retire in pairs, one in each half of the banks and in one cycle, and wake
+  // buffered quads behind them. Each word's field is taken by a quad at another pixel that
+  // stays behind a blocker, so the waiter can only be woken by the retire of the quad ahead.
+  // Squash queries run meanwhile.
+  task automatic paired_wake(bit high_first);
+    int low_positions[$];
+    int high_positions[$];
+    int low_ahead[$];
+    int high_ahead[$];
+    int low_waiter[$];
+    int high_waiter[$];
+    int order[$];
+    int witnesses[4];
+    int blockers[$];
+    int field;
+    bit [39:0] data;
+
+    for (int k = 0; k < 64; k++) begin
+      int x = k % 8;
+      int y = k / 8;
+      if ((x + 2 * (y % 4)) % 8 < 4) low_positions.push_back(position_of(48 + x, 16 + y));
+      else high_positions.push_back(position_of(48 + x, 16 + y));
+    end
+
+    // Ahead, field holder and buffered waiter at each position
+    for (int i = 0; i < 8; i++) begin
+      low_ahead.push_back(add_quad_at(low_positions[i], 4'hF));
+      blockers.push_back(add_quad_at(low_positions[i], 4'b0001));
+      plan_events(blockers[2 * i], 0, NONE, 4'hF, 0);
+      field = add_quad_at(low_positions[i], 4'b0001);
+      plan_events(field, 0, 1, 4'hF, 0);
+      low_waiter.push_back(add_quad_at(low_positions[i], 4'b1110));
+      high_ahead.push_back(add_quad_at(high_positions[i], 4'hF));
+      blockers.push_back(add_quad_at(high_positions[i], 4'b0001));
+      plan_events(blockers[2 * i + 1], 0, NONE, 4'hF, 0);
+      field = add_quad_at(high_positions[i], 4'b0001);
+      plan_events(field, 1, 0, 4'hF, 0);
+      high_waiter.push_back(add_quad_at(high_positions[i], 4'b1110));
+    end
+    for (int w = 0; w < 4; w++) witnesses[w] = add_quad(56 + w, 16, 4'b1011, {14'(w), 2'(w)});
+    wait_returned_within(witnesses[3], 1000);
+    wait_cycles(10);
+
+    // First events, then the waiters' completions one at a time
+    for (int i = 0; i < 8; i++) begin
+      queue_complete(low_ahead[i]);
+      queue_latez(high_ahead[i], 4'hF, 0);
+      queue_latez(low_waiter[i], 4'hF, 0);
+      queue_latez(high_waiter[i], 4'hF, 0);
+      if (high_first) begin
+        order.push_back(high_waiter[i]);
+        order.push_back(low_waiter[i]);
+      end else begin
+        order.push_back(low_waiter[i]);
+        order.push_back(high_waiter[i]);
+      end
+    end
+    wait_quiet(20);
+    foreach (order[i]) begin
+      queue_complete(order[i], 3 * i);
+      model.quads[order[i]].measure = MEASURE_BOUND;
+    end
+    wait_quiet(20);
+
+    // Queries over the witnesses in all four slot groups
+    for (int n = 0; n < 48; n++) begin
+      data = 0;
+      for (int l = 0; l < 4; l++) data[10 * l +: 10] = lane(witnesses[(l + n) % 4]);
+      queue_query(data);
+    end
+
+    // Both second events of a pair in one cycle, on the late-z and completion links
+    for (int i = 0; i < 8; i++) begin
+      queue_latez(low_ahead[i], 4'hF, 0, 6 + 4 * i);
+      queue_complete(high_ahead[i], 6 + 4 * i);
+    end
+    foreach (order[i]) wait_released_within(order[i], 500);
+    wait_links_empty();
+
+    // Blockers apart, so the field holders are retested one at a time
+    foreach (blockers[i]) queue_complete(blockers[i], 6 * i);
+    wait_links_empty();
     drain(0);
   endtask
 
@@ -1206,6 +1355,9 @@ module ksb_tb;
     end
     drain(0);
 
+    paired_wake(0);
+    paired_wake(1);
+
     // 47 quads waiting, so at most one free entry can cache a record
     fill_reorder_buffer(32, 0, 47, blockers);
     id = add_quad_at(fresh_position(), 4'hF);
@@ -1267,6 +1419,43 @@ module ksb_tb;
     $display("FIGURE release_latency_max %0d",
              model.latency_max > model.checked_max ? model.latency_max : model.checked_max);
     $display("FIGURE parked_release_latency_max %0d", model.parked_latency_max);
+  endtask
+
+  // Chains of three quads over nearly every slot: a blocker with only its late-z result, one
+  // waiter in the word's field and one in the buffer or the parked vector. The waiters get
+  // their events in random order, so parked quads are retested all over the slot range while
+  // the blockers sit at head, and a blocker retested by mistake would release before its
+  // completion. The first `offset` quads are fillers that move the blockers to other slots.
+  task automatic parked_rows(int offset);
+    int blockers[$];
+    int waiters[$];
+    int fillers[$];
+    int order[$];
+    for (int k = 0; k < offset; k++) begin
+      fillers.push_back(add_quad(100 + k, 40, 4'hF, 16'(k)));
+      plan_events(fillers[k], 0, NONE, 4'hF, 0);
+    end
+    for (int chain = 0; chain < 169; chain++) begin
+      int qx = 64 + 8 * (chain / 64) + chain % 8;
+      int qy = 32 + (chain % 64) / 8;
+      int k = offset + 3 * chain;
+      blockers.push_back(add_quad(qx, qy, 4'hF, 16'(k)));
+      plan_events(blockers[chain], 0, NONE, 4'hF, 0);
+      for (int i = 1; i < 3; i++) waiters.push_back(add_quad(qx, qy, 4'hF, 16'(k + i)));
+    end
+    wait_returned_within(waiters[waiters.size() - 1], 4000);
+    order = waiters;
+    order.shuffle();
+    foreach (order[i]) begin
+      queue_latez(order[i], 4'hF, 0, i);
+      queue_complete(order[i], i);
+    end
+    wait_links_empty();
+    wait_cycles(PARK_SETTLE + 200);
+    foreach (blockers[i]) queue_complete(blockers[i], i / 2);
+    foreach (fillers[i]) queue_complete(fillers[i]);
+    foreach (waiters[i]) wait_released_within(waiters[i], 20000);
+    drain();
   endtask
 
   // Full buffer, fields and the parked vector under load
@@ -1347,6 +1536,8 @@ module ksb_tb;
       if (model.quads[parked[i]].latency > worst_latency) worst_latency = model.quads[parked[i]].latency;
     $display("parked quads released, worst latency %0d cycles", worst_latency);
     drain();
+
+    for (int offset = 0; offset < 3; offset++) parked_rows(offset);
   endtask
 
   // A pixel at 15 pending quads with younger quads at its word and bank
@@ -1609,6 +1800,12 @@ module ksb_tb;
     wait_quiet(40);
     expect_field(REG_ERROR, 0, 32, 'h1F, "ERROR");
 
+    // Writes elsewhere leave the flags set
+    reg_write_word(REG_CONTROL, 'h1F);
+    reg_write_word(REG_SQUASH_COUNT, 'h1F);
+    reg_write_word(40, 'h1F);
+    expect_field(REG_ERROR, 0, 32, 'h1F, "ERROR");
+
     // Clear some bits, then the rest
     reg_write_word(REG_ERROR, 'h5);
     expect_field(REG_ERROR, 0, 32, 'h1A, "ERROR");
@@ -1727,6 +1924,27 @@ module ksb_tb;
     wait_released_within(ids[3], 1000);
   endtask
 
+  // A write raised while reg_rst_n is low is never taken. The request is dropped again before
+  // the reset ends, because a request still high then would be a new access.
+  task automatic request_in_reg_reset();
+    reg_write_word(REG_QUAD_COUNT, 'h0000_1000);
+    while (reg_lock) @(negedge reg_clk);
+    reg_lock = 1;
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    @(negedge reg_clk);
+    reg_addr = REG_QUAD_COUNT;
+    reg_write = 1;
+    reg_wdata = 'hDEAD_0000;
+    reg_req = 1;
+    repeat (2) @(negedge reg_clk);
+    reg_req = 0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_lock = 0;
+    reg_check(REG_QUAD_COUNT);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit done;
@@ -1770,6 +1988,7 @@ module ksb_tb;
     end
     stream_left = 0;
     drain();
+    request_in_reg_reset();
     reg_write_word(REG_QUAD_COUNT, 0);
 
     // Core reset in each cycle of a transfer
