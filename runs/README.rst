@@ -19,7 +19,7 @@ cell area in um2.
      - overflow
      - DRC
      - area
-   * - :doc:`trial_synthesis`
+   * - *Trial synthesis and the bank count*
      - 1d92040
      - synthesis
      - estimate met
@@ -28,7 +28,7 @@ cell area in um2.
      -
      -
      - 13,751
-   * - :doc:`grid_ir`
+   * - *Grid-only IR estimate on the first floorplan*
      - 1d92040
      - grid on the floorplan
      -
@@ -37,7 +37,7 @@ cell area in um2.
      -
      -
      -
-   * - :doc:`first_placement`
+   * - *First placement*
      - 1d92040
      - detailed placement
      - -38.2
@@ -46,7 +46,7 @@ cell area in um2.
      - 611 tracks
      -
      - 15,537
-   * - :doc:`first_route`
+   * - *First route to GDS*
      - 1d92040
      - routed, GDS
      - +19.5
@@ -55,7 +55,7 @@ cell area in um2.
      - 0
      - 0
      - 16,663
-   * - :doc:`bench_rates`
+   * - *Bench rates and the first design faults*
      - 1d92040 to 58c32b4
      - bench
      -
@@ -64,7 +64,7 @@ cell area in um2.
      -
      -
      -
-   * - :doc:`timing_depth`
+   * - *Logic depth after the bench fixes*
      - 14ce5d7
      - detailed placement
      - -696.2
@@ -73,3 +73,21 @@ cell area in um2.
      - 736 tracks
      -
      - 17,625
+   * - *Route to GDS of the timing-closed RTL* (first layout)
+     - df76156
+     - routed, GDS, sign-off
+     - +21.1
+     - 0
+     - +28.6 SS, +12.1 FF
+     - 0
+     - 0
+     - 18,653
+   * - *Route to GDS of the timing-closed RTL* (port buffers, channel taps)
+     - df76156
+     - routed, GDS, sign-off
+     - +19.8
+     - 0
+     - +25.6 SS, +11.8 FF
+     - 0
+     - 0
+     - 18,621

@@ -1,7 +1,7 @@
 First route to GDS
 ==================
 
-Run: the placed database of :doc:`first_placement` (RTL at 1d92040) taken
+Run: the placed database of *First placement* (RTL at 1d92040) taken
 through the clock tree, post-tree repair at both corners, global route,
 antenna repair, detailed route on M1 to M7 with eight threads, fill, the ECO
 stage, the final database and the GDS merge. The whole chain from the clock
@@ -50,4 +50,4 @@ as the lowest routing layer brought this to 0. Hold buffers, most of them
 on scan paths from one flop to the next, took utilization from 62% to 63.5%.
 
 Not checked here: the sign-off command's timing, DRC and LVS on this GDS.
-The netlist is older than the RTL fixes of :doc:`bench_rates`.
+The netlist is older than the RTL fixes of *Bench rates and the first design faults*.
