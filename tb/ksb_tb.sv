@@ -916,6 +916,29 @@ module ksb_tb;
     $display("FIGURE steady_end_ns %0d", $rtoi(stop * period_ns));
   endtask
 
+  // Dead pixels in lane 1, with each query answered before the next one goes in, so every
+  // query is the oldest when its tests issue. Sixteen queries use every query entry twice.
+  task automatic dead_lane_queries();
+    int older[2];
+    int younger[2];
+    bit [3:0] pixels[2] = '{4'b0001, 4'b1000};
+
+    foreach (older[i]) begin
+      older[i] = add_quad(96 + 8 * i, 64 + 5 * i, pixels[i] | 4'b0110, 16'(i));
+      younger[i] = add_quad(96 + 8 * i, 64 + 5 * i, pixels[i], 16'(4 + i));
+    end
+    wait_returned_within(younger[1], 500);
+    foreach (younger[i]) queue_latez(younger[i], pixels[i], 1);
+    wait_quiet(40);
+
+    for (int n = 0; n < 16; n++) begin
+      queue_query({lane(younger[n % 2]), lane(older[(n + 1) % 2]), lane(older[(n / 8) % 2]), lane(older[n % 2])});
+      wait_links_empty();
+      wait_cycles(2);
+    end
+    drain(0);
+  endtask
+
   // Squash queries over warps of 2x2, 1x4 and 4x1 quads
   task automatic test_squash_rate();
     int warp_quads[96][4];
@@ -926,6 +949,7 @@ module ksb_tb;
                              '{'{0, 0}, '{1, 0}, '{2, 0}, '{3, 0}},
                              '{'{0, 0}, '{0, 1}, '{0, 2}, '{0, 3}}};
     release_force = 1;
+    dead_lane_queries();
     for (int w = 0; w < 96; w++) begin
       int shape = w % 3;
       int i = w / 3;
