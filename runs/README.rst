@@ -84,10 +84,19 @@ cell area in um2.
      - 18,653
    * - *Route to GDS of the timing-closed RTL* (port buffers, channel taps)
      - df76156
-     - routed, GDS, sign-off
+     - routed, GDS, sign-off (partial)
      - +19.8
      - 0
      - +25.6 SS, +11.8 FF
      - 0
      - 0
      - 18,621
+   * - *First whole sign-off run*
+     - df76156
+     - sign-off of the first layout
+     - slack PASS
+     -
+     - slack PASS
+     - 0
+     - DRC PASS
+     - 18,653
