@@ -37,7 +37,7 @@ synth_env = SYNTH_TOP="$(DESIGN_TOP)" SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(S
   SYNTH_MACRO_LIB=$(MACRO_LIB) SYNTH_SDC=constraints/ksb_func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: macro-views synth synth-units eqcheck sim sim-poppy
+.PHONY: macro-views synth synth-units eqcheck equivalence sim sim-poppy sim-four-state
 
 # Macro view
 macro-views: $(MACRO_LIB)
@@ -79,6 +79,8 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_WALL_S ?= 3600
 
+equivalence: eqcheck
+
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -116,6 +118,8 @@ sim:
 	  || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
 	@$(bench_runs) > $(SIM_DIR)/verilator/runs.txt
 	@$(call check_runs,$(SIM_DIR)/verilator/V$(BENCH_TOP),$(SIM_DIR)/verilator)
+
+sim-four-state: sim-poppy
 
 sim-poppy:
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "$(DESIGN_JSON) names no bench"; exit 1; }
