@@ -50,8 +50,8 @@ step function "function" signoff_step "$BUILD/ci/function.log" --only lock,desig
   -j "$JOBS" --out "$BUILD/signoff/ci_function"
 step placement "placement flow" make ci-place
 step floorplan_bad "floorplan check on a damaged layout" make check-floorplan-bad
-step eqcheck_placed "equivalence of the placed netlist" make eqcheck EQ_NETLIST="$BUILD/pnr/3_place.v" \
-  EQ_DIR="$BUILD/ci/eqcheck" EQ_WALL_S=1800
+step equivalence_placed "equivalence of the placed netlist" make equivalence EQ_NETLIST="$BUILD/pnr/3_place.v" \
+  EQ_DIR="$BUILD/ci/equivalence" EQ_WALL_S=1800
 step early "early sign-off" signoff_step "$BUILD/ci/early.log" --early "$BUILD/pnr/3_place.def" \
   -j "$JOBS" --out "$BUILD/signoff/ci_early"
 
