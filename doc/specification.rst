@@ -399,8 +399,10 @@ Intake
 ------
 
 Accepted quads enter a two-entry input buffer, which lets ``quad_ready``
-come from a register and still take a quad every cycle. The quad at the head
-of the buffer looks its tag up in the 16-entry tile table. A miss takes the
+come from a register and still take a quad every cycle. The oldest quad
+always sits in the buffer's head register, so its fields come straight from
+flops. The quad at the head of the buffer looks its tag up in the 16-entry
+tile table. A miss takes the
 lowest-numbered tile whose pending count is zero. The quad then takes a slot
 from group ``warp[1:0]``, or from the next group that has one, and leaves the
 buffer. Its tile's pending count is incremented at that point and decremented
@@ -417,6 +419,14 @@ that tile away. We only let it in from a cycle in which ``quad_ready`` is low
 and the buffer is empty or holds one quad of the same tag, so such quads come
 one per two cycles. For example, with all 16 tiles busy, a stream of quads
 that all hit resident tiles is accepted in every other cycle.
+
+Because of this rule the head quad always finds a tile and a slot, so
+whether it leaves the buffer depends only on room in the ring and in its
+bank's replay queue. An assertion in the RTL holds the rule in every
+simulation. The tile lookup and the slot choice only steer where the quad
+goes, and each count that the move changes (pending quads per tile, slots
+in flight, ring fill) is formed from its register alone, with the move only
+selecting the new value.
 
 Each quad that leaves the buffer becomes one intake op at its bank, and
 takes a place in a 16-entry ring that keeps acceptance order for the slot
@@ -631,7 +641,10 @@ wakes
 * every buffer entry at that bank and word whose tickets equal the new heads
   at every covered pixel, and
 * the returned field slot, which waits in a four-place queue for its record
-  read (and goes to the parked vector when that queue is full).
+  read (and goes to the parked vector when that queue is full). The queue
+  is a ring, so the record read only moves its head. Its room is judged
+  before the read of the same cycle, so a slot offered to a full queue in
+  the cycle that the queue is read goes to the parked vector too.
 
 One woken entry a cycle moves from the buffer into the wake register. The
 wake port takes a field retest first, then an aged parked retest, then the
@@ -775,7 +788,9 @@ takes the oldest lane left once the earlier picks and their banks are struck
 out, so the picks name different banks, and a pick at the bank of a port
 that is still waiting stays where it is. An op held on the third port while
 the sweeper has the park port moves to a free test port instead of blocking
-there.
+there. The scheduler's grants arrive late in the cycle, so the port plan
+(which ports load, from which pick, and which op moves) is formed for each
+of the eight grant values in parallel and the grants select one.
 
 The oldest query answers on ``sq_rsp_data`` at the edge after its last result
 arrives, so responses leave in query order. The in-flight check of a new

@@ -80,12 +80,23 @@ module ksb_free_slots
     end
   end
 
-  // Slots in flight
+  // Slots in flight. Both sums come from the releases, which are early, and
+  // the take only selects.
+  logic [1:0] released;
+  logic [9:0] in_flight_kept;
+  logic [9:0] in_flight_taken;
+
+  assign released = {1'b0, release_valid[0]} + {1'b0, release_valid[1]};
+  assign in_flight_kept = in_flight - 10'(released);
+  assign in_flight_taken = in_flight + 10'd1 - 10'(released);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       in_flight <= '0;
+    end else if (take) begin
+      in_flight <= in_flight_taken;
     end else begin
-      in_flight <= in_flight + 10'(take) - 10'(release_valid[0]) - 10'(release_valid[1]);
+      in_flight <= in_flight_kept;
     end
   end
 

@@ -51,39 +51,49 @@ module ksb_intake
   localparam int RETRY_W = 6;
 
   // Input buffer. Two entries let quad_ready come from a register and still
-  // take a quad every cycle.
+  // take a quad every cycle. The oldest quad always sits in the head
+  // register, so the tile lookup and the bank choice start from flops.
   logic              ready_q;
   logic              ready_next;
-  logic [QUAD_W-1:0] skid [2];
-  logic              skid_read_ptr;
-  logic              skid_write_ptr;
+  logic [QUAD_W-1:0] head_q;
+  logic [QUAD_W-1:0] second_q;
   logic [1:0]        skid_count;
   logic [1:0]        skid_count_next;
   logic              accept;
   logic              proceed;
+  logic              head_from_port;
+  logic              head_from_second;
+  logic              second_from_port;
 
   assign accept = quad_valid && ready_q;
   assign skid_count_next = skid_count + 2'(accept) - 2'(proceed);
 
+  // ready_q is only high while the buffer holds at most one quad, so a quad
+  // arrives at an empty buffer, behind the head, or as the head leaves.
+  assign head_from_port = accept && ((skid_count == 2'd0) || proceed);
+  assign head_from_second = proceed && (skid_count == 2'd2);
+  assign second_from_port = accept && (skid_count == 2'd1) && !proceed;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
-      skid_read_ptr <= 1'b0;
-      skid_write_ptr <= 1'b0;
       skid_count <= '0;
       count_quad <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      skid_read_ptr <= skid_read_ptr ^ proceed;
-      skid_write_ptr <= skid_write_ptr ^ accept;
       skid_count <= skid_count_next;
       count_quad <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      skid[skid_write_ptr] <= quad_data[QUAD_W-1:0];
+    if (head_from_port) begin
+      head_q <= quad_data[QUAD_W-1:0];
+    end else if (head_from_second) begin
+      head_q <= second_q;
+    end
+    if (second_from_port) begin
+      second_q <= quad_data[QUAD_W-1:0];
     end
   end
 
@@ -99,7 +109,7 @@ module ksb_intake
   bank_t             bank;
   logic              no_cover;
 
-  assign quad = skid[skid_read_ptr];
+  assign quad = head_q;
   assign quad_column = quad[11:0];
   assign quad_row = quad[23:12];
   assign coverage = quad[27:24];
@@ -187,7 +197,10 @@ module ksb_intake
   logic               ring_pop;
   logic [BANKS-1:0]   queue_full;
 
-  assign proceed = (skid_count != '0) && tile_ok && slot_ok && (ring_count != (RING_W+1)'(RING))
+  // The ready rule above admits a quad only when a slot and a tile are left
+  // for it, so the head quad always finds both and the move depends on the
+  // ring and its bank queue alone. The assertion at the end holds the rule.
+  assign proceed = (skid_count != '0) && (ring_count != (RING_W+1)'(RING))
                    && (no_cover || !queue_full[bank]);
 
   // Ticket results, at most one per half of the banks each cycle
@@ -314,7 +327,11 @@ module ksb_intake
     end else begin
       ring_head <= ring_head + RING_W'(ring_pop);
       ring_tail <= ring_tail + RING_W'(proceed);
-      ring_count <= ring_count + (RING_W+1)'(proceed) - (RING_W+1)'(ring_pop);
+      if (proceed && !ring_pop) begin
+        ring_count <= ring_count + 1'b1;
+      end else if (ring_pop && !proceed) begin
+        ring_count <= ring_count - 1'b1;
+      end
     end
   end
 
@@ -440,5 +457,12 @@ module ksb_intake
   assign rec_wr_data = rec_data_q;
   assign quad_slot_valid = slot_valid_q;
   assign quad_slot = slot_q;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((skid_count == '0) || (tile_ok && slot_ok));
+    end
+  end
 
 endmodule

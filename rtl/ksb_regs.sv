@@ -193,6 +193,24 @@ module ksb_regs (
     logic        counter_enable;
     logic        counter_clk;
     logic [31:0] count;
+    logic [31:0] ones_from_0;
+    logic [31:0] ones_from_1;
+    logic [31:0] count_plus_1;
+    logic [31:0] count_plus_2;
+
+    // Incrementers with each carry an AND of the bits below it, so that the
+    // depth grows with log2 of the width rather than with the width
+    assign ones_from_0[0] = 1'b1;
+    assign ones_from_1[0] = 1'b0;
+    assign ones_from_1[1] = 1'b1;
+    for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : carries
+      assign ones_from_0[bit_index] = &count[bit_index-1:0];
+      if (bit_index > 1) begin : upper
+        assign ones_from_1[bit_index] = &count[bit_index-1:1];
+      end
+    end
+    assign count_plus_1 = count ^ ones_from_0;
+    assign count_plus_2 = count ^ ones_from_1;
 
     assign counter_write = write_access & (access_addr == ADDR_COUNTER + 6'(index));
     assign counter_enable = core_reset | counter_write | (|count_step[index]);
@@ -211,7 +229,11 @@ module ksb_regs (
       end else if (counter_write) begin
         count <= access_wdata;
       end else begin
-        count <= count + 32'(count_step[index]);
+        unique case (count_step[index])
+          2'd1: count <= count_plus_1;
+          2'd2: count <= count_plus_2;
+          default: count <= count;
+        endcase
       end
     end
 

@@ -576,48 +576,50 @@ module ksb_retire
   );
 
   // Field slots returned by a retire wait here for their record read. When
-  // the queue is full they are parked instead.
-  slot_t [FIELD_DEPTH-1:0] field_queue;
+  // the queue is full they are parked instead. The queue is a ring: a push
+  // writes at the tail and the record read only moves the head, so the read
+  // grant of the slot table does not reach the entries. A slot offered in
+  // the cycle that a full queue is read is parked too.
+  slot_t field_queue [FIELD_DEPTH];
+  logic [1:0] field_head;
+  logic [1:0] field_tail;
   logic [2:0] field_count;
   logic field_pop;
-  logic [2:0] field_count_next;
-  slot_t [FIELD_DEPTH-1:0] field_queue_next;
+  logic [1:0] field_tail_second;
 
   assign field_pop = field_read_valid & field_read_gnt;
   assign field_queue_valid = field_count != 3'd0;
-  assign field_queue_slot = field_queue[0];
+  assign field_queue_slot = field_queue[field_head];
 
   always_comb begin
-    logic [2:0] fill;
-    field_queue_next = field_queue;
-    fill = field_count;
-    if (field_pop) begin
-      for (int i = 0; i < FIELD_DEPTH - 1; i++) begin
-        field_queue_next[i] = field_queue[i+1];
-      end
-      fill = fill - 3'd1;
+    field_accept[0] = field_push[0] & (field_count != 3'(FIELD_DEPTH));
+    if (field_push[0]) begin
+      field_accept[1] = field_push[1] & (field_count < 3'(FIELD_DEPTH - 1));
+    end else begin
+      field_accept[1] = field_push[1] & (field_count != 3'(FIELD_DEPTH));
     end
-    for (int r = 0; r < 2; r++) begin
-      field_accept[r] = 1'b0;
-      if (field_push[r] && (fill != 3'(FIELD_DEPTH))) begin
-        field_accept[r] = 1'b1;
-        field_queue_next[fill[1:0]] = result[r].field_slot;
-        fill = fill + 3'd1;
-      end
-    end
-    field_count_next = fill;
+    field_tail_second = field_tail + 2'(field_accept[0]);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      field_head <= '0;
+      field_tail <= '0;
       field_count <= '0;
     end else begin
-      field_count <= field_count_next;
+      field_head <= field_head + 2'(field_pop);
+      field_tail <= field_tail + 2'(field_accept[0]) + 2'(field_accept[1]);
+      field_count <= field_count + 3'(field_accept[0]) + 3'(field_accept[1]) - 3'(field_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    field_queue <= field_queue_next;
+    if (field_accept[0]) begin
+      field_queue[field_tail] <= result[0].field_slot;
+    end
+    if (field_accept[1]) begin
+      field_queue[field_tail_second] <= result[1].field_slot;
+    end
   end
 
   always_comb begin

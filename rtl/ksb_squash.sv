@@ -94,8 +94,6 @@ module ksb_squash
   logic [TEST_PORTS-1:0] port_load;
   logic [TEST_PORTS-1:0] port_move;
   logic [TEST_PORTS-1:0][1:0] port_source;
-  logic [TEST_PORTS-1:0] pick_taken;
-  logic [TEST_PORTS-1:0] pick_usable;
   logic [TEST_PORTS-1:0][TEST_PORTS-1:0] pick_clash;
   logic [CANDIDATES-1:0][TEST_PORTS-1:0] candidate_clash;
   logic [QUERIES-1:0][3:0] in_port;
@@ -310,38 +308,69 @@ module ksb_squash
   // port that is idle or granted loads the next pick, so the requests come
   // straight from registers. The third port waits while the sweeper has the
   // park port, so its op moves to a free test port rather than block there.
+  // The grants arrive late in the cycle, so the port plan is worked out for
+  // each of the eight grant values from the registers and the picks, and the
+  // grants only select one.
+  localparam int PLANS = 1 << TEST_PORTS;
+
+  logic [PLANS-1:0][TEST_PORTS-1:0] plan_free;
+  logic [PLANS-1:0][TEST_PORTS-1:0] plan_load;
+  logic [PLANS-1:0][TEST_PORTS-1:0] plan_move;
+  logic [PLANS-1:0][TEST_PORTS-1:0][1:0] plan_source;
+
   always_comb begin
-    port_free = ~port_valid | test_gnt;
-    port_move = '0;
-    if (port_valid[2] && !test_gnt[2]) begin
-      if (port_free[0]) begin
-        port_move[0] = 1'b1;
-      end else if (port_free[1]) begin
-        port_move[1] = 1'b1;
-      end
-    end
-    if (|port_move) begin
-      port_free[2] = 1'b1;
-    end
+    for (int g = 0; g < PLANS; g++) begin
+      logic [TEST_PORTS-1:0] gnt;
+      logic [TEST_PORTS-1:0] free;
+      logic [TEST_PORTS-1:0] move;
+      logic [TEST_PORTS-1:0] load;
+      logic [TEST_PORTS-1:0][1:0] source;
+      logic [TEST_PORTS-1:0] usable;
+      logic [TEST_PORTS-1:0] taken;
 
-    // A pick at the bank of a port that is not granted waits
-    for (int pick = 0; pick < TEST_PORTS; pick++) begin
-      pick_usable[pick] = test_pick_valid[pick] && !(|(pick_clash[pick] & ~test_gnt));
-    end
-
-    pick_taken = '0;
-    for (int port = 0; port < TEST_PORTS; port++) begin
-      port_load[port] = 1'b0;
-      port_source[port] = '0;
-      for (int pick = 0; pick < TEST_PORTS; pick++) begin
-        if (port_free[port] && !port_move[port] && !port_load[port] && pick_usable[pick] && !pick_taken[pick]) begin
-          port_load[port] = 1'b1;
-          port_source[port] = 2'(pick);
-          pick_taken[pick] = 1'b1;
+      gnt = TEST_PORTS'(g);
+      free = ~port_valid | gnt;
+      move = '0;
+      if (port_valid[2] && !gnt[2]) begin
+        if (free[0]) begin
+          move[0] = 1'b1;
+        end else if (free[1]) begin
+          move[1] = 1'b1;
         end
       end
+      if (|move) begin
+        free[2] = 1'b1;
+      end
+
+      // A pick at the bank of a port that is not granted waits
+      for (int pick = 0; pick < TEST_PORTS; pick++) begin
+        usable[pick] = test_pick_valid[pick] && !(|(pick_clash[pick] & ~gnt));
+      end
+
+      taken = '0;
+      load = '0;
+      source = '0;
+      for (int port = 0; port < TEST_PORTS; port++) begin
+        for (int pick = 0; pick < TEST_PORTS; pick++) begin
+          if (free[port] && !move[port] && !load[port] && usable[pick] && !taken[pick]) begin
+            load[port] = 1'b1;
+            source[port] = 2'(pick);
+            taken[pick] = 1'b1;
+          end
+        end
+      end
+
+      plan_free[g] = free;
+      plan_move[g] = move;
+      plan_load[g] = load;
+      plan_source[g] = source;
     end
   end
+
+  assign port_free = plan_free[test_gnt];
+  assign port_move = plan_move[test_gnt];
+  assign port_load = plan_load[test_gnt];
+  assign port_source = plan_source[test_gnt];
 
   always_comb begin
     for (int pick = 0; pick < TEST_PORTS; pick++) begin

@@ -107,11 +107,23 @@ module ksb_tile_table
     logic               valid_q;
     logic [17:0]        tag_q;
     logic [COUNT_W-1:0] pending_q;
+    logic [COUNT_W-1:0] pending_next;
 
     assign take = allocate && chosen[t];
     assign retag = take && !(|hit);
     assign release_count = {1'b0, retire_valid[0] && (retire_tile[0] == tile_t'(t))}
                            + {1'b0, retire_valid[1] && (retire_tile[1] == tile_t'(t))};
+
+    // The count moves by -2 to +1. The three moved values come from the
+    // register alone and the late take only selects among them.
+    always_comb begin
+      unique case ({take, release_count})
+        3'b100: pending_next = pending_q + 1'b1;
+        3'b001, 3'b110: pending_next = pending_q - 1'b1;
+        3'b010: pending_next = pending_q - COUNT_W'(2);
+        default: pending_next = pending_q;
+      endcase
+    end
 
     ksb_clock_gate tile_gate (
       .clk(clk),
@@ -125,7 +137,7 @@ module ksb_tile_table
         valid_q <= 1'b0;
         pending_q <= '0;
       end else begin
-        pending_q <= pending_q + COUNT_W'(take) - COUNT_W'(release_count);
+        pending_q <= pending_next;
         if (retag) begin
           valid_q <= 1'b1;
         end
