@@ -94,7 +94,7 @@ Clocks
      - register port only, asynchronous to ``clk``
 
 Both clocks enter at the west edge, and both have 33 ps setup and 8 ps hold
-uncertainty. Inside, ``clk`` runs along a spine to taps at each SRAM pair and
+uncertainty. Inside, ``clk`` runs along a spine to taps at each bank pair and
 at the center, where the south and north port registers sit. The latency
 from the ``clk`` pin to those registers is part of the block's timing model,
 so the chip team sees it in the Liberty view rather than as a separate

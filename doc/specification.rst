@@ -1129,9 +1129,21 @@ along the strip, and M5 and M7 across it. Over the SRAM row, where the macros
 block M1 to M4, the buses along the strip have only M6. In the bands they use
 M4 and M6.
 
-The clock enters at the west edge. A horizontal spine runs along the strip
-and feeds a tap at each bank pair and one at the center. ``reg_clk`` feeds
-only the register port at the west end.
+The clock enters at the middle of the west edge. A trunk, with one repeater
+in the pin channel of banks 2 and 3, takes it to a driver at the center of
+the strip, just north of the SRAM row. From there a horizontal spine runs
+along the SRAM row to the west and to the east, with a repeater in the
+channel of each slot-table pair and one in the channel of each inner bank
+pair. The spine has five taps: one in the pin channel of each bank pair and
+one at the center, whose two extra repeaters match the delay of the bank
+pair taps. Every register and clock gate of ``clk`` hangs on the tap
+nearest to it, and the tree builder builds and balances the trees under the
+taps and behind the clock gates, with the spine kept as placed. Repeaters
+stand at most 1.5 pair pitches (about 87 um) apart. Each SRAM's two clock
+pins get a buffer of their own in the SRAM's pin channel, fed from the tree
+level above the nearest register leaf, so that the SRAMs are clocked with
+the registers rather than by a macro tree of their own. ``reg_clk`` feeds
+only the register port at the west end and has a tree of its own.
 
 Figures from the first placed run follow in the run records.
 

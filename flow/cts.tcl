@@ -27,6 +27,135 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spine of clk
+# The clock enters at the middle of the west edge. A trunk with a repeater
+# in the pin channel of banks 2 and 3 takes it to the centre of the strip,
+# where a buffer drives the spine along the SRAM row, to the west and to the
+# east. The spine has five taps: one in the pin channel of each bank pair
+# and one at the centre, beside the slot table. Each register and clock
+# gate of clk hangs on the tap nearest to it; the SRAMs join the register
+# tree afterwards, as below. The tree builder then builds and balances the
+# trees under the taps and the clock gates, with the spine cells kept as
+# placed. Repeaters stand at most 1.5 pair pitches (about 87 um) apart, so
+# the clock edge stays sharp along the spine.
+set dbu [$block getDefUnits]
+set spine_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set clk_net [[$block findBTerm clk] getNet]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# Channel centres of the SRAM pairs, west to east, from the placed SRAMs
+set row_top 0
+set west_edges {}
+set east_edges {}
+set bank_pair_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_top [expr {max($row_top, [$box yMax])}]
+  if {[$inst getOrient] eq "MY"} {
+    lappend west_edges [list [$box xMax] [string match *${bank_pattern}* [$inst getName]]]
+  } else {
+    lappend east_edges [$box xMin]
+  }
+}
+set channels {}
+foreach west [lsort -integer -index 0 $west_edges] east_edge [lsort -integer $east_edges] {
+  lassign $west west_edge is_bank
+  lappend channels [list [expr {($west_edge + $east_edge) / 2}] $is_bank]
+}
+set bank_channels {}
+set slot_channels {}
+foreach channel $channels {
+  lassign $channel x is_bank
+  if {$is_bank} {
+    lappend bank_channels $x
+  } else {
+    lappend slot_channels $x
+  }
+}
+if {[llength $bank_channels] != 4 || [llength $slot_channels] != 2} {
+  error "spine: [llength $bank_channels] bank pair and [llength $slot_channels] slot pair channels found, 4 and 2 expected"
+}
+lassign $bank_channels bank01_x bank23_x bank45_x bank67_x
+lassign $slot_channels slot01_x slot23_x
+
+# The centre cells sit just above the SRAM row, since the gap between the
+# slot table's pairs takes no cells.
+set above_row [expr {$row_top + round(1.08 * $dbu)}]
+
+proc spine_cell {name x y input_net} {
+  global block spine_cell
+  set inst [odb::dbInst_create $block $spine_cell ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set sinks [$clk_net getITerms]
+lassign [[lindex [$clk_net getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+
+# Trunk: beside the pin, then in the channel of banks 2 and 3
+set trunk_start [spine_cell clk_trunk_0 [expr {[$core xMin] + round(2.16 * $dbu)}] $pin_y $clk_net]
+set trunk_end [spine_cell clk_trunk_1 $bank23_x $centre_y $trunk_start]
+# Spine: the centre driver, then on each side a repeater in the slot
+# table's channel and one in the inner bank pair's channel, which drives
+# the two bank pair taps of its side
+set spine_centre [spine_cell clk_spine_centre $centre_x $above_row $trunk_end]
+set spine_west_slot [spine_cell clk_spine_west_0 $slot01_x $centre_y $spine_centre]
+set spine_east_slot [spine_cell clk_spine_east_0 $slot23_x $centre_y $spine_centre]
+set spine_west [spine_cell clk_spine_west_1 $bank23_x $centre_y $spine_west_slot]
+set spine_east [spine_cell clk_spine_east_1 $bank45_x $centre_y $spine_east_slot]
+# The centre tap lies two repeaters nearer the root than the bank pair
+# taps, so two repeaters beside it match their delay.
+set centre_match [spine_cell clk_spine_centre_0 [expr {$centre_x - round(4.32 * $dbu)}] $above_row $spine_centre]
+set centre_match [spine_cell clk_spine_centre_1 [expr {$centre_x + round(4.32 * $dbu)}] $above_row $centre_match]
+set tap_xs [list $bank01_x $bank23_x $centre_x $bank45_x $bank67_x]
+set tap_nets [list \
+  [spine_cell clk_tap_0 $bank01_x $centre_y $spine_west] \
+  [spine_cell clk_tap_1 $bank23_x $centre_y $spine_west] \
+  [spine_cell clk_tap_2 $centre_x $above_row $centre_match] \
+  [spine_cell clk_tap_3 $bank45_x $centre_y $spine_east] \
+  [spine_cell clk_tap_4 $bank67_x $centre_y $spine_east]]
+
+# Each sink to its nearest tap
+set tap_loads [lrepeat [llength $tap_xs] 0]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set best 0
+  for {set index 1} {$index < [llength $tap_xs]} {incr index} {
+    if {abs($x - [lindex $tap_xs $index]) < abs($x - [lindex $tap_xs $best])} {
+      set best $index
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $best]
+  lset tap_loads $best [expr {[lindex $tap_loads $best] + 1}]
+}
+
+# The spine stays as built
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_*_buffer [$inst getName]] || [string match clk_spine_*_buffer [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
+set out [open $reports_dir/5_1_clock_spine.txt w]
+puts $out "clk spine, trunk from the pin at y [format %.2f [expr {$pin_y / double($dbu)}]] um"
+foreach x $tap_xs net $tap_nets loads $tap_loads {
+  puts $out [format "  %-10s at x %7.2f um, %4d sinks" [$net getName] [expr {$x / double($dbu)}] $loads]
+}
+close $out
+
 # Tree
 # LVT buffers only, like the flops, and no inverters, so that every leaf
 # has the polarity of the clock port. The tree aims 10 ps under the 60 ps
@@ -40,6 +169,7 @@ clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -no_inverters \
   -max_slew $clock_slew \
+  -max_sink_slew $clock_slew \
   -max_skew $clock_skew \
   -apply_ndr root_only
 report_cts -out_file $reports_dir/5_1_cts.rpt
