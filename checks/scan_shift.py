@@ -219,7 +219,8 @@ def trace(args):
     for index in range(args.chains):
         problems = []
         stages = []
-        inverters = 0
+        inverted_links = []
+        inverter_pairs = 0
         net = netlist.net(f"scan_in[{index}]")
         end = None
         while True:
@@ -238,7 +239,9 @@ def trace(args):
                     problems.append(f"{inst} is on a chain twice")
                     break
                 on_chain.add(inst)
-                inverters += inversions
+                if inversions % 2:
+                    inverted_links.append(len(stages))
+                inverter_pairs += inversions // 2
                 stages.append(inst)
                 net = netlist.pins.get((inst, "QN"))
                 if net is None:
@@ -247,7 +250,9 @@ def trace(args):
                 continue
             if len(ports) == 1:
                 end = ports[0][1]
-                inverters += ports[0][2]
+                if ports[0][2] % 2:
+                    inverted_links.append(len(stages))
+                inverter_pairs += ports[0][2] // 2
             elif ports:
                 problems.append(f"stage {len(stages)} feeds several scan outputs")
             else:
@@ -274,11 +279,16 @@ def trace(args):
                 problems.append(f"ends on a synchronizer's first stage ({last})")
         if order is not None and order.get(index, 0) != len(stages):
             problems.append(f"{len(stages)} stages, the stitch order lists {order.get(index, 0)}")
-        if inverters:
-            problems.append(f"{inverters} inverters between stages")
+        # An odd number of inverters on a link inverts the bit that it
+        # carries, which the stitching never intends. Pairs that the layout's
+        # repair put in to drive long links leave the bit as it is.
+        if inverted_links:
+            problems.append(f"bit inverted after stage {inverted_links[0]}"
+                            f" ({len(inverted_links)} links with an odd number of inverters)")
+        note = f"; {inverter_pairs} inverter pairs on links" if inverter_pairs else ""
 
         status = "FAIL" if problems else "PASS"
-        print(f"{status} chain {index} ({clock}): {len(stages)} stages" + "".join(f"; {p}" for p in problems))
+        print(f"{status} chain {index} ({clock}): {len(stages)} stages" + "".join(f"; {p}" for p in problems) + note)
         faults += problems
         chains.append({"index": index, "clock": clock, "length": len(stages)})
 
