@@ -130,6 +130,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	patch -p1 -d $(BAD_DIR) < tests/cases/four_state_link_fill_no_reset.patch
 	$(call expect_failure,four_state,$(MAKE) --no-print-directory check-four-state-rtl FOUR_STATE_RTL=$(BAD_DIR)/rtl FOUR_STATE_DIR=$(BAD_DIR)/four_state,^X CONTROL (kill|cmpl)_ready = x)
 	$(call expect_failure,scan,$(MAKE) --no-print-directory -s scan-bad-input,broken after stage 1 \(a_1\))
+	$(call expect_failure,scan_inverted,$(MAKE) --no-print-directory -s scan-bad-input,chain 1 .*bit inverted after stage 2)
 	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util CHECK_DEF=tests/cases/dense_slvt.def,^FAIL utilization 0.850)
 	$(call expect_failure,vt_share,$(MAKE) --no-print-directory check-vt CHECK_DEF=tests/cases/dense_slvt.def,^FAIL SLVT share 80.0%)
 	@echo "PASS every check failed on its bad input"
