@@ -1483,6 +1483,60 @@ module ksb_tb;
   endtask
 
   // Full buffer, fields and the parked vector under load
+  // The same parking load three times, each from a core reset, with the
+  // counters written to different starting values: every counter must move
+  // by the same amount in each run. The parked count is known only as a
+  // floor, so this is what holds its incrementer to the carries it must
+  // make. The load parks one quad at a time (ten parks on the RTL at
+  // freeze), so the count steps by one: from 32'hFFFF_FFF8 it carries
+  // through every bit, and from 8 through the low four.
+  task automatic counter_replay();
+    bit [31:0] offsets[3] = '{32'h0000_0000, 32'hFFFF_FFF8, 32'h0000_0008};
+    bit [31:0] counts[3][7];
+    for (int run = 0; run < 3; run++) begin
+      int blockers[$];
+      int waiters[$];
+      int start;
+      core_reset(8);
+      start = cycle;
+      for (int address = REG_QUAD_COUNT; address <= REG_PARK_COUNT; address++)
+        reg_write_word(address, offsets[run]);
+      if (cycle > start + 1500) model.fail("counter writes took longer than the replay allows");
+      while (cycle < start + 1500) @(negedge clk);
+      // Four words with a blocker each and 53 quads behind them: four take
+      // the fields, 48 the reorder buffer and one the parked vector, where
+      // the sweeper retests it alone, one park at a time.
+      for (int b = 0; b < 4; b++) begin
+        int followers = b < 3 ? 14 : 11;
+        blockers.push_back(add_quad(80 + b, 48, 4'hF, 16'(64 * b)));
+        plan_events(blockers[b], 0, NONE, 4'hF, 0);
+        for (int f = 0; f < followers; f++) begin
+          int id = add_quad(80 + b, 48, 4'hF, 16'(64 * b + f + 1));
+          plan_events(id, f % 3, (f + 1) % 3, 4'hF, 0);
+          waiters.push_back(id);
+        end
+      end
+      wait_returned_within(waiters[waiters.size() - 1], 4000);
+      wait_links_empty();
+      wait_cycles(2 * PARK_SETTLE);
+      foreach (blockers[i]) queue_complete(blockers[i], i);
+      foreach (waiters[i]) wait_released_within(waiters[i], 20000);
+      wait_quiet(40);
+      for (int address = REG_QUAD_COUNT; address <= REG_PARK_COUNT; address++)
+        reg_read(address, counts[run][address - REG_QUAD_COUNT]);
+    end
+    for (int i = 0; i < 7; i++) begin
+      bit [31:0] first = counts[0][i] - offsets[0];
+      for (int run = 1; run < 3; run++) begin
+        bit [31:0] moved = counts[run][i] - offsets[run];
+        if (moved != first)
+          model.fail($sformatf("counter %0d moved by %0d from %h and by %0d from %h under the same load",
+                               REG_QUAD_COUNT + i, first, offsets[0], moved, offsets[run]));
+      end
+    end
+    $display("counter replay: parked count moved by %0d in each run", counts[0][6] - offsets[0]);
+  endtask
+
   task automatic test_parking();
     int blockers[4];
     int bank_blockers[5];
@@ -1562,6 +1616,7 @@ module ksb_tb;
     drain();
 
     for (int offset = 0; offset < 3; offset++) parked_rows(offset);
+    counter_replay();
   endtask
 
   // A pixel at 15 pending quads with younger quads at its word and bank
