@@ -355,3 +355,42 @@ Later findings
        epoch, so the bank drops it and it is sent again in order.
      - ``make model`` (the bank model's stall run), and
        ``+test=pixel_limit`` (younger quads at the same bank behind a stall)
+   * - The intake move waits for the tile and slot lookups. The head quad's
+       move fed the tile tag compare, the tile choice and ripple adders for
+       the pending, in-flight and ring counts in one cycle, and detailed
+       placement before repair missed the clock by 386 ps (TNS -585 ns) at
+       df76156.
+     - medium
+     - Fixed in commit ca459b2. The head quad sits in a register, the move
+       depends only on ring and queue room (the ready rule already
+       guarantees a tile and a slot, and an RTL assertion holds it), and
+       each count is formed from its register with the move selecting.
+       The counters, the field-slot queue and the squash port plan were cut
+       the same way.
+     - Placement run of *Placed timing of the restructured RTL* (-33.7 ps
+       before repair), and every bench run (the assertion)
+   * - The park counter's carries go unchecked. The parked-quad count is
+       only known as a floor, so a wrong carry in its incrementer survived
+       the mutants check.
+     - low
+     - Fixed in the bench: ``+test=parking`` replays one load from three
+       counter starting values and requires equal moves.
+     - ``+test=parking`` (seen to fail on the surviving mutant)
+   * - Port budgets and the clock spine. The input ports' hold budget counts
+       from the register nearest the mean clock arrival, and with the spine
+       the sign-off timer's choice of that register read 15 ps earlier than
+       the flow's, so eleven input paths missed hold at the fast corner by up
+       to 3.3 ps.
+     - medium
+     - Fixed in the flow: hold repair holds the clk inputs to a budget
+       20 ps tighter than the constraints.
+     - Sign-off slack check on the hand-off layout
+   * - Test inputs hidden from slew repair. ``scan_en`` and ``test_mode`` are
+       constant in both modes' constraints, so the repair never saw the nets
+       they drive, and the clock-gate test enables and the reset bypass read
+       up to 446 ps of slew against 320 ps; timing-driven placement also
+       removed the port buffers of ``sq_valid`` and ``test_mode``.
+     - medium
+     - Fixed in the flow: those nets are repaired with the constants
+       lifted, and the port buffers are kept through placement.
+     - Sign-off electrical check on the hand-off layout

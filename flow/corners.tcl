@@ -53,11 +53,26 @@ proc corner_slack {corner side} {
 # The HB delay cells are barred with the other weak cells, but they are
 # offered here. Most hold ends are scan inputs fed straight from the next
 # flop, and a delay cell there takes the place of two or three buffers.
+#
+# The input ports' budgets count from the register whose clock arrives
+# nearest the mean. Sign-off picks that register on its own extraction, and
+# on the spine layout of 53413b3 its choice read 15 ps earlier than the
+# flow's at the fast corner, so an input path that the flow had held to
+# +12 ps missed hold by 3 ps there. While hold is repaired, the inputs of clk
+# therefore arrive port_hold_margin earlier than their budget says.
+set port_hold_margin 20
+set clk_input_ports {quad_* kill_* rel_* sq_* cmpl_* scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                     scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+
 proc repair_hold {} {
-  global hold_delay_cells hold_margin
+  global hold_delay_cells hold_margin port_hold_margin clk_input_ports
+  set ports [get_ports -filter "direction == input" $clk_input_ports]
+  set edge [at_mean_arrival clk]
+  set_input_delay {*}$edge -min [expr {-$port_hold_margin}] $ports
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells $hold_delay_cells]
+  read_constraints
 }
 
 # Entries of a router's report of overflow or DRC markers, one entry an

@@ -13,7 +13,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_inputs
 detailed_placement
 check_placement -verbose
 

@@ -20,9 +20,10 @@ write_db $results_dir/7_eco.odb
 
 # Hold below the repair's margin counts as a violation here too.
 set before [extracted_timing]
-puts "extracted slack before the ECO: setup slow, hold slow, hold fast $before"
+set slew_before [slew_violations_with_test_inputs]
+puts "extracted slack before the ECO: setup slow, hold slow, hold fast $before; slew violations $slew_before"
 lassign $before setup_slow hold_slow hold_fast
-if {$setup_slow >= 0 && min($hold_slow, $hold_fast) >= $hold_margin} {
+if {$setup_slow >= 0 && min($hold_slow, $hold_fast) >= $hold_margin && $slew_before == 0} {
   puts "no violations, the routed database goes on unchanged"
   report_stage 7_eco changed_nets 0
   exit
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
 # resized ones are legalized, so that the edit moves as few wires as it can.
 remove_fillers
 global_route -start_incremental
+if {$slew_before > 0} {
+  repair_design_with_test_inputs
+}
 repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
 repair_hold
 set locked {}

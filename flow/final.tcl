@@ -29,4 +29,5 @@ report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 >> $tim
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_stage 8_final \
   drc_markers [report_entries $reports_dir/8_final_drc.rpt] \
-  wiring_faults $wiring
+  wiring_faults $wiring \
+  slew_violations "[sta::max_slew_violation_count], [slew_violations_with_test_inputs] with the test inputs free"

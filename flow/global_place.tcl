@@ -12,8 +12,21 @@ set_layers
 # Port buffers
 # Every switching port gets a buffer of its own. The scan ports get theirs
 # when the chains are stitched.
+set before_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_buffers [$inst getName] 1
+}
 buffer_ports -inputs -outputs
 
+# Placement and the later repairs remove or fold buffers they find
+# useless, the port buffers among them (sq_valid lost its buffer in runs at
+# ca459b2, once in placement and once in the repair behind the tree), so
+# the buffers that buffer_ports put in are kept as inserted to the end.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before_buffers [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 global_placement -timing_driven -density $place_density
 
 source [file dirname [info script]]/scan_stitch.tcl

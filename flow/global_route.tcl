@@ -34,8 +34,12 @@ foreach inst [$block getInsts] {
 # corners stay low. On the df76156 netlist one M2 edge in the south band,
 # below the intake and scheduler, stayed one track over through every
 # congestion pass while M2 as a whole was a quarter full, so M2 keeps 0.10.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.15
+# On the ca459b2 netlist with the clock spine and the port hold margin, two
+# edges at the south corners of the slot-table SRAMs, one on M2 and one on
+# M3, stayed one track over after the full route, with M2 at 26% and M3 at
+# 35% of their capacity over the die. M2 and M3 then keep 0.05 and 0.10.
+set_global_routing_layer_adjustment M2 0.05
+set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.0
@@ -49,7 +53,7 @@ set first_overflow [report_entries $reports_dir/6_1_congestion.rpt]
 # Repair on routed estimates
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin 0
 repair_hold
 detailed_placement

@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 load_corners $results_dir/5_1_cts.odb
 estimate_parasitics -placement
 
-repair_design
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin 0
 repair_hold
 detailed_placement

@@ -105,6 +105,26 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Test inputs
+# The constraints of both modes hold scan_en and test_mode constant, which
+# hides the nets they drive (scan enables, clock-gate test enables, reset
+# bypass) from the slew and capacitance repair. The repair of those nets
+# runs with the constants lifted, then the constraints are read again.
+proc repair_design_with_test_inputs {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_constraints
+}
+
+# Slew limit violations with the test inputs free, for the stage reports
+# and the ECO's decision
+proc slew_violations_with_test_inputs {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set count [sta::max_slew_violation_count]
+  read_constraints
+  return $count
+}
+
 # A stage's start from the database of the stage before
 proc load_stage {odb} {
   read_db $odb
