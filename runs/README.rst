@@ -100,3 +100,39 @@ cell area in um2.
      - 0
      - DRC PASS
      - 18,653
+   * - *Placed timing of the restructured RTL* (placement)
+     - ca459b2
+     - detailed placement
+     - -33.7
+     - -394.6
+     - +11.7
+     - 721 tracks
+     -
+     - 17,771
+   * - *Placed timing of the restructured RTL* (tree builder's clock)
+     - ca459b2
+     - routed, GDS
+     - +21.2
+     - 0
+     - +29.7 SS, +11.8 FF
+     - 0
+     - 0
+     - 19,002
+   * - *Placed timing of the restructured RTL* (clock spine)
+     - ca459b2, flow 53413b3
+     - routed, GDS, sign-off (hold, slew, port buffer fail)
+     - +19.5
+     - 0
+     - +27.3 SS, +12.0 FF
+     - 0
+     - 0
+     - 18,991
+   * - *Placed timing of the restructured RTL* (hand-off)
+     - ca459b2, flow 1c7e10f
+     - routed, GDS, sign-off
+     - +15.2
+     - 0
+     - +20.8 SS, +12.0 FF
+     - 0
+     - 0
+     - 19,155
