@@ -1431,6 +1431,18 @@ port and resets are not modeled. The bank model leaves out squash tests
 order, which is any order here. The liveness check allows the environment to
 help, so it shows that all slots can become free, not that they must.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ca459b2. The outline is sized from the
+synthesis of that commit, 12,412.7 um2 of standard cells and 3,370.8 um2
+of SRAM (twelve at 280.9 um2), at 53% utilization and 4:1. That gives a die
+of 351.000 x 87.750 um (30,800.25 um2) with a core of 348.840 x 85.590 um
+(29,857.2 um2), 52.86% used by the netlist and the SRAMs (floorplan stage
+of the hand-off run, *Placed timing of the restructured RTL*). A later change to the RTL needs a reason
+from a report, a review or a failing test, and is recorded in the run
+records with the outline it leads to.
+
 Open items
 ----------
 

@@ -136,3 +136,12 @@ cell area in um2.
      - 0
      - 0
      - 19,155
+   * - *Whole sign-off of the hand-off layout*
+     - ca459b2, flow 1c7e10f
+     - sign-off, SIGNOFF PASS
+     - +19.5
+     - 0
+     - +20.2 SS, +11.4 FF
+     - 0
+     - 0
+     - 15,608 cells, 3,371 SRAM
