@@ -115,3 +115,17 @@ min = 1000
 [[goal]]
 figure = "bench_release_latency_max"
 max = 8
+
+# The same bound holds for a quad that waited beyond the reorder buffer
+# and the word fields: it is at head once the quad before it retires
+[[goal]]
+figure = "bench_parked_release_latency_max"
+max = 8
+
+# Outline at RTL freeze: 53% utilization of the frozen synthesis at 4:1,
+# 351.000 x 87.750 um. The strip's width is set by the column pitch, so the
+# outline stays fixed through later changes.
+[[goal]]
+figure = "die_area_um2"
+min = 30799
+max = 30801
