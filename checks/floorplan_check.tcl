@@ -2,8 +2,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets
-set target_utilization 0.53
-set target_aspect 4.0
+set frozen_die {351.000 87.750}
 set placed_utilization_max 0.65
 set top_signal_layer M7
 set power_layers {M8 M9}
@@ -44,8 +43,8 @@ proc overlap {box x0 y0 x1 y1} {
 }
 
 # Settings
-result settings [expr {$utilization == $target_utilization && $aspect_ratio == $target_aspect}] \
-  "utilization $utilization, aspect $aspect_ratio"
+result settings [expr {[list $die_width $die_height] eq $frozen_die}] \
+  "outline $die_width x $die_height um"
 set signal_top [lindex [split $signal_layers -] end]
 set clock_top [lindex [split $clock_layers -] end]
 result layers [expr {$signal_top eq $top_signal_layer && $clock_top eq $top_signal_layer && $power_only_layers eq $power_layers}] \
@@ -58,16 +57,18 @@ set die_w [um [expr {[$die xMax] - [$die xMin]}]]
 set die_h [um [expr {[$die yMax] - [$die yMin]}]]
 set core_area [box_area $core]
 set aspect [expr {$die_w / $die_h}]
-result outline [expr {abs($aspect - $target_aspect) < 0.01 * $target_aspect}] \
-  [format "die %.3f x %.3f um, %.3f:1" $die_w $die_h $aspect]
+result outline [expr {abs($die_w - [lindex $frozen_die 0]) < 0.0005 && abs($die_h - [lindex $frozen_die 1]) < 0.0005}] \
+  [format "die %.3f x %.3f um = %.2f um2, %.3f:1" $die_w $die_h [expr {$die_w * $die_h}] $aspect]
 set synth_area [odb::dbDoubleProperty_find $block synth_cell_area]
 set macro_area [odb::dbDoubleProperty_find $block macro_area]
 if {$synth_area eq "NULL" || $macro_area eq "NULL"} {
   result utilization 0 "the database holds no floorplan derivation"
 } else {
+  # The outline is fixed, so the netlist's utilization is only reported
+  # here and the placed utilization below is the bound.
   set planned [expr {([$synth_area getValue] + [$macro_area getValue]) / $core_area}]
-  result utilization [expr {abs($planned - $target_utilization) < 0.005}] \
-    [format "%.2f%% of the %.1f um2 core from the netlist and macros" [expr {100 * $planned}] $core_area]
+  puts [format "INFO %-16s %.2f%% of the %.1f um2 core from the netlist and macros" utilization \
+    [expr {100 * $planned}] $core_area]
 }
 
 # Placed utilization, cells and macros

@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist, SRAM row, keep-outs, taps and pins
+# Floorplan: frozen outline, SRAM row, keep-outs, taps and pins
 source [file dirname [info script]]/settings.tcl
 
 read_views
@@ -30,26 +30,24 @@ if {[llength $macros] != 12} {
 set macro_area [expr {12 * $macro_area_one}]
 
 # Outline
-# The die is exactly four times as wide as it is tall, so the core holds
-# (4H - 2m)(H - 2m) for a die height H and margin m, and H is the root of
-# that quadratic. The core height is then rounded up to whole rows, which
-# keeps the width on the site grid too.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was frozen with the RTL, because the strip's width is set by
+# the column pitch. Later netlists only report the utilization they give.
 set m $core_margin
-set height_exact [expr {(10.0 * $m + sqrt(100.0 * $m * $m - 16.0 * (4.0 * $m * $m - $core_target))) / 8.0}]
-set rows [expr {int(ceil(($height_exact - 2.0 * $m) / $row_height))}]
-set core_h [expr {$rows * $row_height}]
-set die_h [expr {$core_h + 2.0 * $m}]
-set die_w [expr {$aspect_ratio * $die_h}]
+set die_w $die_width
+set die_h $die_height
 set core_w [expr {$die_w - 2.0 * $m}]
+set core_h [expr {$die_h - 2.0 * $m}]
 set core_area [expr {$core_w * $core_h}]
+set rows [expr {round($core_h / $row_height)}]
+if {abs($rows * $row_height - $core_h) > 1e-6 || abs($core_w / $site_width - round($core_w / $site_width)) > 1e-6} {
+  error "core $core_w x $core_h um is off the row and site grid"
+}
 
-puts "Outline derivation"
+puts "Outline"
 puts [format "  standard cells     %7d cells  %9.1f um2" $cell_count $cell_area]
 puts [format "  SRAMs              %7d x %5.1f %9.1f um2" 12 $macro_area_one $macro_area]
-puts [format "  core at %.0f%%                      %9.1f um2" [expr {100 * $utilization}] $core_target]
-puts [format "  die %.0f:1, margin %.2f um: %.3f x %.3f um (%d rows)" $aspect_ratio $m $die_w $die_h $rows]
-puts [format "  core %.3f x %.3f um = %.1f um2, utilization %.2f%%" $core_w $core_h $core_area \
+puts [format "  die %.3f x %.3f um = %.2f um2 (%.2f:1)" $die_w $die_h [expr {$die_w * $die_h}] [expr {$die_w / $die_h}]]
+puts [format "  core %.3f x %.3f um = %.1f um2 (%d rows), utilization %.2f%%" $core_w $core_h $core_area $rows \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -17,8 +17,9 @@ set sdc_file $::env(SDC_FILE)
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # Floorplan
-set utilization 0.53
-set aspect_ratio 4.0
+# Outline frozen at 53% utilization of the RTL-freeze netlist at 4:1
+set die_width 351.000
+set die_height 87.750
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
