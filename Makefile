@@ -225,3 +225,87 @@ model-seeded:
 	$(MAKE) -C model seeded
 
 FORCE:
+
+# Hand-off views
+# make handoff copies or writes every view of the final database into one
+# folder and reads each back once. The views are rebuilt only when the final
+# database, its parasitics, the GDS, the constraints or the scripts change.
+HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_RUN ?= $(BUILD)/signoff/ksb
+HANDOFF_PNR = $(PNR_CHECK) -log $(HANDOFF_DIR)/logs/$(basename $(@F)).log
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ksb.gds ksb.lef ksb_slow.lib ksb_fast.lib ksb.v ksb_physical.v \
+  ksb_slow.spef ksb_fast.spef ksb_func.sdc ksb_shift.sdc)
+
+$(HANDOFF_DIR)/views.hash: $(LATE_SETTINGS) flow/views.tcl flow/handoff_netlist.tcl $(CONSTRAINTS) \
+  $(PNR_DIR)/8_final.odb $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef $(PNR_DIR)/final.gds FORCE
+	$(content_hash)
+	@mkdir -p $(@D)/logs
+
+$(HANDOFF_DIR)/ksb_slow.lib: $(HANDOFF_DIR)/views.hash
+	VIEW_CORNER=slow VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/views.tcl
+
+$(HANDOFF_DIR)/ksb_fast.lib: $(HANDOFF_DIR)/views.hash $(HANDOFF_DIR)/ksb_slow.lib
+	VIEW_CORNER=fast VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/views.tcl
+
+$(HANDOFF_DIR)/ksb.lef: $(HANDOFF_DIR)/ksb_slow.lib
+
+$(HANDOFF_DIR)/ksb.v: $(HANDOFF_DIR)/views.hash
+	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/handoff_netlist.tcl
+
+$(HANDOFF_DIR)/ksb_physical.v: $(HANDOFF_DIR)/ksb.v
+
+$(HANDOFF_DIR)/ksb.gds: $(HANDOFF_DIR)/views.hash
+	cp $(PNR_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/ksb_%.spef: $(HANDOFF_DIR)/views.hash
+	cp $(PNR_DIR)/final_$*.spef $@
+
+$(HANDOFF_DIR)/ksb_%.sdc: constraints/ksb_%.sdc $(HANDOFF_DIR)/views.hash
+	cp $< $@
+
+doc/pin_order.rst: checks/pin_order.py $(HANDOFF_DIR)/ksb.lef
+	$(PYTHON) checks/pin_order.py $(HANDOFF_DIR)/ksb.lef $@ --source 'the hand-off LEF (ksb.lef of make handoff)'
+
+# Read-back of a folder of views ($(1)) into a folder of logs ($(2))
+# The GDS in KLayout, the LEF and Liberty as a macro in a small top at SS and
+# FF, and the netlists with SPEF and constraints at SS.
+define handoff_readback
+	@mkdir -p $(2)
+	@status=0; \
+	HANDOFF_DIR=$(1) $(KLAYOUT_PYTHON) checks/handoff_gds.py > $(2)/gds.log 2>&1 || status=1; \
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(1) CHECK_DIR=$(2) VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_RUN)/timing/func/SS \
+	    $(PNR_CHECK) checks/handoff_macro.tcl > $(2)/macro_$$corner.log 2>&1 || status=1; \
+	done; \
+	for mode in func shift physical; do \
+	  HANDOFF_DIR=$(1) HANDOFF_MODE=$$mode SIGNOFF_TIMING=$(SIGNOFF_RUN)/timing/$$mode/SS \
+	    $(PNR_CHECK) checks/handoff_netlist.tcl > $(2)/netlist_$$mode.log 2>&1 || status=1; \
+	done; \
+	for log in gds macro_slow macro_fast netlist_func netlist_shift netlist_physical; do \
+	  grep -E '^(PASS|FAIL|INFO) |rror' $(2)/$$log.log || echo "FAIL $$log: no result"; \
+	done | tee $(2)/summary.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL hand-off read-back, logs in $(2)"; exit 1; fi
+endef
+
+.PHONY: handoff check-handoff-bad
+handoff: $(HANDOFF_VIEWS) doc/pin_order.rst
+	$(call handoff_readback,$(HANDOFF_DIR),$(HANDOFF_DIR)/readback)
+
+# The read-back must fail on a LEF without a pin and on a late setup arc
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+check-handoff-bad: $(HANDOFF_DIR)/ksb.v $(HANDOFF_DIR)/ksb.lef $(HANDOFF_DIR)/ksb_slow.lib
+	$(PYTHON) tests/cases/damage_handoff_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)
+	@caught=0; \
+	for damage in lef lib; do \
+	  HANDOFF_DIR=$(HANDOFF_BAD)/$$damage CHECK_DIR=$(HANDOFF_BAD)/$$damage VIEW_CORNER=slow \
+	    SIGNOFF_TIMING=$(SIGNOFF_RUN)/timing/func/SS $(PNR_CHECK) checks/handoff_macro.tcl \
+	    > $(HANDOFF_BAD)/$$damage/macro_slow.log 2>&1 && continue; \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF_BAD)/$$damage/macro_slow.log; \
+	  case $$damage in \
+	    lef) grep -q '^FAIL LEF ports .*missing {rel_valid}' $(HANDOFF_BAD)/lef/macro_slow.log && caught=$$((caught + 1)) ;; \
+	    lib) grep -q '^FAIL macro SS quad_valid ' $(HANDOFF_BAD)/lib/macro_slow.log && caught=$$((caught + 1)) ;; \
+	  esac; \
+	done; \
+	if [ $$caught -eq 2 ]; then echo "FAILED AS EXPECTED: hand-off read-back"; \
+	else echo "NOT CAUGHT: hand-off read-back"; exit 1; fi
