@@ -99,30 +99,41 @@ eqcheck: $(EQ_NETLIST)
 SIM_DIR ?= $(BUILD)/sim
 SIM_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(filter-out $(RTL_FILES) $(BENCH_FILES),$(wildcard sim/*.sv))
+SIM_RUN_TIMEOUT ?= 300
 
 # A run passes when the last line that the bench prints is BENCH PASS and no
 # line says BENCH FAIL. The simulators' own closing lines are skipped.
 check_runs = failed=0; while read -r run; do \
-	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	  $(1) $$run +period_ns=$(CLOCK_PERIOD_NS) > $(2)/$$name.log 2>&1; status=$$?; \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); start=$$SECONDS; \
+	  timeout $(SIM_RUN_TIMEOUT) $(1) $$run +period_ns=$(CLOCK_PERIOD_NS) > $(2)/$$name.log 2>&1; status=$$?; \
+	  seconds=$$((SECONDS - start)); \
 	  last=$$(grep -v -e '^- ' -e '^poppy: ' $(2)/$$name.log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
-	    echo "PASS $$run"; else echo "FAIL $$run ($(2)/$$name.log)"; failed=1; fi; \
+	    echo "PASS $$run ($$seconds s)"; else echo "FAIL $$run ($$seconds s, $(2)/$$name.log)"; failed=1; fi; \
 	done < $(2)/runs.txt; exit $$failed
 
-sim:
-	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "$(DESIGN_JSON) names no bench"; exit 1; }
-	mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal --build-jobs 4 --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator \
-	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
-	  || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
-	@$(bench_runs) > $(SIM_DIR)/verilator/runs.txt
-	@$(call check_runs,$(SIM_DIR)/verilator/V$(BENCH_TOP),$(SIM_DIR)/verilator)
-
-sim-four-state: sim-poppy
+# Poppy runs in four states, with every register unknown until its reset has
+# acted, so these runs are also the four-state runs of the bench.
+sim sim-four-state: sim-poppy
 
 sim-poppy:
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "$(DESIGN_JSON) names no bench"; exit 1; }
 	mkdir -p $(SIM_DIR)/poppy
 	@$(bench_runs) > $(SIM_DIR)/poppy/runs.txt
 	@$(call check_runs,poppy sim --cache $(SIM_DIR)/poppy/cache --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES),$(SIM_DIR)/poppy)
+
+# Verilator build, as the sign-off command runs the bench
+.PHONY: sim-verilator
+SIM_VERILATOR = $(SIM_DIR)/verilator/V$(BENCH_TOP)
+SIM_BUILD_JOBS ?= 4
+
+sim-verilator: $(SIM_VERILATOR)
+	@$(bench_runs) > $(SIM_DIR)/verilator/runs.txt
+	@$(call check_runs,$(SIM_VERILATOR),$(SIM_DIR)/verilator)
+
+$(SIM_VERILATOR): $(DESIGN_JSON) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" || { echo "$(DESIGN_JSON) names no bench"; exit 1; }
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal --build-jobs $(SIM_BUILD_JOBS) --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -Mdir $(@D) \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
