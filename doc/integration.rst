@@ -3,11 +3,31 @@ Lough-KSB integration notes
 
 Lough-KSB is one flat hard block, ``ksb``, placed as a 4:1 strip in each
 raster output partition between the depth and blend partition (south, which
-abuts) and the shader interface hub (north, farther away). The planned
-outline is 272 x 68 um. The layout run sets the final outline from the trial
-synthesis, and the hand-off LEF carries it. The ports and their behaviour are
-specified in *Lough-KSB interface*. The notes below cover what the chip team
-needs to place, connect and time the block.
+abuts) and the shader interface hub (north, farther away). The outline is
+351.000 x 87.750 um, fixed at RTL freeze, and the hand-off LEF carries it.
+The ports and their behaviour are specified in *Lough-KSB interface*.
+
+The figures below come from the runs in this table. Each figure names its
+run, and the run records in ``runs/`` give the detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+     - record
+   * - hand-off flow
+     - the layout flow at commit 1c7e10f on the RTL at ca459b2, with its own
+       checks of the clock tree, scan chains and floorplan
+     - *Placed timing of the restructured RTL*
+   * - hand-off sign-off
+     - ``signoff run signoff/ksb.toml`` on that layout, both modes at SS, TT
+       and FF, SIGNOFF PASS with 28 checks
+     - *Whole sign-off of the hand-off layout*
+   * - IR run
+     - sign-off's ir check again with the hand-off die's own feed points,
+       and the grid alone at 1.0 and 1.25 times the workload's power
+     - *IR drop at the peak workload*
 
 Edges and pins
 --------------
@@ -57,22 +77,128 @@ through the reset gating of readies, valids and the acknowledge. The south
 count includes the 52 reserved bits of ``quad_data``, which are ports and have
 pins. The block ignores them, so they may be tied off.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only the block's
-power mesh, so chip-level signal routing may not cross the block on those
-layers.
+Inside the block signals are routed on M2 to M7, and M8 and M9 carry only
+the block's power mesh. The LEF obstructs M1 to M9 over the whole
+outline, so the chip must not route any net across the block. Chip-level
+power reaches the block only through the bumps above it (see Power).
 
 Pin order
 ---------
 
-The south pins sit at the center of the south edge and the north pins at the
-center of the north edge, each bus in bit order, so that both neighbors can
-route straight across. The west pins gather the register port, the clock,
-the resets and the scan ports at the west end.
+Every signal pin is a 0.024 x 0.24 um shape at the block's edge, on M5 at the
+south and north edges and on M4 at the west edge, centered on the 0.048 um
+track grid. The hand-off LEF is the authority for layer and position. The
+table *Lough-KSB pin order* lists every pin edge by edge, in order along the
+edge, with its layer, position and pitch. ``make handoff`` generates it
+with ``checks/pin_order.py`` from the hand-off LEF whenever the LEF changes,
+so the two can't drift apart.
 
-The exact order and positions come from the layout run. They are written
-into the hand-off LEF, which is the authority for pin layer and position, and
-the run record of that run lists the order edge by edge. Both neighbors set
-their own pin order from that list.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - first and last pin center
+   * - south
+     - 176
+     - M5
+     - 0.288 um
+     - x = 150.300 to 200.700 um
+   * - north
+     - 70
+     - M5
+     - 0.288 um
+     - x = 165.564 to 185.436 um
+   * - west
+     - 97
+     - M4
+     - 0.384 um
+     - y = 35.820 to 72.684 um
+   * - east
+     - 0
+     -
+     -
+     -
+
+Positions count from the block's south-west corner. Both pin groups sit at
+the middle of their 351 um edges because the logic behind them sits there.
+The center of the south band holds the intake, the late-z unit, the release
+register and the bank scheduler, and the center of the north band holds the
+squash unit and the reorder buffer (*Lough-KSB specification*, section
+Floorplan). Every op reaches the banks from there, through the central grant
+register and the buses along the strip, and the farthest bank is about
+135 um away on either side. Pins at the center keep that distance the same
+to the west and to the east, where pins at one end would double it for the
+banks at the far end.
+
+Since every op goes through the center, no bus is nearer to one bank than
+another, and the order along an edge follows the life of a quad instead.
+West to east on the south edge, the quad comes in, its slot goes back, its
+late-z result comes in and its write leaves. On the north edge the squash
+query comes first, then its response, then the completions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins, in order
+     - first and last pin center (um)
+   * - south
+     - quad intake
+     - ``quad_valid``, ``quad_ready``, ``quad_data[0]`` to ``[95]``
+     - 150.300 to 178.236
+   * - south
+     - slot return
+     - ``quad_slot_valid``, ``quad_slot[0]`` to ``[8]``
+     - 178.524 to 181.116
+   * - south
+     - late-z results
+     - ``kill_valid``, ``kill_ready``, ``kill_data[0]`` to ``[31]``
+     - 181.404 to 190.908
+   * - south
+     - write release
+     - ``rel_valid``, ``rel_ready``, ``rel_data[0]`` to ``[31]``
+     - 191.196 to 200.700
+   * - north
+     - squash query
+     - ``sq_valid``, ``sq_ready``, ``sq_data[0]`` to ``[39]``
+     - 165.564 to 177.372
+   * - north
+     - squash response
+     - ``sq_rsp_valid``, ``sq_rsp_data[0]`` to ``[15]``
+     - 177.660 to 182.268
+   * - north
+     - completions
+     - ``cmpl_valid``, ``cmpl_ready``, ``cmpl_data[0]`` to ``[8]``
+     - 182.556 to 185.436
+   * - west
+     - scan, test, reset and clocks
+     - ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``, ``scan_en``,
+       ``test_mode``, ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``
+     - 35.820 to 44.652
+   * - west
+     - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[5]``,
+       ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+     - 45.036 to 72.684
+
+Each link keeps its valid and ready next to bit 0 of its data, and the bits
+rise from west to east, so a handshake and its data leave the block as one
+bundle. On the west edge the bits rise from south to north, and ``clk`` sits
+at mid-height (y = 43.884 um), where the clock spine starts.
+
+The depth and blend partition abuts our south edge, so its north-edge pins
+must sit at exactly the x positions of the table, on M5 and in the same
+order. Each pair then joins across the shared edge with no routing between
+the blocks. For example, ``quad_data[0]`` is at x = 150.876 um from our
+south-west corner, and the partition's ``quad_data[0]`` must be at the same
+x in chip coordinates. The shader interface hub is farther away, so the
+north pins only fix where the chip's route leaves our block. The 70 north
+pins span 19.9 um, so that route can run as one bus in table order, and the
+hub can keep its own pitch at its end.
 
 Clocks
 ------
@@ -93,19 +219,74 @@ Clocks
      - 10 ns from the tester
      - register port only, asynchronous to ``clk``
 
-Both clocks enter at the west edge, and both have 33 ps setup and 8 ps hold
-uncertainty. Inside, ``clk`` runs along a spine to taps at each bank pair and
-at the center, where the south and north port registers sit. The latency
-from the ``clk`` pin to those registers is part of the block's timing model,
-so the chip team sees it in the Liberty view rather than as a separate
-number. Figures from the clock-tree run follow in the run records.
+Both clocks enter at the west edge on M4, ``clk`` at y = 43.884 um and
+``reg_clk`` at y = 44.268 um, and both have 33 ps setup and 8 ps hold
+uncertainty. Inside, ``clk`` runs from the pin to a driver at the center of
+the strip and from there along a spine over the SRAM row, with taps at x =
+30.1, 88.4, 175.5, 262.7 and 320.8 um (one per bank pair and one at the
+center). The south and north port registers sit near the center tap.
+``reg_clk`` has a small tree of its own at the west end.
+
+.. list-table:: Insertion delay from the pin to the registers (hand-off layout)
+   :header-rows: 1
+
+   * - clock, corner
+     - mean (hand-off sign-off)
+     - range and skew (hand-off flow)
+     - port registers from the mean (hand-off sign-off)
+   * - ``clk``, SS
+     - 453.1 ps
+     - 426.8 to 484.2 ps, 57.4 ps
+     - within 18.0 ps (975 registers)
+   * - ``clk``, TT
+     - 347.2 ps
+     - not measured
+     - within 16.0 ps
+   * - ``clk``, FF
+     - 286.0 ps
+     - 268.5 to 313.2 ps, 44.7 ps
+     - within 14.6 ps
+   * - ``reg_clk``, SS
+     - 135.1 ps
+     - 135.3 to 137.6 ps, 2.3 ps
+     - within 2.1 ps (74 registers)
+   * - ``reg_clk``, TT
+     - 96.6 ps
+     - not measured
+     - within 3.3 ps
+   * - ``reg_clk``, FF
+     - 75.5 ps
+     - 74.8 to 79.0 ps, 4.2 ps
+     - within 3.4 ps
+
+The specification allows each register to sit at most 55.6 ps (5% of the
+period) from the mean, which the hand-off flow's check met for every
+register at SS and FF. Sign-off measured a spread of 56.2 ps between the
+earliest and the latest ``clk`` register at SS, and held the port registers
+to the same bound (last column). The SRAM clock pins see the clock at 458.3
+to 481.5 ps at SS and 290.3 to 298.8 ps at FF, at most 30.0 ps after the
+register mean. The worst clock-pin slew is 51.2 ps at SS (hand-off flow) and 32.2 ps
+at TT (hand-off sign-off), against 60 ps. The ``clk`` pin loads the chip's
+tree with 2.52 fF at SS and 2.98 fF at FF, and ``reg_clk`` with 4.23 fF and
+4.69 fF (Liberty views of the hand-off flow).
+
+The port budgets of Edges and pins count from the mean arrival of ``clk`` at
+the block's registers, not from the pin. The chip's tree should therefore
+deliver ``clk`` to the block's pin about one insertion delay ahead of the
+neighbors' registers, as for any hard macro. The timing models carry the
+insertion delay inside their arcs (see Hand-off views, section Using the
+models).
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released
-synchronously inside the block. Each may be asserted alone, both may overlap
-in any order, and either may fall or rise in any cycle of a register access.
+synchronously inside the block, so the chip needs no reset synchronizer of
+its own for them. Each may be asserted alone, both may overlap in any order,
+and either may fall or rise in any cycle of a register access. In ``func``
+each pin reaches only the asynchronous clears of its reset synchronizers,
+under a maximum delay of one core period (1.111 ns). They have no port budget, so
+the chip times nothing on them beyond a clean, glitch-free level.
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +296,14 @@ in any order, and either may fall or rise in any cycle of a register access.
      - what the neighbors see
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - Readies and valids fall within 3 cycles of the fall. After the rise
+     - Readies and valids fall within 4 cycles of the fall. After the rise
        the block clears its scoreboard, and readies come back about 133
        cycles later (4 or 5 cycles of reset release and a 128-cycle sweep).
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``
-     - ``reg_ack`` stays low, and an access in progress is dropped. The core
-       keeps running and keeps its state.
+     - ``reg_ack`` falls within 3 cycles of ``reg_clk`` and stays low, and an
+       access in progress is dropped. The core keeps running and keeps its
+       state.
 
 A core reset alone leaves an access in progress on the register port to be
 answered after the sweep. No port accepts a transfer while the logic behind
@@ -130,7 +312,7 @@ and the fall of the ready is taken by running logic and then cleared with it.
 
 ``test_mode`` bypasses the reset synchronizers, so in test mode the pins act
 on the block directly. Hold ``rst_n`` and ``reg_rst_n`` high during scan
-shift.
+shift. The shift constraints assume exactly that.
 
 Register port
 -------------
@@ -170,65 +352,545 @@ Scan
      - as above
      - chain 8, on ``reg_clk``
 
-Only two modes are timed, functional and scan shift. In shift the tester
-drives ``clk`` and ``reg_clk`` at 10 ns, and each chain stays in its own
-clock domain. Every clock gate is open while ``scan_en`` or ``test_mode`` is
-high. The chains are stitched by location during layout, so their lengths
-and order come from the layout run and are listed in its run record.
+In shift the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
+``reg_rst_n`` high and drives ``clk`` and ``reg_clk`` at 10 ns. Each chain
+stays in its own clock domain, and every clock gate is open while
+``scan_en`` or ``test_mode`` is high. The chains are stitched by location
+during layout and start and end near the scan ports on the west edge. Every
+register is on a chain except the six asynchronously cleared flops of the
+reset synchronizers.
+
+.. list-table:: Chains of the hand-off layout (hand-off flow, build/pnr/scan_chains.txt)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+     - flops
+   * - 0 and 4
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,940 each
+   * - 1, 2, 3, 5, 6 and 7
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,941 each
+   * - 8
+     - ``reg_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 78
+   * - all
+     -
+     -
+     - 15,604
+
+A full load therefore takes 1,941 shift cycles, 19.41 us at 10 ns. In shift
+mode the ports are timed at 5 ns of the 10 ns period, counted from the mean
+clock arrival at the registers. The hand-off sign-off gives +280.3 ps of
+setup slack at SS and +20.2 ps and +11.4 ps of hold slack at SS and FF in
+shift. The project's scan shift simulation of the hand-off netlist shifted
+through all nine chains and passed (hand-off flow). Layout repair drives 60
+of the links through inverter pairs, which keep the bit.
+
+Only the functional and shift modes are timed. A capture cycle, with
+``test_mode`` high and ``scan_en`` low, runs functional paths under
+constants that neither mode sets, so its timing has not been checked. No
+test patterns or fault coverage have been produced for the chains.
 
 Power
 -----
 
-The block's supply comes from the package's bump array at 50 um pitch, VDD
-and VSS alternating in both directions, which over the strip is two rows and
-six bumps per rail. The block's own mesh on M8 and M9 lies under the bumps
-and reaches down to the cells and the SRAMs. The LEF gives the supply pins on
-the mesh's top layer, under the bumps.
+The block has one supply, VDD at 0.7 V, and its ground VSS. Both come from
+the package's bump array at 50 um pitch, VDD and VSS alternating in both
+directions. Over the die that is two rows of seven bumps, at y = 18.875 and
+68.875 um and x = 25.5 + 50k um (k = 0 to 6). The south row starts with VDD
+at x = 25.5 um and the north row with VSS, so each rail has seven bumps. The
+block's own mesh on M8 and M9 lies under the bumps and reaches down to the
+cells and the SRAMs.
+
+The supply pins in the hand-off LEF are the straps of the mesh's two top
+layers, each 1.6 um wide. On M9, VDD has 54 straps centered at x = 5.88 +
+6.4k um and VSS 55 at x = 2.68 + 6.4k um, running the full core height. On
+M8, VDD has 13 straps centered at y = 5.88 + 6.4k um and VSS 14 at y = 2.68 +
+6.4k um. The chip must connect the bumps to the M9 straps and route nothing
+else over the block.
+
+.. list-table:: Grid layers of the hand-off layout (flow/pdn.tcl, shares per rail from the grid-only run)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+     - share VDD / VSS
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+     -
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um, and 2.16 um over the SRAMs
+     - 2.6% / 2.6%
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 10.8 um
+     - 2.7% / 2.7%
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - 9.5% / 10.1%
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 6.4 um
+     - 23.8% / 26.0%
+   * - M9
+     - vertical
+     - 1.6 um
+     - 6.4 um
+     - 24.8% / 25.2%
 
 The specification allows 3% static drop per rail at 1.25 times the peak
-workload's power, locked as 2.4% at the workload's own power. That share
-covers the block's grid from the bump down. Any drop in the package, the
-bumps or a chip-level grid above them must come out of the chip's own budget.
-The plan estimates 70 mW at 1.25 times peak. Every IR figure is an estimate,
-because the SRAM model is abstract.
+workload's power, locked as 2.4% at the workload's own power because static
+drop is linear in current. That share covers the block's grid from the bump
+down. Any drop in the package, the bumps or a chip-level grid above them must
+come out of the chip's own budget. Every power and IR figure below is an
+estimate, because the SRAM model is abstract and each SRAM is simply counted
+at 1.5 mW.
 
-IR figures from the sign-off run on the routed database follow in the run
-records.
+.. list-table:: Power on the peak workload (hand-off sign-off, ``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
+   :header-rows: 1
+
+   * - group
+     - power
+   * - SRAMs, 12 at 1.5 mW, with 0.02 mW switching on the nets they drive
+     - 18.02 mW
+   * - clock tree and clock pins
+     - 5.52 mW
+   * - sequential logic
+     - 7.00 mW
+   * - combinational logic
+     - 5.14 mW
+   * - total
+     - 35.68 mW
+   * - of the total, leakage
+     - 0.16 mW
+   * - 1.25 times the total
+     - 44.60 mW, 63.7 mA per rail at 0.7 V
+
+Activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times
+   :header-rows: 1
+
+   * - run
+     - rail
+     - at 1.0 times (35.68 mW)
+     - at 1.25 times (44.60 mW)
+     - where
+   * - hand-off sign-off
+     - VDD
+     - 6.97 mV, 1.00%
+     - 8.71 mV, 1.24% (scaled)
+     - ``clk_tap_0_buffer``, (70.6, 41.3) um
+   * - hand-off sign-off
+     - VSS
+     - 5.36 mV, 0.77%
+     - 6.70 mV, 0.96% (scaled)
+     - ``clk_tap_1_buffer``, (128.7, 23.2) um
+   * - IR run, sign-off ir with the hand-off die's feed points
+     - VDD
+     - 6.92 mV, 0.99%
+     - 8.64 mV, 1.23% (scaled)
+     - ``clk_tap_0_buffer``, (70.6, 41.3) um
+   * - IR run, sign-off ir with the hand-off die's feed points
+     - VSS
+     - 5.68 mV, 0.81%
+     - 7.11 mV, 1.02% (scaled)
+     - ``clkbuf_bank_sched_g_bank_2__bank_sram_macro``, (86.8, 59.9) um
+   * - IR run, grid alone, uniform load
+     - VDD
+     - 4.40 mV, 0.63%
+     - 5.50 mV, 0.79%
+     - supply pins of bank 5's SRAM, (273.7, 45.0) um
+   * - IR run, grid alone, uniform load
+     - VSS
+     - 4.49 mV, 0.64%
+     - 5.61 mV, 0.80%
+     - supply pins of bank 0's SRAM, (18.9, 44.6) um
+
+Sign-off has no setting for the power scale, so its figures at 1.25 times
+are those at 1.0 times scaled by 1.25. The grid-only run was made at both
+scales and its drop grew by exactly 1.25, as a linear network must. With the
+cells' real load, the worst drop sits at the spine's tap buffers in the SRAM
+row, and with a uniform load at the SRAMs' own supply pins.
+
+Sign-off fed each rail at the 48 points listed below, three on each M9 strap
+under a bump's 16 um pad (``signoff/ksb.toml``, ``[power]`` sources). The
+points were written for an earlier 349.92 x 87.48 um die, so they sit 0.54 um
+west and 0.135 um south of the hand-off die's bump centers, and at four of
+the 14 bumps they take one strap more or fewer. The IR run's sign-off
+analysis with the hand-off die's own points changed the worst drop by -0.05
+mV on VDD and +0.32 mV on VSS. The VSS figure rises because those points
+feed the north VSS bump at x = 125.5 um on two straps instead of three.
+Taking the worse analysis of each rail, the block drops at most 1.00% on VDD
+and 0.81% on VSS at the workload's power, and 1.24% and 1.02% at 1.25 times,
+against 2.4% and 3%.
+
+.. list-table:: Feed points of the hand-off sign-off, per bump
+   :header-rows: 1
+
+   * - rail
+     - bump center (x, y) um
+     - M9 straps at x (um)
+     - y of the points (um)
+   * - VDD
+     - (25, 18.74)
+     - 18.68, 25.08, 31.48
+     - 11.74, 18.74, 25.74
+   * - VDD
+     - (125, 18.74)
+     - 121.08, 127.48
+     - 11.74, 18.74, 25.74
+   * - VDD
+     - (225, 18.74)
+     - 223.48, 229.88
+     - 11.74, 18.74, 25.74
+   * - VDD
+     - (325, 18.74)
+     - 319.48, 325.88
+     - 11.74, 18.74, 25.74
+   * - VDD
+     - (75, 68.74)
+     - 69.88, 76.28
+     - 61.74, 68.74, 75.74
+   * - VDD
+     - (175, 68.74)
+     - 172.28, 178.68
+     - 61.74, 68.74, 75.74
+   * - VDD
+     - (275, 68.74)
+     - 268.28, 274.68, 281.08
+     - 61.74, 68.74, 75.74
+   * - VSS
+     - (75, 18.74)
+     - 73.08, 79.48
+     - 11.74, 18.74, 25.74
+   * - VSS
+     - (175, 18.74)
+     - 169.08, 175.48, 181.88
+     - 11.74, 18.74, 25.74
+   * - VSS
+     - (275, 18.74)
+     - 271.48, 277.88
+     - 11.74, 18.74, 25.74
+   * - VSS
+     - (25, 68.74)
+     - 21.88, 28.28
+     - 61.74, 68.74, 75.74
+   * - VSS
+     - (125, 68.74)
+     - 117.88, 124.28, 130.68
+     - 61.74, 68.74, 75.74
+   * - VSS
+     - (225, 68.74)
+     - 220.28, 226.68
+     - 61.74, 68.74, 75.74
+   * - VSS
+     - (325, 68.74)
+     - 322.68, 329.08
+     - 61.74, 68.74, 75.74
+
+The bump centers in this table are those of the earlier die, rounded. The
+analysis took the bumps as ideal sources at 0.7 V and 0 V, so the package,
+the bumps and any chip-level grid are outside these figures.
+
+Timing limits
+-------------
+
+The timing models and what they leave out are described under Hand-off
+views. The chief limit is the SRAM. The kit's ``fakeregfile_128x64`` has a
+typical timing view only, which serves at SS, TT and FF, and the
+constraints derate its cell delays by 10% early and late in both modes,
+twice the 5% of the standard cells. Every timing figure of a path through an
+SRAM is therefore an estimate. The block's own timing has further limits.
+
+* One set of RC rules serves the slow and the fast corner, so the wire
+  capacitance is the same at both (158.6 pF in all, hand-off sign-off).
+* OCV is a flat 5% derate on cells and nets. No crosstalk analysis has been
+  run.
+* Timing at SS assumes 0.63 V at every cell, and the grid's drop is not
+  added to it.
+
+Sign-off
+--------
+
+The hand-off sign-off passed every check that had something to judge.
+
+.. list-table:: Checks of the hand-off sign-off
+   :header-rows: 1
+
+   * - group
+     - checks
+     - main figures
+   * - function
+     - design, bench, coverage, mutants, rtl, gatesim, equiv, structure,
+       crossings
+     - All 12 bench runs pass on the RTL, and on the synthesized and the
+       final netlist from four start states each. Coverage is
+       99.9% of lines and 98.6% of branches, and 26 of 30 mutants are
+       caught (86.7%, at least 85%). The 15,610 registers and 97 outputs
+       are proved equal to the RTL and to the synthesized netlist. All
+       2,128 crossings are listed.
+   * - timing
+     - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
+       electrical
+     - Worst setup is +19.5 ps at SS, and worst hold +20.2 ps at SS and
+       +11.4 ps at FF, over both modes. Each of the 23 timing exceptions
+       has a reason. No slew or capacitance is over its limit, and every
+       port is buffered.
+   * - layout
+     - placement, macros, grid, routing, drc, lvs, size
+     - The router's checker finds no violation, the trace no open or
+       short, and no signal runs above M7. The netlist has 91,254 logic
+       cells (at most 144,000).
+   * - power
+     - power, ir
+     - 35.68 mW, and a worst drop of 1.00% on VDD and 0.77% on VSS (at
+       most 2.4%)
+   * - project
+     - lock, goals
+     - The specification's goals are met, with intake and retire at 1000,
+       squash at 685, same word at 1000 and release latency at 7.
+
+Sign-off's own notes say what it left out. These limits apply to the
+hand-off layout.
+
+* The SRAMs are black boxes with typical timing views, taken as their LEF
+  pins in DRC and LVS.
+* The kit has no LVS deck. Metal and vias were traced to the cells' pins,
+  and no device was extracted.
+* The DRC deck ran on 65 of the die's 324 windows, and 89,566 markers in 14
+  rules that stock blocks break too were not judged.
+* The kit has no antenna rules, so antennas were not checked (N/A).
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
+  nine ``scan_out`` ports were not compared. Against the RTL, one register
+  (``intake.tile_table.busy_tiles[1]``) rests on 64 random runs of 20,000
+  cycles rather than a proof.
+* The crossing check searched ``func`` only and judged structure, leaving
+  Gray coding, pulse widths and data stability to the bench.
+* Power and IR rest on the SRAM model, and glitch power is left out.
+  Current density was not judged.
+* The checks frozen, rebuilt, levels, faults and record had nothing to judge
+  (N/A): nothing is frozen, no rebuilt view or hardened sub-block is listed,
+  no seeded fault is listed, and the run's figures were written to
+  ``runs/signoff.csv`` without a comparison.
+
+The project's own checks on the hand-off layout passed: the scan shift
+simulation of all nine chains, the clock-tree check at SS and FF, the
+floorplan check, the SLVT share (5.0% of 117,379 cells, at most 35%) and
+the four-state reset simulation of the RTL and of the synthesized netlist.
+Two items stay open. The project's own equivalence proof of the placed
+netlist, which CI runs, gives no verdict within its budget, while sign-off's
+equiv and rtl checks pass. A quad that waits beyond the reorder buffer and
+its word's field can take up to 29 cycles to release (figure
+``parked_release_latency_max`` of the hand-off sign-off's bench), against
+the 8 that hold for every other quad at head.
 
 Hand-off views
 --------------
 
-``make views`` builds every hand-off view from a clean checkout, running the
-flow to the routed database first if it is not there. The views are written
-to ``build/views/``.
+``make handoff`` writes every view of the final database into
+``$(BUILD)/handoff`` and reads each one back once. The views are rebuilt
+only when the final database, its SPEF, the merged GDS, the constraints or
+the scripts change, so a second call only repeats the read-back (about
+40 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made from
+   * - ``ksb.gds``
+     - layout merged with the ASAP7 cells. The twelve SRAMs are empty cells,
+       because the kit has no layout for ``fakeregfile_128x64``.
+     - the flow's merged GDS of the final DEF
+   * - ``ksb.lef``
+     - abstract of 351 x 87.75 um with 343 signal pins, ``VDD`` and ``VSS``
+       on M8 and M9, and obstructions over M1 to M9
+     - the final database. The abstract writer gives the supplies on M9
+       only, so the M8 straps are added to the supply pins.
+   * - ``ksb_slow.lib``, ``ksb_fast.lib``
+     - timing models at SS and FF in ``func``
+     - static timing of the final database with its SPEF, one session per
+       corner
+   * - ``ksb_views_slow.sdc``, ``ksb_views_fast.sdc``
+     - the functional constraints without ``set_driving_cell``, from which
+       the models were written
+     - ``constraints/ksb_func.sdc``
+   * - ``ksb.v``
+     - netlist without the fill and tap cells. Tie cells stay, because they
+       drive logic. The block has no decap cells.
+     - the final database
+   * - ``ksb_physical.v``
+     - netlist with every instance, fill and taps included
+     - the final database
+   * - ``ksb_slow.spef``, ``ksb_fast.spef``
+     - parasitics. The kit has one set of extraction rules, so the two files
+       are equal, and each is read for its own corner.
+     - extraction of the final database
+   * - ``ksb_func.sdc``, ``ksb_shift.sdc``
+     - constraints of each mode
+     - copies of ``constraints/``
+
+The models were written from constraints without a driving cell, since
+one on the clock port would be counted into every arc. The SDC files source
+the sign-off helper for ``at_mean_arrival``, and they expect
+``::clock_tree_built`` to be 1, as it is behind the clock tree.
+
+Read-back
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-     - made from
-   * - GDS
-     - the block's layout merged with the ASAP7 cells. The kit ships the
-       SRAM as an abstract, so the macros appear as references without
-       layout.
-     - the routed database
-   * - LEF
-     - abstract with outline, pins, supply pins and blockages over M1 to M9
-     - the routed database
-   * - Liberty
-     - timing model at the slow, typical and fast corners, in ``func``
-     - static timing of the routed netlist with extracted parasitics
-   * - netlist
-     - final Verilog netlist with scan chains and clock tree
-     - the routed database
-   * - SPEF
-     - extracted parasitics
-     - the routed database
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
-     - the constraints in the repository
+     - read in
+     - checked
+   * - ``ksb.gds``
+     - KLayout
+     - top cell ``ksb``, outline equal to the LEF, twelve SRAMs, and a label
+       inside every LEF pin
+   * - ``ksb.lef`` with ``ksb_slow.lib`` or ``ksb_fast.lib``
+     - the router's timer, as the macro of a small top (``ksb_top``),
+       placed in a floorplan 10.8 um larger on every side
+     - pins of both views equal to the netlist's ports in name and
+       direction, ``VDD`` and ``VSS`` on M8 and M9, and at SS the port
+       figures below
+   * - ``ksb.v`` with ``ksb_slow.spef`` and ``ksb_func.sdc`` or
+       ``ksb_shift.sdc``
+     - the router's timer
+     - 343 ports, and in ``func`` the port figures below
+   * - ``ksb_physical.v``
+     - the router, linked to the LEF views
+     - 343 ports, fill and taps present
 
-Each SRAM counts at 1.5 mW in power figures, since its Liberty is used
-without internal power tables. Timing of paths through the SRAMs rests on
-the kit's abstract model and is an estimate as well.
+In the top, ``quad_valid`` is driven from a register through a
+``BUFx2_ASAP7_75t_R``, which is the driver our constraints assume, and
+``reg_rdata[25]`` goes to a register with 4 fF on its net, the load our
+constraints assume. The top's clocks are propagated and its cells derated
+by 5% as in our constraints. Each port figure is a time at the pin after the
+clock edge at the block's clock pin. For ``quad_valid`` it is the latest
+arrival that still meets setup, and for ``reg_rdata[25]`` it is the arrival.
+Neither depends on the reference register that our port budgets count from,
+which the timers pick differently. The sign-off figure is taken from the
+sign-off run's setup report, where both paths head their groups.
+
+A figure must be within 10 ps of sign-off. Our SPEF leaves out the via
+resistance that sign-off's extraction adds. Timed the same way on the
+hand-off netlist, the worst setup slack at SS read 15.2 ps with our SPEF and
+20.2 ps with sign-off's. The model also interpolates its tables at the top's
+own slews and loads. 10 ps is about half of the worst setup slack at SS
+(19.5 ps in sign-off), so a view that is further off could hide a miss at
+the top.
+
+The results below come from ``make handoff BUILD=build/handoff
+SIGNOFF_RUN=build/signoff/full4`` on copies of the final database, SPEF and
+GDS of the hand-off layout in ``build/pnr``, the layout recorded in *Whole
+sign-off of the hand-off layout* (sign-off run ``build/signoff/full4``).
+The views and logs are in ``build/handoff/handoff``, and every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, ``func``
+     - sign-off
+     - netlist and SPEF
+     - macro in the top
+   * - ``quad_valid``, latest arrival meeting setup
+     - 954.7 ps
+     - 959.9 ps (+5.2)
+     - 961.0 ps (+6.3)
+   * - ``reg_rdata[25]``, arrival after ``reg_clk``
+     - 500.4 ps
+     - 504.4 ps (+4.0)
+     - 507.6 ps (+7.2)
+   * - worst setup slack, ``func``
+     - 19.5 ps
+     - 15.2 ps
+     -
+   * - worst hold slack, ``func``
+     - 20.2 ps
+     - 20.8 ps
+     -
+   * - worst setup slack, ``shift``
+     - 280.3 ps
+     - 271.1 ps
+     -
+
+The worst slacks are shown but not judged, because they depend on the
+reference register, which sign-off picks before it reads parasitics.
+
+``make check-handoff-bad`` damages a copy of the views twice and expects the
+read-back of the macro at SS to fail on both:
+
+.. code-block:: text
+
+   FAIL LEF ports              342 of 343; missing {rel_valid}, wrong direction {}, extra {}
+   FAIL macro SS quad_valid       911.0 ps, sign-off    954.7 ps, difference  -43.7 ps (tolerance 10)
+   FAILED AS EXPECTED: hand-off read-back
+
+The first copy has no ``rel_valid`` pin in its LEF. The second has every
+value of the setup arc of ``quad_valid`` raised by 50 ps.
+
+Using the models
+~~~~~~~~~~~~~~~~
+
+Time the top with propagated clocks. With an ideal clock, the router's
+timer takes the model's clock-tree path (``min_clock_tree_path``, 403.7 ps
+at SS) as a clock network delay of -403.7 ps at ``clk``. Our first top was
+timed that way, and it asked for ``quad_valid`` about 400 ps earlier than
+sign-off does.
+
+Derate the block's delays like those of any other cell. The models' delay
+arcs carry no derate, while their setup and hold arcs already include our
+5%, and a cell derate leaves setup and hold arcs alone. Without the 5% at
+the top, ``reg_rdata[25]`` read 483.4 ps, 17.0 ps short of sign-off, and
+``quad_valid`` hardly moved (961.5 ps).
+
+Our registers are clocked well after ``clk`` reaches the pin, so the inputs
+need a late hold. At SS the hold arc of ``quad_valid`` is about 290 ps, and
+a register clocked straight from the top's clock pin missed hold there by
+223.5 ps at SS and 172.8 ps at FF. The chip's clock tree must therefore
+balance its registers against our internal latency, which the models give
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (403.7 and 478.5 ps
+for a rising edge at SS and zero input slew).
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives the SRAM a typical Liberty view only, and we use it at every
+corner. Our constraints give the SRAMs twice the cells' derate (10% instead
+of 5%) to cover that, so every path through an SRAM rests on that estimate
+rather than on a real SS or FF figure. Every port is registered, so no arc
+of the models runs through an SRAM, and the estimate stays inside the block,
+where sign-off judged it at SS and FF. The SRAMs also appear as empty cells
+in the GDS.
+
+There are no models at TT, and the models hold no power. Each SRAM counts at
+1.5 mW in power figures, since its Liberty is used without internal power
+tables. The models leave out the path exceptions with ``-to``. Those are
+the bounds on the register-port crossings and the 1111 ps bound from
+``rst_n`` and ``reg_rst_n`` to their reset synchronizers. Both lie inside
+the block and were met in sign-off, so the chip only has to treat the two
+reset pins as asynchronous.
+
+At FF the read-back checks the pins and that every compared port has a hold
+path, but compares no figure with sign-off, because the sign-off reports at
+FF list no port path.

@@ -19,10 +19,11 @@ path that turns late-z results and completions into bank operations, a
 48-entry reorder buffer for quads that fail their head test, and the squash
 unit.
 
-The block is one flat level in ASAP7 at 900 MHz with twelve 128x64 1R1W SRAMs
-and about 48,000 standard cells (plan estimate). What is seen at the ports and
-registers is specified in *Lough-KSB interface*. This document describes how
-the block does it.
+The block is one flat level in ASAP7 at 900 MHz, a strip of 351.000 x
+87.750 um with twelve 128x64 1R1W SRAMs. The frozen RTL synthesizes to 91,861
+standard cells, and the hand-off layout holds 117,379 (see Floorplan). What is
+seen at the ports and registers is specified in *Lough-KSB interface*. This
+document describes how the block does it.
 
 Names
 -----
@@ -61,46 +62,38 @@ The units are:
    * - unit
      - job
      - SRAMs
-     - cells (plan estimate)
    * - ``ksb_intake``
      - input buffer, tile table, free slot lists, intake ops in order per
        bank, record write, slot return
      -
-     - 7,000
    * - ``ksb_slot_table``
      - four SRAM wrappers with read and write arbitration and one held
        record per SRAM
      - 4
-     - 3,000
    * - ``ksb_bank_sched``
      - grant of at most one op per bank per cycle, per-bank event queues,
        transport to and from the banks, clearing sweep
      -
-     - 6,000
    * - ``ksb_bank`` (x8)
      - read-modify-write pipeline with same-word bypass, ticket rules
      - 8
-     - 8 x 1,300
    * - ``ksb_kill``
      - late-z link, kill op forming
      -
-     - 2,000
    * - ``ksb_retire``
      - event stage with the per-slot flags, retire contexts, reorder
        buffer, wake-up, parking, release, slot free
      -
-     - 10,000
    * - ``ksb_squash``
      - up to eight queries, four record lookups and four dead tests per
        query, responses in order
      -
-     - 3,000
    * - ``ksb_regs``
      - register port, handshake synchronizers, control, counters, error
        flags
      -
-     - 2,500
 
+Their sizes are given under Floorplan, section Cell count.
 ``ksb_slot_table``, ``ksb_kill``, ``ksb_retire`` and ``ksb_squash`` sit
 inside ``ksb_events``. Every SRAM, clock gate, synchronizer and reset
 synchronizer sits behind its own wrapper (``sram_1r1w_128x64``,
@@ -1012,50 +1005,191 @@ in reset.
 Scan and clock gating
 ---------------------
 
-Every register is scannable except the reset synchronizers, which stay off
-the chains. Their first two flops have an asynchronous clear, which no ASAP7
-scan flop has, and ``test_mode`` bypasses them so that the tester drives the
-internal resets from the pins. There are nine chains. Chains 0 to 7 are on
-``clk``, and chain 8 is on ``reg_clk`` and holds the register side of the
-port. Each chain stays in its own clock domain, so shifting never crosses
-domains.
+Every register is on a scan chain except the first two flops of each reset
+synchronizer, six flops in all. They have an asynchronous clear, which no
+ASAP7 scan flop has, and ``test_mode`` bypasses the synchronizers so that the
+tester drives the internal resets from the pins. The two plain flops of each
+synchronizer are scanned like any other register. There are nine chains.
+Chains 0 to 7 are on ``clk``, and chain 8 is on ``reg_clk`` and holds the
+register side of the port. Each chain stays in its own clock domain, so
+shifting never crosses domains.
 
 Synthesis uses plain flops. The layout flow swaps them for scan flops after
 the floorplan and stitches the chains by location after global placement,
-balancing the eight ``clk`` chains. ``scan_in`` and ``scan_out`` are on the
-west edge. The RTL ties ``scan_out`` to 0. In ``shift`` the tester holds
-``scan_en`` and ``test_mode`` high and drives both clocks at 10 ns.
+balancing the eight ``clk`` chains. Each domain is cut into bands of equal
+count from south to north, and a chain runs east along the lower half of its
+band and back west along the upper half, so that both of its ends lie near
+the scan ports on the west edge. In the hand-off layout (flow 1c7e10f) the
+15,604 scan flops form eight chains of 1,940 or 1,941 flops on ``clk`` and
+one of 78 on ``reg_clk``. The chains' lengths, ports and shift timing are
+listed in *Lough-KSB integration notes*, section Scan. The RTL ties
+``scan_out`` to 0. In ``shift`` the tester holds ``scan_en`` and
+``test_mode`` high and drives both clocks at 10 ns.
 
 Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind ``ksb_clock_gate``.
 The test enable is ``scan_en | test_mode``, so every gated register shifts.
 Callers OR their domain's reset into the enable. Every register group with an
 enable that is worth gating is gated, chiefly reorder-buffer entries, tile
 table entries, counters, rows of the per-slot flags, and the bank op and
-result registers.
+result registers. The frozen netlist has 219 clock gates. Smaller enabled
+groups keep a feedback mux instead (see Cell count).
 
 Floorplan
 ---------
 
 The block is a 4:1 strip between the depth and blend partition to the south
-and the shader interface hub to the north. The outline follows from the cell
-count and the SRAM area at 53% utilization.
+and the shader interface hub to the north. Its outline was derived from the
+synthesized cell area at RTL freeze and has been fixed since.
 
-.. list-table:: Outline (plan estimate)
+Cell count
+~~~~~~~~~~
+
+The plan estimated 48,000 cells. The frozen RTL (ca459b2) synthesizes to
+91,861 standard cells, 1.9 times that, and the hand-off layout holds 117,379.
+The estimate counted logic, but most of the difference is state that we keep
+in flip-flops and the cells that each flip-flop brings along.
+
+.. list-table:: Cells per unit: plan, trial synthesis (1d92040) and frozen RTL (ca459b2), each synthesis run with the units kept as modules
    :header-rows: 1
 
-   * - item
-     - value
-   * - standard cells, 48,000 at about 0.13 um2
-     - 6,240 um2
-   * - SRAMs, 12 at 8.36 x 33.6 um
-     - 3,371 um2
-   * - core area at 53%, (6,240 + 3,371) / 0.53
-     - 18,130 um2
-   * - 4:1 outline, height sqrt(18,130 / 4)
-     - 269 x 67 um
+   * - unit
+     - planned
+     - 1d92040
+     - ca459b2
+     - registers at ca459b2
+   * - ``ksb_retire``
+     - 10,000
+     - 37,616
+     - 37,659
+     - 6,862
+   * - ``ksb_squash``
+     - 3,000
+     - 8,151
+     - 18,402
+     - 1,705
+   * - ``ksb_intake``
+     - 7,000
+     - 15,257
+     - 16,810
+     - 3,218
+   * - ``ksb_bank`` (8)
+     - 10,400
+     - 7,944
+     - 8,032
+     - 1,920
+   * - ``ksb_bank_sched``
+     - 6,000
+     - 6,025
+     - 6,026
+     - 1,227
+   * - ``ksb_regs``
+     - 2,500
+     - 1,578
+     - 2,316
+     - 341
+   * - ``ksb_slot_table``
+     - 3,000
+     - 463
+     - 1,719
+     - 292
+   * - ``ksb_kill``
+     - 2,000
+     - 121
+     - 127
+     - 32
+   * - top, ``ksb_events``, reset synchronizers
+     -
+     - 50
+     - 113
+     - 13
+   * - total
+     - 43,900
+     - 77,205
+     - 91,204
+     - 15,610
 
-We start from 272 x 68 um, which is 52% at the estimate. The trial
-synthesis's cell area replaces the estimate and sets the outline again.
+The per-unit runs keep each unit as a module of its own, so their totals sit a
+little above or below the flat netlists (76,237 cells at 1d92040, 91,861 at
+ca459b2). The registers are counted by name in the flat netlist of ca459b2.
+The plan's units add up to 43,900, and it allowed about 48,000 in all.
+
+The registers are where the estimate went wrong. Most of them hold per-slot
+or per-entry state. In the frozen netlist the reorder buffer takes 2,994
+flops, the three per-slot flag vectors 1,536, the parked vector with its
+sweeper 528, the retire contexts 1,008, the squash unit's eight query lanes
+1,376, the intake ring 896, the per-bank replay queues 816 and the free-slot
+bits 522. Each register then brings cells of its own.
+
+* The ASAP7 flop (``DFFHQNx1``) has only an inverted output, and 11,819 of
+  the 17,770 ``INVx1`` cells sit directly on a flop's QN.
+* A register with an enable and no clock gate takes its old value back
+  through a mux. 6,964 flops take their D from an ``AO32x1``, and the
+  netlist holds 16,970 of these cells in all.
+* The bench fixes and the timing work after the trial synthesis added about
+  15,600 cells and 1,570 registers (76,237 cells at 1d92040, 89,935 at
+  14ce5d7, 91,788 at df76156, *Bench rates and the first design faults* and
+  *Logic depth after the bench fixes*). Most of it went into the squash
+  unit, whose eight queries, third test port and port plans for each grant
+  value took it from 8,151 to 18,402 cells, and the rest into the held
+  slot-table records, the port registers and the counters.
+
+Layout adds 25,518 cells to the synthesized count (sign-off placement check
+of the hand-off layout, taps and SRAMs not counted). Of the 117,379 placed
+cells, 89,105 keep their synthesized names, 12,769 are hold cells, 12,283
+come from timing and slew repair (9,398 buffers and inverters, 2,551 logic
+cells that the repair remapped, and 334 port and slew buffers), 1,991 are
+clock-tree buffers, 699 buffer the scan enable and scan
+ports, and 532 are tie cells. 10,053 of the hold cells feed only scan inputs.
+The chains of the hand-off layout were stitched by location before the clock
+tree existed, so most links join flops on different leaves of the tree. Such
+a link has no logic on it, and wherever its capturing flop is clocked later
+than its launching flop, hold repair pads it with delay cells at the fast
+corner.
+
+Outline
+~~~~~~~
+
+The outline follows from the cell and SRAM area at 53% utilization, for a
+die four times as wide as it is tall with a 1.08 um margin to the core. The
+figures are those of the floorplan stage of the hand-off run (*Placed timing
+of the restructured RTL*).
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - step
+     - value
+   * - standard cells, 91,861 at ca459b2
+     - 12,412.7 um2
+   * - SRAMs, 12 at 8.36 x 33.6 um
+     - 3,370.8 um2
+   * - core area at 53%, (12,412.7 + 3,370.8) / 0.53
+     - 29,780.1 um2
+   * - die height H, from (4H - 2.16)(H - 2.16) = 29,780.1
+     - 87.64 um
+   * - core height, rounded up to whole rows of 0.27 um
+     - 317 rows, 85.590 um
+   * - die, 4 x 87.750 um wide
+     - 351.000 x 87.750 um (30,800.25 um2)
+   * - core, 6,460 sites of 0.054 um
+     - 348.840 x 85.590 um (29,857.2 um2)
+   * - utilization, (12,412.7 + 3,370.8) / 29,857.2
+     - 52.86%
+
+The plan's first outline was 272 x 68 um for 48,000 cells, with six bumps
+per rail, and the trial synthesis at 1d92040 gave 329.4 x 82.35 um (*First
+placement*). Both are history.
+
+The outline stays fixed from the freeze on, because the strip's width is set
+by the pitch of the raster output column. The floorplan stage takes 351.000 x
+87.750 um as set figures and reports the utilization that a netlist gives,
+which is (cell area + 3,370.8 um2) / 29,857.2 um2. A netlist with 13,000 um2
+of cells, for example, gives 54.8%. After placement and routing the hand-off
+layout fills 64.2% of the core with cells, taps and SRAMs (sign-off
+placement check).
+
+Layout
+~~~~~~
 
 .. list-table:: Regions
    :header-rows: 1
@@ -1075,18 +1209,43 @@ synthesis's cell area replaces the estimate and sets the outline again.
      - register port, reset synchronizers, clock entry, scan ports
 
 The macros have their signal pins on one vertical edge, on M4. They are
-placed in facing pairs, the western macro of each pair mirrored, so that the
-two share one pin channel. That gives six pairs and six channels. The twelve
-macros take 100 um of the strip's 272 um, which leaves about 170 um for the
-channels and the gaps between pairs. The SRAM row is 33.6 um of the 68 um
-height, leaving bands of about 17 um on either side. The slot-table SRAMs sit
-at the center, next to the scheduler and the event stage that read them in
-the release path.
+placed in facing pairs, the western macro of each pair mirrored (MY), so that
+the two share one pin channel. That gives six pairs, centered every 58.14 um
+(a sixth of the core width), each with a channel of about 14 um between its
+two macros. The twelve macros take 100.3 um of the 348.84 um core width. The
+row spans y = 28.08 to 61.68 um, which leaves a south band of 27.0 um and a
+north band of 25.0 um. The slot-table SRAMs sit at the center, next to the
+scheduler and the event stage that read them in the release path.
 
-The farthest bank is about 135 um from the center. Request and return buses
-run along the strip with one register at each end (the grant register at the
-center and the op and result registers at the bank), so each crossing must fit
-in one cycle.
+.. list-table:: SRAM placement in the hand-off layout, lower-left corners at y = 28.08 um
+   :header-rows: 1
+
+   * - pair
+     - west macro (MY), x
+     - east macro (R0), x
+   * - 0
+     - bank 0, 14.688 um
+     - bank 1, 37.152 um
+   * - 1
+     - bank 2, 73.008 um
+     - bank 3, 95.472 um
+   * - 2
+     - slot-table SRAM 0, 130.896 um
+     - slot-table SRAM 1, 153.360 um
+   * - 3
+     - slot-table SRAM 2, 189.216 um
+     - slot-table SRAM 3, 211.680 um
+   * - 4
+     - bank 4, 247.536 um
+     - bank 5, 269.568 um
+   * - 5
+     - bank 6, 305.424 um
+     - bank 7, 327.888 um
+
+The channels of the end pairs are about 145 um from the center. Request and
+return buses run along the strip with one register at each end (the grant
+register at the center and the op and result registers at the bank), so each
+crossing must fit in one cycle.
 
 .. list-table:: Pins and budgets
    :header-rows: 1
@@ -1119,12 +1278,14 @@ in one cycle.
 
 The inside share is the period less the outside delay and the 33 ps setup
 uncertainty. The south and north pins sit at the center of their edges in
-bus order. Even at a 1 um pitch the 176 south pins fit in 176 um of the 272 um
-edge. The south count includes the 52 reserved bits of ``quad_data``, which
-are ports and get pins like the rest. The order is agreed with both
-neighbors and written by the layout run.
+bus order. At a 0.288 um pitch the 176 south pins take 50.4 um in the middle
+of the 351 um edge, and the 70 north pins take 19.9 um. The south count
+includes the 52 reserved bits of ``quad_data``, which are ports and get pins
+like the rest. The order is agreed with both neighbors and written by the
+layout run.
 
-Signal routing uses M1 to M7, and M8 and M9 carry power only. M4 and M6 run
+Signals are routed on M2 to M7, within the M1 to M7 that the specification
+allows, and M8 and M9 carry power only. M4 and M6 run
 along the strip, and M5 and M7 across it. Over the SRAM row, where the macros
 block M1 to M4, the buses along the strip have only M6. In the bands they use
 M4 and M6.
@@ -1145,51 +1306,56 @@ level above the nearest register leaf, so that the SRAMs are clocked with
 the registers rather than by a macro tree of their own. ``reg_clk`` feeds
 only the register port at the west end and has a tree of its own.
 
-Figures from the first placed run follow in the run records.
+The insertion delay and skew of the hand-off layout are given in *Lough-KSB
+integration notes*, section Clocks.
 
 Power grid
 ----------
 
 The supply comes from the package's bump array at 50 um pitch, VDD and VSS
-alternating in both directions. Over a 68 um strip that is two bump rows 50
-um apart and a column every 50 um, so six bumps per rail. Sign-off feeds each
-bump at several points under its pad.
+alternating in both directions. Over the 351.000 x 87.750 um die that is two
+rows 50 um apart, at y = 18.875 and 68.875 um, and seven columns from x =
+25.5 um, so 14 bumps and seven per rail. The south row starts with VDD at the
+west end and the north row with VSS. Sign-off feeds each bump at several
+points on the M9 straps under its 16 um pad.
 
 M8 (horizontal) and M9 (vertical) form a mesh under the bumps, and give each
 rail about a quarter of their area. Vertical M5 straps at a fine pitch reach
-the M1 and M2 cell rails and the SRAMs' M4 supply pins. M6 and M7 carry
-straps too. M7 takes the larger share, since the buses need M6 over the SRAM
-row. The strap shares are set from a static IR run of the grid alone on the
-first floorplan, before any bus is routed.
+the M1 and M2 cell rails, and denser M5 straps over each SRAM cross its M4
+supply pins. M6 and M7 carry straps too. M7 takes the larger share, since the
+buses need M6 over the SRAM row. The strap shares were set from a static IR
+run of the grid alone on the first floorplan, before any bus was routed
+(*Grid-only IR estimate on the first floorplan*). The rails reach M5 through
+stacked vias from M2, and the SRAMs' M4 pins reach M5 directly. The widths,
+pitches and shares of every layer are listed in *Lough-KSB integration
+notes*, section Power, together with the supply pins.
 
 The specification allows 3% static drop per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so that is 3% / 1.25 =
-2.4% at the workload's own power, which is how the limit is locked. The plan
-estimates 70 mW at 1.25 times peak, with each SRAM counted at 1.5 mW (18 mW
-for twelve at 1.0 times).
+2.4% at the workload's own power, which is how the limit is locked. Each SRAM
+counts at 1.5 mW at the workload's power.
 
-.. list-table:: IR budget (plan estimate)
+.. list-table:: IR budget at the hand-off layout's workload power (estimates)
    :header-rows: 1
 
    * - item
      - value
-   * - power at 1.25 times peak
-     - 70 mW, 100 mA at 0.7 V
-   * - power density over 272 x 68 um
-     - 3.8 W/mm2
-   * - budget at 1.25 times peak, 3% of 0.7 V
+   * - power at the workload (hand-off sign-off, TT)
+     - 35.68 mW, 51.0 mA per rail at 0.7 V
+   * - power at 1.25 times
+     - 44.60 mW, 63.7 mA per rail
+   * - power density at 1.25 times, over 351.000 x 87.750 um
+     - 1.45 W/mm2
+   * - budget at 1.25 times, 3% of 0.7 V
      - 21 mV
-   * - power and current at the workload
-     - 56 mW, 80 mA per rail
    * - budget at the workload, 2.4%
      - 16.8 mV
-   * - largest resistance from the bumps to any cell, per rail
-     - 16.8 mV / 80 mA = 0.21 ohm
-   * - current per bump at the workload
-     - about 13 mA
+   * - current per bump at 1.25 times, seven per rail
+     - about 9.1 mA
 
-Every IR figure is an estimate, because the SRAM model is abstract. IR
-figures from the routed runs follow in the run records.
+Every IR and power figure is an estimate, because the SRAM model is
+abstract. The drops of the hand-off layout, well inside this budget, are
+listed in *Lough-KSB integration notes*, section Power.
 
 Verification
 ------------
@@ -1434,14 +1600,11 @@ help, so it shows that all slots can become free, not that they must.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ca459b2. The outline is sized from the
-synthesis of that commit, 12,412.7 um2 of standard cells and 3,370.8 um2
-of SRAM (twelve at 280.9 um2), at 53% utilization and 4:1. That gives a die
-of 351.000 x 87.750 um (30,800.25 um2) with a core of 348.840 x 85.590 um
-(29,857.2 um2), 52.86% used by the netlist and the SRAMs (floorplan stage
-of the hand-off run, *Placed timing of the restructured RTL*). A later change to the RTL needs a reason
-from a report, a review or a failing test, and is recorded in the run
-records with the outline it leads to.
+The RTL is frozen at commit ca459b2. Its synthesis, 91,873 cells with the
+twelve SRAMs and 15,610 registers, set the outline of 351.000 x 87.750 um
+(see Floorplan, sections Cell count and Outline). A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded in
+the run records with the utilization that it gives in the fixed outline.
 
 Open items
 ----------
