@@ -77,7 +77,7 @@ EQ_LIB_FILES := $(call asap7_ss,LVT) $(call asap7_ss,SLVT) $(call asap7_ss,RVT)
 EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/stages
-EQ_WALL_S ?= 3600
+EQ_WALL_S ?= 600
 
 equivalence: eqcheck
 
@@ -94,6 +94,25 @@ eqcheck: $(EQ_NETLIST)
 	  tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log; exit $$status; }
+
+# The proof must fail on a copy of the netlist with the gate before
+# cmpl_ready changed. Only exit 1 with a difference at that port counts,
+# since a run out of budget also exits nonzero. Finding the difference took
+# 434 s and 460 s on the hand-off placement, so this run gets a longer budget.
+EQ_BAD_DIR ?= $(EQ_DIR)_bad
+EQ_BAD_WALL_S ?= 900
+
+.PHONY: equivalence-bad
+equivalence-bad: $(EQ_NETLIST)
+	rm -rf $(EQ_BAD_DIR)
+	mkdir -p $(EQ_BAD_DIR)
+	$(PYTHON) tests/cases/damage_netlist.py cmpl_ready $(EQ_NETLIST) $(EQ_BAD_DIR)/damaged.v
+	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_BAD_DIR)/damaged.v EQ_DIR=$(EQ_BAD_DIR)/run \
+	  EQ_WALL_S=$(EQ_BAD_WALL_S) > $(EQ_BAD_DIR)/make.log 2>&1; status=$$?; \
+	grep -h -e 'Verdict' -e 'Found difference for PO' $(EQ_BAD_DIR)/run/run.log; \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_BAD_DIR)/run/run.log \
+	  && grep -q 'Found difference for PO: cmpl_ready' $(EQ_BAD_DIR)/run/run.log; then \
+	  echo "FAILED AS EXPECTED: equivalence"; else echo "NOT CAUGHT: equivalence"; exit 1; fi
 
 # Testbench, one run per entry of bench.plusargs
 SIM_DIR ?= $(BUILD)/sim
