@@ -394,3 +394,50 @@ Later findings
      - Fixed in the flow: those nets are repaired with the constants
        lifted, and the port buffers are kept through placement.
      - Sign-off electrical check on the hand-off layout
+   * - A completion loses its slot-table read to a stream of late-z reads.
+       A quad's completion is its second event, and 64 late-z results for
+       other slots of the same SRAM arrive one a cycle. The late-z read
+       always went first, so the completion waited for the whole stream and
+       released 68 cycles after its start (directed case at f9161f0).
+     - high
+     - Fixed in the RTL. A completion that lost its SRAM holds a younger
+       late-z head for one cycle and reads then, so it waits at most one
+       cycle. An older late-z result still goes first.
+     - ``+test=release_latency`` (the starved completion, 8 cycles after
+       the fix)
+   * - A field retest waits behind event reads. The quad in a word's field
+       is woken by its predecessor's retire, but its record read came after
+       both event reads at the SRAM, and under the same stream it released
+       61 cycles after its start with only one quad waiting.
+     - high
+     - Fixed in the RTL. A field retest that lost its SRAM to an event read
+       holds the event stage for one cycle.
+     - ``+test=release_latency`` (the starved field retest, 7 cycles after
+       the fix)
+   * - Eight quads woken in one cycle. Two retire results in one cycle, in
+       two banks, each wake four single-pixel quads at their word, one from
+       the field and three from the buffer. The wake port and each bank take
+       one op a cycle, and a silent retire ahead of a quad is not counted in
+       its start, so with the seven ahead silent the last quad released 11
+       cycles after its start.
+     - high
+     - Open. A second wake lane for each half of the banks brings the case
+       to about 9 cycles by hand count. The bound needs the woken quads of
+       one word retired in one bank pass.
+     - ``make check-wake-burst`` (fails at 11 cycles, listed in
+       ``signoff/pending``)
+   * - No directed wake-up fits the storage. A parked quad's slot must be
+       found within about three cycles of its predecessor's retire. Lists of
+       waiting slots per word through the records' spare bits miss at one
+       pixel-1 quad behind fourteen pixel-0 quads (19 cycles), lists in age
+       order miss when one pixel retires while another waits (10 cycles),
+       successor links per pixel need 40 record bits and 36 word bits (14 and
+       12 are free), and keeping the quads nearest to head in the buffer falls
+       back to the sweeper at 83 quads in 17 words. A per-slot key table in
+       flip-flops meets the bound in every case worked, and alone synthesizes
+       to 49,581 cells against about 4,100 free.
+     - high
+     - Open. The goal ``bench_parked_release_latency_max`` stays listed with
+       its figure (31 cycles in ``+test=parking``). A fix needs storage that
+       maps a word, pixel and ticket to a slot, or a larger cell budget.
+     - ``+test=parking`` (``FIGURE parked_release_latency_max``)

@@ -115,7 +115,11 @@ module ksb_retire
   logic latez_read;
   logic cmpl_second;
   logic conflict;
+  logic cmpl_lost;
+  logic latez_hold;
+  logic field_waited;
   logic stage_go;
+  logic stage_take;
 
   logic [1:0] read_valid_q;
   logic read_fresh;
@@ -147,7 +151,7 @@ module ksb_retire
 
   // Acceptance order across the two links. Each buffered completion counts
   // the late-z results still buffered that were accepted in its cycle or
-  // before. The late-z head always leaves when the stage goes, so a
+  // before. An older late-z head leaves when the stage takes events, so a
   // completion may go along with it, but must wait while a second older
   // late-z result is behind the head. Otherwise its retire could reach the
   // bank before that result's kill.
@@ -206,17 +210,37 @@ module ksb_retire
   assign latez_ok = latez_valid & latez_flags[0] & ~latez_flags[1];
   assign cmpl_ok = cmpl_due & cmpl_flags[0] & ~cmpl_flags[2];
   assign same_slot = latez_slot == cmpl_slot;
-  assign merge = latez_ok & cmpl_ok & same_slot;
+  assign merge = latez_ok & cmpl_ok & same_slot & ~latez_hold;
   assign latez_second = latez_ok & (latez_flags[2] | merge);
   assign latez_read = latez_ok & (latez_second | (latez_opaque & (latez_pass != 4'd0)));
   assign cmpl_second = cmpl_ok & ~merge & cmpl_flags[1];
   assign conflict = latez_read & cmpl_second & (latez_slot[1:0] == cmpl_slot[1:0]);
 
-  assign stage_go = ~(|read_valid_q) | read_move;
-  assign latez_take = latez_valid & stage_go;
-  assign cmpl_take = cmpl_due & stage_go & ~conflict;
+  // Shared read port
+  // Both event reads and the field retests read the slot-table SRAMs. To
+  // keep every wait to one cycle, a completion that lost its SRAM to a
+  // younger late-z read holds the late-z head for the next cycle, and a field
+  // retest that lost its SRAM to an event read holds the event stage for the
+  // next cycle. Both holds come from registers, so the take signals stay
+  // clear of the flag lookups.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmpl_lost <= 1'b0;
+      field_waited <= 1'b0;
+    end else begin
+      cmpl_lost <= stage_take & conflict & ~latez_hold;
+      field_waited <= field_read_valid & ~field_read_gnt;
+    end
+  end
 
-  assign event_read_valid[0] = stage_go & latez_read;
+  assign latez_hold = cmpl_lost & (latez_ahead[0] == 2'd0);
+
+  assign stage_go = ~(|read_valid_q) | read_move;
+  assign stage_take = stage_go & ~field_waited;
+  assign latez_take = latez_valid & stage_take & ~latez_hold;
+  assign cmpl_take = cmpl_due & stage_take & (~conflict | latez_hold);
+
+  assign event_read_valid[0] = stage_take & ~latez_hold & latez_read;
   assign event_read_slot[0] = latez_slot;
   assign event_read_valid[1] = cmpl_take & cmpl_second;
   assign event_read_slot[1] = cmpl_slot;
