@@ -73,7 +73,8 @@
       "+test=random +seed=2",
       "+test=errors",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=all_links"
     ]
   },
   "spec": "doc/specification.rst",

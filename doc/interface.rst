@@ -438,6 +438,37 @@ specification), and answers one squash query every two cycles. Updates to
 one scoreboard word from intake, late-z and retire can follow each other in
 consecutive cycles.
 
+These rates hold together. The bench run ``+test=all_links`` loads every
+link at once for a window of 4000 cycles. A quad is offered in every cycle,
+walking the tiles in raster order so that its retires reach every bank. Each
+quad gets an opaque late-z result that passes at every pixel and a
+completion, one of them 2 cycles after its slot is returned and the other 30
+cycles after, with the order changing from one warp to the next.
+``rel_ready`` stays high, and a squash query is offered every second cycle,
+naming the four quads of a recent warp that have not completed. With the RTL
+of commit e442dc1 the block sustains:
+
+.. list-table:: Every link busy (``+test=all_links``)
+   :header-rows: 1
+
+   * - figure
+     - per 1000 cycles
+     - offered
+   * - ``intake_per_kcycle_all_links``
+     - 1000
+     - 1000
+   * - ``retire_per_kcycle_all_links``
+     - 1000
+     - 1000
+   * - ``squash_per_kcycle_all_links``
+     - 500
+     - 500
+
+``quad_ready`` was never low in the window while a quad was offered, and no
+query was left waiting at its end, so no port limits this load. The squash
+figure equals the offered rate and shows no margin above it. Margin is
+measured by ``+test=squash_rate``, which offers a query every cycle.
+
 A quad is *at head* once every older quad at its covered pixels has
 retired. The release latency of a quad Q runs from its start cycle to the
 first cycle in which ``rel_valid`` is high with Q's release. The start cycle
@@ -565,8 +596,10 @@ inside the block.
      - the register handshake on both clocks
      - all core state and the registers' contents
 
-The core readies and valids fall within 4 cycles of ``clk`` after ``rst_n``
-falls and stay low until the clearing sweep after the reset has ended. A
+The core readies and valids fall at the second ``clk`` edge after ``rst_n``
+falls (the third when the fall comes too close to the first edge for its
+synchronizer flop) and stay low until the clearing sweep after the reset has
+ended. A
 transfer accepted in the cycles between the fall of ``rst_n`` and the fall of
 a ready is lost. After
 ``rst_n`` rises, the block clears every scoreboard word in 128 cycles, and

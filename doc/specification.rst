@@ -580,8 +580,20 @@ Every late-z result writes its pass mask into the record, whichever event
 comes first, because a quad that later waits in a word's field or in the
 parked vector is retested from its record. The late-z read and the
 completion read use the read ports of their own slot-table SRAMs, ahead of
-every other reader. When both fall on one SRAM in one cycle, the completion
-waits a cycle.
+the squash lookups and the sweeper. When both fall on one SRAM in one cycle,
+the late-z read goes first and the completion waits. In the next cycle the
+late-z head is held back, unless it was accepted before the completion, so
+the completion reads then. A completion therefore waits at most one cycle
+for its read, and never goes ahead of an older late-z result, whose kill must
+reach the bank first. The hold comes from a register (the completion lost
+its SRAM in the last cycle), so the take signals of the two links do not
+wait for the flag lookups.
+
+A field retest also reads the record, and the event reads come before it at
+the SRAM. When it loses its SRAM to an event read, the event stage takes no
+events in the next cycle, and the retest reads then. Without these two
+holds a stream of late-z results for one SRAM kept a completion waiting for
+68 cycles, and a field retest for 61 (see *Lough-KSB design review*).
 
 The read address is registered at the next edge, the record comes out of
 the SRAM in the cycle after it, and the op is formed from it in that same
@@ -745,9 +757,9 @@ accepted, which is at the earliest 2 edges after that quad's result register
 loads (one edge into the release register and one for the transfer). That
 leaves 6 - 2 = 4 cycles from the buffer and 7 - 2 = 5 from a field. The spare
 cycles cover a wake op or an older event op ahead at the same bank and a
-second release from the same cycle. To hold these counts the event reads
-have fixed priority at the slot-table read ports, the wake port has fixed
-priority at the bank, the grant register drives the bank SRAM's address
+second release from the same cycle. To hold these counts an event read or a
+field retest waits at most one cycle for its slot-table SRAM (see Event
+path), the wake port has fixed priority at the bank, the grant register drives the bank SRAM's address
 directly, and the bank's result register drives the central release
 register directly. Each of these strip crossings must fit in one cycle.
 
@@ -755,11 +767,15 @@ Two further cases are covered by the interface's definition of the start.
 One retire result can bring up to four quads to head (one per pixel), and
 two results can come in one cycle, while the wake port and ``rel_data`` take
 one quad a cycle. The interface starts each such quad's count at the
-acceptance of the release just ahead of it on ``rel_data``. When the older
-quad retires silently, the count starts 8 cycles after that quad's own start.
+acceptance of the release just ahead of it on ``rel_data``. A quad ahead of
+it on the wake port that retires silently is not covered, because it takes
+a cycle at the bank and none on ``rel_data``. With eight quads woken in one
+cycle (four at a word in each of two banks) and the seven ahead silent, the
+last one releases 11 cycles after its start. This case is open (see Open
+items).
 
-A quad in the parked vector waits for the sweeper and is outside the bound,
-which the interface allows once 48 quads wait.
+A quad in the parked vector waits for the sweeper. The bound of the
+interface holds for it too, and the sweeper misses it (see Open items).
 
 Both worst cases, as measured by ``+test=release_latency``, are listed under
 Verification.
@@ -1397,9 +1413,11 @@ messages and one for a bank's pipeline (see Protocol models).
      - both events in either order, zero to eight cycles apart, late-z result
        second at head alone and in the completion's cycle, quads woken from
        the buffer (four at once among them), reverse-order completions at
-       one word, a full buffer, a wait in a field, parked quads
+       one word, a full buffer, a wait in a field, parked quads, and a
+       completion and a field retest behind a stream of late-z reads at their
+       slot-table SRAM
      - ``release_latency_max`` (at most 8), ``parked_release_latency_max``
-       (recorded)
+       (at most 8)
    * - ``+test=parking``
      - a full buffer, field parks against a retire at the same word, parked
        quads at one bank while squash queries need that bank
@@ -1413,9 +1431,11 @@ messages and one for a bank's pipeline (see Protocol models).
        busy and tile thrash
      -
    * - ``+test=random`` (seeds 1 and 2)
-     - a younger quad's late-z result three cycles before to three cycles
-       after an older quad's completion at one pixel, then random traffic
-       with backpressure on every link and quads with no coverage
+     - 100 rounds of two retire results in one cycle under ``rel_ready``
+       duty cycles of 10% to 90%, a younger quad's late-z result three cycles
+       before to three cycles after an older quad's completion at one pixel,
+       then random traffic with backpressure on every link and quads with no
+       coverage
      -
    * - ``+test=errors``
      - every error case of the interface and clearing ``ERROR``
@@ -1425,17 +1445,28 @@ messages and one for a bank's pipeline (see Protocol models).
        counters written while they count and wrapping
      -
    * - ``+test=resets``
-     - each reset alone in mid-traffic at its minimum length, in each cycle
-       of a register transfer, both together and overlapping, and an access
-       in the first cycle after each reset ends
+     - the edge at which the readies fall after ``rst_n`` falls, each reset
+       alone in mid-traffic at its minimum length, in each cycle of a
+       register transfer, both together and overlapping, and an access in
+       the first cycle after each reset ends
      -
+   * - ``+test=all_links``
+     - full intake, all-opaque late-z results and completions, retires on
+       every bank and a squash query every second cycle, all at once
+     - ``intake_per_kcycle_all_links``, ``retire_per_kcycle_all_links``,
+       ``squash_per_kcycle_all_links`` (recorded)
+
+The bench also holds ``+test=wake_burst``, which is not among the runs that
+sign-off reads. It wakes eight quads in one cycle with seven of them silent
+and fails while the release bound is missed there (``make check-wake-burst``,
+see Open items).
 
 Each run prints its figures as ``FIGURE name value`` lines, which sign-off
 reads as ``bench_name``. In every run the reference model checks each
 release against the interface's latency bound whenever ``rel_ready`` stayed
 high and fewer than 48 quads waited. The figures below are from the bench
-runs at commit df76156, apart from ``parked_release_latency_max``, which was
-last recorded at commit 58c32b4.
+runs in the simulator on the RTL with the bounded slot-table read waits
+(commit e442dc1).
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -1461,12 +1492,24 @@ last recorded at commit 58c32b4.
      - +test=same_word
      - at least 1000
    * - ``release_latency_max``
-     - 7
+     - 8
      - +test=release_latency
      - at most 8
    * - ``parked_release_latency_max``
-     - 36
-     - +test=release_latency at commit 58c32b4
+     - 31
+     - +test=release_latency
+     - at most 8 (missed, see Open items)
+   * - ``intake_per_kcycle_all_links``
+     - 1000
+     - +test=all_links
+     - recorded
+   * - ``retire_per_kcycle_all_links``
+     - 1000
+     - +test=all_links
+     - recorded
+   * - ``squash_per_kcycle_all_links``
+     - 500 (offered 500)
+     - +test=all_links
      - recorded
 
 Beyond the testbench, the sign-off command checks the testbench on the RTL
@@ -1488,6 +1531,80 @@ a check of the placed design against this floorplan (utilization, keep-outs,
 pin sides, macro orientation, chains and routing layers), and a check of each
 target that the sign-off command doesn't measure. Figures from these runs
 follow in the run records.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutants check inverts or sticks one bit at a time in the RTL and
+runs every bench run on each mutant. Four mutants survived the sign-off run
+of the hand-off layout. Two of them are now caught by bench checks, and two
+change nothing that can reach a port, for the reasons given below. With
+these checks the mutants check catches 28 of 30 drawn mutants (93%) and 20
+of 20 in control logic, on the RTL of commit f9161f0 (a mutants-only
+sign-off run with this bench). The fix of the slot-table read waits changed
+the RTL after that run, and with it the draw of mutants, so the whole
+sign-off of the final layout gives the figure that counts.
+
+.. list-table:: Survivors of the hand-off sign-off
+   :header-rows: 1
+
+   * - place
+     - change
+     - outcome
+   * - ``ksb_retire.sv``, line 832
+     - bit 1 of the tag stuck at 0 in context 0's tag compare, so context 0
+       stores the other result's write mask when the first result belongs
+       to context 2
+     - caught by ``+test=random``
+   * - ``ksb_reset_sync.sv``, line 30
+     - ``test_mode`` inverted in the core synchronizer's ``reset_next``, so
+       ``port_open`` falls one edge after ``rst_n`` falls, before the core
+       is in reset
+     - caught by ``+test=resets``
+   * - ``ksb_events.sv``, line 235
+     - bit 4 of the retest op's tag inverted on the park port
+     - equivalent
+   * - ``ksb_bank_sched.sv``, line 184
+     - ``core_ready_q`` stuck at 1 in ``test_take[1]``
+     - equivalent
+
+The context 0 mutant needs two retire results in one cycle, context 2's from
+a bank of the low half and context 0's from the high half, with context 0's
+release going into the release queue. The random run therefore starts with
+100 rounds of late-z results second on lane 0 and completions second on
+lane 1, one a cycle each. Each round draws its banks and a ``rel_ready``
+duty between 10% and 90%, and each released write mask is compared with the
+reference model.
+
+The reset mutant closes the ports at the first edge after ``rst_n`` falls,
+which the interface's bound of 4 cycles allows. The resets run checks the
+tighter rule of the section Resets above. From idle, with ``rst_n`` falling
+between two edges, every ready must still be high after the first edge and
+low after the second, where the internal reset asserts.
+
+The retest op on the park port is built by ``retire_op_of``. Its kind is
+always ``OP_RETIRE`` and its tag is the park context, 15, so bit 4 is a
+constant 0. The tag passes unchanged through the grant register and the
+bank into ``bank_result.tag``, and nothing else in the op or the result
+depends on it. The bank and ``ksb_intake`` read bit 4 (``TAG_EPOCH_BIT``)
+only for ops and results of kind ``OP_INTAKE``. ``ksb_retire`` reads bits
+3:0 only, and ``ksb_squash`` compares whole tags only on results of kind
+``OP_TEST``. A retire op with bit 4 set therefore behaves exactly like one
+with bit 4 clear.
+
+The ``core_ready_q`` mutant differs only in a cycle where ``test_valid[1]``
+is high and ``core_ready_q`` is low. ``core_ready_q`` is low from the edge
+at which ``core_reset`` is first seen until the clearing sweep ends. At that
+edge ``ksb_squash`` clears ``port_valid``, which drives
+``test_valid``, and all its queries. It takes a new query only through
+``sq_ready``, which ``port_open`` gates, and ``port_open`` is loaded with
+``core_ready_next``, the value that ``core_ready_q`` takes at the same edge.
+``test_valid`` is therefore low whenever ``core_ready_q`` is low, and the
+term never decides ``test_take[1]``. The same holds for ``test_take[0]``.
+From an all-zero start with no reset, no query is ever taken, because
+``port_open`` stays low until the first sweep ends. A probe in a copy of the RTL that reported any cycle with ``test_valid[1]``
+high and ``core_ready_q`` low stayed silent in the runs random (seeds 1 and
+2), resets and all_links.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1613,6 +1730,23 @@ Open items
   together, with no port to spare when two readers want one SRAM. The rate
   goals are met in separate runs, and no run measures the three together.
 * A quad in the parked vector can wait far longer than 8 cycles after it
-  reaches head, bounded only by the sweep. The interface allows this once 48
-  quads wait, and ``parked_release_latency_max`` records the worst case
-  seen.
+  reaches head, bounded only by the sweep (``parked_release_latency_max``,
+  31 in ``+test=parking``). A directed wake-up must find the parked quad's
+  slot within about three cycles of its predecessor's retire. We worked four
+  schemes through the cases (lists of waiting slots per word through the
+  slot records' spare bits, in arrival or in age order, successor links per
+  pixel, a per-slot key table in flip-flops, and eviction of the quads
+  farthest from head into the parked vector). Only the key table finds
+  every quad in time, and it synthesizes to about 49,600 cells, against
+  about 4,100 free under the 96,000 ceiling. The others miss the bound at
+  one pixel-1 quad behind fourteen pixel-0 quads on its word's list (19
+  cycles), or fall back to the sweeper. Nothing maps a word, pixel and
+  ticket to a slot, and the word and the record each hold only one slot
+  pointer, so no scheme within this storage bounds every case.
+* Eight quads woken in one cycle, seven of them silent, give the last one a
+  release after 11 cycles (``make check-wake-burst``). The wake port and
+  each bank take one op a cycle, and a silent retire ahead of a quad takes a
+  bank cycle that the interface's start does not count. A second wake lane
+  for each half of the banks would bring this case to about 9 cycles by hand
+  count; the bound needs the woken quads of one word retired in one bank
+  pass.

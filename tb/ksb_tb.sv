@@ -18,6 +18,7 @@ module ksb_tb;
   localparam int STREAM_RANDOM = 2;
   localparam int STREAM_WORD = 3;
   localparam int STREAM_MIXED = 4;
+  localparam int STREAM_LINKS = 5;
 
   typedef struct {
     int id;
@@ -152,6 +153,7 @@ module ksb_tb;
   int stream_zero_cover_percent = 5;
   int stream_next_due = 0;
   int stream_mode = 0;
+  int stream_ids[$];
 
   // Core state from the ports
   int core_state = CORE_UNKNOWN;
@@ -312,6 +314,15 @@ module ksb_tb;
         qy = (tile / 6) * 8 + (k % 64) / 8;
         id = add_quad(qx, qy, 4'hF, {k[15:2], k[1:0]});
         plan_events(id, 1 + (k % 2) * 2, 3 - (k % 2) * 2, 4'hF, 1);
+      end
+      STREAM_LINKS: begin
+        int tile = (k / 64) % 24;
+        bit completion_last = (k / 4) % 2 == 0;
+        qx = (tile % 6) * 8 + k % 8;
+        qy = (tile / 6) * 8 + (k % 64) / 8;
+        id = add_quad(qx, qy, 4'hF, {k[15:2], k[1:0]});
+        plan_events(id, completion_last ? 2 : 30, completion_last ? 30 : 2, 4'hF, 1);
+        stream_ids.push_back(id);
       end
       STREAM_MIXED: begin
         int gap = stream_mode == 0 ? 2 : 3;
@@ -1434,6 +1445,11 @@ module ksb_tb;
     release_blockers(blockers);
     drain();
 
+    // Blocker's completion, then the waiter's field retest, behind a stream
+    // of late-z reads at their slot-table SRAM
+    slot_read_starve(0);
+    slot_read_starve(1);
+
     if (model.latency_count == 0 || model.parked_latency_count == 0)
       model.fail("release latency run measured no release");
     if (model.latency_skipped != 0)
@@ -1781,10 +1797,78 @@ module ksb_tb;
     drain(0);
   endtask
 
+  // Two retire results in one cycle while the release queue holds the second one.
+  // Late-z results go second on lane 0 and completions second on lane 1, one a cycle each,
+  // so the per-half retire limit holds some ops back and results of different contexts
+  // leave the banks together. Each round draws its own bank spread, gaps, rel_ready duty
+  // and share of silent retires. Neighbouring pass masks always differ.
+  task automatic paired_releases(int rounds);
+    int pool[8][$];
+    int used[8] = '{default: 0};
+    for (int qy = 0; qy < 8; qy++)
+      for (int qx = 0; qx < 32; qx++)
+        pool[(qx + 2 * (qy % 4)) % 8].push_back(position_of(qx, qy));
+
+    for (int round = 0; round < rounds; round++) begin
+      int late[24];
+      int early[24];
+      bit [3:0] previous = 0;
+      int late_spread = $urandom % 4;
+      int early_spread = $urandom % 4;
+      int late_gap = $urandom % 3;
+      int early_gap = $urandom % 3;
+      bit silent = $urandom % 2;
+
+      for (int i = 0; i < 24; i++) begin
+        int bank;
+        int position;
+        case (late_spread)
+          0: bank = $urandom % 8;
+          1: bank = (i % 2) ? 4 + $urandom % 4 : $urandom % 4;
+          2: bank = ($urandom % 4 == 0) ? $urandom % 4 : 4 + $urandom % 4;
+          default: bank = ($urandom % 4 == 0) ? 4 + $urandom % 4 : $urandom % 4;
+        endcase
+        position = pool[bank][used[bank]++ % 32];
+        late[i] = add_quad(position & 'hfff, position >> 12, 4'hF, 16'(4 * i));
+        case (early_spread)
+          0: bank = $urandom % 8;
+          2: bank = $urandom % 4;
+          default: bank = 4 + $urandom % 4;
+        endcase
+        position = pool[bank][used[bank]++ % 32];
+        early[i] = add_quad(position & 'hfff, position >> 12, 4'hF, 16'(4 * i + 2));
+      end
+      wait_returned_within(early[23], 1000);
+
+      // First events
+      for (int i = 0; i < 24; i++) begin
+        queue_complete(late[i]);
+        queue_latez(early[i], (silent && $urandom % 2) ? 4'h0 : 4'($urandom % 15 + 1), 0);
+      end
+      wait_quiet(20);
+
+      // Second events at full rate
+      release_force = -1;
+      release_percent = 10 + 10 * ($urandom % 9);
+      for (int i = 0; i < 24; i++) begin
+        bit [3:0] pass;
+        do pass = 4'($urandom % 15 + 1); while (pass == previous);
+        previous = pass;
+        if (silent && $urandom % 3 == 0) pass = 0;
+        queue_latez(late[i], pass, 0, i + $urandom % (late_gap + 1));
+        queue_complete(early[i], i + $urandom % (early_gap + 1));
+      end
+      wait_links_empty();
+      drain(0);
+    end
+    model.audit(cycle);
+  endtask
+
   // Random traffic with backpressure on every link
   task automatic test_random();
     bit heavy = seed % 2 == 0;
     int registers[6] = '{REG_QUAD_COUNT, REG_RETIRE_COUNT, REG_RELEASE_COUNT, REG_LATEZ_COUNT, REG_SQUASH_COUNT, REG_STATUS};
+    paired_releases(100);
     kill_order_cases();
 
     stream_positions.delete();
@@ -2024,10 +2108,39 @@ module ksb_tb;
     reg_check(REG_QUAD_COUNT);
   endtask
 
+  // From idle, rst_n falls away from any clk edge. The internal reset asserts at the second
+  // edge, so the running logic still drives the readies after the first one and the port
+  // enable closes them at the second. The pin stays low for the minimum of 8 cycles.
+  task automatic ready_fall_edge();
+    bit [3:0] readies;
+    wait_quiet(40);
+    @(negedge clk);
+    readies = {quad_ready, kill_ready, cmpl_ready, sq_ready};
+    if (readies !== 4'hF) model.fail($sformatf("readies %b while idle before the reset, expected 1111", readies));
+    rst_n = 0;
+
+    @(negedge clk);
+    readies = {quad_ready, kill_ready, cmpl_ready, sq_ready};
+    if (readies !== 4'hF)
+      model.fail($sformatf("readies %b after the first clk edge with rst_n low, expected 1111 until the internal reset asserts",
+                           readies));
+
+    @(negedge clk);
+    readies = {quad_ready, kill_ready, cmpl_ready, sq_ready};
+    if (readies !== 4'h0)
+      model.fail($sformatf("readies %b after the second clk edge with rst_n low, expected 0000", readies));
+
+    wait_cycles(6);
+    rst_n = 1;
+    wait_core_ready();
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit done;
     int phase;
+
+    ready_fall_edge();
 
     // Core reset alone in traffic, at its minimum length
     for (int round = 0; round < 3; round++) begin
@@ -2120,6 +2233,138 @@ module ksb_tb;
   endtask
 
 
+  // The newest even warp of the stream whose completions are all still to come, or the one
+  // before it, so that a query names quads that have not completed
+  function automatic bit [39:0] links_query(int which);
+    int found = 0;
+    for (int w = stream_ids.size() / 4 - 1; w >= 0 && w >= stream_ids.size() / 4 - 16; w--) begin
+      bit open = w % 2 == 0;
+      for (int l = 0; l < 4 && open; l++) begin
+        ksb_quad q = model.quads[stream_ids[4 * w + l]];
+        open = q.returned != NONE && q.completed == NONE;
+      end
+      if (!open) continue;
+      if (found++ == which) begin
+        bit [39:0] data = 0;
+        for (int l = 0; l < 4; l++) data[10 * l +: 10] = lane(stream_ids[4 * w + l]);
+        return data;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every link busy at once: a quad offered every cycle, an opaque late-z result and a
+  // completion for each, retires over all banks with rel_ready high, and a squash query
+  // offered every second cycle
+  task automatic test_all_links();
+    int first = model.quads.size();
+    int window = 4000;
+    int start;
+    int stop;
+    int accepted = 0;
+    int released = 0;
+    int queries = 0;
+    int empty_queries = 0;
+    int refused_at_start;
+    release_force = 1;
+    stream_ids.delete();
+    stream_kind = STREAM_LINKS;
+    stream_count = 0;
+    stream_left = window + 800;
+    wait_cycles(300);
+    start = cycle;
+    stop = start + window;
+    refused_at_start = intake_refused;
+    for (int n = 0; n < window / 2; n++) begin
+      bit [39:0] data = links_query(n % 2);
+      if (data == 0) empty_queries++;
+      queue_query(data);
+      wait_cycles(2);
+    end
+    $display("all-links window: quad_ready low in %0d of %0d cycles with a quad offered, %0d queries with no open warp",
+             intake_refused - refused_at_start, window, empty_queries);
+    $display("all-links window: %0d queries still waiting at the end", squash_queue.size());
+    stream_left = 0;
+    wait_links_empty();
+    drain();
+    for (int id = first; id < model.quads.size(); id++) begin
+      ksb_quad q = model.quads[id];
+      if (q.accepted >= start && q.accepted < stop) accepted++;
+      if (q.released && q.retired >= start && q.retired < stop) released++;
+    end
+    foreach (squash_accepts[i]) if (squash_accepts[i] >= start && squash_accepts[i] < stop) queries++;
+    $display("FIGURE intake_per_kcycle_all_links %0d", per_kcycle(accepted, window));
+    $display("FIGURE retire_per_kcycle_all_links %0d", per_kcycle(released, window));
+    $display("FIGURE squash_per_kcycle_all_links %0d", per_kcycle(queries, window));
+  endtask
+
+  // Eight quads woken in one cycle at two words, seven of them silent
+  task automatic test_wake_burst();
+    int a[2];
+    int b[2][4];
+    int position[2];
+    int worst = 0;
+    release_force = 1;
+    for (int variant = 0; variant < 8; variant++) begin
+      int low_x = (8 - 2 * (variant % 4)) % 8;
+      position[0] = position_of(48 + low_x, 16 + variant);
+      position[1] = position_of(48 + (low_x + 4) % 8, 16 + variant);
+      for (int w = 0; w < 2; w++) begin
+        a[w] = add_quad_at(position[w], 4'hF);
+        for (int p = 0; p < 4; p++) b[w][p] = add_quad_at(position[w], 4'(1 << p));
+      end
+      wait_returned_within(b[1][3], 1000);
+      wait_cycles(10);
+      queue_complete(a[0]);
+      queue_latez(a[1], 4'hF, 0);
+      for (int w = 0; w < 2; w++)
+        for (int p = 0; p < 4; p++) begin
+          queue_complete(b[w][p], 2 + 4 * w + p);
+          queue_latez(b[w][p], (4 * w + p == variant) ? 4'(1 << p) : 4'h0, 0, 2 + 4 * w + p);
+          model.quads[b[w][p]].measure = MEASURE_BOUND;
+        end
+      wait_quiet(20);
+      queue_latez(a[0], 4'hF, 0, 4);
+      queue_complete(a[1], 4);
+      wait_released_within(b[variant / 4][variant % 4], 500);
+      $display("wake burst variant %0d: releasing waiter latency %0d", variant, model.quads[b[variant / 4][variant % 4]].latency);
+      if (model.quads[b[variant / 4][variant % 4]].latency > worst) worst = model.quads[b[variant / 4][variant % 4]].latency;
+      wait_links_empty();
+      drain(0);
+    end
+    $display("wake burst worst %0d", worst);
+    $display("FIGURE wake_burst_latency_max %0d", worst);
+  endtask
+
+  // Blocker in group blocker_group, waiter in a group-0 field, and late-z
+  // reads of group 0 in every cycle
+  task automatic slot_read_starve(bit [1:0] blocker_group);
+    int blocker;
+    int waiter;
+    int stream[$];
+    release_force = 1;
+    blocker = add_quad(48, 16, 4'hF, {14'd1, blocker_group});
+    waiter = add_quad(48, 16, 4'hF, 16'h0008);
+    for (int k = 0; k < 64; k++) begin
+      int p = fresh_position();
+      stream.push_back(add_quad(p & 'hfff, p >> 12, 4'hF, {14'(k + 16), 2'b00}));
+    end
+    wait_returned_within(stream[63], 2000);
+    wait_cycles(10);
+    queue_latez(blocker, 4'hF, 0);
+    queue_complete(waiter);
+    queue_latez(waiter, 4'hF, 0, 1);
+    model.quads[waiter].measure = MEASURE_BOUND;
+    wait_quiet(20);
+    foreach (stream[k]) queue_latez(stream[k], 4'hF, 1, k);
+    queue_complete(blocker, 4);
+    wait_released_within(waiter, 1000);
+    $display("slot read starve: waiter slot %0d latency %0d", model.quads[waiter].slot, model.quads[waiter].latency);
+    wait_links_empty();
+    drain(0);
+  endtask
+
+
   // Main
   initial begin
     int value;
@@ -2161,6 +2406,8 @@ module ksb_tb;
       "errors": test_errors();
       "registers": test_registers();
       "resets": test_resets();
+      "all_links": test_all_links();
+      "wake_burst": test_wake_burst();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
 
