@@ -138,3 +138,19 @@ check-bad-inputs: $(CHECK_CELLS)
 .PHONY: scan-bad-input
 scan-bad-input: $(CHECK_CELLS)
 	@$(call scan_run,$(BAD_DIR)/scan,tests/cases/scan_broken_si.v,2,0=clk 1=reg_clk,)
+
+# Wake burst
+# Eight quads woken in one cycle at two words, seven of them silent, in the
+# bench run +test=wake_burst. It fails while the release bound is missed
+# there, and its figure is the worst latency of the eight variants.
+WAKE_BURST_DIR ?= $(CHECKS_DIR)/wake_burst
+
+.PHONY: check-wake-burst
+check-wake-burst:
+	mkdir -p $(WAKE_BURST_DIR)
+	@timeout $(CHECK_TIMEOUT) poppy sim --threads 4 --cache $(WAKE_BURST_DIR)/cache --timescale $(BENCH_TIMESCALE) \
+	  --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=wake_burst \
+	  +period_ns=$(CLOCK_PERIOD_NS) > $(WAKE_BURST_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^wake burst|^FIGURE wake_burst|^BENCH' $(WAKE_BURST_DIR)/sim.log; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(WAKE_BURST_DIR)/sim.log; then echo "PASS wake burst"; \
+	else echo "FAIL wake burst (exit $$status, $(WAKE_BURST_DIR)/sim.log)"; exit 1; fi
