@@ -206,10 +206,17 @@ check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
 
 
 # Sign-off: the whole flow to GDS, the sign-off command and the own checks
+# The run writes its figures to runs/signoff.csv. The own checks run even
+# when sign-off fails, and each failure is printed.
+OWN_CHECKS := check-four-state check-scan check-util check-vt check-clock-tree check-floorplan \
+  check-wake-burst handoff
+
 .PHONY: signoff
 signoff: flow
-	signoff run signoff/ksb.toml -j 8; status=$$?; \
-	$(MAKE) check-four-state check-scan check-util check-vt check-clock-tree || status=1; \
+	signoff run signoff/ksb.toml -j 8 --record; status=$$?; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # Landing checks, as CI runs them
