@@ -441,3 +441,14 @@ Later findings
        its figure (31 cycles in ``+test=parking``). A fix needs storage that
        maps a word, pixel and ticket to a slot, or a larger cell budget.
      - ``+test=parking`` (``FIGURE parked_release_latency_max``)
+   * - Silent retires behind a held release. With ``rel_ready`` low for a
+       while, eight silent retires queue behind a release in the release
+       queue. Once ``rel_ready`` rises each takes a cycle of the release
+       register, which the interface's start does not count for a quad at
+       other pixels, and a release behind them came 9 cycles after its start
+       (``+test=random`` with seed 8, not among the sign-off runs, RTL
+       e442dc1).
+     - medium
+     - Open. Silent retires could leave the queue without a cycle of the
+       release register, or the start could count them. Neither was tried.
+     - ``+test=random +seed=8`` (fails at 9 cycles)

@@ -1750,3 +1750,7 @@ Open items
   for each half of the banks would bring this case to about 9 cycles by hand
   count; the bound needs the woken quads of one word retired in one bank
   pass.
+* Silent retires that queue behind a held release each take a cycle of the
+  release register once ``rel_ready`` rises, and a release behind eight of
+  them came 9 cycles after its start (``+test=random`` with seed 8, which is
+  not among the sign-off runs).
