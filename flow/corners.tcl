@@ -51,8 +51,8 @@ proc corner_slack {corner side} {
 
 # Hold repair
 # The HB delay cells are barred with the other weak cells, but they are
-# offered here. Most hold ends are scan inputs fed straight from the next
-# flop, and a delay cell there takes the place of two or three buffers.
+# offered here, because one delay cell takes the place of two or three
+# buffers on a short path.
 #
 # The input ports' budgets count from the register whose clock arrives
 # nearest the mean. Sign-off picks that register on its own extraction, and

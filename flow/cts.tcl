@@ -1,4 +1,4 @@
-# Clock trees of clk and reg_clk
+# Clock trees of clk and reg_clk, and the scan chains along them
 source [file dirname [info script]]/corners.tcl
 
 read_db $results_dir/4_detail_place.odb
@@ -258,6 +258,276 @@ foreach {read_pin write_pin} $sram_clock_pins {
 set out [open $reports_dir/5_1_sram_clocks.txt w]
 puts $out [join $hung \n]
 close $out
+
+# Scan chains along the tree
+# The chains were stitched by location before there was a tree, and most
+# links then joined two leaves, which hold repair padded with delay cells.
+# They are stitched again here in the order of a walk of the tree, so that
+# a link stays on one leaf where it can and otherwise launches no earlier
+# than it captures.
+estimate_parasitics -placement
+set clock_arrival [dict create]
+foreach domain {clk reg_clk} {
+  foreach pin [all_registers -clock $domain -clock_pins] {
+    dict set clock_arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_min_rise]
+  }
+}
+
+# Branches of the tree below a clock net, each with the mean clock arrival
+# and the centre of its scan flops
+proc tree_branches {net domain} {
+  set branches {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      dict set ::clock_domain $inst $domain
+      if {[string match SDFH* [$master getName]]} {
+        lappend flops $inst
+      }
+      continue
+    }
+    set output NULL
+    if {[string match BUF* [$master getName]]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below [tree_branches [$output getNet] $domain]
+      if {[llength $below]} {
+        lappend branches [node_branch $below]
+      }
+    }
+  }
+  if {[llength $flops]} {
+    set sum_arrival 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      set sum_arrival [expr {$sum_arrival + [dict get $::clock_arrival $inst]}]
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $flops]
+    lappend branches [list [expr {$sum_arrival / $count}] [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count leaf $flops]
+  }
+  return $branches
+}
+
+proc node_branch {branches} {
+  set sum_arrival 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set total 0
+  foreach branch $branches {
+    lassign $branch arrival x y count
+    set sum_arrival [expr {$sum_arrival + $arrival * $count}]
+    set sum_x [expr {$sum_x + $x * $count}]
+    set sum_y [expr {$sum_y + $y * $count}]
+    incr total $count
+  }
+  return [list [expr {$sum_arrival / $total}] [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}] $total node $branches]
+}
+
+# Walk of the tree
+# Branches are taken latest first. Among the branches that arrive within
+# arrival_tolerance of the latest one left, the nearest goes first. Sibling
+# branches share most of their path, so a small inversion costs little
+# hold, while a strict order by arrival doubled the link wire.
+set arrival_tolerance 15
+
+proc walk {branches} {
+  global here walk_order arrival_tolerance
+  while {[llength $branches]} {
+    set latest [lindex [lsort -real -decreasing -index 0 $branches] 0 0]
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < [llength $branches]} {incr i} {
+      lassign [lindex $branches $i] arrival x y
+      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$arrival >= $latest - $arrival_tolerance && ($best < 0 || $distance < $best_distance)} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $branches $best] arrival x y count kind content
+    set branches [lreplace $branches $best $best]
+    if {$kind eq "node"} {
+      walk $content
+      continue
+    }
+    # Flops of a leaf, nearest first
+    set left {}
+    foreach inst $content {
+      lappend left [list $inst {*}[$inst getLocation]]
+    }
+    while {[llength $left]} {
+      set nearest 0
+      set nearest_distance -1
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [lindex $left $i] inst x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+          set nearest $i
+          set nearest_distance $distance
+        }
+      }
+      lassign [lindex $left $nearest] inst x y
+      set left [lreplace $left $nearest $nearest]
+      lappend walk_order $inst
+      set here [list $x $y]
+    }
+  }
+}
+
+set clock_domain [dict create]
+set tree_flops [dict create]
+foreach domain {clk reg_clk} {
+  set walk_order {}
+  lassign [[lindex [[[$block findBTerm $domain] getNet] getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+  set here [list $pin_x $pin_y]
+  walk [tree_branches [[$block findBTerm $domain] getNet] $domain]
+  dict set tree_flops $domain $walk_order
+}
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flop_count
+  }
+}
+set tree_flop_count [expr {[llength [dict get $tree_flops clk]] + [llength [dict get $tree_flops reg_clk]]}]
+if {$tree_flop_count != $scan_flop_count} {
+  error "scan re-stitch: $tree_flop_count flops found below the clock ports, $scan_flop_count scan flops placed"
+}
+
+# A synchronizer's first stage takes its D, through buffers and inverters
+# only, from a register of the other clock. No chain may end on one.
+proc first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set source NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set source [$term getInst]
+      }
+    }
+    if {$source eq "NULL"} {
+      return 0
+    }
+    if {[dict exists $::clock_domain $source]} {
+      return [expr {[dict get $::clock_domain $source] ne $domain}]
+    }
+    set inputs {}
+    foreach term [$source getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# Chains cut from the walk
+set chains {}
+foreach {domain count} [list clk $scan_chains_clk reg_clk $scan_chains_reg_clk] {
+  set order [dict get $tree_flops $domain]
+  set total [llength $order]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set insts [lrange $order [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set last [expr {[llength $insts] - 1}]
+    for {set index $last} {$index >= 0 && [first_stage [lindex $insts $index] $domain]} {incr index -1} {}
+    if {$index < 0} {
+      error "every flop of a $domain chain is a synchronizer's first stage"
+    }
+    if {$index != $last} {
+      puts "Chain end moved off the synchronizer stage [[lindex $insts end] getName]"
+      set tail [lindex $insts $index]
+      set insts [lreplace $insts $index $index]
+      lappend insts $tail
+    }
+    lappend chains [list $domain $insts]
+  }
+}
+
+# Stitching
+# Each flop's SI moves to the QN net of its new predecessor. The port
+# buffers stay and move beside the new ends of their chain.
+set old_links {}
+set order_file [open $results_dir/scan_chains.txt w]
+puts $order_file "# chain position instance"
+set link_report [open $reports_dir/5_1_scan_links.txt w]
+puts $link_report "chain domain flops one_leaf between_leaves later_capture"
+set index 0
+foreach entry $chains {
+  lassign $entry domain insts
+  set in_buffer [$block findInst scan_in_buffer_$index]
+  set out_buffer [$block findInst scan_out_buffer_$index]
+  set previous [[$in_buffer findITerm Y] getNet]
+  set previous_inst NULL
+  set one_leaf 0
+  set between 0
+  set later 0
+  set position 0
+  foreach inst $insts {
+    set scan_input [$inst findITerm SI]
+    lappend old_links [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    if {$previous_inst ne "NULL"} {
+      set launch_leaf [driver_of [[$previous_inst findITerm CLK] getNet]]
+      set capture_leaf [driver_of [[$inst findITerm CLK] getNet]]
+      if {[$launch_leaf getInst] eq [$capture_leaf getInst]} {
+        incr one_leaf
+      } else {
+        incr between
+        if {[dict get $clock_arrival $inst] > [dict get $clock_arrival $previous_inst]} {
+          incr later
+        }
+      }
+    }
+    set previous [[$inst findITerm QN] getNet]
+    set previous_inst $inst
+    puts $order_file "$index [incr position] [$inst getName]"
+  }
+  set buffer_input [$out_buffer findITerm A]
+  lappend old_links [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $previous
+  $in_buffer setLocation {*}[[lindex $insts 0] getLocation]
+  $out_buffer setLocation {*}[[lindex $insts end] getLocation]
+  puts $link_report [format "%5d %-7s %5d %8d %14d %13d" $index $domain [llength $insts] $one_leaf $between $later]
+  puts [format "Chain %d (%s): %d flops, %d links on one leaf, %d between leaves" $index $domain [llength $insts] $one_leaf $between]
+  incr index
+}
+close $order_file
+close $link_report
+
+# Cells that fed only an old link are removed.
+foreach net [lsort -unique $old_links] {
+  while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+      break
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    puts "Removed [$inst getName], which fed an old scan link only"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 detailed_placement
 check_placement
 
