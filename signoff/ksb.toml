@@ -35,7 +35,7 @@ reason = "reserved bits of the late-z and quad links, which the interface says t
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again along the clock tree after it is built"
 
 # Clock-domain crossings
 [[crossing]]
@@ -55,11 +55,12 @@ from = ["regs.access_write", "regs.access_addr", "regs.access_wdata", "regs.core
 reason = "held steady while the request or the acknowledge is high; the core loads them only after the synchronized request, the register side only after the synchronized acknowledge"
 
 # Feed points under the bump pads: seven bumps per rail at 50 um, three
-# points on the M9 straps under each 16 um pad (written by the grid-only
-# IR stage of the layout flow for the 349.92 x 87.48 um die)
+# points along each M9 strap under a 16 um pad, two or three straps a pad
+# (written by the grid-only IR stage of the layout flow, bump_sources.toml,
+# for the frozen 351.000 x 87.750 um die)
 [power]
 workload = "test=peak_workload"
-sources.VDD = [["M9", 31.480, 11.740], ["M9", 31.480, 18.740], ["M9", 31.480, 25.740], ["M9", 25.080, 11.740], ["M9", 25.080, 18.740], ["M9", 25.080, 25.740], ["M9", 18.680, 11.740], ["M9", 18.680, 18.740], ["M9", 18.680, 25.740], ["M9", 127.480, 11.740], ["M9", 127.480, 18.740], ["M9", 127.480, 25.740], ["M9", 121.080, 11.740], ["M9", 121.080, 18.740], ["M9", 121.080, 25.740], ["M9", 229.880, 11.740], ["M9", 229.880, 18.740], ["M9", 229.880, 25.740], ["M9", 223.480, 11.740], ["M9", 223.480, 18.740], ["M9", 223.480, 25.740], ["M9", 325.880, 11.740], ["M9", 325.880, 18.740], ["M9", 325.880, 25.740], ["M9", 319.480, 11.740], ["M9", 319.480, 18.740], ["M9", 319.480, 25.740], ["M9", 76.280, 61.740], ["M9", 76.280, 68.740], ["M9", 76.280, 75.740], ["M9", 69.880, 61.740], ["M9", 69.880, 68.740], ["M9", 69.880, 75.740], ["M9", 178.680, 61.740], ["M9", 178.680, 68.740], ["M9", 178.680, 75.740], ["M9", 172.280, 61.740], ["M9", 172.280, 68.740], ["M9", 172.280, 75.740], ["M9", 281.080, 61.740], ["M9", 281.080, 68.740], ["M9", 281.080, 75.740], ["M9", 274.680, 61.740], ["M9", 274.680, 68.740], ["M9", 274.680, 75.740], ["M9", 268.280, 61.740], ["M9", 268.280, 68.740], ["M9", 268.280, 75.740]]
-sources.VSS = [["M9", 79.480, 11.740], ["M9", 79.480, 18.740], ["M9", 79.480, 25.740], ["M9", 73.080, 11.740], ["M9", 73.080, 18.740], ["M9", 73.080, 25.740], ["M9", 181.880, 11.740], ["M9", 181.880, 18.740], ["M9", 181.880, 25.740], ["M9", 175.480, 11.740], ["M9", 175.480, 18.740], ["M9", 175.480, 25.740], ["M9", 169.080, 11.740], ["M9", 169.080, 18.740], ["M9", 169.080, 25.740], ["M9", 277.880, 11.740], ["M9", 277.880, 18.740], ["M9", 277.880, 25.740], ["M9", 271.480, 11.740], ["M9", 271.480, 18.740], ["M9", 271.480, 25.740], ["M9", 28.280, 61.740], ["M9", 28.280, 68.740], ["M9", 28.280, 75.740], ["M9", 21.880, 61.740], ["M9", 21.880, 68.740], ["M9", 21.880, 75.740], ["M9", 130.680, 61.740], ["M9", 130.680, 68.740], ["M9", 130.680, 75.740], ["M9", 124.280, 61.740], ["M9", 124.280, 68.740], ["M9", 124.280, 75.740], ["M9", 117.880, 61.740], ["M9", 117.880, 68.740], ["M9", 117.880, 75.740], ["M9", 226.680, 61.740], ["M9", 226.680, 68.740], ["M9", 226.680, 75.740], ["M9", 220.280, 61.740], ["M9", 220.280, 68.740], ["M9", 220.280, 75.740], ["M9", 329.080, 61.740], ["M9", 329.080, 68.740], ["M9", 329.080, 75.740], ["M9", 322.680, 61.740], ["M9", 322.680, 68.740], ["M9", 322.680, 75.740]]
+sources.VDD = [["M9", 31.480, 11.875], ["M9", 31.480, 18.875], ["M9", 31.480, 25.875], ["M9", 25.080, 11.875], ["M9", 25.080, 18.875], ["M9", 25.080, 25.875], ["M9", 18.680, 11.875], ["M9", 18.680, 18.875], ["M9", 18.680, 25.875], ["M9", 127.480, 11.875], ["M9", 127.480, 18.875], ["M9", 127.480, 25.875], ["M9", 121.080, 11.875], ["M9", 121.080, 18.875], ["M9", 121.080, 25.875], ["M9", 229.880, 11.875], ["M9", 229.880, 18.875], ["M9", 229.880, 25.875], ["M9", 223.480, 11.875], ["M9", 223.480, 18.875], ["M9", 223.480, 25.875], ["M9", 332.280, 11.875], ["M9", 332.280, 18.875], ["M9", 332.280, 25.875], ["M9", 325.880, 11.875], ["M9", 325.880, 18.875], ["M9", 325.880, 25.875], ["M9", 319.480, 11.875], ["M9", 319.480, 18.875], ["M9", 319.480, 25.875], ["M9", 82.680, 61.875], ["M9", 82.680, 68.875], ["M9", 82.680, 75.875], ["M9", 76.280, 61.875], ["M9", 76.280, 68.875], ["M9", 76.280, 75.875], ["M9", 69.880, 61.875], ["M9", 69.880, 68.875], ["M9", 69.880, 75.875], ["M9", 178.680, 61.875], ["M9", 178.680, 68.875], ["M9", 178.680, 75.875], ["M9", 172.280, 61.875], ["M9", 172.280, 68.875], ["M9", 172.280, 75.875], ["M9", 281.080, 61.875], ["M9", 281.080, 68.875], ["M9", 281.080, 75.875], ["M9", 274.680, 61.875], ["M9", 274.680, 68.875], ["M9", 274.680, 75.875]]
+sources.VSS = [["M9", 79.480, 11.875], ["M9", 79.480, 18.875], ["M9", 79.480, 25.875], ["M9", 73.080, 11.875], ["M9", 73.080, 18.875], ["M9", 73.080, 25.875], ["M9", 181.880, 11.875], ["M9", 181.880, 18.875], ["M9", 181.880, 25.875], ["M9", 175.480, 11.875], ["M9", 175.480, 18.875], ["M9", 175.480, 25.875], ["M9", 169.080, 11.875], ["M9", 169.080, 18.875], ["M9", 169.080, 25.875], ["M9", 277.880, 11.875], ["M9", 277.880, 18.875], ["M9", 277.880, 25.875], ["M9", 271.480, 11.875], ["M9", 271.480, 18.875], ["M9", 271.480, 25.875], ["M9", 28.280, 61.875], ["M9", 28.280, 68.875], ["M9", 28.280, 75.875], ["M9", 21.880, 61.875], ["M9", 21.880, 68.875], ["M9", 21.880, 75.875], ["M9", 130.680, 61.875], ["M9", 130.680, 68.875], ["M9", 130.680, 75.875], ["M9", 124.280, 61.875], ["M9", 124.280, 68.875], ["M9", 124.280, 75.875], ["M9", 226.680, 61.875], ["M9", 226.680, 68.875], ["M9", 226.680, 75.875], ["M9", 220.280, 61.875], ["M9", 220.280, 68.875], ["M9", 220.280, 75.875], ["M9", 329.080, 61.875], ["M9", 329.080, 68.875], ["M9", 329.080, 75.875], ["M9", 322.680, 61.875], ["M9", 322.680, 68.875], ["M9", 322.680, 75.875]]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
