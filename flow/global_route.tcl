@@ -38,12 +38,16 @@ foreach inst [$block getInsts] {
 # edges at the south corners of the slot-table SRAMs, one on M2 and one on
 # M3, stayed one track over after the full route, with M2 at 26% and M3 at
 # 35% of their capacity over the die. M2 and M3 then keep 0.05 and 0.10.
+# With the chains stitched along the clock tree, one vertical edge at the
+# south corner of bank 3's SRAM, on the channel side, stayed one track over,
+# and with M5 and M7 at 0.10 one edge at a slot-table corner did, so the
+# vertical layers keep 0.05 on M3 and 0.10 on M5 and M7.
 set_global_routing_layer_adjustment M2 0.05
-set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.20
+set_global_routing_layer_adjustment M7 0.10
 
 file delete $reports_dir/6_1_congestion.rpt $reports_dir/6_1_congestion_repair.rpt
 

@@ -145,3 +145,30 @@ cell area in um2.
      - 0
      - 0
      - 15,608 cells, 3,371 SRAM
+   * - *Release faults at the slot-table read ports* (decision from the flag lookups)
+     - ca459b2 with the first fix, flow 61fa5d1
+     - global route (stopped on overflow)
+     - -45.2
+     - -451.8
+     - +10.3 SS, -2.8 FF
+     - 2 edges
+     -
+     - 19,050
+   * - *Release faults at the slot-table read ports* (holds from registers, trial run)
+     - e442dc1, flow 61fa5d1
+     - routed, GDS
+     - +14.3
+     - 0
+     - +27.5 SS, +12.1 FF
+     - 0
+     - 0
+     - 18,843
+   * - *Scan links stitched along the clock tree*
+     - ca459b2, flow with the re-stitch
+     - routed, GDS, sign-off slack and electrical
+     - +7.9 (sign-off +16.4)
+     - 0
+     - +29.9 SS, +11.1 FF (sign-off)
+     - 0
+     - 0
+     - 18,441
