@@ -73,8 +73,7 @@
       "+test=random +seed=2",
       "+test=errors",
       "+test=registers",
-      "+test=resets",
-      "+test=all_links"
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -438,8 +438,8 @@ specification), and answers one squash query every two cycles. Updates to
 one scoreboard word from intake, late-z and retire can follow each other in
 consecutive cycles.
 
-These rates hold together. The bench run ``+test=all_links`` loads every
-link at once for a window of 4000 cycles. A quad is offered in every cycle,
+These rates hold together. The bench run ``+test=peak_workload``, after its
+power window, loads every link at once for a window of 4000 cycles. A quad is offered in every cycle,
 walking the tiles in raster order so that its retires reach every bank. Each
 quad gets an opaque late-z result that passes at every pixel and a
 completion, one of them 2 cycles after its slot is returned and the other 30
@@ -448,7 +448,7 @@ cycles after, with the order changing from one warp to the next.
 naming the four quads of a recent warp that have not completed. With the RTL
 of commit e442dc1 the block sustains:
 
-.. list-table:: Every link busy (``+test=all_links``)
+.. list-table:: Every link busy (``+test=peak_workload``, second window)
    :header-rows: 1
 
    * - figure

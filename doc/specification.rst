@@ -1397,9 +1397,13 @@ messages and one for a bank's pipeline (see Protocol models).
    * - ``+test=peak_workload``
      - all-opaque quads at full intake over every bank, late-z results and
        completions one to three cycles later, no squash queries, which also
-       gives the activity for power
+       gives the activity for power; after that window, every link busy at
+       once (full intake, all-opaque late-z results and completions, retires
+       on every bank and a squash query every second cycle)
      - ``intake_per_kcycle`` (at least 1000), ``retire_per_kcycle`` (at
-       least 1000)
+       least 1000), ``intake_per_kcycle_all_links``,
+       ``retire_per_kcycle_all_links``, ``squash_per_kcycle_all_links``
+       (recorded)
    * - ``+test=squash_rate``
      - a query offered every cycle over warps of 2x2, 1x4 and 4x1 quads with
        occluders, no intake while it is measured
@@ -1450,11 +1454,6 @@ messages and one for a bank's pipeline (see Protocol models).
        register transfer, both together and overlapping, and an access in
        the first cycle after each reset ends
      -
-   * - ``+test=all_links``
-     - full intake, all-opaque late-z results and completions, retires on
-       every bank and a squash query every second cycle, all at once
-     - ``intake_per_kcycle_all_links``, ``retire_per_kcycle_all_links``,
-       ``squash_per_kcycle_all_links`` (recorded)
 
 The bench also holds ``+test=wake_burst``, which is not among the runs that
 sign-off reads. It wakes eight quads in one cycle with seven of them silent
@@ -1501,15 +1500,15 @@ runs in the simulator on the RTL with the bounded slot-table read waits
      - at most 8 (missed, see Open items)
    * - ``intake_per_kcycle_all_links``
      - 1000
-     - +test=all_links
+     - +test=peak_workload
      - recorded
    * - ``retire_per_kcycle_all_links``
      - 1000
-     - +test=all_links
+     - +test=peak_workload
      - recorded
    * - ``squash_per_kcycle_all_links``
      - 500 (offered 500)
-     - +test=all_links
+     - +test=peak_workload
      - recorded
 
 Beyond the testbench, the sign-off command checks the testbench on the RTL
@@ -1602,9 +1601,10 @@ edge ``ksb_squash`` clears ``port_valid``, which drives
 ``test_valid`` is therefore low whenever ``core_ready_q`` is low, and the
 term never decides ``test_take[1]``. The same holds for ``test_take[0]``.
 From an all-zero start with no reset, no query is ever taken, because
-``port_open`` stays low until the first sweep ends. A probe in a copy of the RTL that reported any cycle with ``test_valid[1]``
-high and ``core_ready_q`` low stayed silent in the runs random (seeds 1 and
-2), resets and all_links.
+``port_open`` stays low until the first sweep ends. A probe in a copy of
+the RTL that reported any cycle with ``test_valid[1]`` high and
+``core_ready_q`` low stayed silent in the runs random (seeds 1 and 2),
+resets and the every-link window of peak_workload.
 
 Protocol models
 ~~~~~~~~~~~~~~~

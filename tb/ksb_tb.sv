@@ -2395,7 +2395,11 @@ module ksb_tb;
     $display("run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
     power_up();
     case (test_name)
-      "peak_workload": test_peak_workload();
+      "peak_workload": begin
+        // Every link busy, after the power window
+        test_peak_workload();
+        test_all_links();
+      end
       "squash_rate": test_squash_rate();
       "same_word": test_same_word();
       "release_latency": test_release_latency();
