@@ -298,11 +298,11 @@ endef
 handoff: $(HANDOFF_VIEWS) doc/pin_order.rst
 	$(call handoff_readback,$(HANDOFF_DIR),$(HANDOFF_DIR)/readback)
 
-# The read-back must fail on a LEF without a pin and on a late setup arc
+# The read-back must fail on a LEF without a pin and on a port's late arcs
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 check-handoff-bad: $(HANDOFF_DIR)/ksb.v $(HANDOFF_DIR)/ksb.lef $(HANDOFF_DIR)/ksb_slow.lib
-	$(PYTHON) tests/cases/damage_handoff_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)
+	$(PYTHON) tests/cases/damage_handoff_views.py $(HANDOFF_DIR) $(HANDOFF_BAD) $(SIGNOFF_RUN)/timing/func/SS/setup.rpt
 	@caught=0; \
 	for damage in lef lib; do \
 	  HANDOFF_DIR=$(HANDOFF_BAD)/$$damage CHECK_DIR=$(HANDOFF_BAD)/$$damage VIEW_CORNER=slow \
@@ -311,7 +311,7 @@ check-handoff-bad: $(HANDOFF_DIR)/ksb.v $(HANDOFF_DIR)/ksb.lef $(HANDOFF_DIR)/ks
 	  grep -E '^(PASS|FAIL) ' $(HANDOFF_BAD)/$$damage/macro_slow.log; \
 	  case $$damage in \
 	    lef) grep -q '^FAIL LEF ports .*missing {rel_valid}' $(HANDOFF_BAD)/lef/macro_slow.log && caught=$$((caught + 1)) ;; \
-	    lib) grep -q '^FAIL macro SS quad_valid ' $(HANDOFF_BAD)/lib/macro_slow.log && caught=$$((caught + 1)) ;; \
+	    lib) grep -q '^FAIL macro SS ' $(HANDOFF_BAD)/lib/macro_slow.log && caught=$$((caught + 1)) ;; \
 	  esac; \
 	done; \
 	if [ $$caught -eq 2 ]; then echo "FAILED AS EXPECTED: hand-off read-back"; \

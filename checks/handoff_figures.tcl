@@ -4,8 +4,28 @@
 # Each figure is a time at the block's pin after the clock edge at its clock
 # pin: for an input the latest arrival that still meets setup, for an output
 # the arrival. Neither depends on the reference register that the port
-# budgets are counted from, which the timers choose differently.
-set port_paths {quad_valid input clk reg_rdata[25] output reg_clk}
+# budgets are counted from, which the timers choose differently. Sign-off's
+# setup report lists only the worst paths of each group, so the ports are
+# the first input and the first output port that it names.
+proc signoff_port_paths {} {
+  set report $::env(SIGNOFF_TIMING)/setup.rpt
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set paths {}
+  foreach key {Startpoint Endpoint} direction {input output} {
+    if {[regexp "$key: (\\S+) \\($direction port clocked by (\\S+)\\)" $text -> port clock]} {
+      lappend paths $port $direction $clock
+    }
+  }
+  if {![llength $paths]} {
+    error "no port path in $report"
+  }
+  foreach {port direction clock} $paths {
+    dict set ::port_direction $port $direction
+  }
+  return $paths
+}
 
 # Tolerance
 # Our SPEF leaves out the via resistance that sign-off's extraction adds (5 ps
@@ -73,6 +93,3 @@ proc compare_port_time {view port time} {
 }
 
 set port_direction {}
-foreach {port direction clock} $port_paths {
-  dict set port_direction $port $direction
-}

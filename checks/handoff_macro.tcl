@@ -91,6 +91,7 @@ set top_ports {}
 set declarations {}
 set cells {}
 set compared {}
+set port_paths [signoff_port_paths]
 foreach {port direction clock} $port_paths {
   set net [string trimright [regsub -all {[^A-Za-z0-9]+} $port _] _]
   dict set compared $port $net

@@ -46,6 +46,7 @@ if {$mode ne "func"} {
   exit $faults
 }
 
+set port_paths [signoff_port_paths]
 foreach {port direction clock} $port_paths {
   if {$direction eq "input"} {
     set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]

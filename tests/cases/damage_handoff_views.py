@@ -1,4 +1,4 @@
-"""Damaged copies of the hand-off views: a LEF without the rel_valid pin, a Liberty view with a late setup arc on quad_valid."""
+"""Damaged copies of the hand-off views: a LEF without the rel_valid pin, a Liberty view with one port's arcs 50 ps late."""
 import re
 import shutil
 import sys
@@ -6,7 +6,7 @@ from pathlib import Path
 
 SETUP_SHIFT_PS = 50.0
 
-source, target = Path(sys.argv[1]), Path(sys.argv[2])
+source, target, setup_report = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
 views = ["ksb.v", "ksb.lef", "ksb_slow.lib"]
 
 
@@ -28,16 +28,28 @@ if count != 1:
 print(f"damage: {lef_dir}/ksb.lef has no pin rel_valid")
 
 # Liberty with a corrupted arc
-# Every value of the setup arc of quad_valid is raised, as if the model had
-# lost part of the block's clock latency.
+# The port is the one that the read-back compares, the first output or else
+# the first input in sign-off's setup report. Every value of its clock-to-out
+# arcs, or of its setup arc, is raised, as if the model had lost part of the
+# block's clock latency.
+report = setup_report.read_text()
+output = re.search(r"Endpoint: (\S+) \(output port clocked by", report)
+found = output or re.search(r"Startpoint: (\S+) \(input port clocked by", report)
+if not found:
+    sys.exit(f"damage: no port path in {setup_report}")
+port = found.group(1)
+arc_type = "rising_edge" if output else "setup_rising"
 lib_dir = target / "lib"
 lib_dir.mkdir(parents=True, exist_ok=True)
 for name in views:
     shutil.copy(source / name, lib_dir / name)
 lib = (source / "ksb_slow.lib").read_text()
-pin = lib.index('pin("quad_valid")')
-arc = lib.index("timing_type : setup_rising;", pin)
-end = lib.index("\n      }\n", arc)
-raised = re.sub(r"values\((.*?)\)", raise_values, lib[arc:end], flags=re.S)
-(lib_dir / "ksb_slow.lib").write_text(lib[:arc] + raised + lib[end:])
-print(f"damage: {lib_dir}/ksb_slow.lib has the setup arc of quad_valid {SETUP_SHIFT_PS:g} ps late")
+pin = lib.index(f'pin("{port}")')
+pin_end = lib.index("\n    pin(", pin + 1) if "\n    pin(" in lib[pin + 1:] else len(lib)
+body = lib[pin:pin_end]
+raised, count = re.subn(r"(timing_type : " + arc_type + r";.*?)(?=\n      timing\(\)|\Z)",
+                        lambda arc: re.sub(r"values\((.*?)\)", raise_values, arc.group(1), flags=re.S), body, flags=re.S)
+if count == 0:
+    sys.exit(f"damage: no {arc_type} arc on {port}")
+(lib_dir / "ksb_slow.lib").write_text(lib[:pin] + raised + lib[pin_end:])
+print(f"damage: {lib_dir}/ksb_slow.lib has the {arc_type} arcs of {port} {SETUP_SHIFT_PS:g} ps late")
