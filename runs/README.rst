@@ -172,3 +172,12 @@ cell area in um2.
      - 0
      - 0
      - 18,441
+   * - *Whole sign-off from a clean checkout*
+     - e442dc1, flow and bench 09fb9cc
+     - make signoff from empty, SIGNOFF OPEN (parked goal)
+     - +13.3 (sign-off +32.5)
+     - 0
+     - +36.1 SS, +12.6 FF (sign-off)
+     - 0
+     - 0
+     - 14,774 cells, 3,371 SRAM
