@@ -751,7 +751,7 @@ the scripts change, so a second call only repeats the read-back (about
 
 The models were written from constraints without a driving cell, since
 one on the clock port would be counted into every arc. The SDC files source
-the sign-off helper for ``at_mean_arrival``, and they expect
+the sign-off command's procedure ``at_mean_arrival``, and they expect
 ``::clock_tree_built`` to be 1, as it is behind the clock tree.
 
 Read-back

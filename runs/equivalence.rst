@@ -48,7 +48,7 @@ that no name pairs.
 Fix
 ---
 
-The job takes the reference's x as don't-care (``golden_x: dont_care``),
+The proof job takes the reference's x as don't-care (*Tools*, section Equivalence),
 which accepts any netlist value there, and compares registers by the
 relation that the checker finds. The proof then says nothing about a
 netlist that differs only where such a read is taken, and no proof here
