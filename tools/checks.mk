@@ -154,3 +154,37 @@ check-wake-burst:
 	grep -E '^wake burst|^FIGURE wake_burst|^BENCH' $(WAKE_BURST_DIR)/sim.log; \
 	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(WAKE_BURST_DIR)/sim.log; then echo "PASS wake burst"; \
 	else echo "FAIL wake burst (exit $$status, $(WAKE_BURST_DIR)/sim.log)"; exit 1; fi
+
+# Random seeds
+# The bench's random run over more seeds than sign-off reads. Every seed
+# must pass. Each seed compiles into a cache of its own, about 125 MB, which
+# is removed once the seed has run. The figure is the number of failing seeds and the longest
+# release latency that a failing seed reported first.
+RANDOM_SEEDS ?= $(shell seq 3 50)
+RANDOM_DIR ?= $(CHECKS_DIR)/random_seeds
+RANDOM_JOBS ?= 4
+
+.PHONY: check-random-seeds
+check-random-seeds:
+	rm -rf $(RANDOM_DIR)
+	mkdir -p $(RANDOM_DIR)
+	@printf '%s\n' $(RANDOM_SEEDS) | xargs -P $(RANDOM_JOBS) -I{} sh -c \
+	  'timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --cache $(RANDOM_DIR)/cache{} --timescale $(BENCH_TIMESCALE) \
+	  --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=random +seed={} \
+	  +period_ns=$(CLOCK_PERIOD_NS) > $(RANDOM_DIR)/seed{}.log 2>&1; echo $$? > $(RANDOM_DIR)/seed{}.status; \
+	  rm -rf $(RANDOM_DIR)/cache{}'
+	@failed=0; worst=0; total=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  total=$$((total + 1)); log=$(RANDOM_DIR)/seed$$seed.log; \
+	  status=$$(cat $(RANDOM_DIR)/seed$$seed.status 2>/dev/null || echo missing); \
+	  last=$$(grep '^BENCH' $$log 2>/dev/null | tail -1); \
+	  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ]; then continue; fi; \
+	  failed=$$((failed + 1)); \
+	  first=$$(grep -m1 '^ERROR' $$log 2>/dev/null); \
+	  echo "seed $$seed: exit $$status, $${first:-no error line}"; \
+	  took=$$(echo "$$first" | sed -n 's/.* took \([0-9]*\) cycles .*/\1/p'); \
+	  if [ -n "$$took" ] && [ "$$took" -gt "$$worst" ]; then worst=$$took; fi; \
+	done; \
+	echo "FIGURE random_seeds_failed $$failed of $$total"; \
+	echo "FIGURE random_seeds_worst_latency $$worst"; \
+	if [ $$failed -eq 0 ]; then echo "PASS random seeds"; else echo "FAIL random seeds ($(RANDOM_DIR))"; exit 1; fi
