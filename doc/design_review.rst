@@ -449,6 +449,23 @@ Later findings
        (``+test=random`` with seed 8, not among the sign-off runs, RTL
        e442dc1).
      - medium
-     - Open. Silent retires could leave the queue without a cycle of the
-       release register, or the start could count them. Neither was tried.
-     - ``+test=random +seed=8`` (fails at 9 cycles)
+     - Fixed in the RTL. Silent retires wait in a queue of their own, each
+       marked with the count of releases taken before it, and free their
+       slots once those are accepted. A release behind them loads the
+       release register in the next cycle.
+     - ``+test=release_latency`` (eight silent retires behind a held release,
+       then a release: 9 cycles before the fix, 1 after). In the random run
+       over seeds 3 to 50 the failing seeds fell from 9 to 5.
+   * - Event ops meet at one bank or one half. A retire op waits behind
+       older event ops at its bank, and each half of the banks takes one
+       retire-kind op a cycle, picked from a rotating start. With two or
+       more older ops queued the release path's two spare cycles are gone,
+       and the random run misses the bound by one or two cycles in 5 of 48
+       seeds (worst 10 cycles).
+     - high
+     - Open. The event stage would have to take a second event only when
+       its op can reach the bank within the spare cycles. A pick of the op
+       that waited longest in each half was tried and changed the count of
+       failing seeds from 8 to 7 of 96, so it was left out.
+     - ``make check-random-seeds`` (5 of 48 seeds fail, listed in
+       ``signoff/pending``)

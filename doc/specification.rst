@@ -684,13 +684,18 @@ A retired quad keeps its slot and its place in the tile's pending count
 until its release has been accepted on ``rel_data``, because intake may hand
 a freed slot to a new quad at once. A silent retire with no release queued or
 offered ahead of it frees its slot at once. Behind a release that is not yet
-taken, it queues with the releases and frees its slot when it passes the
-release register, where it is taken without showing on ``rel_valid``.
-Freeing it earlier would let intake reuse the slot before an older quad at a
-shared pixel has released. Up to two slots are freed a cycle. Silent retires
-take those lanes first, and frees from accepted releases use what is left
-over and wait in a two-entry queue otherwise. The release register only
-loads while that queue is sure to have room.
+accepted, it waits in a silent queue of its own and keeps its context. Each
+entry carries the count of releases taken before it, and it frees its slot
+once that many releases have been accepted. Freeing it earlier would let
+intake reuse the slot before an older quad at a shared pixel has released.
+Silent retires never enter the release queue, so a release behind them
+loads the release register in the cycle after the release ahead of it is
+accepted. (When they shared one queue, each took a cycle of the release
+register once ``rel_ready`` rose, and a release behind eight of them came 9
+cycles after its start.) Up to two slots are freed a cycle. An accepted
+release takes the first lane, then queued silent retires, then silent
+retires that free at once. A silent retire that finds no lane left goes into
+the silent queue.
 
 A context whose release has not been taken stays busy. When ``rel_ready`` is
 low for long, the contexts fill, new retire ops wait for one, the event
@@ -1750,7 +1755,11 @@ Open items
   for each half of the banks would bring this case to about 9 cycles by hand
   count; the bound needs the woken quads of one word retired in one bank
   pass.
-* Silent retires that queue behind a held release each take a cycle of the
-  release register once ``rel_ready`` rises, and a release behind eight of
-  them came 9 cycles after its start (``+test=random`` with seed 8, which is
-  not among the sign-off runs).
+* Event ops that meet at one bank, or at one half of the banks, wait for
+  each other, and the release path has only two spare cycles. The bench's
+  random run misses the bound in 5 of 48 seeds beyond the two that sign-off
+  reads, by one or two cycles (``make check-random-seeds``, worst 10 cycles).
+  In each failing case two or more older retire-kind ops were queued at the
+  quad's bank or half when its op arrived. The bound would need the event
+  stage to take a second event only when its op can reach the bank within
+  the spare cycles.

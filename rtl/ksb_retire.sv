@@ -657,12 +657,10 @@ module ksb_retire
   // Release
 
   logic release_valid_q;
-  logic release_silent_q;
   logic release_accept;
   logic release_free;
   logic release_clear;
   logic [1:0] result_silent;
-  logic [1:0] silent_hold;
   logic [3:0] fifo [CONTEXTS];
   logic [4:0] fifo_read;
   logic [4:0] fifo_write;
@@ -672,30 +670,22 @@ module ksb_retire
   logic [1:0] push;
   logic [3:0] head_context;
   tile_t release_tile;
-  logic [1:0] free_count;
-  logic [1:0] free_count_next;
+  logic [5:0] release_in;
+  logic [5:0] release_out;
 
-  assign release_accept = release_valid_q & (rel_ready | release_silent_q);
-  // The release register only loads while the slot-free queue is sure to
-  // have room for the slot of that release. The test uses the registered
-  // count, which keeps it off the path from the bank results.
-  assign release_free = (~release_valid_q | release_accept)
-                        & ((free_count == 2'd0) | ((free_count == 2'd1) & ~release_accept));
+  assign release_accept = release_valid_q & rel_ready;
+  assign release_free = ~release_valid_q | release_accept;
   assign fifo_empty = fifo_read == fifo_write;
   assign fifo_pop = release_free & ~fifo_empty;
   assign head_context = fifo[fifo_read[3:0]];
   assign release_clear = fifo_empty & (~release_valid_q | release_accept);
 
   // Releases leave in result order. Results of one cycle come from
-  // different banks, so they share no pixel. A silent retire behind a
-  // release that is not yet taken queues with the releases and frees its
-  // slot only from the release register, where it is taken without showing
-  // on rel_valid. Freeing it earlier would let intake reuse the slot before an
-  // older quad at a shared pixel has released.
+  // different banks, so they share no pixel. Silent retires never enter this
+  // queue, so a release is never held up by them at the release register.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       result_silent[r] = result_ok[r] & ~result_release[r];
-      silent_hold[r] = result_silent[r] & ~release_clear;
     end
   end
 
@@ -708,7 +698,7 @@ module ksb_retire
         direct[1] = 1'b1;
       end
     end
-    push = (result_release & ~direct) | silent_hold;
+    push = result_release & ~direct;
   end
 
   always_ff @(posedge clk) begin
@@ -732,6 +722,17 @@ module ksb_retire
     end
   end
 
+  // Releases taken and accepted, for the silent queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_in <= '0;
+      release_out <= '0;
+    end else begin
+      release_in <= release_in + 6'(result_release[0]) + 6'(result_release[1]);
+      release_out <= release_out + 6'(release_accept);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid_q <= 1'b0;
@@ -739,14 +740,6 @@ module ksb_retire
       release_valid_q <= 1'b1;
     end else if (release_accept) begin
       release_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      release_silent_q <= 1'b0;
-    end else if (fifo_pop | (|direct)) begin
-      release_silent_q <= fifo_pop & (context_write[head_context] == 4'd0);
     end
   end
 
@@ -763,7 +756,81 @@ module ksb_retire
     end
   end
 
-  assign rel_valid = release_valid_q & ~release_silent_q & port_open;
+  assign rel_valid = release_valid_q & port_open;
+
+  // Silent queue
+  // A silent retire behind a release that is not yet accepted keeps its
+  // context here and frees its slot only once every release taken before it
+  // has been accepted. Freeing it earlier would let intake reuse the slot
+  // before an older quad at a shared pixel has released. Each entry carries
+  // the count of releases taken before it.
+  logic [3:0] silent_context [CONTEXTS];
+  logic [5:0] silent_mark [CONTEXTS];
+  logic [4:0] silent_read;
+  logic [4:0] silent_write;
+  logic silent_empty;
+  logic [1:0] silent_due;
+  logic [1:0] silent_pop;
+  logic [1:0] silent_push;
+  logic [1:0] silent_direct;
+  logic [1:0] silent_lanes;
+  logic [3:0] silent_head [2];
+
+  assign silent_empty = silent_read == silent_write;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [4:0] index;
+      logic [5:0] behind;
+      index = silent_read + 5'(i);
+      behind = release_out - silent_mark[index[3:0]];
+      silent_head[i] = silent_context[index[3:0]];
+      silent_due[i] = (index != silent_write) & ~behind[5];
+    end
+    if (!silent_due[0]) begin
+      silent_due[1] = 1'b0;
+    end
+  end
+
+  // An accepted release frees its slot on the first lane, and silent
+  // retires use what is left, queued ones first.
+  always_comb begin
+    silent_lanes = release_accept ? 2'd1 : 2'd2;
+    silent_pop = '0;
+    if (silent_due[0]) begin
+      silent_pop[0] = 1'b1;
+    end
+    if (silent_due[1] && (silent_lanes == 2'd2)) begin
+      silent_pop[1] = 1'b1;
+    end
+    silent_direct = '0;
+    if (silent_empty & release_clear) begin
+      silent_direct[0] = result_silent[0];
+      silent_direct[1] = result_silent[1] & ((silent_lanes == 2'd2) | ~result_silent[0]);
+    end
+    silent_push = result_silent & ~silent_direct;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      silent_read <= '0;
+      silent_write <= '0;
+    end else begin
+      silent_read <= silent_read + 5'(silent_pop[0]) + 5'(silent_pop[1]);
+      silent_write <= silent_write + 5'(silent_push[0]) + 5'(silent_push[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (silent_push[0]) begin
+      silent_context[silent_write[3:0]] <= result[0].tag[3:0];
+      silent_mark[silent_write[3:0]] <= release_in;
+    end
+    if (silent_push[1]) begin
+      silent_context[silent_push[0] ? silent_write[3:0] + 4'd1 : silent_write[3:0]] <= result[1].tag[3:0];
+      silent_mark[silent_push[0] ? silent_write[3:0] + 4'd1 : silent_write[3:0]] <= release_in;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Contexts
@@ -791,7 +858,7 @@ module ksb_retire
     end
     for (int r = 0; r < 2; r++) begin
       if (result_valid[r]) begin
-        if (push[r]) begin
+        if (push[r] | silent_push[r]) begin
           context_keep[result[r].tag[3:0]] = 1'b1;
         end else begin
           context_done[result[r].tag[3:0]] = 1'b1;
@@ -800,6 +867,11 @@ module ksb_retire
     end
     if (fifo_pop) begin
       context_done[head_context] = 1'b1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (silent_pop[i]) begin
+        context_done[silent_head[i]] = 1'b1;
+      end
     end
   end
 
@@ -861,77 +933,46 @@ module ksb_retire
   // ---------------------------------------------------------------------------
   // Slot free, counters
 
-  // A silent retire with no release ahead of it frees its slot and tile at
-  // once. Any other quad frees them only once the release register has taken
-  // it, because intake may hand the slot to a new quad at once. Those frees
-  // use the lanes that silent retires leave over, and wait in a two-entry
-  // queue otherwise.
+  // Two slots and tiles are freed a cycle. An accepted release goes first,
+  // then queued silent retires, then silent retires with no release
+  // outstanding ahead of them, which free at once.
   logic [1:0] free_valid;
   slot_t [1:0] free_slot;
   tile_t [1:0] free_tile;
-  logic [3:0] free_wait;
-  slot_t [3:0] free_wait_slot;
-  tile_t [3:0] free_wait_tile;
-  slot_t [1:0] free_queue_slot;
-  tile_t [1:0] free_queue_tile;
-  logic [1:0] free_sent;
+  logic [3:0] free_count;
+  slot_t [3:0] free_from_slot;
+  tile_t [3:0] free_from_tile;
+  logic [3:0] free_from;
   logic [1:0] vector_park;
 
   always_comb begin
-    free_wait[0] = free_count != 2'd0;
-    free_wait[1] = free_count == 2'd2;
-    free_wait[2] = release_accept;
-    free_wait[3] = 1'b0;
-    free_wait_slot = {9'd0, rel_data[8:0], free_queue_slot[1], free_queue_slot[0]};
-    free_wait_tile = {4'd0, release_tile, free_queue_tile[1], free_queue_tile[0]};
-    if (free_count == 2'd1) begin
-      free_wait[1] = release_accept;
-      free_wait[2] = 1'b0;
-      free_wait_slot[1] = rel_data[8:0];
-      free_wait_tile[1] = release_tile;
-    end else if (free_count == 2'd0) begin
-      free_wait[0] = release_accept;
-      free_wait[2] = 1'b0;
-      free_wait_slot[0] = rel_data[8:0];
-      free_wait_tile[0] = release_tile;
-    end
+    free_from = {silent_direct, silent_pop};
+    free_from_slot[0] = context_quad[silent_head[0]].slot;
+    free_from_tile[0] = context_quad[silent_head[0]].word[6:3];
+    free_from_slot[1] = context_quad[silent_head[1]].slot;
+    free_from_tile[1] = context_quad[silent_head[1]].word[6:3];
+    free_from_slot[2] = result[0].slot;
+    free_from_tile[2] = result[0].word[6:3];
+    free_from_slot[3] = result[1].slot;
+    free_from_tile[3] = result[1].word[6:3];
 
-    free_sent = '0;
-    for (int r = 0; r < 2; r++) begin
-      free_valid[r] = result_silent[r] & release_clear;
-      free_slot[r] = result[r].slot;
-      free_tile[r] = result[r].word[6:3];
+    free_valid = '0;
+    free_slot = '0;
+    free_tile = '0;
+    free_count = '0;
+    if (release_accept) begin
+      free_valid[0] = 1'b1;
+      free_slot[0] = rel_data[8:0];
+      free_tile[0] = release_tile;
+      free_count = 4'd1;
     end
-    if (!free_valid[0]) begin
-      free_valid[0] = free_wait[0];
-      free_slot[0] = free_wait_slot[0];
-      free_tile[0] = free_wait_tile[0];
-      free_sent[0] = free_wait[0];
-    end
-    if (!free_valid[1]) begin
-      free_valid[1] = free_wait[2'(free_sent[0])];
-      free_slot[1] = free_wait_slot[2'(free_sent[0])];
-      free_tile[1] = free_wait_tile[2'(free_sent[0])];
-      free_sent[1] = free_wait[2'(free_sent[0])];
-    end
-    free_count_next = 2'(free_count + 2'(release_accept) - 2'(free_sent[0]) - 2'(free_sent[1]));
-  end
-
-  // Waiting frees move up by the number sent
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      free_count <= '0;
-    end else begin
-      free_count <= free_count_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      logic [1:0] from;
-      from = 2'(i) + 2'(free_sent[0]) + 2'(free_sent[1]);
-      free_queue_slot[i] <= free_wait_slot[from];
-      free_queue_tile[i] <= free_wait_tile[from];
+    for (int i = 0; i < 4; i++) begin
+      if (free_from[i]) begin
+        free_valid[free_count[0]] = 1'b1;
+        free_slot[free_count[0]] = free_from_slot[i];
+        free_tile[free_count[0]] = free_from_tile[i];
+        free_count = free_count + 4'd1;
+      end
     end
   end
 
@@ -951,7 +992,7 @@ module ksb_retire
     end else begin
       retire_valid <= free_valid;
       count_retire <= result_ok;
-      count_release <= release_accept & ~release_silent_q;
+      count_release <= release_accept;
       for (int r = 0; r < 2; r++) begin
         count_park[r] <= (result_valid[r] & ~result[r].ok & result[r].parked) | vector_park[r];
       end
@@ -976,7 +1017,7 @@ module ksb_retire
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (retire_results <= 4'd2);
-      assert (free_count_next != 2'd3);
+      assert (free_count <= 4'd2);
     end
   end
 

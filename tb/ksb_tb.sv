@@ -1328,6 +1328,35 @@ module ksb_tb;
       wait_released_within(younger, 500);
     end
 
+    // Silent retires queued behind a held release, then a release behind
+    // them. Its start is the older release's acceptance once rel_ready rises.
+    release_force = 0;
+    blocker = add_quad_at(fresh_position(), 4'hF);
+    followers.delete();
+    for (int i = 0; i < 8; i++) followers.push_back(add_quad_at(fresh_position(), 4'hF));
+    id = add_quad_at(fresh_position(), 4'hF);
+    wait_returned_within(id, 500);
+    wait_cycles(4);
+    queue_complete(blocker);
+    queue_latez(blocker, 4'hF, 0, 2);
+    foreach (followers[i]) begin
+      if (i < 4) begin
+        queue_latez(followers[i], 4'h0, 0, 4 + i);
+        queue_complete(followers[i], 10 + i);
+      end else begin
+        queue_complete(followers[i], 4 + i);
+        queue_latez(followers[i], 4'h0, 0, 10 + i);
+      end
+    end
+    queue_complete(id, 20);
+    queue_latez(id, 4'hF, 0, 22);
+    model.quads[id].measure = MEASURE_BOUND;
+    wait_cycles(60);
+    release_force = 1;
+    wait_released_within(id, 500);
+    $display("silent retires behind a held release: latency %0d", model.quads[id].latency);
+    wait_cycles(4);
+
     // Woken from the reorder buffer
     position = fresh_position();
     blocker = add_quad_at(position, 4'b0001);
