@@ -16,17 +16,20 @@ run, and the run records in ``runs/`` give the detail.
    * - run
      - what it is
      - record
-   * - hand-off flow
-     - the layout flow at commit 1c7e10f on the RTL at ca459b2, with its own
-       checks of the clock tree, scan chains and floorplan
-     - *Placed timing of the restructured RTL*
-   * - hand-off sign-off
-     - ``signoff run signoff/ksb.toml`` on that layout, both modes at SS, TT
-       and FF, SIGNOFF PASS with 28 checks
-     - *Whole sign-off of the hand-off layout*
+   * - release flow
+     - synthesis and the layout flow to GDS from a clean checkout of commit
+       61f28cb (RTL 61f28cb), with the flow's own checks of the clock tree,
+       scan chains and floorplan
+     - *Release 1.0 sign-off*
+   * - release sign-off
+     - ``signoff run signoff/ksb.toml -j 8 --record`` on that layout, both
+       modes at SS, TT and FF, SIGNOFF OPEN with the goals open, and the
+       project's own checks after it
+     - *Release 1.0 sign-off*
    * - IR run
-     - sign-off's ir check again with the hand-off die's own feed points,
-       and the grid alone at 1.0 and 1.25 times the workload's power
+     - sign-off's ir check on the earlier hand-off layout (RTL ca459b2, flow
+       1c7e10f) with that die's own feed points, and the grid alone at 1.0
+       and 1.25 times the workload's power
      - *IR drop at the peak workload*
 
 Edges and pins
@@ -227,48 +230,48 @@ the strip and from there along a spine over the SRAM row, with taps at x =
 center). The south and north port registers sit near the center tap.
 ``reg_clk`` has a small tree of its own at the west end.
 
-.. list-table:: Insertion delay from the pin to the registers (hand-off layout)
+.. list-table:: Insertion delay from the pin to the registers (release layout)
    :header-rows: 1
 
    * - clock, corner
-     - mean (hand-off sign-off)
-     - range and skew (hand-off flow)
-     - port registers from the mean (hand-off sign-off)
+     - mean (release sign-off)
+     - range and skew (release flow)
+     - port registers from the mean (release sign-off)
    * - ``clk``, SS
-     - 453.1 ps
-     - 426.8 to 484.2 ps, 57.4 ps
-     - within 18.0 ps (975 registers)
+     - 439.2 ps
+     - 424.5 to 467.1 ps, 42.6 ps
+     - within 17.6 ps (1,121 registers)
    * - ``clk``, TT
-     - 347.2 ps
+     - 335.4 ps
      - not measured
-     - within 16.0 ps
+     - within 14.2 ps
    * - ``clk``, FF
-     - 286.0 ps
-     - 268.5 to 313.2 ps, 44.7 ps
-     - within 14.6 ps
+     - 275.5 ps
+     - 263.3 to 295.5 ps, 32.1 ps
+     - within 13.6 ps
    * - ``reg_clk``, SS
-     - 135.1 ps
-     - 135.3 to 137.6 ps, 2.3 ps
-     - within 2.1 ps (74 registers)
+     - 132.0 ps
+     - 129.1 to 131.8 ps, 2.7 ps
+     - within 1.9 ps (75 registers)
    * - ``reg_clk``, TT
-     - 96.6 ps
+     - 94.2 ps
      - not measured
-     - within 3.3 ps
+     - within 0.8 ps
    * - ``reg_clk``, FF
-     - 75.5 ps
-     - 74.8 to 79.0 ps, 4.2 ps
-     - within 3.4 ps
+     - 73.5 ps
+     - 72.3 to 73.7 ps, 1.4 ps
+     - within 0.8 ps
 
 The specification allows each register to sit at most 55.6 ps (5% of the
-period) from the mean, which the hand-off flow's check met for every
-register at SS and FF. Sign-off measured a spread of 56.2 ps between the
-earliest and the latest ``clk`` register at SS, and held the port registers
-to the same bound (last column). The SRAM clock pins see the clock at 458.3
-to 481.5 ps at SS and 290.3 to 298.8 ps at FF, at most 30.0 ps after the
-register mean. The worst clock-pin slew is 51.2 ps at SS (hand-off flow) and 32.2 ps
-at TT (hand-off sign-off), against 60 ps. The ``clk`` pin loads the chip's
-tree with 2.52 fF at SS and 2.98 fF at FF, and ``reg_clk`` with 4.23 fF and
-4.69 fF (Liberty views of the hand-off flow).
+period) from the mean, which the release flow's check met for every register
+at SS and FF. Sign-off measured a spread of 40.2 ps between the earliest and
+the latest ``clk`` register at SS, and held the port registers to the same
+bound (last column). The SRAM clock pins see the clock at 450.1 to 474.8 ps
+at SS and 283.0 to 298.3 ps at FF, at most 36.8 ps after the register mean
+(release flow). The worst clock-pin slew is 52.3 ps over SS and FF (release flow)
+and 28.8 ps at TT (release sign-off), against 60 ps. The ``clk`` pin loads the
+chip's tree with 2.41 fF at SS and 2.87 fF at FF, and ``reg_clk`` with
+4.12 fF and 4.58 fF (Liberty views of the release run).
 
 The port budgets of Edges and pins count from the mean arrival of ``clk`` at
 the block's registers, not from the pin. The chip's tree should therefore
@@ -355,26 +358,28 @@ Scan
 In shift the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
 ``reg_rst_n`` high and drives ``clk`` and ``reg_clk`` at 10 ns. Each chain
 stays in its own clock domain, and every clock gate is open while
-``scan_en`` or ``test_mode`` is high. The chains are stitched by location
-during layout and start and end near the scan ports on the west edge. Every
-register is on a chain except the six asynchronously cleared flops of the
-reset synchronizers.
+``scan_en`` or ``test_mode`` is high. Every register is on a chain except
+the six asynchronously cleared flops of the reset synchronizers. The chains
+are stitched during layout once the clock tree is built, along the tree of
+each clock, so that most links join two flops on one leaf of the tree. The
+scan ports sit on the west edge, and each chain starts and ends wherever its
+part of the tree lies.
 
-.. list-table:: Chains of the hand-off layout (hand-off flow, build/pnr/scan_chains.txt)
+.. list-table:: Chains of the release layout (release flow, build/pnr/scan_chains.txt)
    :header-rows: 1
 
    * - chain
      - clock
      - ports
      - flops
-   * - 0 and 4
+   * - 0 to 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,940 each
-   * - 1, 2, 3, 5, 6 and 7
+     - 1,960 each
+   * - 7
      - ``clk``
-     - ``scan_in[n]``, ``scan_out[n]``
-     - 1,941 each
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,961
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -382,15 +387,16 @@ reset synchronizers.
    * - all
      -
      -
-     - 15,604
+     - 15,759
 
-A full load therefore takes 1,941 shift cycles, 19.41 us at 10 ns. In shift
+A full load therefore takes 1,961 shift cycles, 19.61 us at 10 ns. In shift
 mode the ports are timed at 5 ns of the 10 ns period, counted from the mean
-clock arrival at the registers. The hand-off sign-off gives +280.3 ps of
-setup slack at SS and +20.2 ps and +11.4 ps of hold slack at SS and FF in
-shift. The project's scan shift simulation of the hand-off netlist shifted
-through all nine chains and passed (hand-off flow). Layout repair drives 60
-of the links through inverter pairs, which keep the bit.
+clock arrival at the registers. The release sign-off gives +182.9 ps of
+setup slack at SS and +32.4 ps and +13.5 ps of hold slack at SS and FF in
+shift. The project's scan shift simulation of the release netlist shifted
+through all nine chains and passed (own checks of the release sign-off).
+Layout repair drives 173 of the links through inverter pairs, which keep the
+bit.
 
 Only the functional and shift modes are timed. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, runs functional paths under
@@ -415,7 +421,7 @@ M8, VDD has 13 straps centered at y = 5.88 + 6.4k um and VSS 14 at y = 2.68 +
 6.4k um. The chip must connect the bumps to the M9 straps and route nothing
 else over the block.
 
-.. list-table:: Grid layers of the hand-off layout (flow/pdn.tcl, shares per rail from the grid-only run)
+.. list-table:: Grid layers (flow/pdn.tcl, the same in the hand-off and the release layout, shares per rail from the IR run's grid-only analysis)
    :header-rows: 1
 
    * - layer
@@ -462,7 +468,7 @@ come out of the chip's own budget. Every power and IR figure below is an
 estimate, because the SRAM model is abstract and each SRAM is simply counted
 at 1.5 mW.
 
-.. list-table:: Power on the peak workload (hand-off sign-off, ``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
+.. list-table:: Power on the peak workload (release sign-off, ``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
    :header-rows: 1
 
    * - group
@@ -470,55 +476,55 @@ at 1.5 mW.
    * - SRAMs, 12 at 1.5 mW, with 0.02 mW switching on the nets they drive
      - 18.02 mW
    * - clock tree and clock pins
-     - 5.52 mW
+     - 5.91 mW
    * - sequential logic
-     - 7.00 mW
+     - 7.19 mW
    * - combinational logic
-     - 5.14 mW
+     - 5.01 mW
    * - total
-     - 35.68 mW
+     - 36.13 mW
    * - of the total, leakage
      - 0.16 mW
    * - 1.25 times the total
-     - 44.60 mW, 63.7 mA per rail at 0.7 V
+     - 45.16 mW, 64.5 mA per rail at 0.7 V
 
 Activity comes from a simulation without cell delays, so glitch power is left
 out.
 
-.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times
+.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times (1.0 times is 36.13 mW in the release sign-off and 35.68 mW in the IR run)
    :header-rows: 1
 
    * - run
      - rail
-     - at 1.0 times (35.68 mW)
-     - at 1.25 times (44.60 mW)
+     - at 1.0 times
+     - at 1.25 times
      - where
-   * - hand-off sign-off
+   * - release sign-off
      - VDD
-     - 6.97 mV, 1.00%
-     - 8.71 mV, 1.24% (scaled)
-     - ``clk_tap_0_buffer``, (70.6, 41.3) um
-   * - hand-off sign-off
+     - 5.83 mV, 0.83%
+     - 7.29 mV, 1.04% (scaled)
+     - ``clk_tap_0_buffer``, (69.9, 46.2) um
+   * - release sign-off
      - VSS
-     - 5.36 mV, 0.77%
-     - 6.70 mV, 0.96% (scaled)
-     - ``clk_tap_1_buffer``, (128.7, 23.2) um
-   * - IR run, sign-off ir with the hand-off die's feed points
+     - 6.33 mV, 0.90%
+     - 7.91 mV, 1.13% (scaled)
+     - ``clkbuf_events_slot_table_g_group_1__sram_macro``, (148.9, 59.9) um
+   * - IR run, hand-off layout, sign-off ir with that die's feed points
      - VDD
      - 6.92 mV, 0.99%
      - 8.64 mV, 1.23% (scaled)
      - ``clk_tap_0_buffer``, (70.6, 41.3) um
-   * - IR run, sign-off ir with the hand-off die's feed points
+   * - IR run, hand-off layout, sign-off ir with that die's feed points
      - VSS
      - 5.68 mV, 0.81%
      - 7.11 mV, 1.02% (scaled)
      - ``clkbuf_bank_sched_g_bank_2__bank_sram_macro``, (86.8, 59.9) um
-   * - IR run, grid alone, uniform load
+   * - IR run, hand-off layout, grid alone, uniform load
      - VDD
      - 4.40 mV, 0.63%
      - 5.50 mV, 0.79%
      - supply pins of bank 5's SRAM, (273.7, 45.0) um
-   * - IR run, grid alone, uniform load
+   * - IR run, hand-off layout, grid alone, uniform load
      - VSS
      - 4.49 mV, 0.64%
      - 5.61 mV, 0.80%
@@ -527,22 +533,22 @@ out.
 Sign-off has no setting for the power scale, so its figures at 1.25 times
 are those at 1.0 times scaled by 1.25. The grid-only run was made at both
 scales and its drop grew by exactly 1.25, as a linear network must. With the
-cells' real load, the worst drop sits at the spine's tap buffers in the SRAM
-row, and with a uniform load at the SRAMs' own supply pins.
+cells' real load, the worst drop sits at clock buffers in the SRAM row, and
+with a uniform load at the SRAMs' own supply pins.
 
-Sign-off fed each rail at the 48 points listed below, three on each M9 strap
-under a bump's 16 um pad (``signoff/ksb.toml``, ``[power]`` sources). The
-points were written for an earlier 349.92 x 87.48 um die, so they sit 0.54 um
-west and 0.135 um south of the hand-off die's bump centers, and at four of
-the 14 bumps they take one strap more or fewer. The IR run's sign-off
-analysis with the hand-off die's own points changed the worst drop by -0.05
-mV on VDD and +0.32 mV on VSS. The VSS figure rises because those points
-feed the north VSS bump at x = 125.5 um on two straps instead of three.
-Taking the worse analysis of each rail, the block drops at most 1.00% on VDD
-and 0.81% on VSS at the workload's power, and 1.24% and 1.02% at 1.25 times,
-against 2.4% and 3%.
+The release sign-off fed each rail at three points on each M9 strap under a
+bump's 16 um pad, centered on the die's bump rows, which makes 51 points on
+VDD and 45 on VSS (``signoff/ksb.toml``, ``[power]`` sources). These are the
+points of the IR run's analysis with the die's own feed points. The sign-off
+of the hand-off layout still used points written for an earlier 349.92 x
+87.48 um die, and on that layout the die's own points changed the worst drop
+by -0.05 mV on VDD and +0.32 mV on VSS (IR run). The VSS figure rises because
+the die's own points feed the north VSS bump at x = 125.5 um on two straps
+instead of three. In the release sign-off the block drops at most 0.83% on
+VDD and 0.90% on VSS at the workload's power, and 1.04% and 1.13% at 1.25
+times, against 2.4% and 3%.
 
-.. list-table:: Feed points of the hand-off sign-off, per bump
+.. list-table:: Feed points of the release sign-off, per bump
    :header-rows: 1
 
    * - rail
@@ -550,64 +556,63 @@ against 2.4% and 3%.
      - M9 straps at x (um)
      - y of the points (um)
    * - VDD
-     - (25, 18.74)
+     - (25.5, 18.875)
      - 18.68, 25.08, 31.48
-     - 11.74, 18.74, 25.74
+     - 11.875, 18.875, 25.875
    * - VDD
-     - (125, 18.74)
+     - (125.5, 18.875)
      - 121.08, 127.48
-     - 11.74, 18.74, 25.74
+     - 11.875, 18.875, 25.875
    * - VDD
-     - (225, 18.74)
+     - (225.5, 18.875)
      - 223.48, 229.88
-     - 11.74, 18.74, 25.74
+     - 11.875, 18.875, 25.875
    * - VDD
-     - (325, 18.74)
-     - 319.48, 325.88
-     - 11.74, 18.74, 25.74
+     - (325.5, 18.875)
+     - 319.48, 325.88, 332.28
+     - 11.875, 18.875, 25.875
    * - VDD
-     - (75, 68.74)
-     - 69.88, 76.28
-     - 61.74, 68.74, 75.74
+     - (75.5, 68.875)
+     - 69.88, 76.28, 82.68
+     - 61.875, 68.875, 75.875
    * - VDD
-     - (175, 68.74)
+     - (175.5, 68.875)
      - 172.28, 178.68
-     - 61.74, 68.74, 75.74
+     - 61.875, 68.875, 75.875
    * - VDD
-     - (275, 68.74)
-     - 268.28, 274.68, 281.08
-     - 61.74, 68.74, 75.74
+     - (275.5, 68.875)
+     - 274.68, 281.08
+     - 61.875, 68.875, 75.875
    * - VSS
-     - (75, 18.74)
+     - (75.5, 18.875)
      - 73.08, 79.48
-     - 11.74, 18.74, 25.74
+     - 11.875, 18.875, 25.875
    * - VSS
-     - (175, 18.74)
+     - (175.5, 18.875)
      - 169.08, 175.48, 181.88
-     - 11.74, 18.74, 25.74
+     - 11.875, 18.875, 25.875
    * - VSS
-     - (275, 18.74)
+     - (275.5, 18.875)
      - 271.48, 277.88
-     - 11.74, 18.74, 25.74
+     - 11.875, 18.875, 25.875
    * - VSS
-     - (25, 68.74)
+     - (25.5, 68.875)
      - 21.88, 28.28
-     - 61.74, 68.74, 75.74
+     - 61.875, 68.875, 75.875
    * - VSS
-     - (125, 68.74)
-     - 117.88, 124.28, 130.68
-     - 61.74, 68.74, 75.74
+     - (125.5, 68.875)
+     - 124.28, 130.68
+     - 61.875, 68.875, 75.875
    * - VSS
-     - (225, 68.74)
+     - (225.5, 68.875)
      - 220.28, 226.68
-     - 61.74, 68.74, 75.74
+     - 61.875, 68.875, 75.875
    * - VSS
-     - (325, 68.74)
+     - (325.5, 68.875)
      - 322.68, 329.08
-     - 61.74, 68.74, 75.74
+     - 61.875, 68.875, 75.875
 
-The bump centers in this table are those of the earlier die, rounded. The
-analysis took the bumps as ideal sources at 0.7 V and 0 V, so the package,
+The analysis took the bumps as ideal sources at 0.7 V and 0 V, so the package,
 the bumps and any chip-level grid are outside these figures.
 
 Timing limits
@@ -621,7 +626,7 @@ twice the 5% of the standard cells. Every timing figure of a path through an
 SRAM is therefore an estimate. The block's own timing has further limits.
 
 * One set of RC rules serves the slow and the fast corner, so the wire
-  capacitance is the same at both (158.6 pF in all, hand-off sign-off).
+  capacitance is the same at both (164.2 pF in all, release sign-off).
 * OCV is a flat 5% derate on cells and nets. No crosstalk analysis has been
   run.
 * Timing at SS assumes 0.63 V at every cell, and the grid's drop is not
@@ -630,9 +635,11 @@ SRAM is therefore an estimate. The block's own timing has further limits.
 Sign-off
 --------
 
-The hand-off sign-off passed every check that had something to judge.
+The release sign-off passed every check that had something to judge except
+the goals, where one goal is open, so its verdict is SIGNOFF OPEN (not
+signed off).
 
-.. list-table:: Checks of the hand-off sign-off
+.. list-table:: Checks of the release sign-off
    :header-rows: 1
 
    * - group
@@ -642,46 +649,48 @@ The hand-off sign-off passed every check that had something to judge.
      - design, bench, coverage, mutants, rtl, gatesim, equiv, structure,
        crossings
      - All 12 bench runs pass on the RTL, and on the synthesized and the
-       final netlist from four start states each. Coverage is
-       99.9% of lines and 98.6% of branches, and 26 of 30 mutants are
-       caught (86.7%, at least 85%). The 15,610 registers and 97 outputs
-       are proved equal to the RTL and to the synthesized netlist. All
-       2,128 crossings are listed.
+       final netlist from four start states each. Coverage is 99.8% of
+       lines and 98.6% of branches, and 28 of 30 mutants are caught
+       (93.3%, at least 85%). The 15,765 registers and 97 outputs are
+       proved equal to the synthesized netlist, and to the RTL except two
+       registers (see below). All 2,128 crossings are listed.
    * - timing
      - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
        electrical
-     - Worst setup is +19.5 ps at SS, and worst hold +20.2 ps at SS and
-       +11.4 ps at FF, over both modes. Each of the 23 timing exceptions
+     - Worst setup is +29.0 ps at SS, and worst hold +32.4 ps at SS and
+       +13.5 ps at FF, over both modes. Each of the 23 timing exceptions
        has a reason. No slew or capacitance is over its limit, and every
        port is buffered.
    * - layout
      - placement, macros, grid, routing, drc, lvs, size
      - The router's checker finds no violation, the trace no open or
-       short, and no signal runs above M7. The netlist has 91,254 logic
+       short, and no signal runs above M7. The netlist has 93,181 logic
        cells (at most 144,000).
    * - power
      - power, ir
-     - 35.68 mW, and a worst drop of 1.00% on VDD and 0.77% on VSS (at
+     - 36.13 mW, and a worst drop of 0.83% on VDD and 0.90% on VSS (at
        most 2.4%)
    * - project
      - lock, goals
-     - The specification's goals are met, with intake and retire at 1000,
-       squash at 685, same word at 1000 and release latency at 7.
+     - Intake and retire at 1000, squash at 685, same word at 1000 and
+       release latency at 8 meet their goals. The parked release latency
+       is open at 34 cycles against at most 8. The lock check had nothing
+       to compare outside the project's workspace (N/A).
 
 Sign-off's own notes say what it left out. These limits apply to the
-hand-off layout.
+release layout.
 
 * The SRAMs are black boxes with typical timing views, taken as their LEF
   pins in DRC and LVS.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins,
   and no device was extracted.
-* The DRC deck ran on 65 of the die's 324 windows, and 89,566 markers in 14
+* The DRC deck ran on 65 of the die's 324 windows, and 88,345 markers in 16
   rules that stock blocks break too were not judged.
 * The kit has no antenna rules, so antennas were not checked (N/A).
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
-  nine ``scan_out`` ports were not compared. Against the RTL, one register
-  (``intake.tile_table.busy_tiles[1]``) rests on 64 random runs of 20,000
-  cycles rather than a proof.
+  nine ``scan_out`` ports were not compared. Against the RTL, two registers
+  (``intake.tile_table.busy_tiles[1]`` and ``[2]``) rest on 64 random runs
+  of 20,000 cycles rather than a proof.
 * The crossing check searched ``func`` only and judged structure, leaving
   Gray coding, pulse widths and data stability to the bench.
 * Power and IR rest on the SRAM model, and glitch power is left out.
@@ -691,15 +700,21 @@ hand-off layout.
   no seeded fault is listed, and the run's figures were written to
   ``runs/signoff.csv`` without a comparison.
 
-The project's own checks on the hand-off layout passed: the scan shift
+These of the project's own checks passed in the release run: the scan shift
 simulation of all nine chains, the clock-tree check at SS and FF, the
-floorplan check, the SLVT share (5.0% of 117,379 cells, at most 35%) and
+floorplan check, the SLVT share (6.2% of 109,826 cells, at most 35%) and
 the four-state reset simulation of the RTL and of the synthesized netlist.
-Two items stay open. The project's own equivalence proof of the placed
-netlist, which CI runs, gives no verdict within its budget, while sign-off's
-equiv and rtl checks pass. A quad that waits beyond the reorder buffer and
-its word's field can take up to 29 cycles to release (figure
-``parked_release_latency_max`` of the hand-off sign-off's bench), against
+Two of the project's own checks failed, and both are listed as open in
+``signoff/pending``. The wake-burst check gave a release latency of 11
+cycles for eight quads woken in one cycle, and the bench's random run failed
+on 5 of 48 seeds (3 to 50), each on a release that took 9 or 10 cycles
+against a bound of 8.
+
+Two further items stay open. The project's own equivalence proof of the
+placed netlist, which CI runs, has given no verdict within its budget and was
+not part of the release run, while sign-off's equiv and rtl checks pass. A quad that waits beyond the reorder buffer and
+its word's field can take up to 34 cycles to release (figure
+``parked_release_latency_max`` of the release sign-off's bench), against
 the 8 that hold for every other quad at head.
 
 Hand-off views
@@ -781,30 +796,32 @@ Read-back
      - the router, linked to the LEF views
      - 343 ports, fill and taps present
 
-In the top, ``quad_valid`` is driven from a register through a
-``BUFx2_ASAP7_75t_R``, which is the driver our constraints assume, and
-``reg_rdata[25]`` goes to a register with 4 fF on its net, the load our
+In the top, a compared input is driven from a register through a
+``BUFx2_ASAP7_75t_R``, which is the driver our constraints assume, and a
+compared output goes to a register with 4 fF on its net, the load our
 constraints assume. The top's clocks are propagated and its cells derated
 by 5% as in our constraints. Each port figure is a time at the pin after the
-clock edge at the block's clock pin. For ``quad_valid`` it is the latest
-arrival that still meets setup, and for ``reg_rdata[25]`` it is the arrival.
-Neither depends on the reference register that our port budgets count from,
-which the timers pick differently. The sign-off figure is taken from the
-sign-off run's setup report, where both paths head their groups.
+clock edge at the block's clock pin. For an input it is the latest arrival
+that still meets setup, and for an output it is the arrival. Neither depends
+on the reference register that our port budgets count from, which the
+timers pick differently. The read-back takes its ports and their sign-off
+figures from the sign-off run's setup report at SS, one port for each path
+group that a port heads. In the release run that was ``reg_rdata[22]``
+alone.
 
 A figure must be within 10 ps of sign-off. Our SPEF leaves out the via
 resistance that sign-off's extraction adds. Timed the same way on the
 hand-off netlist, the worst setup slack at SS read 15.2 ps with our SPEF and
 20.2 ps with sign-off's. The model also interpolates its tables at the top's
 own slews and loads. 10 ps is about half of the worst setup slack at SS
-(19.5 ps in sign-off), so a view that is further off could hide a miss at
-the top.
+(19.5 ps on the hand-off layout, 29.0 ps in the release sign-off), so a
+view that is further off could hide a miss at the top.
 
-The results below come from ``make handoff BUILD=build/handoff
-SIGNOFF_RUN=build/signoff/full4`` on copies of the final database, SPEF and
-GDS of the hand-off layout in ``build/pnr``, the layout recorded in *Whole
-sign-off of the hand-off layout* (sign-off run ``build/signoff/full4``).
-The views and logs are in ``build/handoff/handoff``, and every check passed.
+The results below come from ``make handoff`` in the release run, which read
+the release sign-off's setup report. The views are in ``build/handoff`` and
+the read-back's logs in ``build/handoff/readback``, and every check passed.
+The release views' LEF and Liberty files are the same as those of the
+release flow.
 
 .. list-table::
    :header-rows: 1
@@ -813,32 +830,32 @@ The views and logs are in ``build/handoff/handoff``, and every check passed.
      - sign-off
      - netlist and SPEF
      - macro in the top
-   * - ``quad_valid``, latest arrival meeting setup
-     - 954.7 ps
-     - 959.9 ps (+5.2)
-     - 961.0 ps (+6.3)
-   * - ``reg_rdata[25]``, arrival after ``reg_clk``
-     - 500.4 ps
-     - 504.4 ps (+4.0)
-     - 507.6 ps (+7.2)
+   * - ``reg_rdata[22]``, arrival after ``reg_clk``
+     - 473.9 ps
+     - 475.5 ps (+1.6)
+     - 478.7 ps (+4.8)
    * - worst setup slack, ``func``
-     - 19.5 ps
-     - 15.2 ps
+     - 29.0 ps
+     - 13.8 ps
      -
    * - worst hold slack, ``func``
-     - 20.2 ps
-     - 20.8 ps
+     - 32.4 ps
+     - 35.6 ps
      -
    * - worst setup slack, ``shift``
-     - 280.3 ps
-     - 271.1 ps
+     - 182.9 ps
+     - 166.0 ps
      -
 
 The worst slacks are shown but not judged, because they depend on the
-reference register, which sign-off picks before it reads parasitics.
+reference register, which sign-off picks before it reads parasitics. In the
+top, ``reg_rdata[22]`` keeps 176.8 ps of hold slack at SS and 94.5 ps at FF.
 
 ``make check-handoff-bad`` damages a copy of the views twice and expects the
-read-back of the macro at SS to fail on both:
+read-back of the macro at SS to fail on both. The release run did not run
+it. On the hand-off views (sign-off run ``build/signoff/full4`` of *Whole
+sign-off of the hand-off layout*), whose setup report named ``quad_valid``,
+it gave:
 
 .. code-block:: text
 
@@ -853,24 +870,25 @@ Using the models
 ~~~~~~~~~~~~~~~~
 
 Time the top with propagated clocks. With an ideal clock, the router's
-timer takes the model's clock-tree path (``min_clock_tree_path``, 403.7 ps
-at SS) as a clock network delay of -403.7 ps at ``clk``. Our first top was
-timed that way, and it asked for ``quad_valid`` about 400 ps earlier than
-sign-off does.
+timer takes the model's clock-tree path (``min_clock_tree_path``, 401.4 ps
+at SS in the release views) as a clock network delay of -401.4 ps at
+``clk``. Our first top, on the hand-off views, was timed that way, and it
+asked for ``quad_valid`` about 400 ps earlier than sign-off does.
 
 Derate the block's delays like those of any other cell. The models' delay
 arcs carry no derate, while their setup and hold arcs already include our
-5%, and a cell derate leaves setup and hold arcs alone. Without the 5% at
-the top, ``reg_rdata[25]`` read 483.4 ps, 17.0 ps short of sign-off, and
-``quad_valid`` hardly moved (961.5 ps).
+5%, and a cell derate leaves setup and hold arcs alone. On the hand-off
+views without the 5% at the top, ``reg_rdata[25]`` read 483.4 ps, 17.0 ps
+short of sign-off, and ``quad_valid`` hardly moved (961.5 ps).
 
 Our registers are clocked well after ``clk`` reaches the pin, so the inputs
-need a late hold. At SS the hold arc of ``quad_valid`` is about 290 ps, and
-a register clocked straight from the top's clock pin missed hold there by
-223.5 ps at SS and 172.8 ps at FF. The chip's clock tree must therefore
-balance its registers against our internal latency, which the models give
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` (403.7 and 478.5 ps
-for a rising edge at SS and zero input slew).
+need a late hold. At SS the hold arc of ``quad_valid`` is about 270 to
+290 ps in the release views. On the hand-off views, a register clocked
+straight from the top's clock pin missed hold there by 223.5 ps at SS and
+172.8 ps at FF. The chip's clock tree must therefore balance its registers
+against our internal latency, which the models give as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (401.4 and 467.5 ps for
+a rising edge at SS and zero input slew in the release views).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~

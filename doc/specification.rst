@@ -21,9 +21,9 @@ unit.
 
 The block is one flat level in ASAP7 at 900 MHz, a strip of 351.000 x
 87.750 um with twelve 128x64 1R1W SRAMs. The frozen RTL synthesizes to 91,861
-standard cells, and the hand-off layout holds 117,379 (see Floorplan). What is
-seen at the ports and registers is specified in *Lough-KSB interface*. This
-document describes how the block does it.
+standard cells, and the release layout (RTL 61f28cb) holds 109,826 (see
+Floorplan). What is seen at the ports and registers is specified in
+*Lough-KSB interface*. This document describes how the block does it.
 
 Names
 -----
@@ -1040,9 +1040,12 @@ the floorplan and stitches the chains by location after global placement,
 balancing the eight ``clk`` chains. Each domain is cut into bands of equal
 count from south to north, and a chain runs east along the lower half of its
 band and back west along the upper half, so that both of its ends lie near
-the scan ports on the west edge. In the hand-off layout (flow 1c7e10f) the
-15,604 scan flops form eight chains of 1,940 or 1,941 flops on ``clk`` and
-one of 78 on ``reg_clk``. The chains' lengths, ports and shift timing are
+the scan ports on the west edge. Once the clock tree is built, the flow
+stitches the chains a second time along the tree of each clock, so that most
+links join two flops on one leaf (*Scan links stitched along the clock
+tree*). In the release layout (commit 61f28cb, *Release 1.0 sign-off*) the
+15,759 scan flops form seven chains of 1,960 flops and one of 1,961 on
+``clk`` and one of 78 on ``reg_clk``. The chains' lengths, ports and shift timing are
 listed in *Lough-KSB integration notes*, section Scan. The RTL ties
 ``scan_out`` to 0. In ``shift`` the tester holds ``scan_en`` and
 ``test_mode`` high and drives both clocks at 10 ns.
@@ -1066,7 +1069,8 @@ Cell count
 ~~~~~~~~~~
 
 The plan estimated 48,000 cells. The frozen RTL (ca459b2) synthesizes to
-91,861 standard cells, 1.9 times that, and the hand-off layout holds 117,379.
+91,861 standard cells, 1.9 times that. The release RTL (61f28cb) synthesizes
+to 93,915, and the release layout holds 109,826.
 The estimate counted logic, but most of the difference is state that we keep
 in flip-flops and the cells that each flip-flop brings along.
 
@@ -1154,18 +1158,18 @@ bits 522. Each register then brings cells of its own.
   value took it from 8,151 to 18,402 cells, and the rest into the held
   slot-table records, the port registers and the counters.
 
-Layout adds 25,518 cells to the synthesized count (sign-off placement check
-of the hand-off layout, taps and SRAMs not counted). Of the 117,379 placed
-cells, 89,105 keep their synthesized names, 12,769 are hold cells, 12,283
-come from timing and slew repair (9,398 buffers and inverters, 2,551 logic
-cells that the repair remapped, and 334 port and slew buffers), 1,991 are
-clock-tree buffers, 699 buffer the scan enable and scan
-ports, and 532 are tie cells. 10,053 of the hold cells feed only scan inputs.
-The chains of the hand-off layout were stitched by location before the clock
-tree existed, so most links join flops on different leaves of the tree. Such
-a link has no logic on it, and wherever its capturing flop is clocked later
-than its launching flop, hold repair pads it with delay cells at the fast
-corner.
+Layout adds 15,911 cells to the 93,915 that the release RTL synthesizes to
+(final netlist of *Release 1.0 sign-off*, cells counted by instance name
+and master, taps, fill and SRAMs not counted). Of the 109,826 placed cells,
+91,031 keep their synthesized names, 3,263 are hold cells, 12,587 come from
+timing and slew repair (10,819 buffers and inverters, 1,449 logic cells that
+the repair remapped, and 319 port and slew buffers), 2,082 are clock-tree
+buffers, 331 buffer the scan enable and scan ports, and 532 are tie cells.
+Only 379 of the hold cells feed nothing but scan inputs, because the flow
+stitches the chains along the clock tree and most links join two flops on
+one leaf. In the hand-off layout the chains were stitched by location before
+the clock tree existed, and 10,053 of its 12,769 hold cells fed only scan
+inputs (*Scan links stitched along the clock tree*).
 
 Outline
 ~~~~~~~
@@ -1205,9 +1209,9 @@ The outline stays fixed from the freeze on, because the strip's width is set
 by the pitch of the raster output column. The floorplan stage takes 351.000 x
 87.750 um as set figures and reports the utilization that a netlist gives,
 which is (cell area + 3,370.8 um2) / 29,857.2 um2. A netlist with 13,000 um2
-of cells, for example, gives 54.8%. After placement and routing the hand-off
-layout fills 64.2% of the core with cells, taps and SRAMs (sign-off
-placement check).
+of cells, for example, gives 54.8%. After placement and routing the release
+layout fills 62.5% of the core with cells, taps and SRAMs (placement check
+of *Release 1.0 sign-off*).
 
 Layout
 ~~~~~~
@@ -1238,7 +1242,7 @@ row spans y = 28.08 to 61.68 um, which leaves a south band of 27.0 um and a
 north band of 25.0 um. The slot-table SRAMs sit at the center, next to the
 scheduler and the event stage that read them in the release path.
 
-.. list-table:: SRAM placement in the hand-off layout, lower-left corners at y = 28.08 um
+.. list-table:: SRAM placement in the hand-off and the release layout, lower-left corners at y = 28.08 um
    :header-rows: 1
 
    * - pair
@@ -1327,7 +1331,7 @@ level above the nearest register leaf, so that the SRAMs are clocked with
 the registers rather than by a macro tree of their own. ``reg_clk`` feeds
 only the register port at the west end and has a tree of its own.
 
-The insertion delay and skew of the hand-off layout are given in *Lough-KSB
+The insertion delay and skew of the release layout are given in *Lough-KSB
 integration notes*, section Clocks.
 
 Power grid
@@ -1356,26 +1360,26 @@ workload's power. Static drop is linear in current, so that is 3% / 1.25 =
 2.4% at the workload's own power, which is how the limit is locked. Each SRAM
 counts at 1.5 mW at the workload's power.
 
-.. list-table:: IR budget at the hand-off layout's workload power (estimates)
+.. list-table:: IR budget at the release layout's workload power (estimates)
    :header-rows: 1
 
    * - item
      - value
-   * - power at the workload (hand-off sign-off, TT)
-     - 35.68 mW, 51.0 mA per rail at 0.7 V
+   * - power at the workload (*Release 1.0 sign-off*, TT)
+     - 36.13 mW, 51.6 mA per rail at 0.7 V
    * - power at 1.25 times
-     - 44.60 mW, 63.7 mA per rail
+     - 45.16 mW, 64.5 mA per rail
    * - power density at 1.25 times, over 351.000 x 87.750 um
-     - 1.45 W/mm2
+     - 1.47 W/mm2
    * - budget at 1.25 times, 3% of 0.7 V
      - 21 mV
    * - budget at the workload, 2.4%
      - 16.8 mV
    * - current per bump at 1.25 times, seven per rail
-     - about 9.1 mA
+     - about 9.2 mA
 
 Every IR and power figure is an estimate, because the SRAM model is
-abstract. The drops of the hand-off layout, well inside this budget, are
+abstract. The drops of the release layout, well inside this budget, are
 listed in *Lough-KSB integration notes*, section Power.
 
 Verification
@@ -1470,7 +1474,10 @@ reads as ``bench_name``. In every run the reference model checks each
 release against the interface's latency bound whenever ``rel_ready`` stayed
 high and fewer than 48 quads waited. The figures below are from the bench
 runs in the simulator on the RTL with the bounded slot-table read waits
-(commit e442dc1).
+(commit e442dc1), and the RTL with the silent queue (61f28cb) gives the same
+ones. Sign-off builds the bench with another simulator, whose random draws
+differ, and there ``parked_release_latency_max`` is 34 on 61f28cb
+(*Release 1.0 sign-off*) and was 29 on e442dc1.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -1545,9 +1552,11 @@ of the hand-off layout. Two of them are now caught by bench checks, and two
 change nothing that can reach a port, for the reasons given below. With
 these checks the mutants check catches 28 of 30 drawn mutants (93%) and 20
 of 20 in control logic, on the RTL of commit f9161f0 (a mutants-only
-sign-off run with this bench). The fix of the slot-table read waits changed
-the RTL after that run, and with it the draw of mutants, so the whole
-sign-off of the final layout gives the figure that counts.
+sign-off run with this bench). The RTL changed after that run, and with it
+the draw of mutants. *Release 1.0 sign-off* (RTL 61f28cb) catches 28 of 30
+(93.3%) and 20 of 20 in control logic, proves three others equivalent, and
+leaves the last two survivors of the table below, which are argued
+equivalent there.
 
 .. list-table:: Survivors of the hand-off sign-off
    :header-rows: 1

@@ -181,3 +181,21 @@ cell area in um2.
      - 0
      - 0
      - 14,774 cells, 3,371 SRAM
+   * - *Release bound in the random run over many seeds*
+     - e442dc1 and 61f28cb
+     - bench only (random run, seeds 1 to 96)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - *Release 1.0 sign-off*
+     - 61f28cb
+     - make signoff from empty, SIGNOFF OPEN (parked goal)
+     - +13.8 (sign-off +29.0)
+     - 0
+     - +32.4 SS, +13.5 FF (sign-off)
+     - 0
+     - 0
+     - 15,101 cells, 3,371 SRAM
