@@ -96,7 +96,7 @@ a clone outside the project's workspace, and ``make ci`` runs it there.
 
 The silent queue cost about 2,200 synthesized cells (its two context reads
 and the sixteen entries), and the netlist stays under the 96,000 ceiling
-with 4,085 to spare. The two mutants that survived are the two of the
+with 2,085 to spare. The two mutants that survived are the two of the
 specification's Verification section that are argued equivalent there (the
 retest op's tag bit 4 on the park port, and ``core_ready_q`` in
 ``test_take[1]``).
