@@ -1752,8 +1752,9 @@ Open items
   pixel, a per-slot key table in flip-flops, and eviction of the quads
   farthest from head into the parked vector). Only the key table finds
   every quad in time, and it synthesizes to about 49,600 cells, against
-  about 4,100 free under the 96,000 ceiling. The others miss the bound at
-  one pixel-1 quad behind fourteen pixel-0 quads on its word's list (19
+  about 4,100 free under the 96,000 ceiling at the time (about 2,100 with
+  the RTL of 61f28cb). The others miss the bound at one pixel-1 quad behind
+  fourteen pixel-0 quads on its word's list (19
   cycles), or fall back to the sweeper. Nothing maps a word, pixel and
   ticket to a slot, and the word and the record each hold only one slot
   pointer, so no scheme within this storage bounds every case.
