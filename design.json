@@ -10,14 +10,12 @@
     "rtl/ksb_free_slots.sv",
     "rtl/ksb_intake.sv",
     "rtl/ksb_kill.sv",
+    "rtl/ksb_key_table.sv",
     "rtl/ksb_link_buffer.sv",
     "rtl/ksb_op_queue.sv",
-    "rtl/ksb_park_sweeper.sv",
     "rtl/ksb_regs.sv",
-    "rtl/ksb_reorder_buffer.sv",
     "rtl/ksb_replay_queue.sv",
     "rtl/ksb_reset_sync.sv",
-    "rtl/ksb_retest.sv",
     "rtl/ksb_retire.sv",
     "rtl/ksb_slot_flags.sv",
     "rtl/ksb_slot_table.sv",

@@ -116,9 +116,9 @@ module ksb
   logic [1:0]               test_valid;
   bank_op_t [1:0]           test_op;
   logic [1:0]               test_gnt;
-  logic                     park_valid;
-  bank_op_t                 park_op;
-  logic                     park_gnt;
+  logic                     spare_valid;
+  bank_op_t                 spare_op;
+  logic                     spare_gnt;
   bank_result_t [BANKS-1:0] bank_result;
 
   logic                     count_quad;
@@ -222,9 +222,9 @@ module ksb
     .test_valid(test_valid),
     .test_op(test_op),
     .test_gnt(test_gnt),
-    .park_valid(park_valid),
-    .park_op(park_op),
-    .park_gnt(park_gnt),
+    .spare_valid(spare_valid),
+    .spare_op(spare_op),
+    .spare_gnt(spare_gnt),
     .bank_result(bank_result)
   );
 
@@ -266,9 +266,9 @@ module ksb
     .test_valid(test_valid),
     .test_op(test_op),
     .test_gnt(test_gnt),
-    .park_valid(park_valid),
-    .park_op(park_op),
-    .park_gnt(park_gnt),
+    .spare_valid(spare_valid),
+    .spare_op(spare_op),
+    .spare_gnt(spare_gnt),
     .bank_result(bank_result),
     .count_retire(count_retire),
     .count_release(count_release),

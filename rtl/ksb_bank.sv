@@ -145,16 +145,21 @@ module ksb_bank
   logic intake_ok;
   logic intake_stall;
   logic retire_ok;
-  logic [11:0] field;
-  logic field_return;
-  logic park;
+  logic [1:0] wait_pixel;
 
   assign intake_ok = is_intake && intake_current && !(|full);
   assign intake_stall = is_intake && intake_current && (|full);
   assign retire_ok = is_retire && (&at_head);
-  assign field = {in_word[63:61], in_word[47:45], in_word[31:29], in_word[15:13]};
-  assign field_return = retire_ok && field[9];
-  assign park = is_retire && !(&at_head) && !field[9];
+
+  // Lowest covered pixel not at head, the key of a quad that must wait
+  always_comb begin
+    wait_pixel = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (!at_head[p]) begin
+        wait_pixel = 2'(p);
+      end
+    end
+  end
 
   // New word
   logic [3:0] new_head [4];
@@ -162,7 +167,6 @@ module ksb_bank
   logic [3:0] new_kill [4];
   logic [3:0] new_kill_valid;
   logic [3:0] new_ticket [4];
-  logic [11:0] new_field;
   logic [63:0] out_word;
 
   always_comb begin
@@ -177,22 +181,12 @@ module ksb_bank
   end
 
   always_comb begin
-    new_field = field;
-    if (field_return) begin
-      new_field = '0;
-    end
-    if (park) begin
-      new_field = {2'b00, 1'b1, op_q.slot};
-    end
-  end
-
-  always_comb begin
     for (int p = 0; p < 4; p++) begin
       out_word[LANE_W*p +: 4] = new_head[p];
       out_word[LANE_W*p+4 +: 4] = new_tail[p];
       out_word[LANE_W*p+8 +: 4] = new_kill[p];
       out_word[LANE_W*p+12] = new_kill_valid[p];
-      out_word[LANE_W*p+13 +: 3] = new_field[3*p +: 3];
+      out_word[LANE_W*p+13 +: 3] = 3'd0;
     end
   end
 
@@ -204,20 +198,19 @@ module ksb_bank
     result_next.valid = 1'b1;
     result_next.kind = op_q.kind;
     result_next.ok = is_intake ? intake_ok : (is_retire ? retire_ok : 1'b1);
-    result_next.parked = park;
     result_next.tickets = {new_head[3], new_head[2], new_head[1], new_head[0]};
     if (is_intake) begin
       result_next.tickets = {new_ticket[3], new_ticket[2], new_ticket[1], new_ticket[0]};
     end
     result_next.live = op_q.coverage & ~dead;
-    result_next.field_valid = field_return;
-    result_next.field_slot = field[8:0];
+    result_next.wait_pixel = wait_pixel;
+    result_next.wait_ticket = ticket[wait_pixel];
     result_next.word = op_q.word;
     result_next.slot = op_q.slot;
     result_next.tag = op_q.tag;
   end
 
-  assign write_next = intake_ok || is_kill || retire_ok || park;
+  assign write_next = intake_ok || is_kill || retire_ok;
 
   ksb_clock_gate result_gate (
     .clk(clk),

@@ -1,7 +1,7 @@
 // Central bank scheduler. Every cycle each bank gets at most one op, taken in the
-// order wake, event queue head, intake, squash test, parked retest. Each half of
-// the banks takes at most one retire-kind op and one intake op a cycle, so the retire
-// unit sees at most two retire results a cycle and the intake unit two tickets.
+// order wake, event queue head, intake, squash test. At most one retire-kind op
+// is granted a cycle over all banks, so the retire unit sees at most one retire
+// result a cycle, and each half of the banks takes at most one intake op.
 // The grant registers drive the bank SRAM read addresses directly. After reset we
 // write zero to every bank word in 128 cycles and only then raise core_ready.
 module ksb_bank_sched
@@ -29,9 +29,9 @@ module ksb_bank_sched
   input  bank_op_t [1:0]            test_op,
   output logic [1:0]                test_gnt,
 
-  input  logic                      park_valid,
-  input  bank_op_t                  park_op,
-  output logic                      park_gnt,
+  input  logic                      spare_valid,
+  input  bank_op_t                  spare_op,
+  output logic                      spare_gnt,
 
   output bank_result_t [BANKS-1:0]  bank_result
 );
@@ -107,18 +107,40 @@ module ksb_bank_sched
     );
   end
 
-  // Rotating start inside each half
+  // Rotating start, inside each half for intake and over all banks for retires
   logic [HALF_W-1:0] rotate_q;
+  bank_t retire_rotate_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rotate_q <= '0;
-    end else if (rotate_q == HALF_W'(HALF_BANKS - 1)) begin
-      rotate_q <= '0;
+      retire_rotate_q <= '0;
     end else begin
-      rotate_q <= rotate_q + 1'b1;
+      retire_rotate_q <= retire_rotate_q + 1'b1;
+      if (rotate_q == HALF_W'(HALF_BANKS - 1)) begin
+        rotate_q <= '0;
+      end else begin
+        rotate_q <= rotate_q + 1'b1;
+      end
     end
   end
+
+  function automatic logic [BANKS-1:0] pick_bank(logic [BANKS-1:0] request, bank_t start);
+    logic [BANKS-1:0] pick;
+    logic found;
+    bank_t index;
+    pick = '0;
+    found = 1'b0;
+    index = start;
+    for (int i = 0; i < BANKS; i++) begin
+      if (request[index] && !found) begin
+        pick[index] = 1'b1;
+        found = 1'b1;
+      end
+      index = index + 1'b1;
+    end
+    return pick;
+  endfunction
 
   function automatic logic [HALF_BANKS-1:0] pick_one(logic [HALF_BANKS-1:0] request,
                                                      logic [HALF_W-1:0] start);
@@ -140,7 +162,7 @@ module ksb_bank_sched
 
   // Arbitration
   logic [BANKS-1:0] wake_hit;
-  logic [1:0]       wake_retire_half;
+  logic             wake_retire;
   logic [BANKS-1:0] event_retire_request;
   logic [BANKS-1:0] event_retire_pick;
   logic [BANKS-1:0] event_take;
@@ -148,8 +170,7 @@ module ksb_bank_sched
   logic [BANKS-1:0] intake_take;
   logic [BANKS-1:0] test_hit [2];
   logic [BANKS-1:0] test_take [2];
-  logic [BANKS-1:0] park_take;
-  logic [1:0]       retire_used_half;
+  logic [BANKS-1:0] spare_take;
   logic [BANKS-1:0] busy;
 
   always_comb begin
@@ -160,13 +181,8 @@ module ksb_bank_sched
       test_hit[1][b] = test_valid[1] && (test_op[1].bank == bank_t'(b));
     end
 
-    for (int h = 0; h < 2; h++) begin
-      wake_retire_half[h] = (|wake_hit[h*HALF_BANKS +: HALF_BANKS]) && is_retire_kind(wake_op.kind);
-      event_retire_pick[h*HALF_BANKS +: HALF_BANKS] =
-          pick_one(event_retire_request[h*HALF_BANKS +: HALF_BANKS], rotate_q)
-          & {HALF_BANKS{!wake_retire_half[h]}};
-      retire_used_half[h] = wake_retire_half[h] || (|event_retire_pick[h*HALF_BANKS +: HALF_BANKS]);
-    end
+    wake_retire = (|wake_hit) && is_retire_kind(wake_op.kind);
+    event_retire_pick = pick_bank(event_retire_request, retire_rotate_q) & {BANKS{!wake_retire}};
 
     for (int b = 0; b < BANKS; b++) begin
       event_take[b] = core_ready_q && queue_valid[b] && !wake_hit[b]
@@ -182,9 +198,8 @@ module ksb_bank_sched
       busy[b] = wake_hit[b] || event_take[b] || intake_take[b];
       test_take[0][b] = core_ready_q && test_hit[0][b] && !busy[b];
       test_take[1][b] = core_ready_q && test_hit[1][b] && !busy[b] && !test_hit[0][b];
-      park_take[b] = core_ready_q && park_valid && (park_op.bank == bank_t'(b)) && !busy[b]
-                     && !test_hit[0][b] && !test_hit[1][b]
-                     && !(is_retire_kind(park_op.kind) && retire_used_half[b / HALF_BANKS]);
+      spare_take[b] = core_ready_q && spare_valid && (spare_op.bank == bank_t'(b)) && !busy[b]
+                      && !test_hit[0][b] && !test_hit[1][b];
     end
   end
 
@@ -193,7 +208,7 @@ module ksb_bank_sched
   assign wake_gnt = |wake_hit;
   assign test_gnt[0] = |test_take[0];
   assign test_gnt[1] = |test_take[1];
-  assign park_gnt = |park_take;
+  assign spare_gnt = |spare_take;
 
   // Grant registers. The takes at a bank are one-hot, so the op is an AND-OR
   // select rather than a priority chain.
@@ -204,13 +219,13 @@ module ksb_bank_sched
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      grant_any[b] = busy[b] || test_take[0][b] || test_take[1][b] || park_take[b];
+      grant_any[b] = busy[b] || test_take[0][b] || test_take[1][b] || spare_take[b];
       grant_next[b] = ({OP_W{wake_hit[b]}} & OP_W'(wake_op))
                       | ({OP_W{event_take[b]}} & OP_W'(queue_op[b]))
                       | ({OP_W{intake_take[b]}} & OP_W'(intake_op[b]))
                       | ({OP_W{test_take[0][b]}} & OP_W'(test_op[0]))
                       | ({OP_W{test_take[1][b]}} & OP_W'(test_op[1]))
-                      | ({OP_W{park_take[b]}} & OP_W'(park_op));
+                      | ({OP_W{spare_take[b]}} & OP_W'(spare_op));
     end
   end
 

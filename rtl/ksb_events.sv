@@ -41,9 +41,9 @@ module ksb_events
   output logic [1:0]               test_valid,
   output bank_op_t [1:0]           test_op,
   input  logic [1:0]               test_gnt,
-  output logic                     park_valid,
-  output bank_op_t                 park_op,
-  input  logic                     park_gnt,
+  output logic                     spare_valid,
+  output bank_op_t                 spare_op,
+  input  logic                     spare_gnt,
   input  bank_result_t [BANKS-1:0] bank_result,
 
   output logic [1:0]               count_retire,
@@ -76,22 +76,15 @@ module ksb_events
   logic pass_write_valid;
   slot_t pass_write_slot;
   pixel_mask_t pass_write_pass;
-  logic field_read_valid;
-  slot_t field_read_slot;
-  logic field_read_gnt;
-  logic park_read_valid;
-  logic park_read_urgent;
-  slot_t park_read_slot;
-  logic park_read_gnt;
+  logic wake_read_valid;
+  slot_t wake_read_slot;
+  logic wake_read_gnt;
   logic [3:0] squash_read_valid;
   word_t [3:0] squash_read_index;
   logic [3:0] squash_read_gnt;
   slot_record_t [3:0] read_data;
   logic [3:0] error_event;
   logic error_squash;
-  logic retest_valid;
-  bank_op_t retest_op;
-  logic retest_gnt;
   logic [2:0] squash_test_valid;
   bank_op_t [2:0] squash_test_op;
   logic [2:0] squash_test_gnt;
@@ -150,13 +143,9 @@ module ksb_events
     .pass_write_valid(pass_write_valid),
     .pass_write_slot(pass_write_slot),
     .pass_write_pass(pass_write_pass),
-    .field_read_valid(field_read_valid),
-    .field_read_slot(field_read_slot),
-    .field_read_gnt(field_read_gnt),
-    .park_read_valid(park_read_valid),
-    .park_read_urgent(park_read_urgent),
-    .park_read_slot(park_read_slot),
-    .park_read_gnt(park_read_gnt),
+    .wake_read_valid(wake_read_valid),
+    .wake_read_slot(wake_read_slot),
+    .wake_read_gnt(wake_read_gnt),
     .read_data(read_data),
     .wake_valid(wake_valid),
     .wake_op(wake_op),
@@ -164,9 +153,6 @@ module ksb_events
     .event_valid(event_valid),
     .event_op(event_op),
     .event_ready(event_ready),
-    .park_valid(retest_valid),
-    .park_op(retest_op),
-    .park_gnt(retest_gnt),
     .bank_result(bank_result),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
@@ -208,13 +194,9 @@ module ksb_events
     .reset(reset),
     .event_read_valid(event_read_valid),
     .event_read_slot(event_read_slot),
-    .field_read_valid(field_read_valid),
-    .field_read_slot(field_read_slot),
-    .field_read_gnt(field_read_gnt),
-    .park_read_valid(park_read_valid),
-    .park_read_urgent(park_read_urgent),
-    .park_read_slot(park_read_slot),
-    .park_read_gnt(park_read_gnt),
+    .wake_read_valid(wake_read_valid),
+    .wake_read_slot(wake_read_slot),
+    .wake_read_gnt(wake_read_gnt),
     .squash_read_valid(squash_read_valid),
     .squash_read_index(squash_read_index),
     .squash_read_gnt(squash_read_gnt),
@@ -228,13 +210,12 @@ module ksb_events
     .rec_wr_data(rec_wr_data)
   );
 
-  // Squash tests on the two test ports, and on the park port while the sweeper leaves it idle
+  // Squash tests on the two test ports and the spare port
   assign test_valid = squash_test_valid[1:0];
   assign test_op = squash_test_op[1:0];
-  assign park_valid = retest_valid | squash_test_valid[2];
-  assign park_op = retest_valid ? retest_op : squash_test_op[2];
-  assign retest_gnt = park_gnt & retest_valid;
-  assign squash_test_gnt = {park_gnt & ~retest_valid, test_gnt};
+  assign spare_valid = squash_test_valid[2];
+  assign spare_op = squash_test_op[2];
+  assign squash_test_gnt = {spare_gnt, test_gnt};
 
   assign error_set = {error_squash, error_event};
 

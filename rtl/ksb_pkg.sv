@@ -6,7 +6,6 @@ package ksb_pkg;
   localparam int TILES = 2 * BANKS;
   localparam int SLOTS = 512;
   localparam int SLOT_GROUPS = 4;
-  localparam int ROB_ENTRIES = 48;
   localparam int WORDS = 128;
 
   localparam int SLOT_W = 9;
@@ -62,11 +61,10 @@ package ksb_pkg;
     logic valid;
     op_kind_e kind;
     logic ok;
-    logic parked;
     tickets_t tickets;
     pixel_mask_t live;
-    logic field_valid;
-    slot_t field_slot;
+    logic [1:0] wait_pixel;
+    logic [TICKET_W-1:0] wait_ticket;
     word_t word;
     slot_t slot;
     logic [TAG_W-1:0] tag;
@@ -93,6 +91,15 @@ package ksb_pkg;
   function automatic logic is_retire_kind(op_kind_e kind);
     return (kind == OP_RETIRE) || (kind == OP_KILL_RETIRE);
   endfunction
+
+  // Key of a waiting quad in the key table: one covered pixel that is not
+  // yet at head, and the quad's ticket there
+  typedef struct packed {
+    bank_t bank;
+    word_t word;
+    logic [1:0] pixel;
+    logic [TICKET_W-1:0] ticket;
+  } wait_key_t;
 
   // A quad waiting for head, as the reorder buffer and the retire contexts hold it
   typedef struct packed {

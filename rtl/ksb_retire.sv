@@ -1,12 +1,12 @@
-// Event stage, retire ops, reorder buffer, parking and write release.
+// Event stage, retire ops, waiting quads and write release.
 // Late-z results and completions meet in one stage that owns the per-slot
 // flags, so the second event of a quad is found exactly once. It reads the
 // record and sends OP_KILL, OP_KILL_RETIRE or OP_RETIRE on two in-order
 // lanes. Every retire-kind op holds a context (its quad, pass mask and warp)
 // until its result, and a context whose release waits for rel_ready is held
 // until the release register takes it, so a full release path stalls new
-// retire ops rather than dropping a release. A failed head test goes to the
-// word's field, the reorder buffer or the parked vector, in that order.
+// retire ops rather than dropping a release. A quad that fails its head test
+// waits in the key table until a retire at its word makes its key pixel head.
 module ksb_retire
   import ksb_pkg::*;
 (
@@ -44,13 +44,9 @@ module ksb_retire
   output logic                     pass_write_valid,
   output slot_t                    pass_write_slot,
   output pixel_mask_t              pass_write_pass,
-  output logic                     field_read_valid,
-  output slot_t                    field_read_slot,
-  input  logic                     field_read_gnt,
-  output logic                     park_read_valid,
-  output logic                     park_read_urgent,
-  output slot_t                    park_read_slot,
-  input  logic                     park_read_gnt,
+  output logic                     wake_read_valid,
+  output slot_t                    wake_read_slot,
+  input  logic                     wake_read_gnt,
   input  slot_record_t [3:0]       read_data,
 
   output logic                     wake_valid,
@@ -59,9 +55,6 @@ module ksb_retire
   output logic [1:0]               event_valid,
   output bank_op_t [1:0]           event_op,
   input  logic [1:0]               event_ready,
-  output logic                     park_valid,
-  output bank_op_t                 park_op,
-  input  logic                     park_gnt,
   input  bank_result_t [BANKS-1:0] bank_result,
 
   output logic                     rel_valid,
@@ -79,15 +72,13 @@ module ksb_retire
   output logic [3:0]               error_event
 );
 
-  // Context partition: six for lane 0, five for lane 1, four for the wake
-  // port, one for the park port. A wake op holds its context for four
-  // cycles, so the wake port needs four to issue one op a cycle.
+  // Context partition: six for lane 0, five for lane 1, five for the wake
+  // port. A wake op holds its context for four cycles, so the wake port needs
+  // four to issue one op a cycle.
   localparam int CONTEXTS = 16;
   localparam int LANE0_FIRST = 0;
   localparam int LANE1_FIRST = 6;
   localparam int WAKE_FIRST = 11;
-  localparam int PARK_FIRST = 15;
-  localparam int FIELD_DEPTH = 4;
 
   typedef struct packed {
     logic [1:0] valid;
@@ -117,7 +108,7 @@ module ksb_retire
   logic conflict;
   logic cmpl_lost;
   logic latez_hold;
-  logic field_waited;
+  logic wake_waited;
   logic stage_go;
   logic stage_take;
 
@@ -217,26 +208,26 @@ module ksb_retire
   assign conflict = latez_read & cmpl_second & (latez_slot[1:0] == cmpl_slot[1:0]);
 
   // Shared read port
-  // Both event reads and the field retests read the slot-table SRAMs. To
+  // Both event reads and the woken retests read the slot-table SRAMs. To
   // keep every wait to one cycle, a completion that lost its SRAM to a
-  // younger late-z read holds the late-z head for the next cycle, and a field
+  // younger late-z read holds the late-z head for the next cycle, and a woken
   // retest that lost its SRAM to an event read holds the event stage for the
   // next cycle. Both holds come from registers, so the take signals stay
   // clear of the flag lookups.
   always_ff @(posedge clk) begin
     if (reset) begin
       cmpl_lost <= 1'b0;
-      field_waited <= 1'b0;
+      wake_waited <= 1'b0;
     end else begin
       cmpl_lost <= stage_take & conflict & ~latez_hold;
-      field_waited <= field_read_valid & ~field_read_gnt;
+      wake_waited <= wake_read_valid & ~wake_read_gnt;
     end
   end
 
   assign latez_hold = cmpl_lost & (latez_ahead[0] == 2'd0);
 
   assign stage_go = ~(|read_valid_q) | read_move;
-  assign stage_take = stage_go & ~field_waited;
+  assign stage_take = stage_go & ~wake_waited;
   assign latez_take = latez_valid & stage_take & ~latez_hold;
   assign cmpl_take = cmpl_due & stage_take & (~conflict | latez_hold);
 
@@ -340,7 +331,6 @@ module ksb_retire
   logic lane0_free;
   logic lane1_free;
   logic wake_free;
-  logic park_free;
 
   // Free contexts
   always_comb begin
@@ -362,13 +352,12 @@ module ksb_retire
         lane1_context = 4'(c);
       end
     end
-    for (int c = PARK_FIRST - 1; c >= WAKE_FIRST; c--) begin
+    for (int c = CONTEXTS - 1; c >= WAKE_FIRST; c--) begin
       if (!context_busy[c]) begin
         wake_free = 1'b1;
         wake_context = 4'(c);
       end
     end
-    park_free = ~context_busy[PARK_FIRST];
   end
 
   // A pair goes to the scheduler straight from the record read when no older
@@ -449,92 +438,70 @@ module ksb_retire
   end
 
   // ---------------------------------------------------------------------------
-  // Wake and park ports
+  // Waiting quads
 
-  logic field_queue_valid;
-  slot_t field_queue_slot;
-  logic field_op_valid;
-  waiting_quad_t field_quad;
-  logic field_take;
-  logic park_pick_valid;
-  slot_t park_pick_slot;
-  logic park_op_valid;
-  waiting_quad_t park_quad;
-  logic park_urgent;
-  logic park_take;
-  logic buffer_wake_valid;
-  waiting_quad_t buffer_wake_quad;
-  logic buffer_take;
-  logic wake_from_field;
-  logic wake_from_park;
-  logic [1:0] park_set;
-  slot_t [1:0] park_set_slot;
+  logic key_pick_valid;
+  slot_t key_pick_slot;
+  logic key_pick_take;
+  logic [SLOT_W:0] key_waiting;
+  logic reading;
+  slot_t reading_slot;
+  waiting_quad_t [1:0] wake_queue;
+  logic [1:0] wake_count;
+  logic wake_pop;
+  logic wake_room;
 
-  ksb_retest field_retest (
-    .clk(clk),
-    .reset(reset),
-    .source_valid(field_queue_valid),
-    .source_slot(field_queue_slot),
-    .read_valid(field_read_valid),
-    .read_slot(field_read_slot),
-    .read_gnt(field_read_gnt),
-    .read_data(read_data),
-    .op_valid(field_op_valid),
-    .op_quad(field_quad),
-    .op_take(field_take)
-  );
+  // Woken slots read their record one a cycle. A read is only sent while the
+  // two-place wake queue is sure to have room for its record in the next
+  // cycle, because the SRAM output is good for that cycle only.
+  assign wake_pop = wake_valid & wake_gnt;
+  assign wake_room = (2'(reading) + wake_count - 2'(wake_pop)) < 2'd2;
+  assign wake_read_valid = key_pick_valid & wake_room;
+  assign wake_read_slot = key_pick_slot;
+  assign key_pick_take = wake_read_valid & wake_read_gnt;
 
-  ksb_park_sweeper sweeper (
-    .clk(clk),
-    .reset(reset),
-    .clock_gate_test(clock_gate_test),
-    .park_set(park_set),
-    .park_slot(park_set_slot),
-    .pick_valid(park_pick_valid),
-    .pick_slot(park_pick_slot),
-    .pick_take(park_read_valid & park_read_gnt),
-    .busy(park_read_valid | park_op_valid),
-    .progress(park_take),
-    .urgent(park_urgent)
-  );
-
-  ksb_retest park_retest (
-    .clk(clk),
-    .reset(reset),
-    .source_valid(park_pick_valid),
-    .source_slot(park_pick_slot),
-    .read_valid(park_read_valid),
-    .read_slot(park_read_slot),
-    .read_gnt(park_read_gnt),
-    .read_data(read_data),
-    .op_valid(park_op_valid),
-    .op_quad(park_quad),
-    .op_take(park_take)
-  );
-
-  assign park_read_urgent = park_urgent;
-
-  // Wake port order: field retest, aged parked retest, woken buffer entry
-  assign wake_from_field = field_op_valid;
-  assign wake_from_park = ~field_op_valid & park_op_valid & park_urgent;
-  assign wake_valid = (field_op_valid | (park_op_valid & park_urgent) | buffer_wake_valid) & wake_free;
-
-  always_comb begin
-    if (wake_from_field) begin
-      wake_op = retire_op_of(field_quad, TAG_W'(wake_context));
-    end else if (wake_from_park) begin
-      wake_op = retire_op_of(park_quad, TAG_W'(wake_context));
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reading <= 1'b0;
     end else begin
-      wake_op = retire_op_of(buffer_wake_quad, TAG_W'(wake_context));
+      reading <= key_pick_take;
     end
   end
 
-  assign field_take = wake_valid & wake_gnt & wake_from_field;
-  assign buffer_take = wake_valid & wake_gnt & ~wake_from_field & ~wake_from_park;
+  always_ff @(posedge clk) begin
+    if (key_pick_take) begin
+      reading_slot <= key_pick_slot;
+    end
+  end
 
-  assign park_valid = park_op_valid & ~park_urgent & park_free;
-  assign park_op = retire_op_of(park_quad, TAG_W'(PARK_FIRST));
-  assign park_take = (park_valid & park_gnt) | (wake_valid & wake_gnt & wake_from_park);
+  // Wake queue
+  logic [1:0] wake_count_next;
+  waiting_quad_t read_quad;
+
+  assign read_quad = waiting_quad_of(reading_slot, read_data[reading_slot[1:0]]);
+  assign wake_count_next = wake_count + 2'(reading) - 2'(wake_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wake_count <= '0;
+    end else begin
+      wake_count <= wake_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake_pop) begin
+      wake_queue[0] <= (wake_count == 2'd2) ? wake_queue[1] : read_quad;
+    end else if (reading && (wake_count == 2'd0)) begin
+      wake_queue[0] <= read_quad;
+    end
+    if (reading && (wake_count_next == 2'd2)) begin
+      wake_queue[1] <= read_quad;
+    end
+  end
+
+  assign wake_valid = (wake_count != 2'd0) & wake_free;
+  assign wake_op = retire_op_of(wake_queue[0], TAG_W'(wake_context));
 
   // ---------------------------------------------------------------------------
   // Retire results
@@ -547,23 +514,16 @@ module ksb_retire
   pixel_mask_t [1:0] result_write;
   logic [1:0] result_release;
   logic [1:0] insert_valid;
-  logic [1:0] insert_accept;
-  logic [1:0] field_push;
-  logic [1:0] field_accept;
 
-  // The scheduler grants at most two retire-kind ops a cycle.
+  // The scheduler grants at most one retire-kind op a cycle, so lane 1 is
+  // never used. It stays so that the release and free logic keep two lanes.
   always_comb begin
     result_valid = '0;
     result_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_result[b].valid && is_retire_kind(bank_result[b].kind)) begin
-        if (!result_valid[0]) begin
-          result_valid[0] = 1'b1;
-          result_bank[0] = bank_t'(b);
-        end else if (!result_valid[1]) begin
-          result_valid[1] = 1'b1;
-          result_bank[1] = bank_t'(b);
-        end
+        result_valid[0] = 1'b1;
+        result_bank[0] = bank_t'(b);
       end
     end
   end
@@ -575,83 +535,39 @@ module ksb_retire
       result_ok[r] = result_valid[r] & result[r].ok;
       result_write[r] = result[r].live & result_quad[r].pass;
       result_release[r] = result_ok[r] & (result_write[r] != 4'd0);
-      insert_valid[r] = result_valid[r] & ~result[r].ok & ~result[r].parked;
-      field_push[r] = result_ok[r] & result[r].field_valid;
+      insert_valid[r] = result_valid[r] & ~result[r].ok;
       retire_clear[r] = result_ok[r];
       retire_clear_slot[r] = result[r].slot;
     end
   end
 
-  ksb_reorder_buffer buffer (
+  wait_key_t insert_key;
+
+  always_comb begin
+    insert_key.bank = result_bank[0];
+    insert_key.word = result[0].word;
+    insert_key.pixel = result[0].wait_pixel;
+    insert_key.ticket = result[0].wait_ticket;
+  end
+
+  ksb_key_table key_table (
     .clk(clk),
     .reset(reset),
     .clock_gate_test(clock_gate_test),
-    .insert_valid(insert_valid),
-    .insert_quad(result_quad),
-    .insert_accept(insert_accept),
-    .check_valid(result_ok),
-    .check_bank(result_bank),
-    .check_word({result[1].word, result[0].word}),
-    .check_heads({result[1].tickets, result[0].tickets}),
-    .wake_valid(buffer_wake_valid),
-    .wake_quad(buffer_wake_quad),
-    .wake_take(buffer_take),
-    .waiting(status_waiting)
+    .insert_valid(insert_valid[0]),
+    .insert_slot(result[0].slot),
+    .insert_key(insert_key),
+    .check_valid(result_ok[0]),
+    .check_bank(result_bank[0]),
+    .check_word(result[0].word),
+    .check_heads(result[0].tickets),
+    .pick_valid(key_pick_valid),
+    .pick_slot(key_pick_slot),
+    .pick_take(key_pick_take),
+    .waiting(key_waiting)
   );
 
-  // Field slots returned by a retire wait here for their record read. When
-  // the queue is full they are parked instead. The queue is a ring: a push
-  // writes at the tail and the record read only moves the head, so the read
-  // grant of the slot table does not reach the entries. A slot offered in
-  // the cycle that a full queue is read is parked too.
-  slot_t field_queue [FIELD_DEPTH];
-  logic [1:0] field_head;
-  logic [1:0] field_tail;
-  logic [2:0] field_count;
-  logic field_pop;
-  logic [1:0] field_tail_second;
-
-  assign field_pop = field_read_valid & field_read_gnt;
-  assign field_queue_valid = field_count != 3'd0;
-  assign field_queue_slot = field_queue[field_head];
-
-  always_comb begin
-    field_accept[0] = field_push[0] & (field_count != 3'(FIELD_DEPTH));
-    if (field_push[0]) begin
-      field_accept[1] = field_push[1] & (field_count < 3'(FIELD_DEPTH - 1));
-    end else begin
-      field_accept[1] = field_push[1] & (field_count != 3'(FIELD_DEPTH));
-    end
-    field_tail_second = field_tail + 2'(field_accept[0]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      field_head <= '0;
-      field_tail <= '0;
-      field_count <= '0;
-    end else begin
-      field_head <= field_head + 2'(field_pop);
-      field_tail <= field_tail + 2'(field_accept[0]) + 2'(field_accept[1]);
-      field_count <= field_count + 3'(field_accept[0]) + 3'(field_accept[1]) - 3'(field_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (field_accept[0]) begin
-      field_queue[field_tail] <= result[0].field_slot;
-    end
-    if (field_accept[1]) begin
-      field_queue[field_tail_second] <= result[1].field_slot;
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      park_set[r] = (insert_valid[r] & ~insert_accept[r]) | (field_push[r] & ~field_accept[r]);
-      park_set_slot[r] = result_ok[r] ? result[r].field_slot : result[r].slot;
-    end
-  end
+  assign status_waiting = (key_waiting > (SLOT_W + 1)'(63)) ? 6'd63 : key_waiting[5:0];
 
   // ---------------------------------------------------------------------------
   // Release
@@ -838,7 +754,6 @@ module ksb_retire
   logic [CONTEXTS-1:0] context_take;
   logic [CONTEXTS-1:0] context_done;
   logic [CONTEXTS-1:0] context_keep;
-  logic [CONTEXTS-1:0] context_from_park;
 
   always_comb begin
     context_take = '0;
@@ -852,9 +767,6 @@ module ksb_retire
     end
     if (wake_valid & wake_gnt) begin
       context_take[wake_context] = 1'b1;
-    end
-    if (park_valid & park_gnt) begin
-      context_take[PARK_FIRST] = 1'b1;
     end
     for (int r = 0; r < 2; r++) begin
       if (result_valid[r]) begin
@@ -883,20 +795,6 @@ module ksb_retire
     end
   end
 
-  // Sweeper retests, so that a failed one going back to the vector is not a new park
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      context_from_park <= '0;
-    end else begin
-      if (wake_valid & wake_gnt) begin
-        context_from_park[wake_context] <= wake_from_park;
-      end
-      if (park_valid & park_gnt) begin
-        context_from_park[PARK_FIRST] <= 1'b1;
-      end
-    end
-  end
-
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic context_clock;
     waiting_quad_t stored_quad;
@@ -918,10 +816,8 @@ module ksb_retire
           stored_quad <= issue.quad0;
         end else if ((c >= LANE1_FIRST) && (c < WAKE_FIRST)) begin
           stored_quad <= issue.quad1;
-        end else if ((c >= WAKE_FIRST) && (c < PARK_FIRST)) begin
-          stored_quad <= wake_from_field ? field_quad : (wake_from_park ? park_quad : buffer_wake_quad);
         end else begin
-          stored_quad <= park_quad;
+          stored_quad <= wake_queue[0];
         end
       end
       if (context_keep[c]) begin
@@ -943,7 +839,6 @@ module ksb_retire
   slot_t [3:0] free_from_slot;
   tile_t [3:0] free_from_tile;
   logic [3:0] free_from;
-  logic [1:0] vector_park;
 
   always_comb begin
     free_from = {silent_direct, silent_pop};
@@ -976,13 +871,6 @@ module ksb_retire
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      vector_park[r] = (insert_valid[r] & ~insert_accept[r] & ~context_from_park[result[r].tag[3:0]])
-                       | (field_push[r] & ~field_accept[r]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_valid <= '0;
@@ -994,7 +882,7 @@ module ksb_retire
       count_retire <= result_ok;
       count_release <= release_accept;
       for (int r = 0; r < 2; r++) begin
-        count_park[r] <= (result_valid[r] & ~result[r].ok & result[r].parked) | vector_park[r];
+        count_park[r] <= insert_valid[r];
       end
     end
   end
@@ -1016,7 +904,7 @@ module ksb_retire
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (retire_results <= 4'd2);
+      assert (retire_results <= 4'd1);
       assert (free_count <= 4'd2);
     end
   end

@@ -1,6 +1,6 @@
 // Slot records in four SRAMs, one per slot group, with read and write arbitration.
-// The event stage always gets its read port, then field retests, an aged
-// parked retest, squash lookups and last the parked sweeper. A late-z pass
+// The event stage always gets its read port, then woken retests, then squash
+// lookups. A late-z pass
 // write goes first at the write port, and an intake record that meets one in
 // its group waits in that group's held record and is written at the next free
 // cycle, so intake keeps one record a cycle. Reads and pass writes of a held
@@ -14,14 +14,9 @@ module ksb_slot_table
   input  logic [1:0]          event_read_valid,
   input  slot_t [1:0]         event_read_slot,
 
-  input  logic                field_read_valid,
-  input  slot_t               field_read_slot,
-  output logic                field_read_gnt,
-
-  input  logic                park_read_valid,
-  input  logic                park_read_urgent,
-  input  slot_t               park_read_slot,
-  output logic                park_read_gnt,
+  input  logic                wake_read_valid,
+  input  slot_t               wake_read_slot,
+  output logic                wake_read_gnt,
 
   input  logic [3:0]          squash_read_valid,
   input  word_t [3:0]         squash_read_index,
@@ -45,8 +40,7 @@ module ksb_slot_table
   word_t [3:0] write_addr;
   logic [3:0][63:0] write_data;
   logic [3:0][63:0] write_mask;
-  logic [3:0] field_gnt_group;
-  logic [3:0] park_gnt_group;
+  logic [3:0] wake_gnt_group;
   slot_record_t pass_record;
 
   logic [3:0] held_valid;
@@ -63,8 +57,7 @@ module ksb_slot_table
   for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_group
     logic event_hit0;
     logic event_hit1;
-    logic field_hit;
-    logic park_hit;
+    logic wake_hit;
     logic pass_hit;
     logic pass_on_held;
     logic pass_to_sram;
@@ -75,31 +68,23 @@ module ksb_slot_table
 
     assign event_hit0 = event_read_valid[0] & (event_read_slot[0][1:0] == group);
     assign event_hit1 = event_read_valid[1] & (event_read_slot[1][1:0] == group);
-    assign field_hit = field_read_valid & (field_read_slot[1:0] == group);
-    assign park_hit = park_read_valid & (park_read_slot[1:0] == group);
+    assign wake_hit = wake_read_valid & (wake_read_slot[1:0] == group);
 
     // Read arbitration
     always_comb begin
       read_enable[group] = 1'b1;
-      field_gnt_group[group] = 1'b0;
-      park_gnt_group[group] = 1'b0;
+      wake_gnt_group[group] = 1'b0;
       squash_read_gnt[group] = 1'b0;
       if (event_hit0) begin
         read_addr[group] = event_read_slot[0][8:2];
       end else if (event_hit1) begin
         read_addr[group] = event_read_slot[1][8:2];
-      end else if (field_hit) begin
-        read_addr[group] = field_read_slot[8:2];
-        field_gnt_group[group] = 1'b1;
-      end else if (park_hit & park_read_urgent) begin
-        read_addr[group] = park_read_slot[8:2];
-        park_gnt_group[group] = 1'b1;
+      end else if (wake_hit) begin
+        read_addr[group] = wake_read_slot[8:2];
+        wake_gnt_group[group] = 1'b1;
       end else if (squash_read_valid[group]) begin
         read_addr[group] = squash_read_index[group];
         squash_read_gnt[group] = 1'b1;
-      end else if (park_hit) begin
-        read_addr[group] = park_read_slot[8:2];
-        park_gnt_group[group] = 1'b1;
       end else begin
         read_addr[group] = '0;
         read_enable[group] = 1'b0;
@@ -178,7 +163,6 @@ module ksb_slot_table
     assign read_data[group] = bypass ? held_record[group] : sram_data;
   end
 
-  assign field_read_gnt = |field_gnt_group;
-  assign park_read_gnt = |park_gnt_group;
+  assign wake_read_gnt = |wake_gnt_group;
 
 endmodule

@@ -1,0 +1,154 @@
+// Quads that failed their head test, one entry per slot. An entry holds a
+// 16-bit key: the quad's bank and word, the lowest covered pixel that was not
+// at head, and the quad's ticket there. Every successful retire is checked
+// against all keys in the cycle of its result, and an entry whose ticket is
+// now the head at its pixel is marked woken. At each pixel only one pending
+// quad holds the head ticket, so a retire wakes at most four entries. Woken
+// entries leave one a cycle, in slot order from a rotating start, for a full
+// retest from their record.
+module ksb_key_table
+  import ksb_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                clock_gate_test,
+
+  input  logic                insert_valid,
+  input  slot_t               insert_slot,
+  input  wait_key_t           insert_key,
+
+  input  logic                check_valid,
+  input  bank_t               check_bank,
+  input  word_t               check_word,
+  input  tickets_t            check_heads,
+
+  output logic                pick_valid,
+  output slot_t               pick_slot,
+  input  logic                pick_take,
+
+  output logic [SLOT_W:0]     waiting
+);
+
+  localparam int ROWS = SLOTS / 16;
+
+  logic [SLOTS-1:0] held;
+  logic [SLOTS-1:0] woken;
+  logic [ROWS-1:0] row_woken;
+  logic [ROWS-1:0] row_after;
+  logic [4:0] start_row;
+  logic [4:0] pick_row;
+  logic [15:0] pick_bits;
+  logic [3:0] pick_column;
+
+  // Lowest woken slot in the first row at or after the start row
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_woken[row] = woken[row*16+:16] != 16'd0;
+      row_after[row] = row_woken[row] & (5'(row) >= start_row);
+    end
+    pick_row = '0;
+    for (int row = ROWS - 1; row >= 0; row--) begin
+      if (row_woken[row]) begin
+        pick_row = 5'(row);
+      end
+    end
+    for (int row = ROWS - 1; row >= 0; row--) begin
+      if (row_after[row]) begin
+        pick_row = 5'(row);
+      end
+    end
+    pick_bits = woken[pick_row*16+:16];
+    pick_column = '0;
+    for (int column = 15; column >= 0; column--) begin
+      if (pick_bits[column]) begin
+        pick_column = 4'(column);
+      end
+    end
+  end
+
+  assign pick_valid = row_woken != '0;
+  assign pick_slot = {pick_row, pick_column};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_row <= '0;
+    end else if (pick_take) begin
+      start_row <= pick_row + 5'd1;
+    end
+  end
+
+  // Broadcast heads by pixel
+  logic [3:0] check_head [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      check_head[p] = check_heads[4*p+:4];
+    end
+  end
+
+  // Entries
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
+    localparam slot_t SLOT = slot_t'(slot);
+
+    logic insert_hit;
+    logic take_hit;
+    logic check_hit;
+    logic state_clock;
+    logic key_clock;
+    wait_key_t key;
+
+    assign insert_hit = insert_valid & (insert_slot == SLOT);
+    assign take_hit = pick_take & (pick_slot == SLOT);
+    assign check_hit = check_valid & held[slot] & ~woken[slot]
+      & (check_bank == key.bank)
+      & (check_word == key.word)
+      & (check_head[key.pixel] == key.ticket);
+
+    ksb_clock_gate state_gate (
+      .clk(clk),
+      .enable(reset | insert_hit | take_hit | check_hit),
+      .test_enable(clock_gate_test),
+      .gclk(state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      if (reset) begin
+        held[slot] <= 1'b0;
+        woken[slot] <= 1'b0;
+      end else begin
+        held[slot] <= insert_hit | check_hit;
+        woken[slot] <= check_hit;
+      end
+    end
+
+    ksb_clock_gate key_gate (
+      .clk(clk),
+      .enable(insert_hit),
+      .test_enable(clock_gate_test),
+      .gclk(key_clock)
+    );
+
+    always_ff @(posedge key_clock) begin
+      key <= insert_key;
+    end
+  end
+
+  // Entries in use
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= '0;
+    end else begin
+      waiting <= waiting + (SLOT_W + 1)'(insert_valid) - (SLOT_W + 1)'(pick_take);
+    end
+  end
+
+  // An insert and a broadcast never meet in one cycle: both come from the
+  // one retire result of the cycle.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(insert_valid && check_valid));
+      assert (!(insert_valid && held[insert_slot]));
+    end
+  end
+
+endmodule
