@@ -1,7 +1,8 @@
 // Central bank scheduler. Every cycle each bank gets at most one op, taken in the
-// order wake, event queue head, intake, squash test. At most one retire-kind op
-// is granted a cycle over all banks, so the retire unit sees at most one retire
-// result a cycle, and each half of the banks takes at most one intake op.
+// order wake, event queue head, intake, squash test. Each half of the banks
+// takes at most one retire-kind op and one intake op a cycle, so the retire
+// unit sees at most one retire result a cycle from each half and the intake
+// unit at most two tickets.
 // The grant registers drive the bank SRAM read addresses directly. After reset we
 // write zero to every bank word in 128 cycles and only then raise core_ready.
 module ksb_bank_sched
@@ -107,40 +108,18 @@ module ksb_bank_sched
     );
   end
 
-  // Rotating start, inside each half for intake and over all banks for retires
+  // Rotating start inside each half
   logic [HALF_W-1:0] rotate_q;
-  bank_t retire_rotate_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rotate_q <= '0;
-      retire_rotate_q <= '0;
+    end else if (rotate_q == HALF_W'(HALF_BANKS - 1)) begin
+      rotate_q <= '0;
     end else begin
-      retire_rotate_q <= retire_rotate_q + 1'b1;
-      if (rotate_q == HALF_W'(HALF_BANKS - 1)) begin
-        rotate_q <= '0;
-      end else begin
-        rotate_q <= rotate_q + 1'b1;
-      end
+      rotate_q <= rotate_q + 1'b1;
     end
   end
-
-  function automatic logic [BANKS-1:0] pick_bank(logic [BANKS-1:0] request, bank_t start);
-    logic [BANKS-1:0] pick;
-    logic found;
-    bank_t index;
-    pick = '0;
-    found = 1'b0;
-    index = start;
-    for (int i = 0; i < BANKS; i++) begin
-      if (request[index] && !found) begin
-        pick[index] = 1'b1;
-        found = 1'b1;
-      end
-      index = index + 1'b1;
-    end
-    return pick;
-  endfunction
 
   function automatic logic [HALF_BANKS-1:0] pick_one(logic [HALF_BANKS-1:0] request,
                                                      logic [HALF_W-1:0] start);
@@ -162,7 +141,7 @@ module ksb_bank_sched
 
   // Arbitration
   logic [BANKS-1:0] wake_hit;
-  logic             wake_retire;
+  logic [1:0]       wake_retire_half;
   logic [BANKS-1:0] event_retire_request;
   logic [BANKS-1:0] event_retire_pick;
   logic [BANKS-1:0] event_take;
@@ -181,8 +160,12 @@ module ksb_bank_sched
       test_hit[1][b] = test_valid[1] && (test_op[1].bank == bank_t'(b));
     end
 
-    wake_retire = (|wake_hit) && is_retire_kind(wake_op.kind);
-    event_retire_pick = pick_bank(event_retire_request, retire_rotate_q) & {BANKS{!wake_retire}};
+    for (int h = 0; h < 2; h++) begin
+      wake_retire_half[h] = (|wake_hit[h*HALF_BANKS +: HALF_BANKS]) && is_retire_kind(wake_op.kind);
+      event_retire_pick[h*HALF_BANKS +: HALF_BANKS] =
+          pick_one(event_retire_request[h*HALF_BANKS +: HALF_BANKS], rotate_q)
+          & {HALF_BANKS{!wake_retire_half[h]}};
+    end
 
     for (int b = 0; b < BANKS; b++) begin
       event_take[b] = core_ready_q && queue_valid[b] && !wake_hit[b]

@@ -149,6 +149,7 @@ module ksb_intake
   ksb_free_slots free_slots (
     .clk(clk),
     .reset(reset),
+    .take_half(bank[2]),
     .preferred_group(warp[1:0]),
     .available(slot_ok),
     .take_slot(slot),
@@ -160,7 +161,8 @@ module ksb_intake
 
   // Ready for the next cycle. Every quad already taken will hold a slot and
   // may take an idle tile, so the next one is only let in when a slot and an
-  // idle tile are left over after all of them.
+  // idle tile are left over after all of them. A quad whose half of the
+  // slots is full waits at the head of the buffer.
   logic [10:0] slots_claimed;
   logic        slot_room;
   logic [1:0]  quads_ahead;
@@ -197,11 +199,12 @@ module ksb_intake
   logic               ring_pop;
   logic [BANKS-1:0]   queue_full;
 
-  // The ready rule above admits a quad only when a slot and a tile are left
-  // for it, so the head quad always finds both and the move depends on the
-  // ring and its bank queue alone. The assertion at the end holds the rule.
+  // The ready rule above admits a quad only when a tile is left for it, so
+  // the head quad always finds one. The assertion at the end holds the rule.
+  // A slot in its half may not be free, and that comes from the half's
+  // count register.
   assign proceed = (skid_count != '0) && (ring_count != (RING_W+1)'(RING))
-                   && (no_cover || !queue_full[bank]);
+                   && (no_cover || !queue_full[bank]) && slot_ok;
 
   // Ticket results, at most one per half of the banks each cycle
   logic [BANKS-1:0]  result_intake_q;
@@ -461,7 +464,7 @@ module ksb_intake
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert ((skid_count == '0) || (tile_ok && slot_ok));
+      assert ((skid_count == '0) || tile_ok);
     end
   end
 

@@ -1,9 +1,11 @@
 // Quads that failed their head test, one entry per slot. An entry holds a
 // 16-bit key: the quad's bank and word, the lowest covered pixel that was not
 // at head, and the quad's ticket there. Every successful retire is checked
-// against all keys in the cycle of its result, and an entry whose ticket is
+// against the keys in the cycle of its result, and an entry whose ticket is
 // now the head at its pixel is marked woken. At each pixel only one pending
-// quad holds the head ticket, so a retire wakes at most four entries. Woken
+// quad holds the head ticket, so a retire wakes at most four entries. A slot
+// belongs to the half of the banks that holds its quad (slot bit 8), so each
+// half of the table sees only the retire results of its own half. Woken
 // entries leave one a cycle, in slot order from a rotating start, for a full
 // retest from their record.
 module ksb_key_table
@@ -13,14 +15,14 @@ module ksb_key_table
   input  logic                reset,
   input  logic                clock_gate_test,
 
-  input  logic                insert_valid,
-  input  slot_t               insert_slot,
-  input  wait_key_t           insert_key,
+  input  logic [1:0]          insert_valid,
+  input  slot_t [1:0]         insert_slot,
+  input  wait_key_t [1:0]     insert_key,
 
-  input  logic                check_valid,
-  input  bank_t               check_bank,
-  input  word_t               check_word,
-  input  tickets_t            check_heads,
+  input  logic [1:0]          check_valid,
+  input  bank_t [1:0]         check_bank,
+  input  word_t [1:0]         check_word,
+  input  tickets_t [1:0]      check_heads,
 
   output logic                pick_valid,
   output slot_t               pick_slot,
@@ -78,17 +80,20 @@ module ksb_key_table
   end
 
   // Broadcast heads by pixel
-  logic [3:0] check_head [4];
+  logic [3:0] check_head [2][4];
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      check_head[p] = check_heads[4*p+:4];
+    for (int h = 0; h < 2; h++) begin
+      for (int p = 0; p < 4; p++) begin
+        check_head[h][p] = check_heads[h][4*p+:4];
+      end
     end
   end
 
   // Entries
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
     localparam slot_t SLOT = slot_t'(slot);
+    localparam int HALF = slot / (SLOTS / 2);
 
     logic insert_hit;
     logic take_hit;
@@ -97,12 +102,12 @@ module ksb_key_table
     logic key_clock;
     wait_key_t key;
 
-    assign insert_hit = insert_valid & (insert_slot == SLOT);
+    assign insert_hit = insert_valid[HALF] & (insert_slot[HALF] == SLOT);
     assign take_hit = pick_take & (pick_slot == SLOT);
-    assign check_hit = check_valid & held[slot] & ~woken[slot]
-      & (check_bank == key.bank)
-      & (check_word == key.word)
-      & (check_head[key.pixel] == key.ticket);
+    assign check_hit = check_valid[HALF] & held[slot] & ~woken[slot]
+      & (check_bank[HALF] == key.bank)
+      & (check_word[HALF] == key.word)
+      & (check_head[HALF][key.pixel] == key.ticket);
 
     ksb_clock_gate state_gate (
       .clk(clk),
@@ -129,7 +134,7 @@ module ksb_key_table
     );
 
     always_ff @(posedge key_clock) begin
-      key <= insert_key;
+      key <= insert_key[HALF];
     end
   end
 
@@ -138,16 +143,20 @@ module ksb_key_table
     if (reset) begin
       waiting <= '0;
     end else begin
-      waiting <= waiting + (SLOT_W + 1)'(insert_valid) - (SLOT_W + 1)'(pick_take);
+      waiting <= waiting + (SLOT_W + 1)'(insert_valid[0]) + (SLOT_W + 1)'(insert_valid[1])
+                 - (SLOT_W + 1)'(pick_take);
     end
   end
 
-  // An insert and a broadcast never meet in one cycle: both come from the
-  // one retire result of the cycle.
+  // Each half sees one retire result a cycle, so an insert and a broadcast
+  // never meet in one half, and a slot's half is its quad's half.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(insert_valid && check_valid));
-      assert (!(insert_valid && held[insert_slot]));
+      for (int h = 0; h < 2; h++) begin
+        assert (!(insert_valid[h] && check_valid[h]));
+        assert (!insert_valid[h] || ((insert_slot[h][8] == h) && (insert_key[h].bank[2] == h)));
+        assert (!(insert_valid[h] && held[insert_slot[h]]));
+      end
     end
   end
 

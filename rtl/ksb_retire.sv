@@ -515,15 +515,15 @@ module ksb_retire
   logic [1:0] result_release;
   logic [1:0] insert_valid;
 
-  // The scheduler grants at most one retire-kind op a cycle, so lane 1 is
-  // never used. It stays so that the release and free logic keep two lanes.
+  // The scheduler grants at most one retire-kind op a cycle in each half of
+  // the banks, and lane h carries the result of half h.
   always_comb begin
     result_valid = '0;
     result_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_result[b].valid && is_retire_kind(bank_result[b].kind)) begin
-        result_valid[0] = 1'b1;
-        result_bank[0] = bank_t'(b);
+        result_valid[b / HALF_BANKS] = 1'b1;
+        result_bank[b / HALF_BANKS] = bank_t'(b);
       end
     end
   end
@@ -541,26 +541,28 @@ module ksb_retire
     end
   end
 
-  wait_key_t insert_key;
+  wait_key_t [1:0] insert_key;
 
   always_comb begin
-    insert_key.bank = result_bank[0];
-    insert_key.word = result[0].word;
-    insert_key.pixel = result[0].wait_pixel;
-    insert_key.ticket = result[0].wait_ticket;
+    for (int r = 0; r < 2; r++) begin
+      insert_key[r].bank = result_bank[r];
+      insert_key[r].word = result[r].word;
+      insert_key[r].pixel = result[r].wait_pixel;
+      insert_key[r].ticket = result[r].wait_ticket;
+    end
   end
 
   ksb_key_table key_table (
     .clk(clk),
     .reset(reset),
     .clock_gate_test(clock_gate_test),
-    .insert_valid(insert_valid[0]),
-    .insert_slot(result[0].slot),
+    .insert_valid(insert_valid),
+    .insert_slot({result[1].slot, result[0].slot}),
     .insert_key(insert_key),
-    .check_valid(result_ok[0]),
-    .check_bank(result_bank[0]),
-    .check_word(result[0].word),
-    .check_heads(result[0].tickets),
+    .check_valid(result_ok),
+    .check_bank(result_bank),
+    .check_word({result[1].word, result[0].word}),
+    .check_heads({result[1].tickets, result[0].tickets}),
     .pick_valid(key_pick_valid),
     .pick_slot(key_pick_slot),
     .pick_take(key_pick_take),
@@ -821,7 +823,7 @@ module ksb_retire
         end
       end
       if (context_keep[c]) begin
-        stored_write <= (result[0].tag[3:0] == 4'(c)) ? result_write[0] : result_write[1];
+        stored_write <= (result_valid[0] && (result[0].tag[3:0] == 4'(c))) ? result_write[0] : result_write[1];
       end
     end
   end
@@ -904,7 +906,7 @@ module ksb_retire
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (retire_results <= 4'd1);
+      assert (retire_results <= 4'd2);
       assert (free_count <= 4'd2);
     end
   end

@@ -576,7 +576,7 @@ package ksb_ref_model_pkg;
       if (group != q.warp[1:0]) begin
         free_slots = 0;
         for (int s = q.warp[1:0]; s < SLOTS; s += 4)
-          if (slot_owner[s] == NONE && slot_freed[s] <= q.accepted - FREE_LAG) free_slots++;
+          if (s / (SLOTS / 2) == slot / (SLOTS / 2) && slot_owner[s] == NONE && slot_freed[s] <= q.accepted - FREE_LAG) free_slots++;
         if (free_slots > 0)
           fail($sformatf("quad %0d with warp %h got slot %0d of group %0d while group %0d had %0d free slots",
                          id, q.warp, slot, group, q.warp[1:0], free_slots));
