@@ -37,33 +37,46 @@ module ksb_key_table
   logic [SLOTS-1:0] woken;
   logic [ROWS-1:0] row_woken;
   logic [ROWS-1:0] row_after;
+  logic [ROWS-1:0] row_first;
+  logic [ROWS-1:0] row_first_after;
+  logic [ROWS-1:0] row_pick;
   logic [4:0] start_row;
   logic [4:0] pick_row;
   logic [15:0] pick_bits;
+  logic [15:0] column_pick;
   logic [3:0] pick_column;
+  logic [SLOTS-1:0] eligible;
+  logic taken_valid;
+  logic [ROWS-1:0] taken_row;
+  logic [15:0] taken_column;
 
-  // Lowest woken slot in the first row at or after the start row
+  // Lowest woken slot in the first row at or after the start row. The entry
+  // taken in the last cycle clears at this edge, so it is masked here. The
+  // take is registered one-hot to keep the pick out of the entries' gates.
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      eligible[slot] = woken[slot] & ~(taken_valid & taken_row[slot / 16] & taken_column[slot % 16]);
+    end
     for (int row = 0; row < ROWS; row++) begin
-      row_woken[row] = woken[row*16+:16] != 16'd0;
+      row_woken[row] = eligible[row*16+:16] != 16'd0;
       row_after[row] = row_woken[row] & (5'(row) >= start_row);
     end
+    row_first = row_woken & ~(row_woken - 1'b1);
+    row_first_after = row_after & ~(row_after - 1'b1);
+    row_pick = (row_after != '0) ? row_first_after : row_first;
     pick_row = '0;
-    for (int row = ROWS - 1; row >= 0; row--) begin
-      if (row_woken[row]) begin
-        pick_row = 5'(row);
+    pick_bits = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (row_pick[row]) begin
+        pick_row = pick_row | 5'(row);
       end
+      pick_bits = pick_bits | (eligible[row*16+:16] & {16{row_pick[row]}});
     end
-    for (int row = ROWS - 1; row >= 0; row--) begin
-      if (row_after[row]) begin
-        pick_row = 5'(row);
-      end
-    end
-    pick_bits = woken[pick_row*16+:16];
+    column_pick = pick_bits & ~(pick_bits - 1'b1);
     pick_column = '0;
-    for (int column = 15; column >= 0; column--) begin
-      if (pick_bits[column]) begin
-        pick_column = 4'(column);
+    for (int column = 0; column < 16; column++) begin
+      if (column_pick[column]) begin
+        pick_column = pick_column | 4'(column);
       end
     end
   end
@@ -74,8 +87,19 @@ module ksb_key_table
   always_ff @(posedge clk) begin
     if (reset) begin
       start_row <= '0;
-    end else if (pick_take) begin
-      start_row <= pick_row + 5'd1;
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= pick_take;
+      if (pick_take) begin
+        start_row <= pick_row + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_take) begin
+      taken_row <= row_pick;
+      taken_column <= column_pick;
     end
   end
 
@@ -103,7 +127,7 @@ module ksb_key_table
     wait_key_t key;
 
     assign insert_hit = insert_valid[HALF] & (insert_slot[HALF] == SLOT);
-    assign take_hit = pick_take & (pick_slot == SLOT);
+    assign take_hit = taken_valid & taken_row[slot / 16] & taken_column[slot % 16];
     assign check_hit = check_valid[HALF] & held[slot] & ~woken[slot]
       & (check_bank[HALF] == key.bank)
       & (check_word[HALF] == key.word)

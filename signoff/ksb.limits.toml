@@ -3,9 +3,13 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 instances. Synthesis settings alone move
-# the count by half, so the ceiling is twice the estimate.
-cells = 96000
+# Planned size was about 48,000 instances. A quad that waits beyond the
+# reorder buffer must still release within 8 cycles of reaching head, and
+# finding it in time needs a 512-entry key table that the first estimate
+# left out, about 12,000 instances at the estimate's density. The planned
+# size is therefore about 60,000. Synthesis settings alone move the count
+# by half, so the ceiling is twice the estimate.
+cells = 120000
 
 [limits]
 # 3% per rail at 1.25 times the peak workload's power. Static drop is
