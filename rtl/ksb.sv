@@ -107,9 +107,9 @@ module ksb
   logic [BANKS-1:0]         intake_valid;
   bank_op_t [BANKS-1:0]     intake_op;
   logic [BANKS-1:0]         intake_gnt;
-  logic                     wake_valid;
-  bank_op_t                 wake_op;
-  logic                     wake_gnt;
+  logic [1:0]               wake_valid;
+  bank_op_t [1:0]           wake_op;
+  logic [1:0]               wake_gnt;
   logic [1:0]               event_valid;
   bank_op_t [1:0]           event_op;
   logic [1:0]               event_ready;

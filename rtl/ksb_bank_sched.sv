@@ -18,9 +18,9 @@ module ksb_bank_sched
   input  bank_op_t [BANKS-1:0]      intake_op,
   output logic [BANKS-1:0]          intake_gnt,
 
-  input  logic                      wake_valid,
-  input  bank_op_t                  wake_op,
-  output logic                      wake_gnt,
+  input  logic [1:0]                wake_valid,
+  input  bank_op_t [1:0]            wake_op,
+  output logic [1:0]                wake_gnt,
 
   input  logic [1:0]                event_valid,
   input  bank_op_t [1:0]            event_op,
@@ -154,14 +154,14 @@ module ksb_bank_sched
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      wake_hit[b] = core_ready_q && wake_valid && (wake_op.bank == bank_t'(b));
+      wake_hit[b] = core_ready_q && wake_valid[b / HALF_BANKS] && (wake_op[b / HALF_BANKS].bank == bank_t'(b));
       event_retire_request[b] = queue_valid[b] && is_retire_kind(queue_op[b].kind) && !wake_hit[b];
       test_hit[0][b] = test_valid[0] && (test_op[0].bank == bank_t'(b));
       test_hit[1][b] = test_valid[1] && (test_op[1].bank == bank_t'(b));
     end
 
     for (int h = 0; h < 2; h++) begin
-      wake_retire_half[h] = (|wake_hit[h*HALF_BANKS +: HALF_BANKS]) && is_retire_kind(wake_op.kind);
+      wake_retire_half[h] = (|wake_hit[h*HALF_BANKS +: HALF_BANKS]) && is_retire_kind(wake_op[h].kind);
       event_retire_pick[h*HALF_BANKS +: HALF_BANKS] =
           pick_one(event_retire_request[h*HALF_BANKS +: HALF_BANKS], rotate_q)
           & {HALF_BANKS{!wake_retire_half[h]}};
@@ -188,7 +188,8 @@ module ksb_bank_sched
 
   assign queue_pop = event_take;
   assign intake_gnt = intake_take;
-  assign wake_gnt = |wake_hit;
+  assign wake_gnt[0] = |wake_hit[0 +: HALF_BANKS];
+  assign wake_gnt[1] = |wake_hit[HALF_BANKS +: HALF_BANKS];
   assign test_gnt[0] = |test_take[0];
   assign test_gnt[1] = |test_take[1];
   assign spare_gnt = |spare_take;
@@ -203,7 +204,7 @@ module ksb_bank_sched
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       grant_any[b] = busy[b] || test_take[0][b] || test_take[1][b] || spare_take[b];
-      grant_next[b] = ({OP_W{wake_hit[b]}} & OP_W'(wake_op))
+      grant_next[b] = ({OP_W{wake_hit[b]}} & OP_W'(wake_op[b / HALF_BANKS]))
                       | ({OP_W{event_take[b]}} & OP_W'(queue_op[b]))
                       | ({OP_W{intake_take[b]}} & OP_W'(intake_op[b]))
                       | ({OP_W{test_take[0][b]}} & OP_W'(test_op[0]))

@@ -32,9 +32,9 @@ module ksb_events
   output slot_t [1:0]              retire_slot,
   output tile_t [1:0]              retire_tile,
 
-  output logic                     wake_valid,
-  output bank_op_t                 wake_op,
-  input  logic                     wake_gnt,
+  output logic [1:0]               wake_valid,
+  output bank_op_t [1:0]           wake_op,
+  input  logic [1:0]               wake_gnt,
   output logic [1:0]               event_valid,
   output bank_op_t [1:0]           event_op,
   input  logic [1:0]               event_ready,
@@ -76,9 +76,9 @@ module ksb_events
   logic pass_write_valid;
   slot_t pass_write_slot;
   pixel_mask_t pass_write_pass;
-  logic wake_read_valid;
-  slot_t wake_read_slot;
-  logic wake_read_gnt;
+  logic [1:0] wake_read_valid;
+  slot_t [1:0] wake_read_slot;
+  logic [1:0] wake_read_gnt;
   logic [3:0] squash_read_valid;
   word_t [3:0] squash_read_index;
   logic [3:0] squash_read_gnt;

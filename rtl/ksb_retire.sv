@@ -44,14 +44,14 @@ module ksb_retire
   output logic                     pass_write_valid,
   output slot_t                    pass_write_slot,
   output pixel_mask_t              pass_write_pass,
-  output logic                     wake_read_valid,
-  output slot_t                    wake_read_slot,
-  input  logic                     wake_read_gnt,
+  output logic [1:0]               wake_read_valid,
+  output slot_t [1:0]              wake_read_slot,
+  input  logic [1:0]               wake_read_gnt,
   input  slot_record_t [3:0]       read_data,
 
-  output logic                     wake_valid,
-  output bank_op_t                 wake_op,
-  input  logic                     wake_gnt,
+  output logic [1:0]               wake_valid,
+  output bank_op_t [1:0]           wake_op,
+  input  logic [1:0]               wake_gnt,
   output logic [1:0]               event_valid,
   output bank_op_t [1:0]           event_op,
   input  logic [1:0]               event_ready,
@@ -72,13 +72,17 @@ module ksb_retire
   output logic [3:0]               error_event
 );
 
-  // Context partition: six for lane 0, five for lane 1, five for the wake
-  // port. A wake op holds its context for four cycles, so the wake port needs
-  // four to issue one op a cycle.
-  localparam int CONTEXTS = 16;
+  // Context partition: six for each lane and four for each wake port. A
+  // wake op holds its context for four cycles, so a wake port needs four to
+  // issue one op a cycle.
+  localparam int CONTEXTS = 20;
+  localparam int CONTEXT_W = 5;
   localparam int LANE0_FIRST = 0;
   localparam int LANE1_FIRST = 6;
-  localparam int WAKE_FIRST = 11;
+  localparam int WAKE0_FIRST = 12;
+  localparam int WAKE1_FIRST = 16;
+  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_W = 5;
 
   typedef struct packed {
     logic [1:0] valid;
@@ -109,6 +113,7 @@ module ksb_retire
   logic cmpl_lost;
   logic latez_hold;
   logic wake_waited;
+  logic [1:0] wake_event_group;
   logic stage_go;
   logic stage_take;
 
@@ -220,7 +225,7 @@ module ksb_retire
       wake_waited <= 1'b0;
     end else begin
       cmpl_lost <= stage_take & conflict & ~latez_hold;
-      wake_waited <= wake_read_valid & ~wake_read_gnt;
+      wake_waited <= |(wake_read_valid & ~wake_read_gnt & wake_event_group);
     end
   end
 
@@ -228,6 +233,13 @@ module ksb_retire
 
   assign stage_go = ~(|read_valid_q) | read_move;
   assign stage_take = stage_go & ~wake_waited;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      wake_event_group[h] = (event_read_valid[0] & (event_read_slot[0][1:0] == wake_read_slot[h][1:0]))
+                            | (event_read_valid[1] & (event_read_slot[1][1:0] == wake_read_slot[h][1:0]));
+    end
+  end
   assign latez_take = latez_valid & stage_take & ~latez_hold;
   assign cmpl_take = cmpl_due & stage_take & (~conflict | latez_hold);
 
@@ -325,37 +337,45 @@ module ksb_retire
   logic [CONTEXTS-1:0] context_busy;
   waiting_quad_t [CONTEXTS-1:0] context_quad;
   pixel_mask_t [CONTEXTS-1:0] context_write;
-  logic [3:0] lane0_context;
-  logic [3:0] lane1_context;
-  logic [3:0] wake_context;
+  logic [CONTEXT_W-1:0] lane0_context;
+  logic [CONTEXT_W-1:0] lane1_context;
+  logic [1:0][CONTEXT_W-1:0] wake_context;
   logic lane0_free;
   logic lane1_free;
-  logic wake_free;
+  logic [1:0] wake_free;
+  waiting_quad_t [1:0] wake_quad;
 
   // Free contexts
   always_comb begin
     lane0_free = 1'b0;
     lane1_free = 1'b0;
-    wake_free = 1'b0;
-    lane0_context = 4'(LANE0_FIRST);
-    lane1_context = 4'(LANE1_FIRST);
-    wake_context = 4'(WAKE_FIRST);
+    wake_free = '0;
+    lane0_context = CONTEXT_W'(LANE0_FIRST);
+    lane1_context = CONTEXT_W'(LANE1_FIRST);
+    wake_context[0] = CONTEXT_W'(WAKE0_FIRST);
+    wake_context[1] = CONTEXT_W'(WAKE1_FIRST);
     for (int c = LANE1_FIRST - 1; c >= LANE0_FIRST; c--) begin
       if (!context_busy[c]) begin
         lane0_free = 1'b1;
-        lane0_context = 4'(c);
+        lane0_context = CONTEXT_W'(c);
       end
     end
-    for (int c = WAKE_FIRST - 1; c >= LANE1_FIRST; c--) begin
+    for (int c = WAKE0_FIRST - 1; c >= LANE1_FIRST; c--) begin
       if (!context_busy[c]) begin
         lane1_free = 1'b1;
-        lane1_context = 4'(c);
+        lane1_context = CONTEXT_W'(c);
       end
     end
-    for (int c = CONTEXTS - 1; c >= WAKE_FIRST; c--) begin
+    for (int c = WAKE1_FIRST - 1; c >= WAKE0_FIRST; c--) begin
       if (!context_busy[c]) begin
-        wake_free = 1'b1;
-        wake_context = 4'(c);
+        wake_free[0] = 1'b1;
+        wake_context[0] = CONTEXT_W'(c);
+      end
+    end
+    for (int c = CONTEXTS - 1; c >= WAKE1_FIRST; c--) begin
+      if (!context_busy[c]) begin
+        wake_free[1] = 1'b1;
+        wake_context[1] = CONTEXT_W'(c);
       end
     end
   end
@@ -440,68 +460,67 @@ module ksb_retire
   // ---------------------------------------------------------------------------
   // Waiting quads
 
-  logic key_pick_valid;
-  slot_t key_pick_slot;
-  logic key_pick_take;
+  logic [1:0] key_pick_valid;
+  slot_t [1:0] key_pick_slot;
+  logic [1:0] key_pick_take;
   logic [SLOT_W:0] key_waiting;
-  logic reading;
-  slot_t reading_slot;
-  waiting_quad_t [1:0] wake_queue;
-  logic [1:0] wake_count;
-  logic wake_pop;
-  logic wake_room;
+  logic [1:0] wake_pop;
 
-  // Woken slots read their record one a cycle. A read is only sent while the
-  // two-place wake queue is sure to have room for its record in the next
-  // cycle, because the SRAM output is good for that cycle only.
-  assign wake_pop = wake_valid & wake_gnt;
-  assign wake_room = (2'(reading) + wake_count - 2'(wake_pop)) < 2'd2;
-  assign wake_read_valid = key_pick_valid & wake_room;
-  assign wake_read_slot = key_pick_slot;
-  assign key_pick_take = wake_read_valid & wake_read_gnt;
+  // Each half of the key table has its own wake path: a record read, a
+  // two-place wake queue and a wake port into its half of the banks. The
+  // record goes to the wake port in the cycle it leaves the SRAM when the
+  // queue is empty, and waits in the queue otherwise. A read is only sent
+  // while the queue is sure to have room for its record, because the SRAM
+  // output is good for one cycle only.
+  for (genvar half = 0; half < 2; half++) begin : g_wake
+    logic reading;
+    slot_t reading_slot;
+    waiting_quad_t read_quad;
+    waiting_quad_t [1:0] queue;
+    logic [1:0] count;
+    logic [1:0] count_after;
+    logic direct;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reading <= 1'b0;
-    end else begin
-      reading <= key_pick_take;
+    assign wake_pop[half] = wake_valid[half] & wake_gnt[half];
+    assign count_after = count + 2'(reading) - 2'(wake_pop[half]);
+    assign wake_read_valid[half] = key_pick_valid[half] & (count_after < 2'd2);
+    assign wake_read_slot[half] = key_pick_slot[half];
+    assign key_pick_take[half] = wake_read_valid[half] & wake_read_gnt[half];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reading <= 1'b0;
+        count <= '0;
+      end else begin
+        reading <= key_pick_take[half];
+        count <= count_after;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (key_pick_take[half]) begin
+        reading_slot <= key_pick_slot[half];
+      end
+    end
+
+    assign read_quad = waiting_quad_of(reading_slot, read_data[reading_slot[1:0]]);
+    assign direct = reading & (count == 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (wake_pop[half]) begin
+        queue[0] <= (count == 2'd2) ? queue[1] : read_quad;
+      end else if (reading && (count == 2'd0)) begin
+        queue[0] <= read_quad;
+      end
+      if (reading && (count_after == 2'd2)) begin
+        queue[1] <= read_quad;
+      end
+    end
+
+    assign wake_quad[half] = direct ? read_quad : queue[0];
+    assign wake_valid[half] = (reading | (count != 2'd0)) & wake_free[half];
+    assign wake_op[half] = retire_op_of(wake_quad[half], TAG_W'(wake_context[half]));
   end
-
-  always_ff @(posedge clk) begin
-    if (key_pick_take) begin
-      reading_slot <= key_pick_slot;
-    end
-  end
-
-  // Wake queue
-  logic [1:0] wake_count_next;
-  waiting_quad_t read_quad;
-
-  assign read_quad = waiting_quad_of(reading_slot, read_data[reading_slot[1:0]]);
-  assign wake_count_next = wake_count + 2'(reading) - 2'(wake_pop);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      wake_count <= '0;
-    end else begin
-      wake_count <= wake_count_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wake_pop) begin
-      wake_queue[0] <= (wake_count == 2'd2) ? wake_queue[1] : read_quad;
-    end else if (reading && (wake_count == 2'd0)) begin
-      wake_queue[0] <= read_quad;
-    end
-    if (reading && (wake_count_next == 2'd2)) begin
-      wake_queue[1] <= read_quad;
-    end
-  end
-
-  assign wake_valid = (wake_count != 2'd0) & wake_free;
-  assign wake_op = retire_op_of(wake_queue[0], TAG_W'(wake_context));
 
   // ---------------------------------------------------------------------------
   // Retire results
@@ -531,7 +550,7 @@ module ksb_retire
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       result[r] = bank_result[result_bank[r]];
-      result_quad[r] = context_quad[result[r].tag[3:0]];
+      result_quad[r] = context_quad[result[r].tag[CONTEXT_W-1:0]];
       result_ok[r] = result_valid[r] & result[r].ok;
       result_write[r] = result[r].live & result_quad[r].pass;
       result_release[r] = result_ok[r] & (result_write[r] != 4'd0);
@@ -579,14 +598,14 @@ module ksb_retire
   logic release_free;
   logic release_clear;
   logic [1:0] result_silent;
-  logic [3:0] fifo [CONTEXTS];
-  logic [4:0] fifo_read;
-  logic [4:0] fifo_write;
+  logic [CONTEXT_W-1:0] fifo [QUEUE_DEPTH];
+  logic [QUEUE_W:0] fifo_read;
+  logic [QUEUE_W:0] fifo_write;
   logic fifo_empty;
   logic fifo_pop;
   logic [1:0] direct;
   logic [1:0] push;
-  logic [3:0] head_context;
+  logic [CONTEXT_W-1:0] head_context;
   tile_t release_tile;
   logic [5:0] release_in;
   logic [5:0] release_out;
@@ -595,7 +614,7 @@ module ksb_retire
   assign release_free = ~release_valid_q | release_accept;
   assign fifo_empty = fifo_read == fifo_write;
   assign fifo_pop = release_free & ~fifo_empty;
-  assign head_context = fifo[fifo_read[3:0]];
+  assign head_context = fifo[fifo_read[QUEUE_W-1:0]];
   assign release_clear = fifo_empty & (~release_valid_q | release_accept);
 
   // Releases leave in result order. Results of one cycle come from
@@ -625,18 +644,18 @@ module ksb_retire
       fifo_write <= '0;
     end else begin
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 5'd1;
+        fifo_read <= fifo_read + (QUEUE_W + 1)'(1);
       end
-      fifo_write <= fifo_write + 5'(push[0]) + 5'(push[1]);
+      fifo_write <= fifo_write + (QUEUE_W + 1)'(push[0]) + (QUEUE_W + 1)'(push[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (push[0]) begin
-      fifo[fifo_write[3:0]] <= result[0].tag[3:0];
+      fifo[fifo_write[QUEUE_W-1:0]] <= result[0].tag[CONTEXT_W-1:0];
     end
     if (push[1]) begin
-      fifo[push[0] ? fifo_write[3:0] + 4'd1 : fifo_write[3:0]] <= result[1].tag[3:0];
+      fifo[push[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= result[1].tag[CONTEXT_W-1:0];
     end
   end
 
@@ -682,27 +701,27 @@ module ksb_retire
   // has been accepted. Freeing it earlier would let intake reuse the slot
   // before an older quad at a shared pixel has released. Each entry carries
   // the count of releases taken before it.
-  logic [3:0] silent_context [CONTEXTS];
-  logic [5:0] silent_mark [CONTEXTS];
-  logic [4:0] silent_read;
-  logic [4:0] silent_write;
+  logic [CONTEXT_W-1:0] silent_context [QUEUE_DEPTH];
+  logic [5:0] silent_mark [QUEUE_DEPTH];
+  logic [QUEUE_W:0] silent_read;
+  logic [QUEUE_W:0] silent_write;
   logic silent_empty;
   logic [1:0] silent_due;
   logic [1:0] silent_pop;
   logic [1:0] silent_push;
   logic [1:0] silent_direct;
   logic [1:0] silent_lanes;
-  logic [3:0] silent_head [2];
+  logic [CONTEXT_W-1:0] silent_head [2];
 
   assign silent_empty = silent_read == silent_write;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [4:0] index;
+      logic [QUEUE_W:0] index;
       logic [5:0] behind;
-      index = silent_read + 5'(i);
-      behind = release_out - silent_mark[index[3:0]];
-      silent_head[i] = silent_context[index[3:0]];
+      index = silent_read + (QUEUE_W + 1)'(i);
+      behind = release_out - silent_mark[index[QUEUE_W-1:0]];
+      silent_head[i] = silent_context[index[QUEUE_W-1:0]];
       silent_due[i] = (index != silent_write) & ~behind[5];
     end
     if (!silent_due[0]) begin
@@ -734,19 +753,19 @@ module ksb_retire
       silent_read <= '0;
       silent_write <= '0;
     end else begin
-      silent_read <= silent_read + 5'(silent_pop[0]) + 5'(silent_pop[1]);
-      silent_write <= silent_write + 5'(silent_push[0]) + 5'(silent_push[1]);
+      silent_read <= silent_read + (QUEUE_W + 1)'(silent_pop[0]) + (QUEUE_W + 1)'(silent_pop[1]);
+      silent_write <= silent_write + (QUEUE_W + 1)'(silent_push[0]) + (QUEUE_W + 1)'(silent_push[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (silent_push[0]) begin
-      silent_context[silent_write[3:0]] <= result[0].tag[3:0];
-      silent_mark[silent_write[3:0]] <= release_in;
+      silent_context[silent_write[QUEUE_W-1:0]] <= result[0].tag[CONTEXT_W-1:0];
+      silent_mark[silent_write[QUEUE_W-1:0]] <= release_in;
     end
     if (silent_push[1]) begin
-      silent_context[silent_push[0] ? silent_write[3:0] + 4'd1 : silent_write[3:0]] <= result[1].tag[3:0];
-      silent_mark[silent_push[0] ? silent_write[3:0] + 4'd1 : silent_write[3:0]] <= release_in;
+      silent_context[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= result[1].tag[CONTEXT_W-1:0];
+      silent_mark[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= release_in;
     end
   end
 
@@ -767,15 +786,17 @@ module ksb_retire
     if (lane_accept[1]) begin
       context_take[lane1_context] = 1'b1;
     end
-    if (wake_valid & wake_gnt) begin
-      context_take[wake_context] = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      if (wake_pop[h]) begin
+        context_take[wake_context[h]] = 1'b1;
+      end
     end
     for (int r = 0; r < 2; r++) begin
       if (result_valid[r]) begin
         if (push[r] | silent_push[r]) begin
-          context_keep[result[r].tag[3:0]] = 1'b1;
+          context_keep[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
         end else begin
-          context_done[result[r].tag[3:0]] = 1'b1;
+          context_done[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
         end
       end
     end
@@ -816,14 +837,16 @@ module ksb_retire
       if (context_take[c]) begin
         if ((c >= LANE0_FIRST) && (c < LANE1_FIRST)) begin
           stored_quad <= issue.quad0;
-        end else if ((c >= LANE1_FIRST) && (c < WAKE_FIRST)) begin
+        end else if ((c >= LANE1_FIRST) && (c < WAKE0_FIRST)) begin
           stored_quad <= issue.quad1;
+        end else if ((c >= WAKE0_FIRST) && (c < WAKE1_FIRST)) begin
+          stored_quad <= wake_quad[0];
         end else begin
-          stored_quad <= wake_queue[0];
+          stored_quad <= wake_quad[1];
         end
       end
       if (context_keep[c]) begin
-        stored_write <= (result_valid[0] && (result[0].tag[3:0] == 4'(c))) ? result_write[0] : result_write[1];
+        stored_write <= (result_valid[0] && (result[0].tag[CONTEXT_W-1:0] == CONTEXT_W'(c))) ? result_write[0] : result_write[1];
       end
     end
   end

@@ -1,6 +1,6 @@
 // Slot records in four SRAMs, one per slot group, with read and write arbitration.
-// The event stage always gets its read port, then woken retests, then squash
-// lookups. A late-z pass
+// The event stage always gets its read port, then woken retests of the two
+// halves, the half that lost last time first, then squash lookups. A late-z pass
 // write goes first at the write port, and an intake record that meets one in
 // its group waits in that group's held record and is written at the next free
 // cycle, so intake keeps one record a cycle. Reads and pass writes of a held
@@ -14,9 +14,9 @@ module ksb_slot_table
   input  logic [1:0]          event_read_valid,
   input  slot_t [1:0]         event_read_slot,
 
-  input  logic                wake_read_valid,
-  input  slot_t               wake_read_slot,
-  output logic                wake_read_gnt,
+  input  logic [1:0]          wake_read_valid,
+  input  slot_t [1:0]         wake_read_slot,
+  output logic [1:0]          wake_read_gnt,
 
   input  logic [3:0]          squash_read_valid,
   input  word_t [3:0]         squash_read_index,
@@ -40,7 +40,9 @@ module ksb_slot_table
   word_t [3:0] write_addr;
   logic [3:0][63:0] write_data;
   logic [3:0][63:0] write_mask;
-  logic [3:0] wake_gnt_group;
+  logic [3:0][1:0] wake_gnt_group;
+  logic wake_first;
+  logic wake_first_next;
   slot_record_t pass_record;
 
   logic [3:0] held_valid;
@@ -57,7 +59,8 @@ module ksb_slot_table
   for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_group
     logic event_hit0;
     logic event_hit1;
-    logic wake_hit;
+    logic [1:0] wake_hit;
+    logic wake_pick;
     logic pass_hit;
     logic pass_on_held;
     logic pass_to_sram;
@@ -68,20 +71,22 @@ module ksb_slot_table
 
     assign event_hit0 = event_read_valid[0] & (event_read_slot[0][1:0] == group);
     assign event_hit1 = event_read_valid[1] & (event_read_slot[1][1:0] == group);
-    assign wake_hit = wake_read_valid & (wake_read_slot[1:0] == group);
+    assign wake_hit[0] = wake_read_valid[0] & (wake_read_slot[0][1:0] == group);
+    assign wake_hit[1] = wake_read_valid[1] & (wake_read_slot[1][1:0] == group);
+    assign wake_pick = wake_hit[wake_first] ? wake_first : ~wake_first;
 
     // Read arbitration
     always_comb begin
       read_enable[group] = 1'b1;
-      wake_gnt_group[group] = 1'b0;
+      wake_gnt_group[group] = '0;
       squash_read_gnt[group] = 1'b0;
       if (event_hit0) begin
         read_addr[group] = event_read_slot[0][8:2];
       end else if (event_hit1) begin
         read_addr[group] = event_read_slot[1][8:2];
-      end else if (wake_hit) begin
-        read_addr[group] = wake_read_slot[8:2];
-        wake_gnt_group[group] = 1'b1;
+      end else if (|wake_hit) begin
+        read_addr[group] = wake_read_slot[wake_pick][8:2];
+        wake_gnt_group[group][wake_pick] = 1'b1;
       end else if (squash_read_valid[group]) begin
         read_addr[group] = squash_read_index[group];
         squash_read_gnt[group] = 1'b1;
@@ -163,6 +168,23 @@ module ksb_slot_table
     assign read_data[group] = bypass ? held_record[group] : sram_data;
   end
 
-  assign wake_read_gnt = |wake_gnt_group;
+  always_comb begin
+    wake_read_gnt = '0;
+    for (int group = 0; group < SLOT_GROUPS; group++) begin
+      wake_read_gnt = wake_read_gnt | wake_gnt_group[group];
+    end
+  end
+
+  // Two woken reads that meet in one SRAM take turns
+  assign wake_first_next = (wake_read_valid[0] & ~wake_read_gnt[0]) ? 1'b0
+                           : ((wake_read_valid[1] & ~wake_read_gnt[1]) ? 1'b1 : wake_first);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wake_first <= 1'b0;
+    end else begin
+      wake_first <= wake_first_next;
+    end
+  end
 
 endmodule
