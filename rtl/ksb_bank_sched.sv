@@ -108,6 +108,32 @@ module ksb_bank_sched
     );
   end
 
+  // Age of each queue's head and second op, in cycles since its push,
+  // saturating. Each half grants its oldest retire-kind head first.
+  logic [2:0] head_age [BANKS];
+  logic [2:0] second_age [BANKS];
+
+  function automatic logic [2:0] older(logic [2:0] age);
+    return (age == 3'd7) ? age : age + 3'd1;
+  endfunction
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_age
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_age[b] <= '0;
+        second_age[b] <= '0;
+      end else begin
+        if (queue_pop[b]) begin
+          head_age[b] <= (queue_count[b] == COUNT_W'(2)) ? older(second_age[b]) : 3'd0;
+          second_age[b] <= 3'd0;
+        end else begin
+          head_age[b] <= (queue_count[b] == '0) ? 3'd0 : older(head_age[b]);
+          second_age[b] <= (queue_count[b] == COUNT_W'(2)) ? older(second_age[b]) : 3'd0;
+        end
+      end
+    end
+  end
+
   // Rotating start inside each half
   logic [HALF_W-1:0] rotate_q;
 
@@ -143,7 +169,9 @@ module ksb_bank_sched
   logic [BANKS-1:0] wake_hit;
   logic [1:0]       wake_retire_half;
   logic [BANKS-1:0] event_retire_request;
+  logic [BANKS-1:0] event_retire_oldest;
   logic [BANKS-1:0] event_retire_pick;
+  logic [2:0]       half_oldest [2];
   logic [BANKS-1:0] event_take;
   logic [BANKS-1:0] intake_request;
   logic [BANKS-1:0] intake_take;
@@ -161,9 +189,18 @@ module ksb_bank_sched
     end
 
     for (int h = 0; h < 2; h++) begin
+      half_oldest[h] = '0;
+      for (int b = h * HALF_BANKS; b < (h + 1) * HALF_BANKS; b++) begin
+        if (event_retire_request[b] && (head_age[b] > half_oldest[h])) begin
+          half_oldest[h] = head_age[b];
+        end
+      end
+      for (int b = h * HALF_BANKS; b < (h + 1) * HALF_BANKS; b++) begin
+        event_retire_oldest[b] = event_retire_request[b] && (head_age[b] == half_oldest[h]);
+      end
       wake_retire_half[h] = (|wake_hit[h*HALF_BANKS +: HALF_BANKS]) && is_retire_kind(wake_op[h].kind);
       event_retire_pick[h*HALF_BANKS +: HALF_BANKS] =
-          pick_one(event_retire_request[h*HALF_BANKS +: HALF_BANKS], rotate_q)
+          pick_one(event_retire_oldest[h*HALF_BANKS +: HALF_BANKS], rotate_q)
           & {HALF_BANKS{!wake_retire_half[h]}};
     end
 

@@ -344,6 +344,7 @@ module ksb_retire
   logic lane1_free;
   logic [1:0] wake_free;
   waiting_quad_t [1:0] wake_quad;
+  logic silent_room;
 
   // Free contexts
   always_comb begin
@@ -378,6 +379,9 @@ module ksb_retire
         wake_context[1] = CONTEXT_W'(c);
       end
     end
+    lane0_free = lane0_free & silent_room;
+    lane1_free = lane1_free & silent_room;
+    wake_free = wake_free & {2{silent_room}};
   end
 
   // A pair goes to the scheduler straight from the record read when no older
@@ -696,12 +700,14 @@ module ksb_retire
   assign rel_valid = release_valid_q & port_open;
 
   // Silent queue
-  // A silent retire behind a release that is not yet accepted keeps its
-  // context here and frees its slot only once every release taken before it
-  // has been accepted. Freeing it earlier would let intake reuse the slot
-  // before an older quad at a shared pixel has released. Each entry carries
-  // the count of releases taken before it.
-  logic [CONTEXT_W-1:0] silent_context [QUEUE_DEPTH];
+  // A silent retire behind a release that is not yet accepted waits here
+  // with its slot and tile, and frees its slot only once every release taken
+  // before it has been accepted. Freeing it earlier would let intake reuse
+  // the slot before an older quad at a shared pixel has released. Each entry
+  // carries the count of releases taken before it. Its context is free at
+  // once, so silent retires never hold up the retire ops behind them.
+  slot_t silent_slot [QUEUE_DEPTH];
+  tile_t silent_tile [QUEUE_DEPTH];
   logic [5:0] silent_mark [QUEUE_DEPTH];
   logic [QUEUE_W:0] silent_read;
   logic [QUEUE_W:0] silent_write;
@@ -711,9 +717,17 @@ module ksb_retire
   logic [1:0] silent_push;
   logic [1:0] silent_direct;
   logic [1:0] silent_lanes;
-  logic [CONTEXT_W-1:0] silent_head [2];
+  slot_t silent_head_slot [2];
+  tile_t silent_head_tile [2];
 
   assign silent_empty = silent_read == silent_write;
+
+  // Every op in flight may end as a silent retire, so new ops wait while the
+  // queue could not take them all.
+  logic [QUEUE_W:0] silent_count;
+
+  assign silent_count = silent_write - silent_read;
+  assign silent_room = silent_count < (QUEUE_W + 1)'(QUEUE_DEPTH - CONTEXTS);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -721,7 +735,8 @@ module ksb_retire
       logic [5:0] behind;
       index = silent_read + (QUEUE_W + 1)'(i);
       behind = release_out - silent_mark[index[QUEUE_W-1:0]];
-      silent_head[i] = silent_context[index[QUEUE_W-1:0]];
+      silent_head_slot[i] = silent_slot[index[QUEUE_W-1:0]];
+      silent_head_tile[i] = silent_tile[index[QUEUE_W-1:0]];
       silent_due[i] = (index != silent_write) & ~behind[5];
     end
     if (!silent_due[0]) begin
@@ -760,11 +775,13 @@ module ksb_retire
 
   always_ff @(posedge clk) begin
     if (silent_push[0]) begin
-      silent_context[silent_write[QUEUE_W-1:0]] <= result[0].tag[CONTEXT_W-1:0];
+      silent_slot[silent_write[QUEUE_W-1:0]] <= result[0].slot;
+      silent_tile[silent_write[QUEUE_W-1:0]] <= result[0].word[6:3];
       silent_mark[silent_write[QUEUE_W-1:0]] <= release_in;
     end
     if (silent_push[1]) begin
-      silent_context[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= result[1].tag[CONTEXT_W-1:0];
+      silent_slot[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= result[1].slot;
+      silent_tile[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= result[1].word[6:3];
       silent_mark[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= release_in;
     end
   end
@@ -793,7 +810,7 @@ module ksb_retire
     end
     for (int r = 0; r < 2; r++) begin
       if (result_valid[r]) begin
-        if (push[r] | silent_push[r]) begin
+        if (push[r]) begin
           context_keep[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
         end else begin
           context_done[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
@@ -802,11 +819,6 @@ module ksb_retire
     end
     if (fifo_pop) begin
       context_done[head_context] = 1'b1;
-    end
-    for (int i = 0; i < 2; i++) begin
-      if (silent_pop[i]) begin
-        context_done[silent_head[i]] = 1'b1;
-      end
     end
   end
 
@@ -867,10 +879,10 @@ module ksb_retire
 
   always_comb begin
     free_from = {silent_direct, silent_pop};
-    free_from_slot[0] = context_quad[silent_head[0]].slot;
-    free_from_tile[0] = context_quad[silent_head[0]].word[6:3];
-    free_from_slot[1] = context_quad[silent_head[1]].slot;
-    free_from_tile[1] = context_quad[silent_head[1]].word[6:3];
+    free_from_slot[0] = silent_head_slot[0];
+    free_from_tile[0] = silent_head_tile[0];
+    free_from_slot[1] = silent_head_slot[1];
+    free_from_tile[1] = silent_head_tile[1];
     free_from_slot[2] = result[0].slot;
     free_from_tile[2] = result[0].word[6:3];
     free_from_slot[3] = result[1].slot;
