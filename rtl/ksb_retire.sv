@@ -336,7 +336,6 @@ module ksb_retire
   logic [1:0] head_left;
   logic [CONTEXTS-1:0] context_busy;
   waiting_quad_t [CONTEXTS-1:0] context_quad;
-  pixel_mask_t [CONTEXTS-1:0] context_write;
   logic [CONTEXT_W-1:0] lane0_context;
   logic [CONTEXT_W-1:0] lane1_context;
   logic [1:0][CONTEXT_W-1:0] wake_context;
@@ -345,6 +344,7 @@ module ksb_retire
   logic [1:0] wake_free;
   waiting_quad_t [1:0] wake_quad;
   logic silent_room;
+  logic release_room;
 
   // Free contexts
   always_comb begin
@@ -379,9 +379,9 @@ module ksb_retire
         wake_context[1] = CONTEXT_W'(c);
       end
     end
-    lane0_free = lane0_free & silent_room;
-    lane1_free = lane1_free & silent_room;
-    wake_free = wake_free & {2{silent_room}};
+    lane0_free = lane0_free & silent_room & release_room;
+    lane1_free = lane1_free & silent_room & release_room;
+    wake_free = wake_free & {2{silent_room & release_room}};
   end
 
   // A pair goes to the scheduler straight from the record read when no older
@@ -602,28 +602,37 @@ module ksb_retire
   logic release_free;
   logic release_clear;
   logic [1:0] result_silent;
-  logic [CONTEXT_W-1:0] fifo [QUEUE_DEPTH];
+  logic [31:0] fifo_data [QUEUE_DEPTH];
+  tile_t fifo_tile [QUEUE_DEPTH];
+  logic [1:0][31:0] push_data;
   logic [QUEUE_W:0] fifo_read;
   logic [QUEUE_W:0] fifo_write;
   logic fifo_empty;
   logic fifo_pop;
   logic [1:0] direct;
   logic [1:0] push;
-  logic [CONTEXT_W-1:0] head_context;
   tile_t release_tile;
-  logic [5:0] release_in;
-  logic [5:0] release_out;
+  logic [6:0] release_in;
+  logic [6:0] release_out;
 
   assign release_accept = release_valid_q & rel_ready;
   assign release_free = ~release_valid_q | release_accept;
   assign fifo_empty = fifo_read == fifo_write;
   assign fifo_pop = release_free & ~fifo_empty;
-  assign head_context = fifo[fifo_read[QUEUE_W-1:0]];
+
+  // Every op in flight may end as a release, so new ops wait while the
+  // queue could not take them all.
+  logic [QUEUE_W:0] fifo_count;
+
+  assign fifo_count = fifo_write - fifo_read;
+  assign release_room = fifo_count < (QUEUE_W + 1)'(QUEUE_DEPTH - CONTEXTS);
   assign release_clear = fifo_empty & (~release_valid_q | release_accept);
 
   // Releases leave in result order. Results of one cycle come from
   // different banks, so they share no pixel. Silent retires never enter this
   // queue, so a release is never held up by them at the release register.
+  // The queue keeps each release's own data, so a held release holds no
+  // retire context.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       result_silent[r] = result_ok[r] & ~result_release[r];
@@ -654,12 +663,20 @@ module ksb_retire
     end
   end
 
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      push_data[r] = {3'd0, result_quad[r].warp, result_write[r], result_quad[r].slot};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push[0]) begin
-      fifo[fifo_write[QUEUE_W-1:0]] <= result[0].tag[CONTEXT_W-1:0];
+      fifo_data[fifo_write[QUEUE_W-1:0]] <= push_data[0];
+      fifo_tile[fifo_write[QUEUE_W-1:0]] <= result_quad[0].word[6:3];
     end
     if (push[1]) begin
-      fifo[push[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= result[1].tag[CONTEXT_W-1:0];
+      fifo_data[push[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= push_data[1];
+      fifo_tile[push[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= result_quad[1].word[6:3];
     end
   end
 
@@ -669,8 +686,8 @@ module ksb_retire
       release_in <= '0;
       release_out <= '0;
     end else begin
-      release_in <= release_in + 6'(result_release[0]) + 6'(result_release[1]);
-      release_out <= release_out + 6'(release_accept);
+      release_in <= release_in + 7'(result_release[0]) + 7'(result_release[1]);
+      release_out <= release_out + 7'(release_accept);
     end
   end
 
@@ -686,13 +703,13 @@ module ksb_retire
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      rel_data <= {3'd0, context_quad[head_context].warp, context_write[head_context], context_quad[head_context].slot};
-      release_tile <= context_quad[head_context].word[6:3];
+      rel_data <= fifo_data[fifo_read[QUEUE_W-1:0]];
+      release_tile <= fifo_tile[fifo_read[QUEUE_W-1:0]];
     end else if (direct[0]) begin
-      rel_data <= {3'd0, result_quad[0].warp, result_write[0], result_quad[0].slot};
+      rel_data <= push_data[0];
       release_tile <= result_quad[0].word[6:3];
     end else if (direct[1]) begin
-      rel_data <= {3'd0, result_quad[1].warp, result_write[1], result_quad[1].slot};
+      rel_data <= push_data[1];
       release_tile <= result_quad[1].word[6:3];
     end
   end
@@ -708,7 +725,7 @@ module ksb_retire
   // once, so silent retires never hold up the retire ops behind them.
   slot_t silent_slot [QUEUE_DEPTH];
   tile_t silent_tile [QUEUE_DEPTH];
-  logic [5:0] silent_mark [QUEUE_DEPTH];
+  logic [6:0] silent_mark [QUEUE_DEPTH];
   logic [QUEUE_W:0] silent_read;
   logic [QUEUE_W:0] silent_write;
   logic silent_empty;
@@ -732,12 +749,12 @@ module ksb_retire
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [QUEUE_W:0] index;
-      logic [5:0] behind;
+      logic [6:0] behind;
       index = silent_read + (QUEUE_W + 1)'(i);
       behind = release_out - silent_mark[index[QUEUE_W-1:0]];
       silent_head_slot[i] = silent_slot[index[QUEUE_W-1:0]];
       silent_head_tile[i] = silent_tile[index[QUEUE_W-1:0]];
-      silent_due[i] = (index != silent_write) & ~behind[5];
+      silent_due[i] = (index != silent_write) & ~behind[6];
     end
     if (!silent_due[0]) begin
       silent_due[1] = 1'b0;
@@ -791,12 +808,10 @@ module ksb_retire
 
   logic [CONTEXTS-1:0] context_take;
   logic [CONTEXTS-1:0] context_done;
-  logic [CONTEXTS-1:0] context_keep;
 
   always_comb begin
     context_take = '0;
     context_done = '0;
-    context_keep = '0;
     if (lane_accept[0] && (issue.kind0 != OP_KILL)) begin
       context_take[lane0_context] = 1'b1;
     end
@@ -810,15 +825,8 @@ module ksb_retire
     end
     for (int r = 0; r < 2; r++) begin
       if (result_valid[r]) begin
-        if (push[r]) begin
-          context_keep[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
-        end else begin
-          context_done[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
-        end
+        context_done[result[r].tag[CONTEXT_W-1:0]] = 1'b1;
       end
-    end
-    if (fifo_pop) begin
-      context_done[head_context] = 1'b1;
     end
   end
 
@@ -833,14 +841,12 @@ module ksb_retire
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic context_clock;
     waiting_quad_t stored_quad;
-    pixel_mask_t stored_write;
 
     assign context_quad[c] = stored_quad;
-    assign context_write[c] = stored_write;
 
     ksb_clock_gate gate (
       .clk(clk),
-      .enable(reset | context_take[c] | context_keep[c]),
+      .enable(reset | context_take[c]),
       .test_enable(clock_gate_test),
       .gclk(context_clock)
     );
@@ -856,9 +862,6 @@ module ksb_retire
         end else begin
           stored_quad <= wake_quad[1];
         end
-      end
-      if (context_keep[c]) begin
-        stored_write <= (result_valid[0] && (result[0].tag[CONTEXT_W-1:0] == CONTEXT_W'(c))) ? result_write[0] : result_write[1];
       end
     end
   end
