@@ -170,6 +170,7 @@ module ksb_events
   ksb_squash squash (
     .clk(clk),
     .reset(reset),
+    .clock_gate_test(clock_gate_test),
     .port_open(port_open),
     .sq_valid(sq_valid),
     .sq_ready(sq_ready),

@@ -86,15 +86,27 @@ module ksb_intake
     end
   end
 
+  logic second_clk;
+
+  // The head register stays on the free clock, because the tile lookup and
+  // the slot choice start from it and a gate would delay its clock.
   always_ff @(posedge clk) begin
     if (head_from_port) begin
       head_q <= quad_data[QUAD_W-1:0];
     end else if (head_from_second) begin
       head_q <= second_q;
     end
-    if (second_from_port) begin
-      second_q <= quad_data[QUAD_W-1:0];
-    end
+  end
+
+  ksb_clock_gate second_gate (
+    .clk(clk),
+    .enable(second_from_port),
+    .test_enable(clock_gate_test),
+    .gclk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_q <= quad_data[QUAD_W-1:0];
   end
 
   assign quad_ready = ready_q;
@@ -262,6 +274,7 @@ module ksb_intake
   // Ring entries
   for (genvar i = 0; i < RING; i++) begin : g_ring
     logic        entry_clk;
+    logic        fill_clk;
     logic        fill;
     logic [1:0]  ticket_write;
     logic        done_q;
@@ -277,6 +290,24 @@ module ksb_intake
     assign ticket_write[0] = lane_valid[0] && (lane_index[0] == RING_W'(i));
     assign ticket_write[1] = lane_valid[1] && (lane_index[1] == RING_W'(i));
 
+    // Quad fields, written once at the fill
+    ksb_clock_gate fill_gate (
+      .clk(clk),
+      .enable(fill),
+      .test_enable(clock_gate_test),
+      .gclk(fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      slot_q <= slot;
+      tile_q <= tile;
+      x_q <= quad_column[2:0];
+      y_q <= quad_row[2:0];
+      cover_q <= coverage;
+      warp_q <= warp;
+    end
+
+    // Tickets and done, cleared at the fill and set by the ticket result
     ksb_clock_gate entry_gate (
       .clk(clk),
       .enable(fill | (|ticket_write) | reset),
@@ -285,30 +316,20 @@ module ksb_intake
     );
 
     always_ff @(posedge entry_clk) begin
-      if (fill) begin
-        slot_q <= slot;
-        tile_q <= tile;
-        x_q <= quad_column[2:0];
-        y_q <= quad_row[2:0];
-        cover_q <= coverage;
-        warp_q <= warp;
-        tickets_q <= '0;
-      end
-      if (ticket_write[0]) begin
-        tickets_q <= lane_tickets[0];
-      end
       if (ticket_write[1]) begin
         tickets_q <= lane_tickets[1];
+      end else if (ticket_write[0]) begin
+        tickets_q <= lane_tickets[0];
+      end else if (fill) begin
+        tickets_q <= '0;
       end
     end
 
     always_ff @(posedge entry_clk) begin
       if (reset) begin
         done_q <= 1'b0;
-      end else if (fill) begin
-        done_q <= no_cover;
-      end else if (|ticket_write) begin
-        done_q <= 1'b1;
+      end else begin
+        done_q <= !fill || no_cover;
       end
     end
 
@@ -442,17 +463,24 @@ module ksb_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_pop) begin
-      rec_slot_q <= ring_slot[ring_head];
-      rec_data_q <= '0;
-      rec_data_q.warp <= ring_warp[ring_head];
-      rec_data_q.tickets <= ring_tickets[ring_head];
-      rec_data_q.coverage <= ring_cover[ring_head];
-      rec_data_q.quad_y <= ring_y[ring_head];
-      rec_data_q.quad_x <= ring_x[ring_head];
-      rec_data_q.tile <= ring_tile[ring_head];
-    end
+  logic rec_clk;
+
+  ksb_clock_gate rec_gate (
+    .clk(clk),
+    .enable(ring_pop),
+    .test_enable(clock_gate_test),
+    .gclk(rec_clk)
+  );
+
+  always_ff @(posedge rec_clk) begin
+    rec_slot_q <= ring_slot[ring_head];
+    rec_data_q <= '0;
+    rec_data_q.warp <= ring_warp[ring_head];
+    rec_data_q.tickets <= ring_tickets[ring_head];
+    rec_data_q.coverage <= ring_cover[ring_head];
+    rec_data_q.quad_y <= ring_y[ring_head];
+    rec_data_q.quad_x <= ring_x[ring_head];
+    rec_data_q.tile <= ring_tile[ring_head];
   end
 
   assign rec_wr_valid = rec_valid_q;

@@ -20,7 +20,6 @@ module ksb_op_queue
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] write_ptr;
   bank_op_t         entries [DEPTH];
-  logic             entries_clk;
 
   // Pointer update
   logic [1:0]       push_count;
@@ -41,20 +40,24 @@ module ksb_op_queue
     end
   end
 
-  // Entries
-  ksb_clock_gate entries_gate (
-    .clk(clk),
-    .enable((|push) | reset),
-    .test_enable(clock_gate_test),
-    .gclk(entries_clk)
-  );
+  // Entries. Lane 1 writes the place after lane 0 when both push.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic first_hit;
+    logic second_hit;
+    logic entry_clock;
 
-  always_ff @(posedge entries_clk) begin
-    if (push[0]) begin
-      entries[write_ptr] <= push_op[0];
-    end
-    if (push[1]) begin
-      entries[push[0] ? second_ptr : write_ptr] <= push_op[1];
+    assign first_hit = push[0] & (write_ptr == PTR_W'(index));
+    assign second_hit = push[1] & ((push[0] ? second_ptr : write_ptr) == PTR_W'(index));
+
+    ksb_clock_gate gate (
+      .clk(clk),
+      .enable(first_hit | second_hit),
+      .test_enable(clock_gate_test),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entries[index] <= second_hit ? push_op[1] : push_op[0];
     end
   end
 

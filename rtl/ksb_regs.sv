@@ -222,18 +222,17 @@ module ksb_regs (
       .gclk(counter_clk)
     );
 
-    // A write wins over the count of its own cycle
+    // A write wins over the count of its own cycle. The gate is shut when
+    // the step is zero, so a count takes one step or two.
     always_ff @(posedge counter_clk) begin
       if (core_reset) begin
         count <= 32'b0;
       end else if (counter_write) begin
         count <= access_wdata;
+      end else if (count_step[index][1]) begin
+        count <= count_plus_2;
       end else begin
-        unique case (count_step[index])
-          2'd1: count <= count_plus_1;
-          2'd2: count <= count_plus_2;
-          default: count <= count;
-        endcase
+        count <= count_plus_1;
       end
     end
 

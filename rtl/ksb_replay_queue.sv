@@ -40,7 +40,6 @@ module ksb_replay_queue #(
   pointer_t         issue_ptr;
   pointer_t         commit_ptr;
   logic [WIDTH-1:0] entries [DEPTH];
-  logic             entries_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -67,16 +66,18 @@ module ksb_replay_queue #(
   assign issue_data = entries[issue_ptr.index];
 
   // Entries
-  ksb_clock_gate entries_gate (
-    .clk(clk),
-    .enable(push | reset),
-    .test_enable(clock_gate_test),
-    .gclk(entries_clk)
-  );
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clock;
 
-  always_ff @(posedge entries_clk) begin
-    if (push) begin
-      entries[write_ptr.index] <= push_data;
+    ksb_clock_gate gate (
+      .clk(clk),
+      .enable(push & (write_ptr.index == INDEX_W'(index))),
+      .test_enable(clock_gate_test),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entries[index] <= push_data;
     end
   end
 

@@ -1,4 +1,4 @@
-// Per-slot event flags, one row of sixteen slots behind each clock gate
+// Per-slot event flags, each behind its own clock gate
 module ksb_slot_flags
   import ksb_pkg::*;
 (
@@ -32,24 +32,16 @@ module ksb_slot_flags
   assign latez_lookup = {completed[latez_lookup_slot], latez_done[latez_lookup_slot], in_flight[latez_lookup_slot]};
   assign completed_lookup = {completed[completed_lookup_slot], latez_done[completed_lookup_slot], in_flight[completed_lookup_slot]};
 
+  // Sets qualified with the reset once, ahead of the slot decode
+  logic in_flight_load;
+  logic latez_load;
+  logic completed_load;
+
+  assign in_flight_load = in_flight_set & ~reset;
+  assign latez_load = latez_set & ~reset;
+  assign completed_load = completed_set & ~reset;
+
   for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic row_enable;
-    logic row_clock;
-
-    assign row_enable = reset
-      | (in_flight_set & (in_flight_slot[8:4] == 5'(row)))
-      | (latez_set & (latez_set_slot[8:4] == 5'(row)))
-      | (completed_set & (completed_set_slot[8:4] == 5'(row)))
-      | (retire_clear[0] & (retire_clear_slot[0][8:4] == 5'(row)))
-      | (retire_clear[1] & (retire_clear_slot[1][8:4] == 5'(row)));
-
-    ksb_clock_gate gate (
-      .clk(clk),
-      .enable(row_enable),
-      .test_enable(clock_gate_test),
-      .gclk(row_clock)
-    );
-
     logic [15:0] row_in_flight;
     logic [15:0] row_latez_done;
     logic [15:0] row_completed;
@@ -61,33 +53,54 @@ module ksb_slot_flags
     for (genvar column = 0; column < 16; column++) begin : g_slot
       localparam slot_t SLOT = slot_t'(row * 16 + column);
       logic clear;
+      logic in_flight_hit;
+      logic latez_hit;
+      logic completed_hit;
+      logic in_flight_clock;
+      logic latez_clock;
+      logic completed_clock;
 
       // A retire clears all three flags. A slot is only returned again after
       // its retire has reached intake, so a set and a clear never meet.
       assign clear = (retire_clear[0] & (retire_clear_slot[0] == SLOT))
                    | (retire_clear[1] & (retire_clear_slot[1] == SLOT));
+      assign in_flight_hit = in_flight_load & (in_flight_slot == SLOT);
+      assign latez_hit = latez_load & (latez_set_slot == SLOT);
+      assign completed_hit = completed_load & (completed_set_slot == SLOT);
 
-      always_ff @(posedge row_clock) begin
-        if (reset) begin
-          row_in_flight[column] <= 1'b0;
-          row_latez_done[column] <= 1'b0;
-          row_completed[column] <= 1'b0;
-        end else begin
-          if (clear) begin
-            row_in_flight[column] <= 1'b0;
-            row_latez_done[column] <= 1'b0;
-            row_completed[column] <= 1'b0;
-          end
-          if (in_flight_set & (in_flight_slot == SLOT)) begin
-            row_in_flight[column] <= 1'b1;
-          end
-          if (latez_set & (latez_set_slot == SLOT)) begin
-            row_latez_done[column] <= 1'b1;
-          end
-          if (completed_set & (completed_set_slot == SLOT)) begin
-            row_completed[column] <= 1'b1;
-          end
-        end
+      // One gate a flag, open for its set, the clear and the reset. A set
+      // wins over a clear, and the reset over both.
+      ksb_clock_gate in_flight_gate (
+        .clk(clk),
+        .enable(reset | clear | in_flight_hit),
+        .test_enable(clock_gate_test),
+        .gclk(in_flight_clock)
+      );
+
+      ksb_clock_gate latez_gate (
+        .clk(clk),
+        .enable(reset | clear | latez_hit),
+        .test_enable(clock_gate_test),
+        .gclk(latez_clock)
+      );
+
+      ksb_clock_gate completed_gate (
+        .clk(clk),
+        .enable(reset | clear | completed_hit),
+        .test_enable(clock_gate_test),
+        .gclk(completed_clock)
+      );
+
+      always_ff @(posedge in_flight_clock) begin
+        row_in_flight[column] <= in_flight_hit;
+      end
+
+      always_ff @(posedge latez_clock) begin
+        row_latez_done[column] <= latez_hit;
+      end
+
+      always_ff @(posedge completed_clock) begin
+        row_completed[column] <= completed_hit;
       end
     end
   end

@@ -9,6 +9,7 @@ module ksb_squash
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                clock_gate_test,
   input  logic                port_open,
 
   input  logic                sq_valid,
@@ -61,7 +62,6 @@ module ksb_squash
   lane_state_e [QUERIES-1:0][3:0] lane_state;
   lane_t [QUERIES-1:0][3:0] lane;
   lane_state_e [QUERIES-1:0][3:0] lane_state_next;
-  lane_t [QUERIES-1:0][3:0] lane_next;
 
   logic [QUERY_W-1:0] head;
   logic [QUERIES-1:0] head_hot;
@@ -423,10 +423,9 @@ module ksb_squash
     end
   end
 
-  // Lane updates
+  // Lane state
   always_comb begin
     lane_state_next = lane_state;
-    lane_next = lane;
 
     for (int group = 0; group < 4; group++) begin
       if (read_valid[group] && read_gnt[group]) begin
@@ -434,10 +433,6 @@ module ksb_squash
       end
       if (grant_valid[group]) begin
         lane_state_next[grant_query[group]][grant_lane[group]] = LANE_TEST;
-        lane_next[grant_query[group]][grant_lane[group]].bank = bank_of(read_data[group].quad_x, read_data[group].quad_y);
-        lane_next[grant_query[group]][grant_lane[group]].word = word_of(read_data[group].tile, read_data[group].quad_y);
-        lane_next[grant_query[group]][grant_lane[group]].coverage = read_data[group].coverage;
-        lane_next[grant_query[group]][grant_lane[group]].tickets = read_data[group].tickets;
       end
     end
 
@@ -451,7 +446,6 @@ module ksb_squash
       for (int l = 0; l < 4; l++) begin
         if (fresh_error[l]) begin
           lane_state_next[fresh_query][l] = LANE_DONE;
-          lane_next[fresh_query][l].live = '0;
         end
       end
     end
@@ -460,7 +454,6 @@ module ksb_squash
       for (int l = 0; l < 4; l++) begin
         if (result_hit[q][l]) begin
           lane_state_next[q][l] = LANE_DONE;
-          lane_next[q][l].live = result_live[q][l];
         end
       end
     end
@@ -468,8 +461,6 @@ module ksb_squash
     if (accept) begin
       for (int l = 0; l < 4; l++) begin
         lane_state_next[tail][l] = sq_data[10*l+9] ? LANE_READ : LANE_DONE;
-        lane_next[tail][l].slot = sq_data[10*l+:9];
-        lane_next[tail][l].live = '0;
       end
     end
   end
@@ -482,8 +473,96 @@ module ksb_squash
     end
   end
 
-  always_ff @(posedge clk) begin
-    lane <= lane_next;
+  // Record fields as read by each group
+  bank_t [3:0] group_bank;
+  word_t [3:0] group_word;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      group_bank[group] = bank_of(read_data[group].quad_x, read_data[group].quad_y);
+      group_word[group] = word_of(read_data[group].tile, read_data[group].quad_y);
+    end
+  end
+
+  // Lane registers. The slot is loaded when the query is accepted, the
+  // record fields at the read grant and the live mask at the result, each
+  // field group behind its own gate.
+  for (genvar q = 0; q < QUERIES; q++) begin : g_query
+    logic fill;
+    logic slot_clock;
+
+    assign fill = accept & (tail == QUERY_W'(q));
+
+    ksb_clock_gate slot_gate (
+      .clk(clk),
+      .enable(fill),
+      .test_enable(clock_gate_test),
+      .gclk(slot_clock)
+    );
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      logic [3:0] grant_hit;
+      logic fresh_hit;
+      logic record_clock;
+      logic live_clock;
+      slot_t slot;
+      bank_t bank;
+      word_t word;
+      pixel_mask_t coverage;
+      tickets_t tickets;
+      pixel_mask_t live;
+
+      assign lane[q][l] = '{slot: slot, bank: bank, word: word, coverage: coverage, tickets: tickets, live: live};
+
+      always_ff @(posedge slot_clock) begin
+        slot <= sq_data[10*l+:9];
+      end
+
+      always_comb begin
+        for (int group = 0; group < 4; group++) begin
+          grant_hit[group] = grant_valid[group] & (grant_query[group] == QUERY_W'(q))
+                             & (grant_lane[group] == 2'(l));
+        end
+      end
+
+      ksb_clock_gate record_gate (
+        .clk(clk),
+        .enable(|grant_hit),
+        .test_enable(clock_gate_test),
+        .gclk(record_clock)
+      );
+
+      // The gate is open only for a grant, so group 0 needs no test. The
+      // last group granted wins.
+      always_ff @(posedge record_clock) begin
+        bank <= group_bank[0];
+        word <= group_word[0];
+        coverage <= read_data[0].coverage;
+        tickets <= read_data[0].tickets;
+        for (int group = 1; group < 4; group++) begin
+          if (grant_hit[group]) begin
+            bank <= group_bank[group];
+            word <= group_word[group];
+            coverage <= read_data[group].coverage;
+            tickets <= read_data[group].tickets;
+          end
+        end
+      end
+
+      assign fresh_hit = fresh_valid & (fresh_query == QUERY_W'(q)) & fresh_error[l];
+
+      ksb_clock_gate live_gate (
+        .clk(clk),
+        .enable(fill | fresh_hit | result_hit[q][l]),
+        .test_enable(clock_gate_test),
+        .gclk(live_clock)
+      );
+
+      // A new query and a slot check clear the mask
+      always_ff @(posedge live_clock) begin
+        live <= (result_hit[q][l] & ~fill) ? result_live[q][l] : 4'b0;
+      end
+    end
   end
 
   // Response in query order, in the cycle the last result of the oldest query arrives

@@ -100,10 +100,12 @@ module ksb_tile_table
 
   // Entries
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    logic               tile_clk;
+    logic               count_clk;
+    logic               tag_clk;
     logic               take;
     logic               retag;
     logic [1:0]         release_count;
+    logic               count_moves;
     logic               valid_q;
     logic [17:0]        tag_q;
     logic [COUNT_W-1:0] pending_q;
@@ -114,40 +116,51 @@ module ksb_tile_table
     assign release_count = {1'b0, retire_valid[0] && (retire_tile[0] == tile_t'(t))}
                            + {1'b0, retire_valid[1] && (retire_tile[1] == tile_t'(t))};
 
-    // The count moves by -2 to +1. The three moved values come from the
+    // The gate stays shut when a take and one release cancel, so the count
+    // never loads its own value. The three moved values come from the
     // register alone and the late take only selects among them.
+    assign count_moves = take ? (release_count != 2'd1) : (release_count != 2'd0);
+
     always_comb begin
       unique case ({take, release_count})
         3'b100: pending_next = pending_q + 1'b1;
-        3'b001, 3'b110: pending_next = pending_q - 1'b1;
         3'b010: pending_next = pending_q - COUNT_W'(2);
-        default: pending_next = pending_q;
+        default: pending_next = pending_q - 1'b1;
       endcase
     end
 
-    ksb_clock_gate tile_gate (
+    ksb_clock_gate count_gate (
       .clk(clk),
-      .enable(take | (|release_count) | reset),
+      .enable(count_moves | reset),
       .test_enable(clock_gate_test),
-      .gclk(tile_clk)
+      .gclk(count_clk)
     );
 
-    always_ff @(posedge tile_clk) begin
+    always_ff @(posedge count_clk) begin
       if (reset) begin
-        valid_q <= 1'b0;
         pending_q <= '0;
       end else begin
         pending_q <= pending_next;
-        if (retag) begin
-          valid_q <= 1'b1;
-        end
       end
     end
 
-    always_ff @(posedge tile_clk) begin
-      if (retag) begin
-        tag_q <= lookup_tag;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+      end else if (retag) begin
+        valid_q <= 1'b1;
       end
+    end
+
+    ksb_clock_gate tag_gate (
+      .clk(clk),
+      .enable(retag),
+      .test_enable(clock_gate_test),
+      .gclk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= lookup_tag;
     end
 
     assign tag_valid[t] = valid_q;
