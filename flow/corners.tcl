@@ -4,9 +4,10 @@ source [file dirname [info script]]/settings.tcl
 set corners {slow SS fast FF}
 set clock_wire_layer M5
 
-# Hold is repaired to 10 ps at both corners, because hold at the top reads
-# a few ps worse than in the block alone.
-set hold_margin 10
+# Hold is repaired to 16 ps at both corners, because hold at the top reads
+# a few ps worse than in the block alone and the fast corner came out of
+# routing 4 ps under the repair's own margin.
+set hold_margin 16
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set filler_cells {}
 foreach vt $vt_flavors {
