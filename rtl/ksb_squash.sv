@@ -1,8 +1,8 @@
 // Squash queries: four record lookups and four dead tests per query.
 // Up to eight queries are held at once. Each lane reads its record on any
 // idle slot-table port, sends an OP_TEST through one of three test ports and
-// collects its live mask from the bank results by tag. The third port shares
-// the parked-retest port, which the sweeper seldom uses. The oldest query
+// collects its live mask from the bank results by tag. The third port is the
+// scheduler's spare port, at the lowest priority. The oldest query
 // answers once all its lanes are done, so responses leave in query order.
 module ksb_squash
   import ksb_pkg::*;
@@ -306,8 +306,8 @@ module ksb_squash
 
   // Test ports. Each port holds its op until the scheduler grants it, and a
   // port that is idle or granted loads the next pick, so the requests come
-  // straight from registers. The third port waits while the sweeper has the
-  // park port, so its op moves to a free test port rather than block there.
+  // straight from registers. The third port gives way at any bank that the
+  // other two name, so its op moves to a free test port rather than wait.
   // The grants arrive late in the cycle, so the port plan is worked out for
   // each of the eight grant values from the registers and the picks, and the
   // grants only select one.
