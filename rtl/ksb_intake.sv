@@ -493,6 +493,7 @@ module ksb_intake
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert ((skid_count == '0) || tile_ok);
+      assert (quads_ahead <= 2'd2);
     end
   end
 

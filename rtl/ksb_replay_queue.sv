@@ -81,4 +81,13 @@ module ksb_replay_queue #(
     end
   end
 
+  // Reads past the end of the entries, which synthesis may fill freely
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (issue_ptr.index < INDEX_W'(DEPTH));
+      assert (write_ptr.index < INDEX_W'(DEPTH));
+      assert (commit_ptr.index < INDEX_W'(DEPTH));
+    end
+  end
+
 endmodule

@@ -217,14 +217,17 @@ module ksb_retire
   // keep every wait to one cycle, a completion that lost its SRAM to a
   // younger late-z read holds the late-z head for the next cycle, and a woken
   // retest that lost its SRAM to an event read holds the event stage for the
-  // next cycle. Both holds come from registers, so the take signals stay
+  // next cycle. A completion keeps its claim through a cycle in which the
+  // stage is held. Both holds come from registers, so the take signals stay
   // clear of the flag lookups.
   always_ff @(posedge clk) begin
     if (reset) begin
       cmpl_lost <= 1'b0;
       wake_waited <= 1'b0;
     end else begin
-      cmpl_lost <= stage_take & conflict & ~latez_hold;
+      if (stage_take) begin
+        cmpl_lost <= conflict & ~latez_hold;
+      end
       wake_waited <= |(wake_read_valid & ~wake_read_gnt & wake_event_group);
     end
   end

@@ -610,4 +610,13 @@ module ksb_squash
 
   assign sq_rsp_valid = response_valid & port_open;
 
+  // Reads past the end of a table, which synthesis may fill freely
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int port = 0; port < TEST_PORTS; port++) begin
+        assert (!port_load[port] || port_move[port] || (port_source[port] < 2'(TEST_PORTS)));
+      end
+    end
+  end
+
 endmodule
