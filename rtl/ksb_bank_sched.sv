@@ -168,6 +168,7 @@ module ksb_bank_sched
   // Arbitration
   logic [BANKS-1:0] wake_hit;
   logic [1:0]       wake_retire_half;
+  logic [1:0]       event_urgent;
   logic [BANKS-1:0] event_retire_request;
   logic [BANKS-1:0] event_retire_oldest;
   logic [BANKS-1:0] event_retire_pick;
@@ -180,9 +181,25 @@ module ksb_bank_sched
   logic [BANKS-1:0] spare_take;
   logic [BANKS-1:0] busy;
 
+  // A wake op goes ahead of the event retire ops of its half, unless one of
+  // them has waited two cycles at its queue head. Without that, a run of
+  // woken quads in one half could hold its event retires for as long as it
+  // lasts.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      event_urgent[h] = 1'b0;
+      for (int b = h * HALF_BANKS; b < (h + 1) * HALF_BANKS; b++) begin
+        if (queue_valid[b] && is_retire_kind(queue_op[b].kind) && (head_age[b] >= 3'd2)) begin
+          event_urgent[h] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      wake_hit[b] = core_ready_q && wake_valid[b / HALF_BANKS] && (wake_op[b / HALF_BANKS].bank == bank_t'(b));
+      wake_hit[b] = core_ready_q && wake_valid[b / HALF_BANKS] && (wake_op[b / HALF_BANKS].bank == bank_t'(b))
+                    && !event_urgent[b / HALF_BANKS];
       event_retire_request[b] = queue_valid[b] && is_retire_kind(queue_op[b].kind) && !wake_hit[b];
       test_hit[0][b] = test_valid[0] && (test_op[0].bank == bank_t'(b));
       test_hit[1][b] = test_valid[1] && (test_op[1].bank == bank_t'(b));

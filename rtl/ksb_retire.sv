@@ -83,6 +83,8 @@ module ksb_retire
   localparam int WAKE1_FIRST = 16;
   localparam int QUEUE_DEPTH = 32;
   localparam int QUEUE_W = 5;
+  localparam int SILENT_DEPTH = 64;
+  localparam int SILENT_W = 6;
 
   typedef struct packed {
     logic [1:0] valid;
@@ -726,11 +728,11 @@ module ksb_retire
   // the slot before an older quad at a shared pixel has released. Each entry
   // carries the count of releases taken before it. Its context is free at
   // once, so silent retires never hold up the retire ops behind them.
-  slot_t silent_slot [QUEUE_DEPTH];
-  tile_t silent_tile [QUEUE_DEPTH];
-  logic [6:0] silent_mark [QUEUE_DEPTH];
-  logic [QUEUE_W:0] silent_read;
-  logic [QUEUE_W:0] silent_write;
+  slot_t silent_slot [SILENT_DEPTH];
+  tile_t silent_tile [SILENT_DEPTH];
+  logic [6:0] silent_mark [SILENT_DEPTH];
+  logic [SILENT_W:0] silent_read;
+  logic [SILENT_W:0] silent_write;
   logic silent_empty;
   logic [1:0] silent_due;
   logic [1:0] silent_pop;
@@ -744,19 +746,19 @@ module ksb_retire
 
   // Every op in flight may end as a silent retire, so new ops wait while the
   // queue could not take them all.
-  logic [QUEUE_W:0] silent_count;
+  logic [SILENT_W:0] silent_count;
 
   assign silent_count = silent_write - silent_read;
-  assign silent_room = silent_count < (QUEUE_W + 1)'(QUEUE_DEPTH - CONTEXTS);
+  assign silent_room = silent_count < (SILENT_W + 1)'(SILENT_DEPTH - CONTEXTS);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic [QUEUE_W:0] index;
+      logic [SILENT_W:0] index;
       logic [6:0] behind;
-      index = silent_read + (QUEUE_W + 1)'(i);
-      behind = release_out - silent_mark[index[QUEUE_W-1:0]];
-      silent_head_slot[i] = silent_slot[index[QUEUE_W-1:0]];
-      silent_head_tile[i] = silent_tile[index[QUEUE_W-1:0]];
+      index = silent_read + (SILENT_W + 1)'(i);
+      behind = release_out - silent_mark[index[SILENT_W-1:0]];
+      silent_head_slot[i] = silent_slot[index[SILENT_W-1:0]];
+      silent_head_tile[i] = silent_tile[index[SILENT_W-1:0]];
       silent_due[i] = (index != silent_write) & ~behind[6];
     end
     if (!silent_due[0]) begin
@@ -788,21 +790,21 @@ module ksb_retire
       silent_read <= '0;
       silent_write <= '0;
     end else begin
-      silent_read <= silent_read + (QUEUE_W + 1)'(silent_pop[0]) + (QUEUE_W + 1)'(silent_pop[1]);
-      silent_write <= silent_write + (QUEUE_W + 1)'(silent_push[0]) + (QUEUE_W + 1)'(silent_push[1]);
+      silent_read <= silent_read + (SILENT_W + 1)'(silent_pop[0]) + (SILENT_W + 1)'(silent_pop[1]);
+      silent_write <= silent_write + (SILENT_W + 1)'(silent_push[0]) + (SILENT_W + 1)'(silent_push[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (silent_push[0]) begin
-      silent_slot[silent_write[QUEUE_W-1:0]] <= result[0].slot;
-      silent_tile[silent_write[QUEUE_W-1:0]] <= result[0].word[6:3];
-      silent_mark[silent_write[QUEUE_W-1:0]] <= release_in;
+      silent_slot[silent_write[SILENT_W-1:0]] <= result[0].slot;
+      silent_tile[silent_write[SILENT_W-1:0]] <= result[0].word[6:3];
+      silent_mark[silent_write[SILENT_W-1:0]] <= release_in;
     end
     if (silent_push[1]) begin
-      silent_slot[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= result[1].slot;
-      silent_tile[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= result[1].word[6:3];
-      silent_mark[silent_push[0] ? silent_write[QUEUE_W-1:0] + QUEUE_W'(1) : silent_write[QUEUE_W-1:0]] <= release_in;
+      silent_slot[silent_push[0] ? silent_write[SILENT_W-1:0] + SILENT_W'(1) : silent_write[SILENT_W-1:0]] <= result[1].slot;
+      silent_tile[silent_push[0] ? silent_write[SILENT_W-1:0] + SILENT_W'(1) : silent_write[SILENT_W-1:0]] <= result[1].word[6:3];
+      silent_mark[silent_push[0] ? silent_write[SILENT_W-1:0] + SILENT_W'(1) : silent_write[SILENT_W-1:0]] <= release_in;
     end
   end
 

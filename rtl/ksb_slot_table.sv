@@ -175,9 +175,16 @@ module ksb_slot_table
     end
   end
 
-  // Two woken reads that meet in one SRAM take turns
-  assign wake_first_next = (wake_read_valid[0] & ~wake_read_gnt[0]) ? 1'b0
-                           : ((wake_read_valid[1] & ~wake_read_gnt[1]) ? 1'b1 : wake_first);
+  // Two woken reads that meet in one SRAM take turns, and so do two that
+  // both lost to event reads
+  always_comb begin
+    case ({wake_read_valid[1] & ~wake_read_gnt[1], wake_read_valid[0] & ~wake_read_gnt[0]})
+      2'b01: wake_first_next = 1'b0;
+      2'b10: wake_first_next = 1'b1;
+      2'b11: wake_first_next = ~wake_first;
+      default: wake_first_next = wake_first;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
