@@ -85,10 +85,33 @@ module ksb_bank_sched
     end
   end
 
+  // A retire-kind event op that finds its bank's queue empty is offered to
+  // the arbitration in the same cycle, as if it were the queue head, and
+  // goes into the queue only when it is not granted. Lane 1 never goes
+  // direct at a bank that lane 0 also names.
+  logic [BANKS-1:0]            direct_valid;
+  logic [BANKS-1:0]            direct_lane;
+  logic [BANKS-1:0]            direct_taken;
+  logic [BANKS-1:0]            head_valid;
+  bank_op_t [BANKS-1:0]        head_op;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      queue_push[b][0] = event_valid[0] && event_ready[0] && (event_op[0].bank == bank_t'(b));
-      queue_push[b][1] = event_valid[1] && event_ready[1] && (event_op[1].bank == bank_t'(b));
+      direct_lane[b] = !(event_valid[0] && (event_op[0].bank == bank_t'(b)));
+      direct_valid[b] = core_ready_q && (queue_count[b] == '0)
+                        && event_valid[direct_lane[b]] && (event_op[direct_lane[b]].bank == bank_t'(b))
+                        && is_retire_kind(event_op[direct_lane[b]].kind) && !intake_valid[b];
+      head_valid[b] = queue_valid[b] || direct_valid[b];
+      head_op[b] = queue_valid[b] ? queue_op[b] : event_op[direct_lane[b]];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      queue_push[b][0] = event_valid[0] && event_ready[0] && (event_op[0].bank == bank_t'(b))
+                         && !(direct_taken[b] && !direct_lane[b]);
+      queue_push[b][1] = event_valid[1] && event_ready[1] && (event_op[1].bank == bank_t'(b))
+                         && !(direct_taken[b] && direct_lane[b]);
     end
   end
 
@@ -200,7 +223,7 @@ module ksb_bank_sched
     for (int b = 0; b < BANKS; b++) begin
       wake_hit[b] = core_ready_q && wake_valid[b / HALF_BANKS] && (wake_op[b / HALF_BANKS].bank == bank_t'(b))
                     && !event_urgent[b / HALF_BANKS];
-      event_retire_request[b] = queue_valid[b] && is_retire_kind(queue_op[b].kind) && !wake_hit[b];
+      event_retire_request[b] = head_valid[b] && is_retire_kind(head_op[b].kind) && !wake_hit[b];
       test_hit[0][b] = test_valid[0] && (test_op[0].bank == bank_t'(b));
       test_hit[1][b] = test_valid[1] && (test_op[1].bank == bank_t'(b));
     end
@@ -208,12 +231,13 @@ module ksb_bank_sched
     for (int h = 0; h < 2; h++) begin
       half_oldest[h] = '0;
       for (int b = h * HALF_BANKS; b < (h + 1) * HALF_BANKS; b++) begin
-        if (event_retire_request[b] && (head_age[b] > half_oldest[h])) begin
+        if (event_retire_request[b] && queue_valid[b] && (head_age[b] > half_oldest[h])) begin
           half_oldest[h] = head_age[b];
         end
       end
       for (int b = h * HALF_BANKS; b < (h + 1) * HALF_BANKS; b++) begin
-        event_retire_oldest[b] = event_retire_request[b] && (head_age[b] == half_oldest[h]);
+        event_retire_oldest[b] = event_retire_request[b]
+                                 && ((queue_valid[b] ? head_age[b] : 3'd0) == half_oldest[h]);
       end
       wake_retire_half[h] = (|wake_hit[h*HALF_BANKS +: HALF_BANKS]) && is_retire_kind(wake_op[h].kind);
       event_retire_pick[h*HALF_BANKS +: HALF_BANKS] =
@@ -222,8 +246,8 @@ module ksb_bank_sched
     end
 
     for (int b = 0; b < BANKS; b++) begin
-      event_take[b] = core_ready_q && queue_valid[b] && !wake_hit[b]
-                      && (!is_retire_kind(queue_op[b].kind) || event_retire_pick[b]);
+      event_take[b] = core_ready_q && head_valid[b] && !wake_hit[b]
+                      && (!is_retire_kind(head_op[b].kind) || event_retire_pick[b]);
       intake_request[b] = core_ready_q && intake_valid[b] && !wake_hit[b] && !event_take[b];
     end
 
@@ -240,7 +264,8 @@ module ksb_bank_sched
     end
   end
 
-  assign queue_pop = event_take;
+  assign queue_pop = event_take & queue_valid;
+  assign direct_taken = event_take & ~queue_valid;
   assign intake_gnt = intake_take;
   assign wake_gnt[0] = |wake_hit[0 +: HALF_BANKS];
   assign wake_gnt[1] = |wake_hit[HALF_BANKS +: HALF_BANKS];
@@ -259,7 +284,7 @@ module ksb_bank_sched
     for (int b = 0; b < BANKS; b++) begin
       grant_any[b] = busy[b] || test_take[0][b] || test_take[1][b] || spare_take[b];
       grant_next[b] = ({OP_W{wake_hit[b]}} & OP_W'(wake_op[b / HALF_BANKS]))
-                      | ({OP_W{event_take[b]}} & OP_W'(queue_op[b]))
+                      | ({OP_W{event_take[b]}} & OP_W'(head_op[b]))
                       | ({OP_W{intake_take[b]}} & OP_W'(intake_op[b]))
                       | ({OP_W{test_take[0][b]}} & OP_W'(test_op[0]))
                       | ({OP_W{test_take[1][b]}} & OP_W'(test_op[1]))
