@@ -16,6 +16,11 @@ package ksb_ref_model_pkg;
   localparam int PARK_SETTLE = 256;
   localparam int BUFFER_ENTRIES = 48;
 
+  // Bank queues ahead of a quad at its start
+  localparam int QUEUE_WINDOW = 40;
+  localparam int QUEUE_LIMIT = 1;
+  localparam int BANK_OP_HISTORY = 1024;
+
   // Register numbers
   localparam int REG_ID = 0;
   localparam int REG_CONTROL = 1;
@@ -57,6 +62,7 @@ package ksb_ref_model_pkg;
     int latency = NONE;
     int start = NONE;
     bit uncertain;
+    bit queued;
     bit [3:0] kill_mask[$];
     int kill_cycle[$];
 
@@ -73,6 +79,14 @@ package ksb_ref_model_pkg;
     bit latez_sent;
     bit complete_sent;
 
+  endclass
+
+  // A second event, or an opaque late-z result with a passing covered pixel
+  class ksb_bank_op;
+    int at;
+    int bank;
+    int id;
+    bit second;
   endclass
 
   class ksb_event_window;
@@ -118,9 +132,7 @@ package ksb_ref_model_pkg;
     bit pixel_uncertain[int];
     int release_accepted_last = NEVER;
     int both_quads[$];
-    int waiting_for_head;
-    int ready_low_sum[];
-    int crowded_sum[];
+    ksb_bank_op bank_ops[$];
 
     // Squash queries between acceptance and response
     ksb_query queries[$];
@@ -157,6 +169,7 @@ package ksb_ref_model_pkg;
     int latency_count = 0;
     int parked_latency_count = 0;
     int latency_skipped = 0;
+    int latency_queued = 0;
     int checked_max = 0;
     int checked_count = 0;
     int releases = 0;
@@ -167,13 +180,7 @@ package ksb_ref_model_pkg;
       errors = 0;
       cycle = 0;
       stall_cycles = new[max_cycles + 2];
-      ready_low_sum = new[max_cycles + 2];
-      crowded_sum = new[max_cycles + 2];
-      foreach (stall_cycles[i]) begin
-        stall_cycles[i] = 0;
-        ready_low_sum[i] = 0;
-        crowded_sum[i] = 0;
-      end
+      foreach (stall_cycles[i]) stall_cycles[i] = 0;
       for (int i = 0; i < 11; i++) counter_unknown[i] = 0;
       control_value = 1;
       reset_state(0);
@@ -228,7 +235,7 @@ package ksb_ref_model_pkg;
       pixel_uncertain.delete();
       release_accepted_last = NEVER;
       both_quads.delete();
-      waiting_for_head = 0;
+      bank_ops.delete();
       queries.delete();
       last_transfer = now;
       settle_cutoff = NEVER;
@@ -283,12 +290,8 @@ package ksb_ref_model_pkg;
     endfunction
 
     // Per-cycle bookkeeping, before and after the cycle's transfers
-    function void open_cycle(int now, bit release_ready);
+    function void open_cycle(int now);
       cycle = now;
-      if (now <= max_cycles) begin
-        ready_low_sum[now + 1] = ready_low_sum[now] + (release_ready ? 0 : 1);
-        crowded_sum[now + 1] = crowded_sum[now] + (waiting_for_head >= BUFFER_ENTRIES ? 1 : 0);
-      end
     endfunction
 
     function void tick(int now, bit transfer, bit stall_possible);
@@ -298,20 +301,52 @@ package ksb_ref_model_pkg;
       else if (now - last_transfer >= 32)
         settle_cutoff = last_transfer;
       resolve_silent(now);
-      if (now <= max_cycles) begin
+      if (now <= max_cycles)
         stall_cycles[now + 1] = stall_cycles[now] + (stall_possible ? 1 : 0);
-        if (waiting_for_head >= BUFFER_ENTRIES && crowded_sum[now + 1] == crowded_sum[now])
-          crowded_sum[now + 1]++;
-      end
     endfunction
 
-    // Cycles in (from, to] with rel_ready low, or with 48 or more quads possibly waiting for head
-    function int count_in(ref int sums[], input int from, input int to);
-      if (from < -1) from = -1;
-      if (to > cycle) to = cycle;
-      if (to > max_cycles) to = max_cycles;
-      if (to <= from) return 0;
-      return sums[to + 1] - sums[from + 1];
+    // Bank ops and the queues they make
+    function int bank_of(ksb_quad q);
+      return (int'(q.qx[2:0]) + 2 * int'(q.qy[2:0])) % 8;
+    endfunction
+
+    function void note_bank_op(ksb_quad q, int now, bit second);
+      ksb_bank_op op = new;
+      op.at = now;
+      op.bank = bank_of(q);
+      op.id = q.id;
+      op.second = second;
+      bank_ops.push_back(op);
+      while (bank_ops[0].at < now - BANK_OP_HISTORY) void'(bank_ops.pop_front());
+    endfunction
+
+    // Ops of other quads still queued at `at`, either the second events of the quad's half
+    // or every bank op at its bank. Each queue is served at one op a cycle from acceptance.
+    function int queued_at(ksb_quad q, bit by_half, int at);
+      int bank = bank_of(q);
+      int level = 0;
+      int last = NEVER;
+      int times[$];
+      foreach (bank_ops[i]) begin
+        ksb_bank_op op = bank_ops[i];
+        if (op.at > at || op.at <= at - QUEUE_WINDOW || op.id == q.id) continue;
+        if (by_half ? (op.second && op.bank / 4 == bank / 4) : op.bank == bank)
+          times.push_back(op.at);
+      end
+      times.sort();
+      foreach (times[i]) begin
+        if (last != NEVER) level = level - (times[i] - last);
+        if (level < 0) level = 0;
+        level++;
+        last = times[i];
+      end
+      if (last != NEVER) level = level - (at - last);
+      return level < 0 ? 0 : level;
+    endfunction
+
+    // The bound does not hold while more than one op is queued ahead in either count
+    function bit queued_behind(ksb_quad q, int start);
+      return queued_at(q, 1, start) > QUEUE_LIMIT || queued_at(q, 0, start) > QUEUE_LIMIT;
     endfunction
 
     function bit at_head(ksb_quad q);
@@ -338,33 +373,20 @@ package ksb_ref_model_pkg;
       return start;
     endfunction
 
-    // A silent quad at head has retired by its start plus the bound; mark those and count the rest
-    // Counters here are summed at the end of the loop body, because Verilator 5.046 folds a local
-    // counter to a constant when a method call follows its increment in the same loop.
+    // A silent quad at head has retired by its start plus the bound
     function void resolve_silent(int now);
-      int waiting = 0;
       int kept[$];
       foreach (both_quads[i]) begin
         ksb_quad q = quads[both_quads[i]];
-        bit waits;
-        bit gone;
         bit uncertain;
-        waits = 0;
-        gone = 0;
-        if (q.retired != NONE || q.id < first_id) begin
-          gone = 1;
-        end else if (!at_head(q)) begin
-          waits = 1;
-        end else if ((q.coverage & q.pass & ~mandatory_kills(q, q.later)) == 0 &&
-                     start_of(q, 0, uncertain) + LATENCY_BOUND <= now) begin
+        if (q.retired != NONE || q.id < first_id) continue;
+        if (at_head(q) && (q.coverage & q.pass & ~mandatory_kills(q, q.later)) == 0 &&
+            start_of(q, 0, uncertain) + LATENCY_BOUND <= now)
           retire_quad(q, now, 1, now);
-          gone = 1;
-        end
-        if (!gone) kept.push_back(q.id);
-        waiting = waiting + waits;
+        else
+          kept.push_back(q.id);
       end
       both_quads = kept;
-      waiting_for_head = waiting;
     endfunction
 
     function void add_both(int id);
@@ -428,8 +450,7 @@ package ksb_ref_model_pkg;
       if (silent) begin
         bit uncertain;
         q.start = start_of(q, 0, uncertain);
-        q.uncertain = uncertain || count_in(ready_low_sum, q.start, q.start + LATENCY_BOUND) != 0 ||
-                      count_in(crowded_sum, q.later, q.start + LATENCY_BOUND) != 0;
+        q.uncertain = uncertain || queued_behind(q, q.start);
         for (int p = 0; p < 4; p++)
           if (q.coverage[p]) begin
             int key = q.position * 4 + p;
@@ -644,6 +665,9 @@ package ksb_ref_model_pkg;
         q.both = 1;
         q.later = now;
         add_both(q.id);
+        note_bank_op(q, now, 1);
+      end else if (q.opaque && (q.coverage & q.pass) != 0) begin
+        note_bank_op(q, now, 0);
       end
 
       // Kill older quads at the pixels that passed
@@ -682,6 +706,7 @@ package ksb_ref_model_pkg;
         q.both = 1;
         q.later = now;
         add_both(q.id);
+        note_bank_op(q, now, 1);
       end
     endfunction
 
@@ -791,8 +816,8 @@ package ksb_ref_model_pkg;
       // Latency from the start cycle to the offer
       q.start = start_of(q, 1, q.uncertain);
       q.latency = offered - q.start;
-      if (!q.uncertain && count_in(ready_low_sum, q.start, offered) == 0 &&
-          count_in(crowded_sum, q.later, offered) == 0) begin
+      q.queued = queued_behind(q, q.start);
+      if (!q.uncertain && !q.queued) begin
         if (q.latency > LATENCY_BOUND)
           fail($sformatf("release of %s offered in cycle %0d took %0d cycles from its start in cycle %0d (second event %0d), bound is %0d",
                          describe(owner), offered, q.latency, q.start, q.later, LATENCY_BOUND));
@@ -802,6 +827,8 @@ package ksb_ref_model_pkg;
       if (q.measure != MEASURE_NONE) begin
         if (q.uncertain) begin
           latency_skipped++;
+        end else if (q.queued) begin
+          latency_queued++;
         end else if (q.measure == MEASURE_BOUND) begin
           latency_count++;
           if (q.latency > latency_max) latency_max = q.latency;

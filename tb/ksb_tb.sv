@@ -420,7 +420,7 @@ module ksb_tb;
     ksb_quad returned_quad;
 
     cycle++;
-    model.open_cycle(cycle, rel_ready === 1'b1);
+    model.open_cycle(cycle);
     if (cycle > run_limit) abort_run($sformatf("watchdog: run limit of %0d cycles", run_limit));
 
     quad_go = quad_valid === 1'b1 && quad_ready === 1'b1;
@@ -1479,23 +1479,29 @@ module ksb_tb;
     slot_read_starve(0);
     slot_read_starve(1);
 
+    // Loads at the slot limit
+    parked_rows(0, 34, 15, MEASURE_PARKED);
+    full_slot_load(0);
+    full_slot_load(1);
+
     if (model.latency_count == 0 || model.parked_latency_count == 0)
       model.fail("release latency run measured no release");
     if (model.latency_skipped != 0)
       model.fail($sformatf("%0d directed latency samples lost behind an older silent quad", model.latency_skipped));
-    $display("release latency: %0d directed samples, worst %0d, %0d parked samples", model.latency_count,
-             model.latency_max, model.parked_latency_count);
+    $display("release latency: %0d directed samples, worst %0d, %0d parked samples, %0d queued", model.latency_count,
+             model.latency_max, model.parked_latency_count, model.latency_queued);
     $display("FIGURE release_latency_max %0d",
              model.latency_max > model.checked_max ? model.latency_max : model.checked_max);
     $display("FIGURE parked_release_latency_max %0d", model.parked_latency_max);
   endtask
 
-  // Chains of three quads over nearly every slot: a blocker with only its late-z result, one
-  // waiter in the word's field and one in the buffer or the parked vector. The waiters get
-  // their events in random order, so parked quads are retested all over the slot range while
-  // the blockers sit at head, and a blocker retested by mistake would release before its
-  // completion. The first `offset` quads are fillers that move the blockers to other slots.
-  task automatic parked_rows(int offset);
+  // Chains of `length` quads over nearly every slot: a blocker with only its late-z result
+  // and waiters behind it that get their events in random order, so waiting quads are
+  // retested all over the slot range while the blockers sit at head, and a blocker retested
+  // by mistake would release before its completion. The first `offset` quads are fillers that
+  // move the blockers to other slots. Neighbouring chains go to opposite halves of the banks,
+  // so neither half runs out of slots first.
+  task automatic parked_rows(int offset, int chains = 169, int length = 3, int measure = MEASURE_NONE);
     int blockers[$];
     int waiters[$];
     int fillers[$];
@@ -1504,13 +1510,17 @@ module ksb_tb;
       fillers.push_back(add_quad(100 + k, 40, 4'hF, 16'(k)));
       plan_events(fillers[k], 0, NONE, 4'hF, 0);
     end
-    for (int chain = 0; chain < 169; chain++) begin
-      int qx = 64 + 8 * (chain / 64) + chain % 8;
+    for (int chain = 0; chain < chains; chain++) begin
+      int qx = 64 + 8 * (chain / 64) + (chain % 8) / 2 + 4 * (chain % 2);
       int qy = 32 + (chain % 64) / 8;
-      int k = offset + 3 * chain;
+      int k = offset + length * chain;
       blockers.push_back(add_quad(qx, qy, 4'hF, 16'(k)));
       plan_events(blockers[chain], 0, NONE, 4'hF, 0);
-      for (int i = 1; i < 3; i++) waiters.push_back(add_quad(qx, qy, 4'hF, 16'(k + i)));
+      for (int i = 1; i < length; i++) begin
+        int id = add_quad(qx, qy, 4'hF, 16'(k + i));
+        model.quads[id].measure = measure;
+        waiters.push_back(id);
+      end
     end
     wait_returned_within(waiters[waiters.size() - 1], 4000);
     order = waiters;
@@ -1525,6 +1535,67 @@ module ksb_tb;
     foreach (fillers[i]) queue_complete(fillers[i]);
     foreach (waiters[i]) wait_released_within(waiters[i], 20000);
     drain();
+    load_summary($sformatf("%0d chains of %0d after %0d fillers", chains, length, offset), waiters);
+  endtask
+
+  // Releases of one load: how many the bound applied to and the worst of those
+  function automatic void load_summary(string name, int ids[$]);
+    int released = 0;
+    int checked = 0;
+    int queued = 0;
+    int uncertain = 0;
+    int worst = 0;
+    int worst_queued = 0;
+    foreach (ids[i]) begin
+      ksb_quad q = model.quads[ids[i]];
+      if (!q.released) continue;
+      released++;
+      if (q.uncertain) begin
+        uncertain++;
+      end else if (q.queued) begin
+        queued++;
+        if (q.latency > worst_queued) worst_queued = q.latency;
+      end else begin
+        checked++;
+        if (q.latency > worst) worst = q.latency;
+      end
+    end
+    $display("load %s: %0d quads, %0d releases, checked %0d (worst %0d), queued %0d (worst %0d), uncertain %0d",
+             name, ids.size(), released, checked, worst, queued, worst_queued, uncertain);
+  endfunction
+
+  // Every slot in flight: a full-coverage quad and three single-pixel quads at each of 128
+  // positions, 64 in each half of the banks, then all 1024 events in random order at up to
+  // one a cycle on each link
+  task automatic full_slot_load(bit back_pressure);
+    int ids[$];
+    int events[$];
+    for (int k = 0; k < 128; k++) begin
+      int position = position_of(96 + 8 * (k / 64) + k % 8, 40 + (k % 64) / 8);
+      int pixel = $urandom % 4;
+      ids.push_back(add_quad_at(position, 4'hF));
+      for (int i = 0; i < 3; i++) ids.push_back(add_quad_at(position, 4'b0001 << ((pixel + i) % 4)));
+    end
+    foreach (ids[i]) model.quads[ids[i]].measure = MEASURE_BOUND;
+    wait_returned_within(ids[ids.size() - 1], 4000);
+    if (model.holders != SLOTS) model.fail($sformatf("full slot load has %0d quads in flight", model.holders));
+
+    foreach (ids[i]) begin
+      events.push_back(2 * ids[i]);
+      events.push_back(2 * ids[i] + 1);
+    end
+    events.shuffle();
+    if (back_pressure) begin
+      release_force = -1;
+      release_percent = 50;
+    end
+    foreach (events[i])
+      if (events[i] % 2) queue_latez(events[i] / 2, 4'hF, $urandom % 2, i / 2);
+      else queue_complete(events[i] / 2, i / 2);
+    foreach (ids[i]) wait_released_within(ids[i], 5000);
+    release_force = 1;
+    drain(0);
+    load_summary(back_pressure ? "all slots, rel_ready random" : "all slots, rel_ready high", ids);
   endtask
 
   // Full buffer, fields and the parked vector under load
@@ -1660,7 +1731,7 @@ module ksb_tb;
     $display("parked quads released, worst latency %0d cycles", worst_latency);
     drain();
 
-    for (int offset = 0; offset < 3; offset++) parked_rows(offset);
+    for (int offset = 0; offset < 3; offset++) parked_rows(offset, 169, 3, MEASURE_PARKED);
     counter_replay();
   endtask
 
