@@ -209,7 +209,7 @@ check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
 # The run writes its figures to runs/signoff.csv. The own checks run even
 # when sign-off fails, and each failure is printed.
 OWN_CHECKS := check-four-state check-scan check-util check-vt check-clock-tree check-floorplan \
-  check-wake-burst check-random-seeds handoff
+  check-wake-burst check-random-seeds check-conflict-cases handoff
 
 .PHONY: signoff
 signoff: flow

@@ -2436,6 +2436,294 @@ module ksb_tb;
     $display("FIGURE wake_burst_latency_max %0d", worst);
   endtask
 
+  // Wake burst with every waiter in slot group 0
+  task automatic test_wake_one_group();
+    int a[2];
+    int b[2][4];
+    int position[2];
+    int worst = 0;
+    release_force = 1;
+    for (int variant = 0; variant < 8; variant++) begin
+      int low_x = (8 - 2 * (variant % 4)) % 8;
+      position[0] = position_of(48 + low_x, 16 + variant);
+      position[1] = position_of(48 + (low_x + 4) % 8, 16 + variant);
+      for (int w = 0; w < 2; w++) begin
+        a[w] = add_quad(position[w] & 'hfff, position[w] >> 12, 4'hF, {14'($urandom), 2'b01});
+        for (int p = 0; p < 4; p++) b[w][p] = add_quad(position[w] & 'hfff, position[w] >> 12, 4'(1 << p), {14'($urandom), 2'b00});
+      end
+      wait_returned_within(b[1][3], 1000);
+      wait_cycles(10);
+      queue_complete(a[0]);
+      queue_latez(a[1], 4'hF, 0);
+      for (int w = 0; w < 2; w++)
+        for (int p = 0; p < 4; p++) begin
+          queue_complete(b[w][p], 2 + 4 * w + p);
+          queue_latez(b[w][p], (4 * w + p == variant) ? 4'(1 << p) : 4'h0, 0, 2 + 4 * w + p);
+          model.quads[b[w][p]].measure = MEASURE_BOUND;
+        end
+      wait_quiet(20);
+      queue_latez(a[0], 4'hF, 0, 4);
+      queue_complete(a[1], 4);
+      wait_released_within(b[variant / 4][variant % 4], 500);
+      $display("group0 variant %0d: slots %0d %0d %0d %0d / %0d %0d %0d %0d latency %0d", variant,
+               model.quads[b[0][0]].slot, model.quads[b[0][1]].slot, model.quads[b[0][2]].slot, model.quads[b[0][3]].slot,
+               model.quads[b[1][0]].slot, model.quads[b[1][1]].slot, model.quads[b[1][2]].slot, model.quads[b[1][3]].slot,
+               model.quads[b[variant / 4][variant % 4]].latency);
+      if (model.quads[b[variant / 4][variant % 4]].latency > worst) worst = model.quads[b[variant / 4][variant % 4]].latency;
+      wait_links_empty();
+      drain(0);
+    end
+    $display("group0 worst %0d", worst);
+  endtask
+
+  // Silent chains in half 0 keep its wake port busy while an unrelated
+  // quad X of half 0 has both events
+  task automatic test_silent_chains();
+    int heads[$];
+    int chain[$];
+    int x;
+    int positions[$];
+    int n = 0;
+    release_force = 1;
+    for (int qy = 0; qy < 8; qy++)
+      for (int qx = 0; qx < 8; qx++)
+        if ((qx + 2 * qy) % 8 < 4) positions.push_back(position_of(qx, qy));
+    for (int w = 0; w < 16; w++) begin
+      heads.push_back(add_quad_at(positions[w], 4'hF));
+      for (int k = 0; k < 13; k++) chain.push_back(add_quad_at(positions[w], 4'hF));
+    end
+    x = add_quad_at(positions[20], 4'hF);
+    wait_returned_within(x, 2000);
+    wait_quiet(10);
+    foreach (chain[i]) begin
+      queue_latez(chain[i], 4'h0, 0, i / 2);
+      queue_complete(chain[i], i / 2);
+    end
+    wait_quiet(20);
+    $display("cascade: waiting quads after setup, start");
+    foreach (heads[i]) begin
+      queue_latez(heads[i], 4'hF, 0, i);
+      queue_complete(heads[i], i);
+    end
+    queue_latez(x, 4'hF, 0, 40);
+    queue_complete(x, 40);
+    model.quads[x].measure = MEASURE_BOUND;
+    wait_released_within(x, 2000);
+    $display("cascade: X slot %0d latency %0d", model.quads[x].slot, model.quads[x].latency);
+    wait_links_empty();
+    drain(0);
+  endtask
+
+  // Rel_ready low with one release offered while silent retires fill
+  // the silent queue, then X, at head, has its second event
+  task automatic test_silent_stall();
+    int silent[$];
+    int w0;
+    int x;
+    int k = 0;
+    release_force = 1;
+    for (int qy = 0; qy < 16; qy++)
+      for (int qx = 0; qx < 8; qx += 2) begin
+        if (k < 26) silent.push_back(add_quad_at(position_of(qx + 16 * (k % 2), qy), 4'hF));
+        k++;
+      end
+    w0 = add_quad_at(position_of(40, 40), 4'hF);
+    x = add_quad_at(position_of(41, 40), 4'hF);
+    wait_returned_within(x, 2000);
+    wait_quiet(10);
+    foreach (silent[i]) begin
+      if (i % 2) queue_latez(silent[i], 4'h0, 0, i);
+      else queue_complete(silent[i], i);
+    end
+    queue_latez(x, 4'hF, 0, 0);
+    wait_quiet(20);
+    release_force = 0;
+    queue_latez(w0, 4'hF, 0, 0);
+    queue_complete(w0, 0);
+    wait_cycles(20);
+    foreach (silent[i]) begin
+      if (i % 2) queue_complete(silent[i], i / 2);
+      else queue_latez(silent[i], 4'h0, 0, i / 2);
+    end
+    queue_complete(x, $ceil(silent.size() / 2) + 1);
+    model.quads[x].measure = MEASURE_BOUND;
+    wait_cycles(120);
+    $display("silent stall: X completed %0d, rel_ready high at %0d", model.quads[x].completed, cycle);
+    release_force = 1;
+    wait_released_within(x, 2000);
+    $display("silent stall: X slot %0d latency %0d", model.quads[x].slot, model.quads[x].latency);
+    wait_links_empty();
+    drain(0);
+  endtask
+
+  // Sixteen quads woken in half 0 within four cycles, one writing
+  task automatic test_wake_sixteen();
+    int a[4];
+    int b[4][4];
+    int worst = 0;
+    release_force = 1;
+    for (int variant = 0; variant < 16; variant++) begin
+      for (int w = 0; w < 4; w++) begin
+        int pos = position_of(64 + 8 * (variant % 4) + w, 32 + 2 * (variant / 4));
+        // banks (qx + 2 qy) mod 8 = w, so all four words sit in half 0
+        a[w] = add_quad_at(pos, 4'hF);
+        for (int p = 0; p < 4; p++) b[w][p] = add_quad_at(pos, 4'(1 << p));
+      end
+      wait_returned_within(b[3][3], 1000);
+      wait_cycles(10);
+      for (int w = 0; w < 4; w++) begin
+        queue_latez(a[w], 4'h0, 0);
+        for (int p = 0; p < 4; p++) begin
+          queue_complete(b[w][p], 2 + 4 * w + p);
+          queue_latez(b[w][p], (4 * w + p == variant) ? 4'(1 << p) : 4'h0, 0, 2 + 4 * w + p);
+          model.quads[b[w][p]].measure = MEASURE_BOUND;
+        end
+      end
+      wait_quiet(20);
+      for (int w = 0; w < 4; w++) queue_complete(a[w], w);
+      wait_released_within(b[variant / 4][variant % 4], 500);
+      $display("wake16 variant %0d: latency %0d", variant, model.quads[b[variant / 4][variant % 4]].latency);
+      if (model.quads[b[variant / 4][variant % 4]].latency > worst) worst = model.quads[b[variant / 4][variant % 4]].latency;
+      wait_links_empty();
+      drain(0);
+    end
+    $display("wake16 worst %0d", worst);
+  endtask
+
+  // Group-0 wake burst while opaque late-z results of other group-0
+  // quads read the same slot-table SRAM every cycle
+  task automatic test_one_group_events();
+    int a[2];
+    int b[2][4];
+    int other[$];
+    int position[2];
+    int worst = 0;
+    release_force = 1;
+    for (int variant = 0; variant < 8; variant++) begin
+      int low_x = (8 - 2 * (variant % 4)) % 8;
+      position[0] = position_of(48 + low_x, 16 + variant);
+      position[1] = position_of(48 + (low_x + 4) % 8, 16 + variant);
+      other.delete();
+      for (int w = 0; w < 2; w++) begin
+        a[w] = add_quad(position[w] & 'hfff, position[w] >> 12, 4'hF, {14'($urandom), 2'b01});
+        for (int p = 0; p < 4; p++) b[w][p] = add_quad(position[w] & 'hfff, position[w] >> 12, 4'(1 << p), {14'($urandom), 2'b00});
+      end
+      for (int k = 0; k < 24; k++) other.push_back(add_quad(100 + k, 100 + variant, 4'hF, {14'($urandom), 2'b00}));
+      wait_returned_within(other[23], 1000);
+      wait_cycles(10);
+      queue_complete(a[0]);
+      queue_latez(a[1], 4'hF, 0);
+      for (int w = 0; w < 2; w++)
+        for (int p = 0; p < 4; p++) begin
+          queue_complete(b[w][p], 2 + 4 * w + p);
+          queue_latez(b[w][p], (4 * w + p == variant) ? 4'(1 << p) : 4'h0, 0, 2 + 4 * w + p);
+          model.quads[b[w][p]].measure = MEASURE_BOUND;
+        end
+      wait_quiet(20);
+      queue_latez(a[0], 4'hF, 0, 4);
+      queue_complete(a[1], 4);
+      foreach (other[k]) queue_latez(other[k], 4'hF, 1, 4 + k);
+      wait_released_within(b[variant / 4][variant % 4], 500);
+      $display("group0 events variant %0d: latency %0d", variant, model.quads[b[variant / 4][variant % 4]].latency);
+      if (model.quads[b[variant / 4][variant % 4]].latency > worst) worst = model.quads[b[variant / 4][variant % 4]].latency;
+      wait_links_empty();
+      drain(0);
+    end
+    $display("group0 events worst %0d", worst);
+  endtask
+
+  // Silent chains at eight words of bank 0 keep its wake port busy
+  // while a squash query names a live quad of bank 0
+  task automatic test_bank0_squash();
+    int heads[$];
+    int chain[$];
+    int target;
+    int first_query;
+    release_force = 1;
+    for (int qy = 0; qy < 8; qy++) begin
+      int qx = (8 - (2 * qy) % 8) % 8;
+      heads.push_back(add_quad_at(position_of(qx, qy), 4'hF));
+      for (int k = 0; k < 13; k++) chain.push_back(add_quad_at(position_of(qx, qy), 4'hF));
+    end
+    target = add_quad_at(position_of(8, 0), 4'hF);
+    wait_returned_within(target, 2000);
+    wait_quiet(10);
+    foreach (chain[i]) begin
+      queue_latez(chain[i], 4'h0, 0, i / 2);
+      queue_complete(chain[i], i / 2);
+    end
+    queue_latez(target, 4'hF, 0, 0);
+    wait_quiet(20);
+    foreach (heads[i]) begin
+      queue_latez(heads[i], 4'h0, 0, i);
+      queue_complete(heads[i], i);
+    end
+    wait_cycles(30);
+    first_query = squash_accepts.size();
+    queue_query({30'b0, lane(target)});
+    wait_links_empty();
+    wait_cycles(300);
+    $display("bank0 squash: query accepted %0d, answered %0d", squash_accepts[first_query], squash_responses[first_query]);
+    drain(0);
+  endtask
+
+  // Core reset in the middle of a wake cascade, with the key table
+  // holding about 200 quads, then the cascade again at the same words
+  task automatic test_reset_chains();
+    for (int round = 0; round < 2; round++) begin
+      int heads[$];
+      int chain[$];
+      int positions[$];
+      release_force = 1;
+      for (int qy = 0; qy < 8; qy++)
+        for (int qx = 0; qx < 8; qx++)
+          if ((qx + 2 * qy) % 8 < 4) positions.push_back(position_of(qx, qy));
+      for (int w = 0; w < 16; w++) begin
+        heads.push_back(add_quad_at(positions[w], 4'hF));
+        for (int k = 0; k < 13; k++) chain.push_back(add_quad_at(positions[w], 4'hF));
+      end
+      wait_returned_within(chain[chain.size() - 1], 2000);
+      wait_quiet(10);
+      foreach (chain[i]) begin
+        queue_latez(chain[i], (i % 3 == 0) ? 4'hF : 4'h0, i % 2, i / 2);
+        queue_complete(chain[i], i / 2);
+      end
+      wait_quiet(20);
+      foreach (heads[i]) begin
+        queue_latez(heads[i], 4'hF, 0, i);
+        queue_complete(heads[i], i);
+      end
+      if (round == 0) begin
+        wait_cycles(40 + $urandom % 20);
+        $display("reset cascade: core reset at %0d", cycle);
+        fork
+          core_reset(8, 0);
+          begin
+            @(negedge rst_n);
+            wait_cycles(1);
+            stream_left = 0;
+            @(posedge rst_n);
+            access_after_core_reset();
+          end
+        join
+      end
+      drain();
+      reg_check(REG_QUAD_COUNT);
+      reg_check(REG_ERROR);
+    end
+  endtask
+
+  // 65 quads of warp group 0 in half 0, none completed
+  task automatic test_group_fallback();
+    int ids[$];
+    release_force = 1;
+    for (int k = 0; k < 65; k++) ids.push_back(add_quad(k % 4, 4 * ((k / 4) % 2), 4'hF, {14'($urandom), 2'b00}));
+    wait_returned_within(ids[64], 2000);
+    $display("fallback: quad 64 slot %0d (group %0d, half %0d), quad 63 slot %0d", model.quads[ids[64]].slot,
+             model.quads[ids[64]].slot % 4, model.quads[ids[64]].slot / 256, model.quads[ids[63]].slot);
+    drain(0);
+  endtask
+
   // Blocker in group blocker_group, waiter in a group-0 field, and late-z
   // reads of group 0 in every cycle
   task automatic slot_read_starve(bit [1:0] blocker_group);
@@ -2512,6 +2800,14 @@ module ksb_tb;
       "resets": test_resets();
       "all_links": test_all_links();
       "wake_burst": test_wake_burst();
+      "wake_one_group": test_wake_one_group();
+      "silent_chains": test_silent_chains();
+      "group_fallback": test_group_fallback();
+      "reset_chains": test_reset_chains();
+      "bank0_squash": test_bank0_squash();
+      "one_group_events": test_one_group_events();
+      "wake_sixteen": test_wake_sixteen();
+      "silent_stall": test_silent_stall();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
 
