@@ -160,9 +160,9 @@ check-wake-burst:
 # must pass. Each seed compiles into a cache of its own, about 125 MB, which
 # is removed once the seed has run. The figure is the number of failing seeds and the longest
 # release latency that a failing seed reported first.
-RANDOM_SEEDS ?= $(shell seq 3 50)
+RANDOM_SEEDS ?= $(shell seq 3 202)
 RANDOM_DIR ?= $(CHECKS_DIR)/random_seeds
-RANDOM_JOBS ?= 4
+RANDOM_JOBS ?= 8
 
 .PHONY: check-random-seeds
 check-random-seeds:
@@ -188,3 +188,35 @@ check-random-seeds:
 	echo "FIGURE random_seeds_failed $$failed of $$total"; \
 	echo "FIGURE random_seeds_worst_latency $$worst"; \
 	if [ $$failed -eq 0 ]; then echo "PASS random seeds"; else echo "FAIL random seeds ($(RANDOM_DIR))"; exit 1; fi
+
+# Conflict cases
+# Bench runs built from the design review of the key table: woken bursts in
+# one half or one slot-table SRAM, silent chains, a long rel_ready stall and
+# a core reset in mid-cascade. Every run must pass; the figures are the
+# number that fail and the longest release latency any of them reported.
+CONFLICT_CASES ?= wake_one_group silent_chains silent_stall wake_sixteen one_group_events bank0_squash reset_chains group_fallback
+CONFLICT_DIR ?= $(CHECKS_DIR)/conflict_cases
+
+.PHONY: check-conflict-cases
+check-conflict-cases:
+	rm -rf $(CONFLICT_DIR)
+	mkdir -p $(CONFLICT_DIR)
+	@printf '%s\n' $(CONFLICT_CASES) | xargs -P $(RANDOM_JOBS) -I{} sh -c \
+	  'timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --cache $(CONFLICT_DIR)/cache{} --timescale $(BENCH_TIMESCALE) \
+	  --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test={} \
+	  +period_ns=$(CLOCK_PERIOD_NS) > $(CONFLICT_DIR)/{}.log 2>&1; echo $$? > $(CONFLICT_DIR)/{}.status; \
+	  rm -rf $(CONFLICT_DIR)/cache{}'
+	@failed=0; worst=0; total=0; \
+	for case in $(CONFLICT_CASES); do \
+	  total=$$((total + 1)); log=$(CONFLICT_DIR)/$$case.log; \
+	  status=$$(cat $(CONFLICT_DIR)/$$case.status 2>/dev/null || echo missing); \
+	  last=$$(grep '^BENCH' $$log 2>/dev/null | tail -1); \
+	  took=$$(sed -n 's/.* took \([0-9]*\) cycles .*/\1/p' $$log 2>/dev/null | sort -n | tail -1); \
+	  if [ -n "$$took" ] && [ "$$took" -gt "$$worst" ]; then worst=$$took; fi; \
+	  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $$case"; continue; fi; \
+	  failed=$$((failed + 1)); \
+	  echo "FAIL $$case: exit $$status, $${last:-no BENCH line}, worst $${took:-none}"; \
+	done; \
+	echo "FIGURE conflict_cases_failed $$failed of $$total"; \
+	echo "FIGURE conflict_cases_worst_latency $$worst"; \
+	if [ $$failed -eq 0 ]; then echo "PASS conflict cases"; else echo "FAIL conflict cases ($(CONFLICT_DIR))"; exit 1; fi
