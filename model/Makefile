@@ -18,11 +18,15 @@ protocol_parking_source := ksb_protocol.m
 protocol_parking_edit := $(call set,SLOTS,4) $(call set,PIXELS,1) $(call set,TICKETS,5) \
   $(call set,LIMIT,4) $(call set,ROB_SIZE,1) $(call set,MASKS,2)
 bank_kill_source := ksb_bank.m
-bank_kill_edit := $(call set,WORDS,1)
+bank_kill_edit := $(call set,WORDS,1) $(call set,PROGRESS,0)
+bank_live_source := ksb_bank.m
+bank_live_edit := $(call set,WORDS,1) $(call set,SLOTS,2)
+bank_words_source := ksb_bank.m
+bank_words_edit := $(call set,PIXELS,1) $(call set,MASKS,2) $(call set,PROGRESS,0)
 bank_stall_source := ksb_bank.m
 bank_stall_edit := $(call set,TICKETS,2) $(call set,LIMIT,1) $(call set,PROGRESS,0)
 
-CONFIGS := protocol protocol_parking bank_kill bank_stall
+CONFIGS := protocol protocol_parking bank_kill bank_live bank_words bank_stall
 
 # seeded faults, each expected to fail
 protocol_bug1_source := ksb_protocol.m
@@ -37,8 +41,15 @@ bank_bug2_source := ksb_bank.m
 bank_bug2_edit := $(bank_stall_edit) $(call set,BUG,2)
 bank_bug3_source := ksb_bank.m
 bank_bug3_edit := $(bank_kill_edit) $(call set,BUG,3)
+bank_bug5_source := ksb_bank.m
+bank_bug5_edit := $(bank_kill_edit) $(call set,BUG,5)
+bank_bug6_source := ksb_bank.m
+bank_bug6_edit := $(bank_kill_edit) $(call set,BUG,6)
+bank_bug7_source := ksb_bank.m
+bank_bug7_edit := $(bank_kill_edit) $(call set,BUG,7)
 
-SEEDED := protocol_bug1 protocol_bug3 protocol_bug4 bank_bug1 bank_bug2 bank_bug3
+SEEDED := protocol_bug1 protocol_bug3 protocol_bug4 bank_bug1 bank_bug2 bank_bug3 \
+  bank_bug5 bank_bug6 bank_bug7
 
 .PHONY: model seeded clean
 .SECONDARY:

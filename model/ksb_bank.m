@@ -6,14 +6,20 @@ const
   PIXELS: 2;
   TICKETS: 3;
   LIMIT: 2;
-  ROB_SIZE: 2;
   MASKS: 4;
+
+  -- Edges a quad may spend at head after its retire op was granted. The
+  -- slowest path is a failed head test, the wake-up by the retire ahead of it
+  -- and the retest.
+  HEAD_BOUND: 12;
 
   -- Seeded faults, selected by the makefile: 1 drops the bypass from the write
   -- stage, 2 lets younger intake ops write past a stalled one, 3 lets a kill op
   -- be granted after its own retire and drops the pending guard of the kill
   -- rule, 4 is the late kill op alone: the guard keeps the word right, but the
-  -- kill result still names a freed slot.
+  -- kill result still names a freed slot. 5 writes the key one edge late, 6
+  -- lets the check match an entry that is already woken, 7 drops the mask of
+  -- the picked entry.
   BUG: 0;
 
   -- Squash test ops only read the word. They are left out of the default run to
@@ -36,7 +42,7 @@ type
   queue_index_t: 0..SLOTS;
 
   status_t: enum { FREE, ACCEPTED, PENDING };
-  retire_t: enum { IDLE, ISSUED, WAITING, WOKEN, IN_FIELD, RETEST, PARKED };
+  retire_t: enum { IDLE, ISSUED, KEYED, PICKED };
   kind_t: enum { OP_INTAKE, OP_KILL, OP_RETIRE, OP_KILL_RETIRE, OP_TEST };
 
   word_t: record
@@ -44,8 +50,6 @@ type
     tail: tickets_t;
     kill: tickets_t;
     kill_valid: mask_t;
-    field_valid: boolean;
-    field_slot: slot_t;
   end;
 
   op_t: record
@@ -61,11 +65,10 @@ type
     ok: boolean;
     stalled: boolean;
     squashed: boolean;
-    parked: boolean;
     live: mask_t;
     ticket: tickets_t;
-    field_valid: boolean;
-    field_slot: slot_t;
+    wait_pixel: pixel_t;
+    wait_ticket: ticket_t;
   end;
 
   stage_t: record
@@ -86,6 +89,22 @@ type
     ticket: tickets_t;
     kill_done: boolean;
     retire: retire_t;
+    woken_once: boolean;
+    head_wait: 0..HEAD_BOUND;
+  end;
+
+  key_t: record
+    held: boolean;
+    woken: boolean;
+    address: address_t;
+    pixel: pixel_t;
+    ticket: ticket_t;
+  end;
+
+  insert_t: record
+    valid: boolean;
+    slot: slot_t;
+    key: key_t;
   end;
 
   order_t: record
@@ -104,6 +123,14 @@ var
   rules: stage_t;
   result: stage_t;
   written: stage_t;
+
+  -- waiting quads: one key per slot, the picked entry on its way to the
+  -- wake port, and a read that lost to an event read
+  keys: array [slot_t] of key_t;
+  picked_valid: boolean;
+  picked_slot: slot_t;
+  read_lost: boolean;
+  late_insert: insert_t;
 
   -- intake ops in acceptance order, issued from next
   intake: array [0..SLOTS-1] of slot_t;
@@ -132,16 +159,6 @@ begin
   return m;
 end;
 
-function waiting_count(): 0..SLOTS;
-var n: 0..SLOTS;
-begin
-  n := 0;
-  for s: slot_t do
-    if slots[s].retire = WAITING | slots[s].retire = WOKEN then n := n + 1; end;
-  end;
-  return n;
-end;
-
 -- per-pixel rules, one pass
 
 procedure apply(op: op_t; var w: word_t; var stall_flag: boolean; var stall_slot: slot_t;
@@ -152,8 +169,6 @@ begin
   r.ok := false;
   r.stalled := false;
   r.squashed := false;
-  r.parked := false;
-  r.field_valid := false;
   write := false;
 
   switch op.kind
@@ -217,18 +232,15 @@ begin
           end;
         end;
         r.ticket := w.head;
-        if w.field_valid then
-          r.field_valid := true;
-          r.field_slot := w.field_slot;
-          w.field_valid := false;
-          undefine w.field_slot;
+        write := true;
+      else
+        -- key: lowest covered pixel not at head
+        for p := PIXELS-1 to 0 by -1 do
+          if op.covered[p] & op.ticket[p] != w.head[p] then
+            r.wait_pixel := p;
+            r.wait_ticket := op.ticket[p];
+          end;
         end;
-        write := true;
-      elsif !w.field_valid then
-        w.field_valid := true;
-        w.field_slot := op.slot;
-        r.parked := true;
-        write := true;
       end;
     end;
   end;
@@ -302,7 +314,39 @@ begin
   return forall p: pixel_t do slots[s].covered[p] -> slots[s].ticket[p] = head[p] end;
 end;
 
+procedure clear_key(s: slot_t);
+begin
+  keys[s].held := false;
+  keys[s].woken := false;
+  undefine keys[s].address;
+  undefine keys[s].pixel;
+  undefine keys[s].ticket;
+end;
+
+procedure insert_key(s: slot_t; k: key_t);
+begin
+  assert !keys[s].held "insert into a held entry";
+  keys[s] := k;
+  slots[s].retire := KEYED;
+  slots[s].woken_once := false;
+end;
+
+-- Every successful retire is compared with the keys held before this edge.
+procedure check_keys(a: address_t; head: tickets_t);
+begin
+  for s: slot_t do
+    alias k: keys[s] do
+      if k.held & (!k.woken | BUG = 6) & k.address = a & head[k.pixel] = k.ticket then
+        assert !slots[s].woken_once "entry woken twice for one insert";
+        k.woken := true;
+        slots[s].woken_once := true;
+      end;
+    end;
+  end;
+end;
+
 procedure take_result(stage: stage_t);
+var k: key_t;
 begin
   alias op: stage.op do
   alias r: stage.result do
@@ -323,27 +367,29 @@ begin
       assert slots[op.slot].status = PENDING & slots[op.slot].retire = ISSUED "retire result for a quad not issued";
       if r.ok then
         ordered_release(op.slot);
-        for s: slot_t do
-          if slots[s].retire = WAITING & slots[s].address = op.address & head_matches(s, r.ticket) then
-            slots[s].retire := WOKEN;
-          end;
-        end;
-        if r.field_valid then
-          assert slots[r.field_slot].retire = IN_FIELD "field returns a quad that is not in the field";
-          slots[r.field_slot].retire := RETEST;
-        end;
+        check_keys(op.address, r.ticket);
         slots[op.slot].status := FREE;
         slots[op.slot].retire := IDLE;
         undefine slots[op.slot].address;
         undefine slots[op.slot].covered;
         undefine slots[op.slot].ticket;
         slots[op.slot].kill_done := false;
-      elsif r.parked then
-        slots[op.slot].retire := IN_FIELD;
-      elsif waiting_count() < ROB_SIZE then
-        slots[op.slot].retire := WAITING;
+        slots[op.slot].woken_once := false;
+        slots[op.slot].head_wait := 0;
       else
-        slots[op.slot].retire := PARKED;
+        k.held := true;
+        k.woken := false;
+        k.address := op.address;
+        k.pixel := r.wait_pixel;
+        k.ticket := r.wait_ticket;
+        if BUG = 5 then
+          late_insert.valid := true;
+          late_insert.slot := op.slot;
+          late_insert.key := k;
+          slots[op.slot].retire := KEYED;
+        else
+          insert_key(op.slot, k);
+        end;
       end;
     end;
   end;
@@ -352,9 +398,38 @@ end;
 
 -- one clock edge
 
-procedure clock(g: boolean; op: op_t);
-var source: word_t; next_rules: stage_t; next_result: stage_t; old_sram: array [address_t] of word_t;
+function eligible(s: slot_t): boolean;
 begin
+  return keys[s].woken & !(picked_valid & picked_slot = s & BUG != 7);
+end;
+
+function any_eligible(): boolean;
+begin
+  return exists s: slot_t do eligible(s) end;
+end;
+
+-- The pick names one woken entry, or loses its read to an event read for at
+-- most one cycle.
+function pick_allowed(pick: slot_t; lose: boolean): boolean;
+begin
+  if !any_eligible() then
+    return !lose;
+  elsif lose then
+    return !read_lost;
+  else
+    return eligible(pick);
+  end;
+end;
+
+procedure clock(g: boolean; op: op_t; pick: slot_t; lose: boolean);
+var source: word_t; next_rules: stage_t; next_result: stage_t; old_sram: array [address_t] of word_t;
+    picking: boolean; was_picked: boolean; old_picked: slot_t; late: insert_t;
+begin
+  -- pick from the woken flags before this edge
+  picking := any_eligible() & !lose;
+  was_picked := picked_valid;
+  if picked_valid then old_picked := picked_slot; end;
+
   -- rules with the same-word bypass
   next_result := rules;
   if rules.valid then
@@ -385,8 +460,28 @@ begin
   end;
 
   -- requesters see the result register
+  late := late_insert;
+  undefine late_insert;
+  late_insert.valid := false;
   if result.valid then
     take_result(result);
+  end;
+  if late.valid then
+    insert_key(late.slot, late.key);
+  end;
+
+  -- the picked entry clears as its retest is granted
+  if was_picked then
+    clear_key(old_picked);
+  end;
+  picked_valid := false;
+  undefine picked_slot;
+  read_lost := lose;
+  if picking then
+    assert slots[pick].retire = KEYED & keys[pick].held "pick of an entry that is not waiting";
+    picked_valid := true;
+    picked_slot := pick;
+    slots[pick].retire := PICKED;
   end;
 
   written := result;
@@ -412,6 +507,15 @@ begin
     reference[op.address] := grant.expect_word;
     undefine grant.write;
   end;
+
+  -- time at head of quads whose retire op was granted
+  for s: slot_t do
+    if slots[s].status = PENDING & slots[s].retire != IDLE
+       & head_matches(s, reference[slots[s].address].head) then
+      assert slots[s].head_wait < HEAD_BOUND "quad at head not released in time";
+      slots[s].head_wait := slots[s].head_wait + 1;
+    end;
+  end;
 end;
 
 startstate
@@ -420,9 +524,12 @@ begin
     slots[s].status := FREE;
     slots[s].retire := IDLE;
     slots[s].kill_done := false;
+    slots[s].woken_once := false;
+    slots[s].head_wait := 0;
     undefine slots[s].address;
     undefine slots[s].covered;
     undefine slots[s].ticket;
+    clear_key(s);
   end;
   for a: address_t do
     for p: pixel_t do
@@ -433,8 +540,6 @@ begin
       order[a][p].count := 0;
       undefine order[a][p].slot;
     end;
-    sram[a].field_valid := false;
-    undefine sram[a].field_slot;
   end;
   reference := sram;
   blocked := false;
@@ -449,6 +554,11 @@ begin
   result.valid := false;
   undefine written;
   written.valid := false;
+  picked_valid := false;
+  undefine picked_slot;
+  read_lost := false;
+  undefine late_insert;
+  late_insert.valid := false;
   undefine intake;
   intake_count := 0;
   intake_next := 0;
@@ -469,90 +579,95 @@ ruleset s: slot_t; a: address_t; code: 1..MASKS-1 do
   end;
 end;
 
--- edges, one per grant choice
+-- edges, one per grant and pick choice
 
-rule "no grant"
-  grant.valid | rules.valid | result.valid | written.valid
-==>
-var none: op_t;
-begin
-  undefine none;
-  clock(false, none);
-end;
+-- The wake port has the bank to itself in the edge after a pick, so every
+-- other grant waits for it.
+ruleset pick: slot_t; lose: boolean do
 
--- The pointer moves before the edge's results are taken, so a stall seen in the
--- cycle of a grant rewinds it past that grant.
-rule "intake grant"
-  intake_next < intake_count
-==>
-var none: mask_t; s: slot_t;
-begin
-  for p: pixel_t do none[p] := false; end;
-  s := intake[intake_next];
-  intake_next := intake_next + 1;
-  clock(true, make_op(OP_INTAKE, s, none));
-end;
-
--- Kill masks are all covered pixels or none, since partial masks only exercise
--- the per-pixel rules, which the protocol model covers.
-ruleset s: slot_t do
-  rule "kill grant"
-    slots[s].status = PENDING & !slots[s].kill_done & (slots[s].retire = IDLE | BUG >= 3)
+  rule "no grant"
+    !picked_valid & pick_allowed(pick, lose)
+    & (grant.valid | rules.valid | result.valid | written.valid | late_insert.valid | any_eligible())
   ==>
+  var none: op_t;
   begin
-    slots[s].kill_done := true;
-    clock(true, make_op(OP_KILL, s, decode(MASKS-1)));
+    undefine none;
+    clock(false, none, pick, lose);
   end;
-end;
 
-ruleset s: slot_t; code: 0..1 do
-  rule "kill and retire grant"
-    slots[s].status = PENDING & !slots[s].kill_done & slots[s].retire = IDLE
+  -- The pointer moves before the edge's results are taken, so a stall seen in
+  -- the cycle of a grant rewinds it past that grant.
+  rule "intake grant"
+    !picked_valid & pick_allowed(pick, lose) & intake_next < intake_count
   ==>
-  begin
-    slots[s].kill_done := true;
-    slots[s].retire := ISSUED;
-    clock(true, make_op(OP_KILL_RETIRE, s, decode(code * (MASKS-1))));
-  end;
-end;
-
-ruleset s: slot_t do
-  rule "retire grant"
-    slots[s].status = PENDING & (slots[s].kill_done | BUG >= 3) & slots[s].retire = IDLE
-  ==>
-  var none: mask_t;
+  var none: mask_t; s: slot_t;
   begin
     for p: pixel_t do none[p] := false; end;
-    slots[s].retire := ISSUED;
-    clock(true, make_op(OP_RETIRE, s, none));
+    s := intake[intake_next];
+    intake_next := intake_next + 1;
+    clock(true, make_op(OP_INTAKE, s, none), pick, lose);
   end;
 
   rule "wake grant"
-    slots[s].retire = WOKEN | slots[s].retire = RETEST | slots[s].retire = PARKED
+    picked_valid & pick_allowed(pick, lose)
   ==>
-  var none: mask_t;
+  var none: mask_t; s: slot_t;
   begin
     for p: pixel_t do none[p] := false; end;
+    s := picked_slot;
+    assert slots[s].retire = PICKED "wake op for a quad that was not picked";
     slots[s].retire := ISSUED;
-    clock(true, make_op(OP_RETIRE, s, none));
+    clock(true, make_op(OP_RETIRE, s, none), pick, lose);
   end;
 
-  rule "test grant"
-    TESTS = 1 & slots[s].status = PENDING & slots[s].retire != ISSUED
-  ==>
-  var none: mask_t;
-  begin
-    for p: pixel_t do none[p] := false; end;
-    clock(true, make_op(OP_TEST, s, none));
+  -- Kill masks are all covered pixels or none, since partial masks only
+  -- exercise the per-pixel rules, which the protocol model covers.
+  ruleset s: slot_t do
+    rule "kill grant"
+      !picked_valid & pick_allowed(pick, lose)
+      & slots[s].status = PENDING & !slots[s].kill_done & (slots[s].retire = IDLE | BUG >= 3 & BUG <= 4)
+    ==>
+    begin
+      slots[s].kill_done := true;
+      clock(true, make_op(OP_KILL, s, decode(MASKS-1)), pick, lose);
+    end;
+
+    rule "retire grant"
+      !picked_valid & pick_allowed(pick, lose)
+      & slots[s].status = PENDING & (slots[s].kill_done | BUG >= 3 & BUG <= 4) & slots[s].retire = IDLE
+    ==>
+    var none: mask_t;
+    begin
+      for p: pixel_t do none[p] := false; end;
+      slots[s].retire := ISSUED;
+      clock(true, make_op(OP_RETIRE, s, none), pick, lose);
+    end;
+
+    rule "test grant"
+      !picked_valid & pick_allowed(pick, lose)
+      & TESTS = 1 & slots[s].status = PENDING & slots[s].retire != ISSUED
+    ==>
+    var none: mask_t;
+    begin
+      for p: pixel_t do none[p] := false; end;
+      clock(true, make_op(OP_TEST, s, none), pick, lose);
+    end;
+  end;
+
+  ruleset s: slot_t; code: 0..1 do
+    rule "kill and retire grant"
+      !picked_valid & pick_allowed(pick, lose)
+      & slots[s].status = PENDING & !slots[s].kill_done & slots[s].retire = IDLE
+    ==>
+    begin
+      slots[s].kill_done := true;
+      slots[s].retire := ISSUED;
+      clock(true, make_op(OP_KILL_RETIRE, s, decode(code * (MASKS-1))), pick, lose);
+    end;
   end;
 end;
 
 -- properties
-
-invariant "quad in the field is not at head"
-  forall a: address_t do
-    reference[a].field_valid -> !head_matches(reference[a].field_slot, reference[a].head)
-  end;
 
 invariant "kill ticket is pending"
   forall a: address_t do forall p: pixel_t do
@@ -562,6 +677,37 @@ invariant "kill ticket is pending"
 
 invariant "idle pipeline leaves the SRAM equal to the reference"
   (!grant.valid & !rules.valid & !result.valid & !written.valid) -> sram = reference;
+
+invariant "key table holds the waiting quads"
+  forall s: slot_t do
+    (keys[s].held -> slots[s].status = PENDING & (slots[s].retire = KEYED | slots[s].retire = PICKED))
+    & (slots[s].retire = KEYED -> keys[s].held | late_insert.valid & late_insert.slot = s)
+    & (keys[s].woken -> keys[s].held)
+  end;
+
+-- A key whose ticket is head at its pixel must have a successful retire at
+-- its word still to pass the check. A key in the result register counts too,
+-- since it is written at this edge.
+function retire_after(a: address_t; in_result: boolean): boolean;
+begin
+  return (grant.valid & grant.op.address = a & grant.op.kind != OP_INTAKE & grant.op.kind != OP_TEST
+            & grant.op.kind != OP_KILL & grant.expect.ok)
+       | (rules.valid & rules.op.address = a & rules.op.kind != OP_INTAKE & rules.op.kind != OP_TEST
+            & rules.op.kind != OP_KILL & rules.expect.ok)
+       | (in_result & result.valid & result.op.address = a & result.op.kind != OP_INTAKE
+            & result.op.kind != OP_TEST & result.op.kind != OP_KILL & result.result.ok);
+end;
+
+invariant "no lost wake-up"
+  (forall s: slot_t do
+     (keys[s].held & !keys[s].woken
+        & reference[keys[s].address].head[keys[s].pixel] = keys[s].ticket)
+       -> retire_after(keys[s].address, true)
+   end)
+  & ((result.valid & result.op.kind != OP_INTAKE & result.op.kind != OP_TEST & result.op.kind != OP_KILL
+        & !result.result.ok
+        & reference[result.op.address].head[result.result.wait_pixel] = result.result.wait_ticket)
+       -> retire_after(result.op.address, false));
 
 liveness "every quad can retire"
   PROGRESS = 0 | forall s: slot_t do slots[s].status = FREE end;
