@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
 # With the chains stitched along the clock tree, one vertical edge at the
 # south corner of bank 3's SRAM, on the channel side, stayed one track over,
 # and with M5 and M7 at 0.10 one edge at a slot-table corner did, so the
-# vertical layers keep 0.05 on M3 and 0.10 on M5 and M7.
-set_global_routing_layer_adjustment M2 0.05
+# vertical layers keep 0.05 on M3 and 0.10 on M5 and M7. With the key
+# table at the center of the south band, one horizontal edge there (13
+# tracks, 12 used and one over) stayed over after repair, so M2 keeps no
+# reserve either.
+set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.10
