@@ -421,11 +421,10 @@ Later findings
        its start, so with the seven ahead silent the last quad released 11
        cycles after its start.
      - high
-     - Open. A second wake lane for each half of the banks brings the case
-       to about 9 cycles by hand count. The bound needs the woken quads of
-       one word retired in one bank pass.
-     - ``make check-wake-burst`` (fails at 11 cycles, listed in
-       ``signoff/pending``)
+     - Fixed after release 1.0 (see Key table). Each half of the banks has
+       its own wake path, and a woken quad's record goes to the wake port in
+       the cycle it leaves the SRAM.
+     - ``make check-wake-burst`` (11 cycles at release 1.0, 7 at 57d3a72)
    * - No directed wake-up fits the storage. A parked quad's slot must be
        found within about three cycles of its predecessor's retire. Lists of
        waiting slots per word through the records' spare bits miss at one
@@ -437,10 +436,11 @@ Later findings
        flip-flops meets the bound in every case worked, and alone synthesizes
        to 49,581 cells against about 4,100 free.
      - high
-     - Open. The goal ``bench_parked_release_latency_max`` stays listed with
-       its figure (31 cycles in ``+test=parking``). A fix needs storage that
-       maps a word, pixel and ticket to a slot, or a larger cell budget.
-     - ``+test=parking`` (``FIGURE parked_release_latency_max``)
+     - Fixed after release 1.0 with the larger cell budget (see Key table).
+       The table that was built keys on one pixel, not the whole quad, and
+       synthesizes to 31,016 cells with slots split by half of the banks.
+     - ``+test=release_latency`` (``parked_release_latency_max`` 34 at
+       release 1.0, 5 at 57d3a72)
    * - Silent retires behind a held release. With ``rel_ready`` low for a
        while, eight silent retires queue behind a release in the release
        queue. Once ``rel_ready`` rises each takes a cycle of the release
@@ -463,9 +463,112 @@ Later findings
        and the random run misses the bound by one or two cycles in 5 of 48
        seeds (worst 10 cycles).
      - high
-     - Open. The event stage would have to take a second event only when
-       its op can reach the bank within the spare cycles. A pick of the op
-       that waited longest in each half was tried and changed the count of
-       failing seeds from 8 to 7 of 96, so it was left out.
-     - ``make check-random-seeds`` (5 of 48 seeds fail, listed in
-       ``signoff/pending``)
+     - Partly fixed after release 1.0 (see Key table). Each half now grants
+       its oldest retire op, silent retires and held releases no longer
+       hold retire contexts, and a retire op with an empty bank queue is
+       granted from its record read. Bursts beyond one retire a cycle into
+       a half stay open.
+     - ``make check-random-seeds`` (5 of 48 seeds at release 1.0, 0 of 48
+       at 3d6a0bc with the old model; see Key table for the 200 seeds)
+
+Key table
+---------
+
+After release 1.0 the waiting quads moved into a key table (*Lough-KSB
+specification*, section Waiting quads). The scheme was checked on paper
+against the requirements and that section alone, working the cases below
+cycle by cycle, and the cases that could be run became bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A key table that sees both retire results of a cycle needs two
+       compare ports on each of its 512 entries, 50,400 cells in synthesis,
+       more than the ceiling leaves with the rest of the block. With one
+       port and one retire op a cycle over all banks, two second events a
+       cycle in a random burst queue behind the single port, and the random
+       run missed the bound at 10 cycles (RTL 485877e).
+     - high
+     - Fixed. A slot belongs to the half of the banks that holds its quad
+       (slot bit 8), so each half of the table sees only its own half's
+       retire result and needs one port. A quad whose half has 256 slots in
+       flight waits at the head of the intake buffer.
+     - ``+test=capacity``, ``+test=random``, synthesis of the table alone
+   * - The interface's exception hid conflicts. With ``rel_ready`` held high
+       and no exception in the reference model, the random run missed the
+       bound on 9 of seeds 1 to 24 (worst 10, RTL a551a32). The cause is a
+       burst of second events into one half, or of ops into one bank,
+       beyond one a cycle, which the ports take before the quad's bank is
+       known.
+     - high
+     - Interface changed. The exception for ``rel_ready`` and for 48
+       waiting quads is gone, and a conflict rule takes its place. A quad
+       still misses at 9 or 10 cycles in some random seeds under the rule
+       (wake ops at its bank, read conflicts between the links).
+     - ``make check-random-seeds`` (listed in ``signoff/pending``)
+   * - Woken silent chains starve event retires. Sixteen chains of 14
+       silent quads in half 0 keep its wake port busy, and the wake op took
+       the half's retire slot in every cycle. Writing quads at head with
+       their second events in released after 21, 97, 14 and 48 cycles
+       (RTL 1db259f).
+     - high
+     - Fixed. An event retire head that waited two cycles goes ahead of the
+       wake port of its half. The case now gives 9 cycles.
+     - ``make check-conflict-cases`` (``silent_chains``)
+   * - Silent retires stop new retire ops. With one release held by
+       ``rel_ready`` low, 26 silent retires filled the silent queue to its
+       room limit of 12, and no retire op issued. A quad at head released
+       15 cycles after ``rel_ready`` rose (RTL 1db259f).
+     - high
+     - Fixed. The silent queue has 64 places and new ops wait at 44.
+     - ``make check-conflict-cases`` (``silent_stall``, passes)
+   * - Sixteen quads woken in one half within four cycles. The half picks
+       and retires one woken quad a cycle, by slot from a rotating start,
+       so the one that writes can come last: 17 cycles.
+     - high
+     - Open. The woken quads of one word would have to retire in one bank
+       pass, or the pick go by age, and neither fits the cycles left.
+     - ``make check-conflict-cases`` (``wake_sixteen``, 16 cycles at
+       af1e17b)
+   * - Woken quads of one slot group. Eight waiters in slot-table SRAM 0,
+       woken in one cycle in both halves, read one a cycle through one
+       port, and the last released after 11 cycles, 19 with late-z reads of
+       that SRAM in every cycle. When both halves lost to event reads, half
+       0 always went first.
+     - high
+     - Partly fixed. Two woken reads that both lose take turns. A record
+       source of its own for the wake path would cost the retest fields in
+       every key entry, which the cell budget does not hold.
+     - ``make check-conflict-cases`` (``wake_one_group``, ``one_group_events``)
+   * - A completion loses its read twice. It lost its SRAM to a younger
+       late-z read, and the event stage was held in the next cycle for a
+       woken read, which dropped the completion's claim, so it could lose
+       again.
+     - medium
+     - Fixed. The claim is kept through a held cycle.
+     - ``+test=random``
+   * - Slot group fallback inside a half. The 65th group-0 quad of half 0
+       got a group-1 slot while group 0 of half 1 was empty, so one squash
+       query can name two slots of one SRAM.
+     - medium
+     - Accepted and written into the interface. The squash rate with warps
+       skewed this way was not measured.
+     - ``make check-conflict-cases`` (``group_fallback``, passes)
+   * - A core reset in the middle of a wake cascade, with about 200 quads in
+       the key table, then the cascade again at the same words.
+     - low
+     - No functional fault. The later cascade misses the bound as above
+       (51 cycles at af1e17b).
+     - ``make check-conflict-cases`` (``reset_chains``)
+   * - A quad enters the table in the cycle that a retire at its word
+       broadcasts, or one or two cycles apart in either order.
+     - none
+     - Holds. Both come from one bank in grant order, and the key is
+       written before the next result of that bank is checked.
+     - bank pipeline model (seeded fault of a key written one edge late
+       gives a counterexample)

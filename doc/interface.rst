@@ -274,7 +274,12 @@ Quad intake
 The quad's tile tag is ``{qy[11:3], qx[11:3]}`` and its offset in the tile is
 ``qy[2:0]`` and ``qx[2:0]``. A quad whose tag is resident uses that tile.
 Otherwise the block takes a tile with no pending quad. If there is none, or
-no slot is free, ``quad_ready`` stays low until a tile or slot is freed.
+all 512 slots are in flight or promised to quads already accepted,
+``quad_ready`` stays low until a tile or slot is freed. A quad also needs a
+slot of its own half of the banks (see Slot return). When its half has 256
+slots in flight, it is still accepted while the 512 allow, and then waits
+inside the block, with every quad accepted after it, until a slot of its half
+is freed.
 
 On acceptance the quad gets a slot and, at each covered pixel, the next
 ticket of that pixel. When a covered pixel already has 15 pending quads, the
@@ -294,12 +299,25 @@ tickets are assigned. Its neighbors learn of a slot only from this port, so
 no late-z result, completion or squash query may name a slot before it has
 been returned.
 
-The slot comes from one of four groups of 128 slots, group ``g`` holding the
-slots whose bits 1:0 equal ``g``. A quad takes its slot from group
-``warp[1:0]`` and only falls back to another group when that one is empty.
-Which free slot of a group is taken is free. A squash query for a warp whose
-four quads have four different ``warp[1:0]`` therefore names slots in four
-groups whenever the groups are not empty.
+A slot number is ``{half, index, group}``, with the half in bit 8, a 6-bit
+index in bits 7:2 and the group in bits 1:0. The half is the half of the
+banks that holds the quad's position:
+
+- bank = (``qx[2:0]`` + 2 ``qy[2:0]``) mod 8,
+- half = bank / 4, so banks 0 to 3 are half 0 and banks 4 to 7 half 1.
+
+Each half has 256 slots, 64 in each of the four groups. A quad takes a slot
+of its own half, from group ``warp[1:0]`` first and from the other groups of
+that half only when that one has no free slot. Which free slot of a group
+is taken, and which of the other groups, is free. A quad whose half has 256
+slots in flight waits, as described under Quad intake. A squash query for a
+warp whose four quads have four different ``warp[1:0]`` names slots in four
+groups whenever those groups of the quads' halves are not empty.
+
+For example, a quad at ``qx`` = 37 and ``qy`` = 18 has the offset (5, 2)
+and is in bank (5 + 4) mod 8 = 1, so it takes a slot of half 0. With
+``warp[1:0]`` = 2 and group 2 of half 0 not empty, its slot is
+``0b0_iiiiii_10`` for some index, such as 162.
 
 Late-z results
 --------------
@@ -482,9 +500,44 @@ is the latest of:
 - the cycle in which the release just ahead of Q on ``rel_data`` was
   accepted, because the link carries one release a cycle.
 
-The latency is at most 8 cycles while ``rel_ready`` is high and fewer than
-48 quads wait for head. Beyond that the waiting quads are held in slower
-storage (see the specification), and a release can take longer.
+The latency is at most 8 cycles for every quad at head, except under
+conflicts. For quad Q with start cycle S, two counts are kept over the
+messages accepted up to and including S, leaving out Q's own:
+
+a. the second events of other quads whose bank is in Q's half of the banks,
+   and
+b. the bank ops of other quads at Q's bank. A bank op is a second event, or
+   a late-z result that comes first and is opaque with a pass at a covered
+   pixel.
+
+Each count is a queue. A message enters it in the cycle it is accepted, and
+one message leaves it in each later cycle while it is not empty. The bound
+holds for Q while neither queue holds more than one message at S. It does
+not hold for Q either when an older quad at one of Q's pixels retired
+silently with the bound not holding for it, because that quad's retire
+cycle, and with it Q's start, is not known at the ports.
+
+The reason is that the ports take a late-z result and a completion in every
+cycle, before the bank of their quad is known, while each half of the banks
+retires one quad a cycle and each bank does one op a cycle. That is what the
+sustained rate assumes by "absent bank conflicts". When second events for
+one half, or ops for one bank, come faster than that, they queue in the
+block, and a quad behind two of them can take 9 or 10 cycles.
+
+For example, quads A at bank 4 and B at bank 6, both in half 1, have their
+second events accepted in cycle 99, A's late-z result and B's completion.
+Quad Q at bank 5 is at head, with no release waiting ahead of it, and its
+completion, its second event, is accepted in cycle 100. At S = 100 count (a)
+holds one of A and B, since the other left in cycle 100, and count (b) holds
+nothing, because A and B are at other banks. The bound holds, so Q's release
+must be offered by cycle 108. Had the second event of quad C at bank 7 been
+accepted on the late-z link in cycle 100, count (a) would hold two at S =
+100 and the bound would not apply to Q. Had the first late-z result of an
+opaque quad K at bank 5, with a pass at a covered pixel, been accepted in
+cycle 100 instead, count (b) would hold one and the bound would still apply.
+
+The block misses this bound in a few cases that meet the rule. The
+specification lists them with their figures under Open items.
 
 Register port
 -------------
@@ -521,8 +574,9 @@ about 8 cycles of ``reg_clk``.
      - R
      - 
      - [0] ``ready``: clearing sweep done (an access waits for the sweep, so
-       a read returns 1); [10:1] quads in flight; [16:11]
-       quads waiting in the reorder buffer; [21:17] tiles with pending quads
+       a read returns 1); [10:1] quads in flight; [16:11] quads waiting for
+       head in the key table, saturating at 63; [21:17] tiles with pending
+       quads
    * - 0x03
      - ``ERROR``
      - R, write 1 to clear
@@ -565,8 +619,8 @@ about 8 cycles of ``reg_clk``.
      - ``PARK_COUNT``
      - RW
      - 0
-     - times a waiting quad was put into a word's field or the parked
-       vector (a quad can be counted more than once)
+     - failed head tests, each of which puts a quad into the key table (a
+       quad can be counted up to four times, once per covered pixel)
 
 Counters are 32 bits and wrap. A counter or error flag can trail the port
 event that it counts by up to 8 cycles of ``clk``. Other addresses read 0 and
@@ -587,7 +641,7 @@ inside the block.
      - keeps
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - all core state: tiles, slots, tickets, events, reorder buffer,
+     - all core state: tiles, slots, tickets, events, waiting quads,
        control and status registers, counters, error flags
      - the register handshake's core side, so an access in progress is
        answered

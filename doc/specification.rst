@@ -16,8 +16,7 @@ scoreboard is a read-modify-write of one word in a short bank pipeline, and
 back-to-back operations on one word see each other through a bypass. Around
 the banks sit a slot table in four more SRAMs, the intake unit, the event
 path that turns late-z results and completions into bank operations, a
-48-entry reorder buffer for quads that fail their head test, and the squash
-unit.
+key table for quads that fail their head test, and the squash unit.
 
 The block is one flat level in ASAP7 at 900 MHz, a strip of 351.000 x
 87.750 um with twelve 128x64 1R1W SRAMs. The frozen RTL synthesizes to 91,861
@@ -51,8 +50,9 @@ Names
    * - sizing parameter
      - ``BANKS``, 8 planned, 6 to 10 allowed
    * - derived sizes
-     - ``TILES`` = 2 x ``BANKS`` = 16, 512 slots in 4 groups of 128, 48
-       reorder-buffer entries, 128 words per SRAM
+     - ``TILES`` = 2 x ``BANKS`` = 16, 512 slots in 4 groups of 128 and 2
+       halves of 256, 512 key-table entries, 20 retire contexts, 128 words
+       per SRAM
 
 The units are:
 
@@ -81,8 +81,8 @@ The units are:
      - late-z link, kill op forming
      -
    * - ``ksb_retire``
-     - event stage with the per-slot flags, retire contexts, reorder
-       buffer, wake-up, parking, release, slot free
+     - event stage with the per-slot flags, retire contexts, key table,
+       wake-up, release, slot free
      -
    * - ``ksb_squash``
      - up to eight queries, four record lookups and four dead tests per
@@ -110,9 +110,10 @@ left, so ``0011`` covers pixels 0 and 1. Its tile tag is
 ``{18 >> 3, 37 >> 3}`` = ``{2, 4}``, and we find it resident at tile index 6.
 Its offset in the tile is qx = 5, qy = 2, so it lives in bank 1, word 50.
 All four of its pixels have head = tail = 3, so A takes ticket 3 at each and
-the tails become 4. A takes slot 162 from group 2 (its warp slot's two low
-bits), its record goes to slot-table SRAM 2, word 40, and slot 162 leaves on
-``quad_slot``.
+the tails become 4. Bank 1 is in half 0 of the banks (banks 0 to 3), so A
+takes a slot of half 0, from group 2 (its warp slot's two low bits). It gets
+slot 162, its record goes to slot-table SRAM 2, word 40, and slot 162 leaves
+on ``quad_slot``.
 
 Quad B arrives next at the same position with coverage ``0011`` and takes
 ticket 4 at pixels 0 and 1. B's late-z result says opaque, passed ``0011``.
@@ -174,32 +175,7 @@ the quad position.
      - ``kill_valid``
      - ``kill`` holds a pending quad's ticket
    * - 15:13
-     - field bits
-     - three bits of the word's parked-slot field
-
-The three spare bits of the four lanes make a 12-bit field that holds one
-waiting quad's slot (see Waiting quads).
-
-.. list-table:: Parked-slot field
-   :header-rows: 1
-
-   * - field bits
-     - word bits
-     - meaning
-   * - 2:0
-     - 15:13
-     - slot[2:0]
-   * - 5:3
-     - 31:29
-     - slot[5:3]
-   * - 8:6
-     - 47:45
-     - slot[8:6]
-   * - 9
-     - 61
-     - field holds a slot
-   * - 11:10
-     - 63:62
+     - spare
      - written 0
 
 A word of all zeros is a position with no pending quad and no kill. The
@@ -208,13 +184,20 @@ clearing sweep after a core reset writes exactly that.
 Slot table
 ~~~~~~~~~~
 
-A slot is ``{index, group}`` with a 7-bit index and a 2-bit group. The group
-selects one of the four slot-table SRAMs and the index is the word, so slot
-162 (``0b0101000_10``) is word 40 of SRAM 2. Each group keeps its own free
-list of 128 slots. A quad takes its slot from group ``warp[1:0]``, its place
-in its warp's group of four, and falls back to another group only when that
-list is empty. The four quads of one squash query then sit in four different
-SRAMs.
+A slot is ``{half, index, group}`` with a 1-bit half, a 6-bit index and a
+2-bit group. The group selects one of the four slot-table SRAMs and bits 8:2
+are the word, so slot 162 (``0b0_101000_10``) is word 40 of SRAM 2. Bit 8 is
+the half of the banks that holds the quad's position, bit 2 of its bank, so
+half 0 is banks 0 to 3 and half 1 banks 4 to 7. Each group keeps a free list
+of 64 slots in each half.
+
+A quad takes a slot of its own half, from group ``warp[1:0]`` (its place in
+its warp's group of four) first and from the other groups of that half only
+when that list is empty. The four quads of one squash query then sit in four
+different SRAMs. The slots are split by half so that each half of the key
+table sees only the retire results of its own half of the banks (see Waiting
+quads). A half has 256 slots, and a quad whose half has all of them in
+flight waits at intake (see Intake).
 
 .. list-table:: Slot record (``slot_record_t``)
    :header-rows: 1
@@ -256,8 +239,8 @@ Per-slot flags
 
 Three 512-bit vectors in flops (``ksb_slot_flags``) live in the event stage
 of ``ksb_retire``. Keeping a quad's first event here means neither the slot
-table nor the reorder buffer has to remember it. A fourth vector, the parked
-vector, belongs to the sweeper (``ksb_park_sweeper``).
+table nor the key table has to remember it. Each flag of each slot has a
+clock gate of its own.
 
 .. list-table::
    :header-rows: 1
@@ -274,54 +257,63 @@ vector, belongs to the sweeper (``ksb_park_sweeper``).
    * - ``completed``
      - its completion is taken by the event stage
      - the quad retires
-   * - parked
-     - the slot enters the parked vector
-     - the sweeper's record read for the slot is granted
 
 A retire clears the flags at once, but the slot itself is freed later (see
 Release), so a slot is never returned while its flags still hold an old
 quad's events.
 
-Reorder-buffer entry
-~~~~~~~~~~~~~~~~~~~~
+Key-table entry
+~~~~~~~~~~~~~~~
 
-The buffer has 48 entries. An entry holds a quad that failed its head test,
-with everything its retire op needs, so a woken entry needs no record read.
+The key table has one entry per slot, 512 in flops, and holds every quad that
+failed its head test and still waits. An entry is in the half of its slot
+(bit 8), which is the half of its quad's bank.
 
 .. list-table::
    :header-rows: 1
 
    * - field
      - bits
-   * - ``slot``
-     - 9
+     - meaning
+   * - ``held``
+     - 1
+     - the slot's quad waits for head
+   * - ``woken``
+     - 1
+     - a retire has made the key pixel head, and the quad waits for its
+       retest
    * - ``bank``
      - 3
+     - the quad's bank
    * - ``word``
      - 7
-   * - ``cover``
-     - 4
-   * - ``tickets``
-     - 16
-   * - ``pass``
-     - 4
-   * - ``warp``
-     - 16
-   * - valid, woken
+     - the quad's word
+   * - ``pixel``
      - 2
+     - the lowest covered pixel that was not at head in the failing test
+   * - ``ticket``
+     - 4
+     - the quad's ticket at that pixel
 
-Entries hold waiting quads only. An earlier version of the design also let
-free entries cache the record that a first-event late-z result had read, so
-that the completion could skip its own read. That cache was not built,
-because a completion that skips the read also skips its place in the event
-path and could reach the bank ahead of an older late-z result's kill. Every
-completion that is the second event reads the record (see Budgets for what
-this costs).
+The last four fields are the 16-bit key. The bank works out ``pixel`` and
+``ticket`` in the pass that fails the head test and returns them with the
+result (``wait_pixel``, ``wait_ticket``).
 
-The number of entries in use, which ``STATUS`` reports, is kept in a counter.
-Each cycle it adds the entries written (up to two) and subtracts the one
-moved into the wake register. A sum over the 48 valid bits would give the
-same value with a much deeper adder tree.
+Sixteen bits are enough because the entry only has to recognize the retire
+that may have brought its quad to head. A pixel never has more than 15
+pending quads, so their tickets all differ and exactly one of them holds the
+head ticket. A retire result carries its word and the word's four new heads,
+and an entry whose ticket equals the new head at its key pixel belongs to the
+oldest quad at that pixel. One retire therefore wakes at most four entries,
+one per pixel. The woken quad may still be behind an older quad at another
+pixel, so it is retested in full from its record, and the entry needs none
+of the record's fields.
+
+Each entry has two clock gates, one for ``held`` and ``woken`` and one for
+the key. The number of entries in use, which ``STATUS`` reports, is kept in
+a counter that adds the inserts (up to two a cycle) and subtracts the woken
+entries taken for their retest (up to two). A sum over 512 flags would give
+the same value with a much deeper adder tree.
 
 Ticket rules
 ------------
@@ -395,12 +387,12 @@ Accepted quads enter a two-entry input buffer, which lets ``quad_ready``
 come from a register and still take a quad every cycle. The oldest quad
 always sits in the buffer's head register, so its fields come straight from
 flops. The quad at the head of the buffer looks its tag up in the 16-entry
-tile table. A miss takes the
-lowest-numbered tile whose pending count is zero. The quad then takes a slot
-from group ``warp[1:0]``, or from the next group that has one, and leaves the
-buffer. Its tile's pending count is incremented at that point and decremented
-when its slot is freed (up to two a cycle, see Release), so a tile stays busy
-until the release of its last quad has been accepted.
+tile table. A miss takes the lowest-numbered tile whose pending count is
+zero. The quad then takes a slot of its half from group ``warp[1:0]``, or
+from the next group of that half that has one, and leaves the buffer. Its
+tile's pending count is incremented at that point and decremented when its
+slot is freed (up to two a cycle, see Release), so a tile stays busy until
+the release of its last quad has been accepted.
 
 ``quad_ready`` for the next cycle is high only if every quad already in the
 input buffer, and the one being accepted, can still get a slot and an idle
@@ -413,13 +405,18 @@ and the buffer is empty or holds one quad of the same tag, so such quads come
 one per two cycles. For example, with all 16 tiles busy, a stream of quads
 that all hit resident tiles is accepted in every other cycle.
 
-Because of this rule the head quad always finds a tile and a slot, so
-whether it leaves the buffer depends only on room in the ring and in its
-bank's replay queue. An assertion in the RTL holds the rule in every
-simulation. The tile lookup and the slot choice only steer where the quad
-goes, and each count that the move changes (pending quads per tile, slots
-in flight, ring fill) is formed from its register alone, with the move only
-selecting the new value.
+Because of this rule the head quad always finds a tile and some free slot.
+The slot must be in the quad's own half, though, and ``quad_ready`` still
+counts all 512 slots. A quad whose half has 256 slots in flight therefore
+waits at the head of the buffer until a slot of its half is freed, and the
+quads behind it wait too, whatever their half. Whether the head quad leaves
+the buffer depends on a slot in its half and on room in the ring and in its
+bank's replay queue. Each half keeps a count of its slots in flight, so the
+slot check comes from a register. An assertion in the RTL holds the tile
+rule in every simulation. The tile lookup and the slot choice only steer
+where the quad goes, and each count that the move changes (pending quads per
+tile, slots in flight, ring fill) is formed from its register alone, with
+the move only selecting the new value.
 
 Each quad that leaves the buffer becomes one intake op at its bank, and
 takes a place in a 16-entry ring that keeps acceptance order for the slot
@@ -503,9 +500,8 @@ requesters have this priority, highest first.
      - requester
      - ports
    * - 1
-     - wake: field retests, aged parked retests and woken reorder-buffer
-       entries
-     - 1
+     - wake: the retest of a woken quad, one port for each half of the banks
+     - 2
    * - 2
      - event ops (kill, retire, kill and retire), from an in-order queue of
        two places per bank
@@ -517,18 +513,20 @@ requesters have this priority, highest first.
      - squash dead tests
      - 2
    * - 5
-     - park port: a parked retest, or a third squash test while the
-       sweeper leaves it idle
+     - spare test port, a third squash test
      - 1
 
 On top of this, each half of the banks (0 to 3 and 4 to 7) takes at most one
 intake op and at most one retire-kind op (``OP_RETIRE``, ``OP_KILL_RETIRE``)
-per cycle. A wake op counts as the retire-kind op of its half. Where several
-banks of a half ask, a start point that rotates every cycle picks one. So
-the retire unit sees at most two retire results a cycle and intake at most
-two ticket results. Kill ops and tests have no such cap. A parked retest on
-the park port also gives way at a bank that either test port names that
-cycle.
+per cycle. A wake op counts as the retire-kind op of its half and goes
+first. Otherwise the half grants the oldest retire-kind head of its event
+queues. The age is the number of cycles since the op was pushed, in 3 bits
+that stop at 7, and a start point that rotates every cycle breaks ties. The
+intake op of a half is picked from the same rotating start. So the retire
+unit sees at most one retire result a cycle from each half and intake at
+most two ticket results. Kill ops and tests have no such cap, but a kill op
+waits behind a retire-kind op ahead of it in its bank's queue. The spare
+port also gives way at a bank that either test port names that cycle.
 
 Lane 0 of the event queues carries late-z ops and lane 1 completion ops.
 When both name one bank in one cycle, lane 0 goes in first and lane 1 needs
@@ -577,23 +575,24 @@ first.
      - read the record and send ``OP_RETIRE``
 
 Every late-z result writes its pass mask into the record, whichever event
-comes first, because a quad that later waits in a word's field or in the
-parked vector is retested from its record. The late-z read and the
-completion read use the read ports of their own slot-table SRAMs, ahead of
-the squash lookups and the sweeper. When both fall on one SRAM in one cycle,
-the late-z read goes first and the completion waits. In the next cycle the
-late-z head is held back, unless it was accepted before the completion, so
-the completion reads then. A completion therefore waits at most one cycle
-for its read, and never goes ahead of an older late-z result, whose kill must
-reach the bank first. The hold comes from a register (the completion lost
-its SRAM in the last cycle), so the take signals of the two links do not
-wait for the flag lookups.
+comes first, because a quad that later waits in the key table is retested from
+its record. The late-z read and the completion read use the read ports of
+their own slot-table SRAMs, ahead of the woken reads and the squash lookups.
+When both fall on one SRAM in one cycle, the late-z read goes first and the
+completion waits. In the next cycle the late-z head is held back, unless it
+was accepted before the completion, so the completion reads then. A completion
+therefore waits one cycle for its read (with one exception, given under
+Release, section Latency), and never goes ahead of an older late-z result,
+whose kill must reach the bank first. The hold comes from a register (the
+completion lost its SRAM in the last cycle), so the take signals of the two
+links do not wait for the flag lookups.
 
-A field retest also reads the record, and the event reads come before it at
-the SRAM. When it loses its SRAM to an event read, the event stage takes no
-events in the next cycle, and the retest reads then. Without these two
-holds a stream of late-z results for one SRAM kept a completion waiting for
-68 cycles, and a field retest for 61 (see *Lough-KSB design review*).
+A woken quad also reads its record, and the event reads come before it at the
+SRAM. When a woken read loses its SRAM to an event read, the event stage takes
+no events in the next cycle, so the woken read gets the SRAM then, unless the
+other half's woken read has its turn there. Without these two holds a stream
+of late-z results for one SRAM kept a completion waiting for 68 cycles, and a
+retest for 61, in release 1.0 (see *Lough-KSB design review*).
 
 The read address is registered at the next edge, the record comes out of
 the SRAM in the cycle after it, and the op is formed from it in that same
@@ -601,8 +600,9 @@ cycle. Ops of one cycle travel as a pair (late-z op on lane 0, completion op
 on lane 1) into the bank event queues. A pair that can't be placed because a
 queue is full or no retire context is free waits in a two-pair queue, and
 when that is full the event stage stops taking events. Every retire-kind op
-holds a retire context until its result (six for lane 0, five for lane 1,
-four for the wake port and one for the park port).
+holds a retire context from its push until its result comes back. There are
+20 contexts: six for lane 0, six for lane 1 and four for each wake port. A
+kill op takes none.
 
 A late-z result counts as done once it is accepted. We don't wait for its
 kill op to come back from the bank, and there is no kill return path. What
@@ -628,46 +628,52 @@ would have waited for the return and missed the 8-cycle release.
 Waiting quads
 -------------
 
-A retire op that finds its quad not yet at head leaves the quad waiting. It
-waits in the first of these places that has room.
+A retire-kind op that finds its quad not yet at head leaves the quad in the
+key table. This is the only place a quad waits. The failing result carries
+the key pixel and the ticket there, and the entry of the op's slot takes
+them, with ``held`` set, at the edge after the result. A woken quad that
+fails its retest is inserted again in the same way, with a higher key pixel,
+because the covered pixels that were at head stay at head.
 
-#. The word's field. If the field is empty, the failing retire op writes its
-   own slot there in the same bank pass (the result says ``parked``). The
-   head test and the park are one step, so no retire at that word can slip
-   between them.
-#. A reorder-buffer entry. The entry is written at the edge after the failed
-   result, so the next result from that bank is already compared against it.
-#. The parked vector, a 512-bit vector that a round-robin sweeper retests.
+Each half of the table takes one insert or one check a cycle, since its
+half of the banks returns at most one retire result a cycle. A successful retire
+result of half h is checked against every key of half h in the cycle that
+its result register holds it. An entry whose bank and word match and whose
+ticket equals the new head at its key pixel is marked woken at the next
+edge. A woken entry stays held until it is taken for its retest.
 
-A successful retire returns the word's four new head tickets and, if the
-field holds a slot, that slot, and clears the field. The retire unit then
-wakes
+Each half has its own wake path, and the two work alike.
 
-* every buffer entry at that bank and word whose tickets equal the new heads
-  at every covered pixel, and
-* the returned field slot, which waits in a four-place queue for its record
-  read (and goes to the parked vector when that queue is full). The queue
-  is a ring, so the record read only moves its head. Its room is judged
-  before the read of the same cycle, so a slot offered to a full queue in
-  the cycle that the queue is read goes to the parked vector too.
+#. The half picks one woken entry a cycle, the lowest slot in the first row
+   of 16 slots at or after a start row that moves past each pick. The pick
+   is registered one-hot, and the entry clears at the next edge and is
+   masked from the pick meanwhile, so the pick does not reach the entries'
+   clock gates.
+#. The picked slot reads its record on the half's wake read of the
+   slot-table SRAMs. Event reads go first, and when both halves want one
+   SRAM they take turns (see Event path for the hold that bounds the wait).
+#. The record leaves the SRAM in the next cycle and goes to the half's wake
+   port in that cycle if the two-place wake queue is empty, or waits in the
+   queue. A read is only sent while the queue is sure to have room, because
+   the SRAM output is good for one cycle only.
+#. The wake port has the highest priority at its bank and takes its half's
+   retire-kind grant for the cycle. Its op is a full head test, ``OP_RETIRE``
+   with the quad's tickets.
 
-One woken entry a cycle moves from the buffer into the wake register. The
-wake port takes a field retest first, then an aged parked retest, then the
-woken entry, and goes to the bank ahead of every other op. Only a quad that
-is truly at head is woken from the buffer, so a waiting quad costs at most
-one failed test. A field slot is retested whether or not it is at head. If
-it fails again it waits again, in the field if no other quad has taken it
-since the retire that emptied it.
+Since the key pixel only moves up, a quad fails at most four head tests, one
+per covered pixel.
 
-The sweeper keeps a slot pointer and offers the next parked slot at or after
-it, so every parked slot is retested within one pass. Its record read has
-the lowest priority at the slot-table read port, and its retest goes on the
-park port, the lowest priority at the bank. When the sweeper has made no
-progress for 64 cycles, its read rises above the squash lookups and its
-retest goes through the wake port instead. So the sweep always progresses,
-and takes a bank from the squash tests in at most one cycle per 64. A parked
-slot that fails its retest parks again, in the field, the buffer or the
-vector.
+An insert and a broadcast at the same word can race. Say quad X fails its
+head test at word W because quad P, older at pixel 0, has not retired, and
+P's retire is the next op at that bank. Both results come from one
+bank and leave it in grant order. The failing result's key is written at the
+edge after that result, and the next result at that bank, one cycle later at
+the earliest, is already checked against it. If P's retire was granted ahead
+of X's test instead, its new heads reached X's test through the bank's
+bypass, so pixel 0 was at head for X and is not its key pixel. Either way P's
+retire cannot slip between X's test and X's insert. The RTL asserts that no
+half inserts and checks in one cycle, and that an inserted slot belongs to
+its half and is not already held.
 
 Release
 -------
@@ -676,18 +682,21 @@ A successful retire result carries the live pixels. The write mask is live &
 pass, formed from the result and the pass mask that the retire context
 keeps with the op. A nonzero mask is a release. It goes straight into the
 release register, which drives ``rel_data`` and ``rel_valid``, when nothing
-is queued ahead of it, and otherwise into a 16-entry queue of retire
-contexts. Releases leave in result order. The two results of one cycle come
-from different banks, so they share no pixel. A zero mask retires silently.
+is queued ahead of it, and otherwise into a release queue of 32 places.
+Each place keeps the release's own data (slot, warp, write mask and tile),
+so the retire context is free as soon as the result is back. Releases leave
+in result order. The two results of one cycle come from different banks, so
+they share no pixel. A zero mask retires silently.
 
 A retired quad keeps its slot and its place in the tile's pending count
 until its release has been accepted on ``rel_data``, because intake may hand
 a freed slot to a new quad at once. A silent retire with no release queued or
 offered ahead of it frees its slot at once. Behind a release that is not yet
-accepted, it waits in a silent queue of its own and keeps its context. Each
-entry carries the count of releases taken before it, and it frees its slot
-once that many releases have been accepted. Freeing it earlier would let
-intake reuse the slot before an older quad at a shared pixel has released.
+accepted, it waits with its slot and tile in a silent queue of 32 places,
+and its context is free at once. Each entry carries the count of
+releases taken before it (7-bit counters), and it frees its slot once that
+many releases have been accepted. Freeing it earlier would let intake reuse
+the slot before an older quad at a shared pixel has released.
 Silent retires never enter the release queue, so a release behind them
 loads the release register in the cycle after the release ahead of it is
 accepted. (When they shared one queue, each took a cycle of the release
@@ -697,93 +706,143 @@ release takes the first lane, then queued silent retires, then silent
 retires that free at once. A silent retire that finds no lane left goes into
 the silent queue.
 
-A context whose release has not been taken stays busy. When ``rel_ready`` is
-low for long, the contexts fill, new retire ops wait for one, the event
-stage stops taking events and the late-z and completion links close. A
-release is never dropped.
+Every retire-kind op in flight may end as a release or as a silent retire,
+and neither queue can refuse one. A new retire-kind op, from an event lane or
+a wake port, is therefore issued only while the release queue and the silent
+queue each hold fewer than 12 entries, which leaves a place in each for all
+20 contexts. When ``rel_ready`` is low for long, the release queue reaches 12,
+new retire ops wait, the pair queue fills, the event stage stops taking
+events and the late-z and completion links close. A release is never
+dropped.
 
 Latency
 ~~~~~~~
 
 *Lough-KSB interface* bounds the release latency at 8 cycles, counted from a
-start cycle that it defines at the ports, while ``rel_ready`` is high and
-fewer than 48 quads wait for head. Inside the block, a quad takes one of
-three paths to the release register. The table counts edges from the edge
-that starts each path, which is the acceptance of the second event, or the
-edge that loads the result register of the older quad's successful retire.
+start cycle that it defines at the ports, for every quad at head except under
+its conflict rule. Inside the block a quad reaches the release register on
+one of two paths. The second event's path starts at the edge that accepts
+that event. A woken quad's path starts at edge E, which loads the result
+register of the older quad's successful retire.
 
-.. list-table:: Stages, counted in edges
+.. list-table:: Stages without contention, in edges from the start of each path
    :header-rows: 1
 
    * - step
      - second event
-     - woken from the buffer
-     - woken from a field
+     - woken quad
    * - event in the link buffer, or older quad's result register
      - 0
-     - 0
-     - 0
-   * - slot-table read address taken, record out
+     - E
+   * - entry marked woken
+     -
+     - E + 1
+   * - slot-table read address taken, record out in the next cycle
      - 1
+     - E + 2
+   * - op in the bank's event queue
+     - 2 (skipped when the queue is empty)
      -
-     -
-   * - entry marked woken, or field slot in its queue
-     -
-     - 1
-     - 1
-   * - field slot's record read
-     -
-     -
-     - 2
-   * - op in the bank's event queue, wake register or retest register
-     - 2
-     - 2
-     - 3
    * - grant register
-     - 3
-     - 3
-     - 4
+     - 3, or 2 straight from the record
+     - E + 3
    * - bank op register and bank SRAM read
-     - 4
-     - 4
-     - 5
+     - 4, or 3
+     - E + 4
    * - rules into the result register
-     - 5
-     - 5
-     - 6
+     - 5, or 4
+     - E + 5
    * - release register, ``rel_valid`` high
-     - 6
-     - 6
-     - 7
+     - 6, or 5
+     - E + 6
 
-A second event therefore gives a release 6 cycles after its acceptance. For
-a woken quad the interface starts the count when the older quad's release is
-accepted, which is at the earliest 2 edges after that quad's result register
-loads (one edge into the release register and one for the transfer). That
-leaves 6 - 2 = 4 cycles from the buffer and 7 - 2 = 5 from a field. The spare
-cycles cover a wake op or an older event op ahead at the same bank and a
-second release from the same cycle. To hold these counts an event read or a
-field retest waits at most one cycle for its slot-table SRAM (see Event
-path), the wake port has fixed priority at the bank, the grant register drives the bank SRAM's address
-directly, and the bank's result register drives the central release
+A retire-kind op whose bank has an empty event queue and no intake request
+takes part in its half's arbitration in the cycle its record leaves the
+SRAM, and goes into the queue only when it loses. Such a second event gives
+a release 5 cycles after its acceptance, and one that goes through the
+queue 6, which leaves 3 or 2 cycles for contention. Intake keeps the queued
+path at a bank with an intake request, because letting the retire op go
+first there cost the same-word run 13 of every 1000 updates. A woken quad's record goes from the SRAM to the
+wake port in the cycle it is read, so it needs no event-queue edge. The
+interface's start S of a woken quad is at least E + 1. When the older quad
+releases, S is no earlier than the acceptance of that release, which is
+E + 2 at the earliest. When the older quad retires silently, S is no earlier
+than that quad's start plus 8, and the quad's result register loaded by its
+start plus 7 if it met its own bound. The woken quad releases at E + 6, so
+at most 5 cycles after S, which leaves 3. The grant register drives the bank
+SRAM's address and the bank's result register drives the central release
 register directly. Each of these strip crossings must fit in one cycle.
 
-Two further cases are covered by the interface's definition of the start.
-One retire result can bring up to four quads to head (one per pixel), and
-two results can come in one cycle, while the wake port and ``rel_data`` take
-one quad a cycle. The interface starts each such quad's count at the
-acceptance of the release just ahead of it on ``rel_data``. A quad ahead of
-it on the wake port that retires silently is not covered, because it takes
-a cycle at the bank and none on ``rel_data``. With eight quads woken in one
-cycle (four at a word in each of two banks) and the seven ahead silent, the
-last one releases 11 cycles after its start. This case is open (see Open
-items).
+The shared resources on these paths are these.
 
-A quad in the parked vector waits for the sweeper. The bound of the
-interface holds for it too, and the sweeper misses it (see Open items).
+.. list-table:: Contention
+   :header-rows: 1
 
-Both worst cases, as measured by ``+test=release_latency``, are listed under
-Verification.
+   * - resource
+     - most it costs
+     - case
+   * - slot-table read, event read
+     - 1 cycle
+     - A completion whose SRAM goes to a younger late-z read in the same
+       cycle reads in the next, and keeps that claim through a cycle in
+       which the event stage is held. The event stage is held for a cycle
+       after a woken read lost its SRAM to an event read.
+   * - slot-table read, woken read
+     - 1 cycle for each event read or woken read of the other half that
+       goes first at its SRAM
+     - After losing to an event read the event stage is held for a cycle.
+       Two woken reads that meet in one SRAM take turns, also when both
+       lost to event reads. The wait grows with the number of woken quads
+       of one slot group, which share one read port.
+   * - wake pick, one a cycle in each half
+     - 1 cycle for each woken entry picked ahead of it in its half
+     - Up to four quads woken by one retire, one per pixel, and more when
+       retires of the half wake quads in consecutive cycles. The pick goes
+       by slot from the rotating start row, not by age.
+   * - retire-kind grant, one a cycle in each half
+     - 1 cycle for each older retire-kind op still queued in the half, and
+       1 for each wake op of the half ahead of it
+     - Second events of the half that come faster than one a cycle. A wake
+       op goes first, unless an event retire head of the half has waited
+       two cycles, then the oldest queued op.
+   * - bank, one op a cycle
+     - 1 cycle for each older op ahead in the bank's event queue, and 1 for
+       each wake op at the bank ahead of it
+     - Second events and first-event kill ops at one bank. Intake and tests
+       never hold up an event or wake op.
+   * - retire contexts, six for each lane and four for each wake port
+     - none of its own
+     - A lane runs out only while its ops queue at the banks, which the two
+       rows above count.
+   * - room in the release and silent queues
+     - none
+     - New retire ops wait while the release queue holds 12 of its 32
+       entries or the silent queue 44 of its 64. The release queue fills
+       only with releases that leave ahead of the quad and move its start,
+       and the silent queue only behind releases that ``rel_ready`` holds.
+   * - release register, one release a cycle
+     - none
+     - The interface starts the count at the acceptance of the release just
+       ahead, so a queued release moves the start.
+
+The ports take a late-z result and a completion in every cycle before the
+block knows the bank of their quad, while each half of the banks retires one
+quad a cycle and each bank does one op a cycle. When second events for one
+half, or ops for one bank, arrive faster than that, they queue at the two
+grants in the table, and a quad behind two of them can take 9 or 10
+cycles. The interface's conflict rule exempts a quad when either of these
+queues holds more than one op at its start, so the sum can be at most 8
+only while that rule holds.
+
+The rule limits each queue to one op ahead, and it does not count wake ops
+or read waits, so a quad can still lose more than the spare cycles with the
+rule met. A completion that waits a cycle for its read and then finds a
+wake op and one older retire op of its half ahead of it at the grant loses
+3 cycles. Woken quads are the other case. A half picks one woken quad a
+cycle and retires one quad a cycle, and the woken quads of one slot group
+share one SRAM read port, so a burst of woken silent quads holds up the one
+that writes. The figures are under Verification, and both cases are listed
+under Open items.
 
 Squash queries
 --------------
@@ -792,19 +851,19 @@ A query names up to four slots. ``ksb_squash`` holds up to eight queries at
 once. Each lane reads its record on the read port of its slot's SRAM in a
 cycle that no higher reader takes, oldest query first. From the record it
 forms an ``OP_TEST`` and collects its live mask from the bank results by tag.
-Tests leave from three port registers: the two test ports and the park port
-while the sweeper leaves it idle. Each port register holds its op until the
-scheduler grants it, and a port that is idle or granted in a cycle loads a new
-pick at the next edge, so every request the scheduler sees comes straight from
-a register. The picks are made in parallel from the lanes of the four oldest
-queries, which are found through a one-hot copy of the query head. Each pick
-takes the oldest lane left once the earlier picks and their banks are struck
-out, so the picks name different banks, and a pick at the bank of a port
-that is still waiting stays where it is. An op held on the third port while
-the sweeper has the park port moves to a free test port instead of blocking
-there. The scheduler's grants arrive late in the cycle, so the port plan
-(which ports load, from which pick, and which op moves) is formed for each
-of the eight grant values in parallel and the grants select one.
+Tests leave from three port registers: the two test ports and the spare port.
+Each port register holds its op until the scheduler grants it, and a port that
+is idle or granted in a cycle loads a new pick at the next edge, so every
+request the scheduler sees comes straight from a register. The picks are made
+in parallel from the lanes of the four oldest queries, which are found through
+a one-hot copy of the query head. Each pick takes the oldest lane left once
+the earlier picks and their banks are struck out, so the picks name different
+banks, and a pick at the bank of a port that is still waiting stays where it
+is. An op on the spare port that is not granted moves to a test port that
+frees up, instead of waiting there behind the test ports at its bank. The
+scheduler's grants arrive late in the cycle, so the port plan (which ports
+load, from which pick, and which op moves) is formed for each of the eight
+grant values in parallel and the grants select one.
 
 The oldest query answers on ``sq_rsp_data`` at the edge after its last result
 arrives, so responses leave in query order. The in-flight check of a new
@@ -847,22 +906,21 @@ retire per cycle and one query every two cycles.
    * - squash query
      - up to 4
      - 2
-   * - field retest, parked retest
-     - 1 each
-     - idle ports only, apart from the aged parked retest
+   * - woken quad's retest
+     - 1
+     - ahead of the squash lookups
    * - total
      -
      - 4 of 4
 
-At full late-z, completion and squash rates together the read ports are
-fully used, with nothing left for retests or for two readers that want the
-same SRAM. The ports go to the event reads first, then field retests, then
-an aged parked retest, then the squash lookups, and last the sweeper, so
-under that load it is the squash lookups that wait. The locked rate goals
-are each met in a run of their own. ``+test=peak_workload`` runs intake,
-late-z results and completions at full rate with no squash queries.
-``+test=squash_rate`` sends queries with no intake. Both meet their goals
-(see Verification), but no run measures all three rates at once.
+At full late-z, completion and squash rates together the read ports are fully
+used, with nothing left for retests or for two readers that want the same
+SRAM. The ports go to the event reads first, then the woken reads, and last
+the squash lookups, so under that load it is the squash lookups that wait. The
+locked rate goals are each met in a run of their own. ``+test=peak_workload``
+runs intake, late-z results and completions at full rate with no squash
+queries. ``+test=squash_rate`` sends queries with no intake. Both meet their
+goals (see Verification), but no run measures all three rates at once.
 
 Writes are one intake record and one pass mask per cycle, 2 of the 4 write
 ports, but both can fall on one SRAM. The pass write then goes first, and
@@ -889,7 +947,8 @@ a record is held, the next record for the same SRAM waits. Before commit
    * - total
      - 5 sustained of 8
 
-Wake ops come on top, one per quad that failed its head test.
+Wake ops come on top, one per failed head test, and take their half's
+retire-kind grant for the cycle.
 
 Clocks
 ------
@@ -951,7 +1010,7 @@ Three synchronizers are used: ``rst_n`` in ``clk`` (``core_reset``),
      - minimum low time
    * - ``rst_n``
      - tiles, slots, free lists, tickets (by the sweep), per-slot flags,
-       event queues, reorder buffer, parked vector, release queue,
+       event queues, key table, retire contexts, release and silent queues,
        ``CONTROL``, ``ERROR``, counters
      - the core side of the register handshake
      - 8 cycles of ``clk``
@@ -1052,11 +1111,23 @@ listed in *Lough-KSB integration notes*, section Scan. The RTL ties
 
 Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind ``ksb_clock_gate``.
 The test enable is ``scan_en | test_mode``, so every gated register shifts.
-Callers OR their domain's reset into the enable. Every register group with an
-enable that is worth gating is gated, chiefly reorder-buffer entries, tile
-table entries, counters, rows of the per-slot flags, and the bank op and
-result registers. The frozen netlist has 219 clock gates. Smaller enabled
-groups keep a feedback mux instead (see Cell count).
+Registers with an enable get a clock gate per entry rather than a feedback
+mux: each key-table entry (two gates, one for ``held`` and ``woken`` and one
+for the key), each squash lane, each per-slot flag, each entry of the replay
+and event queues, the intake ring, the tile table, the counters, the retire
+contexts, and the grant, bank op and result registers.
+
+A gate in front of registers that reset ORs its domain's reset into the
+enable, so those registers see the reset. Gates on registers without a reset
+(the keys, the queue entries and the ring's quad fields) leave the reset out
+of their enable. The gates of the grant, bank op, result and write-back
+registers and of the retire contexts still OR it in, which only clocks those
+registers during reset.
+
+The frozen netlist had 219 clock gates and kept a feedback mux on every
+smaller enabled group. Going to a gate per entry took the synthesized netlist
+from 1,167 clock gates and 6,419 feedback muxes (RTL a551a32) to 2,825 gates
+and 2,028 muxes (RTL 1528707).
 
 Floorplan
 ---------
@@ -1139,17 +1210,18 @@ ca459b2). The registers are counted by name in the flat netlist of ca459b2.
 The plan's units add up to 43,900, and it allowed about 48,000 in all.
 
 The registers are where the estimate went wrong. Most of them hold per-slot
-or per-entry state. In the frozen netlist the reorder buffer takes 2,994
-flops, the three per-slot flag vectors 1,536, the parked vector with its
-sweeper 528, the retire contexts 1,008, the squash unit's eight query lanes
-1,376, the intake ring 896, the per-bank replay queues 816 and the free-slot
-bits 522. Each register then brings cells of its own.
+or per-entry state. In the frozen netlist the reorder buffer (since replaced
+by the key table) took 2,994 flops, the three per-slot flag vectors 1,536,
+the parked vector with its sweeper (since removed) 528, the retire contexts
+1,008, the squash unit's eight query lanes 1,376, the intake ring 896, the
+per-bank replay queues 816 and the free-slot bits 522. Each register then brings cells of its own.
 
 * The ASAP7 flop (``DFFHQNx1``) has only an inverted output, and 11,819 of
   the 17,770 ``INVx1`` cells sit directly on a flop's QN.
 * A register with an enable and no clock gate takes its old value back
-  through a mux. 6,964 flops take their D from an ``AO32x1``, and the
-  netlist holds 16,970 of these cells in all.
+  through a mux. In the frozen netlist 6,964 flops take their D from an
+  ``AO32x1``, and the netlist holds 16,970 of these cells in all. Most of
+  these groups now have a clock gate per entry (see Scan and clock gating).
 * The bench fixes and the timing work after the trial synthesis added about
   15,600 cells and 1,570 registers (76,237 cells at 1d92040, 89,935 at
   14ce5d7, 91,788 at df76156, *Bench rates and the first design faults* and
@@ -1170,6 +1242,13 @@ stitches the chains along the clock tree and most links join two flops on
 one leaf. In the hand-off layout the chains were stitched by location before
 the clock tree existed, and 10,053 of its 12,769 hold cells fed only scan
 inputs (*Scan links stitched along the clock tree*).
+
+The key table was added after release 1.0. A synthesis of the table alone
+(RTL cf23db2) gives 31,016 cells and 9,280 registers, 5,450 um2 of cell area
+at SS, and its worst path has 26 ps to spare at SS. The plan allowed about
+12,000 cells for the table at the first estimate's density and put the block
+at about 60,000. The locked limits allow 120,000 synthesized cells, twice
+that plan, where they allowed 96,000 up to release 1.0.
 
 Outline
 ~~~~~~~
@@ -1229,7 +1308,9 @@ Layout
    * - south band, center
      - intake, late-z unit, release register, bank scheduler
    * - north band, center
-     - squash unit, reorder buffer and retire unit
+     - squash unit and retire unit
+   * - center, between the retire logic and the slot-table SRAMs
+     - key table, placed by the placer
    * - west end
      - register port, reset synchronizers, clock entry, scan ports
 
@@ -1241,6 +1322,12 @@ two macros. The twelve macros take 100.3 um of the 348.84 um core width. The
 row spans y = 28.08 to 61.68 um, which leaves a south band of 27.0 um and a
 north band of 25.0 um. The slot-table SRAMs sit at the center, next to the
 scheduler and the event stage that read them in the release path.
+
+The floorplan sets no region for the key table. The placer puts it between
+the retire logic and the slot-table SRAMs at the center of the strip, because
+that is where its wires go. Its inserts and checks come from the results on
+the two retire lanes, and its picks become the wake reads of the slot-table
+SRAMs in the middle of the row.
 
 .. list-table:: SRAM placement in the hand-off and the release layout, lower-left corners at y = 28.08 um
    :header-rows: 1
@@ -1424,16 +1511,15 @@ messages and one for a bank's pipeline (see Protocol models).
      - ``same_word_per_kcycle`` (at least 1000)
    * - ``+test=release_latency``
      - both events in either order, zero to eight cycles apart, late-z result
-       second at head alone and in the completion's cycle, quads woken from
-       the buffer (four at once among them), reverse-order completions at
-       one word, a full buffer, a wait in a field, parked quads, and a
-       completion and a field retest behind a stream of late-z reads at their
-       slot-table SRAM
+       second at head alone and in the completion's cycle, woken quads (four
+       at once among them), reverse-order completions at one word, more than
+       48 quads waiting at once, and a completion and a retest behind a
+       stream of late-z reads at their slot-table SRAM
      - ``release_latency_max`` (at most 8), ``parked_release_latency_max``
        (at most 8)
    * - ``+test=parking``
-     - a full buffer, field parks against a retire at the same word, parked
-       quads at one bank while squash queries need that bank
+     - many waiting quads, failed head tests against a retire at the same
+       word, waiting quads at one bank while squash queries need that bank
      - ``squash_sweep_per_kcycle`` (recorded)
    * - ``+test=pixel_limit``
      - a pixel at 15 pending with younger quads at the same word and at
@@ -1465,19 +1551,27 @@ messages and one for a bank's pipeline (see Protocol models).
      -
 
 The bench also holds ``+test=wake_burst``, which is not among the runs that
-sign-off reads. It wakes eight quads in one cycle with seven of them silent
-and fails while the release bound is missed there (``make check-wake-burst``,
-see Open items).
+sign-off reads. It wakes eight quads in one cycle, four at a word in each
+half, with seven of them silent, and fails when the release bound is missed
+(``make check-wake-burst``). ``make check-random-seeds`` runs the random run
+at seeds 3 to 202, and ``make check-conflict-cases`` runs eight cases from
+the review of the key table (*Lough-KSB design review*, section Key table):
+woken bursts in one half and in one slot-table SRAM, silent chains, a long
+``rel_ready`` stall behind silent retires, a core reset in mid-cascade and
+the slot-group fallback inside a half.
 
 Each run prints its figures as ``FIGURE name value`` lines, which sign-off
 reads as ``bench_name``. In every run the reference model checks each
-release against the interface's latency bound whenever ``rel_ready`` stayed
-high and fewer than 48 quads waited. The figures below are from the bench
-runs in the simulator on the RTL with the bounded slot-table read waits
-(commit e442dc1), and the RTL with the silent queue (61f28cb) gives the same
-ones. Sign-off builds the bench with another simulator, whose random draws
-differ, and there ``parked_release_latency_max`` is 34 on 61f28cb
-(*Release 1.0 sign-off*) and was 29 on e442dc1.
+release against the interface's latency bound, except for a quad that the
+interface's conflict rule exempts, or that follows an exempt silent quad at
+a shared pixel. The model no longer exempts quads while ``rel_ready`` is low
+or while 48 quads wait. The figures below are from the bench runs in the
+simulator on the RTL after release 1.0. Each latency row names the commit
+that measured it, the rates are unchanged on that RTL, and the commits that
+followed kept all twelve runs passing. Commit 1528707 changes no register
+value in any cycle of the twelve runs (compared cycle by cycle).
+For release 1.0 (61f28cb), sign-off's own simulator gave
+``parked_release_latency_max`` 34 (*Release 1.0 sign-off*).
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -1503,13 +1597,25 @@ differ, and there ``parked_release_latency_max`` is 34 on 61f28cb
      - +test=same_word
      - at least 1000
    * - ``release_latency_max``
-     - 8
+     - 7 (af1e17b)
      - +test=release_latency
      - at most 8
    * - ``parked_release_latency_max``
-     - 31
+     - 5 (57d3a72)
      - +test=release_latency
-     - at most 8 (missed, see Open items)
+     - at most 8
+   * - ``wake_burst_latency_max``
+     - 7 (57d3a72)
+     - +test=wake_burst
+     - at most 8
+   * - failing seeds of the random run
+     - 18 of 200, worst 9 cycles (af1e17b)
+     - ``make check-random-seeds``, seeds 3 to 202
+     - 0
+   * - failing conflict cases
+     - 5 of 8, worst 51 cycles (af1e17b)
+     - ``make check-conflict-cases``
+     - 0
    * - ``intake_per_kcycle_all_links``
      - 1000
      - +test=peak_workload
@@ -1603,7 +1709,8 @@ depends on it. The bank and ``ksb_intake`` read bit 4 (``TAG_EPOCH_BIT``)
 only for ops and results of kind ``OP_INTAKE``. ``ksb_retire`` reads bits
 3:0 only, and ``ksb_squash`` compares whole tags only on results of kind
 ``OP_TEST``. A retire op with bit 4 set therefore behaves exactly like one
-with bit 4 clear.
+with bit 4 clear. The park port and its retest were removed after release
+1.0, so this mutant has no counterpart in the current RTL.
 
 The ``core_ready_q`` mutant differs only in a cycle where ``test_valid[1]``
 is high and ``core_ready_q`` is low. ``core_ready_q`` is low from the edge
@@ -1628,12 +1735,17 @@ requests collide. The protocol model follows the messages at one scoreboard
 word. It covers intake with tickets in acceptance order and the pending
 limit, late-z results and completions in either order or in one cycle, the
 per-slot flags of the event stage, the record read, the bank's in-order event
-queue, retire results, wake-up from the reorder buffer, and the word's field
-and the parked vector with its sweeper. The bank model follows one bank's
-pipeline cycle by cycle, with the bypass from the result and write-back
-registers, the stalled intake rule, the combined kill and retire op and the
-field write. It compares every result with a copy of the word to which the
-same ops are applied one at a time in grant order.
+queue and retire results. Its waiting quads still use the reorder buffer,
+the word's field and the parked vector of release 1.0, which the RTL no
+longer has, so the key table is checked in the bank model only. The bank
+model follows one bank's pipeline cycle by cycle, with the bypass from the
+result and write-back registers, the stalled intake rule, the combined kill
+and retire op and the key table: the insert at the edge after a failing
+retire, the check of every successful retire against the keys, and the
+pick and retest of a woken entry. It compares every result with a copy of
+the word to which the same ops are applied one at a time in grant order,
+and checks that no wake-up is lost, that no entry is woken twice for one
+insert and that a quad at head releases within 12 edges of its grant.
 
 Both models treat a message that its receiver does not expect as an error
 and check ticket order at every release. The protocol model also checks each
@@ -1661,13 +1773,22 @@ minutes on four threads. Each run's log gives its state count and time.
      - a full buffer, the field and the parked vector together
    * - ``bank_kill``
      - bank
-     - 3 slots, 1 word, 2 pixels, 2 pending, 2-entry buffer
-     - bypass, kills, combined ops, field, wake-up, with liveness
+     - 3 slots, 1 word, 2 pixels, 2 pending
+     - bypass, kills, combined ops, key table, release within 12 edges
+       (1,071,612 states, 56 s)
+   * - ``bank_live``
+     - bank
+     - 2 slots, 1 word, 2 pixels, 2 pending
+     - as ``bank_kill``, with liveness
+   * - ``bank_words``
+     - bank
+     - 3 slots, 2 words, 1 pixel
+     - keys at two words
    * - ``bank_stall``
      - bank
-     - 3 slots, 2 words, 2 pixels, 1 pending, 2-entry buffer
+     - 3 slots, 2 words, 2 pixels, 1 pending
      - bypass across words, the stall and resending of younger intake ops,
-       safety only
+       safety only (every retire is at head here, so no key is held)
 
 .. list-table:: Seeded faults
    :header-rows: 1
@@ -1693,6 +1814,15 @@ minutes on four threads. Each run's log gives its state count and time.
    * - ``bank_bug3``
      - a kill op granted after its own retire, without the pending guard
      - kill ticket is pending
+   * - ``bank_bug5``
+     - the key is written one edge late
+     - no lost wake-up
+   * - ``bank_bug6``
+     - the check also matches entries already woken
+     - entry woken twice for one insert
+   * - ``bank_bug7``
+     - the picked entry is not masked from the next pick
+     - pick of an entry that is not waiting
 
 The models found two faults in the planned pipeline.
 
@@ -1724,8 +1854,10 @@ two of its constants put back. A late-z result and a completion for
 different slots in one cycle are covered only as the two orders in
 sequence, with the late-z result first. Release backpressure, the register
 port and resets are not modeled. The bank model leaves out squash tests
-(again behind a constant), partial kill masks and the sweeper's round-robin
-order, which is any order here. The liveness check allows the environment to
+(again behind a constant), partial kill masks, the other half of the key
+table, release back-pressure and the rotating pick order, which is any order
+here. Liveness runs at two slots only, because at three it ran past five
+minutes. The liveness check allows the environment to
 help, so it shows that all slots can become free, not that they must.
 
 RTL freeze
@@ -1743,33 +1875,18 @@ Open items
 * Slot-table reads are 4 of 4 at full late-z, completion and squash rates
   together, with no port to spare when two readers want one SRAM. The rate
   goals are met in separate runs, and no run measures the three together.
-* A quad in the parked vector can wait far longer than 8 cycles after it
-  reaches head, bounded only by the sweep (``parked_release_latency_max``,
-  31 in ``+test=parking``). A directed wake-up must find the parked quad's
-  slot within about three cycles of its predecessor's retire. We worked four
-  schemes through the cases (lists of waiting slots per word through the
-  slot records' spare bits, in arrival or in age order, successor links per
-  pixel, a per-slot key table in flip-flops, and eviction of the quads
-  farthest from head into the parked vector). Only the key table finds
-  every quad in time, and it synthesizes to about 49,600 cells, against
-  about 4,100 free under the 96,000 ceiling at the time (about 2,100 with
-  the RTL of 61f28cb). The others miss the bound at one pixel-1 quad behind
-  fourteen pixel-0 quads on its word's list (19
-  cycles), or fall back to the sweeper. Nothing maps a word, pixel and
-  ticket to a slot, and the word and the record each hold only one slot
-  pointer, so no scheme within this storage bounds every case.
-* Eight quads woken in one cycle, seven of them silent, give the last one a
-  release after 11 cycles (``make check-wake-burst``). The wake port and
-  each bank take one op a cycle, and a silent retire ahead of a quad takes a
-  bank cycle that the interface's start does not count. A second wake lane
-  for each half of the banks would bring this case to about 9 cycles by hand
-  count; the bound needs the woken quads of one word retired in one bank
-  pass.
-* Event ops that meet at one bank, or at one half of the banks, wait for
-  each other, and the release path has only two spare cycles. The bench's
-  random run misses the bound in 5 of 48 seeds beyond the two that sign-off
-  reads, by one or two cycles (``make check-random-seeds``, worst 10 cycles).
-  In each failing case two or more older retire-kind ops were queued at the
-  quad's bank or half when its op arrived. The bound would need the event
-  stage to take a second event only when its op can reach the bank within
-  the spare cycles.
+* The release bound holds only while the interface's conflict rule holds,
+  and not in every case under it (see Release, section Latency). The random
+  run misses it at 9 cycles in 9 of seeds 3 to 202, from wake ops at the
+  quad's bank and read conflicts between the links, which the rule does not
+  count, and 9 more seeds fail the STATUS window check, whose expected slot
+  and tile counts assume that silent quads retire within the bound
+  (``make check-random-seeds``, RTL af1e17b). The bound for every quad would
+  need the event stage to take a second event only when its op can reach
+  the bank within the spare cycles, which the ports cannot know.
+* Woken quads of one half retire one a cycle and woken quads of one slot
+  group read one a cycle, so a burst of woken silent quads holds up the one
+  that writes: 16 cycles with sixteen woken in one half, 11 with eight
+  woken in one slot group (19 with late-z reads of that SRAM in every
+  cycle), 51 in silent chains after a core reset (``make
+  check-conflict-cases``, 5 of 8 cases fail, RTL af1e17b).
