@@ -1309,7 +1309,7 @@ Layout
      - intake, late-z unit, release register, bank scheduler
    * - north band, center
      - squash unit and retire unit
-   * - center, between the retire logic and the slot-table SRAMs
+   * - eastern half, both bands
      - key table, placed by the placer
    * - west end
      - register port, reset synchronizers, clock entry, scan ports
@@ -1323,11 +1323,18 @@ row spans y = 28.08 to 61.68 um, which leaves a south band of 27.0 um and a
 north band of 25.0 um. The slot-table SRAMs sit at the center, next to the
 scheduler and the event stage that read them in the release path.
 
-The floorplan sets no region for the key table. The placer puts it between
-the retire logic and the slot-table SRAMs at the center of the strip, because
-that is where its wires go. Its inserts and checks come from the results on
-the two retire lanes, and its picks become the wake reads of the slot-table
-SRAMs in the middle of the row.
+The floorplan sets no region for the key table. Its 512 entries do not talk
+to each other, and each one sees only the two retire lanes, its insert
+port and the pick, so the placer is free to spread them where there is room.
+The center of the strip is taken by the slot-table SRAMs, the scheduler, the
+intake unit and the event stage, which the release path needs next to each
+other. In the layout of RTL af1e17b (``make flow``) 80% of the table's
+10,579 cells sit between x = 190 and 339 um, east of the slot-table SRAMs,
+in both bands, with the median at x = 285 um. The price is wire on two
+paths: the retire lanes, which fan out from the retire unit to every entry
+in the cycle of the result, and the pick, which comes back to the
+slot-table SRAMs at the center as a wake read address. Both closed with the
+rest of the block (setup +23.3 ps at SS in that flow run).
 
 .. list-table:: SRAM placement in the hand-off and the release layout, lower-left corners at y = 28.08 um
    :header-rows: 1

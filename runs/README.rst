@@ -199,3 +199,49 @@ cell area in um2.
      - 0
      - 0
      - 15,101 cells, 3,371 SRAM
+   * - *Key table* (a551a32)
+     - a551a32
+     - make flow, routed
+     - +37.5
+     - 0
+     - +13.2 FF
+     - 0
+     - 0
+     - 78% utilization
+   * - *Key table* (1528707, per-entry clock gates)
+     - 1528707
+     - make flow, routed
+     - +36.9
+     - 0
+     - +12.4 FF
+     - 0
+     - 0
+     - 76% utilization
+   * - *Key table* (d4fd9bf, hold repaired to 16 ps)
+     - d4fd9bf
+     - make flow, routed
+     - +17.5
+     - 0
+     - +16.1 FF
+     - 0
+     - 0
+     - 76% utilization
+   * - *Key table* (af1e17b, direct grant)
+     - af1e17b
+     - make flow, global route failed
+     - +4.1
+     - 0
+     - +3.4 FF
+     - 1 edge
+     -
+     - 76% utilization
+   * - *Key table* (af1e17b, M2 without reserve at global route)
+     - af1e17b
+     - make flow, routed
+     - +23.3
+     - 0
+     - +38.6 SS, +16.3 FF
+     - 0
+     - 0
+     - 80% utilization
+
