@@ -19,7 +19,7 @@ module ksb_op_queue
 
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] write_ptr;
-  bank_op_t         entries [DEPTH];
+  bank_op_t [DEPTH-1:0] entries;
 
   // Pointer update
   logic [1:0]       push_count;

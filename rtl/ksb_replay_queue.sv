@@ -39,7 +39,7 @@ module ksb_replay_queue #(
   pointer_t         write_ptr;
   pointer_t         issue_ptr;
   pointer_t         commit_ptr;
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
 
   always_ff @(posedge clk) begin
     if (reset) begin
