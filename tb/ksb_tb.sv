@@ -1872,6 +1872,33 @@ module ksb_tb;
     watchdog_hold = 0;
     wait_links_empty();
     drain();
+
+    // Every slot in both event orders: all 512 slots with the completions
+    // first and the late-z results 40 cycles later, then all 512 again the
+    // other way round, so each slot's flags hold a first event for a while.
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      watchdog_hold = 1;
+      for (int k = 0; k < 512; k++) begin
+        int tile = k / 32;
+        ids.push_back(add_quad(8 * (tile % 8) + k % 8, 8 * (tile / 8) + (k % 32) / 8,
+                               4'($urandom % 15 + 1), 16'($urandom)));
+      end
+      wait_returned_within(ids[511], 4000);
+      expect_field(REG_STATUS, 1, 10, 512, "STATUS quads in flight");
+      foreach (ids[i]) begin
+        if (round == 0) queue_complete(ids[i]);
+        else queue_latez(ids[i], 4'($urandom), $urandom % 2);
+      end
+      wait_quiet(40);
+      foreach (ids[i]) begin
+        if (round == 0) queue_latez(ids[i], 4'($urandom), $urandom % 2);
+        else queue_complete(ids[i]);
+      end
+      foreach (ids[i]) wait_released_within(ids[i], 4000);
+      watchdog_hold = 0;
+      drain();
+    end
   endtask
 
   // Kill against retire order at one pixel
