@@ -1899,6 +1899,26 @@ module ksb_tb;
       watchdog_hold = 0;
       drain();
     end
+
+    // A late-z result for every free slot must leave no trace: all 512
+    // slots then take new quads whose events come in order.
+    for (int slot = 0; slot < SLOTS; slot++) queue_raw_latez(slot, 4'hF, 1);
+    wait_quiet(40);
+    ids.delete();
+    watchdog_hold = 1;
+    for (int k = 0; k < 512; k++) begin
+      int tile = k / 32;
+      ids.push_back(add_quad(8 * (tile % 8) + k % 8, 8 * (tile / 8) + (k % 32) / 8,
+                             4'($urandom % 15 + 1), 16'($urandom)));
+    end
+    wait_returned_within(ids[511], 4000);
+    foreach (ids[i]) begin
+      queue_latez(ids[i], 4'($urandom), $urandom % 2);
+      queue_complete(ids[i], 2);
+    end
+    foreach (ids[i]) wait_released_within(ids[i], 4000);
+    watchdog_hold = 0;
+    drain();
   endtask
 
   // Kill against retire order at one pixel
