@@ -244,4 +244,13 @@ cell area in um2.
      - 0
      - 0
      - 80% utilization
+   * - *Release 1.1 sign-off*
+     - eb5cba5
+     - make signoff from empty, SIGNOFF FAIL (mutants, a stale pending row)
+     - +8.2 (sign-off +8.7)
+     - 0
+     - +38.1 SS, +14.4 FF (sign-off)
+     - 0
+     - 0
+     - 20,220 cells, 3,371 SRAM
 
