@@ -16,15 +16,23 @@ run, and the run records in ``runs/`` give the detail.
    * - run
      - what it is
      - record
-   * - release flow
+   * - release 1.1 sign-off (commit eb5cba5)
+     - ``make signoff`` from a clean clone of commit eb5cba5 with an empty
+       build folder: synthesis, the layout flow to GDS and its timing views,
+       ``signoff run signoff/ksb.toml -j 8 --record`` on that layout in both
+       modes at SS, TT and FF (SIGNOFF FAIL on the mutants and goals items),
+       and then the project's own checks, the clock tree, scan chains,
+       floorplan and ``make handoff`` among them
+     - *Release 1.1 sign-off*
+   * - release 1.0 flow
      - synthesis and the layout flow to GDS from a clean checkout of commit
        61f28cb (RTL 61f28cb), with the flow's own checks of the clock tree,
        scan chains and floorplan
      - *Release 1.0 sign-off*
-   * - release sign-off
+   * - release 1.0 sign-off
      - ``signoff run signoff/ksb.toml -j 8 --record`` on that layout, both
        modes at SS, TT and FF, SIGNOFF OPEN with the goals open, and the
-       project's own checks after it
+       project's own checks after it, ``make handoff`` among them
      - *Release 1.0 sign-off*
    * - IR run
      - sign-off's ir check on the earlier hand-off layout (RTL ca459b2, flow
@@ -230,48 +238,49 @@ the strip and from there along a spine over the SRAM row, with taps at x =
 center). The south and north port registers sit near the center tap.
 ``reg_clk`` has a small tree of its own at the west end.
 
-.. list-table:: Insertion delay from the pin to the registers (release layout)
+.. list-table:: Insertion delay from the pin to the registers (release 1.1 sign-off, commit eb5cba5)
    :header-rows: 1
 
    * - clock, corner
-     - mean (release sign-off)
-     - range and skew (release flow)
-     - port registers from the mean (release sign-off)
+     - mean (sign-off)
+     - range and skew (clock-tree check)
+     - port registers from the mean (sign-off)
    * - ``clk``, SS
-     - 439.2 ps
-     - 424.5 to 467.1 ps, 42.6 ps
-     - within 17.6 ps (1,121 registers)
+     - 424.1 ps
+     - 408.0 to 447.4 ps, 39.4 ps
+     - within 22.4 ps (3,255 registers)
    * - ``clk``, TT
-     - 335.4 ps
+     - 326.9 ps
      - not measured
-     - within 14.2 ps
+     - within 15.1 ps
    * - ``clk``, FF
-     - 275.5 ps
-     - 263.3 to 295.5 ps, 32.1 ps
-     - within 13.6 ps
+     - 270.7 ps
+     - 256.2 to 283.2 ps, 27.0 ps
+     - within 14.3 ps
    * - ``reg_clk``, SS
-     - 132.0 ps
-     - 129.1 to 131.8 ps, 2.7 ps
-     - within 1.9 ps (75 registers)
+     - 137.4 ps
+     - 135.2 to 139.7 ps, 4.5 ps
+     - within 1.2 ps (74 registers)
    * - ``reg_clk``, TT
-     - 94.2 ps
+     - 98.1 ps
      - not measured
-     - within 0.8 ps
+     - within 3.2 ps
    * - ``reg_clk``, FF
-     - 73.5 ps
-     - 72.3 to 73.7 ps, 1.4 ps
-     - within 0.8 ps
+     - 76.8 ps
+     - 75.1 to 80.6 ps, 5.5 ps
+     - within 4.0 ps
 
 The specification allows each register to sit at most 55.6 ps (5% of the
-period) from the mean, which the release flow's check met for every register
-at SS and FF. Sign-off measured a spread of 40.2 ps between the earliest and
-the latest ``clk`` register at SS, and held the port registers to the same
-bound (last column). The SRAM clock pins see the clock at 450.1 to 474.8 ps
-at SS and 283.0 to 298.3 ps at FF, at most 36.8 ps after the register mean
-(release flow). The worst clock-pin slew is 52.3 ps over SS and FF (release flow)
-and 28.8 ps at TT (release sign-off), against 60 ps. The ``clk`` pin loads the
-chip's tree with 2.41 fF at SS and 2.87 fF at FF, and ``reg_clk`` with
-4.12 fF and 4.58 fF (Liberty views of the release run).
+period) from the mean, which the clock-tree check of the release 1.1
+sign-off (commit eb5cba5) found met for every register at SS and FF. Sign-off
+measured a spread of 37.0 ps between the earliest and the latest ``clk``
+register, and held the port registers to the same bound (last column). The
+SRAM clock pins see the clock at 422.7 to 458.7 ps at SS and 276.5 to
+291.1 ps at FF, at most 35.2 ps after the register mean. The worst clock-pin
+slew is 51.3 ps over SS and FF (clock-tree check) and 31.1 ps at TT
+(sign-off), against 60 ps. The ``clk`` pin loads the chip's tree with
+2.57 fF at SS and 3.03 fF at FF, and ``reg_clk`` with 4.22 fF and 4.68 fF
+(the layout flow's Liberty views in the same run).
 
 The port budgets of Edges and pins count from the mean arrival of ``clk`` at
 the block's registers, not from the pin. The chip's tree should therefore
@@ -365,7 +374,7 @@ each clock, so that most links join two flops on one leaf of the tree. The
 scan ports sit on the west edge, and each chain starts and ends wherever its
 part of the tree lies.
 
-.. list-table:: Chains of the release layout (release flow, build/pnr/scan_chains.txt)
+.. list-table:: Chains of the release 1.1 layout (release 1.1 sign-off, commit eb5cba5, build/pnr/scan_chains.txt)
    :header-rows: 1
 
    * - chain
@@ -375,11 +384,11 @@ part of the tree lies.
    * - 0 to 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,960 each
+     - 2,914 each
    * - 7
      - ``clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,961
+     - 2,915
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -387,16 +396,16 @@ part of the tree lies.
    * - all
      -
      -
-     - 15,759
+     - 23,391
 
-A full load therefore takes 1,961 shift cycles, 19.61 us at 10 ns. In shift
+A full load therefore takes 2,915 shift cycles, 29.15 us at 10 ns. In shift
 mode the ports are timed at 5 ns of the 10 ns period, counted from the mean
-clock arrival at the registers. The release sign-off gives +182.9 ps of
-setup slack at SS and +32.4 ps and +13.5 ps of hold slack at SS and FF in
-shift. The project's scan shift simulation of the release netlist shifted
-through all nine chains and passed (own checks of the release sign-off).
-Layout repair drives 173 of the links through inverter pairs, which keep the
-bit.
+clock arrival at the registers. The release 1.1 sign-off (commit eb5cba5)
+gives +177.2 ps of setup slack at SS and +38.1 ps and +14.4 ps of hold slack
+at SS and FF in shift. The project's scan shift simulation of that run's
+netlist shifted through all nine chains and passed (own checks of the
+release 1.1 sign-off). Layout repair drives 212 of the links through
+inverter pairs, which keep the bit (the same check).
 
 Only the functional and shift modes are timed. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, runs functional paths under
@@ -421,7 +430,7 @@ M8, VDD has 13 straps centered at y = 5.88 + 6.4k um and VSS 14 at y = 2.68 +
 6.4k um. The chip must connect the bumps to the M9 straps and route nothing
 else over the block.
 
-.. list-table:: Grid layers (flow/pdn.tcl, the same in the hand-off and the release layout, shares per rail from the IR run's grid-only analysis)
+.. list-table:: Grid layers (flow/pdn.tcl, the same in the hand-off layout and the release 1.0 and 1.1 layouts, shares per rail from the IR run's grid-only analysis)
    :header-rows: 1
 
    * - layer
@@ -468,7 +477,7 @@ come out of the chip's own budget. Every power and IR figure below is an
 estimate, because the SRAM model is abstract and each SRAM is simply counted
 at 1.5 mW.
 
-.. list-table:: Power on the peak workload (release sign-off, ``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
+.. list-table:: Power on the peak workload (release 1.1 sign-off, commit eb5cba5, ``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
    :header-rows: 1
 
    * - group
@@ -476,22 +485,22 @@ at 1.5 mW.
    * - SRAMs, 12 at 1.5 mW, with 0.02 mW switching on the nets they drive
      - 18.02 mW
    * - clock tree and clock pins
-     - 5.91 mW
+     - 10.83 mW
    * - sequential logic
-     - 7.19 mW
+     - 8.37 mW
    * - combinational logic
-     - 5.01 mW
+     - 6.92 mW
    * - total
-     - 36.13 mW
+     - 44.14 mW
    * - of the total, leakage
-     - 0.16 mW
+     - 0.24 mW
    * - 1.25 times the total
-     - 45.16 mW, 64.5 mA per rail at 0.7 V
+     - 55.17 mW, 78.8 mA per rail at 0.7 V
 
 Activity comes from a simulation without cell delays, so glitch power is left
 out.
 
-.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times (1.0 times is 36.13 mW in the release sign-off and 35.68 mW in the IR run)
+.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times (1.0 times is 44.14 mW in the release 1.1 sign-off and 35.68 mW in the IR run)
    :header-rows: 1
 
    * - run
@@ -499,16 +508,16 @@ out.
      - at 1.0 times
      - at 1.25 times
      - where
-   * - release sign-off
+   * - release 1.1 sign-off (commit eb5cba5)
      - VDD
-     - 5.83 mV, 0.83%
-     - 7.29 mV, 1.04% (scaled)
-     - ``clk_tap_0_buffer``, (69.9, 46.2) um
-   * - release sign-off
+     - 9.52 mV, 1.36%
+     - 11.90 mV, 1.70% (scaled)
+     - ``clk_tap_1_buffer``, (105.84, 44.55) um
+   * - release 1.1 sign-off (commit eb5cba5)
      - VSS
-     - 6.33 mV, 0.90%
-     - 7.91 mV, 1.13% (scaled)
-     - ``clkbuf_events_slot_table_g_group_1__sram_macro``, (148.9, 59.9) um
+     - 9.52 mV, 1.36%
+     - 11.90 mV, 1.70% (scaled)
+     - ``clk_tap_1_buffer``, (105.84, 44.82) um
    * - IR run, hand-off layout, sign-off ir with that die's feed points
      - VDD
      - 6.92 mV, 0.99%
@@ -536,19 +545,20 @@ scales and its drop grew by exactly 1.25, as a linear network must. With the
 cells' real load, the worst drop sits at clock buffers in the SRAM row, and
 with a uniform load at the SRAMs' own supply pins.
 
-The release sign-off fed each rail at three points on each M9 strap under a
-bump's 16 um pad, centered on the die's bump rows, which makes 51 points on
-VDD and 45 on VSS (``signoff/ksb.toml``, ``[power]`` sources). These are the
-points of the IR run's analysis with the die's own feed points. The sign-off
+The release 1.0 and 1.1 sign-offs fed each rail at three points on each M9
+strap under a bump's 16 um pad, centered on the die's bump rows, which makes
+51 points on VDD and 45 on VSS (``signoff/ksb.toml``, ``[power]`` sources,
+unchanged between commits 61f28cb and eb5cba5). These are the points of the
+IR run's analysis with the die's own feed points. The sign-off
 of the hand-off layout still used points written for an earlier 349.92 x
 87.48 um die, and on that layout the die's own points changed the worst drop
 by -0.05 mV on VDD and +0.32 mV on VSS (IR run). The VSS figure rises because
 the die's own points feed the north VSS bump at x = 125.5 um on two straps
-instead of three. In the release sign-off the block drops at most 0.83% on
-VDD and 0.90% on VSS at the workload's power, and 1.04% and 1.13% at 1.25
-times, against 2.4% and 3%.
+instead of three. In the release 1.1 sign-off (commit eb5cba5) the block
+drops at most 1.36% on VDD and 1.36% on VSS at the workload's power, and
+1.70% on each at 1.25 times, against 2.4% and 3%.
 
-.. list-table:: Feed points of the release sign-off, per bump
+.. list-table:: Feed points of the release 1.0 and 1.1 sign-offs, per bump
    :header-rows: 1
 
    * - rail
@@ -626,7 +636,8 @@ twice the 5% of the standard cells. Every timing figure of a path through an
 SRAM is therefore an estimate. The block's own timing has further limits.
 
 * One set of RC rules serves the slow and the fast corner, so the wire
-  capacitance is the same at both (164.2 pF in all, release sign-off).
+  capacitance is the same at both (150.6 pF in all, release 1.1 sign-off,
+  commit eb5cba5).
 * OCV is a flat 5% derate on cells and nets. No crosstalk analysis has been
   run.
 * Timing at SS assumes 0.63 V at every cell, and the grid's drop is not
@@ -635,11 +646,15 @@ SRAM is therefore an estimate. The block's own timing has further limits.
 Sign-off
 --------
 
-The release sign-off passed every check that had something to judge except
-the goals, where one goal is open, so its verdict is SIGNOFF OPEN (not
-signed off).
+The release 1.1 sign-off (commit eb5cba5) ended SIGNOFF FAIL (not signed
+off) on two items. The mutants check caught 24 of 30 mutants (80%, at least
+85%). The goals check failed on a stale pending row rather than on a goal.
+The parked release latency passes at 5 cycles, but its row from release 1.0
+was left in ``signoff/pending`` at that commit, and the check fails a pending
+row under which nothing fails. Every other check that had something to judge
+passed.
 
-.. list-table:: Checks of the release sign-off
+.. list-table:: Checks of the release 1.1 sign-off (commit eb5cba5)
    :header-rows: 1
 
    * - group
@@ -650,72 +665,89 @@ signed off).
        crossings
      - All 12 bench runs pass on the RTL, and on the synthesized and the
        final netlist from four start states each. Coverage is 99.8% of
-       lines and 98.6% of branches, and 28 of 30 mutants are caught
-       (93.3%, at least 85%). The 15,765 registers and 97 outputs are
-       proved equal to the synthesized netlist, and to the RTL except two
-       registers (see below). All 2,128 crossings are listed.
+       lines and 98.9% of branches. The mutants item fails with 24 of 30
+       mutants caught (80%, at least 85%), and one more was proved
+       equivalent. Control logic passes with 15 of 20 (75%, at least 70%).
+       The 23,397 registers and 97 outputs are proved equal to the
+       synthesized netlist, and to the RTL except one register (see below).
+       All 2,128 crossings are listed.
    * - timing
      - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
        electrical
-     - Worst setup is +29.0 ps at SS, and worst hold +32.4 ps at SS and
-       +13.5 ps at FF, over both modes. Each of the 23 timing exceptions
-       has a reason. No slew or capacitance is over its limit, and every
-       port is buffered.
+     - Worst setup is +8.7 ps at SS in ``func``, from the ``rel_ready``
+       input to the ``rel_data`` register, and worst hold +38.1 ps at SS
+       and +14.4 ps at FF, over both modes. The port registers sit within
+       22.4 ps of the mean ``clk`` arrival at SS. Each of the 23 timing
+       exceptions has a reason. No slew or capacitance is over its limit,
+       and every port is buffered.
    * - layout
      - placement, macros, grid, routing, drc, lvs, size
-     - The router's checker finds no violation, the trace no open or
-       short, and no signal runs above M7. The netlist has 93,181 logic
-       cells (at most 144,000).
+     - DRC and LVS pass. The router's checker finds no violation, the trace
+       no open or short, and no signal runs above M7, on 883,011 um of
+       wire. Synthesis gives 109,617 cells, 109,033 of them with buffers
+       and ties aside (at most 180,000), and 133,692 standard cells are
+       placed.
    * - power
      - power, ir
-     - 36.13 mW, and a worst drop of 0.83% on VDD and 0.90% on VSS (at
+     - 44.14 mW, and a worst drop of 1.36% on VDD and 1.36% on VSS (at
        most 2.4%)
    * - project
      - lock, goals
-     - Intake and retire at 1000, squash at 685, same word at 1000 and
-       release latency at 8 meet their goals. The parked release latency
-       is open at 34 cycles against at most 8. The lock check had nothing
-       to compare outside the project's workspace (N/A).
+     - Intake and retire at 1000, squash at 685, same word at 1000, release
+       latency at 8 and parked release latency at 5 meet their goals. The
+       goals check fails on the stale pending row of the parked release
+       latency. The lock check had nothing to compare outside the project's
+       workspace (N/A).
 
 Sign-off's own notes say what it left out. These limits apply to the
-release layout.
+release 1.1 layout.
 
 * The SRAMs are black boxes with typical timing views, taken as their LEF
   pins in DRC and LVS.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins,
   and no device was extracted.
-* The DRC deck ran on 65 of the die's 324 windows, and 88,345 markers in 16
+* The DRC deck ran on 65 of the die's 324 windows, and 95,390 markers in 15
   rules that stock blocks break too were not judged.
 * The kit has no antenna rules, so antennas were not checked (N/A).
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
-  nine ``scan_out`` ports were not compared. Against the RTL, two registers
-  (``intake.tile_table.busy_tiles[1]`` and ``[2]``) rest on 64 random runs
-  of 20,000 cycles rather than a proof.
+  nine ``scan_out`` ports were not compared. Against the RTL, one register
+  (``intake.tile_table.busy_tiles[1]``) rests on 64 random runs of 20,000
+  cycles rather than a proof.
 * The crossing check searched ``func`` only and judged structure, leaving
   Gray coding, pulse widths and data stability to the bench.
 * Power and IR rest on the SRAM model, and glitch power is left out.
   Current density was not judged.
 * The checks frozen, rebuilt, levels, faults and record had nothing to judge
   (N/A): nothing is frozen, no rebuilt view or hardened sub-block is listed,
-  no seeded fault is listed, and the run's figures were written to
+  no seeded fault is listed, and the run's 26 figures were written to
   ``runs/signoff.csv`` without a comparison.
 
-These of the project's own checks passed in the release run: the scan shift
-simulation of all nine chains, the clock-tree check at SS and FF, the
-floorplan check, the SLVT share (6.2% of 109,826 cells, at most 35%) and
-the four-state reset simulation of the RTL and of the synthesized netlist.
-Two of the project's own checks failed, and both are listed as open in
-``signoff/pending``. The wake-burst check gave a release latency of 11
-cycles for eight quads woken in one cycle, and the bench's random run failed
-on 5 of 48 seeds (3 to 50), each on a release that took 9 or 10 cycles
-against a bound of 8.
+These of the project's own checks passed in the release 1.1 run: the
+four-state reset simulation of the RTL and of the synthesized netlist, the
+scan shift simulation of all nine chains, the SLVT share (7.6% of 133,692
+placed standard cells, at most 35%), the clock-tree check at SS and FF and
+the wake-burst check (a worst release latency of 7 cycles for eight quads
+woken in one cycle, where release 1.0 gave 11). ``make handoff`` wrote the
+views and every check of their read-back passed (see Hand-off views).
 
-Two further items stay open. The project's own equivalence proof of the
-placed netlist, which CI runs, has given no verdict within its budget and was
-not part of the release run, while sign-off's equiv and rtl checks pass. A quad that waits beyond the reorder buffer and
-its word's field can take up to 34 cycles to release (figure
-``parked_release_latency_max`` of the release sign-off's bench), against
-the 8 that hold for every other quad at head.
+Four of the project's own checks failed in the same run, and each is listed
+as open in ``signoff/pending``. Two of them fail on the placed use of the
+core, because the key table was added into the outline that was frozen at
+53%. The floorplan check found 75.3% of the core against at most 65%, and
+the utilization check 79.6% against 53% within 12%. The bench's random run
+over seeds 3 to 202 failed on 18 of 200 seeds. On eight of them a release
+took 9 cycles against a bound of 8, and on ten the STATUS check found quads
+in flight or busy tiles one to three above the expected window. The
+conflict-case check failed 5 of its 8 cases, with a worst release latency of
+51 cycles (silent chains after a core reset).
+
+One item of release 1.0 stays open. The project's own equivalence proof of
+the placed netlist, which CI runs, had given no verdict within its budget in
+the release 1.0 run, and neither release run includes it, while sign-off's
+equiv and rtl checks pass. The parked release latency, up to 34 cycles in
+the release 1.0 sign-off's bench, is 5 cycles in the release 1.1 sign-off's
+(figure ``parked_release_latency_max``), within the 8 that hold for every
+other quad at head.
 
 Hand-off views
 --------------
@@ -806,22 +838,23 @@ that still meets setup, and for an output it is the arrival. Neither depends
 on the reference register that our port budgets count from, which the
 timers pick differently. The read-back takes its ports and their sign-off
 figures from the sign-off run's setup report at SS, one port for each path
-group that a port heads. In the release run that was ``reg_rdata[22]``
-alone.
+group that a port heads. In the release 1.1 sign-off (commit eb5cba5) those
+were ``rel_ready`` and ``reg_rdata[29]``.
 
 A figure must be within 10 ps of sign-off. Our SPEF leaves out the via
 resistance that sign-off's extraction adds. Timed the same way on the
 hand-off netlist, the worst setup slack at SS read 15.2 ps with our SPEF and
 20.2 ps with sign-off's. The model also interpolates its tables at the top's
-own slews and loads. 10 ps is about half of the worst setup slack at SS
-(19.5 ps on the hand-off layout, 29.0 ps in the release sign-off), so a
-view that is further off could hide a miss at the top.
+own slews and loads. 10 ps was about half of the worst setup slack at SS
+(19.5 ps on the hand-off layout, 29.0 ps in the release 1.0 sign-off), so a
+view that is further off could hide a miss at the top. Note that the release
+1.1 sign-off leaves only 8.7 ps at SS, less than the tolerance.
 
-The results below come from ``make handoff`` in the release run, which read
-the release sign-off's setup report. The views are in ``build/handoff`` and
-the read-back's logs in ``build/handoff/readback``, and every check passed.
-The release views' LEF and Liberty files are the same as those of the
-release flow.
+The results below come from ``make handoff`` in the release 1.1 sign-off
+(commit eb5cba5), which read that run's setup report. The views are in
+``build/handoff`` and the read-back's logs in ``build/handoff/readback``, and
+every check passed. The views' LEF and Liberty files are the same as those
+the layout flow wrote in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -830,30 +863,38 @@ release flow.
      - sign-off
      - netlist and SPEF
      - macro in the top
-   * - ``reg_rdata[22]``, arrival after ``reg_clk``
-     - 473.9 ps
-     - 475.5 ps (+1.6)
-     - 478.7 ps (+4.8)
+   * - ``rel_ready``, latest arrival after ``clk``
+     - 921.2 ps
+     - 921.0 ps (-0.2)
+     - 922.5 ps (+1.3)
+   * - ``reg_rdata[29]``, arrival after ``reg_clk``
+     - 484.5 ps
+     - 486.2 ps (+1.7)
+     - 489.4 ps (+4.9)
    * - worst setup slack, ``func``
-     - 29.0 ps
-     - 13.8 ps
+     - 8.7 ps
+     - 8.2 ps
      -
    * - worst hold slack, ``func``
-     - 32.4 ps
-     - 35.6 ps
+     - 38.1 ps
+     - 37.7 ps
      -
    * - worst setup slack, ``shift``
-     - 182.9 ps
-     - 166.0 ps
+     - 177.2 ps
+     - 163.3 ps
      -
 
 The worst slacks are shown but not judged, because they depend on the
 reference register, which sign-off picks before it reads parasitics. In the
-top, ``reg_rdata[22]`` keeps 176.8 ps of hold slack at SS and 94.5 ps at FF.
+top, ``reg_rdata[29]`` keeps 177.1 ps of hold slack at SS and 95.2 ps at FF.
+``rel_ready`` misses hold in the top by 194.2 ps at SS and 141.7 ps at FF,
+which the read-back reports without judging. Its launch register in the top
+is clocked straight from the top's clock pin, against a library hold time of
+268.3 ps at SS, which is the late hold described under Using the models.
 
 ``make check-handoff-bad`` damages a copy of the views twice and expects the
-read-back of the macro at SS to fail on both. The release run did not run
-it. On the hand-off views (sign-off run ``build/signoff/full4`` of *Whole
+read-back of the macro at SS to fail on both. Neither release run ran it.
+On the hand-off views (sign-off run ``build/signoff/full4`` of *Whole
 sign-off of the hand-off layout*), whose setup report named ``quad_valid``,
 it gave:
 
@@ -871,7 +912,7 @@ Using the models
 
 Time the top with propagated clocks. With an ideal clock, the router's
 timer takes the model's clock-tree path (``min_clock_tree_path``, 401.4 ps
-at SS in the release views) as a clock network delay of -401.4 ps at
+at SS in the release 1.0 views) as a clock network delay of -401.4 ps at
 ``clk``. Our first top, on the hand-off views, was timed that way, and it
 asked for ``quad_valid`` about 400 ps earlier than sign-off does.
 
@@ -883,12 +924,13 @@ short of sign-off, and ``quad_valid`` hardly moved (961.5 ps).
 
 Our registers are clocked well after ``clk`` reaches the pin, so the inputs
 need a late hold. At SS the hold arc of ``quad_valid`` is about 270 to
-290 ps in the release views. On the hand-off views, a register clocked
+290 ps in the release 1.0 views. On the hand-off views, a register clocked
 straight from the top's clock pin missed hold there by 223.5 ps at SS and
 172.8 ps at FF. The chip's clock tree must therefore balance its registers
 against our internal latency, which the models give as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (401.4 and 467.5 ps for
-a rising edge at SS and zero input slew in the release views).
+``min_clock_tree_path`` and ``max_clock_tree_path`` (384.1 and 452.1 ps for
+a rising edge at SS and zero input slew in the views of the release 1.1
+sign-off, commit eb5cba5, and 401.4 and 467.5 ps in the release 1.0 views).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,12 +52,15 @@ recorded here.
    * - setup, shift SS
      - +182.9 ps
      - +177.2 ps
-   * - port skew, clk SS
+   * - register clock spread (sign-off)
      - 40.2 ps
+     - 37.0 ps
+   * - port registers from the mean, clk SS
+     - not recorded
      - 22.4 ps
-   * - clock slew, worst
+   * - clock-pin slew at TT
      - 28.8 ps
-     - 51.3 ps (at most 60)
+     - 31.1 ps (51.3 ps at SS and FF, at most 60)
    * - power, peak workload (estimate)
      - 36.13 mW
      - 44.14 mW
