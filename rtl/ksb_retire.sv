@@ -87,6 +87,11 @@ module ksb_retire
   localparam int SILENT_W = 6;
 
   typedef struct packed {
+    tile_t tile;
+    logic [31:0] data;
+  } release_entry_t;
+
+  typedef struct packed {
     logic [1:0] valid;
     op_kind_e kind0;
     pixel_mask_t kill0;
@@ -606,32 +611,39 @@ module ksb_retire
   logic release_accept;
   logic release_free;
   logic release_clear;
+  logic release_load;
   logic [1:0] result_silent;
-  logic [31:0] fifo_data [QUEUE_DEPTH];
-  tile_t fifo_tile [QUEUE_DEPTH];
-  logic [1:0][31:0] push_data;
+  release_entry_t fifo_entry [QUEUE_DEPTH];
+  release_entry_t [1:0] release_push;
+  release_entry_t incoming_first;
+  release_entry_t load_entry;
+  release_entry_t head_stay;
+  release_entry_t head_pop;
+  release_entry_t head_q;
   logic [QUEUE_W:0] fifo_read;
   logic [QUEUE_W:0] fifo_write;
+  logic [QUEUE_W:0] fifo_count;
+  logic [QUEUE_W:0] next_read;
   logic fifo_empty;
-  logic fifo_pop;
-  logic [1:0] direct;
-  logic [1:0] push;
+  logic incoming;
   tile_t release_tile;
   logic [6:0] release_in;
   logic [6:0] release_out;
 
   assign release_accept = release_valid_q & rel_ready;
-  assign release_free = ~release_valid_q | release_accept;
+  assign release_free = ~release_valid_q | rel_ready;
   assign fifo_empty = fifo_read == fifo_write;
-  assign fifo_pop = release_free & ~fifo_empty;
+  assign fifo_count = fifo_write - fifo_read;
+  assign next_read = fifo_read + (QUEUE_W + 1)'(1);
 
   // Every op in flight may end as a release, so new ops wait while the
   // queue could not take them all.
-  logic [QUEUE_W:0] fifo_count;
-
-  assign fifo_count = fifo_write - fifo_read;
   assign release_room = fifo_count < (QUEUE_W + 1)'(QUEUE_DEPTH - CONTEXTS);
-  assign release_clear = fifo_empty & (~release_valid_q | release_accept);
+
+  // A silent retire frees its slot at once only with no release queued or
+  // in the release register. A release accepted in the same cycle still
+  // counts, so that rel_ready stays out of the silent path.
+  assign release_clear = fifo_empty & ~release_valid_q;
 
   // Releases leave in result order. Results of one cycle come from
   // different banks, so they share no pixel. Silent retires never enter this
@@ -641,48 +653,57 @@ module ksb_retire
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       result_silent[r] = result_ok[r] & ~result_release[r];
+      release_push[r].tile = result_quad[r].word[6:3];
+      release_push[r].data = {3'd0, result_quad[r].warp, result_write[r], result_quad[r].slot};
     end
+    incoming = |result_release;
+    incoming_first = result_release[0] ? release_push[0] : release_push[1];
   end
 
-  always_comb begin
-    direct = '0;
-    if (release_free & fifo_empty) begin
-      if (result_release[0]) begin
-        direct[0] = 1'b1;
-      end else if (result_release[1]) begin
-        direct[1] = 1'b1;
-      end
-    end
-    push = result_release & ~direct;
-  end
+  // Every release is written into the queue, and the release register takes
+  // the oldest entry, straight from the result when the queue is empty. The
+  // head of the queue is read a cycle ahead into head_q, so rel_ready only
+  // selects whether the release register and the read pointer move. The
+  // path from rel_ready was the worst of the block when it also chose
+  // between the queue and the results.
+  assign load_entry = fifo_empty ? incoming_first : head_q;
+  assign release_load = release_free & (~fifo_empty | incoming);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_read <= '0;
       fifo_write <= '0;
     end else begin
-      if (fifo_pop) begin
-        fifo_read <= fifo_read + (QUEUE_W + 1)'(1);
+      if (release_load) begin
+        fifo_read <= next_read;
       end
-      fifo_write <= fifo_write + (QUEUE_W + 1)'(push[0]) + (QUEUE_W + 1)'(push[1]);
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      push_data[r] = {3'd0, result_quad[r].warp, result_write[r], result_quad[r].slot};
+      fifo_write <= fifo_write + (QUEUE_W + 1)'(result_release[0]) + (QUEUE_W + 1)'(result_release[1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push[0]) begin
-      fifo_data[fifo_write[QUEUE_W-1:0]] <= push_data[0];
-      fifo_tile[fifo_write[QUEUE_W-1:0]] <= result_quad[0].word[6:3];
+    if (result_release[0]) begin
+      fifo_entry[fifo_write[QUEUE_W-1:0]] <= release_push[0];
     end
-    if (push[1]) begin
-      fifo_data[push[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= push_data[1];
-      fifo_tile[push[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= result_quad[1].word[6:3];
+    if (result_release[1]) begin
+      fifo_entry[result_release[0] ? fifo_write[QUEUE_W-1:0] + QUEUE_W'(1) : fifo_write[QUEUE_W-1:0]] <= release_push[1];
     end
+  end
+
+  // Queue head after this edge, without and with a load
+  always_comb begin
+    head_stay = fifo_empty ? incoming_first : head_q;
+    if (fifo_count > (QUEUE_W + 1)'(1)) begin
+      head_pop = fifo_entry[next_read[QUEUE_W-1:0]];
+    end else if (fifo_count == (QUEUE_W + 1)'(1)) begin
+      head_pop = incoming_first;
+    end else begin
+      head_pop = release_push[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_q <= release_load ? head_pop : head_stay;
   end
 
   // Releases taken and accepted, for the silent queue
@@ -699,7 +720,7 @@ module ksb_retire
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid_q <= 1'b0;
-    end else if (fifo_pop | (|direct)) begin
+    end else if (release_load) begin
       release_valid_q <= 1'b1;
     end else if (release_accept) begin
       release_valid_q <= 1'b0;
@@ -707,19 +728,33 @@ module ksb_retire
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      rel_data <= fifo_data[fifo_read[QUEUE_W-1:0]];
-      release_tile <= fifo_tile[fifo_read[QUEUE_W-1:0]];
-    end else if (direct[0]) begin
-      rel_data <= push_data[0];
-      release_tile <= result_quad[0].word[6:3];
-    end else if (direct[1]) begin
-      rel_data <= push_data[1];
-      release_tile <= result_quad[1].word[6:3];
+    if (release_load) begin
+      rel_data <= load_entry.data;
+      release_tile <= load_entry.tile;
     end
   end
 
   assign rel_valid = release_valid_q & port_open;
+
+  // Accepted release, freed a cycle later
+  // The slot of an accepted release is freed from a copy taken at the
+  // accepting edge, which keeps rel_ready off the slot-free lanes.
+  logic accepted_q;
+  slot_t accepted_slot_q;
+  tile_t accepted_tile_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= release_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_slot_q <= rel_data[8:0];
+    accepted_tile_q <= release_tile;
+  end
 
   // Silent queue
   // A silent retire behind a release that is not yet accepted waits here
@@ -766,10 +801,10 @@ module ksb_retire
     end
   end
 
-  // An accepted release frees its slot on the first lane, and silent
-  // retires use what is left, queued ones first.
+  // A release accepted in the last cycle frees its slot on the first lane,
+  // and silent retires use what is left, queued ones first.
   always_comb begin
-    silent_lanes = release_accept ? 2'd1 : 2'd2;
+    silent_lanes = accepted_q ? 2'd1 : 2'd2;
     silent_pop = '0;
     if (silent_due[0]) begin
       silent_pop[0] = 1'b1;
@@ -874,9 +909,9 @@ module ksb_retire
   // ---------------------------------------------------------------------------
   // Slot free, counters
 
-  // Two slots and tiles are freed a cycle. An accepted release goes first,
-  // then queued silent retires, then silent retires with no release
-  // outstanding ahead of them, which free at once.
+  // Two slots and tiles are freed a cycle. A release accepted in the last
+  // cycle goes first, then queued silent retires, then silent retires with
+  // no release outstanding ahead of them, which free at once.
   logic [1:0] free_valid;
   slot_t [1:0] free_slot;
   tile_t [1:0] free_tile;
@@ -900,10 +935,10 @@ module ksb_retire
     free_slot = '0;
     free_tile = '0;
     free_count = '0;
-    if (release_accept) begin
+    if (accepted_q) begin
       free_valid[0] = 1'b1;
-      free_slot[0] = rel_data[8:0];
-      free_tile[0] = release_tile;
+      free_slot[0] = accepted_slot_q;
+      free_tile[0] = accepted_tile_q;
       free_count = 4'd1;
     end
     for (int i = 0; i < 4; i++) begin
