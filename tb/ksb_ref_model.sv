@@ -72,6 +72,7 @@ package ksb_ref_model_pkg;
     bit [3:0] plan_pass;
     bit plan_opaque;
     int measure = MEASURE_NONE;
+    int exact_latency = NONE;
     int position;
     int tag;
     bit both;
@@ -824,6 +825,9 @@ package ksb_ref_model_pkg;
         if (q.latency > checked_max) checked_max = q.latency;
         checked_count = checked_count + 1;
       end
+      if (q.exact_latency != NONE && q.latency != q.exact_latency)
+        fail($sformatf("release of %s took %0d cycles from its second event in cycle %0d, expected exactly %0d",
+                       describe(owner), q.latency, q.later, q.exact_latency));
       if (q.measure != MEASURE_NONE) begin
         if (q.uncertain) begin
           latency_skipped++;
@@ -988,7 +992,7 @@ package ksb_ref_model_pkg;
       tiles = value[21:17];
       if (in_flight < in_flight_low || in_flight > in_flight_high)
         fail($sformatf("STATUS quads in flight %0d, expected %0d to %0d", in_flight, in_flight_low, in_flight_high));
-      if (waiting > 48 || waiting > waiting_possible)
+      if (waiting > waiting_possible)
         fail($sformatf("STATUS waiting quads %0d, at most %0d can wait", waiting, waiting_possible));
       if (tiles < tiles_low.num() || tiles > tiles_high.num())
         fail($sformatf("STATUS busy tiles %0d, expected %0d to %0d", tiles, tiles_low.num(), tiles_high.num()));

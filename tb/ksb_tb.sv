@@ -6,6 +6,9 @@ module ksb_tb;
 
   localparam int MAX_CYCLES = 60000;
 
+  // Second event to rel_valid on the direct path, in bench cycles
+  localparam int DIRECT_LATENCY = 6;
+
   // Core states seen from the ports
   localparam int CORE_UNKNOWN = 0;
   localparam int CORE_RESET = 1;
@@ -154,6 +157,13 @@ module ksb_tb;
   int stream_next_due = 0;
   int stream_mode = 0;
   int stream_ids[$];
+  int stream_base_y = 0;
+
+  // Squash-rate options: warps with two quads in each slot group, and both event links busy
+  bit squash_paired = 0;
+  bit squash_events = 0;
+  int latez_accepts[$];
+  int complete_accepts[$];
 
   // Core state from the ports
   int core_state = CORE_UNKNOWN;
@@ -319,7 +329,7 @@ module ksb_tb;
         int tile = (k / 64) % 24;
         bit completion_last = (k / 4) % 2 == 0;
         qx = (tile % 6) * 8 + k % 8;
-        qy = (tile / 6) * 8 + (k % 64) / 8;
+        qy = stream_base_y + (tile / 6) * 8 + (k % 64) / 8;
         id = add_quad(qx, qy, 4'hF, {k[15:2], k[1:0]});
         plan_events(id, completion_last ? 2 : 30, completion_last ? 30 : 2, 4'hF, 1);
         stream_ids.push_back(id);
@@ -460,10 +470,12 @@ module ksb_tb;
     end
     if (kill_go) begin
       if (running) model.on_latez(kill_queue[0].data[31:0], cycle);
+      if (squash_events) latez_accepts.push_back(cycle);
       void'(kill_queue.pop_front());
     end
     if (complete_go) begin
       if (running) model.on_complete(complete_queue[0].data[8:0], cycle);
+      if (squash_events) complete_accepts.push_back(cycle);
       void'(complete_queue.pop_front());
     end
     if (squash_go) begin
@@ -956,12 +968,17 @@ module ksb_tb;
     int occluders[96];
     int first_accept;
     int count = 600;
+    int warps = squash_events || squash_paired ? 24 : 96;
+    int paired = 0;
+    int start;
+    int stop;
+    string suffix = {squash_paired ? "_paired" : "", squash_events ? "_events" : ""};
     int offsets[3][4][2] = '{'{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 1}},
                              '{'{0, 0}, '{1, 0}, '{2, 0}, '{3, 0}},
                              '{'{0, 0}, '{0, 1}, '{0, 2}, '{0, 3}}};
     release_force = 1;
     dead_lane_queries();
-    for (int w = 0; w < 96; w++) begin
+    for (int w = 0; w < warps; w++) begin
       int shape = w % 3;
       int i = w / 3;
       int j = i % 16;
@@ -976,30 +993,59 @@ module ksb_tb;
       for (int place = 0; place < 4; place++)
         warp_quads[w][place] = add_quad(tile_qx + base_x + offsets[shape][place][0],
                                         8 + base_y + offsets[shape][place][1],
-                                        4'($urandom % 15 + 1), {14'(w), 2'(place)});
+                                        4'($urandom % 15 + 1),
+                                        {14'(w), squash_paired ? 2'(place & 2) : 2'(place)});
     end
-    for (int w = 0; w < 96; w++) begin
+    for (int w = 0; w < warps; w++) begin
       ksb_quad q = model.quads[warp_quads[w][$urandom % 4]];
       occluders[w] = add_quad(q.qx, q.qy, 4'($urandom % 15 + 1), {14'(200 + w), 2'(w % 4)});
     end
-    wait_returned_within(occluders[95], 4000);
-    for (int w = 0; w < 96; w++) begin
+    wait_returned_within(occluders[warps - 1], 4000);
+    for (int w = 0; w < warps && squash_paired; w++) begin
+      int in_group[4] = '{0, 0, 0, 0};
+      for (int place = 0; place < 4; place++) in_group[model.quads[warp_quads[w][place]].slot % 4]++;
+      paired += in_group[0] == 2 && in_group[2] == 2;
+    end
+    if (squash_paired) $display("squash rate: %0d of %0d warps have two quads in each of slot groups 0 and 2", paired, warps);
+    for (int w = 0; w < warps; w++) begin
       queue_latez(occluders[w], 4'($urandom), 1);
       if (w % 3 == 0) queue_latez(warp_quads[w][w % 4], 4'($urandom), 0);
     end
     wait_quiet(40);
 
+    // The event stream runs in its own rows of tiles, clear of the warps
+    if (squash_events) begin
+      stream_ids.delete();
+      stream_kind = STREAM_LINKS;
+      stream_count = 0;
+      stream_base_y = 64;
+      stream_left = 4000;
+      wait_cycles(300);
+    end
+
     first_accept = squash_accepts.size();
     for (int n = 0; n < count; n++) begin
-      int w = (n * 7) % 96;
+      int w = (n * 7) % warps;
       bit [39:0] data = 0;
       for (int l = 0; l < 4; l++) data[10 * l +: 10] = lane(warp_quads[w][(l + n) % 4]);
       if (n % 5 == 4) data[10 * (n % 4) + 9] = 0;
       queue_query(data);
     end
-    wait_links_empty();
-    $display("FIGURE squash_per_kcycle %0d",
-             per_kcycle(count - 1, squash_accepts[first_accept + count - 1] - squash_accepts[first_accept]));
+    while (squash_queue.size() || sq_valid === 1'b1) @(negedge clk);
+    start = squash_accepts[first_accept];
+    stop = squash_accepts[first_accept + count - 1];
+    $display("FIGURE squash_per_kcycle%s %0d", suffix, per_kcycle(count - 1, stop - start));
+    if (squash_events) begin
+      int latez = 0;
+      int completions = 0;
+      foreach (latez_accepts[i]) latez += latez_accepts[i] >= start && latez_accepts[i] < stop;
+      foreach (complete_accepts[i]) completions += complete_accepts[i] >= start && complete_accepts[i] < stop;
+      $display("FIGURE latez_per_kcycle%s %0d", suffix, per_kcycle(latez, stop - start));
+      $display("FIGURE completion_per_kcycle%s %0d", suffix, per_kcycle(completions, stop - start));
+      stream_left = 0;
+      wait_links_empty();
+      stream_base_y = 0;
+    end
 
     squash_random_percent = 30;
     drain();
@@ -1279,6 +1325,40 @@ module ksb_tb;
   endtask
 
   // Release latency in every way a quad reaches head
+  function automatic int bank_at(int position);
+    return ((position & 'h7) + 2 * ((position >> 12) & 'h7)) % 8;
+  endfunction
+
+  function automatic int fresh_position_at(int bank);
+    int position;
+    do position = fresh_position(); while (bank_at(position) != bank);
+    return position;
+  endfunction
+
+  // Second events straight from the record at every bank, with the first
+  // event long done and nothing else in flight. The release is offered a
+  // fixed number of cycles after the second event, so a retire op that took
+  // the bank's event queue instead of the direct grant shows as one more.
+  task automatic direct_latency();
+    int id;
+    for (int bank = 0; bank < 8; bank++)
+      for (int order = 0; order < 3; order++) begin
+        id = add_quad_at(fresh_position_at(bank), 4'($urandom % 15 + 1));
+        wait_returned_within(id, 500);
+        wait_cycles(12);
+        if (order == 0) queue_latez(id, 4'hF, $urandom % 2);
+        else queue_complete(id);
+        wait_quiet(16);
+        model.quads[id].exact_latency = DIRECT_LATENCY;
+        model.quads[id].measure = MEASURE_BOUND;
+        if (order == 0) queue_complete(id);
+        else queue_latez(id, 4'hF, order == 2);
+        wait_released_within(id, 500);
+        $display("direct latency bank %0d order %0d: %0d", bank, order, model.quads[id].latency);
+        wait_cycles(4);
+      end
+  endtask
+
   task automatic test_release_latency();
     int blockers[4];
     int id;
@@ -1289,6 +1369,7 @@ module ksb_tb;
     int position;
     release_force = 1;
     kill_behind_stalled_stage(0);
+    direct_latency();
 
     // Both events, either order, gap 0 to 8
     for (int order = 0; order < 2; order++)
@@ -1736,6 +1817,57 @@ module ksb_tb;
   endtask
 
   // A pixel at 15 pending quads with younger quads at its word and bank
+  // At each bank in turn, an intake op stalls at a pixel with 15 pending and
+  // five younger ops for the bank fill its replay queue behind it. The held op
+  // is resent after a retire at its word. A second stall follows 8 ops later,
+  // two places further on, so wherever the first held op sits, one of the two
+  // holds keeps the queue full while it wraps from its last place to its
+  // first two.
+  task automatic replay_wrap();
+    int blockers[2][$];
+    int stalled[2];
+    int younger[$];
+    int ids[$];
+    release_force = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      int base_x = 40 + 8 * (bank % 2);
+      int base_y = 8;
+      int words[8];
+      for (int row = 0; row < 8; row++)
+        words[row] = position_of(base_x + (bank - 2 * row + 16) % 8, base_y + row);
+      younger.delete();
+      for (int s = 0; s < 2; s++) begin
+        blockers[s].delete();
+        for (int i = 0; i < 15; i++) blockers[s].push_back(add_quad_at(words[s], 4'hF));
+      end
+      wait_returned_within(blockers[1][14], 1000);
+      watchdog_hold = 1;
+      for (int s = 0; s < 2; s++) begin
+        stalled[s] = add_quad_at(words[s], 4'hF);
+        for (int i = 0; i < (s == 0 ? 7 : 5); i++)
+          younger.push_back(add_quad_at(words[2 + younger.size() % 6], 4'($urandom % 15 + 1)));
+      end
+      for (int s = 0; s < 2; s++) begin
+        wait_cycles(24);
+        if (model.quads[stalled[s]].returned != NONE)
+          model.fail($sformatf("bank %0d: quad at a pixel with 15 pending got its slot", bank));
+        queue_latez(blockers[s][0], 4'hF, 0);
+        queue_complete(blockers[s][0]);
+        wait_returned_within(stalled[s], 1000);
+      end
+      wait_returned_within(younger[younger.size() - 1], 1000);
+      watchdog_hold = 0;
+      ids = younger;
+      for (int s = 0; s < 2; s++) ids = {ids, blockers[s][1:14], stalled[s]};
+      foreach (ids[i]) begin
+        queue_latez(ids[i], 4'($urandom), $urandom % 2, 3 * i);
+        queue_complete(ids[i], 3 * i + i % 3);
+      end
+      foreach (ids[i]) wait_released_within(ids[i], 2000);
+    end
+    drain();
+  endtask
+
   task automatic test_pixel_limit();
     int position = position_of(0, 0);
     int pending[$];
@@ -1794,6 +1926,85 @@ module ksb_tb;
     quad_percent = 100;
     kill_percent = 100;
     complete_percent = 100;
+    drain();
+    replay_wrap();
+  endtask
+
+  // Every slot waits in the key table, then a core reset clears the table
+  // with all those entries held. Blockers take slots of `group` first, and
+  // after the reset the same first requests take the same slots again, so
+  // every slot that waited now holds a quad that sits at head without its
+  // events while the heads at the old keys' words step through every old
+  // ticket. An entry that survived the reset would retest such a quad and
+  // retire it before its events. Two calls with different groups make every
+  // slot wait once.
+  task automatic key_table_reset(bit [1:0] group);
+    int words[$];
+    int lone[$];
+    int ids[$];
+    int drivers[$];
+    int blockers[$];
+    int count[2];
+    int next[2];
+    int same = 0;
+    release_force = 1;
+    core_reset(16);
+
+    // 18 words in each half of the banks, in the tile at the origin
+    count = '{0, 0};
+    for (int k = 0; k < 64; k++) begin
+      int position = position_of(k % 8, k / 8);
+      int half = bank_at(position) / 4;
+      if (count[half] < 18) begin
+        words.push_back(position);
+        count[half]++;
+      end else begin
+        lone.push_back(position);
+      end
+    end
+    for (int t = 1; t < 8; t++)
+      for (int k = 0; k < 64; k++) lone.push_back(position_of(8 * t + k % 8, k / 8));
+
+    // A blocker at each word, then 238 waiters in each half
+    watchdog_hold = 1;
+    foreach (words[w]) blockers.push_back(add_quad(words[w] & 'hfff, words[w] >> 12, 4'hF, {14'(w), group}));
+    next = '{0, 0};
+    for (int k = 0; k < 476; k++) begin
+      int half = k % 2;
+      int w;
+      do w = next[half]++ % 36; while (bank_at(words[w]) / 4 != half);
+      ids.push_back(add_quad_at(words[w], 4'hF));
+      plan_events(ids[k], 0, 1, 4'hF, 0);
+    end
+    wait_returned_within(ids[475], 4000);
+    wait_quiet(40);
+    expect_field(REG_STATUS, 1, 10, 512, "STATUS quads in flight");
+    expect_field(REG_STATUS, 11, 6, 63, "STATUS waiting quads");
+    core_reset(16);
+
+    // Drivers at the key words take the blockers' slots, lone quads all others
+    ids.delete();
+    foreach (words[w]) drivers.push_back(add_quad(words[w] & 'hfff, words[w] >> 12, 4'hF, {14'(w), group}));
+    foreach (lone[i]) ids.push_back(add_quad_at(lone[i], 4'hF));
+    for (int round = 1; round < 14; round++)
+      foreach (words[w]) drivers.push_back(add_quad(words[w] & 'hfff, words[w] >> 12, 4'hF, {14'(w), group}));
+    foreach (drivers[i]) if (i >= 36) plan_events(drivers[i], 0, 1, 4'hF, 0);
+    wait_returned_within(ids[ids.size() - 1], 4000);
+    foreach (blockers[w]) begin
+      same += model.quads[blockers[w]].slot == model.quads[drivers[w]].slot;
+      queue_latez(drivers[w], 4'hF, 0);
+      queue_complete(drivers[w], 1);
+    end
+    $display("key table reset, group %0d: %0d of 36 drivers took their blocker's slot", group, same);
+    foreach (drivers[i]) wait_released_within(drivers[i], 4000);
+    wait_cycles(20);
+    expect_field(REG_STATUS, 1, 10, 476, "STATUS quads in flight");
+    foreach (ids[i]) begin
+      queue_latez(ids[i], 4'hF, 0, i / 2);
+      queue_complete(ids[i], i / 2);
+    end
+    foreach (ids[i]) wait_released_within(ids[i], 4000);
+    watchdog_hold = 0;
     drain();
   endtask
 
@@ -1919,6 +2130,8 @@ module ksb_tb;
     foreach (ids[i]) wait_released_within(ids[i], 4000);
     watchdog_hold = 0;
     drain();
+    key_table_reset(0);
+    key_table_reset(1);
   endtask
 
   // Kill against retire order at one pixel
@@ -2807,6 +3020,8 @@ module ksb_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", value)) seed = value;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
+    if ($value$plusargs("paired=%d", value)) squash_paired = value != 0;
+    if ($value$plusargs("events=%d", value)) squash_events = value != 0;
     void'($urandom(seed));
     reg_phase_ns = 1.0 + (seed % 7) * 1.13;
 
