@@ -5,12 +5,11 @@ const
   PIXELS: 2;
   TICKETS: 3;
   LIMIT: 2;
-  ROB_SIZE: 2;
   INTAKE_DEPTH: 1;
   READ_DEPTH: 2;
   EVENT_DEPTH: 1;
   RESULT_DEPTH: 2;
-  RETEST_DEPTH: 1;
+  WAKE_DEPTH: 2;
   MASKS: 4;
 
   -- Translucent late-z results and squash queries are left out of the default
@@ -18,11 +17,13 @@ const
   OPAQUE_FIRST: 1;
   SQUASH: 0;
 
-  -- Seeded faults, selected by the makefile: 1 lets a cached completion skip the
-  -- record-read order, 2 drops the pending guard of the kill rule (harmless
-  -- here, because the event queue keeps every kill ahead of its own retire),
-  -- 3 drops the wake-up of reorder-buffer entries, 4 never returns the slot
-  -- held in the word's field.
+  -- Seeded faults, selected by the makefile: 1 sends a second-event
+  -- completion's retire ahead of older late-z reads, 2 drops the pending guard
+  -- of the kill rule (harmless here, because the event queue keeps every kill
+  -- ahead of its own retire), 3 checks the keys against the heads before the
+  -- retire, 4 writes the key after the next retire result has been checked,
+  -- 5 leaves the picked entry woken, 6 leaves the pass mask of a second late-z
+  -- result out of the record.
   BUG: 0;
 
 type
@@ -33,16 +34,15 @@ type
   mask_t: array [pixel_t] of boolean;
   tickets_t: array [pixel_t] of ticket_t;
   mask_code_t: 0..MASKS-1;
-  rob_t: 0..ROB_SIZE-1;
 
   status_t: enum { FREE, ACCEPTED, PENDING };
-  retire_t: enum { IDLE, ISSUED, WAITING, IN_FIELD, RETEST, RETEST_READ, PARKED };
+  retire_t: enum { IDLE, ISSUED, KEYED };
 
+  -- Slot-table record as written at intake and by the late-z result
   record_t: record
     covered: mask_t;
     ticket: tickets_t;
     pass: mask_t;
-    opaque: boolean;
   end;
 
   kind_t: enum { OP_INTAKE, OP_KILL, OP_RETIRE, OP_KILL_RETIRE, OP_TEST };
@@ -53,6 +53,7 @@ type
     covered: mask_t;
     ticket: tickets_t;
     kill: mask_t;
+    pass: mask_t;
   end;
 
   ref_t: record
@@ -60,7 +61,7 @@ type
     slot: slot_t;
   end;
 
-  read_kind_t: enum { READ_KILL, READ_KILL_RETIRE, READ_RETIRE, READ_RETEST };
+  read_kind_t: enum { READ_KILL, READ_KILL_RETIRE, READ_RETIRE };
 
   read_t: record
     kind: read_kind_t;
@@ -70,18 +71,22 @@ type
   result_t: record
     slot: slot_t;
     ok: boolean;
-    parked: boolean;
-    live: mask_t;
     head: tickets_t;
-    field_valid: boolean;
-    field_slot: slot_t;
+    wait_pixel: pixel_t;
+    wait_ticket: ticket_t;
   end;
 
-  entry_state_t: enum { EMPTY, CACHE, WAIT, WOKEN };
+  key_t: record
+    held: boolean;
+    woken: boolean;
+    pixel: pixel_t;
+    ticket: ticket_t;
+  end;
 
-  entry_t: record
-    state: entry_state_t;
-    op: ref_t;
+  insert_t: record
+    valid: boolean;
+    slot: slot_t;
+    key: key_t;
   end;
 
   word_t: record
@@ -89,16 +94,18 @@ type
     tail: tickets_t;
     kill: tickets_t;
     kill_valid: mask_t;
-    field_valid: boolean;
-    field_slot: slot_t;
   end;
 
+  -- pass and opaque are the late-z message as sent, must_dead the younger
+  -- kills accepted before the quad's later event
   slot_state_t: record
     status: status_t;
     latez: boolean;
     completed: boolean;
     retire: retire_t;
     rec: record_t;
+    pass: mask_t;
+    opaque: boolean;
     must_dead: mask_t;
   end;
 
@@ -120,14 +127,15 @@ var
   event_count: 0..EVENT_DEPTH;
   result_queue: array [0..RESULT_DEPTH-1] of result_t;
   result_count: 0..RESULT_DEPTH;
-  retest_queue: array [0..RETEST_DEPTH-1] of ref_t;
-  retest_count: 0..RETEST_DEPTH;
-  rob: array [rob_t] of entry_t;
-  park_op: ref_t;
-  park_busy: boolean;
   query_op: ref_t;
   query_busy: boolean;
   query_stale: boolean;
+
+  -- key table, one entry per slot, and the retests read from the record
+  keys: array [slot_t] of key_t;
+  wake_queue: array [0..WAKE_DEPTH-1] of slot_t;
+  wake_count: 0..WAKE_DEPTH;
+  late_insert: insert_t;
 
   -- reference: quads pending at each pixel in ticket order
   order: array [pixel_t] of order_t;
@@ -155,11 +163,6 @@ begin
   return exists p: pixel_t do m[p] end;
 end;
 
-function subset(a: mask_t; b: mask_t): boolean;
-begin
-  return forall p: pixel_t do a[p] -> b[p] end;
-end;
-
 function dead(w: word_t; covered: mask_t; ticket: tickets_t): mask_t;
 var m: mask_t;
 begin
@@ -167,6 +170,11 @@ begin
     m[p] := covered[p] & w.kill_valid[p] & age(ticket[p], w.head[p]) < age(w.kill[p], w.head[p]);
   end;
   return m;
+end;
+
+function matches(s: slot_t; head: tickets_t): boolean;
+begin
+  return forall p: pixel_t do slots[s].rec.covered[p] -> slots[s].rec.ticket[p] = head[p] end;
 end;
 
 -- reference order
@@ -180,7 +188,7 @@ begin
     if i < order[p].count then
       if after then
         alias k: slots[order[p].slot[i]] do
-          if k.latez & k.rec.opaque & k.rec.pass[p] then found := true; end;
+          if k.latez & k.opaque & k.pass[p] then found := true; end;
         end;
       end;
       if order[p].slot[i] = s then after := true; end;
@@ -264,15 +272,15 @@ begin
   undefine event_queue[event_count];
 end;
 
-procedure retest_pop();
+procedure wake_pop();
 begin
-  for i: 0..RETEST_DEPTH-1 do
-    if i + 1 < retest_count then
-      retest_queue[i] := retest_queue[i + 1];
+  for i: 0..WAKE_DEPTH-1 do
+    if i + 1 < wake_count then
+      wake_queue[i] := wake_queue[i + 1];
     end;
   end;
-  retest_count := retest_count - 1;
-  undefine retest_queue[retest_count];
+  wake_count := wake_count - 1;
+  undefine wake_queue[wake_count];
 end;
 
 procedure result_pop();
@@ -297,23 +305,30 @@ begin
   undefine intake_queue[intake_count];
 end;
 
+-- A kill-and-retire op takes its pass mask from the late-z message. A retire
+-- op, from a completion or a retest, takes it from the record.
 function make_op(kind: kind_t; s: slot_t): op_t;
 var op: op_t;
 begin
-  alias r: slots[s].rec do
+  alias q: slots[s] do
     op.kind := kind;
     op.slot := s;
-    op.covered := r.covered;
+    op.covered := q.rec.covered;
     for p: pixel_t do
-      if r.covered[p] then
-        op.ticket[p] := r.ticket[p];
+      if q.rec.covered[p] then
+        op.ticket[p] := q.rec.ticket[p];
       else
         undefine op.ticket[p];
       end;
       op.kill[p] := false;
-      if (kind = OP_KILL | kind = OP_KILL_RETIRE) & r.covered[p] then
-        op.kill[p] := r.pass[p] & r.opaque;
+      if (kind = OP_KILL | kind = OP_KILL_RETIRE) & q.rec.covered[p] then
+        op.kill[p] := q.pass[p] & q.opaque;
       end;
+    end;
+    if kind = OP_KILL_RETIRE then
+      op.pass := q.pass;
+    else
+      op.pass := q.rec.pass;
     end;
   end;
   return op;
@@ -365,37 +380,40 @@ begin
   end;
 end;
 
-procedure check_release(s: slot_t; live: mask_t);
+-- The write mask is live & pass, with the pass mask the op carries.
+procedure check_release(s: slot_t; live: mask_t; pass: mask_t);
 var write: mask_t; may_dead: mask_t;
 begin
   alias q: slots[s] do
     assert q.latez & q.completed "retire before both events";
     may_dead := younger_kills(s);
     for p: pixel_t do
-      write[p] := live[p] & q.rec.pass[p];
+      write[p] := live[p] & pass[p];
       assert write[p] -> !q.must_dead[p] "release writes a pixel killed before the later event";
-      assert (q.rec.covered[p] & q.rec.pass[p] & !may_dead[p]) -> write[p] "release drops a pixel no younger quad killed";
+      assert (q.rec.covered[p] & q.pass[p] & !may_dead[p]) -> write[p] "release drops a pixel no younger quad killed";
     end;
     order_release(s, q.rec.covered);
   end;
 end;
 
 procedure apply_retire(op: op_t);
-var result: result_t; at_head: boolean; dead_mask: mask_t;
+var result: result_t; at_head: boolean; dead_mask: mask_t; live: mask_t;
 begin
   assert result_count < RESULT_DEPTH "result queue overflow";
   assert slots[op.slot].retire = ISSUED "retire op for a slot not issued";
   at_head := forall p: pixel_t do op.covered[p] -> op.ticket[p] = word.head[p] end;
+  undefine result;
   result.slot := op.slot;
   result.ok := at_head;
-  result.parked := false;
-  result.field_valid := false;
   if at_head then
     dead_mask := dead(word, op.covered, op.ticket);
     for p: pixel_t do
-      result.live[p] := op.covered[p] & !dead_mask[p];
+      live[p] := op.covered[p] & !dead_mask[p];
     end;
-    check_release(op.slot, result.live);
+    check_release(op.slot, live, op.pass);
+    if BUG = 3 then
+      result.head := word.head;
+    end;
     for p: pixel_t do
       if op.covered[p] then
         if word.kill_valid[p] & word.kill[p] = op.ticket[p] then
@@ -405,19 +423,17 @@ begin
         word.head[p] := (word.head[p] + 1) % TICKETS;
       end;
     end;
-    result.head := word.head;
-    if word.field_valid & BUG != 4 then
-      result.field_valid := true;
-      result.field_slot := word.field_slot;
-      word.field_valid := false;
-      undefine word.field_slot;
+    if BUG != 3 then
+      result.head := word.head;
     end;
     intake_stalled := false;
   else
-    if !word.field_valid then
-      word.field_valid := true;
-      word.field_slot := op.slot;
-      result.parked := true;
+    -- key: lowest covered pixel not at head
+    for p := PIXELS-1 to 0 by -1 do
+      if op.covered[p] & op.ticket[p] != word.head[p] then
+        result.wait_pixel := p;
+        result.wait_ticket := op.ticket[p];
+      end;
     end;
   end;
   result_queue[result_count] := result;
@@ -450,26 +466,33 @@ begin
   slots[s].retire := ISSUED;
 end;
 
+procedure take_pass(s: slot_t; pass: mask_t; opaque: boolean; second: boolean);
+begin
+  for p: pixel_t do
+    slots[s].pass[p] := pass[p] & slots[s].rec.covered[p];
+  end;
+  slots[s].opaque := opaque;
+  if !(second & BUG = 6) then
+    slots[s].rec.pass := slots[s].pass;
+  end;
+end;
+
 procedure latez(s: slot_t; pass: mask_t; opaque: boolean);
 begin
   if slots[s].status != PENDING | slots[s].latez then
     return;
   end;
   slots[s].latez := true;
-  for p: pixel_t do
-    slots[s].rec.pass[p] := pass[p] & slots[s].rec.covered[p];
-  end;
-  slots[s].rec.opaque := opaque;
+  take_pass(s, pass, opaque, slots[s].completed);
   if slots[s].completed then
     second_event(s);
     read_push(READ_KILL_RETIRE, s);
-  elsif opaque & any(slots[s].rec.pass) then
+  elsif opaque & any(slots[s].pass) then
     read_push(READ_KILL, s);
   end;
 end;
 
 procedure completion(s: slot_t);
-var hit: boolean;
 begin
   if slots[s].status != PENDING | slots[s].completed then
     return;
@@ -477,15 +500,7 @@ begin
   slots[s].completed := true;
   if slots[s].latez then
     second_event(s);
-    hit := false;
-    for i: rob_t do
-      if rob[i].state = CACHE & rob[i].op.slot = s then
-        hit := true;
-        rob[i].state := EMPTY;
-        undefine rob[i].op;
-      end;
-    end;
-    if hit & BUG = 1 then
+    if BUG = 1 then
       event_push(make_ref(OP_RETIRE, s));
     else
       read_push(READ_RETIRE, s);
@@ -497,46 +512,53 @@ procedure both_events(s: slot_t; pass: mask_t; opaque: boolean);
 begin
   slots[s].latez := true;
   slots[s].completed := true;
-  for p: pixel_t do
-    slots[s].rec.pass[p] := pass[p] & slots[s].rec.covered[p];
-  end;
-  slots[s].rec.opaque := opaque;
+  take_pass(s, pass, opaque, true);
   second_event(s);
   read_push(READ_KILL_RETIRE, s);
 end;
 
-procedure waiting_quad(s: slot_t);
-var placed: boolean;
+-- key table
+
+procedure clear_key(s: slot_t);
 begin
-  placed := false;
-  for i: rob_t do
-    if !placed & (rob[i].state = EMPTY | rob[i].state = CACHE) then
-      rob[i].state := WAIT;
-      rob[i].op := make_ref(OP_RETIRE, s);
-      placed := true;
+  keys[s].held := false;
+  keys[s].woken := false;
+  undefine keys[s].pixel;
+  undefine keys[s].ticket;
+end;
+
+procedure insert_key(s: slot_t; k: key_t);
+begin
+  assert slots[s].status = PENDING & slots[s].retire = ISSUED "insert for a quad not issued";
+  assert !keys[s].held "insert into a held entry";
+  keys[s] := k;
+  slots[s].retire := KEYED;
+end;
+
+-- Checked against the keys held when the result is taken, with its new heads
+procedure check_keys(head: tickets_t);
+begin
+  for s: slot_t do
+    alias k: keys[s] do
+      if k.held & !k.woken & head[k.pixel] = k.ticket then
+        k.woken := true;
+      end;
     end;
-  end;
-  if placed then
-    slots[s].retire := WAITING;
-  else
-    slots[s].retire := PARKED;
   end;
 end;
 
-procedure release(result: result_t);
+procedure release(s: slot_t);
 begin
-  alias q: slots[result.slot] do
+  alias q: slots[s] do
     assert q.status = PENDING & q.retire = ISSUED "retire result for a quad not issued";
-    assert !(exists i: 0..READ_DEPTH-1 do i < read_count & read_pipe[i].slot = result.slot end)
-      & !(exists i: 0..EVENT_DEPTH-1 do i < event_count & event_queue[i].slot = result.slot end)
-      & !(exists i: 0..RETEST_DEPTH-1 do i < retest_count & retest_queue[i].slot = result.slot end)
-      & !(exists i: 0..RESULT_DEPTH-1 do i > 0 & i < result_count & (result_queue[i].slot = result.slot
-             | (result_queue[i].field_valid & result_queue[i].field_slot = result.slot)) end)
-      & !exists i: rob_t do rob[i].state != EMPTY & rob[i].op.slot = result.slot end
-      & !(park_busy & park_op.slot = result.slot)
-      & !(word.field_valid & word.field_slot = result.slot)
+    assert !(exists i: 0..READ_DEPTH-1 do i < read_count & read_pipe[i].slot = s end)
+      & !(exists i: 0..EVENT_DEPTH-1 do i < event_count & event_queue[i].slot = s end)
+      & !(exists i: 0..WAKE_DEPTH-1 do i < wake_count & wake_queue[i] = s end)
+      & !(exists i: 0..RESULT_DEPTH-1 do i > 0 & i < result_count & result_queue[i].slot = s end)
+      & !keys[s].held
+      & !(late_insert.valid & late_insert.slot = s)
       "slot freed while a message still names it";
-    if query_busy & query_op.slot = result.slot then
+    if query_busy & query_op.slot = s then
       query_stale := true;
     end;
     q.status := FREE;
@@ -544,36 +566,31 @@ begin
     q.completed := false;
     q.retire := IDLE;
     undefine q.rec;
+    undefine q.pass;
+    undefine q.opaque;
     undefine q.must_dead;
   end;
 end;
 
-function matches(s: slot_t; head: tickets_t): boolean;
-begin
-  return forall p: pixel_t do slots[s].rec.covered[p] -> slots[s].rec.ticket[p] = head[p] end;
-end;
-
 procedure retire_result(result: result_t);
+var k: key_t;
 begin
   if result.ok then
-    release(result);
-    if BUG != 3 then
-      for i: rob_t do
-        if rob[i].state = WAIT & matches(rob[i].op.slot, result.head) then
-          rob[i].state := WOKEN;
-        end;
-      end;
-    end;
-    if result.field_valid then
-      assert slots[result.field_slot].retire = IN_FIELD "field returns a quad that is not in the field";
-      slots[result.field_slot].retire := RETEST;
-    end;
-  elsif result.parked then
-    assert slots[result.slot].retire = ISSUED "field write for a quad not issued";
-    slots[result.slot].retire := IN_FIELD;
+    release(result.slot);
+    check_keys(result.head);
   else
-    assert slots[result.slot].retire = ISSUED "failed retire for a quad not issued";
-    waiting_quad(result.slot);
+    k.held := true;
+    k.woken := false;
+    k.pixel := result.wait_pixel;
+    k.ticket := result.wait_ticket;
+    if BUG = 4 then
+      assert !late_insert.valid "second late insert";
+      late_insert.valid := true;
+      late_insert.slot := result.slot;
+      late_insert.key := k;
+    else
+      insert_key(result.slot, k);
+    end;
   end;
 end;
 
@@ -585,7 +602,10 @@ begin
     slots[s].completed := false;
     slots[s].retire := IDLE;
     undefine slots[s].rec;
+    undefine slots[s].pass;
+    undefine slots[s].opaque;
     undefine slots[s].must_dead;
+    clear_key(s);
   end;
   for p: pixel_t do
     word.head[p] := 0;
@@ -595,8 +615,6 @@ begin
     order[p].count := 0;
     undefine order[p].slot;
   end;
-  word.field_valid := false;
-  undefine word.field_slot;
   intake_stalled := false;
   intake_count := 0;
   undefine intake_queue;
@@ -606,14 +624,10 @@ begin
   undefine event_queue;
   result_count := 0;
   undefine result_queue;
-  retest_count := 0;
-  undefine retest_queue;
-  for i: rob_t do
-    rob[i].state := EMPTY;
-    undefine rob[i].op;
-  end;
-  park_busy := false;
-  undefine park_op;
+  wake_count := 0;
+  undefine wake_queue;
+  undefine late_insert;
+  late_insert.valid := false;
   query_busy := false;
   query_stale := false;
   undefine query_op;
@@ -628,6 +642,9 @@ ruleset s: slot_t; code: 1..MASKS-1 do
   begin
     slots[s].status := ACCEPTED;
     slots[s].rec.covered := decode(code);
+    for p: pixel_t do
+      slots[s].rec.pass[p] := false;
+    end;
     intake_queue[intake_count] := s;
     intake_count := intake_count + 1;
   end;
@@ -672,9 +689,9 @@ end;
 -- record read
 
 rule "record read"
-  read_count > 0 & event_count < EVENT_DEPTH & retest_count < RETEST_DEPTH
+  read_count > 0 & event_count < EVENT_DEPTH
 ==>
-var request: read_t; s: slot_t; cached: boolean;
+var request: read_t; s: slot_t;
 begin
   request := read_pipe[0];
   s := request.slot;
@@ -682,35 +699,12 @@ begin
   switch request.kind
   case READ_KILL:
     event_push(make_ref(OP_KILL, s));
-    cached := false;
-    for i: rob_t do
-      if !cached & rob[i].state = EMPTY & !slots[s].completed then
-        rob[i].state := CACHE;
-        rob[i].op := make_ref(OP_RETIRE, s);
-        cached := true;
-      end;
-    end;
   case READ_KILL_RETIRE:
     event_push(make_ref(OP_KILL_RETIRE, s));
   case READ_RETIRE:
     event_push(make_ref(OP_RETIRE, s));
-  case READ_RETEST:
-    assert slots[s].retire = RETEST_READ "retest of a quad not returned by the field";
-    slots[s].retire := ISSUED;
-    retest_queue[retest_count] := make_ref(OP_RETIRE, s);
-    retest_count := retest_count + 1;
   end;
   read_pop();
-end;
-
-ruleset s: slot_t do
-  rule "field retest read"
-    slots[s].retire = RETEST & read_count < READ_DEPTH
-  ==>
-  begin
-    slots[s].retire := RETEST_READ;
-    read_push(READ_RETEST, s);
-  end;
 end;
 
 -- bank grants
@@ -730,46 +724,37 @@ begin
   event_pop();
 end;
 
-ruleset i: rob_t do
-  rule "wake op"
-    rob[i].state = WOKEN & result_count < RESULT_DEPTH
-  ==>
-  begin
-    slots[rob[i].op.slot].retire := ISSUED;
-    apply(rob[i].op);
-    rob[i].state := EMPTY;
-    undefine rob[i].op;
-  end;
-end;
-
-rule "field retest op"
-  retest_count > 0 & result_count < RESULT_DEPTH
-==>
-begin
-  apply(retest_queue[0]);
-  retest_pop();
-end;
-
-rule "parked retest op"
-  park_busy & result_count < RESULT_DEPTH
-==>
-begin
-  apply(park_op);
-  park_busy := false;
-  undefine park_op;
-end;
-
--- parked-vector sweeper
+-- wake path: pick and record read, then the wake op
 
 ruleset s: slot_t do
-  rule "sweeper picks a parked quad"
-    slots[s].retire = PARKED & !park_busy
+  rule "wake pick"
+    keys[s].woken & slots[s].retire = KEYED & wake_count < WAKE_DEPTH
   ==>
   begin
+    if BUG != 5 then
+      clear_key(s);
+    end;
     slots[s].retire := ISSUED;
-    park_op := make_ref(OP_RETIRE, s);
-    park_busy := true;
+    wake_queue[wake_count] := s;
+    wake_count := wake_count + 1;
   end;
+end;
+
+rule "wake op"
+  wake_count > 0 & result_count < RESULT_DEPTH
+==>
+begin
+  apply(make_ref(OP_RETIRE, wake_queue[0]));
+  wake_pop();
+end;
+
+rule "late key write"
+  late_insert.valid
+==>
+begin
+  insert_key(late_insert.slot, late_insert.key);
+  undefine late_insert;
+  late_insert.valid := false;
 end;
 
 -- retire results
@@ -823,32 +808,52 @@ invariant "kill ticket is pending"
     word.kill_valid[p] -> age(word.kill[p], word.head[p]) < age(word.tail[p], word.head[p])
   end;
 
-invariant "a waiting quad is held in exactly one place"
+function named(s: slot_t): boolean;
+begin
+  return (exists i: 0..READ_DEPTH-1 do i < read_count & read_pipe[i].slot = s end)
+    | (exists i: 0..EVENT_DEPTH-1 do i < event_count & event_queue[i].slot = s end)
+    | (exists i: 0..WAKE_DEPTH-1 do i < wake_count & wake_queue[i] = s end)
+    | (exists i: 0..RESULT_DEPTH-1 do i < result_count & result_queue[i].slot = s end);
+end;
+
+invariant "waiting quad has exactly one held entry and no op in flight"
   forall s: slot_t do
-    (slots[s].retire = WAITING ->
-       exists i: rob_t do (rob[i].state = WAIT | rob[i].state = WOKEN) & rob[i].op.slot = s end)
-    & (slots[s].retire = IN_FIELD ->
-       (word.field_valid & word.field_slot = s)
-       | exists i: 0..RESULT_DEPTH-1 do i < result_count & result_queue[i].field_valid & result_queue[i].field_slot = s end)
+    (slots[s].retire = KEYED -> keys[s].held & !named(s))
+    & (keys[s].held -> slots[s].retire = KEYED)
+    & (keys[s].woken -> keys[s].held)
   end;
 
-invariant "reorder-buffer entry belongs to its quad"
-  forall i: rob_t do
-    rob[i].state != EMPTY -> slots[rob[i].op.slot].status = PENDING
+invariant "entry names a pending quad with both events in"
+  forall s: slot_t do
+    keys[s].held -> slots[s].status = PENDING & slots[s].latez & slots[s].completed
   end;
 
-invariant "field belongs to a quad in the field"
-  word.field_valid -> slots[word.field_slot].status = PENDING
-    & (slots[word.field_slot].retire = IN_FIELD | slots[word.field_slot].retire = ISSUED);
+invariant "key is the quad's ticket at a covered pixel"
+  forall s: slot_t do
+    keys[s].held -> slots[s].rec.covered[keys[s].pixel] & slots[s].rec.ticket[keys[s].pixel] = keys[s].ticket
+  end;
+
+function retire_queued(from: 0..RESULT_DEPTH): boolean;
+begin
+  return exists i: 0..RESULT_DEPTH-1 do i >= from & i < result_count & result_queue[i].ok end;
+end;
+
+-- A key whose ticket is head at its pixel must have a successful retire still
+-- to be checked. For a failing result still queued, that retire is behind it.
+invariant "no lost wake-up"
+  (forall s: slot_t do
+     (keys[s].held & !keys[s].woken & word.head[keys[s].pixel] = keys[s].ticket) -> retire_queued(0)
+   end)
+  & (forall i: 0..RESULT_DEPTH-1 do
+       (i < result_count & !result_queue[i].ok
+          & word.head[result_queue[i].wait_pixel] = result_queue[i].wait_ticket) -> retire_queued(i + 1)
+     end);
+
+invariant "waiting quad at head has a wake-up pending"
+  forall s: slot_t do
+    (slots[s].status = PENDING & slots[s].latez & slots[s].completed & slots[s].retire = KEYED
+       & !keys[s].woken & matches(s, word.head)) -> retire_queued(0)
+  end;
 
 liveness "every quad can retire"
   forall s: slot_t do slots[s].status = FREE end;
-
-invariant "quad in the field is not at head"
-  word.field_valid -> !matches(word.field_slot, word.head);
-
-invariant "waiting quad at head is woken"
-  forall i: rob_t do
-    (rob[i].state = WAIT & matches(rob[i].op.slot, word.head))
-      -> exists j: 0..RESULT_DEPTH-1 do j < result_count & result_queue[j].ok end
-  end;
