@@ -169,9 +169,10 @@ flow: detail_place cts route eco final gds views route_picture check-clock-tree
 # Checks
 # The flow through global placement, held to its constraints, the macros,
 # the supplies and the floorplan targets.
-ci-place: $(PNR_DIR)/3_place.odb
+ci-place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def
 	$(PNR_CHECK) flow/check_place.tcl
 	$(PNR_CHECK) checks/floorplan_check.tcl
+	$(MAKE) --no-print-directory check-util DENSITY_DEF=$(PNR_DIR)/3_place.def
 
 check-floorplan: $(PNR_DIR)/4_detail_place.odb
 	CHECK_DB=$(PNR_DIR)/4_detail_place.odb $(PNR_CHECK) checks/floorplan_check.tcl

@@ -18,12 +18,15 @@ proc extracted_timing {} {
 # them.
 write_db $results_dir/7_eco.odb
 
-# Hold below the repair's margin counts as a violation here too.
+# Setup below 30 ps and hold below the repair's margin count as violations
+# here. Sign-off asks 29 ps of setup at SS, and the hold buffers that this
+# stage adds on SRAM address pins take setup from the same paths.
+set setup_margin 30
 set before [extracted_timing]
 set slew_before [slew_violations_with_test_inputs]
 puts "extracted slack before the ECO: setup slow, hold slow, hold fast $before; slew violations $slew_before"
 lassign $before setup_slow hold_slow hold_fast
-if {$setup_slow >= 0 && min($hold_slow, $hold_fast) >= $hold_margin && $slew_before == 0} {
+if {$setup_slow >= $setup_margin && min($hold_slow, $hold_fast) >= $hold_margin && $slew_before == 0} {
   puts "no violations, the routed database goes on unchanged"
   report_stage 7_eco changed_nets 0
   exit
@@ -39,11 +42,12 @@ foreach inst [$block getInsts] {
 # resized ones are legalized, so that the edit moves as few wires as it can.
 remove_fillers
 global_route -start_incremental
-if {$slew_before > 0} {
-  repair_design_with_test_inputs
-}
-repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
 repair_hold
+
+# Hold buffers load the nets they hang on, and in the release 1.2 layout two
+# such nets went over the slew limit, so the slew repair comes last.
+repair_design_with_test_inputs
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

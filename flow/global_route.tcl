@@ -25,32 +25,13 @@ foreach inst [$block getInsts] {
 }
 
 # Layer capacity
-# The first route of the placed block overflowed on M6 and M4, the two
-# horizontal layers that carry the buses along the strip, while M5 and M7
-# stayed under a quarter full. The last overflowing edges sat at the
-# corners of the slot-table SRAMs, where M4 is cut by the SRAM and M6 alone
-# crosses the row. So M4 and M6 keep no reserve, and M2 and M3 keep less
-# than the 0.25 of the placement stages, which let the short nets at those
-# corners stay low. On the df76156 netlist one M2 edge in the south band,
-# below the intake and scheduler, stayed one track over through every
-# congestion pass while M2 as a whole was a quarter full, so M2 keeps 0.10.
-# On the ca459b2 netlist with the clock spine and the port hold margin, two
-# edges at the south corners of the slot-table SRAMs, one on M2 and one on
-# M3, stayed one track over after the full route, with M2 at 26% and M3 at
-# 35% of their capacity over the die. M2 and M3 then keep 0.05 and 0.10.
-# With the chains stitched along the clock tree, one vertical edge at the
-# south corner of bank 3's SRAM, on the channel side, stayed one track over,
-# and with M5 and M7 at 0.10 one edge at a slot-table corner did, so the
-# vertical layers keep 0.05 on M3 and 0.10 on M5 and M7. With the key
-# table at the center of the south band, one horizontal edge there (13
-# tracks, 12 used and one over) stayed over after repair, so M2 keeps no
-# reserve either.
-set_global_routing_layer_adjustment M2 0.0
-set_global_routing_layer_adjustment M3 0.05
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.10
+# Every edge that stayed over capacity in earlier runs sat at an SRAM
+# corner, where the macro cuts a gcell and M4 and M6 carry the buses along
+# the strip. The horizontal bus layers keep no reserve for that reason, and
+# the others keep the shares of route_reserve.
+dict for {layer reserve} $route_reserve {
+  set_global_routing_layer_adjustment $layer $reserve
+}
 
 file delete $reports_dir/6_1_congestion.rpt $reports_dir/6_1_congestion_repair.rpt
 
@@ -93,3 +74,5 @@ if {$overflow > 0} {
 }
 
 write_db $results_dir/6_1_global_route.odb
+# The density check reads the placement that global route judged.
+write_def $results_dir/6_1_global_route.def

@@ -44,6 +44,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set power_only_layers {M8 M9}
 set layer_adjustment 0.25
+# Global route keeps these shares of each layer's tracks for the detailed
+# router (specification, section Layout).
+set route_reserve {M2 0.05 M3 0.05 M4 0.0 M5 0.10 M6 0.0 M7 0.10}
 
 # Power
 set supply_volts 0.7
