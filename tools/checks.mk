@@ -93,17 +93,19 @@ check-scan: $(CHECK_CELLS)
 	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
 	@$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/ksb_scan.v,$(SCAN_CHAINS),$(SCAN_DOMAINS),--order $(SCAN_ORDER))
 
-# Utilization and Vt share
-# The floorplan sizes the core at 53% from the synthesized netlist. Scan,
-# the clock tree and repair add area afterwards, so the window reaches the
-# floorplan check's ceiling of 65% for a placed design.
+# Density and Vt share
+# The 53% holds at RTL freeze, where it set the outline, and the floorplan
+# check holds it there. The placed design is held to the density ceiling
+# of the specification's section Layout, on the placement that global route
+# judged.
 CHECK_DEF ?= $(BUILD)/pnr/final.def
-UTIL_TARGET ?= 0.53
-UTIL_TOLERANCE ?= 0.12
+DENSITY_DEF ?= $(BUILD)/pnr/6_1_global_route.def
+DENSITY_CEILING ?= 0.95
+DENSITY_BIN ?= 10.8
 VT_SLVT_MAX ?= 0.35
 
 check-util:
-	CHECK_DEF=$(CHECK_DEF) UTIL_TARGET=$(UTIL_TARGET) UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
+	CHECK_DEF=$(DENSITY_DEF) DENSITY_CEILING=$(DENSITY_CEILING) DENSITY_BIN=$(DENSITY_BIN) \
 	  $(CHECK_OPENROAD) checks/utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
 check-vt:
@@ -131,7 +133,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	$(call expect_failure,four_state,$(MAKE) --no-print-directory check-four-state-rtl FOUR_STATE_RTL=$(BAD_DIR)/rtl FOUR_STATE_DIR=$(BAD_DIR)/four_state,^X CONTROL (kill|cmpl)_ready = x)
 	$(call expect_failure,scan,$(MAKE) --no-print-directory -s scan-bad-input,broken after stage 1 \(a_1\))
 	$(call expect_failure,scan_inverted,$(MAKE) --no-print-directory -s scan-bad-input,chain 1 .*bit inverted after stage 2)
-	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util CHECK_DEF=tests/cases/dense_slvt.def,^FAIL utilization 0.850)
+	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util DENSITY_DEF=tests/cases/dense_bin.def,^FAIL utilization densest 10.8 um bin 1.000)
 	$(call expect_failure,vt_share,$(MAKE) --no-print-directory check-vt CHECK_DEF=tests/cases/dense_slvt.def,^FAIL SLVT share 80.0%)
 	@echo "PASS every check failed on its bad input"
 
