@@ -1324,7 +1324,6 @@ module ksb_tb;
     drain(0);
   endtask
 
-  // Release latency in every way a quad reaches head
   function automatic int bank_at(int position);
     return ((position & 'h7) + 2 * ((position >> 12) & 'h7)) % 8;
   endfunction
@@ -1359,6 +1358,7 @@ module ksb_tb;
       end
   endtask
 
+  // Release latency in every way a quad reaches head
   task automatic test_release_latency();
     int blockers[4];
     int id;
@@ -1369,7 +1369,6 @@ module ksb_tb;
     int position;
     release_force = 1;
     kill_behind_stalled_stage(0);
-    direct_latency();
 
     // Both events, either order, gap 0 to 8
     for (int order = 0; order < 2; order++)
@@ -1564,6 +1563,7 @@ module ksb_tb;
     parked_rows(0, 34, 15, MEASURE_PARKED);
     full_slot_load(0);
     full_slot_load(1);
+    direct_latency();
 
     if (model.latency_count == 0 || model.parked_latency_count == 0)
       model.fail("release latency run measured no release");
@@ -1816,7 +1816,6 @@ module ksb_tb;
     counter_replay();
   endtask
 
-  // A pixel at 15 pending quads with younger quads at its word and bank
   // At each bank in turn, an intake op stalls at a pixel with 15 pending and
   // five younger ops for the bank fill its replay queue behind it. The held op
   // is resent after a retire at its word. A second stall follows 8 ops later,
@@ -1868,6 +1867,7 @@ module ksb_tb;
     drain();
   endtask
 
+  // A pixel at 15 pending quads with younger quads at its word and bank
   task automatic test_pixel_limit();
     int position = position_of(0, 0);
     int pending[$];
@@ -1930,14 +1930,15 @@ module ksb_tb;
     replay_wrap();
   endtask
 
-  // Every slot waits in the key table, then a core reset clears the table
-  // with all those entries held. Blockers take slots of `group` first, and
-  // after the reset the same first requests take the same slots again, so
-  // every slot that waited now holds a quad that sits at head without its
-  // events while the heads at the old keys' words step through every old
-  // ticket. An entry that survived the reset would retest such a quad and
-  // retire it before its events. Two calls with different groups make every
-  // slot wait once.
+  // Every slot but the blockers' waits in the key table, then a core reset
+  // clears the table with all those entries held. The blockers ask for slots
+  // of `group` first. After the reset the drivers make the same requests in
+  // the same order, which in this block gives them the blockers' slots again
+  // (the run prints the count), so every slot that waited now holds a quad at
+  // head without its events while the heads at the old keys' words step
+  // through every old ticket. An entry that survived the reset would retest
+  // such a quad and retire it before its events. Calls with groups 0 and 1
+  // make every slot wait once.
   task automatic key_table_reset(bit [1:0] group);
     int words[$];
     int lone[$];
