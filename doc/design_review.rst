@@ -572,3 +572,73 @@ cycle by cycle, and the cases that could be run became bench runs.
        written before the next result of that bank is checked.
      - bank pipeline model (seeded fault of a key written one edge late
        gives a counterexample)
+
+Release 1.2
+-----------
+
+Release 1.2 changes the release path for timing (*Lough-KSB
+specification*, section Release). The change was checked by a reviewer who
+had no part in it, with the specification's Release and Latency sections,
+the interface and the RTL, working the cases below cycle by cycle. Two
+probes ran beside the bench: a reference queue inside the retire unit that
+compared the head register with the queue's entry at every cycle, and the
+release 1.1 retire unit on the same inputs, compared at ``rel_data`` in
+every cycle. Both were seen to fire on a broken head read. The runs were
+the twelve bench runs, four random seeds, the nine named cases outside
+them, and thirteen runs with ``rel_ready`` toggled every one, two or three
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ``rel_ready`` to ``rel_data``. The input also chose between the
+       release queue's 32-place read and the two results, and the path
+       closed at +8.7 ps at SS (*Release 1.1 sign-off*).
+     - medium
+     - Fixed. Every release is written into the queue, its head is read a
+       cycle ahead into a register, and ``rel_ready`` only selects. The
+       slot of an accepted release is freed a cycle later from a copy.
+     - release 1.2 sign-off timing
+   * - Later slot reuse. A release accepted in cycle 2660 of the capacity
+       run frees slot 0 in cycle 2661, and a silent retire of the same
+       cycle (slot 8) goes into the silent queue and frees in 2661 with it,
+       where release 1.1 freed both in 2660.
+     - none
+     - Intended. The interface allows any later free. STATUS counts trail by
+       one more cycle, inside the bench's window of 8.
+     - ``+test=capacity``, ``make check-random-seeds``
+   * - Queue full. With 11 entries queued when the last op is let in and
+       20 contexts in flight, the queue holds at most 31 of its 32 places,
+       so the head register never sees its write pointer meet the read
+       pointer.
+     - none
+     - Holds. The reference queue saw at most 21 entries and up to 415
+       pointer wraps in one run.
+     - probe runs
+   * - Two results in one cycle with the queue empty, one or two deep,
+       with and without a load, and a core reset in between.
+     - none
+     - Holds. ``rel_data`` matched release 1.1 in every cycle of every run
+       with the same inputs.
+     - probe runs, ``+test=resets``
+   * - ``+test=resets`` with ``rel_ready`` toggled every cycle (a bench
+       option of the probe runs only) reports 21 slot-group mismatches,
+       the first in cycle 4692 ("quad 2986 got slot 426 of group 2 while
+       group 1 had 1 free slots"), on release 1.1 and release 1.2 alike.
+     - low
+     - Not investigated. It is not caused by this change, and the bench's
+       own runs do not toggle ``rel_ready`` this way. Listed as open.
+     - none yet
+   * - The M2 reserve. With 5% on M2, global route of the release 1.1
+       placement left one edge over. It sat at the south-east corner of
+       slot-table SRAM 1, not at the key table.
+     - low
+     - Fixed. The reserves of every layer are derived in the specification
+       (section Layout), and the placement that global route repairs
+       routes with no overflow at them.
+     - global route of the release 1.2 run, floorplan check

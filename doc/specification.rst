@@ -680,37 +680,50 @@ Release
 
 A successful retire result carries the live pixels. The write mask is live &
 pass, formed from the result and the pass mask that the retire context
-keeps with the op. A nonzero mask is a release. It goes straight into the
-release register, which drives ``rel_data`` and ``rel_valid``, when nothing
-is queued ahead of it, and otherwise into a release queue of 32 places.
+keeps with the op. A nonzero mask is a release, and a zero mask retires
+silently. Every release is written into a release queue of 32 places, and
+the release register, which drives ``rel_data`` and ``rel_valid``, takes the
+oldest entry whenever it is empty or its release is being accepted. When
+the queue is empty the result goes straight into the register in the same
+edge, so a release with nothing ahead of it loses no cycle in the queue.
 Each place keeps the release's own data (slot, warp, write mask and tile),
 so the retire context is free as soon as the result is back. Releases leave
 in result order. The two results of one cycle come from different banks, so
-they share no pixel. A zero mask retires silently.
+they share no pixel.
+
+The queue's head is read a cycle ahead into a register of its own. At each
+edge ``rel_ready`` then only decides whether the release register loads and
+whether the read pointer and the head register move on, and the choice
+between the head and an incoming result is made from registers. Before
+release 1.2 ``rel_ready`` also chose between the queue's read and the two
+results, which put the 32-place read behind the input port on the worst
+setup path of the block (+8.7 ps at SS in *Release 1.1 sign-off*).
 
 A retired quad keeps its slot and its place in the tile's pending count
 until its release has been accepted on ``rel_data``, because intake may hand
-a freed slot to a new quad at once. A silent retire with no release queued or
-offered ahead of it frees its slot at once. Behind a release that is not yet
-accepted, it waits with its slot and tile in a silent queue of 32 places,
-and its context is free at once. Each entry carries the count of
-releases taken before it (7-bit counters), and it frees its slot once that
+a freed slot to a new quad at once. The slot of an accepted release is freed
+one cycle after the accepting edge, from a copy of the slot and tile taken
+at that edge, so ``rel_ready`` stays off the slot-free lanes too. A silent
+retire frees its slot at once only when no release is queued or in the
+release register. Otherwise it waits with its slot and tile in a silent queue
+of 64 places, and its context is free at once. Each entry carries the count
+of releases taken before it (7-bit counters), and it frees its slot once that
 many releases have been accepted. Freeing it earlier would let intake reuse
 the slot before an older quad at a shared pixel has released.
 Silent retires never enter the release queue, so a release behind them
 loads the release register in the cycle after the release ahead of it is
 accepted. (When they shared one queue, each took a cycle of the release
 register once ``rel_ready`` rose, and a release behind eight of them came 9
-cycles after its start.) Up to two slots are freed a cycle. An accepted
-release takes the first lane, then queued silent retires, then silent
-retires that free at once. A silent retire that finds no lane left goes into
-the silent queue.
+cycles after its start.) Up to two slots are freed a cycle. A release
+accepted in the cycle before takes the first lane, then queued silent
+retires, then silent retires that free at once. A silent retire that finds
+no lane left goes into the silent queue.
 
 Every retire-kind op in flight may end as a release or as a silent retire,
 and neither queue can refuse one. A new retire-kind op, from an event lane or
-a wake port, is therefore issued only while the release queue and the silent
-queue each hold fewer than 12 entries, which leaves a place in each for all
-20 contexts. When ``rel_ready`` is low for long, the release queue reaches 12,
+a wake port, is therefore issued only while the release queue holds fewer
+than 12 entries and the silent queue fewer than 44, which leaves a place in
+each for all 20 contexts. When ``rel_ready`` is low for long, the release queue reaches 12,
 new retire ops wait, the pair queue fills, the event stage stops taking
 events and the late-z and completion links close. A release is never
 dropped.
@@ -1323,18 +1336,32 @@ row spans y = 28.08 to 61.68 um, which leaves a south band of 27.0 um and a
 north band of 25.0 um. The slot-table SRAMs sit at the center, next to the
 scheduler and the event stage that read them in the release path.
 
-The floorplan sets no region for the key table. Its 512 entries do not talk
-to each other, and each one sees only the two retire lanes, its insert
-port and the pick, so the placer is free to spread them where there is room.
-The center of the strip is taken by the slot-table SRAMs, the scheduler, the
-intake unit and the event stage, which the release path needs next to each
-other. In the layout of RTL af1e17b (``make flow``) 80% of the table's
-10,579 cells sit between x = 190 and 339 um, east of the slot-table SRAMs,
-in both bands, with the median at x = 285 um. The price is wire on two
-paths: the retire lanes, which fan out from the retire unit to every entry
-in the cycle of the result, and the pick, which comes back to the
-slot-table SRAMs at the center as a wake read address. Both closed with the
-rest of the block (setup +23.3 ps at SS in that flow run).
+The floorplan sets no region for the key table, and the placer puts it in
+the eastern half, in both bands. In the layout of the release 1.2 flow run
+(RTL of this release, ``make flow``) 80% of its 10,579 cells sit between
+x = 227 and 340 um, with the median at x = 284 um. The place follows from
+the data flow. The table has two partners, the retire unit's result lanes,
+which broadcast each successful retire and insert each failing one, and the
+slot-table SRAMs, which take each picked entry as a wake read address. Both
+are at the center. The 512 entries do not talk to each other, so any room
+at about the same distance from the center serves them equally. The western
+half is taken by the units that the intake and event paths cross every
+cycle: the intake with its free-slot lists and tile table (register median
+at x = 75 um), the retire contexts (82 um) and the banks' event queues
+(103 um). The eastern half holds only the pipelines of banks 4 to 7 in their
+channels, so the table takes the room there. Each entry then sees two wires
+of at most about 150 um, the broadcast out and the pick back, which is one
+strip crossing like the bank buses and fits a cycle.
+
+The table took most of the room that the frozen outline had left. The
+outline was set at 52.86% utilization with the RTL of ca459b2, and the table
+alone adds 31,016 cells and about 5,450 um2. The layout of this release
+fills 74.8% of the core with cells, taps and macros after global
+placement, 78.8% at global route and 79.3% at the end (make check-util on
+the stage's DEF, release 1.2 sign-off run). The 53% is therefore held at RTL freeze, where it
+set the outline, and the current layout is held to what routing needs: every
+layer's routing reserve below, with no overflow after global route, and a
+density ceiling.
 
 .. list-table:: SRAM placement in the hand-off and the release layout, lower-left corners at y = 28.08 um
    :header-rows: 1
@@ -1408,6 +1435,56 @@ allows, and M8 and M9 carry power only. M4 and M6 run
 along the strip, and M5 and M7 across it. Over the SRAM row, where the macros
 block M1 to M4, the buses along the strip have only M6. In the bands they use
 M4 and M6.
+
+Global route keeps a reserve of tracks on each layer for the detailed
+router. The reserve follows from what each layer carries.
+
+.. list-table:: Routing reserves
+   :header-rows: 1
+
+   * - layer
+     - reserve
+     - reason
+   * - M2, M3
+     - 5%
+     - Pin access and short nets between neighboring cells. The detailed
+       router needs spare tracks here for its detours around pins, and the
+       release 1.1 global route used 21% of M2 and 31% of M3 over the die.
+   * - M4, M6
+     - none
+     - The buses along the strip. M6 is the only layer along the strip over
+       the SRAM row. With 5% on both, global route of the release 1.1
+       placement left a gcell edge over capacity at the south-east corner
+       of slot-table SRAM 1.
+   * - M5, M7
+     - 10%
+     - Across the strip. They were at 25% and 18% of their capacity in
+       release 1.1, so the reserve costs nothing.
+
+Release 1.1 routed with no reserve on M2. With 5% there, global route of
+that placement before its repair left one horizontal gcell edge over, at
+x = 161.3 to 161.9 um and y = 27.9 to 28.5 um. This is the south-east corner
+of slot-table SRAM 1, not the key table. The SRAM's lower edge at
+y = 28.08 um cuts that gcell, so only its lowest 0.15 um carries tracks on
+M2 to M4, and the nets that wanted it were the scheduler's grant-op nets
+between the gaps either side of pair 2 (slot-table SRAMs 0 and 1). The
+repaired placement of release 1.1 routed with no overflow at these
+reserves, and so does the flow of this release, first route and repair
+alike (no edge over at either, release 1.2 sign-off run).
+
+The density ceiling is 95% of the free area in every bin of 10.8 x 10.8 um
+(40 rows), macros left out. It is taken from the congestion map of the
+release 1.1 placement after global route. There the median bin was at 76%
+and the densest at 95%, at x = 172.8 um and y = 32.4 um under the center of
+the SRAM row. The route guides in that bin used about a third of the M2
+tracks and 61% of M3 on average. The one gcell edge that went over at the
+reserves above sat at an SRAM corner, in a bin at 50 to 70%. The map
+therefore shows bins up to 95% routing within every reserve, and none above.
+``make check-util`` holds the placement that global route judged to the
+ceiling, and CI's placement step holds the global placement to it. This
+release's densest bin is at 81.6% after global placement and 91.9% at global
+route, at x = 118.8 um and y = 21.6 um in the south band (release 1.2
+sign-off run).
 
 The clock enters at the middle of the west edge. A trunk, with one repeater
 in the pin channel of banks 2 and 3, takes it to a driver at the center of
@@ -1660,16 +1737,60 @@ Mutants
 ~~~~~~~
 
 Sign-off's mutants check inverts or sticks one bit at a time in the RTL and
-runs every bench run on each mutant. Four mutants survived the sign-off run
-of the hand-off layout. Two of them are now caught by bench checks, and two
-change nothing that can reach a port, for the reasons given below. With
-these checks the mutants check catches 28 of 30 drawn mutants (93%) and 20
-of 20 in control logic, on the RTL of commit f9161f0 (a mutants-only
-sign-off run with this bench). The RTL changed after that run, and with it
-the draw of mutants. *Release 1.0 sign-off* (RTL 61f28cb) catches 28 of 30
-(93.3%) and 20 of 20 in control logic, proves three others equivalent, and
-leaves the last two survivors of the table below, which are argued
-equivalent there.
+runs every bench run on each mutant. The draw follows each expression's own
+text, so it moves little from one release to the next.
+
+*Release 1.1 sign-off* (RTL eb5cba5) caught 24 of 30 and left six
+survivors. Three of them were answered with new phases of existing runs in
+release 1.2, written from this specification and the interface:
+
+.. list-table:: Survivors of release 1.1 and their tests
+   :header-rows: 1
+
+   * - place
+     - change
+     - outcome in release 1.2
+   * - ``ksb_replay_queue.sv``, line 74
+     - bit 2 of bank 2's replay-queue write pointer stuck at 1 in entry 5's
+       write enable, so a write at index 1 also overwrites entry 5
+     - caught by ``+test=pixel_limit``. Its phase ``replay_wrap`` holds a
+       pixel at 15 pending at each bank in turn, fills the replay queue
+       with younger ops at other words of that bank, keeps it more than half
+       full across a wrap of its pointers, and checks every op on the way
+       out against the reference model.
+   * - ``ksb_key_table.sv``, line 148
+     - ``held`` of key-table entry 213 stuck at 1, so the entry keeps its old
+       key and wakes its slot whenever a retire at that word reaches the old
+       ticket again
+     - caught by ``+test=capacity``. Its phase ``key_table_reset`` makes
+       every slot wait in the key table, resets the core with the entries
+       held, then reuses every slot and cycles each word through a ticket
+       wrap, checking STATUS and every release.
+   * - ``ksb_bank_sched.sv``, line 102
+     - one bit of the ``OP_KILL_RETIRE`` compare in the direct grant stuck
+     - survives, and is equivalent. The bit that is stuck leaves the compare
+       true for ``OP_TEST`` as well, and no event op carries that kind. A
+       new phase ``direct_latency`` of ``+test=release_latency`` holds an
+       uncontended second event to the 5 edges of the table in Latency at
+       every bank, which a grant through the queue would miss by one.
+   * - ``ksb_slot_flags.sv``, line 75
+     - one slot's in-flight flag never reset or cleared
+     - caught by ``+test=capacity`` since release 1.1
+   * - ``ksb_slot_table.sv``, line 139
+     - bit 51 of a merged record inverted
+     - survives. Bit 51 is above the 50 bits that a record uses, and no
+       reader looks at it.
+   * - ``ksb_bank_sched.sv``, line 261
+     - ``core_ready_q`` stuck at 1 in the third test port's take
+     - survives, for the reason given below for the second test port in
+       release 1.0: ``test_valid`` is low whenever ``core_ready_q`` is low.
+
+With these phases a mutants-only run of the command on the RTL of release
+1.2 caught 27 of 30 drawn mutants and 16 of 20 in control logic, the same
+draw as in release 1.1. The figures of the release run are in *Release 1.2
+sign-off*.
+
+The tables below are those of release 1.0.
 
 .. list-table:: Survivors of the hand-off sign-off
    :header-rows: 1
@@ -1741,10 +1862,13 @@ Two Murphi models check the ordering rules at the smallest sizes at which
 requests collide. The protocol model follows the messages at one scoreboard
 word. It covers intake with tickets in acceptance order and the pending
 limit, late-z results and completions in either order or in one cycle, the
-per-slot flags of the event stage, the record read, the bank's in-order event
-queue and retire results. Its waiting quads still use the reorder buffer,
-the word's field and the parked vector of release 1.0, which the RTL no
-longer has, so the key table is checked in the bank model only. The bank
+per-slot flags of the event stage, the record read, the bank's in-order
+event queue, retire results and the key table. A retire that fails its head
+test inserts the key (the lowest covered pixel not at head and the quad's
+ticket there) when its result is taken. Every successful result wakes the
+entries whose ticket equals its new head at their key pixel. A woken entry
+is picked in any order, cleared, and retested in full from the quad's
+record. The bank
 model follows one bank's pipeline cycle by cycle, with the bypass from the
 result and write-back registers, the stalled intake rule, the combined kill
 and retire op and the key table: the insert at the edge after a failing
@@ -1758,9 +1882,13 @@ Both models treat a message that its receiver does not expect as an error
 and check ticket order at every release. The protocol model also checks each
 release's write mask against the late-z results accepted before the quad's
 later event. Liveness is checked as "from every reachable state all slots can
-become free again". ``make model`` runs the four configurations below, and
-``make seeded`` runs the seeded faults, each of which must give a
-counterexample. The sizes were cut so that every run ends within five
+become free again". The protocol model also checks that every waiting quad has exactly
+one held entry and no op in flight, that an entry names only a pending quad
+with both events in and carries that quad's own ticket at a covered pixel,
+and that no key at head and no quad at head with both events in is left
+waiting without a successful retire still to be taken. ``make model`` runs
+the eight configurations below, and ``make model-seeded`` runs the seeded
+faults, each of which must give a counterexample. The sizes were cut so that every run ends within five
 minutes on four threads. Each run's log gives its state count and time.
 
 .. list-table:: Model configurations
@@ -1772,17 +1900,28 @@ minutes on four threads. Each run's log gives its state count and time.
      - what it covers
    * - ``protocol``
      - protocol
-     - 3 slots, 2 pixels, tickets modulo 3, 2 pending, 2-entry buffer
-     - ticket wrap, the stall, kills at one or both pixels, order, the field
-   * - ``protocol_parking``
+     - 3 slots, 2 pixels, tickets modulo 3, 2 pending
+     - ticket wrap, the stall, kills at one or both pixels, order, two
+       entries woken by one retire, a failed retest and its new key
+       (1,701,882 states, 84 s)
+   * - ``protocol_keys``
      - protocol
-     - 4 slots, 1 pixel, tickets modulo 5, 4 pending, 1-entry buffer
-     - a full buffer, the field and the parked vector together
+     - 4 slots, 1 pixel, tickets modulo 5, 4 pending
+     - three waiting quads woken one after another (962,670 states, 60 s)
+   * - ``protocol_stall``
+     - protocol
+     - 4 slots, 1 pixel, tickets modulo 4, 3 pending
+     - the stall with up to three quads waiting (195,304 states, 9 s)
+   * - ``protocol_squash``
+     - protocol
+     - 3 slots, 1 pixel, tickets modulo 4, 3 pending
+     - translucent late-z results and squash queries next to waiting quads
+       (1,334,868 states, 57 s)
    * - ``bank_kill``
      - bank
      - 3 slots, 1 word, 2 pixels, 2 pending
      - bypass, kills, combined ops, key table, release within 12 edges
-       (1,071,612 states, 56 s)
+       (1,071,612 states, 51 s)
    * - ``bank_live``
      - bank
      - 2 slots, 1 word, 2 pixels, 2 pending
@@ -1804,14 +1943,22 @@ minutes on four threads. Each run's log gives its state count and time.
      - fault
      - failing check
    * - ``protocol_bug1``
-     - a completion that hits a cached record skips the record-read order
-     - release writes a pixel killed before the later event
+     - a second-event completion sends its retire ahead of older late-z
+       reads
+     - slot freed while a message still names it
    * - ``protocol_bug3``
-     - retire results wake no reorder-buffer entry
-     - waiting quad at head is woken
+     - the check compares the keys with the heads before the retire
+     - no lost wake-up
    * - ``protocol_bug4``
-     - a retire never returns the slot held in the word's field
-     - quad in the field is not at head
+     - the key is written after the next retire result has been checked
+     - no lost wake-up
+   * - ``protocol_bug5``
+     - the pick leaves its entry woken
+     - waiting quad has exactly one held entry and no op in flight
+   * - ``protocol_bug6``
+     - a late-z result that is the second event does not write its pass
+       mask into the record
+     - release drops a pixel no younger quad killed
    * - ``bank_bug1``
      - no bypass from the write-back register
      - pipelined result differs from one op at a time
@@ -1854,13 +2001,24 @@ In the RTL both cases are exercised by ``+test=pixel_limit``, which stalls
 intake at a pixel with 15 pending while younger quads wait at the same bank
 and ``rel_ready`` is held low for part of the time.
 
+With the key table in place of the reorder buffer, the word's field and the
+parked vector of release 1.0, the protocol model finds no counterexample on
+the design as modeled (``make model`` on the models of release 1.2), so it
+adds no bench case. Each of its five seeded faults gives one.
+
 The models leave some things out. The protocol model has one bank and one
-word, so it has no bank conflicts, no tile reuse and no second retire lane.
-Its default runs use opaque late-z results only and no squash queries, which
-two of its constants put back. A late-z result and a completion for
-different slots in one cycle are covered only as the two orders in
-sequence, with the late-z result first. Release backpressure, the register
-port and resets are not modeled. The bank model leaves out squash tests
+word, so it has no bank conflicts, no tile reuse, no second retire lane and
+one half of the key table. Wake picks, wake ops and event ops come in any
+order rather than by priority, and a wake read never loses to an event read.
+Its main run uses opaque late-z results only and no squash queries, because
+with both it ran past ten minutes, so ``protocol_squash`` checks them at one
+pixel only. Five slots at one pixel also ran past five minutes. A late-z
+result and a completion for different slots in one cycle are covered only
+as the two orders in sequence, with the late-z result first. Release
+back-pressure, retire contexts, the register port and resets are not
+modeled. A key chosen at a pixel already at head is still woken by the next
+retire at its word, so such a fault passes the liveness check and is caught
+only by the key-table invariants. The bank model leaves out squash tests
 (again behind a constant), partial kill masks, the other half of the key
 table, release back-pressure and the rotating pick order, which is any order
 here. Liveness runs at two slots only, because at three it ran past five
@@ -1879,9 +2037,21 @@ the run records with the utilization that it gives in the fixed outline.
 Open items
 ----------
 
-* Slot-table reads are 4 of 4 at full late-z, completion and squash rates
-  together, with no port to spare when two readers want one SRAM. The rate
-  goals are met in separate runs, and no run measures the three together.
+* Slot-table reads. With all three readers at full rate together, a quad,
+  a late-z result and a completion every cycle and a query offered every
+  cycle, the block takes 1000 late-z results, 1000 completions and 533
+  queries per 1000 cycles (``+test=squash_rate +events=1``, bench of commit
+  a4ba95a). When the four slots of every warp fall two to one SRAM, which
+  the slot-group fallback inside a half allows, queries alone run at 529,
+  and with the event links busy at 331 (``+paired=1 +events=1``). The limit
+  is the read ports of the two SRAMs that hold two slots of each query. Each
+  query needs two reads at each of them, and squash reads come last at a
+  read port, after late-z and completion reads: over the 1,945 cycles of that
+  run in which a query was offered, SRAM 0 granted 1,135 squash reads, and an
+  event read held the port in every one of the 680 cycles in which a squash
+  read waited there. The specification's rate of one query every two cycles
+  therefore holds for warps spread over the four SRAMs, and not for warps
+  skewed this way while both event links run at full rate.
 * The release bound holds only while the interface's conflict rule holds,
   and not in every case under it (see Release, section Latency). The random
   run misses it at 9 cycles in 9 of seeds 3 to 202, from wake ops at the
