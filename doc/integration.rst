@@ -16,6 +16,12 @@ run, and the run records in ``runs/`` give the detail.
    * - run
      - what it is
      - record
+   * - release 1.2 sign-off (commit 26a3abb)
+     - ``make signoff`` from a clean clone of commit 26a3abb with an empty
+       build folder: synthesis, the layout flow to GDS and its timing views,
+       ``signoff run signoff/ksb.toml -j 8 --record`` (SIGNOFF PASS), and
+       then the project's own checks and ``make handoff``
+     - *Release 1.2 sign-off*
    * - release 1.1 sign-off (commit eb5cba5)
      - ``make signoff`` from a clean clone of commit eb5cba5 with an empty
        build folder: synthesis, the layout flow to GDS and its timing views,
@@ -500,7 +506,7 @@ at 1.5 mW.
 Activity comes from a simulation without cell delays, so glitch power is left
 out.
 
-.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times (1.0 times is 44.14 mW in the release 1.1 sign-off and 35.68 mW in the IR run)
+.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times (1.0 times is 43.94 mW in the release 1.2 sign-off, 44.14 mW in the release 1.1 sign-off and 35.68 mW in the IR run)
    :header-rows: 1
 
    * - run
@@ -508,6 +514,16 @@ out.
      - at 1.0 times
      - at 1.25 times
      - where
+   * - release 1.2 sign-off (commit 26a3abb)
+     - VDD
+     - 7.37 mV, 1.05%
+     - 9.21 mV, 1.32% (scaled)
+     - ``clkbuf_3_10__f_clk_tap_1``, (105.3, 54.27) um
+   * - release 1.2 sign-off (commit 26a3abb)
+     - VSS
+     - 7.24 mV, 1.03%
+     - 9.05 mV, 1.29% (scaled)
+     - ``clk_tap_2_buffer``, (149.31, 35.64) um
    * - release 1.1 sign-off (commit eb5cba5)
      - VDD
      - 9.52 mV, 1.36%
@@ -646,15 +662,12 @@ SRAM is therefore an estimate. The block's own timing has further limits.
 Sign-off
 --------
 
-The release 1.1 sign-off (commit eb5cba5) ended SIGNOFF FAIL (not signed
-off) on two items. The mutants check caught 24 of 30 mutants (80%, at least
-85%). The goals check failed on a stale pending row rather than on a goal.
-The parked release latency passes at 5 cycles, but its row from release 1.0
-was left in ``signoff/pending`` at that commit, and the check fails a pending
-row under which nothing fails. Every other check that had something to judge
-passed.
+The release 1.2 sign-off (commit 26a3abb) ended ``SIGNOFF PASS ksb: 27
+passed``, with lock, frozen, antenna, rebuilt, levels, faults and record not
+applicable. The block is still not signed off, because two of the project's
+own checks fail (see below).
 
-.. list-table:: Checks of the release 1.1 sign-off (commit eb5cba5)
+.. list-table:: Checks of the release 1.2 sign-off (commit 26a3abb)
    :header-rows: 1
 
    * - group
@@ -664,90 +677,82 @@ passed.
      - design, bench, coverage, mutants, rtl, gatesim, equiv, structure,
        crossings
      - All 12 bench runs pass on the RTL, and on the synthesized and the
-       final netlist from four start states each. Coverage is 99.8% of
-       lines and 98.9% of branches. The mutants item fails with 24 of 30
-       mutants caught (80%, at least 85%), and one more was proved
-       equivalent. Control logic passes with 15 of 20 (75%, at least 70%).
-       The 23,397 registers and 97 outputs are proved equal to the
-       synthesized netlist, and to the RTL except one register (see below).
-       All 2,128 crossings are listed.
+       final netlist from four start states each. Coverage is 100% of
+       lines and 99.4% of branches. The mutants check catches 27 of 30
+       (90%, at least 85%) and proves one more equivalent, and 16 of 20 in
+       control logic (at least 70%). The 23,447 registers and 97 outputs
+       are proved equal to the synthesized netlist. All 2,128 crossings are
+       listed.
    * - timing
      - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
        electrical
-     - Worst setup is +8.7 ps at SS in ``func``, from the ``rel_ready``
-       input to the ``rel_data`` register, and worst hold +38.1 ps at SS
-       and +14.4 ps at FF, over both modes. The port registers sit within
-       22.4 ps of the mean ``clk`` arrival at SS. Each of the 23 timing
-       exceptions has a reason. No slew or capacitance is over its limit,
-       and every port is buffered.
+     - Worst setup is +25.9 ps at SS in ``func``, from slot-table SRAM 3's
+       read into the squash unit, and worst hold +39.4 ps at SS and +15.1
+       ps at FF, over both modes. The port registers sit within 19.7 ps of
+       the mean ``clk`` arrival at SS. Each of the 23 timing exceptions has
+       a reason. No slew or capacitance is over its limit, and every port is
+       buffered.
    * - layout
      - placement, macros, grid, routing, drc, lvs, size
      - DRC and LVS pass. The router's checker finds no violation, the trace
-       no open or short, and no signal runs above M7, on 883,011 um of
-       wire. Synthesis gives 109,617 cells, 109,033 of them with buffers
-       and ties aside (at most 180,000), and 133,692 standard cells are
+       no open or short, and no signal runs above M7, on 844,687 um of
+       wire. Synthesis gives 108,288 cells, 107,690 of them with buffers
+       and ties aside (at most 180,000), and 131,955 standard cells are
        placed.
    * - power
      - power, ir
-     - 44.14 mW, and a worst drop of 1.36% on VDD and 1.36% on VSS (at
+     - 43.94 mW, and a worst drop of 1.05% on VDD and 1.03% on VSS (at
        most 2.4%)
    * - project
      - lock, goals
      - Intake and retire at 1000, squash at 685, same word at 1000, release
        latency at 8 and parked release latency at 5 meet their goals. The
-       goals check fails on the stale pending row of the parked release
-       latency. The lock check had nothing to compare outside the project's
-       workspace (N/A).
+       lock check had nothing to compare outside the project's workspace
+       (N/A).
 
 Sign-off's own notes say what it left out. These limits apply to the
-release 1.1 layout.
+release 1.2 layout.
 
 * The SRAMs are black boxes with typical timing views, taken as their LEF
   pins in DRC and LVS.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins,
   and no device was extracted.
-* The DRC deck ran on 65 of the die's 324 windows, and 95,390 markers in 15
+* The DRC deck ran on 65 of the die's 324 windows, and 91,584 markers in 17
   rules that stock blocks break too were not judged.
 * The kit has no antenna rules, so antennas were not checked (N/A).
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
-  nine ``scan_out`` ports were not compared. Against the RTL, one register
-  (``intake.tile_table.busy_tiles[1]``) rests on 64 random runs of 20,000
-  cycles rather than a proof.
+  nine ``scan_out`` ports were not compared.
 * The crossing check searched ``func`` only and judged structure, leaving
   Gray coding, pulse widths and data stability to the bench.
 * Power and IR rest on the SRAM model, and glitch power is left out.
   Current density was not judged.
 * The checks frozen, rebuilt, levels, faults and record had nothing to judge
   (N/A): nothing is frozen, no rebuilt view or hardened sub-block is listed,
-  no seeded fault is listed, and the run's 26 figures were written to
+  no seeded fault is listed, and the run's figures were written to
   ``runs/signoff.csv`` without a comparison.
 
-These of the project's own checks passed in the release 1.1 run: the
+These of the project's own checks passed in the release 1.2 run: the
 four-state reset simulation of the RTL and of the synthesized netlist, the
-scan shift simulation of all nine chains, the SLVT share (7.6% of 133,692
-placed standard cells, at most 35%), the clock-tree check at SS and FF and
-the wake-burst check (a worst release latency of 7 cycles for eight quads
-woken in one cycle, where release 1.0 gave 11). ``make handoff`` wrote the
-views and every check of their read-back passed (see Hand-off views).
+scan shift simulation of all nine chains, the density check (densest 10.8 um
+bin 91.9% at global route, at most 95%), the SLVT share (10.7% of 131,955
+placed standard cells, at most 35%), the clock-tree check at SS and FF, the
+floorplan check (52.86% at RTL freeze, every layer's routing reserve) and
+the wake-burst check (7 cycles for eight quads woken in one cycle). ``make
+handoff`` wrote the views and every check of their read-back passed (see
+Hand-off views).
 
-Four of the project's own checks failed in the same run, and each is listed
-as open in ``signoff/pending``. Two of them fail on the placed use of the
-core, because the key table was added into the outline that was frozen at
-53%. The floorplan check found 75.3% of the core against at most 65%, and
-the utilization check 79.6% against 53% within 12%. The bench's random run
-over seeds 3 to 202 failed on 18 of 200 seeds. On eight of them a release
-took 9 cycles against a bound of 8, and on ten the STATUS check found quads
-in flight or busy tiles one to three above the expected window. The
-conflict-case check failed 5 of its 8 cases, with a worst release latency of
-51 cycles (silent chains after a core reset).
+Two of the project's own checks failed in the same run, and both are listed
+as open in ``signoff/pending``. The bench's random run over seeds 3 to 202
+failed on 15 of 200 seeds, with a worst release latency of 9 cycles against
+a bound of 8. The conflict-case check failed 5 of its 8 cases, with a worst
+release latency of 51 cycles (silent chains after a core reset).
 
-One item of release 1.0 stays open. The project's own equivalence proof of
-the placed netlist, which CI runs, had given no verdict within its budget in
-the release 1.0 run, and neither release run includes it, while sign-off's
-equiv and rtl checks pass. The parked release latency, up to 34 cycles in
-the release 1.0 sign-off's bench, is 5 cycles in the release 1.1 sign-off's
-(figure ``parked_release_latency_max``), within the 8 that hold for every
-other quad at head.
+The worst setup slack, +25.9 ps at SS, is under the +29 ps that release 1.2
+aimed at. Its path starts at slot-table SRAM 3, whose clock arrives 84 ps
+after that of the squash registers that capture its read at SS, and the
+SRAM's address side has +51.9 ps (*Release 1.2 sign-off*). A chip team that
+times the block flat with its own clock should expect the margin at this
+path.
 
 Hand-off views
 --------------

@@ -2054,16 +2054,16 @@ Open items
   skewed this way while both event links run at full rate.
 * The release bound holds only while the interface's conflict rule holds,
   and not in every case under it (see Release, section Latency). The random
-  run misses it at 9 cycles in 9 of seeds 3 to 202, from wake ops at the
-  quad's bank and read conflicts between the links, which the rule does not
-  count, and 9 more seeds fail the STATUS window check, whose expected slot
-  and tile counts assume that silent quads retire within the bound
-  (``make check-random-seeds``, RTL af1e17b). The bound for every quad would
-  need the event stage to take a second event only when its op can reach
+  run fails 15 of seeds 3 to 202. Five miss the bound at 9 cycles, from
+  wake ops at the quad's bank and read conflicts between the links, which
+  the rule does not count. Ten fail the STATUS window check, whose expected
+  slot and tile counts assume that silent quads retire within the bound
+  (``make check-random-seeds``, release 1.2 sign-off run). The bound for
+  every quad would need the event stage to take a second event only when its op can reach
   the bank within the spare cycles, which the ports cannot know.
 * Woken quads of one half retire one a cycle and woken quads of one slot
   group read one a cycle, so a burst of woken silent quads holds up the one
   that writes: 16 cycles with sixteen woken in one half, 11 with eight
   woken in one slot group (19 with late-z reads of that SRAM in every
   cycle), 51 in silent chains after a core reset (``make
-  check-conflict-cases``, 5 of 8 cases fail, RTL af1e17b).
+  check-conflict-cases``, 5 of 8 cases fail, release 1.2 sign-off run).

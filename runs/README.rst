@@ -254,3 +254,39 @@ cell area in um2.
      - 0
      - 20,220 cells, 3,371 SRAM
 
+   * - *Release 1.2 sign-off* (ECO as in release 1.1)
+     - aab02fd
+     - make flow, routed, sign-off timing
+     - +17.0 (sign-off +26.5)
+     - 0
+     - +40.2 SS, +15.9 FF (sign-off +15.1 FF)
+     - 0
+     - 0
+     - 79% utilization
+   * - *Release 1.2 sign-off* (setup repaired to 30 ps before routing)
+     - aab02fd
+     - make flow, global route failed
+     - -1.0 after the tree repair
+     -
+     -
+     - 1 edge
+     -
+     - 79% utilization
+   * - *Release 1.2 sign-off* (ECO repairs setup to 30 ps)
+     - aab02fd
+     - make flow, routed, sign-off timing
+     - +21.8 (sign-off +25.9)
+     - 0
+     - +40.2 SS, +15.9 FF (sign-off +15.1 FF)
+     - 0
+     - 0
+     - 79% utilization
+   * - *Release 1.2 sign-off*
+     - 26a3abb
+     - make signoff from empty, SIGNOFF PASS from the command, two own checks open
+     - +21.8 (sign-off +25.9)
+     - 0
+     - +39.4 SS, +15.1 FF (sign-off)
+     - 0
+     - 0
+     - 20,128 cells, 3,371 SRAM

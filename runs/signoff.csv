@@ -12,16 +12,16 @@ ksb,bench_squash_per_kcycle_all_links,500
 ksb,bench_squash_sweep_per_kcycle,580
 ksb,bench_steady_end_ns,9543
 ksb,bench_steady_start_ns,655
-ksb,cell_area_um2,20220.1
+ksb,cell_area_um2,20128.3
 ksb,core_area_um2,29857.2
 ksb,die_area_um2,30800.2
 ksb,excepted_endpoints,1228
 ksb,exceptions,23
-ksb,hold_slack_ns,0.014357
+ksb,hold_slack_ns,0.015133
 ksb,max_delays_ns,1.111
 ksb,period_ns,1.111
-ksb,power_mw,44.137
-ksb,setup_slack_ns,0.008703
-ksb,synth_cells,109617
-ksb,timed_endpoints,101033
-ksb,wire_length_um,883011
+ksb,power_mw,43.9447
+ksb,setup_slack_ns,0.025917
+ksb,synth_cells,108288
+ksb,timed_endpoints,101233
+ksb,wire_length_um,844687
