@@ -166,6 +166,36 @@ views: $(PNR_DIR)/views/ksb_slow.lib $(PNR_DIR)/views/ksb_fast.lib
 route_picture: $(PNR_DIR)/ksb_routed.png
 flow: detail_place cts route eco final gds views route_picture check-clock-tree
 
+# ECO 1 on the routed release 1.2 database
+# The release's flow rebuilds its database unchanged, and the ECO is one
+# stage on it, with its own final views in a folder of its own.
+ECO_DIR := $(BUILD)/eco1
+
+$(ECO_DIR)/eco1.hash: $(LATE_SETTINGS) eco/eco1.tcl $(CONSTRAINTS) $(PNR_DIR)/8_final.odb FORCE
+	$(content_hash)
+
+$(ECO_DIR)/gds.hash: flow/gds.py $(ECO_DIR)/final.def FORCE
+	$(content_hash)
+
+$(ECO_DIR)/route_picture.hash: flow/route_picture.tcl $(ECO_DIR)/final.def FORCE
+	$(content_hash)
+
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/eco1.hash
+	@mkdir -p $(ECO_DIR)/logs
+	ECO_START=$(PNR_DIR)/8_final.odb RESULTS_DIR=$(ECO_DIR) $(ECO_PNR) eco/eco1.tcl
+
+ECO_VIEWS := $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_fast.spef
+$(ECO_VIEWS): $(ECO_DIR)/8_final.odb
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.hash
+	RESULTS_DIR=$(ECO_DIR) $(GDS_MERGE) flow/gds.py
+
+$(ECO_DIR)/ksb_routed.png: $(ECO_DIR)/route_picture.hash
+	RESULTS_DIR=$(ECO_DIR) $(VIEWER) flow/route_picture.tcl
+
+.PHONY: eco1
+eco1: $(ECO_DIR)/8_final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/ksb_routed.png
+
 # Checks
 # The flow through global placement, held to its constraints, the macros,
 # the supplies and the floorplan targets.
@@ -206,19 +236,36 @@ check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
 	  echo "FAILED AS EXPECTED: floorplan check"; else echo "NOT CAUGHT: floorplan check"; exit 1; fi
 
 
-# Sign-off: the whole flow to GDS, the sign-off command and the own checks
-# The run writes its figures to runs/signoff.csv. The own checks run even
-# when sign-off fails, and each failure is printed.
+# Sign-off: the whole flow to GDS, ECO 1, the sign-off command at both
+# levels and the own checks
+# The release database and the ECO's are signed off side by side, and each
+# run writes its figures to runs/signoff.csv under its own name. The own
+# checks run even when sign-off fails, and each failure is printed.
 OWN_CHECKS := check-four-state check-scan check-util check-vt check-clock-tree check-floorplan \
-  check-wake-burst check-random-seeds check-conflict-cases handoff
+  check-wake-burst check-random-seeds check-conflict-cases check-squash-skewed \
+  check-scan-eco1 check-vt-eco1 check-clock-tree-eco1 handoff
+SIGNOFF_JOBS ?= 7
 
-.PHONY: signoff
-signoff: flow
-	signoff run signoff/ksb.toml -j 8 --record; status=$$?; \
+.PHONY: signoff signoff-ksb signoff-ksb_eco1 check-scan-eco1 check-vt-eco1 check-clock-tree-eco1
+signoff: flow eco1
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-ksb signoff-ksb_eco1; status=$$?; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff-ksb signoff-ksb_eco1: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
+
+# The layout checks again on the ECO's database
+check-scan-eco1:
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(ECO_DIR)/final.def SCAN_DIR=$(CHECKS_DIR)/scan_eco1
+
+check-vt-eco1:
+	$(MAKE) --no-print-directory check-vt CHECK_DEF=$(ECO_DIR)/final.def
+
+check-clock-tree-eco1: $(ECO_DIR)/8_final.odb
+	CHECK_DB=$(ECO_DIR)/8_final.odb $(PNR_CHECK) checks/clock_tree.tcl
 
 # Landing checks, as CI runs them
 .PHONY: ci model model-seeded
@@ -239,34 +286,36 @@ FORCE:
 # folder and reads each back once. The views are rebuilt only when the final
 # database, its parasitics, the GDS, the constraints or the scripts change.
 HANDOFF_DIR := $(BUILD)/handoff
-SIGNOFF_RUN ?= $(BUILD)/signoff/ksb
+HANDOFF_SOURCE := $(ECO_DIR)
+SIGNOFF_RUN ?= $(BUILD)/signoff/ksb_eco1
 HANDOFF_PNR = $(PNR_CHECK) -log $(HANDOFF_DIR)/logs/$(basename $(@F)).log
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ksb.gds ksb.lef ksb_slow.lib ksb_fast.lib ksb.v ksb_physical.v \
   ksb_slow.spef ksb_fast.spef ksb_func.sdc ksb_shift.sdc)
 
 $(HANDOFF_DIR)/views.hash: $(LATE_SETTINGS) flow/views.tcl flow/handoff_netlist.tcl $(CONSTRAINTS) \
-  $(PNR_DIR)/8_final.odb $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef $(PNR_DIR)/final.gds FORCE
+  $(HANDOFF_SOURCE)/8_final.odb $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOURCE)/final_fast.spef \
+  $(HANDOFF_SOURCE)/final.gds FORCE
 	$(content_hash)
 	@mkdir -p $(@D)/logs
 
 $(HANDOFF_DIR)/ksb_slow.lib: $(HANDOFF_DIR)/views.hash
-	VIEW_CORNER=slow VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/views.tcl
+	RESULTS_DIR=$(HANDOFF_SOURCE) VIEW_CORNER=slow VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/views.tcl
 
 $(HANDOFF_DIR)/ksb_fast.lib: $(HANDOFF_DIR)/views.hash $(HANDOFF_DIR)/ksb_slow.lib
-	VIEW_CORNER=fast VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/views.tcl
+	RESULTS_DIR=$(HANDOFF_SOURCE) VIEW_CORNER=fast VIEWS_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/views.tcl
 
 $(HANDOFF_DIR)/ksb.lef: $(HANDOFF_DIR)/ksb_slow.lib
 
 $(HANDOFF_DIR)/ksb.v: $(HANDOFF_DIR)/views.hash
-	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/handoff_netlist.tcl
+	RESULTS_DIR=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PNR) flow/handoff_netlist.tcl
 
 $(HANDOFF_DIR)/ksb_physical.v: $(HANDOFF_DIR)/ksb.v
 
 $(HANDOFF_DIR)/ksb.gds: $(HANDOFF_DIR)/views.hash
-	cp $(PNR_DIR)/final.gds $@
+	cp $(HANDOFF_SOURCE)/final.gds $@
 
 $(HANDOFF_DIR)/ksb_%.spef: $(HANDOFF_DIR)/views.hash
-	cp $(PNR_DIR)/final_$*.spef $@
+	cp $(HANDOFF_SOURCE)/final_$*.spef $@
 
 $(HANDOFF_DIR)/ksb_%.sdc: constraints/ksb_%.sdc $(HANDOFF_DIR)/views.hash
 	cp $< $@
