@@ -135,6 +135,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	$(call expect_failure,scan_inverted,$(MAKE) --no-print-directory -s scan-bad-input,chain 1 .*bit inverted after stage 2)
 	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util DENSITY_DEF=tests/cases/dense_bin.def,^FAIL utilization densest 10.8 um bin 1.000)
 	$(call expect_failure,vt_share,$(MAKE) --no-print-directory check-vt CHECK_DEF=tests/cases/dense_slvt.def,^FAIL SLVT share 80.0%)
+	$(call expect_failure,squash_skewed,$(MAKE) --no-print-directory check-squash-skewed SQUASH_SKEWED_LOG=tests/cases/squash_skewed_no_figure.log,not one FIGURE squash_per_kcycle_paired_events line)
 	@echo "PASS every check failed on its bad input"
 
 .PHONY: scan-bad-input
@@ -222,3 +223,36 @@ check-conflict-cases:
 	echo "FIGURE conflict_cases_failed $$failed of $$total"; \
 	echo "FIGURE conflict_cases_worst_latency $$worst"; \
 	if [ $$failed -eq 0 ]; then echo "PASS conflict cases"; else echo "FAIL conflict cases ($(CONFLICT_DIR))"; exit 1; fi
+
+# Skewed squash queries
+# Squash queries over warps with two slots in each of two slot-table SRAMs,
+# with both event links at full rate (+test=squash_rate +paired=1 +events=1).
+# Event reads go first at an SRAM's one read port, so this check fails while
+# the rate stays below one query every two cycles. SQUASH_SKEWED_LOG judges a
+# finished log instead of running the bench.
+SQUASH_SKEWED_DIR ?= $(CHECKS_DIR)/squash_skewed
+SQUASH_SKEWED_LOG ?=
+SQUASH_SKEWED_MIN ?= 500
+
+.PHONY: check-squash-skewed
+check-squash-skewed:
+	@log=$(SQUASH_SKEWED_LOG); status=0; start=$$SECONDS; \
+	if [ -z "$$log" ]; then \
+	  mkdir -p $(SQUASH_SKEWED_DIR); log=$(SQUASH_SKEWED_DIR)/sim.log; \
+	  timeout $(CHECK_TIMEOUT) poppy sim --threads 4 --cache $(SQUASH_SKEWED_DIR)/cache --timescale $(BENCH_TIMESCALE) \
+	    --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=squash_rate +paired=1 +events=1 \
+	    +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	fi; \
+	test -f $$log || { echo "FAIL squash skewed: no log $$log"; exit 1; }; \
+	grep -E '^squash rate|^FIGURE [a-z]+_per_kcycle|^INFO slot_fallback|^BENCH' $$log; \
+	figure=$$(sed -n 's/^FIGURE squash_per_kcycle_paired_events \([0-9][0-9]*\)$$/\1/p' $$log); \
+	last=$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -1); \
+	seconds=$$((SECONDS - start)); \
+	if [ $$(printf '%s' "$$figure" | grep -c .) -ne 1 ]; then \
+	  echo "FAIL squash skewed: not one FIGURE squash_per_kcycle_paired_events line ($$log)"; exit 1; fi; \
+	echo "FIGURE squash_skewed_per_kcycle $$figure"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	  echo "FAIL squash skewed: bench did not pass (exit $$status, $$seconds s, $$log)"; exit 1; fi; \
+	if [ $$figure -lt $(SQUASH_SKEWED_MIN) ]; then \
+	  echo "FAIL squash skewed: $$figure queries per 1000 cycles, below $(SQUASH_SKEWED_MIN) ($$seconds s, $$log)"; exit 1; fi; \
+	echo "PASS squash skewed ($$seconds s)"
