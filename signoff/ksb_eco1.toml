@@ -13,8 +13,8 @@ gds = "build/eco1/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "logic"]
-except = ["clkbuf_leaf_228_clk_tap_2", "clkbuf_leaf_229_clk_tap_2", "clkbuf_events_slot_table_g_group_2__sram_macro", "clkbuf_events_slot_table_g_group_3__sram_macro"]
-reason = "release 1.2 is the released database; the ECO upsizes the leaf and SRAM clock buffers of slot-table SRAMs 2 and 3, and the larger cells are legalized into the nearest free sites, up to 3.7 um from where they stood"
+except = ["clkbuf_leaf_228_clk_tap_2", "clkbuf_leaf_229_clk_tap_2", "clkbuf_events_slot_table_g_group_2__sram_macro"]
+reason = "release 1.2 is the released database; the ECO upsizes the leaf and SRAM clock buffers of slot-table SRAMs 2 and 3, and three of the four larger cells had no room where they stood, so they were legalized into the nearest free sites, at most 3.7 um away"
 
 # ECO targets
 # Setup at SS in both modes, hold at SS and FF, the clock-pin slew at TT and

@@ -194,7 +194,49 @@ module ksb_tb;
   int reg_timeouts = 0;
   int reg_reset_cycles = 0;
 
+  // Slot groups against warp places. A warp is a run of up to four
+  // consecutive quads with one warp[15:2], as the streams form them, and only
+  // warps of two or more quads are counted.
+  function automatic void slot_group_summary();
+    int quads = 0;
+    int fallback = 0;
+    int warps = 0;
+    int skewed = 0;
+    int members = 0;
+    bit [13:0] key = 0;
+    bit [3:0] groups = 0;
+    bit shared = 0;
+    for (int id = 0; id < model.quads.size(); id++) begin
+      ksb_quad q = model.quads[id];
+      bit [1:0] group;
+      if (q.slot == NONE) continue;
+      group = 2'(q.slot);
+      quads++;
+      if (group != q.warp[1:0]) fallback++;
+      if (members == 0 || members == 4 || q.warp[15:2] != key) begin
+        if (members > 1) begin
+          warps++;
+          if (shared) skewed++;
+        end
+        members = 0;
+        key = q.warp[15:2];
+        groups = 0;
+        shared = 0;
+      end
+      members++;
+      if (groups[group]) shared = 1;
+      groups[group] = 1;
+    end
+    if (members > 1) begin
+      warps++;
+      if (shared) skewed++;
+    end
+    $display("INFO slot_fallback quads %0d of %0d, warps with two slots in one SRAM %0d of %0d",
+             fallback, quads, skewed, warps);
+  endfunction
+
   function automatic void finish_run();
+    slot_group_summary();
     if (model.errors == 0 && reg_timeouts == 0) begin
       $display("BENCH PASS");
     end else begin
