@@ -895,6 +895,44 @@ added in commit df76156 to cut that path. They cost a cycle between a pick
 and its grant, and the run fell to 685, still above the limit (see
 Verification).
 
+The rate holds for warps whose four slots lie in four SRAMs. The slot-group
+fallback can put two quads of one warp in one slot-table SRAM, and a query
+for that warp then needs two reads there. At one query every two cycles the
+lookups alone ask one read per cycle of that SRAM, which is its whole read
+port. The late-z and completion links add up to one read each per cycle,
+spread over the four SRAMs, so another half read per cycle lands on every
+SRAM and the shared one is asked for 1.5 reads a cycle. ``ksb_slot_table``
+gives the port to the late-z read first, then the completion read, then a
+woken retest, and a squash lookup gets only a cycle that none of these
+takes. A lookup that loses never holds the event stage, unlike a woken read.
+The lookups are therefore left half a read per cycle, which is 250 queries
+per 1000 cycles at four lanes each. No priority reaches 500 with both links
+at full rate, because the lookups would need the whole port, and the event
+stage, which takes events in order, would then stop both links behind the
+reads it could not make.
+
+``+test=squash_rate +paired=1 +events=1`` gives every warp two slots in SRAM
+0 and two in SRAM 2 and runs both event links at 1000 per 1000 cycles. Every
+late-z result there reads its record, but only the half of the completions
+that come second do, so event reads take 0.375 of each port. One query in
+five has a lane switched off, so a query needs 1.9 reads at each of the two
+SRAMs on average. The lookups get the other 0.625 reads per cycle, which
+predicts 0.625 / 1.9 = 329 queries per 1000 cycles, and the run gives 331.
+With the event links idle the same warps give 529, close to the 1 / 1.9 =
+526 of the bare port. ``make check-squash-skewed`` fails under 500, so the
+figure stands in ``signoff/pending``.
+
+The fallback that causes this is rare in the bench's workloads. Every run
+prints the count of quads whose slot lies outside their warp's group and of
+warps with two slots in one SRAM on its ``INFO slot_fallback`` line. In
+``+test=peak_workload`` no quad of 13,433 took a slot outside its group and
+no warp of 3,374 had two slots in one SRAM, and the random runs (seeds 1 and
+2) show none either (bench of commit 7eb1269). The fallback fires only where
+a group's free list runs dry: in ``+test=capacity`` (644 of 5,253 quads),
+``+test=release_latency`` (68 of 2,086), ``+test=parking`` and
+``+test=resets``. The skewed warps of ``+paired=1`` are formed by their warp
+slots, not by the fallback.
+
 Budgets
 -------
 
@@ -933,7 +971,9 @@ the squash lookups, so under that load it is the squash lookups that wait. The
 locked rate goals are each met in a run of their own. ``+test=peak_workload``
 runs intake, late-z results and completions at full rate with no squash
 queries. ``+test=squash_rate`` sends queries with no intake. Both meet their
-goals (see Verification), but no run measures all three rates at once.
+goals (see Verification). With ``+events=1`` the squash run also keeps both
+event links at full rate, and then takes 533 queries per 1000 cycles (see
+Squash queries for warps whose slots share an SRAM).
 
 Writes are one intake record and one pass mask per cycle, 2 of the 4 write
 ports, but both can fall on one SRAM. The pass write then goes first, and
@@ -2034,24 +2074,106 @@ twelve SRAMs and 15,610 registers, set the outline of 351.000 x 87.750 um
 needs a reason from a report, a review or a failing test, and is recorded in
 the run records with the utilization that it gives in the fixed outline.
 
+ECO 1
+-----
+
+Release 1.2 (commit 26a3abb) is the released database. From there the block
+changes by ECO. The RTL, constraints and layout flow stay as released, so
+``make flow`` still rebuilds the release 1.2 database, and an ECO is one
+scripted stage on that routed database (``make eco1``, ``eco/eco1.tcl``,
+results in ``build/eco1``). It has its own sign-off configuration
+(``signoff/ksb_eco1.toml``) with the block's limits, the ECO's own targets as
+goals and a frozen table whose start is the release 1.2 routed DEF. Pins,
+pin order, outline, placement and logic are held. Any RTL or test change
+would be a patch in ``eco/`` applied to a copy.
+
+ECO 1 moves the clocks of slot-table SRAMs 2 and 3 earlier. In release 1.2
+their read data bound setup, because their clocks arrive about 85 ps after
+the squash registers that capture it, while their address and write data
+had room to spare.
+
+.. list-table:: Slot-table SRAMs at SS, release 1.2 sign-off (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - clock at the pin
+     - read data
+     - address and write data
+   * - 0
+     - 485.4
+     - +35.6
+     - +75.8
+   * - 1
+     - 484.4
+     - +34.7
+     - +74.9
+   * - 2
+     - 477.2
+     - +27.3
+     - +44.1
+   * - 3
+     - 473.1
+     - +25.8
+     - +51.7
+
+Each SRAM's two clock pins hang on a BUFx12f of their own, fed by a BUFx6f
+leaf buffer that also drives other branches. Feeding the SRAM buffer one
+level higher moves it about 30 ps, more than SRAM 2's address side can give.
+Sizes move it by less. We tried them on the release 1.2 database with that
+run's parasitics, before any rerouting:
+
+.. list-table:: Sizes of the leaf and SRAM buffers, worst setup at SS (ps)
+   :header-rows: 1
+
+   * - leaf / SRAM buffer
+     - worst setup
+     - SRAM 2 read / address
+     - SRAM 3 read / address
+   * - BUFx6f / BUFx12f (release 1.2)
+     - +25.8
+     - +27.3 / +44.1
+     - +25.8 / +51.7
+   * - BUFx6f / BUFx16f
+     - +27.4
+     - +28.9 / +42.3
+     - +27.4 / +50.0
+   * - BUFx12f / BUFx12f
+     - +30.9
+     - +32.5 / +40.4
+     - +30.9 / +47.7
+   * - BUFx12f / BUFx16f
+     - +32.8
+     - +34.5 / +38.4
+     - +32.8 / +45.8
+   * - BUFx12f / BUFx24
+     - +32.0
+     - +33.5 / +39.3
+     - +32.0 / +46.6
+
+One size up at both buffers gives the most, because the larger SRAM buffer
+also sharpens the edge at the SRAM pins, and a BUFx24 loads the leaf more
+than it gains. On the routed ECO the SRAM clocks arrive 5.9 and 7.7 ps
+earlier, with a slew at SS of 47.7 and 40.2 ps in place of 51.0 and
+48.4 ps. The leaf buffers' other sinks (four leaf buffers and four key-table
+clock gates) move 2.5 to 3.3 ps earlier, and hold at FF stays at +15.1 ps
+(sign-off timing of the ECO's trial layout on the release 1.2 build). The stage then removes the fillers,
+legalizes the four resized cells with every other cell locked, reroutes
+their six nets incrementally and fills again. Three of the cells had no
+room where they stood and moved by at most 3.7 um, so they are excepted
+from the frozen placement by name. What the ECO gave at sign-off is in the
+run record *ECO 1*.
+
 Open items
 ----------
 
-* Slot-table reads. With all three readers at full rate together, a quad,
-  a late-z result and a completion every cycle and a query offered every
-  cycle, the block takes 1000 late-z results, 1000 completions and 533
-  queries per 1000 cycles (``+test=squash_rate +events=1``, bench of commit
-  a4ba95a). When the four slots of every warp fall two to one SRAM, which
-  the slot-group fallback inside a half allows, queries alone run at 529,
-  and with the event links busy at 331 (``+paired=1 +events=1``). The limit
-  is the read ports of the two SRAMs that hold two slots of each query. Each
-  query needs two reads at each of them, and squash reads come last at a
-  read port, after late-z and completion reads: over the 1,945 cycles of that
-  run in which a query was offered, SRAM 0 granted 1,135 squash reads, and an
-  event read held the port in every one of the 680 cycles in which a squash
-  read waited there. The specification's rate of one query every two cycles
-  therefore holds for warps spread over the four SRAMs, and not for warps
-  skewed this way while both event links run at full rate.
+* Skewed squash queries. With a warp's slots two to one slot-table SRAM
+  and both event links at full rate, squash queries run at 331 per 1000
+  cycles against 500 (``make check-squash-skewed``, listed in
+  ``signoff/pending``). The shared SRAM's one read port is asked for 1.5
+  reads a cycle and the event reads go first (see Squash queries), so no
+  arbitration reaches 500 there without stopping the event links. Warps
+  spread over the four SRAMs meet the rate (533 with every reader at full
+  rate, ``+test=squash_rate +events=1``).
 * The release bound holds only while the interface's conflict rule holds,
   and not in every case under it (see Release, section Latency). The random
   run fails 15 of seeds 3 to 202. Five miss the bound at 9 cycles, from
