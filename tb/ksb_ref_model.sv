@@ -124,6 +124,10 @@ package ksb_ref_model_pkg;
     int pending_return[$];
     int slot_owner[SLOTS];
     int slot_freed[SLOTS];
+    int slot_reusable[SLOTS];
+    int slot_last_owner[SLOTS];
+    int silent_waiting[$];
+    int silent_drain = NEVER;
     int holders;
     int last_release_at[int];
     int possible_pending[int];
@@ -228,7 +232,11 @@ package ksb_ref_model_pkg;
       for (int s = 0; s < SLOTS; s++) begin
         slot_owner[s] = NONE;
         slot_freed[s] = NEVER;
+        slot_reusable[s] = NEVER;
+        slot_last_owner[s] = NONE;
       end
+      silent_waiting.delete();
+      silent_drain = NEVER;
       holders = 0;
       last_release_at.delete();
       possible_pending.delete();
@@ -302,6 +310,7 @@ package ksb_ref_model_pkg;
       else if (now - last_transfer >= 32)
         settle_cutoff = last_transfer;
       resolve_silent(now);
+      free_silent_slots(now);
       if (now <= max_cycles)
         stall_cycles[now + 1] = stall_cycles[now] + (stall_possible ? 1 : 0);
     endfunction
@@ -390,6 +399,29 @@ package ksb_ref_model_pkg;
       both_quads = kept;
     endfunction
 
+    // Silent slots in the order they retired. The block frees such a slot only after every
+    // release taken ahead of it has been accepted, and at one a cycle at worst, since an
+    // accepted release can hold the other free lane.
+    function bit release_owed_before(int retired);
+      foreach (members[key])
+        foreach (members[key][i]) begin
+          ksb_quad r = quads[members[key][i]];
+          if (r.both && r.later < retired && (r.coverage & r.pass & ~mandatory_kills(r, r.later)) != 0)
+            return 1;
+        end
+      return 0;
+    endfunction
+
+    function void free_silent_slots(int now);
+      while (silent_waiting.size() != 0) begin
+        ksb_quad s = quads[silent_waiting[0]];
+        if (release_owed_before(s.retired)) break;
+        silent_drain = (silent_drain > now ? silent_drain : now) + 1;
+        if (slot_owner[s.slot] == NONE && slot_last_owner[s.slot] == s.id) slot_reusable[s.slot] = silent_drain;
+        void'(silent_waiting.pop_front());
+      end
+    endfunction
+
     function void add_both(int id);
       int at = both_quads.size();
       while (at > 0 && both_quads[at - 1] > id) at--;
@@ -465,6 +497,12 @@ package ksb_ref_model_pkg;
       if (q.slot != NONE && slot_owner[q.slot] == q.id) begin
         slot_owner[q.slot] = NONE;
         slot_freed[q.slot] = now;
+        slot_reusable[q.slot] = now;
+        slot_last_owner[q.slot] = q.id;
+        if (silent && (silent_waiting.size() != 0 || release_owed_before(now))) begin
+          slot_reusable[q.slot] = FOREVER;
+          silent_waiting.push_back(q.id);
+        end
       end
       holders--;
       count_event(REG_RETIRE_COUNT, q.later + 1, high, 0);
@@ -598,7 +636,7 @@ package ksb_ref_model_pkg;
       if (group != q.warp[1:0]) begin
         free_slots = 0;
         for (int s = q.warp[1:0]; s < SLOTS; s += 4)
-          if (s / (SLOTS / 2) == slot / (SLOTS / 2) && slot_owner[s] == NONE && slot_freed[s] <= q.accepted - FREE_LAG) free_slots++;
+          if (s / (SLOTS / 2) == slot / (SLOTS / 2) && slot_owner[s] == NONE && slot_reusable[s] <= q.accepted - FREE_LAG) free_slots++;
         if (free_slots > 0)
           fail($sformatf("quad %0d with warp %h got slot %0d of group %0d while group %0d had %0d free slots",
                          id, q.warp, slot, group, q.warp[1:0], free_slots));

@@ -23,6 +23,11 @@ module ksb_tb;
   localparam int STREAM_MIXED = 4;
   localparam int STREAM_LINKS = 5;
 
+  // rel_ready patterns, where 1 to 3 toggle it every 1, 2 or 3 cycles
+  localparam int RELEASE_PLAIN = 0;
+  localparam int RELEASE_RANDOM = 4;
+  localparam int RELEASE_PATTERNS = 5;
+
   typedef struct {
     int id;
     int due;
@@ -142,6 +147,10 @@ module ksb_tb;
   int squash_percent = 100;
   int release_percent = 100;
   int release_force = -1;
+  int release_pattern = RELEASE_PLAIN;
+  int release_pattern_fixed = NONE;
+  int release_duty = 50;
+  int backpressure_count = 0;
   int squash_random_percent = 0;
   bit idle_noise = 0;
   bit keep_intake_in_reset = 0;
@@ -629,8 +638,13 @@ module ksb_tb;
         if (idle_noise) sq_data <= {$urandom, $urandom};
       end
     end
-    if (release_force >= 0) rel_ready <= release_force[0];
-    else rel_ready <= $urandom % 100 < release_percent;
+    case (release_pattern)
+      RELEASE_PLAIN:
+        if (release_force >= 0) rel_ready <= release_force[0];
+        else rel_ready <= $urandom % 100 < release_percent;
+      RELEASE_RANDOM: rel_ready <= $urandom % 100 < release_duty;
+      default: rel_ready <= (cycle / release_pattern) % 2 == 0;
+    endcase
   end
 
   // Register port monitor
@@ -781,6 +795,7 @@ module ksb_tb;
   task automatic drain(bit audit = 1);
     int settled = 0;
     release_force = 1;
+    if (release_pattern_fixed == NONE) release_pattern = RELEASE_PLAIN;
     while (settled < 24) begin
       wait_cycles(8);
       for (int id = model.first_id; id < model.quads.size(); id++) begin
@@ -2538,15 +2553,24 @@ module ksb_tb;
     wait_core_ready();
   endtask
 
+  // Next backpressure pattern, held from the traffic before a reset until the drain after it
+  function automatic void next_backpressure();
+    release_pattern = release_pattern_fixed != NONE ? release_pattern_fixed : backpressure_count % 4 + 1;
+    release_duty = 20 + $urandom % 61;
+    backpressure_count++;
+  endfunction
+
   task automatic test_resets();
     bit [31:0] value;
     bit done;
     int phase;
 
+    next_backpressure();
     ready_fall_edge();
 
     // Core reset alone in traffic, at its minimum length
     for (int round = 0; round < 3; round++) begin
+      next_backpressure();
       random_traffic(100000);
       wait_cycles(150 + $urandom % 150);
       fork
@@ -2567,6 +2591,7 @@ module ksb_tb;
     // Register-port reset alone, in each cycle of a transfer, with traffic running
     random_traffic(100000);
     for (phase = 0; phase < 14; phase++) begin
+      next_backpressure();
       fork
         reg_access(phase % 2, phase % 2 ? REG_LATEZ_COUNT : REG_QUAD_COUNT, 100 * phase, value, done);
         begin
@@ -2583,11 +2608,13 @@ module ksb_tb;
     end
     stream_left = 0;
     drain();
+    next_backpressure();
     request_in_reg_reset();
     reg_write_word(REG_QUAD_COUNT, 0);
 
     // Core reset in each cycle of a transfer
     for (phase = 0; phase < 14; phase += 1) begin
+      next_backpressure();
       random_traffic(100000);
       wait_cycles(100);
       fork
@@ -2610,6 +2637,7 @@ module ksb_tb;
 
     // Both resets together and overlapping, from traffic
     for (int round = 0; round < 4; round++) begin
+      next_backpressure();
       random_traffic(100000);
       wait_cycles(120);
       stream_left = 0;
@@ -2633,6 +2661,9 @@ module ksb_tb;
       drain();
       read_all_registers();
     end
+
+    // Random queries would keep the links from ever going quiet at the end of the run
+    squash_random_percent = 0;
   endtask
 
 
@@ -3065,6 +3096,11 @@ module ksb_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
     if ($value$plusargs("paired=%d", value)) squash_paired = value != 0;
     if ($value$plusargs("events=%d", value)) squash_events = value != 0;
+    if ($value$plusargs("release_pattern=%d", value)) begin
+      if (value < 0 || value >= RELEASE_PATTERNS) abort_run($sformatf("release_pattern %0d out of range", value));
+      release_pattern_fixed = value;
+      release_pattern = value;
+    end
     void'($urandom(seed));
     reg_phase_ns = 1.0 + (seed % 7) * 1.13;
 
