@@ -642,3 +642,74 @@ cycles.
        (section Layout), and the placement that global route repairs
        routes with no overflow at them.
      - global route of the release 1.2 run, floorplan check
+
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 database with ECO 1 (*Lough-KSB
+specification*, section ECO 1). The table below holds the four findings
+that the release 1.2 run left, each worked again from its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A measured squash miss with no listed row. With a warp's slots two
+       to one slot-table SRAM and both event links at full rate, squash
+       queries ran at 331 per 1000 cycles against 500
+       (``+test=squash_rate +paired=1 +events=1``). The figure stood in the
+       README only, and no check failed on it.
+     - medium
+     - Listed. ``make check-squash-skewed`` fails under 500 and stands in
+       ``signoff/pending`` with its figure. The shared SRAM's one read port
+       is asked for 1.5 reads a cycle, with the event reads first, which
+       bounds the lookups at about 0.6 of the port (*Lough-KSB
+       specification*, section Squash queries). No RTL change in this
+       release.
+     - ``make check-squash-skewed`` in the release 1.3 run, its bad input
+       in ``make check-bad-inputs``
+   * - Backpressure through resets. ``+test=resets`` with ``rel_ready``
+       toggled every cycle reported slot-group mismatches on releases 1.1
+       and 1.2 (first: quad 2986 took slot 426 of group 2 while group 1 had
+       a free slot). Traced again on the release 1.2 RTL: three quads of
+       group 1 retire silently in cycles 4890 to 4892 with 34 releases
+       queued and 23 accepted, and the block frees their slots only in
+       4914 to 4916, once the releases ahead of them are accepted at one
+       every two cycles. Quad 3174 arrives in 4912, finds group 1 empty and
+       takes slot 494 of group 2, while the reference model had freed the
+       three slots at their retire and reported a mismatch.
+     - low
+     - The reference model was wrong, not the RTL or the interface. The
+       interface (section Write release) frees a silent quad's slot only
+       once every release offered ahead of it has been accepted, and the
+       model now holds such slots until then. ``+test=resets`` toggles
+       ``rel_ready`` every one, two and three cycles and at a random duty
+       through every reset. The new run fails with the old model (first in
+       cycle 4306) and passes on the release 1.2 RTL. The group check is now
+       conservative: while any earlier quad may still release, a silent
+       slot is not counted as free.
+     - ``+test=resets`` in both sign-off configurations
+   * - Late SRAM clocks. Slot-table SRAM 3's clock arrived 84 ps after the
+       squash registers that capture its read data, and SRAM 2's 88 ps, so
+       their reads bound setup at +25.9 and +27.3 ps at SS while their
+       address sides had +51.7 and +44.1 ps. The tree script's feed one
+       level higher moves an SRAM about 30 ps, too far for SRAM 2.
+     - medium
+     - Fixed by ECO 1 on the routed release 1.2 database. The leaf buffer
+       and the SRAM buffer of both SRAMs go one size up, which moves their
+       clocks 5.9 and 7.7 ps earlier. Four cells resized, three moved by at
+       most 3.7 um, six clock nets rerouted.
+     - sign-off of ``ksb_eco1`` in the release 1.3 run, its goals and
+       frozen check
+   * - Hand-off notes of two releases. The integration notes carried
+       clock insertion, scan-chain and power tables from release 1.1 beside
+       the sign-off and IR of release 1.2.
+     - low
+     - Fixed. Every table of *Lough-KSB integration notes* comes from the
+       release 1.3 run and names it, and the hand-off views come from the
+       ECO's database.
+     - ``make handoff`` and the own checks in the release 1.3 run

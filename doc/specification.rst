@@ -1671,7 +1671,10 @@ messages and one for a bank's pipeline (see Protocol models).
      - the edge at which the readies fall after ``rst_n`` falls, each reset
        alone in mid-traffic at its minimum length, in each cycle of a
        register transfer, both together and overlapping, and an access in
-       the first cycle after each reset ends
+       the first cycle after each reset ends; through every reset
+       ``rel_ready`` is toggled every one, two or three cycles or held at a
+       random duty of 20 to 80%, in turn (``+release_pattern=N`` fixes one
+       pattern for any run)
      -
 
 The bench also holds ``+test=wake_burst``, which is not among the runs that
