@@ -238,17 +238,22 @@ check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
 
 # Sign-off: the whole flow to GDS, ECO 1, the sign-off command at both
 # levels and the own checks
-# The release database and the ECO's are signed off side by side, and each
-# run writes its figures to runs/signoff.csv under its own name. The own
-# checks run even when sign-off fails, and each failure is printed.
+# The release database and the ECO's are signed off one after the other,
+# because each run of the command holds about 10 GB, and two side by side
+# ran a 47 GB machine out of memory. Each run writes its figures to
+# runs/signoff.csv under its own name. The own checks run even when
+# sign-off fails, and each failure is printed.
 OWN_CHECKS := check-four-state check-scan check-util check-vt check-clock-tree check-floorplan \
   check-wake-burst check-random-seeds check-conflict-cases check-squash-skewed \
   check-scan-eco1 check-vt-eco1 check-clock-tree-eco1 handoff
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-ksb signoff-ksb_eco1 check-scan-eco1 check-vt-eco1 check-clock-tree-eco1
 signoff: flow eco1
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-ksb signoff-ksb_eco1; status=$$?; \
+	status=0; \
+	for level in ksb ksb_eco1; do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
