@@ -7,8 +7,13 @@ abuts) and the shader interface hub (north, farther away). The outline is
 351.000 x 87.750 um, fixed at RTL freeze, and the hand-off LEF carries it.
 The ports and their behaviour are specified in *Lough-KSB interface*.
 
-The figures below come from the runs in this table. Each figure names its
-run, and the run records in ``runs/`` give the detail.
+Release 1.3 is the release 1.2 database with ECO 1, which upsizes the clock
+buffers of slot-table SRAMs 2 and 3 on the routed database (*Lough-KSB
+specification*, section ECO 1). Its sign-off covers two configurations:
+``ksb``, the release 1.2 database as the flow rebuilds it, and ``ksb_eco1``,
+the ECO's database. The hand-off views come from the ECO's database, so the
+figures below are those of ``ksb_eco1`` unless a table says otherwise. Each
+figure names its run, and the run records in ``runs/`` give the detail.
 
 .. list-table::
    :header-rows: 1
@@ -16,35 +21,24 @@ run, and the run records in ``runs/`` give the detail.
    * - run
      - what it is
      - record
+   * - release 1.3 sign-off (commit 2cfdd0e), ``ksb``
+     - ``make signoff`` from a clean clone of the commit with an empty build
+       folder: synthesis and the layout flow to GDS rebuild the release 1.2
+       database, and ``signoff run signoff/ksb.toml -j 7 --record`` signs it
+       off
+     - *ECO 1*
+   * - release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``
+     - the same ``make signoff``: the ECO stage on that routed database
+       (``make eco1``), ``signoff run signoff/ksb_eco1.toml -j 7 --record``
+       beside the ``ksb`` run (started again by hand in the same build after
+       the machine ran out of memory, see *ECO 1*), then the
+       project's own checks on both databases and ``make handoff`` from the
+       ECO's database
+     - *ECO 1*
    * - release 1.2 sign-off (commit 26a3abb)
-     - ``make signoff`` from a clean clone of commit 26a3abb with an empty
-       build folder: synthesis, the layout flow to GDS and its timing views,
-       ``signoff run signoff/ksb.toml -j 8 --record`` (SIGNOFF PASS), and
-       then the project's own checks and ``make handoff``
+     - ``make signoff`` from a clean clone of commit 26a3abb, which made the
+       released database that ECO 1 starts from
      - *Release 1.2 sign-off*
-   * - release 1.1 sign-off (commit eb5cba5)
-     - ``make signoff`` from a clean clone of commit eb5cba5 with an empty
-       build folder: synthesis, the layout flow to GDS and its timing views,
-       ``signoff run signoff/ksb.toml -j 8 --record`` on that layout in both
-       modes at SS, TT and FF (SIGNOFF FAIL on the mutants and goals items),
-       and then the project's own checks, the clock tree, scan chains,
-       floorplan and ``make handoff`` among them
-     - *Release 1.1 sign-off*
-   * - release 1.0 flow
-     - synthesis and the layout flow to GDS from a clean checkout of commit
-       61f28cb (RTL 61f28cb), with the flow's own checks of the clock tree,
-       scan chains and floorplan
-     - *Release 1.0 sign-off*
-   * - release 1.0 sign-off
-     - ``signoff run signoff/ksb.toml -j 8 --record`` on that layout, both
-       modes at SS, TT and FF, SIGNOFF OPEN with the goals open, and the
-       project's own checks after it, ``make handoff`` among them
-     - *Release 1.0 sign-off*
-   * - IR run
-     - sign-off's ir check on the earlier hand-off layout (RTL ca459b2, flow
-       1c7e10f) with that die's own feed points, and the grid alone at 1.0
-       and 1.25 times the workload's power
-     - *IR drop at the peak workload*
 
 Edges and pins
 --------------
@@ -244,7 +238,7 @@ the strip and from there along a spine over the SRAM row, with taps at x =
 center). The south and north port registers sit near the center tap.
 ``reg_clk`` has a small tree of its own at the west end.
 
-.. list-table:: Insertion delay from the pin to the registers (release 1.1 sign-off, commit eb5cba5)
+.. list-table:: Insertion delay from the pin to the registers, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``
    :header-rows: 1
 
    * - clock, corner
@@ -252,41 +246,40 @@ center). The south and north port registers sit near the center tap.
      - range and skew (clock-tree check)
      - port registers from the mean (sign-off)
    * - ``clk``, SS
-     - 424.1 ps
-     - 408.0 to 447.4 ps, 39.4 ps
-     - within 22.4 ps (3,255 registers)
+     - 417.6 ps
+     - 403.4 to 454.4 ps, 51.0 ps
+     - within 19.7 ps (812 registers)
    * - ``clk``, TT
-     - 326.9 ps
+     - 322.0 ps
      - not measured
-     - within 15.1 ps
+     - within 14.6 ps
    * - ``clk``, FF
-     - 270.7 ps
-     - 256.2 to 283.2 ps, 27.0 ps
-     - within 14.3 ps
+     - 266.7 ps
+     - 255.5 to 294.5 ps, 39.0 ps
+     - within 11.7 ps
    * - ``reg_clk``, SS
-     - 137.4 ps
-     - 135.2 to 139.7 ps, 4.5 ps
-     - within 1.2 ps (74 registers)
+     - 183.9 ps
+     - 178.7 to 182.1 ps, 3.4 ps
+     - within 2.3 ps (75 registers)
    * - ``reg_clk``, TT
-     - 98.1 ps
+     - 130.2 ps
      - not measured
-     - within 3.2 ps
+     - within 3.6 ps
    * - ``reg_clk``, FF
-     - 76.8 ps
-     - 75.1 to 80.6 ps, 5.5 ps
-     - within 4.0 ps
+     - 100.7 ps
+     - 97.7 to 102.5 ps, 4.8 ps
+     - within 3.5 ps
 
 The specification allows each register to sit at most 55.6 ps (5% of the
-period) from the mean, which the clock-tree check of the release 1.1
-sign-off (commit eb5cba5) found met for every register at SS and FF. Sign-off
-measured a spread of 37.0 ps between the earliest and the latest ``clk``
-register, and held the port registers to the same bound (last column). The
-SRAM clock pins see the clock at 422.7 to 458.7 ps at SS and 276.5 to
-291.1 ps at FF, at most 35.2 ps after the register mean. The worst clock-pin
-slew is 51.3 ps over SS and FF (clock-tree check) and 31.1 ps at TT
-(sign-off), against 60 ps. The ``clk`` pin loads the chip's tree with
-2.57 fF at SS and 3.03 fF at FF, and ``reg_clk`` with 4.22 fF and 4.68 fF
-(the layout flow's Liberty views in the same run).
+period) from the mean. The clock-tree check found that met for every
+register at SS and FF, and sign-off held the port registers to the same
+bound (last column). The SRAM clock pins see the clock at 419.6 to
+453.0 ps at SS and 268.6 to 286.1 ps at FF, at most 35.8 ps after the
+register mean. ECO 1 moved the clocks of slot-table SRAMs 2 and 3 earlier
+within that range. The worst clock-pin slew is 51.3 ps over SS and FF
+(clock-tree check) and 35.3 ps at TT (sign-off), against 60 ps. The
+``clk`` pin loads the chip's tree with 2.42 fF at SS and 2.88 fF at FF, and
+``reg_clk`` with 7.96 fF and 8.42 fF (the hand-off Liberty views).
 
 The port budgets of Edges and pins count from the mean arrival of ``clk`` at
 the block's registers, not from the pin. The chip's tree should therefore
@@ -380,21 +373,21 @@ each clock, so that most links join two flops on one leaf of the tree. The
 scan ports sit on the west edge, and each chain starts and ends wherever its
 part of the tree lies.
 
-.. list-table:: Chains of the release 1.1 layout (release 1.1 sign-off, commit eb5cba5, build/pnr/scan_chains.txt)
+.. list-table:: Chains of the ECO's final DEF, release 1.3 sign-off (commit 2cfdd0e), from the scan shift check and ``scan_chains.txt``
    :header-rows: 1
 
    * - chain
      - clock
      - ports
      - flops
-   * - 0 to 6
+   * - 0, 1, 3, 4, 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 2,914 each
-   * - 7
+     - 2,920 each
+   * - 2, 5, 7
      - ``clk``
-     - ``scan_in[7]``, ``scan_out[7]``
-     - 2,915
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 2,921 each
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -402,16 +395,18 @@ part of the tree lies.
    * - all
      -
      -
-     - 23,391
+     - 23,441
 
-A full load therefore takes 2,915 shift cycles, 29.15 us at 10 ns. In shift
-mode the ports are timed at 5 ns of the 10 ns period, counted from the mean
-clock arrival at the registers. The release 1.1 sign-off (commit eb5cba5)
-gives +177.2 ps of setup slack at SS and +38.1 ps and +14.4 ps of hold slack
-at SS and FF in shift. The project's scan shift simulation of that run's
-netlist shifted through all nine chains and passed (own checks of the
-release 1.1 sign-off). Layout repair drives 212 of the links through
-inverter pairs, which keep the bit (the same check).
+A full load therefore takes 2,921 shift cycles, 29.21 us at 10 ns. ECO 1
+touches no chain, so the chains are those that the layout flow stitched for
+release 1.2. In shift mode the ports are timed at 5 ns of the 10 ns period,
+counted from the mean clock arrival at the registers. The ``ksb_eco1``
+level of the release 1.3 sign-off (commit 2cfdd0e) gives a setup slack of
+184.7 ps at SS and hold slacks of 39.4 ps and
+15.1 ps at SS and FF in shift. The project's scan shift
+simulation of the ECO's final DEF shifted through all nine chains and
+passed. Layout repair drives 161 of the links through inverter pairs, which
+keep the bit (the same check).
 
 Only the functional and shift modes are timed. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, runs functional paths under
@@ -436,7 +431,7 @@ M8, VDD has 13 straps centered at y = 5.88 + 6.4k um and VSS 14 at y = 2.68 +
 6.4k um. The chip must connect the bumps to the M9 straps and route nothing
 else over the block.
 
-.. list-table:: Grid layers (flow/pdn.tcl, the same in the hand-off layout and the release 1.0 and 1.1 layouts, shares per rail from the IR run's grid-only analysis)
+.. list-table:: Grid layers (flow/pdn.tcl), with the strap area per rail as a share of the core on the ECO's final database, release 1.3 sign-off (commit 2cfdd0e)
    :header-rows: 1
 
    * - layer
@@ -448,7 +443,7 @@ else over the block.
      - rails along the rows
      - 0.018 um
      - 0.54 um
-     -
+     - 2.8% / 2.8%
    * - M5
      - vertical
      - 0.12 um
@@ -483,7 +478,7 @@ come out of the chip's own budget. Every power and IR figure below is an
 estimate, because the SRAM model is abstract and each SRAM is simply counted
 at 1.5 mW.
 
-.. list-table:: Power on the peak workload (release 1.1 sign-off, commit eb5cba5, ``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
+.. list-table:: Power on the peak workload, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1`` (``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
    :header-rows: 1
 
    * - group
@@ -491,90 +486,50 @@ at 1.5 mW.
    * - SRAMs, 12 at 1.5 mW, with 0.02 mW switching on the nets they drive
      - 18.02 mW
    * - clock tree and clock pins
-     - 10.83 mW
+     - 10.55 mW
    * - sequential logic
-     - 8.37 mW
+     - 8.41 mW
    * - combinational logic
-     - 6.92 mW
+     - 6.98 mW
    * - total
-     - 44.14 mW
+     - 43.95 mW
    * - of the total, leakage
-     - 0.24 mW
+     - 0.30 mW
    * - 1.25 times the total
-     - 55.17 mW, 78.8 mA per rail at 0.7 V
+     - 54.94 mW, 78.5 mA per rail at 0.7 V
 
 Activity comes from a simulation without cell delays, so glitch power is left
 out.
 
-.. list-table:: Worst static drop per rail, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times (1.0 times is 43.94 mW in the release 1.2 sign-off, 44.14 mW in the release 1.1 sign-off and 35.68 mW in the IR run)
+.. list-table:: Worst static drop per rail, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times the power above
    :header-rows: 1
 
-   * - run
-     - rail
+   * - rail
      - at 1.0 times
-     - at 1.25 times
+     - at 1.25 times (scaled)
      - where
-   * - release 1.2 sign-off (commit 26a3abb)
-     - VDD
+   * - VDD
      - 7.37 mV, 1.05%
-     - 9.21 mV, 1.32% (scaled)
+     - 9.21 mV, 1.32%
      - ``clkbuf_3_10__f_clk_tap_1``, (105.3, 54.27) um
-   * - release 1.2 sign-off (commit 26a3abb)
-     - VSS
+   * - VSS
      - 7.24 mV, 1.03%
-     - 9.05 mV, 1.29% (scaled)
+     - 9.05 mV, 1.29%
      - ``clk_tap_2_buffer``, (149.31, 35.64) um
-   * - release 1.1 sign-off (commit eb5cba5)
-     - VDD
-     - 9.52 mV, 1.36%
-     - 11.90 mV, 1.70% (scaled)
-     - ``clk_tap_1_buffer``, (105.84, 44.55) um
-   * - release 1.1 sign-off (commit eb5cba5)
-     - VSS
-     - 9.52 mV, 1.36%
-     - 11.90 mV, 1.70% (scaled)
-     - ``clk_tap_1_buffer``, (105.84, 44.82) um
-   * - IR run, hand-off layout, sign-off ir with that die's feed points
-     - VDD
-     - 6.92 mV, 0.99%
-     - 8.64 mV, 1.23% (scaled)
-     - ``clk_tap_0_buffer``, (70.6, 41.3) um
-   * - IR run, hand-off layout, sign-off ir with that die's feed points
-     - VSS
-     - 5.68 mV, 0.81%
-     - 7.11 mV, 1.02% (scaled)
-     - ``clkbuf_bank_sched_g_bank_2__bank_sram_macro``, (86.8, 59.9) um
-   * - IR run, hand-off layout, grid alone, uniform load
-     - VDD
-     - 4.40 mV, 0.63%
-     - 5.50 mV, 0.79%
-     - supply pins of bank 5's SRAM, (273.7, 45.0) um
-   * - IR run, hand-off layout, grid alone, uniform load
-     - VSS
-     - 4.49 mV, 0.64%
-     - 5.61 mV, 0.80%
-     - supply pins of bank 0's SRAM, (18.9, 44.6) um
 
 Sign-off has no setting for the power scale, so its figures at 1.25 times
-are those at 1.0 times scaled by 1.25. The grid-only run was made at both
-scales and its drop grew by exactly 1.25, as a linear network must. With the
-cells' real load, the worst drop sits at clock buffers in the SRAM row, and
-with a uniform load at the SRAMs' own supply pins.
+are those at 1.0 times scaled by 1.25, which is exact for a linear network.
+With the cells' real load, the worst drop sits at clock buffers in the SRAM
+row.
 
-The release 1.0 and 1.1 sign-offs fed each rail at three points on each M9
-strap under a bump's 16 um pad, centered on the die's bump rows, which makes
-51 points on VDD and 45 on VSS (``signoff/ksb.toml``, ``[power]`` sources,
-unchanged between commits 61f28cb and eb5cba5). These are the points of the
-IR run's analysis with the die's own feed points. The sign-off
-of the hand-off layout still used points written for an earlier 349.92 x
-87.48 um die, and on that layout the die's own points changed the worst drop
-by -0.05 mV on VDD and +0.32 mV on VSS (IR run). The VSS figure rises because
-the die's own points feed the north VSS bump at x = 125.5 um on two straps
-instead of three. In the release 1.1 sign-off (commit eb5cba5) the block
-drops at most 1.36% on VDD and 1.36% on VSS at the workload's power, and
-1.70% on each at 1.25 times, against 2.4% and 3%.
+Sign-off feeds each rail at three points on each M9 strap under a bump's
+16 um pad, centered on the die's bump rows, which makes 51 points on VDD and
+45 on VSS (``signoff/ksb.toml`` and ``signoff/ksb_eco1.toml``, ``[power]``
+sources, the same in both). A pad covers two or three straps, depending on
+where the 6.4 um strap pitch falls under it, so VSS has two fewer straps fed
+than VDD.
 
-.. list-table:: Feed points of the release 1.0 and 1.1 sign-offs, per bump
+.. list-table:: Feed points of the release 1.3 sign-off (commit 2cfdd0e), per bump
    :header-rows: 1
 
    * - rail
@@ -652,8 +607,8 @@ twice the 5% of the standard cells. Every timing figure of a path through an
 SRAM is therefore an estimate. The block's own timing has further limits.
 
 * One set of RC rules serves the slow and the fast corner, so the wire
-  capacitance is the same at both (150.6 pF in all, release 1.1 sign-off,
-  commit eb5cba5).
+  capacitance is the same at both, 144.9 pF in all in the ``ksb_eco1``
+  level of the release 1.3 sign-off (commit 2cfdd0e).
 * OCV is a flat 5% derate on cells and nets. No crosstalk analysis has been
   run.
 * Timing at SS assumes 0.63 V at every cell, and the grid's drop is not
@@ -662,63 +617,99 @@ SRAM is therefore an estimate. The block's own timing has further limits.
 Sign-off
 --------
 
-The release 1.2 sign-off (commit 26a3abb) ended ``SIGNOFF PASS ksb: 27
-passed``, with lock, frozen, antenna, rebuilt, levels, faults and record not
-applicable. The block is still not signed off, because two of the project's
-own checks fail (see below).
+The release 1.3 sign-off (commit 2cfdd0e) signs off both configurations
+and ended with these verdict lines (the ``ksb_eco1`` run alone, after the
+``ksb`` run, see *ECO 1*):
 
-.. list-table:: Checks of the release 1.2 sign-off (commit 26a3abb)
+.. code-block:: text
+
+   SIGNOFF PASS ksb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ksb_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The block is still not signed off, because three of the project's own checks
+fail (see below).
+
+.. list-table:: Checks of the release 1.3 sign-off (commit 2cfdd0e)
    :header-rows: 1
 
    * - group
      - checks
-     - main figures
+     - ``ksb``, the release 1.2 database
+     - ``ksb_eco1``, the hand-off database
    * - function
      - design, bench, coverage, mutants, rtl, gatesim, equiv, structure,
        crossings
-     - All 12 bench runs pass on the RTL, and on the synthesized and the
-       final netlist from four start states each. Coverage is 100% of
-       lines and 99.4% of branches. The mutants check catches 27 of 30
-       (90%, at least 85%) and proves one more equivalent, and 16 of 20 in
-       control logic (at least 70%). The 23,447 registers and 97 outputs
-       are proved equal to the synthesized netlist. All 2,128 crossings are
-       listed.
+     - All 12 bench runs pass on the RTL, and on the synthesized and the final
+       netlist from four start states each. Coverage is 100% of lines and 99.4%
+       of branches. The mutants check catches 27 of 30 (90%, at least 85%) and
+       proves one more equivalent, and 17 of 20 in control logic (85%, at least
+       70%). The 23,447 registers and 97 outputs are proved equal to the
+       synthesized netlist. All 2,128 crossings are listed.
+     - The same 12 bench runs pass on the RTL and on both netlists from four
+       start states each. Bench, coverage and mutants run on the same RTL and
+       bench as for ``ksb``, and the mutants check leaves the same six
+       survivors. The final netlist is proved equal to the synthesized netlist
+       and to the RTL, and the crossings are listed.
    * - timing
      - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
        electrical
-     - Worst setup is +25.9 ps at SS in ``func``, from slot-table SRAM 3's
-       read into the squash unit, and worst hold +39.4 ps at SS and +15.1
-       ps at FF, over both modes. The port registers sit within 19.7 ps of
-       the mean ``clk`` arrival at SS. Each of the 23 timing exceptions has
-       a reason. No slew or capacitance is over its limit, and every port is
-       buffered.
+     - Worst setup is +25.9 ps at SS in ``func``, from slot-table SRAM 3's read
+       into the squash unit, and worst hold +39.4 ps at SS and +15.1 ps at FF,
+       over both modes. The port registers sit within 19.7 ps of the mean
+       ``clk`` arrival at SS. Each of the 23 timing exceptions has a reason. No
+       slew or capacitance is over its limit, and every port is buffered.
+     - Worst setup is +30.2 ps at SS in ``func``, from the input
+       ``sq_data[27]`` into the squash unit, and worst hold +39.4 ps
+       at SS and +15.1 ps at FF, over both modes. The port registers
+       sit within 19.7 ps of the mean ``clk`` arrival at SS. Each of
+       the 23 timing exceptions has a reason. No slew or capacitance is
+       over its limit, and every port is buffered.
    * - layout
      - placement, macros, grid, routing, drc, lvs, size
-     - DRC and LVS pass. The router's checker finds no violation, the trace
-       no open or short, and no signal runs above M7, on 844,687 um of
-       wire. Synthesis gives 108,288 cells, 107,690 of them with buffers
-       and ties aside (at most 180,000), and 131,955 standard cells are
-       placed.
+     - DRC and LVS pass. The router's checker finds no violation, the trace no
+       open or short, and no signal runs above M7, on 844,687 um of wire.
+       Synthesis gives 108,288 cells, 107,694 of them with buffers and ties
+       aside (at most 180,000), and 131,955 standard cells are placed.
+     - DRC and LVS pass. The router's checker finds no violation, the trace no
+       open or short, and no signal runs above M7, on 844,688 um of wire.
+       Synthesis is that of ``ksb``, and 131,955 standard cells are placed.
    * - power
      - power, ir
-     - 43.94 mW, and a worst drop of 1.05% on VDD and 1.03% on VSS (at
-       most 2.4%)
+     - 43.94 mW, and a worst drop of 1.05% on VDD and 1.03% on VSS (at most
+       2.4%)
+     - 43.95 mW, and a worst drop of 1.05% on VDD and
+       1.03% on VSS (at most 2.4%)
+   * - frozen
+     - frozen
+     - not applicable, since nothing is frozen
+     - Pins, pin order, outline, placement and logic are unchanged from the
+       release 1.2 routed DEF, but for the three buffers that the frozen table
+       excepts by name. 4 cells are resized, 3 of them
+       moved, and 6 nets rerouted.
    * - project
      - lock, goals
      - Intake and retire at 1000, squash at 685, same word at 1000, release
-       latency at 8 and parked release latency at 5 meet their goals. The
-       lock check had nothing to compare outside the project's workspace
+       latency at 8 and parked release latency at 5 meet their goals. The lock
+       check had nothing to compare outside the project's workspace (N/A).
+     - The same goals are met, and so are the ECO's own: setup of at least +29
+       ps at SS in both modes (+30.2 and +184.7 ps), hold
+       of at least +13.5 ps at SS and FF (+39.4 and +15.1
+       ps), a clock-pin slew of at most 60 ps at TT (35.3 ps), and no
+       router violation or DRC marker. The lock check had nothing to compare
        (N/A).
 
-Sign-off's own notes say what it left out. These limits apply to the
-release 1.2 layout.
+Sign-off's own notes say what it left out. These limits apply to both
+databases.
 
 * The SRAMs are black boxes with typical timing views, taken as their LEF
   pins in DRC and LVS.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins,
   and no device was extracted.
-* The DRC deck ran on 65 of the die's 324 windows, and 91,584 markers in 17
-  rules that stock blocks break too were not judged.
+* The DRC deck ran on 65 of the die's 324 windows, and markers in 17 rules
+  that stock blocks break too were not judged (91,584 in ``ksb`` and
+  91,591 in ``ksb_eco1``).
+* In ``ksb_eco1`` the routing check held nets with a non-default rule to the
+  LEF's spacing, not to that rule's.
 * The kit has no antenna rules, so antennas were not checked (N/A).
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
   nine ``scan_out`` ports were not compared.
@@ -726,42 +717,49 @@ release 1.2 layout.
   Gray coding, pulse widths and data stability to the bench.
 * Power and IR rest on the SRAM model, and glitch power is left out.
   Current density was not judged.
-* The checks frozen, rebuilt, levels, faults and record had nothing to judge
-  (N/A): nothing is frozen, no rebuilt view or hardened sub-block is listed,
-  no seeded fault is listed, and the run's figures were written to
-  ``runs/signoff.csv`` without a comparison.
+* The checks rebuilt, levels, faults and record had nothing to judge (N/A):
+  no rebuilt view or hardened sub-block is listed, no seeded fault is
+  listed, and the run's figures were written to ``runs/signoff.csv``
+  without a comparison.
 
-These of the project's own checks passed in the release 1.2 run: the
-four-state reset simulation of the RTL and of the synthesized netlist, the
-scan shift simulation of all nine chains, the density check (densest 10.8 um
-bin 91.9% at global route, at most 95%), the SLVT share (10.7% of 131,955
-placed standard cells, at most 35%), the clock-tree check at SS and FF, the
-floorplan check (52.86% at RTL freeze, every layer's routing reserve) and
-the wake-burst check (7 cycles for eight quads woken in one cycle). ``make
-handoff`` wrote the views and every check of their read-back passed (see
-Hand-off views).
+These of the project's own checks passed in the release 1.3 run. On the
+release 1.2 database they are the four-state reset simulation of the RTL and
+of the synthesized netlist, the scan shift simulation of all nine chains,
+the density check (densest 10.8 um bin 91.9% at global route, at most 95%),
+the SLVT share (10.7% of 131,955 placed standard cells, at most 35%), the
+clock-tree check at SS and FF, the floorplan check (52.86% at RTL freeze,
+every layer's routing reserve) and the wake-burst check (7 cycles for eight
+quads woken in one cycle). On the ECO's database they are the scan shift
+simulation, the SLVT share (10.7% of 131,955) and the clock-tree check.
+``make handoff`` wrote the views from the ECO's database, and every check of
+their read-back passed (see Hand-off views).
 
-Two of the project's own checks failed in the same run, and both are listed
-as open in ``signoff/pending``. The bench's random run over seeds 3 to 202
-failed on 15 of 200 seeds, with a worst release latency of 9 cycles against
-a bound of 8. The conflict-case check failed 5 of its 8 cases, with a worst
-release latency of 51 cycles (silent chains after a core reset).
+Three of the project's own checks failed in the same run, and all three are
+listed as open in ``signoff/pending``. The bench's random run over seeds 3
+to 202 failed on 15 of 200 seeds, with a worst release latency of 9 cycles
+against a bound of 8. The conflict-case check failed 5 of its 8 cases, with
+a worst release latency of 51 cycles (silent chains after a core reset). The
+skewed squash check gave 331 queries per 1000 cycles against 500, with a
+warp's slots two to one slot-table SRAM and both event links at full rate.
 
-The worst setup slack, +25.9 ps at SS, is under the +29 ps that release 1.2
-aimed at. Its path starts at slot-table SRAM 3, whose clock arrives 84 ps
-after that of the squash registers that capture its read at SS, and the
-SRAM's address side has +51.9 ps (*Release 1.2 sign-off*). A chip team that
-times the block flat with its own clock should expect the margin at this
-path.
+In ``ksb`` the worst setup slack, +25.9 ps at SS, is under the +29 ps that
+release 1.2 aimed at. Its path starts at slot-table SRAM 3, whose clock
+arrives about 85 ps after that of the squash registers that capture its read
+(*Lough-KSB specification*, section ECO 1). ECO 1 moves the clocks of SRAMs
+2 and 3 earlier. In ``ksb_eco1`` the worst setup slack at SS is then
++30.2 ps, on the input ``sq_data[27]`` into the squash unit, and the
+reads of SRAMs 2 and 3 follow at about +33 ps (*ECO 1*). A chip team that times
+the block flat with its own clock should expect the margin at the north
+inputs and at these two SRAMs.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of the final database into
-``$(BUILD)/handoff`` and reads each one back once. The views are rebuilt
-only when the final database, its SPEF, the merged GDS, the constraints or
-the scripts change, so a second call only repeats the read-back (about
-40 s).
+``make handoff`` writes every view of the ECO's final database
+(``$(BUILD)/eco1``) into ``$(BUILD)/handoff`` and reads each one back once.
+The views are rebuilt only when that database, its SPEF, the merged GDS, the
+constraints or the scripts change, so a second call only repeats the
+read-back (about 40 s).
 
 .. list-table::
    :header-rows: 1
@@ -772,16 +770,16 @@ the scripts change, so a second call only repeats the read-back (about
    * - ``ksb.gds``
      - layout merged with the ASAP7 cells. The twelve SRAMs are empty cells,
        because the kit has no layout for ``fakeregfile_128x64``.
-     - the flow's merged GDS of the final DEF
+     - the ECO's merged GDS of its final DEF
    * - ``ksb.lef``
      - abstract of 351 x 87.75 um with 343 signal pins, ``VDD`` and ``VSS``
        on M8 and M9, and obstructions over M1 to M9
-     - the final database. The abstract writer gives the supplies on M9
-       only, so the M8 straps are added to the supply pins.
+     - the ECO's final database. The abstract writer gives the supplies on
+       M9 only, so the M8 straps are added to the supply pins.
    * - ``ksb_slow.lib``, ``ksb_fast.lib``
      - timing models at SS and FF in ``func``
-     - static timing of the final database with its SPEF, one session per
-       corner
+     - static timing of the ECO's final database with its SPEF, one session
+       per corner
    * - ``ksb_views_slow.sdc``, ``ksb_views_fast.sdc``
      - the functional constraints without ``set_driving_cell``, from which
        the models were written
@@ -789,14 +787,14 @@ the scripts change, so a second call only repeats the read-back (about
    * - ``ksb.v``
      - netlist without the fill and tap cells. Tie cells stay, because they
        drive logic. The block has no decap cells.
-     - the final database
+     - the ECO's final database
    * - ``ksb_physical.v``
      - netlist with every instance, fill and taps included
-     - the final database
+     - the ECO's final database
    * - ``ksb_slow.spef``, ``ksb_fast.spef``
      - parasitics. The kit has one set of extraction rules, so the two files
        are equal, and each is read for its own corner.
-     - extraction of the final database
+     - the ECO's extraction of its final database
    * - ``ksb_func.sdc``, ``ksb_shift.sdc``
      - constraints of each mode
      - copies of ``constraints/``
@@ -842,100 +840,92 @@ clock edge at the block's clock pin. For an input it is the latest arrival
 that still meets setup, and for an output it is the arrival. Neither depends
 on the reference register that our port budgets count from, which the
 timers pick differently. The read-back takes its ports and their sign-off
-figures from the sign-off run's setup report at SS, one port for each path
-group that a port heads. In the release 1.1 sign-off (commit eb5cba5) those
-were ``rel_ready`` and ``reg_rdata[29]``.
+figures from the ``ksb_eco1`` sign-off's setup report at SS, one port for
+each path group that a port heads. In the release 1.3 sign-off those are
+``sq_data[27]`` and ``reg_rdata[0]``.
 
 A figure must be within 10 ps of sign-off. Our SPEF leaves out the via
-resistance that sign-off's extraction adds. Timed the same way on the
-hand-off netlist, the worst setup slack at SS read 15.2 ps with our SPEF and
-20.2 ps with sign-off's. The model also interpolates its tables at the top's
-own slews and loads. 10 ps was about half of the worst setup slack at SS
-(19.5 ps on the hand-off layout, 29.0 ps in the release 1.0 sign-off), so a
-view that is further off could hide a miss at the top. Note that the release
-1.1 sign-off leaves only 8.7 ps at SS, less than the tolerance.
+resistance that sign-off's extraction adds, so the netlist with our SPEF
+reads the worst setup slack at SS 7.7 ps lower than sign-off does (table
+below). The model also interpolates its tables at the top's own slews and
+loads. 10 ps is about a third of the worst setup slack at SS, so a view that
+is further off could hide a miss at the top.
 
-The results below come from ``make handoff`` in the release 1.1 sign-off
-(commit eb5cba5), which read that run's setup report. The views are in
-``build/handoff`` and the read-back's logs in ``build/handoff/readback``, and
-every check passed. The views' LEF and Liberty files are the same as those
-the layout flow wrote in the same run.
+The results below come from ``make handoff`` in the release 1.3 sign-off
+(commit 2cfdd0e), which read the setup reports of the ``ksb_eco1`` level.
+The views are in ``build/handoff`` and the read-back's logs in
+``build/handoff/readback``, and every check passed. ``ksb_physical.v`` holds
+295,279 instances, 157,252 of them fill and 6,060 taps.
 
-.. list-table::
+.. list-table:: Read-back at SS in ``func``, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``
    :header-rows: 1
 
-   * - figure at SS, ``func``
+   * - figure
      - sign-off
      - netlist and SPEF
      - macro in the top
-   * - ``rel_ready``, latest arrival after ``clk``
-     - 921.2 ps
-     - 921.0 ps (-0.2)
-     - 922.5 ps (+1.3)
-   * - ``reg_rdata[29]``, arrival after ``reg_clk``
-     - 484.5 ps
-     - 486.2 ps (+1.7)
-     - 489.4 ps (+4.9)
+   * - ``sq_data[27]``, latest arrival after ``clk``
+     - 1041.6 ps
+     - 1038.5 ps (-3.1)
+     - 1040.0 ps (-1.6)
+   * - ``reg_rdata[0]``, arrival after ``reg_clk``
+     - 529.8 ps
+     - 528.7 ps (-1.1)
+     - 532.4 ps (+2.6)
    * - worst setup slack, ``func``
-     - 8.7 ps
-     - 8.2 ps
+     - 30.2 ps
+     - 22.5 ps
      -
    * - worst hold slack, ``func``
-     - 38.1 ps
-     - 37.7 ps
+     - 39.4 ps
+     - 40.2 ps
      -
    * - worst setup slack, ``shift``
-     - 177.2 ps
-     - 163.3 ps
+     - 184.7 ps
+     - 168.3 ps
      -
 
 The worst slacks are shown but not judged, because they depend on the
 reference register, which sign-off picks before it reads parasitics. In the
-top, ``reg_rdata[29]`` keeps 177.1 ps of hold slack at SS and 95.2 ps at FF.
-``rel_ready`` misses hold in the top by 194.2 ps at SS and 141.7 ps at FF,
+top, ``reg_rdata[0]`` keeps 258.1 ps of hold slack at SS and 135.9 ps at FF.
+``sq_data[27]`` misses hold in the top by 187.0 ps at SS and 153.9 ps at FF,
 which the read-back reports without judging. Its launch register in the top
 is clocked straight from the top's clock pin, against a library hold time of
-268.3 ps at SS, which is the late hold described under Using the models.
+257.7 ps at SS, which is the late hold described under Using the models.
 
 ``make check-handoff-bad`` damages a copy of the views twice and expects the
-read-back of the macro at SS to fail on both. Neither release run ran it.
-On the hand-off views (sign-off run ``build/signoff/full4`` of *Whole
-sign-off of the hand-off layout*), whose setup report named ``quad_valid``,
-it gave:
+read-back of the macro at SS to fail on both. The release 1.3 sign-off does
+not run it. Its steps, run by hand on the ECO's hand-off views and the
+``ksb_eco1`` setup report at SS, gave:
 
 .. code-block:: text
 
    FAIL LEF ports              342 of 343; missing {rel_valid}, wrong direction {}, extra {}
-   FAIL macro SS quad_valid       911.0 ps, sign-off    954.7 ps, difference  -43.7 ps (tolerance 10)
-   FAILED AS EXPECTED: hand-off read-back
+   FAIL macro SS reg_rdata[0]     584.9 ps, sign-off    529.8 ps, difference  +55.1 ps (tolerance 10)
 
 The first copy has no ``rel_valid`` pin in its LEF. The second has every
-value of the setup arc of ``quad_valid`` raised by 50 ps.
+value of the clock-to-output arcs of ``reg_rdata[0]`` raised by 50 ps.
 
 Using the models
 ~~~~~~~~~~~~~~~~
 
 Time the top with propagated clocks. With an ideal clock, the router's
-timer takes the model's clock-tree path (``min_clock_tree_path``, 401.4 ps
-at SS in the release 1.0 views) as a clock network delay of -401.4 ps at
-``clk``. Our first top, on the hand-off views, was timed that way, and it
-asked for ``quad_valid`` about 400 ps earlier than sign-off does.
+timer takes the model's clock-tree path (``min_clock_tree_path``, 379.6 ps
+at SS for a rising edge at zero input slew) as a clock network delay of minus
+that at ``clk``, so a top timed that way asks for every input about one
+insertion delay earlier than sign-off does.
 
 Derate the block's delays like those of any other cell. The models' delay
 arcs carry no derate, while their setup and hold arcs already include our
-5%, and a cell derate leaves setup and hold arcs alone. On the hand-off
-views without the 5% at the top, ``reg_rdata[25]`` read 483.4 ps, 17.0 ps
-short of sign-off, and ``quad_valid`` hardly moved (961.5 ps).
+5%, and a cell derate leaves setup and hold arcs alone.
 
 Our registers are clocked well after ``clk`` reaches the pin, so the inputs
-need a late hold. At SS the hold arc of ``quad_valid`` is about 270 to
-290 ps in the release 1.0 views. On the hand-off views, a register clocked
-straight from the top's clock pin missed hold there by 223.5 ps at SS and
-172.8 ps at FF. The chip's clock tree must therefore balance its registers
-against our internal latency, which the models give as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (384.1 and 452.1 ps for
-a rising edge at SS and zero input slew in the views of the release 1.1
-sign-off, commit eb5cba5, and 401.4 and 467.5 ps in the release 1.0 views).
+need a late hold. At SS the hold arc of ``quad_valid`` runs from 263 to 348 ps
+over its table, and a register clocked straight from the top's clock pin
+misses hold at ``sq_data[27]`` as shown under Read-back. The chip's clock tree
+must therefore balance its registers against our internal latency, which the
+models give as ``min_clock_tree_path`` and ``max_clock_tree_path`` (379.6 and
+449.4 ps for a rising edge at SS and zero input slew).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~

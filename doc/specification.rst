@@ -1831,7 +1831,11 @@ release 1.2, written from this specification and the interface:
 With these phases a mutants-only run of the command on the RTL of release
 1.2 caught 27 of 30 drawn mutants and 16 of 20 in control logic, the same
 draw as in release 1.1. The figures of the release run are in *Release 1.2
-sign-off*.
+sign-off*. In release 1.3 the backpressure through resets of
+``+test=resets`` also catches control mutant 93 (the reset value of
+``bank_sched.second_age`` at line 145 of ``ksb_bank_sched.sv`` with bit 0
+inverted), so 17 of 20 control mutants are caught at both levels of the
+release 1.3 run (*ECO 1*).
 
 The tables below are those of release 1.0.
 
@@ -2159,7 +2163,8 @@ than it gains. On the routed ECO the SRAM clocks arrive 5.9 and 7.7 ps
 earlier, with a slew at SS of 47.7 and 40.2 ps in place of 51.0 and
 48.4 ps. The leaf buffers' other sinks (four leaf buffers and four key-table
 clock gates) move 2.5 to 3.3 ps earlier, and hold at FF stays at +15.1 ps
-(sign-off timing of the ECO's trial layout on the release 1.2 build). The stage then removes the fillers,
+(OpenSTA with the sign-off command's parasitics of the ECO's layout, the
+same DEF in a trial on the release 1.2 build and in the release 1.3 run). The stage then removes the fillers,
 legalizes the four resized cells with every other cell locked, reroutes
 their six nets incrementally and fills again. Three of the cells had no
 room where they stood and moved by at most 3.7 um, so they are excepted

@@ -290,3 +290,22 @@ cell area in um2.
      - 0
      - 0
      - 20,128 cells, 3,371 SRAM
+   * - *ECO 1* (trial on the release 1.2 build)
+     - 26a3abb database, ECO of 7eb1269
+     - ECO stage, routed, sign-off timing and frozen check
+     - +22.5 (sign-off +30.2)
+     - 0
+     - +40.2 SS, +15.9 FF (sign-off +39.4 SS, +15.1 FF)
+     - 0
+     - 0
+     - 20,129 cells, 3,371 SRAM
+   * - *ECO 1*
+     - 2cfdd0e
+     - make signoff from empty, SIGNOFF PASS at both levels (the ECO's run
+       alone after an out-of-memory stop), three own checks open
+     - +22.5 (sign-off +30.2)
+     - 0
+     - +39.4 SS, +15.1 FF (sign-off)
+     - 0
+     - 0
+     - 20,129 cells, 3,371 SRAM
