@@ -2188,7 +2188,7 @@ Open items
   wake ops at the quad's bank and read conflicts between the links, which
   the rule does not count. Ten fail the STATUS window check, whose expected
   slot and tile counts assume that silent quads retire within the bound
-  (``make check-random-seeds``, release 1.2 sign-off run). The bound for
+  (``make check-random-seeds``, release 1.3 run, as in release 1.2). The bound for
   every quad would need the event stage to take a second event only when its op can reach
   the bank within the spare cycles, which the ports cannot know.
 * Woken quads of one half retire one a cycle and woken quads of one slot
@@ -2196,4 +2196,12 @@ Open items
   that writes: 16 cycles with sixteen woken in one half, 11 with eight
   woken in one slot group (19 with late-z reads of that SRAM in every
   cycle), 51 in silent chains after a core reset (``make
-  check-conflict-cases``, 5 of 8 cases fail, release 1.2 sign-off run).
+  check-conflict-cases``, 5 of 8 cases fail, release 1.3 run, as in release 1.2).
+* Two runs outside the bench's standard set missed the release bound and
+  were not diagnosed: ``+test=resets +seed=8`` once at 9 cycles, and
+  ``+test=pixel_limit`` with ``rel_ready`` toggled every two or three
+  cycles or at a random duty (``+release_pattern=2`` to ``4``) at 9 to 11
+  cycles, with the release and silent queues empty while the quad waited.
+  The reference model's slot-group check is conservative since release
+  1.3: while an earlier quad may still release, a silently retired slot is
+  not counted as free.
