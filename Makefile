@@ -46,7 +46,7 @@ $(PNR_DIR)/pdn.hash: $(SETTINGS) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb FORCE
 $(PNR_DIR)/ir_grid.hash: $(SETTINGS) flow/ir_grid.tcl $(PNR_DIR)/2_pdn.odb FORCE
 	$(content_hash)
 
-$(PNR_DIR)/place.hash: $(SETTINGS) flow/global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+$(PNR_DIR)/place.hash: $(SETTINGS) flow/global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl \
   $(CONSTRAINTS) $(PNR_DIR)/2_pdn.odb FORCE
 	$(content_hash)
 
@@ -166,36 +166,6 @@ views: $(PNR_DIR)/views/ksb_slow.lib $(PNR_DIR)/views/ksb_fast.lib
 route_picture: $(PNR_DIR)/ksb_routed.png
 flow: detail_place cts route eco final gds views route_picture check-clock-tree
 
-# ECO 1 on the routed release 1.2 database
-# The release's flow rebuilds its database unchanged, and the ECO is one
-# stage on it, with its own final views in a folder of its own.
-ECO_DIR := $(BUILD)/eco1
-
-$(ECO_DIR)/eco1.hash: $(LATE_SETTINGS) eco/eco1.tcl $(CONSTRAINTS) $(PNR_DIR)/8_final.odb FORCE
-	$(content_hash)
-
-$(ECO_DIR)/gds.hash: flow/gds.py $(ECO_DIR)/final.def FORCE
-	$(content_hash)
-
-$(ECO_DIR)/route_picture.hash: flow/route_picture.tcl $(ECO_DIR)/final.def FORCE
-	$(content_hash)
-
-$(ECO_DIR)/8_final.odb: $(ECO_DIR)/eco1.hash
-	@mkdir -p $(ECO_DIR)/logs
-	ECO_START=$(PNR_DIR)/8_final.odb RESULTS_DIR=$(ECO_DIR) $(ECO_PNR) eco/eco1.tcl
-
-ECO_VIEWS := $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_fast.spef
-$(ECO_VIEWS): $(ECO_DIR)/8_final.odb
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.hash
-	RESULTS_DIR=$(ECO_DIR) $(GDS_MERGE) flow/gds.py
-
-$(ECO_DIR)/ksb_routed.png: $(ECO_DIR)/route_picture.hash
-	RESULTS_DIR=$(ECO_DIR) $(VIEWER) flow/route_picture.tcl
-
-.PHONY: eco1
-eco1: $(ECO_DIR)/8_final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/ksb_routed.png
-
 # Checks
 # The flow through global placement, held to its constraints, the macros,
 # the supplies and the floorplan targets.
@@ -236,41 +206,35 @@ check-floorplan-bad: $(PNR_DIR)/4_detail_place.odb
 	  echo "FAILED AS EXPECTED: floorplan check"; else echo "NOT CAUGHT: floorplan check"; exit 1; fi
 
 
-# Sign-off: the whole flow to GDS, ECO 1, the sign-off command at both
-# levels and the own checks
-# The release database and the ECO's are signed off one after the other,
-# because each run of the command holds about 10 GB, and two side by side
-# ran a 47 GB machine out of memory. Each run writes its figures to
-# runs/signoff.csv under its own name. The own checks run even when
-# sign-off fails, and each failure is printed.
+# Pins, pin order and outline of release 1.3
+# The sign-off command's frozen check turns its start into a netlist and
+# stops on a DEF that holds only the die, rows and pins ("holds no cell"),
+# so this check compares them. FROZEN_DEF can name any stage's DEF.
+FROZEN_START := signoff/release13_pins.def
+FROZEN_DEF ?= $(PNR_DIR)/final.def
+
+.PHONY: check-frozen-pins
+check-frozen-pins:
+	$(PYTHON) checks/frozen_pins.py $(FROZEN_START) $(FROZEN_DEF)
+
+# Sign-off: the whole flow to GDS, the sign-off command and the own checks
+# The command's run writes its figures to runs/signoff.csv. The own checks
+# run even when sign-off fails, and each failure is printed.
 OWN_CHECKS := check-four-state check-scan check-util check-vt check-clock-tree check-floorplan \
-  check-wake-burst check-random-seeds check-conflict-cases check-squash-skewed \
-  check-scan-eco1 check-vt-eco1 check-clock-tree-eco1 handoff
+  check-frozen-pins check-hold-cells check-hold-correlation check-wake-burst check-random-seeds check-conflict-cases check-squash-skewed handoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-ksb signoff-ksb_eco1 check-scan-eco1 check-vt-eco1 check-clock-tree-eco1
-signoff: flow eco1
+.PHONY: signoff signoff-ksb
+signoff: flow
 	status=0; \
-	for level in ksb ksb_eco1; do \
-	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-ksb || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-ksb signoff-ksb_eco1: signoff-%:
+signoff-ksb: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
-
-# The layout checks again on the ECO's database
-check-scan-eco1:
-	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(ECO_DIR)/final.def SCAN_DIR=$(CHECKS_DIR)/scan_eco1
-
-check-vt-eco1:
-	$(MAKE) --no-print-directory check-vt CHECK_DEF=$(ECO_DIR)/final.def
-
-check-clock-tree-eco1: $(ECO_DIR)/8_final.odb
-	CHECK_DB=$(ECO_DIR)/8_final.odb $(PNR_CHECK) checks/clock_tree.tcl
 
 # Landing checks, as CI runs them
 .PHONY: ci model model-seeded
@@ -291,8 +255,8 @@ FORCE:
 # folder and reads each back once. The views are rebuilt only when the final
 # database, its parasitics, the GDS, the constraints or the scripts change.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SOURCE := $(ECO_DIR)
-SIGNOFF_RUN ?= $(BUILD)/signoff/ksb_eco1
+HANDOFF_SOURCE := $(PNR_DIR)
+SIGNOFF_RUN ?= $(BUILD)/signoff/ksb
 HANDOFF_PNR = $(PNR_CHECK) -log $(HANDOFF_DIR)/logs/$(basename $(@F)).log
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ksb.gds ksb.lef ksb_slow.lib ksb_fast.lib ksb.v ksb_physical.v \
   ksb_slow.spef ksb_fast.spef ksb_func.sdc ksb_shift.sdc)

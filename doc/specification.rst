@@ -771,9 +771,12 @@ register of the older quad's successful retire.
 
 A retire-kind op whose bank has an empty event queue and no intake request
 takes part in its half's arbitration in the cycle its record leaves the
-SRAM, and goes into the queue only when it loses. Such a second event gives
-a release 5 cycles after its acceptance, and one that goes through the
-queue 6, which leaves 3 or 2 cycles for contention. Intake keeps the queued
+SRAM, and goes into the queue only when it loses. The table counts edges up
+to the load of the release register. The interface counts to the first
+cycle in which ``rel_valid`` is high, one more, so such a second event is
+offered 6 cycles after its acceptance, and one that goes through the queue
+7, which leaves 2 or 1 cycles for contention (every direct sample of
+``+test=release_latency`` at 42ba8b8 gave 6). Intake keeps the queued
 path at a bank with an intake request, because letting the retire op go
 first there cost the same-word run 13 of every 1000 updates. A woken quad's record goes from the SRAM to the
 wake port in the cycle it is read, so it needs no event-queue edge. The
@@ -795,11 +798,14 @@ The shared resources on these paths are these.
      - most it costs
      - case
    * - slot-table read, event read
-     - 1 cycle
+     - 1 cycle, 2 in a chain
      - A completion whose SRAM goes to a younger late-z read in the same
        cycle reads in the next, and keeps that claim through a cycle in
        which the event stage is held. The event stage is held for a cycle
-       after a woken read lost its SRAM to an event read.
+       after a woken read lost its SRAM to an event read. A completion also
+       waits while two late-z results accepted up to its own cycle are
+       buffered, and such a wait can follow a read lost on the other link,
+       so one completion can lose 2 cycles (``+test=resets +seed=8``).
    * - slot-table read, woken read
      - 1 cycle for each event read or woken read of the other half that
        goes first at its SRAM
@@ -823,6 +829,12 @@ The shared resources on these paths are these.
        each wake op at the bank ahead of it
      - Second events and first-event kill ops at one bank. Intake and tests
        never hold up an event or wake op.
+   * - the bank's two-place event queue
+     - up to 3 cycles
+     - When wake ops hold back the retire ops in a bank's event queue, the
+       queue fills, a kill op waits for a place, the pair queue fills and the
+       event stage stops (``+test=pixel_limit`` with ``rel_ready`` toggled,
+       where every quad of the stream maps to bank 0).
    * - retire contexts, six for each lane and four for each wake port
      - none of its own
      - A lane runs out only while its ops queue at the banks, which the two
@@ -2197,11 +2209,24 @@ Open items
   woken in one slot group (19 with late-z reads of that SRAM in every
   cycle), 51 in silent chains after a core reset (``make
   check-conflict-cases``, 5 of 8 cases fail, release 1.3 run, as in release 1.2).
-* Two runs outside the bench's standard set missed the release bound and
-  were not diagnosed: ``+test=resets +seed=8`` once at 9 cycles, and
-  ``+test=pixel_limit`` with ``rel_ready`` toggled every two or three
-  cycles or at a random duty (``+release_pattern=2`` to ``4``) at 9 to 11
-  cycles, with the release and silent queues empty while the quad waited.
-  The reference model's slot-group check is conservative since release
+* Two runs outside the bench's standard set miss the release bound, and in
+  both the RTL is slower than the interface allows in cases that its
+  conflict rule does not exempt. ``+test=resets +seed=8`` gives quad 4657
+  (slot 148) 9 cycles: its completion waits 2 cycles for its record read,
+  behind two buffered late-z results and then a lost SRAM, long after the
+  last reset. ``+test=pixel_limit`` with ``rel_ready`` toggled every two or
+  three cycles or at a random duty (``+release_pattern=2`` to ``4``) gives
+  five quads 9 to 11 cycles. Its stream maps every quad to bank 0, and
+  wake ops there hold back the queued retire ops until the bank's event
+  queue and the event stage stop. Toggling ``rel_ready`` only shifts the
+  stream's timing, and the bench leaves every ``rel_ready`` wait out of its
+  count. These are the read waits and wake ops of the random run's misses,
+  plus the full event queue, which the contention table now lists. Letting
+  a queued retire op pass wake ops sooner (tried on a copy of the RTL) moved
+  the misses to other quads and runs, so no ECO patch is proposed. The
+  diagnosis used only the bench's existing options and a waveform dump, at
+  42ba8b8.
+* The reference model's slot-group check is conservative since release
   1.3: while an earlier quad may still release, a silently retired slot is
-  not counted as free.
+  not counted as free. The model is to be made exact when the bench is next
+  opened.

@@ -4,10 +4,15 @@ source [file dirname [info script]]/settings.tcl
 set corners {slow SS fast FF}
 set clock_wire_layer M5
 
-# Hold is repaired to 16 ps at both corners, because hold at the top reads
-# a few ps worse than in the block alone and the fast corner came out of
-# routing 4 ps under the repair's own margin.
-set hold_margin 16
+# Hold is repaired to 9 ps at both corners: sign-off's aim of +5 ps, and
+# 4 ps for the gap between the flow's final timing and sign-off's. On the
+# release 1.3 layout, the FF endpoints within 5 ps of the flow's worst read
+# up to 3.5 ps worse in sign-off (SS 2.5 ps), and the flow's worst lost
+# 0.1 ps from repair to its final timing (make check-hold-correlation). A
+# trial of this flow repaired to 6 ps read +6.4 ps in its final timing and
+# +7.7 ps in sign-off at FF. Release 1.3 repaired to 16 ps, and 6,525 delay
+# cells on scan links alone followed.
+set hold_margin 9
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set filler_cells {}
 foreach vt $vt_flavors {
@@ -59,9 +64,11 @@ proc corner_slack {corner side} {
 # nearest the mean. Sign-off picks that register on its own extraction, and
 # on the spine layout of 53413b3 its choice read 15 ps earlier than the
 # flow's at the fast corner, so an input path that the flow had held to
-# +12 ps missed hold by 3 ps there. While hold is repaired, the inputs of clk
-# therefore arrive port_hold_margin earlier than their budget says.
-set port_hold_margin 20
+# +12 ps missed hold by 3 ps there. On release 1.3 its choice read 5.3 ps
+# later at FF and 6.5 ps later at SS. While hold is repaired, the inputs of
+# clk therefore arrive port_hold_margin earlier than their budget says,
+# which covers the 15 ps seen. Release 1.3 used 20 ps.
+set port_hold_margin 15
 set clk_input_ports {quad_* kill_* rel_* sq_* cmpl_* scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                      scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 

@@ -156,14 +156,45 @@ foreach x $tap_xs net $tap_nets loads $tap_loads {
 }
 close $out
 
+# Clock gates
+# Most gates drive one or two registers, but those of the key table's keys
+# and of the bank pipelines drive 8 to 64. ICGx1 gives 86 ps of slew into
+# 11 fF at the slow corner, so the tree builder hung a buffer under each of
+# them, about 1,000 in release 1.3. ICGx5 drives such a group itself, with
+# the same clock pin capacitance on the tree above.
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 4} {
+    $inst swapMaster $strong_gate
+    incr upsized
+  }
+}
+puts "$upsized clock gates with more than four registers upsized to [$strong_gate getName]"
+
 # Tree
 # LVT buffers only, like the flops, and no inverters, so that every leaf
-# has the polarity of the clock port. The tree aims 10 ps under the 60 ps
-# clock-pin slew at the slow corner, because the routed tree of a first
-# run built to 60 ps read 59.9 ps there.
+# has the polarity of the clock port. The tree aims about 15 ps under the
+# 60 ps clock-pin slew at the slow corner (4/5 of clock_slew, less what
+# routing adds), because the routed tree of a first run built to 60 ps
+# read 59.9 ps there. Leaves take up to 30 sinks within 50 um: with the
+# tree builder's own clusters, a leaf buffer drove five clock gates on
+# average, and the buffers of the ungated tree took 8.8 of the 10.5 mW of
+# clock power in release 1.3.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_slew 50
+set clock_slew 56
 set clock_skew 30
+set leaf_sinks 40
+set leaf_diameter 70
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx24_ASAP7_75t_L \
@@ -171,6 +202,8 @@ clock_tree_synthesis \
   -max_slew $clock_slew \
   -max_sink_slew $clock_slew \
   -max_skew $clock_skew \
+  -sink_clustering_size $leaf_sinks \
+  -sink_clustering_max_diameter $leaf_diameter \
   -apply_ndr root_only
 report_cts -out_file $reports_dir/5_1_cts.rpt
 
@@ -219,16 +252,57 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 puts "[dict size $leaves] ungated leaf nets of clk"
 
-# SRAMs beside the nearest leaf
-# Each SRAM gets a buffer of its own in its pin channel, fed from the net
-# that feeds the nearest leaf buffer, so its two clock pins (25 fF each)
-# arrive with the registers and load no leaf.
+# SRAM clocks
+# Each SRAM clock pin gets a buffer of its own beside the macro. The SRAM
+# asks 50 ps of hold on every input, so a pin that is clocked with the
+# registers that drive it costs one or two delay cells on each data bit.
+# Such a pin is fed from higher up the tree instead, so that it arrives
+# sram_early ahead of the registers' mean arrival at the slow corner. Its
+# reads gain the same time. The slot table's read address comes through
+# the wake-up pick with little setup margin, so its read clocks stay at the
+# registers' arrival and pay for their hold.
+set sram_early {bank_rclk 75 bank_wclk 75 slot_rclk 0 slot_wclk 50}
+
+estimate_parasitics -placement
+set register_sum 0.0
+set register_count 0
+set sink_arrival [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set register_sum [expr {$register_sum + $arrival}]
+  incr register_count
+  dict set sink_arrival [[sta::sta_to_db_pin $pin] getNet] $arrival
+}
+set register_mean [expr {$register_sum / $register_count}]
+
+# Nets from a leaf buffer's input up to the spine, each with the buffer
+# input it feeds on the way
+proc feed_chain {buffer} {
+  set chain {}
+  set inst $buffer
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    lappend chain [list $net $inst]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return $chain
+}
+
 set dbu [$block getDefUnits]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set hung {}
-foreach {read_pin write_pin} $sram_clock_pins {
-  set sram [$read_pin getInst]
-  lassign [$read_pin getAvgXY] found x y
+foreach clock_pin $sram_clock_pins {
+  set sram [$clock_pin getInst]
+  set pin_name [[$clock_pin getMTerm] getName]
+  set kind [expr {[string match *${bank_pattern}* [$sram getName]] ? "bank" : "slot"}]
+  set early [dict get $sram_early ${kind}_$pin_name]
+  lassign [$clock_pin getAvgXY] found x y
+
+  # Nearest ungated leaf
   set best NULL
   set best_distance 0
   dict for {net location} $leaves {
@@ -240,31 +314,54 @@ foreach {read_pin write_pin} $sram_clock_pins {
     }
   }
   set leaf_buffer [[driver_of $best] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
-  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]
+  set chain [feed_chain $leaf_buffer]
+
+  # Feed point: the lowest net whose arrival, plus one buffer stage, meets
+  # the aim
+  set stage [expr {[dict get $sink_arrival $best] - [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]}]
+  set aim [expr {$register_mean - $early}]
+  set level 0
+  if {$early > 0} {
+    for {} {$level < [llength $chain] - 1} {incr level} {
+      lassign [lindex $chain $level] net inst
+      if {[get_property [get_pins [$inst getName]/A] arrival_max_rise] + $stage <= $aim} {
+        break
+      }
+    }
+  }
+  lassign [lindex $chain $level] feed feed_inst
+
+  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_$pin_name
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_${name}]
   set net [odb::dbNet_create $block clknet_${name}]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $read_pin connect $net
-  $write_pin connect $net
+  $clock_pin connect $net
   set toward_channel [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
   $buffer setLocation [expr {$x + $toward_channel * 5 * $dbu}] $y
   $buffer setPlacementStatus PLACED
-  lappend hung [format "%s beside %s (%.1f um), fed from %s" [$sram getName] [$leaf_buffer getName] \
-    [expr {$best_distance / double($dbu)}] [$feed getName]]
+  lappend hung [list [$sram getName]/$pin_name $early $level [$feed getName] clkbuf_${name}]
 }
+
+# Arrivals of the SRAM clocks against the aim
+estimate_parasitics -placement
 set out [open $reports_dir/5_1_sram_clocks.txt w]
-puts $out [join $hung \n]
+puts $out [format "registers of clk: mean arrival %.1f ps at the slow corner" $register_mean]
+puts $out [format "%-48s %6s %6s %8s  %s" pin early levels arrival feed]
+foreach entry $hung {
+  lassign $entry pin early level feed buffer
+  set sink [get_pins -of_objects [get_nets [string map {clkbuf_ clknet_} $buffer]] -filter "direction == input"]
+  set arrival [get_property $sink arrival_max_rise]
+  puts $out [format "%-48s %6.0f %6d %8.1f  %s" $pin $early $level $arrival $feed]
+}
 close $out
 
 # Scan chains along the tree
 # The chains were stitched by location before there was a tree, and most
 # links then joined two leaves, which hold repair padded with delay cells.
-# They are stitched again here in the order of a walk of the tree, so that
-# a link stays on one leaf where it can and otherwise launches no earlier
-# than it captures.
+# They are stitched again here, leaf by leaf, so that a link stays on one
+# leaf where it can and otherwise launches no earlier than it captures.
 estimate_parasitics -placement
 set clock_arrival [dict create]
 foreach domain {clk reg_clk} {
@@ -337,10 +434,13 @@ proc node_branch {branches} {
 
 # Walk of the tree
 # Branches are taken latest first. Among the branches that arrive within
-# arrival_tolerance of the latest one left, the nearest goes first. Sibling
-# branches share most of their path, so a small inversion costs little
-# hold, while a strict order by arrival doubled the link wire.
-set arrival_tolerance 15
+# arrival_tolerance of the latest one left, the nearest goes first. The
+# walk finishes a branch before it takes the next, so that consecutive
+# flops share as much of the tree as they can. A link between leaves that
+# part high in the tree pays the 5% derate on both of their separate
+# paths, about 24 ps at the fast corner from the tap down, where sibling
+# leaves pay 2 to 5 ps. Arrivals are the fast corner's, where hold binds.
+set arrival_tolerance 5
 
 proc walk {branches} {
   global here walk_order arrival_tolerance
@@ -466,7 +566,7 @@ set old_links {}
 set order_file [open $results_dir/scan_chains.txt w]
 puts $order_file "# chain position instance"
 set link_report [open $reports_dir/5_1_scan_links.txt w]
-puts $link_report "chain domain flops one_leaf between_leaves later_capture"
+puts $link_report "chain domain flops one_leaf between_leaves later_capture over_tolerance"
 set index 0
 foreach entry $chains {
   lassign $entry domain insts
@@ -477,6 +577,7 @@ foreach entry $chains {
   set one_leaf 0
   set between 0
   set later 0
+  set over 0
   set position 0
   foreach inst $insts {
     set scan_input [$inst findITerm SI]
@@ -490,8 +591,12 @@ foreach entry $chains {
         incr one_leaf
       } else {
         incr between
-        if {[dict get $clock_arrival $inst] > [dict get $clock_arrival $previous_inst]} {
+        set inversion [expr {[dict get $clock_arrival $inst] - [dict get $clock_arrival $previous_inst]}]
+        if {$inversion > 0} {
           incr later
+        }
+        if {$inversion > $arrival_tolerance} {
+          incr over
         }
       }
     }
@@ -505,7 +610,7 @@ foreach entry $chains {
   $buffer_input connect $previous
   $in_buffer setLocation {*}[[lindex $insts 0] getLocation]
   $out_buffer setLocation {*}[[lindex $insts end] getLocation]
-  puts $link_report [format "%5d %-7s %5d %8d %14d %13d" $index $domain [llength $insts] $one_leaf $between $later]
+  puts $link_report [format "%5d %-7s %5d %8d %14d %13d %14d" $index $domain [llength $insts] $one_leaf $between $later $over]
   puts [format "Chain %d (%s): %d flops, %d links on one leaf, %d between leaves" $index $domain [llength $insts] $one_leaf $between]
   incr index
 }

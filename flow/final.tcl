@@ -8,6 +8,19 @@ load_corners $results_dir/7_eco.odb
 write_db $results_dir/8_final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_cells] $results_dir/final.v
+# Spare cells and their places
+set dbu [[ord::get_db_block] getDefUnits]
+set spare_table [open $reports_dir/spare_cells.txt w]
+puts $spare_table "# instance master x_um y_um, lower left corner"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $spare_table [format "%-30s %-22s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+close $spare_table
+
 detailed_route -check_only -output_drc $reports_dir/8_final_drc.rpt
 set wiring [check_wiring]
 

@@ -30,6 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_placement -timing_driven -density $place_density
 
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/spares.tcl
 
 report_design_area
 write_db $results_dir/3_place.odb

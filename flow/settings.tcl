@@ -59,6 +59,14 @@ set macro_power_w 0.0015
 set place_density 0.62
 set tap_distance 25
 
+# Spare cells
+# One group on each point of a grid over the core, about 1% of the cell
+# area in all. The library has no 2:1 mux, so an AO22 and an inverter of
+# the group make one.
+set spare_columns 20
+set spare_rows 6
+set spare_group {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 DFFHQNx1 2}
+
 # Scan
 set scan_chains_clk 8
 set scan_chains_reg_clk 1

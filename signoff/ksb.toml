@@ -8,6 +8,61 @@ synth = "build/synth/ksb.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Release 2.0 targets
+# Setup as in release 1.3. Hold from +5 ps, with the specification's
+# uncertainty and derates in, because hold beyond that is paid in delay
+# cells. Power at the peak workload 10% under release 1.3's 25.93 mW
+# outside the SRAMs. The placed cells leave out the 96 spare groups of 15
+# cells each.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.029
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.029
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 60
+
+[[goal]]
+figure = "power_mw"
+max = 41.3
+
+[[goal]]
+figure = "placed_cells_without_spares"
+value = "placed_cells - 1440"
+max = 125000
+
+[[goal]]
+figure = "utilisation_pct"
+max = 77
+
+[[goal]]
+figure = "router_violations"
+max = 0
+
+[[goal]]
+figure = "drc_violations"
+max = 0
+
 # Modes
 [[mode]]
 name = "func"
