@@ -108,6 +108,33 @@ check-util:
 	CHECK_DEF=$(DENSITY_DEF) DENSITY_CEILING=$(DENSITY_CEILING) DENSITY_BIN=$(DENSITY_BIN) \
 	  $(CHECK_OPENROAD) checks/utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
+# Hold cells
+# The cells that hold repair put into the final layout, classed by the pins
+# their chains end on, against the release's limits.
+HOLD_CELLS_DIR ?= $(CHECKS_DIR)/hold_cells
+HOLD_LIMITS ?= HOLD_CELLS_MAX=3000 HOLD_SCAN_MAX=1000 HOLD_SRAM_MAX=100
+
+.PHONY: check-hold-cells
+check-hold-cells:
+	mkdir -p $(HOLD_CELLS_DIR)
+	HOLD_CELLS_DEF=$(CHECK_DEF) HOLD_CELLS_TABLE=$(HOLD_CELLS_DIR)/table.txt $(HOLD_LIMITS) \
+	  $(CHECK_OPENROAD) checks/hold_cells.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# Clock power by part
+# The sign-off run's layout, typical parasitics, port loads and activity,
+# with its clock power figure as the sum the parts must meet.
+CLOCK_POWER_DIR ?= $(CHECKS_DIR)/clock_power
+
+.PHONY: clock-power
+clock-power:
+	mkdir -p $(CLOCK_POWER_DIR)
+	CLOCK_POWER_DB=$(SIGNOFF_RUN)/layout/final.odb CLOCK_POWER_SPEF=$(SIGNOFF_RUN)/parasitics/TT.spef \
+	  CLOCK_POWER_PORTS=$(SIGNOFF_RUN)/power/ports.sdc CLOCK_POWER_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl \
+	  CLOCK_POWER_REPORT=$(SIGNOFF_RUN)/report.json CLOCK_POWER_TABLE=$(CLOCK_POWER_DIR)/table.txt \
+	  $(CHECK_OPENROAD) checks/clock_power.tcl > $(CLOCK_POWER_DIR)/clock_power.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|clock_power' $(CLOCK_POWER_DIR)/clock_power.log; \
+	  cat $(CLOCK_POWER_DIR)/table.txt 2>/dev/null; exit $$status
+
 check-vt:
 	CHECK_DEF=$(CHECK_DEF) VT_SLVT_MAX=$(VT_SLVT_MAX) \
 	  $(CHECK_OPENROAD) checks/vt_share.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
@@ -136,6 +163,11 @@ check-bad-inputs: $(CHECK_CELLS)
 	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util DENSITY_DEF=tests/cases/dense_bin.def,^FAIL utilization densest 10.8 um bin 1.000)
 	$(call expect_failure,vt_share,$(MAKE) --no-print-directory check-vt CHECK_DEF=tests/cases/dense_slvt.def,^FAIL SLVT share 80.0%)
 	$(call expect_failure,squash_skewed,$(MAKE) --no-print-directory check-squash-skewed SQUASH_SKEWED_LOG=tests/cases/squash_skewed_no_figure.log,not one FIGURE squash_per_kcycle_paired_events line)
+	$(PYTHON) tests/cases/damage_pins.py signoff/release13_pins.def $(BAD_DIR)/moved_pins.def
+	$(call expect_failure,frozen_pins,$(MAKE) --no-print-directory check-frozen-pins FROZEN_DEF=$(BAD_DIR)/moved_pins.def,^FAIL pin order south)
+	$(call expect_failure,hold_cells,$(MAKE) --no-print-directory check-hold-cells CHECK_DEF=tests/cases/hold_cells_bad.def HOLD_CELLS_DIR=$(BAD_DIR)/hold_cells HOLD_LIMITS=HOLD_SCAN_MAX=2,^FAIL hold_cells: 3 over HOLD_SCAN_MAX 2)
+	printf 'end\n' > $(BAD_DIR)/hold_correlation_empty.tsv
+	$(call expect_failure,hold_correlation,$(PYTHON) checks/hold_correlation.py --flow $(BAD_DIR)/hold_correlation_empty.tsv --signoff FF=$(BAD_DIR)/hold_correlation_empty.tsv --out $(BAD_DIR)/hold_correlation.txt,no hold endpoint of FF on both sides)
 	@echo "PASS every check failed on its bad input"
 
 .PHONY: scan-bad-input
@@ -256,3 +288,31 @@ check-squash-skewed:
 	if [ $$figure -lt $(SQUASH_SKEWED_MIN) ]; then \
 	  echo "FAIL squash skewed: $$figure queries per 1000 cycles, below $(SQUASH_SKEWED_MIN) ($$seconds s, $$log)"; exit 1; fi; \
 	echo "PASS squash skewed ($$seconds s)"
+
+# Hold correlation
+# The flow's final hold and setup slack against sign-off's, endpoint by
+# endpoint at FF and SS, from sign-off's own timing report of the same
+# database. The flow side also times the registers that sign-off took as
+# the ports' reference, so that the two choices can be compared in one
+# timer.
+CORR_DIR ?= $(CHECKS_DIR)/hold_correlation
+CORR_DB ?= $(PNR_DIR)/8_final.odb
+CORR_SIGNOFF ?= $(BUILD)/signoff/ksb
+CORR_TIMING = $(CORR_SIGNOFF)/timing/func
+CORR_CORNERS := FF SS
+CORR_MARGIN_NOW := $(shell sed -n 's/^set hold_margin //p' flow/corners.tcl)
+CORR_OFFSET_NOW := $(shell sed -n 's/^set port_hold_margin //p' flow/corners.tcl)
+
+.PHONY: check-hold-correlation
+check-hold-correlation:
+	mkdir -p $(CORR_DIR)
+	awk -F'\t' '$$1 == "nearest" && $$2 ~ /^clk,/ {print substr($$2, 5)}' \
+	  $(foreach corner,$(CORR_CORNERS),$(CORR_TIMING)/$(corner)/sta.tsv) | sort -u > $(CORR_DIR)/signoff_pins.txt
+	test -s $(CORR_DIR)/signoff_pins.txt
+	RESULTS_DIR=$(CORR_DIR) CORR_SIDE=flow CORR_DB=$(CORR_DB) CORR_OUT=$(CORR_DIR)/flow.tsv \
+	  CORR_PIN_FILE=$(CORR_DIR)/signoff_pins.txt \
+	  $(PNR_CHECK) checks/hold_correlation.tcl > $(CORR_DIR)/flow.log 2>&1 || { tail -20 $(CORR_DIR)/flow.log; exit 1; }
+	$(PYTHON) checks/hold_correlation.py --flow $(CORR_DIR)/flow.tsv \
+	  $(foreach corner,$(CORR_CORNERS),--signoff $(corner)=$(CORR_TIMING)/$(corner)/sta.tsv) \
+	  --margin-now $(CORR_MARGIN_NOW) --offset-now $(CORR_OFFSET_NOW) --run "$(CORR_DB)" \
+	  --out $(CORR_DIR)/table.txt --csv $(CORR_DIR)/endpoints.csv

@@ -11,5 +11,3 @@ PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
 ROUTE_THREADS := 8
 PNR_ROUTE = $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit -log $(PNR_DIR)/logs/$(basename $(@F)).log
 
-# The ECO stages on the routed database log into their own folder.
-ECO_PNR = $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit -log $(ECO_DIR)/logs/$(basename $(@F)).log
