@@ -122,18 +122,23 @@ check-hold-cells:
 
 # Clock power by part
 # The sign-off run's layout, typical parasitics, port loads and activity,
-# with its clock power figure as the sum the parts must meet.
+# with its clock power figure as the sum that the parts must meet.
 CLOCK_POWER_DIR ?= $(CHECKS_DIR)/clock_power
+CLOCK_POWER_DB ?= $(SIGNOFF_RUN)/layout/final.odb
+CLOCK_POWER_DEF ?=
+CLOCK_POWER_SPEF ?= $(SIGNOFF_RUN)/parasitics/TT.spef
+CLOCK_POWER_PORTS ?= $(SIGNOFF_RUN)/power/ports.sdc
+CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_RUN)/activity/activity.tcl
+CLOCK_POWER_REPORT ?= $(SIGNOFF_RUN)/report.json
 
 .PHONY: clock-power
 clock-power:
 	mkdir -p $(CLOCK_POWER_DIR)
-	CLOCK_POWER_DB=$(SIGNOFF_RUN)/layout/final.odb CLOCK_POWER_SPEF=$(SIGNOFF_RUN)/parasitics/TT.spef \
-	  CLOCK_POWER_PORTS=$(SIGNOFF_RUN)/power/ports.sdc CLOCK_POWER_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl \
-	  CLOCK_POWER_REPORT=$(SIGNOFF_RUN)/report.json CLOCK_POWER_TABLE=$(CLOCK_POWER_DIR)/table.txt \
-	  $(CHECK_OPENROAD) checks/clock_power.tcl > $(CLOCK_POWER_DIR)/clock_power.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)|clock_power' $(CLOCK_POWER_DIR)/clock_power.log; \
-	  cat $(CLOCK_POWER_DIR)/table.txt 2>/dev/null; exit $$status
+	CLOCK_POWER_DB=$(CLOCK_POWER_DB) CLOCK_POWER_DEF=$(CLOCK_POWER_DEF) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) \
+	  CLOCK_POWER_PORTS=$(CLOCK_POWER_PORTS) CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+	  CLOCK_POWER_REPORT=$(CLOCK_POWER_REPORT) CLOCK_POWER_TABLE=$(CLOCK_POWER_DIR)/table.txt \
+	  timeout 1800 $(CHECK_OPENROAD) checks/clock_power.tcl 2>&1 | grep -v -e '^\[INFO' -e 'STA-1212'; \
+	  exit $${PIPESTATUS[0]}
 
 check-vt:
 	CHECK_DEF=$(CHECK_DEF) VT_SLVT_MAX=$(VT_SLVT_MAX) \
@@ -166,6 +171,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	$(PYTHON) tests/cases/damage_pins.py signoff/release13_pins.def $(BAD_DIR)/moved_pins.def
 	$(call expect_failure,frozen_pins,$(MAKE) --no-print-directory check-frozen-pins FROZEN_DEF=$(BAD_DIR)/moved_pins.def,^FAIL pin order south)
 	$(call expect_failure,hold_cells,$(MAKE) --no-print-directory check-hold-cells CHECK_DEF=tests/cases/hold_cells_bad.def HOLD_CELLS_DIR=$(BAD_DIR)/hold_cells HOLD_LIMITS=HOLD_SCAN_MAX=2,^FAIL hold_cells: 3 over HOLD_SCAN_MAX 2)
+	$(call expect_failure,clock_power,$(MAKE) --no-print-directory clock-power CLOCK_POWER_DB= CLOCK_POWER_DEF=tests/cases/clock_power_bad.def CLOCK_POWER_SPEF=tests/cases/clock_power_bad.spef CLOCK_POWER_PORTS=tests/cases/clock_power_bad.sdc CLOCK_POWER_ACTIVITY=tests/cases/clock_power_bad.tcl CLOCK_POWER_REPORT=tests/cases/clock_power_bad.json CLOCK_POWER_DIR=$(BAD_DIR)/clock_power,^FAIL clock_power: parts less port nets differ from sign-off by -0.97)
 	printf 'end\n' > $(BAD_DIR)/hold_correlation_empty.tsv
 	$(call expect_failure,hold_correlation,$(PYTHON) checks/hold_correlation.py --flow $(BAD_DIR)/hold_correlation_empty.tsv --signoff FF=$(BAD_DIR)/hold_correlation_empty.tsv --out $(BAD_DIR)/hold_correlation.txt,no hold endpoint of FF on both sides)
 	@echo "PASS every check failed on its bad input"
