@@ -2,11 +2,15 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 # Limits
-# Every register and SRAM clock pin must lie within 5% of the period of its
-# clock's mean arrival at the registers, the window that sign-off gives
-# the registers on port paths. The slew limit is sign-off's 60 ps, held
-# here at the slow corner.
+# Every register clock pin must lie within 5% of the period of its clock's
+# mean arrival at the registers, the window that sign-off gives the
+# registers on port paths. SRAM clock pins are fed ahead of the registers
+# on purpose, 50 to 75 ps at SS plus up to one buffer stage, so they may
+# lead by up to 10% of the period and trail by up to 5%. A lead beyond that
+# would be a macro tree of its own. The slew limit is sign-off's 60 ps,
+# held here at the slow corner.
 set window_share 0.05
+set sram_lead_share 0.10
 set slew_limit 60.0
 set clocks {clk reg_clk}
 
@@ -59,6 +63,7 @@ proc arrival {pin corner clock} {
 foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
   set window($clock) [expr {$window_share * $period}]
+  set clock_period($clock) $period
   set registers($clock) {}
   set srams($clock) {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -127,9 +132,12 @@ foreach corner [dict keys $corners] {
       if {$worst eq "Inf"} {
         result "$label SRAMs" 0 "$worst_pin has no propagated arrival"
       } else {
-        result "$label SRAMs" [expr {abs($worst) <= $window($clock)}] \
-          [format "%d clock pins at %.1f to %.1f ps, worst %+.1f ps from the register mean (%s)" \
-            [llength $sram_times] [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] $worst $worst_pin]
+        set lead [expr {$sram_lead_share * $clock_period($clock)}]
+        set earliest_sram [tcl::mathfunc::min {*}$sram_times]
+        set latest_sram [tcl::mathfunc::max {*}$sram_times]
+        result "$label SRAMs" [expr {$mean - $earliest_sram <= $lead && $latest_sram - $mean <= $window($clock)}] \
+          [format "%d clock pins at %.1f to %.1f ps, worst %+.1f ps from the register mean (%s; lead at most %.1f, lag at most %.1f)" \
+            [llength $sram_times] $earliest_sram $latest_sram $worst $worst_pin $lead $window($clock)]
       }
     }
   }
