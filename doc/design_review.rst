@@ -713,3 +713,86 @@ that the release 1.2 run left, each worked again from its failing case.
        release 1.3 run and names it, and the hand-off views come from the
        ECO's database.
      - ``make handoff`` and the own checks in the release 1.3 run
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the release 1.3 RTL and bench, inside the
+same outline and pins (*Lough-KSB specification*, section Layout). The table
+holds the three findings that the release 1.3 layout left and the diagnosis
+of the two probe misses, each worked again from its failing case. Figures
+named "release 2.0 run" come from ``make signoff`` at a3d70a6 (with the
+clock-tree check of cb4779a), in a clean clone with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Hold cells on scan links. The release 1.3 layout held 9,499 hold
+       cells, 6,525 of them feeding only scan inputs, and 3,623 links ran
+       between leaves. An SI pin sits on the previous flop's QN net, so
+       these cells also switch in functional use.
+     - medium
+     - Fixed in the layout. The cause was mostly the repair margin of 16 ps
+       on top of the 8 ps uncertainty and the 5% derates, which left no
+       room even on links inside one leaf: a trial with the release 1.3
+       margin kept 6,511 scan-only cells, one at 8 ps kept 1,606. A link
+       between leaves that part high in the tree pays the derate on both
+       separate paths (about 24 ps at FF from a tap down), so the walk of
+       the tree finishes a branch before the next and takes siblings latest
+       first within 5 ps. The release 2.0 run has 788 scan-only hold cells
+       and 3,324 links between leaves. No lockup latch was needed.
+     - ``make check-hold-cells`` (at most 1,000 on scan links, 3,000 in
+       all) in the release 2.0 run
+   * - SRAM inputs and ports pay hold for late SRAM clocks and stacked
+       margins. 1,286 hold cells fed SRAM inputs, most on write data, and
+       the worst setup path was the input ``sq_data[27]`` through four
+       delay cells, because the flow repaired hold to 16 ps with the clk
+       inputs 20 ps early.
+     - medium
+     - Fixed. Each SRAM clock pin has its own buffer, fed so that bank
+       clocks lead the registers' mean by about 75 ps at SS and slot-table
+       write clocks by about 50 ps; slot-table read clocks, whose address
+       and read data both have about 30 ps, stay with the registers. The
+       flow's hold margin is 9 ps and the port offset 15 ps, from the
+       correlation of release 1.3's final timing with sign-off's (near the
+       worst, sign-off read up to 3.5 ps worse at FF). The release 2.0 run
+       has 4 hold cells on SRAM inputs and bank reads gained over 100 ps of
+       setup.
+     - ``make check-hold-cells`` and ``make check-hold-correlation`` in the
+       release 2.0 run, and its sign-off timing
+   * - The reference model's slot-group check was loosened, and two probe
+       runs missed the release bound without a diagnosis:
+       ``+test=resets +seed=8`` (9 cycles) and ``+test=pixel_limit`` with
+       ``rel_ready`` toggled (9 to 11 cycles).
+     - medium
+     - Diagnosed with the bench's own options and a waveform dump, bench and
+       RTL unchanged. In both the RTL is slower than the interface allows in
+       cases that the conflict rule does not exempt, and neither the bench's
+       count nor the rule is at fault. Resets, seed 8: quad 4657 waits
+       2 cycles for its record read, behind two buffered late-z results and
+       a lost SRAM, long after the last reset. Pixel limit: the stream maps
+       every quad to bank 0, and wake ops there hold back the queued retire
+       ops until the bank's event queue and the event stage stop; toggling
+       ``rel_ready`` only moves the timing, and the bench leaves every
+       ``rel_ready`` wait out. Letting a queued retire op pass wake ops
+       sooner, tried on a copy of the RTL, moved the misses to other quads,
+       so no ECO patch is proposed. The model's exactness stays open until
+       the bench is next opened.
+     - *Lough-KSB specification*, sections Latency and Open items; the
+       listed ``random_seeds`` and ``conflict_cases`` rows
+   * - The latency table counted one cycle fewer than the interface. It
+       counted edges up to the load of the release register, and the
+       interface counts to the first cycle of ``rel_valid``: a second event
+       is offered 6 cycles after its acceptance on the direct path (every
+       direct sample of ``+test=release_latency`` at 42ba8b8) and 7 through
+       the bank's event queue, which leaves 2 or 1 cycles, not 3 or 2.
+     - low
+     - The specification's Latency section now counts as the interface
+       does, and its contention table lists a 2-cycle read wait and the
+       full two-place event queue.
+     - *Lough-KSB specification*, section Latency

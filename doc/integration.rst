@@ -7,13 +7,11 @@ abuts) and the shader interface hub (north, farther away). The outline is
 351.000 x 87.750 um, fixed at RTL freeze, and the hand-off LEF carries it.
 The ports and their behaviour are specified in *Lough-KSB interface*.
 
-Release 1.3 is the release 1.2 database with ECO 1, which upsizes the clock
-buffers of slot-table SRAMs 2 and 3 on the routed database (*Lough-KSB
-specification*, section ECO 1). Its sign-off covers two configurations:
-``ksb``, the release 1.2 database as the flow rebuilds it, and ``ksb_eco1``,
-the ECO's database. The hand-off views come from the ECO's database, so the
-figures below are those of ``ksb_eco1`` unless a table says otherwise. Each
-figure names its run, and the run records in ``runs/`` give the detail.
+Release 2.0 is a new layout of the previous release's RTL and testbench,
+with the same outline, pins and pin order and no ECO, so the hand-off views
+come from the layout flow's own final database (``build/pnr``). Release 1.3
+(commit 2cfdd0e) is the previous release and rebuilds from commit 42ba8b8.
+Every measured figure below comes from the release 2.0 run and names it.
 
 .. list-table::
    :header-rows: 1
@@ -21,24 +19,17 @@ figure names its run, and the run records in ``runs/`` give the detail.
    * - run
      - what it is
      - record
-   * - release 1.3 sign-off (commit 2cfdd0e), ``ksb``
-     - ``make signoff`` from a clean clone of the commit with an empty build
-       folder: synthesis and the layout flow to GDS rebuild the release 1.2
-       database, and ``signoff run signoff/ksb.toml -j 7 --record`` signs it
-       off
-     - *ECO 1*
-   * - release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``
-     - the same ``make signoff``: the ECO stage on that routed database
-       (``make eco1``), ``signoff run signoff/ksb_eco1.toml -j 7 --record``
-       beside the ``ksb`` run (started again by hand in the same build after
-       the machine ran out of memory, see *ECO 1*), then the
-       project's own checks on both databases and ``make handoff`` from the
-       ECO's database
-     - *ECO 1*
-   * - release 1.2 sign-off (commit 26a3abb)
-     - ``make signoff`` from a clean clone of commit 26a3abb, which made the
-       released database that ECO 1 starts from
-     - *Release 1.2 sign-off*
+   * - release 2.0 run (make signoff at a3d70a6)
+     - ``make signoff`` from a clean clone of commit a3d70a6 with an empty
+       build folder: synthesis and the layout flow to GDS, then the
+       clock-tree check, which stopped the first attempt because it still
+       held the SRAM clock pins to 5% of the period. The clone was brought
+       to commit cb4779a, whose clock-tree check lets those pins lead by up
+       to 10%, and ``make signoff`` went on in the same build folder with
+       the layout unchanged: the clock-tree check,
+       ``signoff run signoff/ksb.toml -j 8 --record``, the project's own
+       checks and ``make handoff``
+     - *Release 2.0*
 
 Edges and pins
 --------------
@@ -104,7 +95,7 @@ edge, with its layer, position and pitch. ``make handoff`` generates it
 with ``checks/pin_order.py`` from the hand-off LEF whenever the LEF changes,
 so the two can't drift apart.
 
-.. list-table::
+.. list-table:: Pins by edge, release 2.0 run (make signoff at a3d70a6), from ``build/pnr/pin_order.txt``
    :header-rows: 1
 
    * - edge
@@ -150,7 +141,7 @@ West to east on the south edge, the quad comes in, its slot goes back, its
 late-z result comes in and its write leaves. On the north edge the squash
 query comes first, then its response, then the completions.
 
-.. list-table::
+.. list-table:: Pin groups, release 2.0 run (make signoff at a3d70a6), from ``build/pnr/pin_order.txt``
    :header-rows: 1
 
    * - edge
@@ -232,13 +223,13 @@ Clocks
 
 Both clocks enter at the west edge on M4, ``clk`` at y = 43.884 um and
 ``reg_clk`` at y = 44.268 um, and both have 33 ps setup and 8 ps hold
-uncertainty. Inside, ``clk`` runs from the pin to a driver at the center of
-the strip and from there along a spine over the SRAM row, with taps at x =
-30.1, 88.4, 175.5, 262.7 and 320.8 um (one per bank pair and one at the
-center). The south and north port registers sit near the center tap.
-``reg_clk`` has a small tree of its own at the west end.
+uncertainty. Inside, ``clk`` runs from the pin along a spine over the SRAM
+row, with taps at x = 30.1, 88.4, 175.5, 262.7 and 320.8 um, one per bank
+pair and one at the center (``build/pnr/reports/5_1_clock_spine.txt`` of
+the release 2.0 run). The south and north port registers sit near the
+center tap. ``reg_clk`` has a small tree of its own at the west end.
 
-.. list-table:: Insertion delay from the pin to the registers, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``
+.. list-table:: Insertion delay from the pin to the registers, release 2.0 run (make signoff at a3d70a6)
    :header-rows: 1
 
    * - clock, corner
@@ -246,40 +237,81 @@ center). The south and north port registers sit near the center tap.
      - range and skew (clock-tree check)
      - port registers from the mean (sign-off)
    * - ``clk``, SS
-     - 417.6 ps
-     - 403.4 to 454.4 ps, 51.0 ps
-     - within 19.7 ps (812 registers)
+     - 413.1 ps
+     - 394.0 to 447.1 ps, 53.2 ps
+     - within 31.9 ps (811 registers)
    * - ``clk``, TT
-     - 322.0 ps
+     - 319.9 ps
      - not measured
-     - within 14.6 ps
+     - within 26.5 ps
    * - ``clk``, FF
-     - 266.7 ps
-     - 255.5 to 294.5 ps, 39.0 ps
-     - within 11.7 ps
+     - 266.0 ps
+     - 248.6 to 293.9 ps, 45.3 ps
+     - within 25.1 ps
    * - ``reg_clk``, SS
-     - 183.9 ps
-     - 178.7 to 182.1 ps, 3.4 ps
-     - within 2.3 ps (75 registers)
+     - 159.0 ps
+     - 145.7 to 148.7 ps, 3.0 ps
+     - within 2.5 ps (75 registers)
    * - ``reg_clk``, TT
-     - 130.2 ps
+     - 112.3 ps
      - not measured
-     - within 3.6 ps
+     - within 1.5 ps
    * - ``reg_clk``, FF
-     - 100.7 ps
-     - 97.7 to 102.5 ps, 4.8 ps
-     - within 3.5 ps
+     - 86.8 ps
+     - 80.6 to 82.9 ps, 2.3 ps
+     - within 1.6 ps
 
 The specification allows each register to sit at most 55.6 ps (5% of the
-period) from the mean. The clock-tree check found that met for every
-register at SS and FF, and sign-off held the port registers to the same
-bound (last column). The SRAM clock pins see the clock at 419.6 to
-453.0 ps at SS and 268.6 to 286.1 ps at FF, at most 35.8 ps after the
-register mean. ECO 1 moved the clocks of slot-table SRAMs 2 and 3 earlier
-within that range. The worst clock-pin slew is 51.3 ps over SS and FF
-(clock-tree check) and 35.3 ps at TT (sign-off), against 60 ps. The
-``clk`` pin loads the chip's tree with 2.42 fF at SS and 2.88 fF at FF, and
-``reg_clk`` with 7.96 fF and 8.42 fF (the hand-off Liberty views).
+period) from the mean. The clock-tree check found that met for all 23,367
+registers of ``clk`` and the 80 of ``reg_clk`` at SS and FF, clock gates
+aside, and sign-off held the port registers to the same bound (last
+column). The worst clock-pin slew is 46.5 ps on ``clk`` and 16.6 ps on
+``reg_clk`` over SS and FF (clock-tree check), and 32.7 ps at TT
+(sign-off), against 60 ps. The ``clk`` pin loads the chip's tree with
+2.37 fF at SS and 2.83 fF at FF, and ``reg_clk`` with 7.63 fF and 8.09 fF
+(the hand-off Liberty views).
+
+The SRAM clocks are not balanced with the registers. Every SRAM asks for
+50 ps of hold on its inputs, so an SRAM clocked with the registers that
+drive it would need delay cells on every address and data bit. Each SRAM
+clock pin therefore has a buffer of its own beside the macro, fed from
+higher up the tree so that it arrives a set time ahead of the registers'
+mean at SS. The SRAM's reads gain the same time. The bank SRAMs aim at
+75 ps ahead on both clocks and the slot-table write clocks at 50 ps. The
+slot-table read clocks stay with the registers, because the read address
+comes through the wake-up pick with little setup margin, and they pay for
+their hold with delay cells instead.
+
+.. list-table:: SRAM clock pins at the clock-tree stage, SS with placement estimates, register mean 428.4 ps, release 2.0 run (make signoff at a3d70a6), from ``build/pnr/reports/5_1_sram_clocks.txt``
+   :header-rows: 1
+
+   * - pins
+     - aim
+     - arrival
+     - from the register mean
+   * - banks 0 to 7, ``rclk`` and ``wclk``
+     - 75 ps ahead
+     - 334.5 to 356.2 ps
+     - 72.2 to 93.9 ps ahead
+   * - slot table 0 to 3, ``wclk``
+     - 50 ps ahead
+     - 370.4 to 379.3 ps
+     - 49.1 to 58.0 ps ahead
+   * - slot table 0 to 3, ``rclk``
+     - with the registers
+     - 449.0 to 451.8 ps
+     - 20.6 to 23.4 ps behind
+
+On the final database with extracted parasitics, the clock-tree check times
+the twelve read clocks (``rclk``), which are the SRAM pins that the timer
+takes as register clock pins. They arrive at 314.6 to 448.3 ps at SS and
+206.8 to 294.8 ps at FF, against register means of 413.6 and 265.6 ps. The
+earliest is bank 5's read clock, 99.0 ps ahead of the mean at SS and
+58.9 ps at FF, and the latest is 34.7 ps behind it at SS. The check allows
+SRAM clock pins to lead the mean by at most 111.1 ps (10% of the period)
+and to trail it by at most 55.6 ps. The check does not list the write
+clocks, so their arrival is given only at the clock-tree stage (table
+above).
 
 The port budgets of Edges and pins count from the mean arrival of ``clk`` at
 the block's registers, not from the pin. The chip's tree should therefore
@@ -367,46 +399,85 @@ In shift the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
 ``reg_rst_n`` high and drives ``clk`` and ``reg_clk`` at 10 ns. Each chain
 stays in its own clock domain, and every clock gate is open while
 ``scan_en`` or ``test_mode`` is high. Every register is on a chain except
-the six asynchronously cleared flops of the reset synchronizers. The chains
-are stitched during layout once the clock tree is built, along the tree of
-each clock, so that most links join two flops on one leaf of the tree. The
-scan ports sit on the west edge, and each chain starts and ends wherever its
-part of the tree lies.
+the six asynchronously cleared flops of the reset synchronizers, and the
+spare flops (see Spare cells). The chains are stitched during layout once
+the clock tree is built, along the tree of each clock, so that most links
+join two flops on one leaf of the tree. The scan ports sit on the west edge,
+and each chain starts and ends wherever its part of the tree lies.
 
-.. list-table:: Chains of the ECO's final DEF, release 1.3 sign-off (commit 2cfdd0e), from the scan shift check and ``scan_chains.txt``
+.. list-table:: Chains of the final DEF, release 2.0 run (make signoff at a3d70a6), from ``build/pnr/scan_chains.txt``
    :header-rows: 1
 
    * - chain
      - clock
-     - ports
      - flops
-   * - 0, 1, 3, 4, 6
+     - first flop (at ``scan_in[n]``)
+     - last flop (at ``scan_out[n]``)
+   * - 0
      - ``clk``
-     - ``scan_in[n]``, ``scan_out[n]``
-     - 2,920 each
-   * - 2, 5, 7
+     - 2,920
+     - ``intake.second_q[20]``
+     - ``events.retire.fifo_entry[14][9]``
+   * - 1
      - ``clk``
-     - ``scan_in[n]``, ``scan_out[n]``
-     - 2,921 each
+     - 2,920
+     - ``events.retire.fifo_entry[6][9]``
+     - ``bank_sched.g_bank[3].bank.result_q[36]``
+   * - 2
+     - ``clk``
+     - 2,921
+     - ``bank_sched.g_bank[3].bank.result_q[38]``
+     - ``events.squash.g_query[0].g_lane[1].slot[3]``
+   * - 3
+     - ``clk``
+     - 2,920
+     - ``events.squash.g_query[0].g_lane[2].slot[3]``
+     - ``events.squash.g_query[6].g_lane[0].tickets[10]``
+   * - 4
+     - ``clk``
+     - 2,920
+     - ``events.squash.g_query[6].g_lane[0].tickets[3]``
+     - ``events.retire.key_table.g_entry[86].key[10]``
+   * - 5
+     - ``clk``
+     - 2,921
+     - ``events.retire.key_table.g_entry[86].key[11]``
+     - ``events.retire.key_table.g_entry[383].key[15]``
+   * - 6
+     - ``clk``
+     - 2,920
+     - ``events.retire.key_table.g_entry[335].key[6]``
+     - ``events.retire.key_table.woken[289]``
+   * - 7
+     - ``clk``
+     - 2,921
+     - ``events.retire.key_table.woken[291]``
+     - ``events.retire.key_table.g_entry[412].key[2]``
    * - 8
      - ``reg_clk``
-     - ``scan_in[8]``, ``scan_out[8]``
      - 78
+     - ``regs.access_addr[5]``
+     - ``regs.ack_sync.q``
    * - all
      -
-     -
      - 23,441
+     -
+     -
 
-A full load therefore takes 2,921 shift cycles, 29.21 us at 10 ns. ECO 1
-touches no chain, so the chains are those that the layout flow stitched for
-release 1.2. In shift mode the ports are timed at 5 ns of the 10 ns period,
-counted from the mean clock arrival at the registers. The ``ksb_eco1``
-level of the release 1.3 sign-off (commit 2cfdd0e) gives a setup slack of
-184.7 ps at SS and hold slacks of 39.4 ps and
-15.1 ps at SS and FF in shift. The project's scan shift
-simulation of the ECO's final DEF shifted through all nine chains and
-passed. Layout repair drives 161 of the links through inverter pairs, which
-keep the bit (the same check).
+The flops are named by their register, without the cell suffix that
+synthesis adds (``$_DFF_P_`` and the like). A full load takes 2,921 shift
+cycles, 29.21 us at 10 ns. Of the 23,432 links, 20,108 join two flops on
+one leaf of the tree and 3,324 run between leaves. Of those, 1,672 capture
+on a later clock than they launch, 34 of them by more than 5 ps at FF when
+the chains were stitched (``build/pnr/reports/5_1_scan_links.txt``).
+
+In shift mode the ports are timed at 5 ns of the 10 ns period, counted from
+the mean clock arrival at the registers. Sign-off in the release 2.0 run
+gives a setup slack of 407.5 ps at SS and hold slacks of 32.7 ps and
+12.3 ps at SS and FF in shift. The project's scan shift simulation of the
+final DEF shifted through all nine chains, 23,441 flops, and passed.
+Layout repair drives 177 of the links through inverter pairs, which keep
+the bit (the same check).
 
 Only the functional and shift modes are timed. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, runs functional paths under
@@ -428,10 +499,10 @@ The supply pins in the hand-off LEF are the straps of the mesh's two top
 layers, each 1.6 um wide. On M9, VDD has 54 straps centered at x = 5.88 +
 6.4k um and VSS 55 at x = 2.68 + 6.4k um, running the full core height. On
 M8, VDD has 13 straps centered at y = 5.88 + 6.4k um and VSS 14 at y = 2.68 +
-6.4k um. The chip must connect the bumps to the M9 straps and route nothing
-else over the block.
+6.4k um (``build/pnr/final.def`` of the release 2.0 run). The chip must
+connect the bumps to the M9 straps and route nothing else over the block.
 
-.. list-table:: Grid layers (flow/pdn.tcl), with the strap area per rail as a share of the core on the ECO's final database, release 1.3 sign-off (commit 2cfdd0e)
+.. list-table:: Grid layers (flow/pdn.tcl), with the strap area per rail as a share of the core, measured on ``build/pnr/final.def`` of the release 2.0 run (make signoff at a3d70a6)
    :header-rows: 1
 
    * - layer
@@ -478,7 +549,7 @@ come out of the chip's own budget. Every power and IR figure below is an
 estimate, because the SRAM model is abstract and each SRAM is simply counted
 at 1.5 mW.
 
-.. list-table:: Power on the peak workload, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1`` (``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
+.. list-table:: Power on the peak workload, release 2.0 run (make signoff at a3d70a6), sign-off (``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
    :header-rows: 1
 
    * - group
@@ -486,22 +557,57 @@ at 1.5 mW.
    * - SRAMs, 12 at 1.5 mW, with 0.02 mW switching on the nets they drive
      - 18.02 mW
    * - clock tree and clock pins
-     - 10.55 mW
+     - 10.39 mW
    * - sequential logic
-     - 8.41 mW
+     - 8.40 mW
    * - combinational logic
-     - 6.98 mW
+     - 6.71 mW
    * - total
-     - 43.95 mW
+     - 43.51 mW
    * - of the total, leakage
-     - 0.30 mW
+     - 0.29 mW
    * - 1.25 times the total
-     - 54.94 mW, 78.5 mA per rail at 0.7 V
+     - 54.39 mW, 77.7 mA per rail at 0.7 V
 
 Activity comes from a simulation without cell delays, so glitch power is left
-out.
+out. The total misses the release's own
+goal of at most 41.3 mW (``signoff/ksb.toml``), so sign-off fails on it
+(see Sign-off). Outside the SRAMs the block takes 25.50 mW.
 
-.. list-table:: Worst static drop per rail, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times the power above
+.. list-table:: Clock power on the peak workload by part, release 2.0 run (make signoff at a3d70a6), the project's clock-power check at sign-off's conditions (``build/checks/clock_power/table.txt``)
+   :header-rows: 1
+
+   * - part
+     - power
+     - count
+   * - tree buffers
+     - 3.36 mW
+     - 1,281 cells
+   * - clock gates
+     - 0.92 mW
+     - 2,825 cells
+   * - clock wire
+     - 1.18 mW
+     - 4,108 nets, 6,045.8 fF
+   * - register clock pins
+     - 1.35 mW
+     - 23,447 pins
+   * - SRAM clock pins
+     - 0.26 mW
+     - 24 pins
+   * - tree and gate inputs
+     - 3.31 mW
+     - 4,106 pins
+   * - sum
+     - 10.39 mW
+     -
+
+The parts add up to sign-off's clock figure of 10.39 mW, of which
+0.0016 mW lies on the nets of the two clock ports. Clock edges also cost
+6.88 mW inside the registers (of their 8.08 mW), which sign-off counts as
+sequential power.
+
+.. list-table:: Worst static drop per rail, release 2.0 run (make signoff at a3d70a6), sign-off, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times the power above
    :header-rows: 1
 
    * - rail
@@ -509,27 +615,26 @@ out.
      - at 1.25 times (scaled)
      - where
    * - VDD
-     - 7.37 mV, 1.05%
-     - 9.21 mV, 1.32%
-     - ``clkbuf_3_10__f_clk_tap_1``, (105.3, 54.27) um
+     - 6.63 mV, 0.95%
+     - 8.29 mV, 1.18%
+     - ``clkbuf_leaf_22_clk_tap_4``, (337.932, 60.21) um
    * - VSS
-     - 7.24 mV, 1.03%
-     - 9.05 mV, 1.29%
-     - ``clk_tap_2_buffer``, (149.31, 35.64) um
+     - 7.18 mV, 1.03%
+     - 8.97 mV, 1.28%
+     - ``clk_tap_2_buffer``, (148.932, 37.26) um
 
 Sign-off has no setting for the power scale, so its figures at 1.25 times
 are those at 1.0 times scaled by 1.25, which is exact for a linear network.
-With the cells' real load, the worst drop sits at clock buffers in the SRAM
-row.
+Both worst points are clock buffers, the VDD one a leaf buffer of the
+east tap and the VSS one the buffer of the center tap.
 
 Sign-off feeds each rail at three points on each M9 strap under a bump's
 16 um pad, centered on the die's bump rows, which makes 51 points on VDD and
-45 on VSS (``signoff/ksb.toml`` and ``signoff/ksb_eco1.toml``, ``[power]``
-sources, the same in both). A pad covers two or three straps, depending on
-where the 6.4 um strap pitch falls under it, so VSS has two fewer straps fed
-than VDD.
+45 on VSS (``signoff/ksb.toml``, ``[power]`` sources). A pad covers two or
+three straps, depending on where the 6.4 um strap pitch falls under it, so
+VSS has two fewer straps fed than VDD.
 
-.. list-table:: Feed points of the release 1.3 sign-off (commit 2cfdd0e), per bump
+.. list-table:: Feed points of the release 2.0 run (make signoff at a3d70a6), per bump, from ``signoff/ksb.toml`` at a3d70a6
    :header-rows: 1
 
    * - rail
@@ -607,8 +712,8 @@ twice the 5% of the standard cells. Every timing figure of a path through an
 SRAM is therefore an estimate. The block's own timing has further limits.
 
 * One set of RC rules serves the slow and the fast corner, so the wire
-  capacitance is the same at both, 144.9 pF in all in the ``ksb_eco1``
-  level of the release 1.3 sign-off (commit 2cfdd0e).
+  capacitance is the same at both, 139.7 pF in all in the release 2.0 run
+  (make signoff at a3d70a6).
 * OCV is a flat 5% derate on cells and nets. No crosstalk analysis has been
   run.
 * Timing at SS assumes 0.63 V at every cell, and the grid's drop is not
@@ -617,25 +722,25 @@ SRAM is therefore an estimate. The block's own timing has further limits.
 Sign-off
 --------
 
-The release 1.3 sign-off (commit 2cfdd0e) signs off both configurations
-and ended with these verdict lines (the ``ksb_eco1`` run alone, after the
-``ksb`` run, see *ECO 1*):
+In the release 2.0 run (make signoff at a3d70a6) the sign-off command
+failed only on two of the release's own goals in ``signoff/ksb.toml``, the
+power on the peak workload (43.51 mW against 41.3) and the placed use
+(77.50% against under 77%). Both now stand in ``signoff/pending``, and the
+same command run again in the same build with them listed ended with:
 
 .. code-block:: text
 
-   SIGNOFF PASS ksb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS ksb_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ksb (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The block is still not signed off, because three of the project's own checks
-fail (see below).
+Every check of the design passed. The two goals are the release's, not the
+specification's, and the block is not signed off.
 
-.. list-table:: Checks of the release 1.3 sign-off (commit 2cfdd0e)
+.. list-table:: Checks of the release 2.0 run (make signoff at a3d70a6), sign-off
    :header-rows: 1
 
    * - group
      - checks
-     - ``ksb``, the release 1.2 database
-     - ``ksb_eco1``, the hand-off database
+     - result
    * - function
      - design, bench, coverage, mutants, rtl, gatesim, equiv, structure,
        crossings
@@ -643,123 +748,170 @@ fail (see below).
        netlist from four start states each. Coverage is 100% of lines and 99.4%
        of branches. The mutants check catches 27 of 30 (90%, at least 85%) and
        proves one more equivalent, and 17 of 20 in control logic (85%, at least
-       70%). The 23,447 registers and 97 outputs are proved equal to the
-       synthesized netlist. All 2,128 crossings are listed.
-     - The same 12 bench runs pass on the RTL and on both netlists from four
-       start states each. Bench, coverage and mutants run on the same RTL and
-       bench as for ``ksb``, and the mutants check leaves the same six
-       survivors. The final netlist is proved equal to the synthesized netlist
-       and to the RTL, and the crossings are listed.
+       70%). The final netlist's 23,447 registers and 97 outputs are proved
+       equal to the synthesized netlist. Against the RTL, 23,446 registers
+       are proved, and the next state of ``intake.tile_table.busy_tiles[1]``
+       rests on 64 random runs of 20,000 cycles with no difference. All 2,128
+       crossings are listed.
    * - timing
      - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
        electrical
-     - Worst setup is +25.9 ps at SS in ``func``, from slot-table SRAM 3's read
-       into the squash unit, and worst hold +39.4 ps at SS and +15.1 ps at FF,
-       over both modes. The port registers sit within 19.7 ps of the mean
-       ``clk`` arrival at SS. Each of the 23 timing exceptions has a reason. No
-       slew or capacitance is over its limit, and every port is buffered.
-     - Worst setup is +30.2 ps at SS in ``func``, from the input
-       ``sq_data[27]`` into the squash unit, and worst hold +39.4 ps
-       at SS and +15.1 ps at FF, over both modes. The port registers
-       sit within 19.7 ps of the mean ``clk`` arrival at SS. Each of
-       the 23 timing exceptions has a reason. No slew or capacitance is
-       over its limit, and every port is buffered.
+     - Worst setup is +43.6 ps at SS in ``func``, from slot-table SRAM 2's
+       read data into the squash unit, and worst hold +32.7 ps at SS and
+       +12.3 ps at FF over both modes, on a scan link in the key table. The
+       port registers sit within 31.9 ps of the mean ``clk`` arrival at SS.
+       Each of the 23 timing exceptions has a reason. No slew or capacitance
+       is over its limit, and every port is buffered.
    * - layout
      - placement, macros, grid, routing, drc, lvs, size
      - DRC and LVS pass. The router's checker finds no violation, the trace no
-       open or short, and no signal runs above M7, on 844,687 um of wire.
+       open or short, and no signal runs above M7, on 820,927 um of wire.
        Synthesis gives 108,288 cells, 107,694 of them with buffers and ties
-       aside (at most 180,000), and 131,955 standard cells are placed.
-     - DRC and LVS pass. The router's checker finds no violation, the trace no
-       open or short, and no signal runs above M7, on 844,688 um of wire.
-       Synthesis is that of ``ksb``, and 131,955 standard cells are placed.
+       aside (at most 180,000), and 125,077 standard cells are placed,
+       123,637 of them without the spare cells.
    * - power
      - power, ir
-     - 43.94 mW, and a worst drop of 1.05% on VDD and 1.03% on VSS (at most
+     - 43.51 mW, and a worst drop of 0.95% on VDD and 1.03% on VSS (at most
        2.4%)
-     - 43.95 mW, and a worst drop of 1.05% on VDD and
-       1.03% on VSS (at most 2.4%)
    * - frozen
      - frozen
-     - not applicable, since nothing is frozen
-     - Pins, pin order, outline, placement and logic are unchanged from the
-       release 1.2 routed DEF, but for the three buffers that the frozen table
-       excepts by name. 4 cells are resized, 3 of them
-       moved, and 6 nets rerouted.
+     - not applicable, since the configuration freezes nothing. The
+       project's own pin check compares the pins with the previous release
+       (see below).
    * - project
      - lock, goals
      - Intake and retire at 1000, squash at 685, same word at 1000, release
-       latency at 8 and parked release latency at 5 meet their goals. The lock
-       check had nothing to compare outside the project's workspace (N/A).
-     - The same goals are met, and so are the ECO's own: setup of at least +29
-       ps at SS in both modes (+30.2 and +184.7 ps), hold
-       of at least +13.5 ps at SS and FF (+39.4 and +15.1
-       ps), a clock-pin slew of at most 60 ps at TT (35.3 ps), and no
-       router violation or DRC marker. The lock check had nothing to compare
-       (N/A).
+       latency at 8 and parked release latency at 5 meet their goals, and so
+       do setup of at least +29 ps at SS in both modes (+43.6 and
+       +407.5 ps), hold of at least +5 ps at SS and FF (+32.7 and +12.3 ps),
+       a clock-pin slew of at most 60 ps at TT (32.7 ps), at most 125,000
+       placed cells without the spares (123,637), and no router violation or
+       DRC marker. The power of 43.51 mW misses its goal of at most 41.3 mW,
+       and the utilization of 77.50% its goal of at most 77%. The lock check
+       had nothing to compare outside the project's workspace (N/A).
 
-Sign-off's own notes say what it left out. These limits apply to both
-databases.
+Sign-off's own notes say what it left out.
 
 * The SRAMs are black boxes with typical timing views, taken as their LEF
   pins in DRC and LVS.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins,
   and no device was extracted.
-* The DRC deck ran on 65 of the die's 324 windows, and markers in 17 rules
-  that stock blocks break too were not judged (91,584 in ``ksb`` and
-  91,591 in ``ksb_eco1``).
-* In ``ksb_eco1`` the routing check held nets with a non-default rule to the
-  LEF's spacing, not to that rule's.
+* The DRC deck ran on 65 of the die's 324 windows, and 91,060 markers in
+  17 rules that stock blocks break too were not judged.
+* The routing check held nets with a non-default rule to the LEF's spacing,
+  not to that rule's.
 * The kit has no antenna rules, so antennas were not checked (N/A).
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
-  nine ``scan_out`` ports were not compared.
+  nine ``scan_out`` ports were not compared. One of the 72,190 compare
+  points against the RTL rests on random simulation (see the table).
 * The crossing check searched ``func`` only and judged structure, leaving
   Gray coding, pulse widths and data stability to the bench.
 * Power and IR rest on the SRAM model, and glitch power is left out.
   Current density was not judged.
-* The checks rebuilt, levels, faults and record had nothing to judge (N/A):
-  no rebuilt view or hardened sub-block is listed, no seeded fault is
-  listed, and the run's figures were written to ``runs/signoff.csv``
-  without a comparison.
+* The checks frozen, rebuilt, levels, faults and record had nothing to judge
+  (N/A): nothing is frozen, no rebuilt view or hardened sub-block is
+  listed, no seeded fault is listed, and the run's 27 figures were written
+  to ``runs/signoff.csv`` without a comparison.
 
-These of the project's own checks passed in the release 1.3 run. On the
-release 1.2 database they are the four-state reset simulation of the RTL and
-of the synthesized netlist, the scan shift simulation of all nine chains,
-the density check (densest 10.8 um bin 91.9% at global route, at most 95%),
-the SLVT share (10.7% of 131,955 placed standard cells, at most 35%), the
-clock-tree check at SS and FF, the floorplan check (52.86% at RTL freeze,
-every layer's routing reserve) and the wake-burst check (7 cycles for eight
-quads woken in one cycle). On the ECO's database they are the scan shift
-simulation, the SLVT share (10.7% of 131,955) and the clock-tree check.
-``make handoff`` wrote the views from the ECO's database, and every check of
-their read-back passed (see Hand-off views).
+The project's own checks ran after sign-off on the same build, and these
+passed:
 
-Three of the project's own checks failed in the same run, and all three are
-listed as open in ``signoff/pending``. The bench's random run over seeds 3
-to 202 failed on 15 of 200 seeds, with a worst release latency of 9 cycles
-against a bound of 8. The conflict-case check failed 5 of its 8 cases, with
-a worst release latency of 51 cycles (silent chains after a core reset). The
-skewed squash check gave 331 queries per 1000 cycles against 500, with a
-warp's slots two to one slot-table SRAM and both event links at full rate.
+* the four-state reset simulation of the RTL and of the synthesized
+  netlist, with no unknown control output after reset,
+* the scan shift simulation through all nine chains of the final DEF (see
+  Scan),
+* the density check, with the densest 10.8 um bin at 89.2% at global route
+  (at most 95%),
+* the SLVT share, 11.9% of 125,077 placed standard cells (at most 35%),
+* the clock-tree check at SS and FF (see Clocks),
+* the floorplan check (52.86% of the core at RTL freeze, every layer's
+  routing reserve, macro row and order, pins, chains and ``scan_en``),
+* the pin check (``make check-frozen-pins``), which found the outline, the
+  core, all 345 pins and the order along every edge unchanged from the
+  previous release,
+* the hold-cell count of the final DEF, 2,460 cells (2,427 of them on HB
+  delay masters): 788 on scan links only, 4 on SRAM inputs, 1,447 on
+  functional D pins and 221 elsewhere, against limits of 3,000 in all,
+  1,000 on scan links and 100 on SRAM inputs
+  (``build/checks/hold_cells/table.txt``),
+* the hold correlation between the flow's final timing and sign-off,
+  endpoint by endpoint. Near the flow's worst endpoints sign-off reads at
+  most 1.7 ps less hold slack at FF and 2.0 ps at SS, and the check derives
+  a hold margin of 11 ps for the flow, against the 9 ps that this layout
+  was repaired to (``build/checks/hold_correlation/table.txt``),
+* the clock power by part, whose parts add up to sign-off's clock figure
+  (see Power),
+* the wake-burst check, eight quads woken in one cycle at two words, whose
+  worst variant releases in 7 cycles against the bound of 8,
+* ``make handoff``, whose views and read-back are described under Hand-off
+  views.
 
-In ``ksb`` the worst setup slack, +25.9 ps at SS, is under the +29 ps that
-release 1.2 aimed at. Its path starts at slot-table SRAM 3, whose clock
-arrives about 85 ps after that of the squash registers that capture its read
-(*Lough-KSB specification*, section ECO 1). ECO 1 moves the clocks of SRAMs
-2 and 3 earlier. In ``ksb_eco1`` the worst setup slack at SS is then
-+30.2 ps, on the input ``sq_data[27]`` into the squash unit, and the
-reads of SRAMs 2 and 3 follow at about +33 ps (*ECO 1*). A chip team that times
-the block flat with its own clock should expect the margin at the north
-inputs and at these two SRAMs.
+Three of the project's own checks failed in the same run, and all three
+stand in ``signoff/pending`` as open items of the RTL, which release 2.0
+leaves as it was. The bench's random run over seeds 3 to 202 failed on 15
+of 200 seeds, 5 of them on a release latency of 9 cycles against the bound
+of 8 and 10 on the STATUS window. The conflict-case check failed 5 of its 8
+cases, with a worst release latency of 51 cycles (silent chains after a
+core reset). The skewed squash check gave 331 queries per 1000 cycles
+against 500, with a warp's slots two to one slot-table SRAM and both event
+links at full rate.
+
+The worst setup path at SS runs from a slot-table read into the squash
+unit, so it rests on the SRAM's typical timing view. At TT and FF the worst
+setup paths start at the north input ``sq_valid``. A chip team that times
+the block flat with its own clock should expect the least margin at these
+two places.
+
+Spare cells
+-----------
+
+The layout holds 96 groups of spare cells for metal-only changes, 1,440
+cells and 163.8 um2 in all (``build/pnr/logs/3_place.log`` of the release
+2.0 run). The groups are placed on a grid of 20 columns and 6 rows over the
+core, 17.4 um apart along the strip and 14.3 um across it, at the 96 points
+that are clear of the SRAMs and their halo. Placement legalizes them with
+the other cells, so the cells of a group end up around its point, in the
+release 2.0 run at most 37.6 um apart. Each group contains these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - in a group
+     - inputs
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     -
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` (``_ASAP7_75t_L``)
+     - 2 each
+     - on the group's high tie
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (``_ASAP7_75t_L``)
+     - 1 each
+     - on the group's high tie
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - clock and data on the group's low tie
+
+The library has no 2:1 multiplexer, so an AO22 and an inverter of one
+group make one. The logic spares are marked dont_touch. The spare flops are
+not, because the tree builder stops on a dont_touch flop. No spare flop is
+on a scan chain or on the clock tree, so a change that uses one must
+connect its clock as well.
+
+``runs/spare_cells.txt`` lists every spare cell of the release 2.0 run with
+its master and the lower-left corner of its place in um. The flow's final
+stage (``flow/final.tcl``) writes the table as
+``build/pnr/reports/spare_cells.txt`` on every run, and a metal-only change
+takes its cells from the nearest groups there.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of the ECO's final database
-(``$(BUILD)/eco1``) into ``$(BUILD)/handoff`` and reads each one back once.
+``make handoff`` writes every view of the flow's final database
+(``$(BUILD)/pnr``) into ``$(BUILD)/handoff`` and reads each one back once.
 The views are rebuilt only when that database, its SPEF, the merged GDS, the
 constraints or the scripts change, so a second call only repeats the
-read-back (about 40 s).
+read-back.
 
 .. list-table::
    :header-rows: 1
@@ -770,16 +922,16 @@ read-back (about 40 s).
    * - ``ksb.gds``
      - layout merged with the ASAP7 cells. The twelve SRAMs are empty cells,
        because the kit has no layout for ``fakeregfile_128x64``.
-     - the ECO's merged GDS of its final DEF
+     - the flow's merged GDS of the final DEF (``final.gds``)
    * - ``ksb.lef``
      - abstract of 351 x 87.75 um with 343 signal pins, ``VDD`` and ``VSS``
        on M8 and M9, and obstructions over M1 to M9
-     - the ECO's final database. The abstract writer gives the supplies on
-       M9 only, so the M8 straps are added to the supply pins.
+     - the final database (``8_final.odb``). The abstract writer gives the
+       supplies on M9 only, so the M8 straps are added to the supply pins.
    * - ``ksb_slow.lib``, ``ksb_fast.lib``
      - timing models at SS and FF in ``func``
-     - static timing of the ECO's final database with its SPEF, one session
-       per corner
+     - static timing of the final database with its SPEF, one session per
+       corner
    * - ``ksb_views_slow.sdc``, ``ksb_views_fast.sdc``
      - the functional constraints without ``set_driving_cell``, from which
        the models were written
@@ -787,14 +939,15 @@ read-back (about 40 s).
    * - ``ksb.v``
      - netlist without the fill and tap cells. Tie cells stay, because they
        drive logic. The block has no decap cells.
-     - the ECO's final database
+     - the final database
    * - ``ksb_physical.v``
      - netlist with every instance, fill and taps included
-     - the ECO's final database
+     - the final database
    * - ``ksb_slow.spef``, ``ksb_fast.spef``
      - parasitics. The kit has one set of extraction rules, so the two files
        are equal, and each is read for its own corner.
-     - the ECO's extraction of its final database
+     - the flow's extraction of the final database (``final_slow.spef``,
+       ``final_fast.spef``)
    * - ``ksb_func.sdc``, ``ksb_shift.sdc``
      - constraints of each mode
      - copies of ``constraints/``
@@ -840,77 +993,71 @@ clock edge at the block's clock pin. For an input it is the latest arrival
 that still meets setup, and for an output it is the arrival. Neither depends
 on the reference register that our port budgets count from, which the
 timers pick differently. The read-back takes its ports and their sign-off
-figures from the ``ksb_eco1`` sign-off's setup report at SS, one port for
-each path group that a port heads. In the release 1.3 sign-off those are
-``sq_data[27]`` and ``reg_rdata[0]``.
+figures from the sign-off's setup report at SS, one port for each path
+group that a port heads. In the release 2.0 run the five worst paths of
+``clk`` all start at slot-table SRAM 2, so the report names no input port,
+and only the output ``reg_rdata[31]`` is compared.
 
 A figure must be within 10 ps of sign-off. Our SPEF leaves out the via
-resistance that sign-off's extraction adds, so the netlist with our SPEF
-reads the worst setup slack at SS 7.7 ps lower than sign-off does (table
-below). The model also interpolates its tables at the top's own slews and
-loads. 10 ps is about a third of the worst setup slack at SS, so a view that
-is further off could hide a miss at the top.
+resistance that sign-off's extraction adds, and the model interpolates its
+tables at the top's own slews and loads. 10 ps is about a quarter of the
+worst setup slack at SS, so a view that is further off could hide a miss at
+the top.
 
-The results below come from ``make handoff`` in the release 1.3 sign-off
-(commit 2cfdd0e), which read the setup reports of the ``ksb_eco1`` level.
-The views are in ``build/handoff`` and the read-back's logs in
-``build/handoff/readback``, and every check passed. ``ksb_physical.v`` holds
-295,279 instances, 157,252 of them fill and 6,060 taps.
+The results below come from ``make handoff`` in the release 2.0 run (make
+signoff at a3d70a6), which read the setup report of its sign-off at SS. The
+views are in ``build/handoff`` and the read-back's logs in
+``build/handoff/readback``, and every check passed. The hand-off LEF and
+Liberty views are the same files that the flow wrote into
+``build/pnr/views``. ``ksb_physical.v`` holds 307,786 instances, 176,637 of
+them fill and 6,060 taps.
 
-.. list-table:: Read-back at SS in ``func``, release 1.3 sign-off (commit 2cfdd0e), ``ksb_eco1``
+.. list-table:: Read-back at SS in ``func``, release 2.0 run (make signoff at a3d70a6), from ``build/handoff/readback/summary.txt``
    :header-rows: 1
 
    * - figure
      - sign-off
      - netlist and SPEF
      - macro in the top
-   * - ``sq_data[27]``, latest arrival after ``clk``
-     - 1041.6 ps
-     - 1038.5 ps (-3.1)
-     - 1040.0 ps (-1.6)
-   * - ``reg_rdata[0]``, arrival after ``reg_clk``
-     - 529.8 ps
-     - 528.7 ps (-1.1)
-     - 532.4 ps (+2.6)
+   * - ``reg_rdata[31]``, arrival after ``reg_clk``
+     - 510.4 ps
+     - 502.3 ps (-8.1)
+     - 506.2 ps (-4.2)
    * - worst setup slack, ``func``
-     - 30.2 ps
-     - 22.5 ps
+     - 43.6 ps
+     - 34.2 ps
      -
    * - worst hold slack, ``func``
-     - 39.4 ps
-     - 40.2 ps
+     - 32.7 ps
+     - 33.7 ps
      -
    * - worst setup slack, ``shift``
-     - 184.7 ps
-     - 168.3 ps
+     - 407.5 ps
+     - 390.0 ps
+     -
+   * - worst hold slack, ``shift``
+     - 32.7 ps
+     - 33.7 ps
      -
 
 The worst slacks are shown but not judged, because they depend on the
 reference register, which sign-off picks before it reads parasitics. In the
-top, ``reg_rdata[0]`` keeps 258.1 ps of hold slack at SS and 135.9 ps at FF.
-``sq_data[27]`` misses hold in the top by 187.0 ps at SS and 153.9 ps at FF,
-which the read-back reports without judging. Its launch register in the top
-is clocked straight from the top's clock pin, against a library hold time of
-257.7 ps at SS, which is the late hold described under Using the models.
+top, ``reg_rdata[31]`` keeps 181.6 ps of hold slack at SS and 99.1 ps at
+FF. No input was compared in this run, so the late input hold described
+under Using the models was not seen in the top.
 
 ``make check-handoff-bad`` damages a copy of the views twice and expects the
-read-back of the macro at SS to fail on both. The release 1.3 sign-off does
-not run it. Its steps, run by hand on the ECO's hand-off views and the
-``ksb_eco1`` setup report at SS, gave:
-
-.. code-block:: text
-
-   FAIL LEF ports              342 of 343; missing {rel_valid}, wrong direction {}, extra {}
-   FAIL macro SS reg_rdata[0]     584.9 ps, sign-off    529.8 ps, difference  +55.1 ps (tolerance 10)
-
-The first copy has no ``rel_valid`` pin in its LEF. The second has every
-value of the clock-to-output arcs of ``reg_rdata[0]`` raised by 50 ps.
+read-back of the macro at SS to fail on both. The first copy has no
+``rel_valid`` pin in its LEF, and the second has every value of the
+clock-to-output arcs of ``reg_rdata[0]`` raised by 50 ps. ``make signoff``
+does not run it, and it has not been run on the views of the release 2.0
+run.
 
 Using the models
 ~~~~~~~~~~~~~~~~
 
 Time the top with propagated clocks. With an ideal clock, the router's
-timer takes the model's clock-tree path (``min_clock_tree_path``, 379.6 ps
+timer takes the model's clock-tree path (``min_clock_tree_path``, 296.5 ps
 at SS for a rising edge at zero input slew) as a clock network delay of minus
 that at ``clk``, so a top timed that way asks for every input about one
 insertion delay earlier than sign-off does.
@@ -920,12 +1067,18 @@ arcs carry no derate, while their setup and hold arcs already include our
 5%, and a cell derate leaves setup and hold arcs alone.
 
 Our registers are clocked well after ``clk`` reaches the pin, so the inputs
-need a late hold. At SS the hold arc of ``quad_valid`` runs from 263 to 348 ps
-over its table, and a register clocked straight from the top's clock pin
-misses hold at ``sq_data[27]`` as shown under Read-back. The chip's clock tree
-must therefore balance its registers against our internal latency, which the
-models give as ``min_clock_tree_path`` and ``max_clock_tree_path`` (379.6 and
-449.4 ps for a rising edge at SS and zero input slew).
+need a late hold. At SS the hold arc of ``quad_valid`` runs from 245 to
+325 ps over its table, so a register clocked straight from the top's clock
+pin would miss hold at our inputs. The chip's clock tree must therefore
+balance its registers against our internal latency, which the models give
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (296.5 and 442.0 ps
+for a rising edge at SS and zero input slew). Note that the minimum lies
+well below the registers' arrivals (394.0 to 447.1 ps at SS, see Clocks),
+because the SRAM clock pins, which lead the registers, count among the
+model's clock pins.
+
+The figures of this section are read from the hand-off ``ksb_slow.lib`` of
+the release 2.0 run (make signoff at a3d70a6).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -947,5 +1100,5 @@ the block and were met in sign-off, so the chip only has to treat the two
 reset pins as asynchronous.
 
 At FF the read-back checks the pins and that every compared port has a hold
-path, but compares no figure with sign-off, because the sign-off reports at
-FF list no port path.
+path, but compares no figure with sign-off, because it takes the sign-off
+figures from the setup report at SS only.

@@ -1167,7 +1167,13 @@ band and back west along the upper half, so that both of its ends lie near
 the scan ports on the west edge. Once the clock tree is built, the flow
 stitches the chains a second time along the tree of each clock, so that most
 links join two flops on one leaf (*Scan links stitched along the clock
-tree*). In the release layout (commit 61f28cb, *Release 1.0 sign-off*) the
+tree*). The walk finishes a branch of the tree before it takes the next, and
+takes sibling branches latest first, within 5 ps at the fast corner and
+nearest first inside that. A link between two leaves that part high in the
+tree pays the 5% derate on both of their separate paths, about 24 ps at FF
+from a tap down, while sibling leaves pay 2 to 5 ps, so the walk keeps
+consecutive flops as close in the tree as it can. No lockup latch is used,
+so the structure and equivalence checks meet none. In the release layout (commit 61f28cb, *Release 1.0 sign-off*) the
 15,759 scan flops form seven chains of 1,960 flops and one of 1,961 on
 ``clk`` and one of 78 on ``reg_clk``. The chains' lengths, ports and shift timing are
 listed in *Lough-KSB integration notes*, section Scan. The RTL ties
@@ -1175,6 +1181,9 @@ listed in *Lough-KSB integration notes*, section Scan. The RTL ties
 ``test_mode`` high and drives both clocks at 10 ns.
 
 Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind ``ksb_clock_gate``.
+The layout flow upsizes the 745 gates that drive more than four registers to
+``ICGx5_ASAP7_75t_R`` before the tree is built, so that each drives its group
+without a buffer (below, Layout).
 The test enable is ``scan_en | test_mode``, so every gated register shifts.
 Registers with an enable get a clock gate per entry rather than a feedback
 mux: each key-table entry (two gates, one for ``held`` and ``woken`` and one
@@ -1407,10 +1416,10 @@ strip crossing like the bank buses and fits a cycle.
 
 The table took most of the room that the frozen outline had left. The
 outline was set at 52.86% utilization with the RTL of ca459b2, and the table
-alone adds 31,016 cells and about 5,450 um2. The layout of this release
-fills 74.8% of the core with cells, taps and macros after global
-placement, 78.8% at global route and 79.3% at the end (make check-util on
-the stage's DEF, release 1.2 sign-off run). The 53% is therefore held at RTL freeze, where it
+alone adds 31,016 cells and about 5,450 um2. The release 1.3 layout filled
+79.3% of the core with cells, taps and macros at the end. The release 2.0
+layout fills 77.5% with its spare cells, 76.95% without them (release 2.0
+run, sign-off's placement figures). The 53% is therefore held at RTL freeze, where it
 set the outline, and the current layout is held to what routing needs: every
 layer's routing reserve below, with no overflow after global route, and a
 density ceiling.
@@ -1521,8 +1530,11 @@ y = 28.08 um cuts that gcell, so only its lowest 0.15 um carries tracks on
 M2 to M4, and the nets that wanted it were the scheduler's grant-op nets
 between the gaps either side of pair 2 (slot-table SRAMs 0 and 1). The
 repaired placement of release 1.1 routed with no overflow at these
-reserves, and so does the flow of this release, first route and repair
-alike (no edge over at either, release 1.2 sign-off run).
+reserves, and so does the flow of release 2.0, first route and repair
+alike (no edge over at either, release 2.0 run). One trial of the release
+2.0 flow, with a hold margin of 8 ps, left the same kind of edge at the
+south-west corner of slot-table SRAM 2, and padding the cells around it
+moved the edge along the row rather than clearing it.
 
 The density ceiling is 95% of the free area in every bin of 10.8 x 10.8 um
 (40 rows), macros left out. It is taken from the congestion map of the
@@ -1533,10 +1545,9 @@ tracks and 61% of M3 on average. The one gcell edge that went over at the
 reserves above sat at an SRAM corner, in a bin at 50 to 70%. The map
 therefore shows bins up to 95% routing within every reserve, and none above.
 ``make check-util`` holds the placement that global route judged to the
-ceiling, and CI's placement step holds the global placement to it. This
-release's densest bin is at 81.6% after global placement and 91.9% at global
-route, at x = 118.8 um and y = 21.6 um in the south band (release 1.2
-sign-off run).
+ceiling, and CI's placement step holds the global placement to it. In
+release 2.0 the densest bin is at 89.2% at global route, at x = 118.8 um and
+y = 21.6 um in the south band (``make check-util``, release 2.0 run).
 
 The clock enters at the middle of the west edge. A trunk, with one repeater
 in the pin channel of banks 2 and 3, takes it to a driver at the center of
@@ -1548,11 +1559,84 @@ one at the center, whose two extra repeaters match the delay of the bank
 pair taps. Every register and clock gate of ``clk`` hangs on the tap
 nearest to it, and the tree builder builds and balances the trees under the
 taps and behind the clock gates, with the spine kept as placed. Repeaters
-stand at most 1.5 pair pitches (about 87 um) apart. Each SRAM's two clock
-pins get a buffer of their own in the SRAM's pin channel, fed from the tree
-level above the nearest register leaf, so that the SRAMs are clocked with
-the registers rather than by a macro tree of their own. ``reg_clk`` feeds
+stand at most 1.5 pair pitches (about 87 um) apart. ``reg_clk`` feeds
 only the register port at the west end and has a tree of its own.
+
+Leaves of the tree take up to 40 sinks within 70 um, and the tree aims at
+about 45 ps of slew at the registers at SS, under the 60 ps limit. Of the
+2,825 clock gates, 1,536 gate one register and 512 two, and the 745 that
+gate more than four are ``ICGx5``. ``ICGx1`` gives 86 ps of slew into
+11 fF at SS, so in release 1.3 the tree builder hung a buffer under each
+such gate, about 1,000 in all. ``ICGx5`` drives a group of 16 itself with
+the same 2.06 fF clock pin, so the tree above the gates sees the same load.
+
+The SRAMs' clock pins are planned against the registers on both sides. An
+SRAM asks 50 ps of hold on every input at every corner, and its inputs come
+straight from registers (the bank's result register for write data, the
+grant register for the read address). Clocked with those registers, each
+data bit then needs one or two delay cells, 1,286 in release 1.3, most of
+them on write data. Each SRAM clock pin therefore gets a buffer of its own
+beside the macro, and the flow feeds it from the lowest tree net whose
+arrival, plus one buffer stage, lies the planned lead ahead of the mean
+register arrival at SS.
+
+.. list-table:: SRAM clock leads at SS, ahead of the registers' mean arrival
+   :header-rows: 1
+
+   * - clock pin
+     - lead
+     - reason
+   * - bank read and write
+     - 75 ps
+     - Write data and address come from the bank's own result register,
+       with over 100 ps of setup to spare. The read address has over
+       290 ps, and the read data gains the lead.
+   * - slot-table write
+     - 50 ps
+     - Write data come from the held record. The write address and enable
+       come from the late-z link through the write arbitration, with about
+       20 to 60 ps of setup at SS in release 1.3.
+   * - slot-table read
+     - none
+     - The read address comes through the wake-up pick and the read data
+       go on into the release path, both with about 30 ps at SS, so
+       neither side can give time to the other.
+
+The flow's feed points move an arrival by one buffer stage at a time, about
+25 to 30 ps, and ``reports/5_1_sram_clocks.txt`` gives each pin's feed and
+arrival.
+
+The flow repairs hold to 9 ps at both corners, and the clk input ports to
+15 ps more. Sign-off asks +5 ps. On the release 1.3 database the FF
+endpoints within 5 ps of the flow's worst read up to 3.5 ps worse in
+sign-off, and 2.5 ps at SS, and a trial of this flow repaired to 6 ps read
++6.4 ps in its own final timing and +5.1 ps in sign-off at FF (``make
+check-hold-correlation`` gives the table for any routed database). The
+port offset covers the reference register: sign-off takes the register
+nearest the mean arrival on its own extraction, which read 15 ps earlier
+than the flow's choice on one earlier layout and 5 to 7 ps later on release
+1.3. Release 1.3 repaired to 16 ps with a 20 ps port offset, and its 9,499
+delay cells followed mostly from that margin.
+
+Spare cells
+~~~~~~~~~~~
+
+Metal-only changes need cells to rewire. The flow places 96 spare groups
+after global placement, one on each point of a 20 by 6 grid over the core
+that lies clear of the SRAMs, 163.8 um2 in all, about 1% of the standard-cell
+area. Each group holds two each of ``INVx2``, ``BUFx2``, ``NAND2x1``,
+``NOR2x1`` and ``DFFHQNx1``, one each of ``AOI22x1``, ``OAI22x1`` and
+``AO22x1``, and a high and a low tie cell, all LVT. The library has no 2:1
+mux, so the ``AO22`` with an inverter of the group makes one. Every logic
+input sits on the group's high tie. The flops' clock and data sit on the low
+tie. Logic spares are dont_touch, so that no repair removes or resizes them.
+Spare flops are not, because the tree builder stops on a dont_touch flop.
+They are plain flops, on no scan chain, and never clocked. The final stage
+writes each spare's name, master and place to ``reports/spare_cells.txt``,
+and ``runs/spare_cells.txt`` keeps that table from the release run. The
+sign-off command's structure check passed with the spares in place (tie
+outputs and unread spare outputs need no entry), its equivalence check
+proved the netlist with them, and its power check counts only their leakage.
 
 The insertion delay and skew of the release layout are given in *Lough-KSB
 integration notes*, section Clocks.
@@ -2096,8 +2180,13 @@ the run records with the utilization that it gives in the fixed outline.
 ECO 1
 -----
 
-Release 1.2 (commit 26a3abb) is the released database. From there the block
-changes by ECO. The RTL, constraints and layout flow stay as released, so
+ECO 1 made release 1.3, and its stage and configuration were taken out of
+the build for release 2.0, which is a new layout of the same RTL; commit
+42ba8b8 still rebuilds release 1.3 with them. This section keeps what the
+ECO did.
+
+Release 1.2 (commit 26a3abb) was the released database. From there the block
+changed by ECO. The RTL, constraints and layout flow stay as released, so
 ``make flow`` still rebuilds the release 1.2 database, and an ECO is one
 scripted stage on that routed database (``make eco1``, ``eco/eco1.tcl``,
 results in ``build/eco1``). It has its own sign-off configuration

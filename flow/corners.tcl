@@ -10,7 +10,7 @@ set clock_wire_layer M5
 # up to 3.5 ps worse in sign-off (SS 2.5 ps), and the flow's worst lost
 # 0.1 ps from repair to its final timing (make check-hold-correlation). A
 # trial of this flow repaired to 6 ps read +6.4 ps in its final timing and
-# +7.7 ps in sign-off at FF. Release 1.3 repaired to 16 ps, and 6,525 delay
+# +5.1 ps in sign-off at FF. Release 1.3 repaired to 16 ps, and 6,525 delay
 # cells on scan links alone followed.
 set hold_margin 9
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}

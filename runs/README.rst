@@ -309,3 +309,50 @@ cell area in um2.
      - 0
      - 0
      - 20,129 cells, 3,371 SRAM
+   * - *Release 2.0* (trial: leaves flattened by position, hold margin 16 ps)
+     - 42ba8b8 RTL, flow under change
+     - make flow, routed
+     - +23.3
+     - 0
+     - +38.6 SS, +16.3 FF; 8,093 hold cells, 6,511 on scan links
+     - 0
+     - 0
+     - 77% utilization
+   * - *Release 2.0* (trial: flattened leaves, margin 8 ps)
+     - 42ba8b8 RTL, flow under change
+     - make flow, routed
+     - +19.4
+     - 0
+     - +32.4 SS, +11.6 FF; 3,068 hold cells, 1,606 on scan links
+     - 0
+     - 0
+     - 78% utilization
+   * - *Release 2.0* (trial: walk of the tree, gates that drive their
+       registers, margin 8 ps)
+     - 42ba8b8 RTL, flow under change
+     - make flow, global route failed
+     - +14.1 at global route
+     -
+     -
+     - 1 edge
+     -
+     - 77% utilization
+   * - *Release 2.0* (trial: as above, margin 6 ps, sign-off power and
+       timing only)
+     - 42ba8b8 RTL, flow under change
+     - make flow, routed, sign-off timing and power
+     - +31.3 (sign-off +46.4)
+     - 0
+     - +25.6 SS, +6.4 FF (sign-off +24.8 SS, +5.1 FF); 1,307 hold cells
+     - 0
+     - 0
+     - 77.2% utilization
+   * - *Release 2.0*
+     - a3d70a6 (clock-tree check of cb4779a)
+     - make signoff from empty; the command OPEN on two listed goals
+     - +34.2 (sign-off +43.6)
+     - 0
+     - +33.7 SS, +12.7 FF (sign-off +32.7 SS, +12.3 FF); 2,460 hold cells
+     - 0
+     - 0
+     - 19,592 cells, 3,371 SRAM, 77.5% of the core
