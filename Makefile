@@ -221,7 +221,7 @@ check-frozen-pins:
 # The command's run writes its figures to runs/signoff.csv. The own checks
 # run even when sign-off fails, and each failure is printed.
 OWN_CHECKS := check-four-state check-scan check-util check-vt check-clock-tree check-floorplan \
-  check-frozen-pins check-hold-cells check-hold-correlation clock-power check-wake-burst check-random-seeds check-conflict-cases check-squash-skewed handoff
+  check-frozen-pins check-hold-cells check-hold-correlation clock-power check-wake-burst check-random-seeds check-conflict-cases check-squash-skewed check-release-from-completion handoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-ksb

@@ -177,6 +177,9 @@ package ksb_ref_model_pkg;
     int latency_queued = 0;
     int checked_max = 0;
     int checked_count = 0;
+    int from_completion_count = 0;
+    int from_completion_over = 0;
+    int from_completion_max = 0;
     int releases = 0;
     int silent_retires = 0;
 
@@ -862,6 +865,24 @@ package ksb_ref_model_pkg;
                          describe(owner), offered, q.latency, q.start, q.later, LATENCY_BOUND));
         if (q.latency > checked_max) checked_max = q.latency;
         checked_count = checked_count + 1;
+      end
+      // The requirements' own measure, with no conflict rule and no wait for the
+      // release ahead: from the completion of a quad whose late-z result came
+      // first and which was at head when the completion was accepted
+      if (q.latez != NONE && q.latez <= q.completed && q.later == q.completed) begin
+        bit head_uncertain;
+        int from_completion;
+        if (start_of(q, 0, head_uncertain) == q.completed && !head_uncertain) begin
+          from_completion = offered - q.completed;
+          from_completion_count++;
+          if (from_completion > LATENCY_BOUND) begin
+            from_completion_over++;
+            if (from_completion_over <= 20)
+              $display("INFO release of %s offered in cycle %0d, %0d cycles after its completion (late-z %0d, interface start %0d)",
+                       describe(q.id), offered, from_completion, q.latez, q.start);
+          end
+          if (from_completion > from_completion_max) from_completion_max = from_completion;
+        end
       end
       if (q.exact_latency != NONE && q.latency != q.exact_latency)
         fail($sformatf("release of %s took %0d cycles from its second event in cycle %0d, expected exactly %0d",

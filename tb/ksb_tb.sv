@@ -3156,6 +3156,8 @@ module ksb_tb;
     read_all_registers();
     $display("release latency checked on %0d of %0d releases, worst %0d cycles", model.checked_count,
              model.releases, model.checked_max);
+    $display("release from completion at head: %0d of %0d over %0d cycles, worst %0d",
+             model.from_completion_over, model.from_completion_count, LATENCY_BOUND, model.from_completion_max);
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d quads, %0d releases, %0d silent retires, %0d squash responses, %0d cycles",
              test_name, model.quads.size(), model.releases, model.silent_retires, squash_responses.size(), cycle);
