@@ -168,6 +168,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	$(call expect_failure,utilization,$(MAKE) --no-print-directory check-util DENSITY_DEF=tests/cases/dense_bin.def,^FAIL utilization densest 10.8 um bin 1.000)
 	$(call expect_failure,vt_share,$(MAKE) --no-print-directory check-vt CHECK_DEF=tests/cases/dense_slvt.def,^FAIL SLVT share 80.0%)
 	$(call expect_failure,squash_skewed,$(MAKE) --no-print-directory check-squash-skewed SQUASH_SKEWED_LOG=tests/cases/squash_skewed_no_figure.log,not one FIGURE squash_per_kcycle_paired_events line)
+	$(call expect_failure,release_from_completion,$(MAKE) --no-print-directory check-release-from-completion RELEASE_FROM_COMPLETION_LOG=tests/cases/release_from_completion_no_line.log,not one .release from completion at head. line)
 	$(PYTHON) tests/cases/damage_pins.py signoff/release13_pins.def $(BAD_DIR)/moved_pins.def
 	$(call expect_failure,frozen_pins,$(MAKE) --no-print-directory check-frozen-pins FROZEN_DEF=$(BAD_DIR)/moved_pins.def,^FAIL pin order south)
 	$(call expect_failure,hold_cells,$(MAKE) --no-print-directory check-hold-cells CHECK_DEF=tests/cases/hold_cells_bad.def HOLD_CELLS_DIR=$(BAD_DIR)/hold_cells HOLD_LIMITS=HOLD_SCAN_MAX=2,^FAIL hold_cells: 3 over HOLD_SCAN_MAX 2)
@@ -294,6 +295,43 @@ check-squash-skewed:
 	if [ $$figure -lt $(SQUASH_SKEWED_MIN) ]; then \
 	  echo "FAIL squash skewed: $$figure queries per 1000 cycles, below $(SQUASH_SKEWED_MIN) ($$seconds s, $$log)"; exit 1; fi; \
 	echo "PASS squash skewed ($$seconds s)"
+
+# Release bound from the completion
+# The bench's peak workload (+test=peak_workload), judged in the requirements'
+# own measure: from the acceptance of the completion, for every quad whose
+# late-z result came first and which was at head when the completion was
+# accepted, with no conflict rule and no wait for the release ahead. It
+# fails while any such release takes more than 8 cycles. RELEASE_FROM_COMPLETION_LOG
+# judges a finished log instead of running the bench.
+RELEASE_FROM_COMPLETION_DIR ?= $(CHECKS_DIR)/release_from_completion
+RELEASE_FROM_COMPLETION_LOG ?=
+
+.PHONY: check-release-from-completion
+check-release-from-completion:
+	@log=$(RELEASE_FROM_COMPLETION_LOG); status=0; \
+	if [ -z "$$log" ]; then \
+	  mkdir -p $(RELEASE_FROM_COMPLETION_DIR); log=$(RELEASE_FROM_COMPLETION_DIR)/sim.log; \
+	  timeout $(CHECK_TIMEOUT) poppy sim --threads 4 --cache $(RELEASE_FROM_COMPLETION_DIR)/cache --timescale $(BENCH_TIMESCALE) \
+	    --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=peak_workload \
+	    +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	fi; \
+	test -f $$log || { echo "FAIL release from completion: no log $$log"; exit 1; }; \
+	grep -E '^INFO release of|^release from completion|^BENCH' $$log; \
+	line=$$(grep -E '^release from completion at head: [0-9]+ of [0-9]+ over 8 cycles, worst [0-9]+$$' $$log); \
+	if [ $$(printf '%s' "$$line" | grep -c .) -ne 1 ]; then \
+	  echo "FAIL release from completion: not one 'release from completion at head' line ($$log)"; exit 1; fi; \
+	over=$$(echo "$$line" | sed 's/.*: \([0-9]*\) of .*/\1/'); \
+	total=$$(echo "$$line" | sed 's/.* of \([0-9]*\) over .*/\1/'); \
+	worst=$$(echo "$$line" | sed 's/.*worst \([0-9]*\)$$/\1/'); \
+	echo "FIGURE release_from_completion_over $$over of $$total"; \
+	echo "FIGURE release_from_completion_worst $$worst"; \
+	last=$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	  echo "FAIL release from completion: bench did not pass (exit $$status, $$log)"; exit 1; fi; \
+	if [ $$total -eq 0 ]; then echo "FAIL release from completion: no release measured ($$log)"; exit 1; fi; \
+	if [ $$over -ne 0 ]; then \
+	  echo "FAIL release from completion: $$over of $$total releases over 8 cycles, worst $$worst ($$log)"; exit 1; fi; \
+	echo "PASS release from completion"
 
 # Hold correlation
 # The flow's final hold and setup slack against sign-off's, endpoint by
