@@ -295,9 +295,13 @@ Slot return
 
 Each accepted quad's slot is returned once on ``quad_slot`` with
 ``quad_slot_valid`` high for one cycle, in acceptance order, after its
-tickets are assigned. Its neighbors learn of a slot only from this port, so
-no late-z result, completion or squash query may name a slot before it has
-been returned.
+tickets are assigned. Its neighbors learn of a slot only from this port. A
+slot returned in cycle t belongs to its new quad for every late-z result,
+completion and squash query accepted from cycle t + 1 on, and each message
+is judged against the quad that held its slot when the message was
+accepted. A message for a slot that is not in flight is ignored and flagged
+(see Errors), unless a quad accepted before the message takes that slot
+after it, which breaks the protocol.
 
 A slot number is ``{half, index, group}``, with the half in bit 8, a 6-bit
 index in bits 7:2 and the group in bits 1:0. The half is the half of the
@@ -429,8 +433,10 @@ transfer.
      - free: it may or may not act on Q's release
    * - squash query and a late-z result in flight
      - free; a query accepted after 32 cycles in which no link transferred
-       anything reflects every accepted late-z result
-   * - squash query naming a slot whose completion was accepted
+       anything and ``rel_valid`` was low reflects every accepted late-z
+       result
+   * - squash query naming a slot whose completion was accepted before
+       the query's response
      - the lane's mask is unspecified
    * - intake, late-z, retire and squash work on one word in one cycle or
        back to back
@@ -440,10 +446,19 @@ transfer.
      - ignored; sets an error flag
    * - second late-z result or second completion for a slot
      - ignored; sets an error flag
+   * - late-z result or completion for a slot whose quad has both events
+     - ignored; sets ``ERROR[0]`` or ``[2]`` (not in flight) once the quad
+       has retired and ``ERROR[1]`` or ``[3]`` (second) before. The retire
+       is not seen at the ports, so either bit may be set for a message
+       accepted between the quad's second event and the offer of its
+       release
    * - squash lane naming a slot that is not in flight
      - live mask 0; sets an error flag
    * - register write to a counter in a cycle where it counts
      - the written value is kept and that cycle's count is lost
+   * - register write of 1 to an ``ERROR`` bit in the cycle in which a new
+       error of that bit is recorded
+     - the bit stays set
    * - register access during a core reset
      - answered after the reset and the clearing sweep end
 
@@ -574,9 +589,12 @@ about 8 cycles of ``reg_clk``.
      - R
      - 
      - [0] ``ready``: clearing sweep done (an access waits for the sweep, so
-       a read returns 1); [10:1] quads in flight; [16:11] quads waiting for
-       head in the key table, saturating at 63; [21:17] tiles with pending
-       quads
+       a read returns 1); [10:1] slots taken, each counted from the cycle
+       its quad leaves the input buffer with a slot until the slot is freed
+       (see Write release), so a quad still in the input buffer is not
+       counted and a retired quad whose release waits is; [16:11] quads
+       waiting for head in the key table, saturating at 63; [21:17] tiles
+       that hold a quad counted in [10:1]
    * - 0x03
      - ``ERROR``
      - R, write 1 to clear
@@ -593,7 +611,8 @@ about 8 cycles of ``reg_clk``.
      - ``RETIRE_COUNT``
      - RW
      - 0
-     - quads retired, with or without a release
+     - quads retired, with or without a release, each counted between its
+       second event and the offer of its release
    * - 0x06
      - ``RELEASE_COUNT``
      - RW
@@ -622,9 +641,16 @@ about 8 cycles of ``reg_clk``.
      - failed head tests, each of which puts a quad into the key table (a
        quad can be counted up to four times, once per covered pixel)
 
-Counters are 32 bits and wrap. A counter or error flag can trail the port
-event that it counts by up to 8 cycles of ``clk``. Other addresses read 0 and
-ignore writes.
+Counters are 32 bits and wrap. ``QUAD_COUNT``, ``RELEASE_COUNT``,
+``LATEZ_COUNT`` and ``SQUASH_COUNT`` trail the port transfer that they count
+by up to 8 cycles of ``clk``, and the fields of ``STATUS`` trail the port
+transfers that change them by as much. ``RETIRE_COUNT`` counts a quad
+between its second event and the offer of its release. ``STALL_COUNT`` and
+``PARK_COUNT`` follow the block's internal timing and are not fixed by the
+ports. An error flag is set within 8 cycles of the message's acceptance, or
+later while the late-z and completion links are held closed behind a full
+release queue, since the message then waits in its input buffer. Other
+addresses read 0 and ignore writes.
 
 Resets
 ------
@@ -657,8 +683,10 @@ ended. A
 transfer accepted in the cycles between the fall of ``rst_n`` and the fall of
 a ready is lost. After
 ``rst_n`` rises, the block clears every scoreboard word in 128 cycles, and
-only then raises its readies, so the first transfer can be in the cycle
-where ``quad_ready`` is first seen high. ``STATUS.ready`` tells the same.
+only then raises its readies: ``kill_ready``, ``cmpl_ready`` and
+``sq_ready`` in the cycle the sweep ends and ``quad_ready`` one cycle later.
+The first transfer on each link can be in the cycle where its ready is first
+seen high. ``STATUS.ready`` tells the same.
 
 ``reg_ack`` falls within 3 cycles of ``reg_clk`` after ``reg_rst_n`` falls
 and stays low while it is low, and no access is taken. An
@@ -672,7 +700,9 @@ or rise in any cycle of a register access.
 Errors
 ------
 
-The block ignores a message that names a slot that is not in flight and a
-second late-z result or completion for a slot, and records the case in
-``ERROR``. A message that names a slot which was taken but not yet returned
+The block ignores a message that names a slot that is not in flight when
+the message is accepted, and a second late-z result or completion for a
+slot, and records the case in ``ERROR``. This holds however long the message
+waits inside the block, also when its slot is returned to a new quad
+meanwhile. A message that names a slot which was taken but not yet returned
 on ``quad_slot`` breaks the protocol, and its effect is undefined.

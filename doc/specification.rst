@@ -401,9 +401,12 @@ tile. Slots are counted exactly (slots in flight plus buffered quads against
 own. When no idle tile is left over, a quad waiting on the port whose tag is
 already resident may still come in, because nothing ahead of it can take
 that tile away. We only let it in from a cycle in which ``quad_ready`` is low
-and the buffer is empty or holds one quad of the same tag, so such quads come
-one per two cycles. For example, with all 16 tiles busy, a stream of quads
-that all hit resident tiles is accepted in every other cycle.
+and the buffer is empty or holds one quad of the same tag, so quads of one
+tag come one per two cycles, and quads whose tag changes from one to the next
+one per three cycles, since each of them waits for an empty buffer. For
+example, with all 16 tiles busy, a stream of quads that all hit one resident
+tile is accepted in every other cycle, and a stream that alternates between
+two resident tiles in every third cycle.
 
 Because of this rule the head quad always finds a tile and some free slot.
 The slot must be in the quad's own half, though, and ``quad_ready`` still
