@@ -186,13 +186,15 @@ Later findings
        in every cycle. The heads' warps wait for squash responses that are
        never granted, so they never complete.
      - high
-     - Fixed. Parked retests go on the park port, at the lowest priority,
-       and give way to any squash test at their bank. When the sweeper has
-       made no progress for 64 cycles, its record read rises above the
-       squash lookups and its retest goes once through the wake port, so
-       the sweep still progresses.
+     - Fixed. The sweeper has since given way to the key table, whose
+       retests go through the wake ports. Intake and event ops at one bank
+       can shut the tests out in the same way, so a squash lookup or test
+       that has waited 8 cycles takes its SRAM or bank ahead of every other
+       requester in the next cycle.
      - ``+test=parking`` (parked quads at bank 1 while squash queries need
-       that bank, each response within 100 cycles)
+       that bank, each response within 100 cycles), ``+test=squash_rate``
+       (five heads at bank 1 queried under a stream that keeps the bank, and
+       then also their SRAM, busy, each response within 98 cycles)
    * - Resets assert asynchronously into logic that is still running.
        ``reg_rst_n`` alone falls just before a ``clk`` edge during a register
        write. Its synchronizer's output changes at once and moves a live

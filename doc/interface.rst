@@ -502,6 +502,16 @@ query was left waiting at its end, so no port limits this load. The squash
 figure equals the offered rate and shows no margin above it. Margin is
 measured by ``+test=squash_rate``, which offers a query every cycle.
 
+Other traffic can delay a squash response but never holds it off. A lane's
+record lookup or dead test that other traffic has kept waiting for 8 cycles
+goes ahead of that traffic in the next cycle. An unhindered query with one
+lane is answered 8 cycles after it is accepted. For example, four heads at
+one bank in one query and a fifth in the next, all with slots in one group,
+are answered within 8 + 5 x 9 + 5 x 9 = 98 cycles of acceptance while a
+stream of quads at that bank, and the record reads of their events, keep
+the bank and the group busy in every cycle. The five lookups and the five
+tests then take their turns, each within 9 cycles.
+
 A quad is *at head* once every older quad at its covered pixels has
 retired. The release latency of a quad Q runs from its start cycle to the
 first cycle in which ``rel_valid`` is high with Q's release. The start cycle

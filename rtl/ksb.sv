@@ -119,6 +119,7 @@ module ksb
   logic                     spare_valid;
   bank_op_t                 spare_op;
   logic                     spare_gnt;
+  logic [BANKS-1:0]         test_urgent;
   bank_result_t [BANKS-1:0] bank_result;
 
   logic                     count_quad;
@@ -225,6 +226,7 @@ module ksb
     .spare_valid(spare_valid),
     .spare_op(spare_op),
     .spare_gnt(spare_gnt),
+    .test_urgent(test_urgent),
     .bank_result(bank_result)
   );
 
@@ -269,6 +271,7 @@ module ksb
     .spare_valid(spare_valid),
     .spare_op(spare_op),
     .spare_gnt(spare_gnt),
+    .test_urgent(test_urgent),
     .bank_result(bank_result),
     .count_retire(count_retire),
     .count_release(count_release),

@@ -1,5 +1,6 @@
 // Central bank scheduler. Every cycle each bank gets at most one op, taken in the
-// order wake, event queue head, intake, squash test. Each half of the banks
+// order wake, event queue head, intake, squash test, except that a bank named
+// urgent by the squash unit takes its test first. Each half of the banks
 // takes at most one retire-kind op and one intake op a cycle, so the retire
 // unit sees at most one retire result a cycle from each half and the intake
 // unit at most two tickets.
@@ -33,6 +34,7 @@ module ksb_bank_sched
   input  logic                      spare_valid,
   input  bank_op_t                  spare_op,
   output logic                      spare_gnt,
+  input  logic [BANKS-1:0]          test_urgent,
 
   output bank_result_t [BANKS-1:0]  bank_result
 );
@@ -219,11 +221,15 @@ module ksb_bank_sched
     end
   end
 
+  // A bank with an urgent test is struck out of the wake, event and intake
+  // requests, so the test takes it through the usual !busy term. The mask is
+  // a register, which keeps it off the arbitration chain.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       wake_hit[b] = core_ready_q && wake_valid[b / HALF_BANKS] && (wake_op[b / HALF_BANKS].bank == bank_t'(b))
-                    && !event_urgent[b / HALF_BANKS];
-      event_retire_request[b] = head_valid[b] && is_retire_kind(head_op[b].kind) && !wake_hit[b];
+                    && !event_urgent[b / HALF_BANKS] && !test_urgent[b];
+      event_retire_request[b] = head_valid[b] && is_retire_kind(head_op[b].kind) && !wake_hit[b]
+                                && !test_urgent[b];
       test_hit[0][b] = test_valid[0] && (test_op[0].bank == bank_t'(b));
       test_hit[1][b] = test_valid[1] && (test_op[1].bank == bank_t'(b));
     end
@@ -246,9 +252,9 @@ module ksb_bank_sched
     end
 
     for (int b = 0; b < BANKS; b++) begin
-      event_take[b] = core_ready_q && head_valid[b] && !wake_hit[b]
+      event_take[b] = core_ready_q && head_valid[b] && !wake_hit[b] && !test_urgent[b]
                       && (!is_retire_kind(head_op[b].kind) || event_retire_pick[b]);
-      intake_request[b] = core_ready_q && intake_valid[b] && !wake_hit[b] && !event_take[b];
+      intake_request[b] = core_ready_q && intake_valid[b] && !wake_hit[b] && !event_take[b] && !test_urgent[b];
     end
 
     for (int h = 0; h < 2; h++) begin

@@ -47,6 +47,7 @@ module ksb_retire
   output logic [1:0]               wake_read_valid,
   output slot_t [1:0]              wake_read_slot,
   input  logic [1:0]               wake_read_gnt,
+  input  logic                     squash_read_hold,
   input  slot_record_t [3:0]       read_data,
 
   output logic [1:0]               wake_valid,
@@ -224,9 +225,10 @@ module ksb_retire
   // keep every wait to one cycle, a completion that lost its SRAM to a
   // younger late-z read holds the late-z head for the next cycle, and a woken
   // retest that lost its SRAM to an event read holds the event stage for the
-  // next cycle. A completion keeps its claim through a cycle in which the
-  // stage is held. Both holds come from registers, so the take signals stay
-  // clear of the flag lookups.
+  // next cycle. A squash lookup that has waited too long at its SRAM holds
+  // the stage in the same way. A completion keeps its claim through a cycle
+  // in which the stage is held. The holds come from registers, so the take
+  // signals stay clear of the flag lookups.
   always_ff @(posedge clk) begin
     if (reset) begin
       cmpl_lost <= 1'b0;
@@ -242,7 +244,7 @@ module ksb_retire
   assign latez_hold = cmpl_lost & (latez_ahead[0] == 2'd0);
 
   assign stage_go = ~(|read_valid_q) | read_move;
-  assign stage_take = stage_go & ~wake_waited;
+  assign stage_take = stage_go & ~wake_waited & ~squash_read_hold;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin

@@ -1,6 +1,8 @@
 // Slot records in four SRAMs, one per slot group, with read and write arbitration.
-// The event stage always gets its read port, then woken retests of the two
-// halves, the half that lost last time first, then squash lookups. A late-z pass
+// The event stage gets its read port first, then woken retests of the two
+// halves, the half that lost last time first, then squash lookups. A squash
+// lookup marked urgent goes ahead of the woken retests, in a cycle in which
+// the event stage is held and sends no reads. A late-z pass
 // write goes first at the write port, and an intake record that meets one in
 // its group waits in that group's held record and is written at the next free
 // cycle, so intake keeps one record a cycle. Reads and pass writes of a held
@@ -21,6 +23,7 @@ module ksb_slot_table
   input  logic [3:0]          squash_read_valid,
   input  word_t [3:0]         squash_read_index,
   output logic [3:0]          squash_read_gnt,
+  input  logic [3:0]          squash_read_urgent,
 
   output slot_record_t [3:0]  read_data,
 
@@ -84,6 +87,9 @@ module ksb_slot_table
         read_addr[group] = event_read_slot[0][8:2];
       end else if (event_hit1) begin
         read_addr[group] = event_read_slot[1][8:2];
+      end else if (squash_read_urgent[group]) begin
+        read_addr[group] = squash_read_index[group];
+        squash_read_gnt[group] = 1'b1;
       end else if (|wake_hit) begin
         read_addr[group] = wake_read_slot[wake_pick][8:2];
         wake_gnt_group[group][wake_pick] = 1'b1;

@@ -2,8 +2,11 @@
 // Up to eight queries are held at once. Each lane reads its record on any
 // idle slot-table port, sends an OP_TEST through one of three test ports and
 // collects its live mask from the bank results by tag. The third port is the
-// scheduler's spare port, at the lowest priority. The oldest query
-// answers once all its lanes are done, so responses leave in query order.
+// scheduler's spare port, at the lowest priority. A record read or a test
+// that has waited READ_WAIT_LIMIT or TEST_WAIT_LIMIT cycles is marked urgent
+// and goes ahead of all other traffic at its SRAM or bank in the next cycle.
+// The oldest query answers once all its lanes are done, so responses leave
+// in query order.
 module ksb_squash
   import ksb_pkg::*;
 (
@@ -24,10 +27,13 @@ module ksb_squash
   output word_t [3:0]         read_index,
   input  logic [3:0]          read_gnt,
   input  slot_record_t [3:0]  read_data,
+  output logic [3:0]          read_urgent,
+  output logic                read_hold,
 
   output logic [2:0]          test_valid,
   output bank_op_t [2:0]      test_op,
   input  logic [2:0]          test_gnt,
+  output logic [BANKS-1:0]    test_urgent,
 
   input  bank_result_t [BANKS-1:0] bank_result,
 
@@ -40,6 +46,10 @@ module ksb_squash
   localparam int TEST_PORTS = 3;
   localparam int TEST_WINDOW = 4;
   localparam int CANDIDATES = 4 * TEST_WINDOW;
+  localparam int READ_WAIT_LIMIT = 8;
+  localparam int TEST_WAIT_LIMIT = 8;
+  localparam int READ_WAIT_W = $clog2(READ_WAIT_LIMIT + 1);
+  localparam int TEST_WAIT_W = $clog2(TEST_WAIT_LIMIT + 1);
 
   typedef enum logic [2:0] {
     LANE_DONE = 3'd0,
@@ -202,6 +212,40 @@ module ksb_squash
   end
 
   assign read_valid = read_pick_valid;
+
+  // Read ages
+  // A read that has waited READ_WAIT_LIMIT cycles at its SRAM takes the port
+  // ahead of event reads and woken retests in the next cycle, and read_hold
+  // keeps the event stage from issuing in that cycle, as a lost wake read
+  // does. The pick of a group changes only at its grant, so the age belongs
+  // to one lane.
+  logic [3:0][READ_WAIT_W-1:0] read_wait;
+  logic [3:0][READ_WAIT_W-1:0] read_wait_next;
+  logic [3:0] read_urgent_next;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      read_wait_next[group] = '0;
+      read_urgent_next[group] = 1'b0;
+      if (read_valid[group] & ~read_gnt[group]) begin
+        read_wait_next[group] = (read_wait[group] == READ_WAIT_W'(READ_WAIT_LIMIT)) ? read_wait[group]
+                                                                                    : read_wait[group] + 1'b1;
+        read_urgent_next[group] = read_wait[group] >= READ_WAIT_W'(READ_WAIT_LIMIT - 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_wait <= '0;
+      read_urgent <= '0;
+      read_hold <= 1'b0;
+    end else begin
+      read_wait <= read_wait_next;
+      read_urgent <= read_urgent_next;
+      read_hold <= |read_urgent_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -405,6 +449,54 @@ module ksb_squash
 
   assign test_valid = port_valid;
   assign test_op = port_op;
+
+  // Port ages
+  // Each port counts the cycles its op has waited for a grant, and the count
+  // moves with the op from the spare port. At TEST_WAIT_LIMIT the op's bank
+  // goes to the scheduler as urgent, from a register, and the scheduler keeps
+  // every other op off that bank in the next cycle. The ports name different
+  // banks, so the urgent op is the only test there. The compares are made
+  // from the registers, and the late grants only select among them.
+  logic [TEST_PORTS-1:0][TEST_WAIT_W-1:0] port_wait;
+  logic [TEST_PORTS-1:0][TEST_WAIT_W-1:0] port_wait_aged;
+  logic [TEST_PORTS-1:0][TEST_WAIT_W-1:0] port_wait_next;
+  logic [TEST_PORTS-1:0] port_due;
+  logic [BANKS-1:0] test_urgent_next;
+
+  always_comb begin
+    for (int port = 0; port < TEST_PORTS; port++) begin
+      port_wait_aged[port] = (port_wait[port] == TEST_WAIT_W'(TEST_WAIT_LIMIT)) ? port_wait[port]
+                                                                               : port_wait[port] + 1'b1;
+      port_due[port] = port_wait[port] >= TEST_WAIT_W'(TEST_WAIT_LIMIT - 1);
+    end
+
+    test_urgent_next = '0;
+    for (int port = 0; port < TEST_PORTS; port++) begin
+      if (port_move[port]) begin
+        port_wait_next[port] = port_wait_aged[2];
+        if (port_due[2]) begin
+          test_urgent_next[port_op[2].bank] = 1'b1;
+        end
+      end else if (port_free[port]) begin
+        port_wait_next[port] = '0;
+      end else begin
+        port_wait_next[port] = port_wait_aged[port];
+        if (port_due[port]) begin
+          test_urgent_next[port_op[port].bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_wait <= '0;
+      test_urgent <= '0;
+    end else begin
+      port_wait <= port_wait_next;
+      test_urgent <= test_urgent_next;
+    end
+  end
 
   // Test results by tag
   always_comb begin

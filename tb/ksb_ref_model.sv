@@ -79,6 +79,7 @@ package ksb_ref_model_pkg;
     int later = NONE;
     bit latez_sent;
     bit complete_sent;
+    bit unbounded;
 
   endclass
 
@@ -859,7 +860,7 @@ package ksb_ref_model_pkg;
       q.start = start_of(q, 1, q.uncertain);
       q.latency = offered - q.start;
       q.queued = queued_behind(q, q.start);
-      if (!q.uncertain && !q.queued) begin
+      if (!q.uncertain && !q.queued && !q.unbounded) begin
         if (q.latency > LATENCY_BOUND)
           fail($sformatf("release of %s offered in cycle %0d took %0d cycles from its start in cycle %0d (second event %0d), bound is %0d",
                          describe(owner), offered, q.latency, q.start, q.later, LATENCY_BOUND));

@@ -6,6 +6,14 @@ module ksb_tb;
 
   localparam int MAX_CYCLES = 60000;
 
+  // Squash response under other traffic, in cycles from acceptance. A record
+  // read or a test waits at most 8 cycles for its SRAM or bank and is taken
+  // in the cycle after. The stream cases put five lanes in one SRAM and one
+  // bank, so with every wait taken in full, one after the other, the bound is
+  // an unhindered one-lane query (8 cycles) plus 5 x 9 for the reads and
+  // 5 x 9 for the tests.
+  localparam int SQUASH_WAIT_BOUND = 8 + 5 * 9 + 5 * 9;
+
   // Second event to rel_valid on the direct path, in bench cycles
   localparam int DIRECT_LATENCY = 6;
 
@@ -22,6 +30,7 @@ module ksb_tb;
   localparam int STREAM_WORD = 3;
   localparam int STREAM_MIXED = 4;
   localparam int STREAM_LINKS = 5;
+  localparam int STREAM_BANK = 6;
 
   // rel_ready patterns, where 1 to 3 toggle it every 1, 2 or 3 cycles
   localparam int RELEASE_PLAIN = 0;
@@ -167,6 +176,7 @@ module ksb_tb;
   int stream_mode = 0;
   int stream_ids[$];
   int stream_base_y = 0;
+  int stream_group = NONE;
 
   // Squash-rate options: warps with two quads in each slot group, and both event links busy
   bit squash_paired = 0;
@@ -384,6 +394,19 @@ module ksb_tb;
         id = add_quad(qx, qy, 4'hF, {k[15:2], k[1:0]});
         plan_events(id, completion_last ? 2 : 30, completion_last ? 30 : 2, 4'hF, 1);
         stream_ids.push_back(id);
+      end
+      STREAM_BANK: begin
+        int position = stream_positions[k % stream_positions.size()];
+        bit [1:0] place = stream_group == NONE ? k[1:0] : stream_group[1:0];
+        id = add_quad(position & 'hfff, position >> 12, 4'b0001 << (k % 4), {k[13:0], place});
+        if (stream_mode == 0) begin
+          plan_events(id, 4 + $urandom % 5, $urandom % 3, 4'hF, $urandom % 10 < 7);
+        end else begin
+          // Both events read the record, so the two links meet at one SRAM, a conflict that
+          // the release bound does not count
+          plan_events(id, $urandom % 3, 4 + $urandom % 5, 4'hF, 1);
+          model.quads[id].unbounded = 1;
+        end
       end
       STREAM_MIXED: begin
         int gap = stream_mode == 0 ? 2 : 3;
@@ -1107,6 +1130,85 @@ module ksb_tb;
     squash_random_percent = 30;
     drain();
     squash_random_percent = 0;
+
+    if (!squash_paired && !squash_events) begin
+      int worst = 0;
+      squash_under_stream(0, worst);
+      squash_under_stream(1, worst);
+      $display("FIGURE squash_wait_max %0d", worst);
+    end
+  endtask
+
+  // Five heads at bank 1 whose warps wait for the answer, with younger quads
+  // waiting behind them, and two queries for the heads while a stream keeps
+  // bank 1 busy in every cycle. The stream offers a quad every cycle at one
+  // position of bank 1, covering one pixel each in turn. With one_group set
+  // the stream and the heads take slot group 2, every stream quad reads its
+  // record for both events, and a second position at bank 5 adds to the
+  // reads, so the lookups meet event reads in every cycle at one SRAM.
+  task automatic squash_under_stream(bit one_group, inout int worst);
+    int heads[5];
+    int last[5];
+    int first_stream;
+    int first_accept;
+    int first_response;
+    int stream_end = 0;
+    int offsets[5][2] = '{'{1, 0}, '{7, 1}, '{5, 2}, '{3, 3}, '{1, 4}};
+    string name = one_group ? "one group" : "one bank";
+    release_force = 1;
+    for (int h = 0; h < 5; h++) begin
+      int qx = 64 + offsets[h][0];
+      int qy = 16 + offsets[h][1];
+      heads[h] = add_quad(qx, qy, 4'hF, {14'(300 + h), one_group ? 2'd2 : 2'(h)});
+      for (int f = 0; f < 14; f++) begin
+        last[h] = add_quad(qx, qy, 4'hF, {14'(320 + 14 * h + f), one_group ? 2'(3 + f % 3) : 2'(f)});
+        plan_events(last[h], $urandom % 60, $urandom % 60, 4'($urandom), $urandom % 4 == 0);
+      end
+    end
+    wait_returned_within(last[4], 2000);
+    wait_quiet(40);
+
+    first_stream = model.quads.size();
+    stream_positions.delete();
+    stream_positions.push_back(position_of(81, 16));
+    if (one_group) stream_positions.push_back(position_of(85, 16));
+    stream_group = one_group ? 2 : NONE;
+    stream_mode = one_group ? 1 : 0;
+    stream_kind = STREAM_BANK;
+    stream_count = 0;
+    stream_left = 1200;
+    wait_cycles(300);
+
+    first_accept = squash_accepts.size();
+    first_response = squash_responses.size();
+    queue_query({lane(heads[3]), lane(heads[2]), lane(heads[1]), lane(heads[0])});
+    queue_query({30'b0, lane(heads[4])});
+    wait_links_empty();
+    stream_group = NONE;
+    stream_mode = 0;
+
+    for (int id = first_stream; id < model.quads.size(); id++)
+      if (model.quads[id].accepted > stream_end) stream_end = model.quads[id].accepted;
+    for (int n = 0; n < 2; n++) begin
+      int accepted = squash_accepts[first_accept + n];
+      int latency = squash_responses[first_response + n] - accepted;
+      $display("squash under stream, %s: query %0d accepted %0d, answered after %0d cycles, stream ends %0d",
+               name, n, accepted, latency, stream_end);
+      if (latency > worst) worst = latency;
+      if (stream_end < accepted + SQUASH_WAIT_BOUND)
+        model.fail($sformatf("squash under stream, %s: stream ended in cycle %0d, before the bound ran out", name, stream_end));
+      if (latency > SQUASH_WAIT_BOUND)
+        model.fail($sformatf("squash under stream, %s: query %0d answered after %0d cycles, bound %0d",
+                             name, n, latency, SQUASH_WAIT_BOUND));
+    end
+
+    // One head at a time, because the woken quads of one half retire one a cycle
+    for (int h = 0; h < 5; h++) begin
+      queue_latez(heads[h], 4'hF, 0);
+      queue_complete(heads[h]);
+      wait_released_within(last[h], 2000);
+    end
+    drain();
   endtask
 
   function automatic int span_of(int ids[$], bit releases);
