@@ -60,6 +60,7 @@ module ksb_events
   slot_t latez_slot;
   pixel_mask_t latez_pass;
   logic latez_opaque;
+  logic latez_stale;
   logic latez_take;
   logic [1:0] latez_count;
   logic latez_push;
@@ -100,10 +101,13 @@ module ksb_events
     .kill_ready(kill_ready),
     .kill_data(kill_data),
     .count_latez(count_latez),
+    .slot_return_valid(slot_return_valid),
+    .slot_return_slot(slot_return_slot),
     .latez_valid(latez_valid),
     .latez_slot(latez_slot),
     .latez_pass(latez_pass),
     .latez_opaque(latez_opaque),
+    .latez_stale(latez_stale),
     .latez_take(latez_take),
     .latez_count(latez_count),
     .latez_push(latez_push),
@@ -125,6 +129,7 @@ module ksb_events
     .latez_slot(latez_slot),
     .latez_pass(latez_pass),
     .latez_opaque(latez_opaque),
+    .latez_stale(latez_stale),
     .latez_take(latez_take),
     .latez_count(latez_count),
     .latez_push(latez_push),
@@ -181,6 +186,8 @@ module ksb_events
     .sq_data(sq_data),
     .sq_rsp_valid(sq_rsp_valid),
     .sq_rsp_data(sq_rsp_data),
+    .slot_return_valid(slot_return_valid),
+    .slot_return_slot(slot_return_slot),
     .in_flight(in_flight),
     .read_valid(squash_read_valid),
     .read_index(squash_read_index),

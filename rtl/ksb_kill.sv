@@ -11,10 +11,14 @@ module ksb_kill
   input  logic [31:0]  kill_data,
   output logic         count_latez,
 
+  input  logic         slot_return_valid,
+  input  slot_t        slot_return_slot,
+
   output logic         latez_valid,
   output slot_t        latez_slot,
   output pixel_mask_t  latez_pass,
   output logic         latez_opaque,
+  output logic         latez_stale,
   input  logic         latez_take,
   output logic [1:0]   latez_count,
   output logic         latez_push,
@@ -41,7 +45,10 @@ module ksb_kill
     .in_data(kill_data[13:0]),
     .out_valid(latez_valid),
     .out_data(head),
+    .out_stale(latez_stale),
     .out_take(latez_take),
+    .return_valid(slot_return_valid),
+    .return_slot(slot_return_slot),
     .fill(latez_count)
   );
 

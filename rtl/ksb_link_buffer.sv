@@ -10,7 +10,10 @@ module ksb_link_buffer #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic             out_stale,
   input  logic             out_take,
+  input  logic             return_valid,
+  input  logic [8:0]       return_slot,
   output logic [1:0]       fill
 );
 
@@ -19,6 +22,10 @@ module ksb_link_buffer #(
   logic push;
   logic pop;
   logic [WIDTH-1:0] second;
+  logic second_stale;
+  logic in_returned;
+  logic head_returned;
+  logic second_returned;
 
   // The ready register only says there is room. The enable is low in reset
   // and during the sweep, which keeps the link closed while the logic behind
@@ -59,6 +66,34 @@ module ksb_link_buffer #(
   always_ff @(posedge clk) begin
     if (push & (((fill == 2'd1) & ~pop) | ((fill == 2'd2) & pop))) begin
       second <= in_data;
+    end
+  end
+
+  // Stale entries
+  // An entry whose slot (data[8:0]) is returned while it waits, or in the
+  // cycle it is pushed, was accepted for the slot's earlier owner. It is
+  // marked so that the stage behind does not apply it to the new quad.
+  assign in_returned = return_valid & (in_data[8:0] == return_slot);
+  assign head_returned = return_valid & (out_data[8:0] == return_slot);
+  assign second_returned = return_valid & (second[8:0] == return_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_stale <= 1'b0;
+      second_stale <= 1'b0;
+    end else begin
+      if (pop & (fill == 2'd2)) begin
+        out_stale <= second_stale | second_returned;
+      end else if (push & ((fill == 2'd0) | (pop & (fill == 2'd1)))) begin
+        out_stale <= in_returned;
+      end else begin
+        out_stale <= out_stale | head_returned;
+      end
+      if (push & (((fill == 2'd1) & ~pop) | ((fill == 2'd2) & pop))) begin
+        second_stale <= in_returned;
+      end else begin
+        second_stale <= second_stale | second_returned;
+      end
     end
   end
 

@@ -19,6 +19,7 @@ module ksb_retire
   input  slot_t                    latez_slot,
   input  pixel_mask_t              latez_pass,
   input  logic                     latez_opaque,
+  input  logic                     latez_stale,
   output logic                     latez_take,
   input  logic [1:0]               latez_count,
   input  logic                     latez_push,
@@ -105,6 +106,7 @@ module ksb_retire
 
   logic cmpl_head_valid;
   slot_t cmpl_slot;
+  logic cmpl_stale;
   logic [1:0] cmpl_count;
   logic cmpl_due;
   logic cmpl_take;
@@ -149,7 +151,10 @@ module ksb_retire
     .in_data(cmpl_data),
     .out_valid(cmpl_head_valid),
     .out_data(cmpl_slot),
+    .out_stale(cmpl_stale),
     .out_take(cmpl_take),
+    .return_valid(slot_return_valid),
+    .return_slot(slot_return_slot),
     .fill(cmpl_count)
   );
 
@@ -210,9 +215,11 @@ module ksb_retire
   );
 
   // Flags are {completed, latez_done, in_flight}. A late-z result and a
-  // completion of one slot in one cycle merge into one OP_KILL_RETIRE.
-  assign latez_ok = latez_valid & latez_flags[0] & ~latez_flags[1];
-  assign cmpl_ok = cmpl_due & cmpl_flags[0] & ~cmpl_flags[2];
+  // completion of one slot in one cycle merge into one OP_KILL_RETIRE. A
+  // stale head was accepted before its slot went to the quad that holds it
+  // now, so it is never applied.
+  assign latez_ok = latez_valid & latez_flags[0] & ~latez_flags[1] & ~latez_stale;
+  assign cmpl_ok = cmpl_due & cmpl_flags[0] & ~cmpl_flags[2] & ~cmpl_stale;
   assign same_slot = latez_slot == cmpl_slot;
   assign merge = latez_ok & cmpl_ok & same_slot & ~latez_hold;
   assign latez_second = latez_ok & (latez_flags[2] | merge);
@@ -270,10 +277,10 @@ module ksb_retire
     if (reset) begin
       error_event <= '0;
     end else begin
-      error_event[0] <= latez_take & ~latez_flags[0];
-      error_event[1] <= latez_take & latez_flags[0] & latez_flags[1];
-      error_event[2] <= cmpl_take & ~cmpl_flags[0];
-      error_event[3] <= cmpl_take & cmpl_flags[0] & cmpl_flags[2];
+      error_event[0] <= latez_take & (~latez_flags[0] | latez_stale);
+      error_event[1] <= latez_take & latez_flags[0] & latez_flags[1] & ~latez_stale;
+      error_event[2] <= cmpl_take & (~cmpl_flags[0] | cmpl_stale);
+      error_event[3] <= cmpl_take & cmpl_flags[0] & cmpl_flags[2] & ~cmpl_stale;
     end
   end
 

@@ -21,6 +21,8 @@ module ksb_squash
   output logic                sq_rsp_valid,
   output logic [15:0]         sq_rsp_data,
 
+  input  logic                slot_return_valid,
+  input  slot_t               slot_return_slot,
   input  logic [SLOTS-1:0]    in_flight,
 
   output logic [3:0]          read_valid,
@@ -85,6 +87,7 @@ module ksb_squash
   logic [QUERY_W-1:0] fresh_query;
   logic [3:0] fresh_live;
   logic [3:0] fresh_error;
+  logic [3:0] fresh_returned;
 
   logic [3:0] grant_valid;
   logic [3:0] read_cancel;
@@ -140,9 +143,12 @@ module ksb_squash
   end
 
   // Slot check of the newest query
+  // The flags are read a cycle after acceptance, when a slot returned in the
+  // acceptance cycle already shows in flight for its new quad. Such a lane
+  // named the slot's earlier owner, so it is taken as not in flight.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      fresh_live[l] = in_flight[lane[fresh_query][l].slot];
+      fresh_live[l] = in_flight[lane[fresh_query][l].slot] & ~fresh_returned[l];
       fresh_error[l] = fresh_valid & (lane_state[fresh_query][l] == LANE_READ) & ~fresh_live[l];
     end
   end
@@ -160,6 +166,9 @@ module ksb_squash
   always_ff @(posedge clk) begin
     if (accept) begin
       fresh_query <= tail;
+      for (int l = 0; l < 4; l++) begin
+        fresh_returned[l] <= slot_return_valid & (sq_data[10*l+:9] == slot_return_slot);
+      end
     end
   end
 

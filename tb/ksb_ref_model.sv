@@ -659,6 +659,15 @@ package ksb_ref_model_pkg;
         end
 
       check_tiles(q);
+
+      // A query accepted in this cycle still names the slot's earlier owner
+      foreach (queries[i])
+        if (queries[i].accepted == now)
+          for (int lane = 0; lane < 4; lane++)
+            if (queries[i].data[10 * lane + 9] && queries[i].data[10 * lane +: 9] == slot &&
+                queries[i].owner[lane] == NONE)
+              queries[i].free[lane] = 1;
+
       slot_owner[slot] = id;
     endfunction
 
@@ -691,7 +700,10 @@ package ksb_ref_model_pkg;
       end
       q = quads[owner];
       if (q.latez != NONE) begin
-        if (q.completed == NONE) begin
+        if (offer_slot == slot) begin
+          // Its release is offered, so the quad has retired
+          error_event(0, now, 1);
+        end else if (q.completed == NONE) begin
           error_event(1, now, 1);
         end else begin
           error_event(0, now, 0);
@@ -736,7 +748,9 @@ package ksb_ref_model_pkg;
       end
       q = quads[owner];
       if (q.completed != NONE) begin
-        if (q.latez == NONE) begin
+        if (offer_slot == slot) begin
+          error_event(2, now, 1);
+        end else if (q.latez == NONE) begin
           error_event(3, now, 1);
         end else begin
           error_event(2, now, 0);

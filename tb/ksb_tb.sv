@@ -542,6 +542,11 @@ module ksb_tb;
       if (running) model.on_accept(intake_queue[0].id, cycle);
       void'(intake_queue.pop_front());
     end
+    // An event of the bench's own quads goes out only after the cycle of its slot return
+    if (running && kill_go && kill_queue[0].id != NONE && model.quads[kill_queue[0].id].returned == NONE)
+      model.fail($sformatf("late-z result of %s accepted before its slot return", model.describe(kill_queue[0].id)));
+    if (running && complete_go && complete_queue[0].id != NONE && model.quads[complete_queue[0].id].returned == NONE)
+      model.fail($sformatf("completion of %s accepted before its slot return", model.describe(complete_queue[0].id)));
     if (kill_go) begin
       if (running) model.on_latez(kill_queue[0].data[31:0], cycle);
       if (squash_events) latez_accepts.push_back(cycle);
@@ -2422,6 +2427,275 @@ module ksb_tb;
     drain();
   endtask
 
+  // Messages that wait in a link buffer while their slot goes to a new quad
+  // Fillers hold every slot of a group but one, so a quad of that group and half takes the one
+  // left. A full release queue behind rel_ready low holds the event links while a message for
+  // that slot waits, and the new quad takes the slot before the links drain.
+  int stale_flood[$];
+  int stale_flood_at[$];
+  int stale_home;
+
+  function automatic void half_positions(int half, int tile_qx, int tile_qy, ref int positions[$]);
+    for (int y = 0; y < 8; y++)
+      for (int x = 0; x < 8; x++)
+        if ((x + 2 * y) % 8 / 4 == half) positions.push_back(position_of(tile_qx + x, tile_qy + y));
+  endfunction
+
+  function automatic int free_slot_of(int half, int group);
+    int found = NONE;
+    for (int s = half * SLOTS / 2 + group; s < (half + 1) * SLOTS / 2; s += 4)
+      if (model.slot_owner[s] == NONE) begin
+        if (found != NONE) abort_run($sformatf("slot group %0d of half %0d has more than one free slot", group, half));
+        found = s;
+      end
+    if (found == NONE) abort_run($sformatf("slot group %0d of half %0d is full", group, half));
+    return found;
+  endfunction
+
+  function automatic bit definite_error(int index, int at);
+    foreach (model.error_events[i])
+      if (model.error_events[i].index == index && model.error_events[i].at == at && model.error_events[i].definite)
+        return 1;
+    return 0;
+  endfunction
+
+  // A quad of the group's half that must take the group's free slot
+  task automatic add_owner(int half, int group, int slot, output int id);
+    int position = stale_home;
+    id = add_quad(position & 'hfff, position >> 12, 4'hF, {14'($urandom), 2'(group)});
+    wait_returned_within(id, 500);
+    if (model.quads[id].slot != slot)
+      abort_run($sformatf("%s did not take slot %0d, the one free slot of its group", model.describe(id), slot));
+  endtask
+
+  // Releasing quads of the other half, with their first events on one link
+  task automatic flood_setup(int half, bit latez_first);
+    stale_flood.delete();
+    foreach (stale_flood_at[i]) stale_flood.push_back(add_quad_at(stale_flood_at[i], 4'hF));
+    wait_returned_within(stale_flood[stale_flood.size() - 1], 1000);
+    foreach (stale_flood[i]) begin
+      if (model.quads[stale_flood[i]].slot / (SLOTS / 2) == half)
+        abort_run($sformatf("%s is in the half of the fillers", model.describe(stale_flood[i])));
+      if (latez_first) queue_latez(stale_flood[i], 4'hF, 0, i);
+      else queue_complete(stale_flood[i], i);
+    end
+    wait_quiet(20);
+  endtask
+
+  // rel_ready low, then the second events at full rate until that link stays closed
+  task automatic flood_hold(bit latez_first);
+    int closed = 0;
+    int start;
+    release_force = 0;
+    wait_cycles(2);
+    foreach (stale_flood[i]) begin
+      if (latez_first) queue_complete(stale_flood[i], i);
+      else queue_latez(stale_flood[i], 4'hF, 0, i);
+    end
+    start = cycle;
+    while (closed < 8 && cycle - start < 400) begin
+      @(negedge clk);
+      if (latez_first ? (cmpl_ready === 1'b0 && complete_queue.size() != 0) : (kill_ready === 1'b0 && kill_queue.size() != 0))
+        closed++;
+      else
+        closed = 0;
+    end
+    if (closed < 8) $display("note: link of the second events still open after %0d cycles of rel_ready low", cycle - start);
+  endtask
+
+  // Links open again, and every flood quad released
+  task automatic flood_release();
+    release_force = 1;
+    wait_links_empty();
+    foreach (stale_flood[i]) wait_released_within(stale_flood[i], 1000);
+    wait_quiet(20);
+  endtask
+
+  // New owner's own events 40 cycles apart, then its release and ERROR
+  task automatic owner_finish(int id, bit latez_first, bit [3:0] pass, int error_mask, int error_expected, string name);
+    bit [31:0] value;
+    queue_latez(id, pass, 0, latez_first ? 0 : 40);
+    queue_complete(id, latez_first ? 40 : 0);
+    wait_released_within(id, 500);
+    if (!model.quads[id].released || model.quads[id].offered <= model.quads[id].later)
+      model.fail($sformatf("%s: %s released in cycle %0d, its own events in %0d and %0d", name, model.describe(id),
+                           model.quads[id].offered, model.quads[id].latez, model.quads[id].completed));
+    if (model.quads[id].write_mask != pass)
+      model.fail($sformatf("%s: %s wrote %b, its own pass is %b", name, model.describe(id), model.quads[id].write_mask, pass));
+    wait_quiet(20);
+    reg_read(REG_ERROR, value);
+    if ((value & error_mask) != error_expected)
+      model.fail($sformatf("%s: ERROR reads %h, expected %h in bits %h", name, value, error_expected, error_mask));
+    reg_write_word(REG_ERROR, 'h1F);
+    $display("INFO %s: slot %0d, ERROR %h, released in cycle %0d writing %b", name, model.quads[id].slot, value,
+             model.quads[id].offered, model.quads[id].write_mask);
+  endtask
+
+  // A late-z result or completion for a free slot, and a new quad offered `offset` cycles after it
+  task automatic stale_free_slot(int half, int group, bit latez_message, int offset, bit latez_first);
+    int slot = free_slot_of(half, group);
+    string name;
+    string history;
+    int at;
+    int id;
+    if (latez_message) name = $sformatf("stale late-z result offset %0d", offset);
+    else name = $sformatf("stale completion offset %0d", offset);
+    if (model.slot_freed[slot] == NEVER) history = "never used";
+    else history = "freed by a release";
+
+    // The other link carries the flood's second events
+    flood_setup(half, latez_message);
+    flood_hold(latez_message);
+    if (latez_message) queue_raw_latez(slot, 4'b1010, 1);
+    else queue_raw_complete(slot);
+    while (latez_message ? kill_queue.size() != 0 : complete_queue.size() != 0) @(negedge clk);
+    at = cycle;
+    if (!definite_error(latez_message ? 0 : 2, at)) abort_run($sformatf("%s: its error is not definite", name));
+
+    wait_cycles(offset);
+    add_owner(half, group, slot, id);
+    $display("INFO %s: slot %0d %s, message accepted in cycle %0d, slot returned in cycle %0d", name, slot,
+             history, at, model.quads[id].returned);
+    wait_cycles(10);
+    flood_release();
+    owner_finish(id, latez_first, 4'b0101, 'h1F, latez_message ? 'h1 : 'h4, name);
+  endtask
+
+  // A second late-z result of a quad whose release is accepted while the result waits
+  task automatic stale_second_latez(int half, int group);
+    string name = "stale second late-z result";
+    int slot = free_slot_of(half, group);
+    int old_owner;
+    int id;
+    int start;
+    int at;
+    add_owner(half, group, slot, old_owner);
+    queue_latez(old_owner, 4'b0110, 0);
+    flood_setup(half, 1);
+
+    // The old owner's release is offered first, the flood's behind it
+    release_force = 0;
+    wait_cycles(2);
+    queue_complete(old_owner);
+    start = cycle;
+    while (!(release_pending && int'(release_held[8:0]) == slot)) begin
+      @(negedge clk);
+      if (cycle - start > 200) abort_run($sformatf("%s: release of %s not offered", name, model.describe(old_owner)));
+    end
+    flood_hold(1);
+    queue_raw_latez(slot, 4'b1001, 1);
+    while (kill_queue.size() != 0) @(negedge clk);
+    at = cycle;
+    if (!definite_error(0, at)) abort_run($sformatf("%s: its error is not definite", name));
+
+    // One cycle of rel_ready takes the old owner's release
+    release_force = 1;
+    @(negedge clk);
+    release_force = 0;
+    wait_cycles(2);
+    if (model.quads[old_owner].retired == NONE) abort_run($sformatf("%s: release of %s not taken", name, model.describe(old_owner)));
+    wait_cycles(20);
+    add_owner(half, group, slot, id);
+    $display("INFO %s: slot %0d, result accepted in cycle %0d, old release taken in cycle %0d, slot returned in cycle %0d",
+             name, slot, at, model.quads[old_owner].retired, model.quads[id].returned);
+    wait_cycles(10);
+    flood_release();
+
+    // With its release offered, the old owner had retired when the result was accepted
+    owner_finish(id, 0, 4'b0101, 'h1F, 'h1, name);
+  endtask
+
+  // A squash lane accepted in the cycle its slot is returned names the slot's earlier owner.
+  // The driver offers the query in the cycle before the return that a first quad's return delay
+  // predicts.
+  task automatic stale_query(int half, int group);
+    int slot = free_slot_of(half, group);
+    int delay = NONE;
+    int id;
+    int accepted;
+    link_item_t item;
+    bit [31:0] value;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      id = add_quad(stale_home & 'hfff, stale_home >> 12, 4'hF, {14'($urandom), 2'(group)});
+      while (model.quads[id].accepted == NONE) @(negedge clk);
+      if (delay != NONE) begin
+        item.id = NONE;
+        item.due = model.quads[id].accepted + delay - 1;
+        item.data = {86'b0, 1'b1, slot[8:0]};
+        squash_queue.push_back(item);
+      end
+      wait_returned_within(id, 500);
+      if (model.quads[id].slot != slot)
+        abort_run($sformatf("%s did not take slot %0d, the one free slot of its group", model.describe(id), slot));
+      if (delay != NONE) begin
+        while (squash_accepts.size() == 0 || squash_accepts[squash_accepts.size() - 1] < model.quads[id].accepted)
+          @(negedge clk);
+        accepted = squash_accepts[squash_accepts.size() - 1];
+        wait_quiet(20);
+        if (accepted == model.quads[id].returned) begin
+          reg_read(REG_ERROR, value);
+          if (value[4] !== 1'b1) model.fail($sformatf("stale query: ERROR reads %h, bit 4 clear", value));
+          reg_write_word(REG_ERROR, 'h1F);
+          $display("INFO stale query: slot %0d returned and queried in cycle %0d, ERROR %h", slot, accepted, value);
+          owner_finish(id, 1, 4'b0011, 'h1F, 'h0, "stale query owner");
+          return;
+        end
+      end
+      delay = model.quads[id].returned - model.quads[id].accepted;
+      owner_finish(id, 1, 4'b0011, 'h1F, 'h0, "stale query owner");
+      wait_cycles(20);
+    end
+    model.fail("stale query: no query accepted in the cycle of its slot return");
+  endtask
+
+  task automatic stale_messages();
+    int used[2][4];
+    int half = NONE;
+    int groups[2];
+    int filler_at[$];
+    int fillers[$];
+
+    // A half with two groups that no quad has used since the reset
+    for (int s = 0; s < SLOTS; s++)
+      if (model.slot_owner[s] != NONE || model.slot_freed[s] != NEVER) used[s / (SLOTS / 2)][s % 4]++;
+    for (int h = 0; h < 2 && half == NONE; h++) begin
+      int clean = 0;
+      for (int g = 0; g < 4; g++)
+        if (used[h][g] == 0 && clean < 2) groups[clean++] = g;
+      if (clean == 2) half = h;
+    end
+    if (half == NONE) abort_run("no half with two unused slot groups");
+
+    half_positions(half, 1024, 1024, filler_at);
+    half_positions(1 - half, 1040, 1024, stale_flood_at);
+    half_positions(1 - half, 1048, 1024, stale_flood_at);
+    begin
+      int home[$];
+      half_positions(half, 1032, 1024, home);
+      stale_home = home[0];
+    end
+
+    // Fillers without coverage, which hold their slots and no pixel
+    reg_write_word(REG_ERROR, 'h1F);
+    for (int g = 0; g < 2; g++)
+      for (int i = 0; i < SLOTS / 8 - 1; i++) begin
+        int position = filler_at[i % filler_at.size()];
+        fillers.push_back(add_quad(position & 'hfff, position >> 12, 4'h0, {14'($urandom), 2'(groups[g])}));
+      end
+    wait_returned_within(fillers[fillers.size() - 1], 1000);
+    wait_quiet(20);
+
+    stale_free_slot(half, groups[0], 0, 0, 1);
+    stale_free_slot(half, groups[0], 0, 60, 0);
+    stale_free_slot(half, groups[0], 0, 150, 1);
+    stale_free_slot(half, groups[1], 1, 150, 0);
+    stale_free_slot(half, groups[1], 1, 0, 1);
+    stale_free_slot(half, groups[1], 1, 60, 0);
+    stale_second_latez(half, groups[1]);
+    stale_query(half, groups[0]);
+    drain();
+  endtask
+
   // Messages that break no rule but name the wrong slot
   task automatic test_errors();
     int position = fresh_position();
@@ -2504,6 +2778,7 @@ module ksb_tb;
     if (model.quads[first].write_mask != 4'b0011) model.fail("second late-z result replaced the pass mask");
     drain();
     reg_check(REG_ERROR);
+    stale_messages();
   endtask
 
   // Every register
