@@ -798,3 +798,61 @@ clock-tree check of cb4779a), in a clean clone with an empty build folder.
        does, and its contention table lists a 2-cycle read wait and the
        full two-place event queue.
      - *Lough-KSB specification*, section Latency
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of the release 2.0 RTL that show at the ports,
+and is laid out again in the same outline and pins. Each row was worked from
+its failing case at the ports, and each fix has a bench case that failed on
+the release 2.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A message for a free slot is applied to the next quad in that slot.
+       With ``rel_ready`` low the release queue fills and the event links
+       close. A completion for free slot 255 accepted just before waits in
+       its link buffer, a new quad takes slot 255, and the completion is
+       then taken as that quad's event: the quad is released before its own
+       completion, or with the waiting late-z result's pass mask, and no
+       error flag is set.
+     - high
+     - Fixed. Each link-buffer entry turns stale when its slot is returned
+       while it waits or in the cycle it is pushed, and the event stage
+       drops a stale message with ``ERROR[0]`` or ``[2]``. A squash lane
+       whose slot is returned in the query's acceptance cycle counts as not
+       in flight.
+     - ``+test=errors``: a waiting completion, late-z result and second
+       late-z result, slots never used and freed, the new quad 0 to 150
+       cycles later, and a query in the return cycle
+   * - Intake and event ops shut out squash tests. Five heads of bank 1 are
+       queried while a stream of one quad a cycle at another position of
+       bank 1 keeps an intake or event op at that bank in every cycle. Tests
+       are granted only at a bank that nothing else takes, so the queries
+       wait for the stream's whole length, and every later query behind
+       them. Event reads can shut out the lookups at one slot-table SRAM in
+       the same way.
+     - high
+     - Fixed. A lookup or test that has waited 8 cycles takes its SRAM or
+       bank ahead of every other requester in the next cycle, so each lane
+       waits at most 9 cycles for each.
+     - ``+test=squash_rate``: the stream case at one bank and at one bank
+       and one SRAM, each query answered within 98 cycles
+   * - The release bound is reported in a relaxed measure. Counted from the
+       completion's acceptance, as the requirements state it, for quads at
+       head whose late-z result came first, the peak workload releases 12
+       of 6,599 after more than 8 cycles, worst 17, while the interface's
+       measure, whose start moves to the release just ahead and whose
+       conflict rule exempts queued quads, finds no miss.
+     - medium
+     - None within one retire a cycle per half of the banks. The miss is
+       listed with its figure, and the README's targets table gives both
+       measures. The interface keeps its rule as the block's own promise.
+     - ``make check-release-from-completion``, listed in
+       ``signoff/pending``

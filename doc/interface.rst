@@ -438,6 +438,11 @@ transfer.
    * - squash query naming a slot whose completion was accepted before
        the query's response
      - the lane's mask is unspecified
+   * - squash query while other traffic keeps one of its lanes' banks or
+       slot-table SRAMs busy in every cycle
+     - answered in query order; each lane waits at most 9 cycles for its
+       record and 9 for its test once no older lane is ahead of it (see
+       Throughput and latency)
    * - intake, late-z, retire and squash work on one word in one cycle or
        back to back
      - applied one at a time in an order the block chooses, each seeing the

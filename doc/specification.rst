@@ -591,6 +591,14 @@ first.
      - yes
      - read the record and send ``OP_RETIRE``
 
+A message is judged against the quad that held its slot when the port
+accepted it. Each buffer entry carries a stale bit, set when the entry's slot
+is returned on ``quad_slot`` while the entry waits or in the cycle it is
+pushed. The stage drops a stale message without touching the flags and sets
+``ERROR[0]`` or ``ERROR[2]``, because the quad it named has retired or never
+existed. Without the bit, a message for a free slot that waits behind a full
+release queue would be taken as an event of the quad that gets the slot next.
+
 Every late-z result writes its pass mask into the record, whichever event
 comes first, because a quad that later waits in the key table is retested from
 its record. The late-z read and the completion read use the read ports of
@@ -609,7 +617,9 @@ SRAM. When a woken read loses its SRAM to an event read, the event stage takes
 no events in the next cycle, so the woken read gets the SRAM then, unless the
 other half's woken read has its turn there. Without these two holds a stream
 of late-z results for one SRAM kept a completion waiting for 68 cycles, and a
-retest for 61, in release 1.0 (see *Lough-KSB design review*).
+retest for 61, in release 1.0 (see *Lough-KSB design review*). A squash
+lookup that has waited 8 cycles for its SRAM holds the stage for one cycle in
+the same way (see Squash queries).
 
 The read address is registered at the next edge, the record comes out of
 the SRAM in the cycle after it, and the op is formed from it in that same
@@ -912,7 +922,11 @@ arrives, so responses leave in query order. The in-flight check of a new
 query's slots takes a cycle, and its lanes may already have won a record read
 by then. A lane whose slot is not in flight drops that read at the grant
 register, gets no test, answers 0 and sets the error flag. The read port it
-won is lost for that cycle.
+won is lost for that cycle. A slot returned on ``quad_slot`` in the query's
+acceptance cycle already reads as in flight in the next one, so each lane
+also registers whether its slot was being returned as the query came in, and
+such a lane counts as not in flight, since the query named the slot's
+earlier owner.
 
 Four tests over two ports would give one query every two cycles with no slack
 for bank conflicts. Before commit 133e486 the unit held four queries and used
@@ -960,11 +974,9 @@ slot table gives it the port ahead of the event and woken reads while
 same limit at their bank (see Scheduler). A lane therefore waits at most 9
 cycles for its read and 9 for its test once its turn has come, and the
 stream cases are answered within the bound of *Lough-KSB interface*, section
-Throughput and latency. Limits of 4, 8, 16 and 32 cycles answered the stream
-cases of ``+test=squash_rate`` in 35, 52, 94 and 174 cycles, and no other
-bench figure, random seed or conflict case moved at any of them, because no
-lookup or test waits that long there. A lookup or test that claims its cycle
-takes one cycle in nine from a bank or SRAM that is busy with other work.
+Throughput and latency. A lookup or test that claims its cycle takes one
+cycle in nine from a bank or SRAM that is busy with other work. None of the
+standard bench runs has a lookup or test wait that long.
 
 The fallback that causes this is rare in the bench's workloads. Every run
 prints the count of quads whose slot lies outside their warp's group and of
@@ -2358,7 +2370,15 @@ Open items
   the misses to other quads and runs, so no ECO patch is proposed. The
   diagnosis used only the bench's existing options and a waveform dump, at
   42ba8b8.
+* The release bound in the requirements' own measure, from the acceptance
+  of the completion of a quad at head whose late-z result came first, with
+  no conflict rule and no wait for the release ahead on ``rel_data``: 12 of
+  6,599 such releases in ``+test=peak_workload`` take more than 8 cycles,
+  worst 17 (``make check-release-from-completion``, listed in
+  ``signoff/pending``). All 12 are in the burst at the end of the all-links
+  stream, where completions come one a cycle and the releases leave about
+  one every two cycles. The interface's start cycle and conflict rule relax
+  the requirement, and the block holds the bound only in that measure.
 * The reference model's slot-group check is conservative since release
   1.3: while an earlier quad may still release, a silently retired slot is
-  not counted as free. The model is to be made exact when the bench is next
-  opened.
+  not counted as free.
