@@ -119,3 +119,11 @@ sources.VDD = [["M9", 31.480, 11.875], ["M9", 31.480, 18.875], ["M9", 31.480, 25
 sources.VSS = [["M9", 79.480, 11.875], ["M9", 79.480, 18.875], ["M9", 79.480, 25.875], ["M9", 73.080, 11.875], ["M9", 73.080, 18.875], ["M9", 73.080, 25.875], ["M9", 181.880, 11.875], ["M9", 181.880, 18.875], ["M9", 181.880, 25.875], ["M9", 175.480, 11.875], ["M9", 175.480, 18.875], ["M9", 175.480, 25.875], ["M9", 169.080, 11.875], ["M9", 169.080, 18.875], ["M9", 169.080, 25.875], ["M9", 277.880, 11.875], ["M9", 277.880, 18.875], ["M9", 277.880, 25.875], ["M9", 271.480, 11.875], ["M9", 271.480, 18.875], ["M9", 271.480, 25.875], ["M9", 28.280, 61.875], ["M9", 28.280, 68.875], ["M9", 28.280, 75.875], ["M9", 21.880, 61.875], ["M9", 21.880, 68.875], ["M9", 21.880, 75.875], ["M9", 130.680, 61.875], ["M9", 130.680, 68.875], ["M9", 130.680, 75.875], ["M9", 124.280, 61.875], ["M9", 124.280, 68.875], ["M9", 124.280, 75.875], ["M9", 226.680, 61.875], ["M9", 226.680, 68.875], ["M9", 226.680, 75.875], ["M9", 220.280, 61.875], ["M9", 220.280, 68.875], ["M9", 220.280, 75.875], ["M9", 329.080, 61.875], ["M9", 329.080, 68.875], ["M9", 329.080, 75.875], ["M9", 322.680, 61.875], ["M9", 322.680, 68.875], ["M9", 322.680, 75.875]]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Pins, pin order and outline stay release 1.3's. The command turns this
+# start into a netlist and stops on it, since it holds no cell, so
+# make check-frozen-pins holds the same three in its place.
+[frozen]
+start = "signoff/release13_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a new layout inside release 1.3's pins, pin order and outline"
