@@ -2344,7 +2344,7 @@ Open items
   wake ops at the quad's bank and read conflicts between the links, which
   the rule does not count. Ten fail the STATUS window check, whose expected
   slot and tile counts assume that silent quads retire within the bound
-  (``make check-random-seeds``, release 1.3 run, as in release 1.2). The bound for
+  (``make check-random-seeds``, release 2.1 run, as in releases 1.2 to 2.0). The bound for
   every quad would need the event stage to take a second event only when its op can reach
   the bank within the spare cycles, which the ports cannot know.
 * Woken quads of one half retire one a cycle and woken quads of one slot
@@ -2352,7 +2352,7 @@ Open items
   that writes: 16 cycles with sixteen woken in one half, 11 with eight
   woken in one slot group (19 with late-z reads of that SRAM in every
   cycle), 51 in silent chains after a core reset (``make
-  check-conflict-cases``, 5 of 8 cases fail, release 1.3 run, as in release 1.2).
+  check-conflict-cases``, 5 of 8 cases fail, release 2.1 run, as in releases 1.2 to 2.0).
 * Two runs outside the bench's standard set miss the release bound, and in
   both the RTL is slower than the interface allows in cases that its
   conflict rule does not exempt. ``+test=resets +seed=8`` gives quad 4657

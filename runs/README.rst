@@ -356,3 +356,13 @@ cell area in um2.
      - 0
      - 0
      - 19,592 cells, 3,371 SRAM, 77.5% of the core
+   * - *Release 2.1*
+     - 3a120fd (sign-off at eab47b4)
+     - make signoff from empty; the command OPEN on three listed goals and
+       the frozen check's tool fault
+     - +30.9 (sign-off +37.2)
+     - 0
+     - +34.0 SS, +12.7 FF (sign-off +33.2 SS, +12.3 FF); 2,100 hold cells
+     - 0
+     - 0
+     - 19,892 cells, 3,371 SRAM, 78.5% of the core

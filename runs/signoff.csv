@@ -10,19 +10,20 @@ ksb,bench_same_word_per_kcycle,1000
 ksb,bench_squash_per_kcycle,685
 ksb,bench_squash_per_kcycle_all_links,500
 ksb,bench_squash_sweep_per_kcycle,580
+ksb,bench_squash_wait_max,54
 ksb,bench_steady_end_ns,9543
 ksb,bench_steady_start_ns,655
-ksb,cell_area_um2,19591.5
+ksb,cell_area_um2,19892.3
 ksb,core_area_um2,29857.2
 ksb,die_area_um2,30800.2
 ksb,excepted_endpoints,1228
 ksb,exceptions,23
-ksb,hold_slack_ns,0.012254
+ksb,hold_slack_ns,0.012317
 ksb,max_delays_ns,1.111
 ksb,period_ns,1.111
-ksb,placed_cells_without_spares,123637
-ksb,power_mw,43.512
-ksb,setup_slack_ns,0.043636
-ksb,synth_cells,108288
-ksb,timed_endpoints,101233
-ksb,wire_length_um,820927
+ksb,placed_cells_without_spares,128210
+ksb,power_mw,43.2866
+ksb,setup_slack_ns,0.037229
+ksb,synth_cells,111867
+ksb,timed_endpoints,101429
+ksb,wire_length_um,846125
