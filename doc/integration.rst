@@ -1100,9 +1100,10 @@ pin would miss hold at our inputs. The chip's clock tree must therefore
 balance its registers against our internal latency, which the models give
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` (284.4 and 419.9 ps
 for a rising edge at SS and zero input slew). Note that the minimum lies
-well below the registers' arrivals (374.2 to 428.1 ps at SS, see Clocks),
-because the SRAM clock pins, which lead the registers, count among the
-model's clock pins.
+well below the registers' arrivals (374.2 to 428.1 ps at SS, see Clocks)
+and below the earliest SRAM read clock (303.5 ps). The SRAM clock pins lead
+the registers by plan, and the pin that sets the model's minimum was not
+traced.
 
 The figures of this section are read from the hand-off ``ksb_slow.lib`` of
 the release 2.1 run (make signoff at eab47b4).
