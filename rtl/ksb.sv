@@ -120,6 +120,7 @@ module ksb
   bank_op_t                 spare_op;
   logic                     spare_gnt;
   logic [BANKS-1:0]         test_urgent;
+  logic [BANKS-1:0]         test_ahead;
   bank_result_t [BANKS-1:0] bank_result;
 
   logic                     count_quad;
@@ -227,6 +228,7 @@ module ksb
     .spare_op(spare_op),
     .spare_gnt(spare_gnt),
     .test_urgent(test_urgent),
+    .test_ahead(test_ahead),
     .bank_result(bank_result)
   );
 
@@ -272,6 +274,7 @@ module ksb
     .spare_op(spare_op),
     .spare_gnt(spare_gnt),
     .test_urgent(test_urgent),
+    .test_ahead(test_ahead),
     .bank_result(bank_result),
     .count_retire(count_retire),
     .count_release(count_release),

@@ -1,6 +1,7 @@
 // Central bank scheduler. Every cycle each bank gets at most one op, taken in the
-// order wake, event queue head, intake, squash test, except that a bank named
-// urgent by the squash unit takes its test first. Each half of the banks
+// order wake, event queue head, intake, squash test, except that a test that
+// has waited a while goes ahead of intake, and a bank named urgent by the
+// squash unit takes its test first. Each half of the banks
 // takes at most one retire-kind op and one intake op a cycle, so the retire
 // unit sees at most one retire result a cycle from each half and the intake
 // unit at most two tickets.
@@ -35,6 +36,7 @@ module ksb_bank_sched
   input  bank_op_t                  spare_op,
   output logic                      spare_gnt,
   input  logic [BANKS-1:0]          test_urgent,
+  input  logic [BANKS-1:0]          test_ahead,
 
   output bank_result_t [BANKS-1:0]  bank_result
 );
@@ -221,9 +223,10 @@ module ksb_bank_sched
     end
   end
 
-  // A bank with an urgent test is struck out of the wake, event and intake
-  // requests, so the test takes it through the usual !busy term. The mask is
-  // a register, which keeps it off the arbitration chain.
+  // A bank in test_ahead is struck out of the intake requests, and a bank in
+  // test_urgent out of the wake and event requests too, so the test takes it
+  // through the usual !busy term. The masks are registers, which keeps them
+  // off the arbitration chain, and test_ahead holds every bank of test_urgent.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       wake_hit[b] = core_ready_q && wake_valid[b / HALF_BANKS] && (wake_op[b / HALF_BANKS].bank == bank_t'(b))
@@ -254,7 +257,7 @@ module ksb_bank_sched
     for (int b = 0; b < BANKS; b++) begin
       event_take[b] = core_ready_q && head_valid[b] && !wake_hit[b] && !test_urgent[b]
                       && (!is_retire_kind(head_op[b].kind) || event_retire_pick[b]);
-      intake_request[b] = core_ready_q && intake_valid[b] && !wake_hit[b] && !event_take[b] && !test_urgent[b];
+      intake_request[b] = core_ready_q && intake_valid[b] && !wake_hit[b] && !event_take[b] && !test_ahead[b];
     end
 
     for (int h = 0; h < 2; h++) begin

@@ -45,6 +45,7 @@ module ksb_events
   output bank_op_t                 spare_op,
   input  logic                     spare_gnt,
   output logic [BANKS-1:0]         test_urgent,
+  output logic [BANKS-1:0]         test_ahead,
   input  bank_result_t [BANKS-1:0] bank_result,
 
   output logic [1:0]               count_retire,
@@ -85,7 +86,6 @@ module ksb_events
   word_t [3:0] squash_read_index;
   logic [3:0] squash_read_gnt;
   logic [3:0] squash_read_urgent;
-  logic squash_read_hold;
   slot_record_t [3:0] read_data;
   logic [3:0] error_event;
   logic error_squash;
@@ -154,7 +154,7 @@ module ksb_events
     .wake_read_valid(wake_read_valid),
     .wake_read_slot(wake_read_slot),
     .wake_read_gnt(wake_read_gnt),
-    .squash_read_hold(squash_read_hold),
+    .squash_read_urgent(squash_read_urgent),
     .read_data(read_data),
     .wake_valid(wake_valid),
     .wake_op(wake_op),
@@ -194,11 +194,11 @@ module ksb_events
     .read_gnt(squash_read_gnt),
     .read_data(read_data),
     .read_urgent(squash_read_urgent),
-    .read_hold(squash_read_hold),
     .test_valid(squash_test_valid),
     .test_op(squash_test_op),
     .test_gnt(squash_test_gnt),
     .test_urgent(test_urgent),
+    .test_ahead(test_ahead),
     .bank_result(bank_result),
     .count_squash(count_squash),
     .error_squash(error_squash)

@@ -48,7 +48,7 @@ module ksb_retire
   output logic [1:0]               wake_read_valid,
   output slot_t [1:0]              wake_read_slot,
   input  logic [1:0]               wake_read_gnt,
-  input  logic                     squash_read_hold,
+  input  logic [3:0]               squash_read_urgent,
   input  slot_record_t [3:0]       read_data,
 
   output logic [1:0]               wake_valid,
@@ -122,6 +122,9 @@ module ksb_retire
   logic conflict;
   logic cmpl_lost;
   logic latez_hold;
+  logic latez_lookup_hold;
+  logic cmpl_lookup_hold;
+  logic latez_stop;
   logic wake_waited;
   logic [1:0] wake_event_group;
   logic stage_go;
@@ -221,7 +224,7 @@ module ksb_retire
   assign latez_ok = latez_valid & latez_flags[0] & ~latez_flags[1] & ~latez_stale;
   assign cmpl_ok = cmpl_due & cmpl_flags[0] & ~cmpl_flags[2] & ~cmpl_stale;
   assign same_slot = latez_slot == cmpl_slot;
-  assign merge = latez_ok & cmpl_ok & same_slot & ~latez_hold;
+  assign merge = latez_ok & cmpl_ok & same_slot & ~latez_stop;
   assign latez_second = latez_ok & (latez_flags[2] | merge);
   assign latez_read = latez_ok & (latez_second | (latez_opaque & (latez_pass != 4'd0)));
   assign cmpl_second = cmpl_ok & ~merge & cmpl_flags[1];
@@ -232,17 +235,16 @@ module ksb_retire
   // keep every wait to one cycle, a completion that lost its SRAM to a
   // younger late-z read holds the late-z head for the next cycle, and a woken
   // retest that lost its SRAM to an event read holds the event stage for the
-  // next cycle. A squash lookup that has waited too long at its SRAM holds
-  // the stage in the same way. A completion keeps its claim through a cycle
-  // in which the stage is held. The holds come from registers, so the take
-  // signals stay clear of the flag lookups.
+  // next cycle. A completion keeps its claim through a cycle in which it is
+  // held. The holds come from registers, so the take signals stay clear of
+  // the flag lookups.
   always_ff @(posedge clk) begin
     if (reset) begin
       cmpl_lost <= 1'b0;
       wake_waited <= 1'b0;
     end else begin
-      if (stage_take) begin
-        cmpl_lost <= conflict & ~latez_hold;
+      if (stage_take & ~cmpl_lookup_hold) begin
+        cmpl_lost <= conflict & ~latez_stop;
       end
       wake_waited <= |(wake_read_valid & ~wake_read_gnt & wake_event_group);
     end
@@ -250,8 +252,16 @@ module ksb_retire
 
   assign latez_hold = cmpl_lost & (latez_ahead[0] == 2'd0);
 
+  // A squash lookup that has waited too long at its SRAM holds back only the
+  // link head whose slot is in that SRAM, so the other link's event goes on.
+  // A completion still never passes an older late-z result that is held.
+  assign latez_lookup_hold = latez_valid & squash_read_urgent[latez_slot[1:0]];
+  assign cmpl_lookup_hold = (cmpl_head_valid & squash_read_urgent[cmpl_slot[1:0]])
+                            | (latez_lookup_hold & (latez_ahead[0] != 2'd0));
+  assign latez_stop = latez_hold | latez_lookup_hold;
+
   assign stage_go = ~(|read_valid_q) | read_move;
-  assign stage_take = stage_go & ~wake_waited & ~squash_read_hold;
+  assign stage_take = stage_go & ~wake_waited;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -259,10 +269,10 @@ module ksb_retire
                             | (event_read_valid[1] & (event_read_slot[1][1:0] == wake_read_slot[h][1:0]));
     end
   end
-  assign latez_take = latez_valid & stage_take & ~latez_hold;
-  assign cmpl_take = cmpl_due & stage_take & (~conflict | latez_hold);
+  assign latez_take = latez_valid & stage_take & ~latez_stop;
+  assign cmpl_take = cmpl_due & stage_take & ~cmpl_lookup_hold & (~conflict | latez_stop);
 
-  assign event_read_valid[0] = stage_take & ~latez_hold & latez_read;
+  assign event_read_valid[0] = stage_take & ~latez_stop & latez_read;
   assign event_read_slot[0] = latez_slot;
   assign event_read_valid[1] = cmpl_take & cmpl_second;
   assign event_read_slot[1] = cmpl_slot;

@@ -2,7 +2,7 @@
 // The event stage gets its read port first, then woken retests of the two
 // halves, the half that lost last time first, then squash lookups. A squash
 // lookup marked urgent goes ahead of the woken retests, in a cycle in which
-// the event stage is held and sends no reads. A late-z pass
+// the event stage sends no read to its SRAM. A late-z pass
 // write goes first at the write port, and an intake record that meets one in
 // its group waits in that group's held record and is written at the next free
 // cycle, so intake keeps one record a cycle. Reads and pass writes of a held

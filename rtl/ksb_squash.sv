@@ -4,7 +4,8 @@
 // collects its live mask from the bank results by tag. The third port is the
 // scheduler's spare port, at the lowest priority. A record read or a test
 // that has waited READ_WAIT_LIMIT or TEST_WAIT_LIMIT cycles is marked urgent
-// and goes ahead of all other traffic at its SRAM or bank in the next cycle.
+// and goes ahead of the other traffic at its SRAM or bank in the next cycle.
+// A test that has waited TEST_AHEAD_LIMIT cycles already goes ahead of intake.
 // The oldest query answers once all its lanes are done, so responses leave
 // in query order.
 module ksb_squash
@@ -30,12 +31,12 @@ module ksb_squash
   input  logic [3:0]          read_gnt,
   input  slot_record_t [3:0]  read_data,
   output logic [3:0]          read_urgent,
-  output logic                read_hold,
 
   output logic [2:0]          test_valid,
   output bank_op_t [2:0]      test_op,
   input  logic [2:0]          test_gnt,
   output logic [BANKS-1:0]    test_urgent,
+  output logic [BANKS-1:0]    test_ahead,
 
   input  bank_result_t [BANKS-1:0] bank_result,
 
@@ -50,6 +51,7 @@ module ksb_squash
   localparam int CANDIDATES = 4 * TEST_WINDOW;
   localparam int READ_WAIT_LIMIT = 8;
   localparam int TEST_WAIT_LIMIT = 8;
+  localparam int TEST_AHEAD_LIMIT = 2;
   localparam int READ_WAIT_W = $clog2(READ_WAIT_LIMIT + 1);
   localparam int TEST_WAIT_W = $clog2(TEST_WAIT_LIMIT + 1);
 
@@ -224,10 +226,10 @@ module ksb_squash
 
   // Read ages
   // A read that has waited READ_WAIT_LIMIT cycles at its SRAM takes the port
-  // ahead of event reads and woken retests in the next cycle, and read_hold
-  // keeps the event stage from issuing in that cycle, as a lost wake read
-  // does. The pick of a group changes only at its grant, so the age belongs
-  // to one lane.
+  // ahead of event reads and woken retests in the next cycle. The event stage
+  // holds back only a link head whose slot is in that SRAM, so events for the
+  // other SRAMs go on. The pick of a group changes only at its grant, so the
+  // age belongs to one lane.
   logic [3:0][READ_WAIT_W-1:0] read_wait;
   logic [3:0][READ_WAIT_W-1:0] read_wait_next;
   logic [3:0] read_urgent_next;
@@ -248,11 +250,9 @@ module ksb_squash
     if (reset) begin
       read_wait <= '0;
       read_urgent <= '0;
-      read_hold <= 1'b0;
     end else begin
       read_wait <= read_wait_next;
       read_urgent <= read_urgent_next;
-      read_hold <= |read_urgent_next;
     end
   end
 
@@ -461,30 +461,40 @@ module ksb_squash
 
   // Port ages
   // Each port counts the cycles its op has waited for a grant, and the count
-  // moves with the op from the spare port. At TEST_WAIT_LIMIT the op's bank
-  // goes to the scheduler as urgent, from a register, and the scheduler keeps
-  // every other op off that bank in the next cycle. The ports name different
-  // banks, so the urgent op is the only test there. The compares are made
-  // from the registers, and the late grants only select among them.
+  // moves with the op from the spare port. At TEST_AHEAD_LIMIT the op's bank
+  // is set in test_ahead and the scheduler holds that bank's intake op. At
+  // TEST_WAIT_LIMIT the bank is also set in test_urgent and the scheduler
+  // keeps every other op off it in the next cycle. Intake is not on any
+  // release path, so most tests are served from its cycles, and an urgent
+  // test can only come from a bank that event and wake ops have kept busy for
+  // the cycles in between. Both masks are registers, and the ports name
+  // different banks, so the test is the only one there.
   logic [TEST_PORTS-1:0][TEST_WAIT_W-1:0] port_wait;
   logic [TEST_PORTS-1:0][TEST_WAIT_W-1:0] port_wait_aged;
   logic [TEST_PORTS-1:0][TEST_WAIT_W-1:0] port_wait_next;
   logic [TEST_PORTS-1:0] port_due;
+  logic [TEST_PORTS-1:0] port_late;
   logic [BANKS-1:0] test_urgent_next;
+  logic [BANKS-1:0] test_ahead_next;
 
   always_comb begin
     for (int port = 0; port < TEST_PORTS; port++) begin
       port_wait_aged[port] = (port_wait[port] == TEST_WAIT_W'(TEST_WAIT_LIMIT)) ? port_wait[port]
                                                                                : port_wait[port] + 1'b1;
       port_due[port] = port_wait[port] >= TEST_WAIT_W'(TEST_WAIT_LIMIT - 1);
+      port_late[port] = port_wait[port] >= TEST_WAIT_W'(TEST_AHEAD_LIMIT - 1);
     end
 
     test_urgent_next = '0;
+    test_ahead_next = '0;
     for (int port = 0; port < TEST_PORTS; port++) begin
       if (port_move[port]) begin
         port_wait_next[port] = port_wait_aged[2];
         if (port_due[2]) begin
           test_urgent_next[port_op[2].bank] = 1'b1;
+        end
+        if (port_late[2]) begin
+          test_ahead_next[port_op[2].bank] = 1'b1;
         end
       end else if (port_free[port]) begin
         port_wait_next[port] = '0;
@@ -492,6 +502,9 @@ module ksb_squash
         port_wait_next[port] = port_wait_aged[port];
         if (port_due[port]) begin
           test_urgent_next[port_op[port].bank] = 1'b1;
+        end
+        if (port_late[port]) begin
+          test_ahead_next[port_op[port].bank] = 1'b1;
         end
       end
     end
@@ -501,9 +514,11 @@ module ksb_squash
     if (reset) begin
       port_wait <= '0;
       test_urgent <= '0;
+      test_ahead <= '0;
     end else begin
       port_wait <= port_wait_next;
       test_urgent <= test_urgent_next;
+      test_ahead <= test_ahead_next;
     end
   end
 
