@@ -275,13 +275,17 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set register_mean [expr {$register_sum / $register_count}]
 
-# Nets from a leaf buffer's input up to the spine, each with the buffer
-# input it feeds on the way
+# Nets from a leaf buffer's input up to the taps, each with the buffer
+# input it feeds on the way. The spine's nets are dont_touch, so the chain
+# stops below them.
 proc feed_chain {buffer} {
   set chain {}
   set inst $buffer
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm A] getNet]
+    if {[$net isDoNotTouch]} {
+      break
+    }
     lappend chain [list $net $inst]
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -315,6 +319,9 @@ foreach clock_pin $sram_clock_pins {
   }
   set leaf_buffer [[driver_of $best] getInst]
   set chain [feed_chain $leaf_buffer]
+  if {[llength $chain] == 0} {
+    set chain [list [list $best $leaf_buffer]]
+  }
 
   # Feed point: the lowest net whose arrival, plus one buffer stage, meets
   # the aim
