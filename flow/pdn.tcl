@@ -32,17 +32,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# Extra M5 straps over each SRAM cross its M4 supply stripes. Over the SRAM
-# the core's three M6 pairs give way to one pair across its middle, which
-# joins the M5 straps to M7. Every east-west wire through the SRAM row
-# crosses the SRAMs on M6, and with three pairs there the router left over
-# 200 shorts over the slot-table SRAMs.
+# Extra M5 straps over each SRAM cross its M4 supply stripes.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo 0.27
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.672 -pitch 33.6 -offset 16.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
