@@ -33,6 +33,30 @@ dict for {layer reserve} $route_reserve {
   set_global_routing_layer_adjustment $layer $reserve
 }
 
+# M6 over the SRAMs
+# Every east-west wire through the SRAM row crosses the SRAMs on M6. With
+# no reserve there, global route filled 456 of the 525 tracks over
+# slot-table SRAM 1, and the router left over 200 shorts. A region
+# adjustment cut the capacity at its own edges to one track, so instead
+# every eighth M6 track over each SRAM, one gcell in from its sides, is
+# blocked while global route runs, and the blockages are taken out before
+# the database is written. The edge gcells, which the macro cuts, keep
+# their full capacity.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_pitch [$m6 getPitch]
+set edge_inset [expr {round(1.2 * $dbu)}]
+set route_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [expr {[$box yMin] + $edge_inset}]} {$y < [$box yMax] - $edge_inset} {incr y [expr {8 * $m6_pitch}]} {
+    lappend route_blockages [odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $edge_inset}] $y \
+      [expr {[$box xMax] - $edge_inset}] [expr {$y + $m6_pitch}]]
+  }
+}
+
 file delete $reports_dir/6_1_congestion.rpt $reports_dir/6_1_congestion_repair.rpt
 
 global_route -verbose -congestion_iterations 100 -congestion_report_file $reports_dir/6_1_congestion.rpt
@@ -64,6 +88,10 @@ set antennas [check_antennas -report_file $reports_dir/6_1_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas -jumper_only
   set antennas [check_antennas -report_file $reports_dir/6_1_antennas.rpt]
+}
+
+foreach obstruction $route_blockages {
+  odb::dbObstruction_destroy $obstruction
 }
 
 estimate_parasitics -global_routing
