@@ -14,8 +14,16 @@ module ksb_tb;
   // 5 x 9 for the tests.
   localparam int SQUASH_WAIT_BOUND = 8 + 5 * 9 + 5 * 9;
 
+  // The same bound for one query with its four lanes at one bank
+  localparam int SQUASH_FOUR_LANE_BOUND = 8 + 4 * 9 + 4 * 9;
+
   // Second event to rel_valid on the direct path, in bench cycles
   localparam int DIRECT_LATENCY = 6;
+
+  // Rounds of the squash_rate case with quads beside a bank's intake stream,
+  // and the stream quads offered in each
+  localparam int BESIDE_ROUNDS = 32;
+  localparam int BESIDE_STREAM_QUADS = 264;
 
   // Core states seen from the ports
   localparam int CORE_UNKNOWN = 0;
@@ -177,6 +185,17 @@ module ksb_tb;
   int stream_ids[$];
   int stream_base_y = 0;
   int stream_group = NONE;
+
+  // Quads at their own words beside the bank stream, queries over the stream,
+  // and event messages paced at one a cycle
+  int beside_positions[$];
+  int beside_count = 0;
+  int beside_ids[$];
+  bit stream_queries = 0;
+  int paced_ids[$];
+  bit paced_latez[$];
+  int paced_next = 0;
+  int paced_refused = 0;
 
   // Squash-rate options: warps with two quads in each slot group, and both event links busy
   bit squash_paired = 0;
@@ -398,14 +417,31 @@ module ksb_tb;
       STREAM_BANK: begin
         int position = stream_positions[k % stream_positions.size()];
         bit [1:0] place = stream_group == NONE ? k[1:0] : stream_group[1:0];
-        id = add_quad(position & 'hfff, position >> 12, 4'b0001 << (k % 4), {k[13:0], place});
-        if (stream_mode == 0) begin
-          plan_events(id, 4 + $urandom % 5, $urandom % 3, 4'hF, $urandom % 10 < 7);
+        // Mode 2: one quad in six at a word of its own with both events, the rest with none.
+        // The draw stays inside the mode's branch, so the other modes keep their random sequence.
+        if (stream_mode == 2) begin
+          if ($urandom % 6 == 0) begin
+            int j = beside_count++;
+            position = beside_positions[j % beside_positions.size()];
+            id = add_quad(position & 'hfff, position >> 12, 4'b0001 << ((j / beside_positions.size()) % 4),
+                          {k[13:0], place});
+            plan_events(id, $urandom % 5, $urandom % 5, 4'hF, 1);
+            beside_ids.push_back(id);
+          end else begin
+            id = add_quad(position & 'hfff, position >> 12, 4'b0001 << ((k / stream_positions.size()) % 4),
+                          {k[13:0], place});
+            stream_ids.push_back(id);
+          end
         end else begin
-          // Both events read the record, so the two links meet at one SRAM, a conflict that
-          // the release bound does not count
-          plan_events(id, $urandom % 3, 4 + $urandom % 5, 4'hF, 1);
-          model.quads[id].unbounded = 1;
+          id = add_quad(position & 'hfff, position >> 12, 4'b0001 << (k % 4), {k[13:0], place});
+          if (stream_mode == 0) begin
+            plan_events(id, 4 + $urandom % 5, $urandom % 3, 4'hF, $urandom % 10 < 7);
+          end else begin
+            // Both events read the record, so the two links meet at one SRAM, a conflict that
+            // the release bound does not count
+            plan_events(id, $urandom % 3, 4 + $urandom % 5, 4'hF, 1);
+            model.quads[id].unbounded = 1;
+          end
         end
       end
       STREAM_MIXED: begin
@@ -445,6 +481,24 @@ module ksb_tb;
             break;
           end
         end
+    end
+    queue_query(data);
+  endfunction
+
+  // Query of four different quads of the stream that hold their slots and have not completed
+  function automatic void stream_query();
+    int candidates[$];
+    bit [39:0] data = 0;
+    foreach (stream_ids[i]) begin
+      ksb_quad q = model.quads[stream_ids[i]];
+      if (q.returned != NONE && q.retired == NONE && !q.complete_sent) candidates.push_back(stream_ids[i]);
+    end
+    if (candidates.size() < 4) return;
+    for (int l = 0; l < 4; l++) begin
+      int pick = l + $urandom % (candidates.size() - l);
+      int id = candidates[pick];
+      candidates[pick] = candidates[l];
+      data[10 * l +: 10] = lane(id);
     end
     queue_query(data);
   endfunction
@@ -608,6 +662,8 @@ module ksb_tb;
     end
 
     if (quad_valid === 1'b1 && quad_ready !== 1'b1) intake_refused++;
+    if (paced_ids.size() && ((kill_valid === 1'b1 && kill_ready !== 1'b1) || (cmpl_valid === 1'b1 && cmpl_ready !== 1'b1)))
+      paced_refused++;
     if (quad_go || kill_go || complete_go || squash_go || release_go) begin
       progress_cycle = cycle;
       transfers_total++;
@@ -628,6 +684,15 @@ module ksb_tb;
     while (stream_left > 0 && intake_queue.size() < 6) stream_next();
     if (running && squash_random_percent > 0 && squash_queue.size() == 0 && $urandom % 100 < squash_random_percent)
       random_query();
+    if (running && stream_queries && squash_queue.size() == 0) stream_query();
+
+    // The next paced message goes out in the cycle its predecessor is accepted, so the links
+    // carry exactly one message a cycle between them
+    if (running && paced_next < paced_ids.size() && kill_queue.size() == 0 && complete_queue.size() == 0) begin
+      if (paced_latez[paced_next]) queue_latez(paced_ids[paced_next], 4'hF, 1);
+      else queue_complete(paced_ids[paced_next]);
+      paced_next++;
+    end
 
     // Drivers
     if (!(quad_valid === 1'b1 && !quad_go)) begin
@@ -1141,6 +1206,8 @@ module ksb_tb;
       squash_under_stream(0, worst);
       squash_under_stream(1, worst);
       $display("FIGURE squash_wait_max %0d", worst);
+      squash_beside_intake(BESIDE_ROUNDS);
+      squash_beside_events();
     end
   endtask
 
@@ -1212,6 +1279,137 @@ module ksb_tb;
       queue_latez(heads[h], 4'hF, 0);
       queue_complete(heads[h]);
       wait_released_within(last[h], 2000);
+    end
+    drain();
+  endtask
+
+  function automatic int bank_column(int bank, int row);
+    return (bank + 16 - 2 * row) % 8;
+  endfunction
+
+  // Releases of `ids` that the conflict rule holds to the bound
+  function automatic void bounded_releases(int ids[$], output int checked, output int worst, output int at_bound);
+    checked = 0;
+    worst = 0;
+    at_bound = 0;
+    foreach (ids[i]) begin
+      ksb_quad q = model.quads[ids[i]];
+      if (!q.released || q.uncertain || q.queued || q.unbounded) continue;
+      checked++;
+      if (q.latency > worst) worst = q.latency;
+      if (q.latency == LATENCY_BOUND) at_bound++;
+    end
+  endfunction
+
+  // Quads at their own words of bank 4 get both events beside a stream at
+  // the eight words of bank 4 in four tiles. The stream gets no events, so
+  // the bank has an intake op waiting in every cycle, and queries over the
+  // stream keep a test waiting there until its age lets it take the bank.
+  // Each round ends the stream well inside the 256 slots of half 1 and
+  // releases its quads before the next one starts.
+  task automatic squash_beside_intake(int rounds);
+    int first_accept = squash_accepts.size();
+    int checked;
+    int worst;
+    int at_bound;
+    release_force = 1;
+    stream_positions.delete();
+    beside_positions.delete();
+    for (int tile = 0; tile < 4; tile++)
+      for (int row = 0; row < 8; row++)
+        stream_positions.push_back(position_of(128 + 8 * tile + bank_column(4, row), 32 + row));
+    for (int tile = 0; tile < 8; tile++)
+      for (int row = 0; row < 8; row++)
+        beside_positions.push_back(position_of(128 + 8 * tile + bank_column(4, row), 48 + row));
+    beside_ids.delete();
+    beside_count = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      stream_ids.delete();
+      stream_group = NONE;
+      stream_mode = 2;
+      stream_kind = STREAM_BANK;
+      stream_count = 0;
+      stream_left = BESIDE_STREAM_QUADS;
+      stream_queries = 1;
+      while (stream_left > 0 || intake_queue.size()) @(negedge clk);
+      stream_queries = 0;
+      wait_links_empty();
+
+      // Both events of each stream quad in one cycle, in acceptance order, so each is one retire op
+      foreach (stream_ids[i]) begin
+        queue_latez(stream_ids[i], 4'hF, 0, i);
+        queue_complete(stream_ids[i], i);
+      end
+      foreach (stream_ids[i]) wait_released_within(stream_ids[i], 2000);
+      wait_links_empty();
+    end
+    stream_mode = 0;
+    stream_ids.delete();
+    drain();
+
+    bounded_releases(beside_ids, checked, worst, at_bound);
+    $display("squash beside intake: %0d releases checked, worst %0d cycles, %0d at %0d, %0d queries",
+             checked, worst, at_bound, LATENCY_BOUND, squash_accepts.size() - first_accept);
+  endtask
+
+  // Both events of 240 quads at bank 4 in one cycle, one quad a cycle, with
+  // 15 quads at each of 16 words taken in turn so that every quad is at head
+  // when its events come. The late-z results are translucent, so each quad
+  // is one retire op and the bank has an event op in every cycle. One query
+  // names four heads at bank 4 whose warps wait, in the middle of the burst.
+  task automatic squash_beside_events();
+    int burst[$];
+    int heads[4];
+    int first_accept;
+    int first_response;
+    int accepted;
+    int answered;
+    int latency;
+    int busy = 0;
+    int burst_first = FOREVER;
+    int burst_last = 0;
+    release_force = 1;
+    for (int f = 0; f < 15; f++)
+      for (int w = 0; w < 16; w++)
+        burst.push_back(add_quad(160 + 8 * (w / 8) + bank_column(4, w % 8), 64 + w % 8, 4'hF,
+                                 {14'(16 * f + w), 2'(w)}));
+    for (int h = 0; h < 4; h++)
+      heads[h] = add_quad(176 + bank_column(4, 2 * h), 64 + 2 * h, 4'hF, {14'(400 + h), 2'(h)});
+    wait_returned_within(heads[3], 2000);
+    wait_quiet(40);
+
+    foreach (burst[i]) begin
+      queue_latez(burst[i], 4'hF, 0, i);
+      queue_complete(burst[i], i);
+    end
+    wait_cycles(40);
+    first_accept = squash_accepts.size();
+    first_response = squash_responses.size();
+    queue_query({lane(heads[3]), lane(heads[2]), lane(heads[1]), lane(heads[0])});
+    while (squash_responses.size() == first_response) @(negedge clk);
+    wait_links_empty();
+
+    accepted = squash_accepts[first_accept];
+    answered = squash_responses[first_response];
+    latency = answered - accepted;
+    foreach (burst[i]) begin
+      int later = model.quads[burst[i]].later;
+      if (later < burst_first) burst_first = later;
+      if (later > burst_last) burst_last = later;
+      if (later >= accepted && later < answered) busy++;
+    end
+    $display("squash beside events: query accepted %0d, answered after %0d cycles, second events at bank 4 in %0d of them, burst %0d to %0d",
+             accepted, latency, busy, burst_first, burst_last);
+    if (burst_last < accepted + SQUASH_FOUR_LANE_BOUND)
+      model.fail($sformatf("squash beside events: burst ended in cycle %0d, before the bound ran out", burst_last));
+    if (latency > SQUASH_FOUR_LANE_BOUND)
+      model.fail($sformatf("squash beside events: query answered after %0d cycles, bound %0d", latency,
+                           SQUASH_FOUR_LANE_BOUND));
+
+    foreach (heads[h]) begin
+      queue_latez(heads[h], 4'hF, 0);
+      queue_complete(heads[h]);
     end
     drain();
   endtask
@@ -3378,6 +3576,75 @@ module ksb_tb;
     drain(0);
   endtask
 
+  // One bank op message a cycle at bank 4 for 240 quads at head, each at
+  // its own pixel, alternating an opaque late-z result that passes with the
+  // completion of the quad 16 places earlier. All the quads are in before
+  // the messages start, so no intake op reaches the bank, and queries over
+  // the same quads are offered back to back. A quad's kill op has been
+  // applied long before its completion comes, so the two never merge into
+  // one op and every message costs the bank a cycle (+dense_lag=0 sends the
+  // completion right after its own late-z result instead).
+  task automatic test_squash_dense_bank();
+    int first_accept;
+    int first_response;
+    int checked;
+    int worst;
+    int at_bound;
+    int queued = 0;
+    int query_worst = 0;
+    int stream_first;
+    int stream_last;
+    int lag = 16;
+    void'($value$plusargs("dense_lag=%d", lag));
+    release_force = 1;
+    stream_ids.delete();
+    for (int p = 0; p < 4; p++)
+      for (int tile = 0; tile < 8; tile++)
+        for (int row = 0; row < 8; row++)
+          if (stream_ids.size() < 240)
+            stream_ids.push_back(add_quad(8 * tile + bank_column(4, row), row, 4'b0001 << p,
+                                          {14'(stream_ids.size()), 2'(row)}));
+    wait_returned_within(stream_ids[stream_ids.size() - 1], 2000);
+    wait_quiet(40);
+
+    paced_ids.delete();
+    paced_latez.delete();
+    for (int i = 0; i < stream_ids.size() + lag; i++) begin
+      if (i < stream_ids.size()) begin
+        paced_ids.push_back(stream_ids[i]);
+        paced_latez.push_back(1);
+      end
+      if (i >= lag) begin
+        paced_ids.push_back(stream_ids[i - lag]);
+        paced_latez.push_back(0);
+      end
+    end
+    first_accept = squash_accepts.size();
+    first_response = squash_responses.size();
+    paced_next = 0;
+    paced_refused = 0;
+    stream_queries = 1;
+    while (paced_next < paced_ids.size() || kill_queue.size() || complete_queue.size()) @(negedge clk);
+    stream_queries = 0;
+    wait_links_empty();
+    paced_ids.delete();
+    paced_latez.delete();
+
+    stream_first = model.quads[stream_ids[0]].latez;
+    stream_last = model.quads[stream_ids[stream_ids.size() - 1]].completed;
+    bounded_releases(stream_ids, checked, worst, at_bound);
+    foreach (stream_ids[i]) queued += model.quads[stream_ids[i]].queued;
+    for (int n = 0; first_response + n < squash_responses.size(); n++) begin
+      int latency = squash_responses[first_response + n] - squash_accepts[first_accept + n];
+      if (latency > query_worst) query_worst = latency;
+    end
+    $display("squash dense bank: %0d messages in cycles %0d to %0d, %0d cycles refused, completions %0d behind, %0d queries, worst answered after %0d cycles",
+             2 * stream_ids.size(), stream_first, stream_last, paced_refused, lag, squash_responses.size() - first_response, query_worst);
+    $display("squash dense bank: %0d releases checked, worst %0d cycles, %0d at %0d, %0d queued behind others",
+             checked, worst, at_bound, LATENCY_BOUND, queued);
+    drain();
+  endtask
+
   // Core reset in the middle of a wake cascade, with the key table
   // holding about 200 quads, then the cascade again at the same words
   task automatic test_reset_chains();
@@ -3526,6 +3793,7 @@ module ksb_tb;
       "one_group_events": test_one_group_events();
       "wake_sixteen": test_wake_sixteen();
       "silent_stall": test_silent_stall();
+      "squash_dense_bank": test_squash_dense_bank();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
 
