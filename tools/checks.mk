@@ -234,9 +234,10 @@ check-random-seeds:
 # Conflict cases
 # Bench runs built from the design review of the key table: woken bursts in
 # one half or one slot-table SRAM, silent chains, a long rel_ready stall and
-# a core reset in mid-cascade. Every run must pass; the figures are the
+# a core reset in mid-cascade, and squash tests at a bank that event ops
+# keep busy in every cycle. Every run must pass; the figures are the
 # number that fail and the longest release latency any of them reported.
-CONFLICT_CASES ?= wake_one_group silent_chains silent_stall wake_sixteen one_group_events bank0_squash reset_chains group_fallback
+CONFLICT_CASES ?= wake_one_group silent_chains silent_stall wake_sixteen one_group_events bank0_squash reset_chains group_fallback squash_dense_bank
 CONFLICT_DIR ?= $(CHECKS_DIR)/conflict_cases
 
 .PHONY: check-conflict-cases
