@@ -20,6 +20,9 @@ module ksb_tb;
   // Second event to rel_valid on the direct path, in bench cycles
   localparam int DIRECT_LATENCY = 6;
 
+  // Messages on each link in the case with a lookup waiting at each SRAM
+  localparam int LOOKUP_STREAM = 32;
+
   // Rounds of the squash_rate case with quads beside a bank's intake stream,
   // and the stream quads offered in each
   localparam int BESIDE_ROUNDS = 32;
@@ -1720,6 +1723,79 @@ module ksb_tb;
       end
   endtask
 
+  // Completions at head that read SRAM 1 and opaque first late-z results that
+  // read SRAM 2 arrive one a cycle on each link, each pair in one cycle, while
+  // a one-lane query waits at each SRAM. The lookup at SRAM 1 takes its port
+  // first and holds the completion head back for a cycle, which leaves that
+  // completion ahead of the late-z head. The lookup at SRAM 2 then holds back
+  // only the late-z head, since the completions ahead of it have no late-z
+  // result to wait for, so every release comes at most one cycle after the
+  // direct path. With first_group 2 the lookup at SRAM 2 goes first instead.
+  task automatic lookups_beside_links(int first_group, int lag);
+    int completions[$];
+    int results[$];
+    int low[$];
+    int high[$];
+    int others[$];
+    int witness[2];
+    int worst = 0;
+    int at_worst = 0;
+    int groups_missed = 0;
+    release_force = 1;
+    for (int qy = 80; qy < 88; qy++)
+      for (int qx = 192; qx < 224; qx++) begin
+        int position = position_of(qx, qy);
+        int bank = bank_at(position);
+        if (bank % 4 >= 2) others.push_back(position);
+        else if (bank < 4) low.push_back(position);
+        else high.push_back(position);
+      end
+    for (int i = 0; i < LOOKUP_STREAM; i++) begin
+      int position = (i % 2 == 1) ? high[i / 2] : low[i / 2];
+      completions.push_back(add_quad(position & 'hfff, position >> 12, 4'hF, {14'(i), 2'd1}));
+      results.push_back(add_quad(others[i] & 'hfff, others[i] >> 12, 4'hF, {14'(i), 2'd2}));
+    end
+    for (int w = 0; w < 2; w++)
+      witness[w] = add_quad(others[LOOKUP_STREAM + w] & 'hfff, others[LOOKUP_STREAM + w] >> 12, 4'hF,
+                            {14'(LOOKUP_STREAM + w), 2'(w + 1)});
+    wait_returned_within(witness[1], 1000);
+    foreach (completions[i]) begin
+      groups_missed += model.quads[completions[i]].slot % 4 != 1;
+      groups_missed += model.quads[results[i]].slot % 4 != 2;
+    end
+    for (int w = 0; w < 2; w++) groups_missed += model.quads[witness[w]].slot % 4 != w + 1;
+    if (groups_missed != 0)
+      model.fail($sformatf("lookups beside links: %0d quads outside their slot group", groups_missed));
+    foreach (completions[i]) queue_latez(completions[i], 4'hF, 0, i);
+    wait_quiet(20);
+
+    foreach (completions[i]) begin
+      queue_complete(completions[i], i);
+      queue_latez(results[i], 4'hF, 1, i);
+    end
+    wait_cycles(8);
+    queue_query({30'b0, lane(witness[first_group - 1])});
+    wait_cycles(lag);
+    queue_query({30'b0, lane(witness[2 - first_group])});
+    foreach (completions[i]) wait_released_within(completions[i], 500);
+
+    foreach (completions[i]) begin
+      ksb_quad q = model.quads[completions[i]];
+      int delay = q.offered - q.completed;
+      if (delay > worst) begin
+        worst = delay;
+        at_worst = 0;
+      end
+      if (delay == worst) at_worst++;
+      if (delay > DIRECT_LATENCY + 1)
+        model.fail($sformatf("lookups beside links: release of %s offered %0d cycles after its completion in cycle %0d, expected at most %0d",
+                             model.describe(q.id), delay, q.completed, DIRECT_LATENCY + 1));
+    end
+    $display("lookups beside links, SRAM %0d first, lag %0d: worst release %0d cycles after its completion (%0d of %0d)",
+             first_group, lag, worst, at_worst, completions.size());
+    drain(0);
+  endtask
+
   // Release latency in every way a quad reaches head
   task automatic test_release_latency();
     int blockers[4];
@@ -1926,6 +2002,8 @@ module ksb_tb;
     full_slot_load(0);
     full_slot_load(1);
     direct_latency();
+    for (int lag = 1; lag <= 3; lag++) lookups_beside_links(1, lag);
+    lookups_beside_links(2, 1);
 
     if (model.latency_count == 0 || model.parked_latency_count == 0)
       model.fail("release latency run measured no release");
