@@ -856,3 +856,48 @@ the release 2.0 RTL.
        measures. The interface keeps its rule as the block's own promise.
      - ``make check-release-from-completion``, listed in
        ``signoff/pending``
+
+Release 2.2
+-----------
+
+Release 2.2 mends one fault of the release 2.1 RTL that shows at the ports,
+and is laid out again in the same outline and pins. Each row was worked
+from its failing case at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A squash test's claimed cycle delays a release that the conflict
+       rule bounds. A stream of quads at bank 4 keeps an intake op waiting
+       there in every cycle, and four-lane queries over the stream wait
+       behind it until each test claims bank 4 after 8 cycles. One quad in
+       six, at a word of its own, gets both events. When the claimed cycle
+       is the one that such a quad's retire op needed, behind one kill op,
+       the release comes 9 cycles after its start (6 of 1,419 releases on
+       the release 2.1 RTL). The lookup's claim held the whole event stage
+       for a cycle in the same way.
+     - high
+     - Fixed. A test that has waited 2 cycles goes ahead of its bank's
+       intake op, so tests under an intake stream are served from intake
+       cycles. The 8-cycle claim stays for a bank that wake and event ops
+       keep busy, because a query behind a burst of event ops would
+       otherwise wait past the interface's bound. A lookup's claim holds
+       back only the link head whose slot is in its SRAM.
+     - ``+test=squash_rate``: the case beside an intake stream (every
+       release held to the bound) and the query behind a burst of event
+       ops (within 80 cycles)
+   * - One bank op a cycle at one bank leaves no cycle for a test. The
+       conflict rule allows it, and each test that claims its cycle there
+       delays the ops behind it until the stream pauses.
+     - low
+     - None within one op a cycle at each bank. The block refuses a
+       late-z result about one cycle in nine, which moves the start of the
+       quads behind, and one release of 240 takes 9 cycles. The miss is
+       listed with its figure.
+     - ``make check-conflict-cases`` (``+test=squash_dense_bank``), listed
+       in ``signoff/pending``

@@ -532,18 +532,25 @@ waits behind a retire-kind op ahead of it in its bank's queue. The spare
 port also gives way at a bank that either test port names that cycle.
 
 A squash test is never held off for longer than 8 cycles. Each test port in
-``ksb_squash`` counts the cycles its op has waited without a grant
-(``TEST_WAIT_LIMIT``), and the count moves with an op that moves from the
-spare port to a test port. When the count reaches 8, the port's bank is set
-in the registered mask ``test_urgent``, and in the next cycle the scheduler
-strikes that bank out of the wake, event and intake requests, so the test
-takes it. The wake op of that bank waits a cycle as it does behind an urgent
-event op, an event op stays in its queue or goes into it, and the intake op
-waits. The three ports always name different banks, so the urgent test is
-the only one there. The mask is a register and enters each request as one
-more term, so the arbitration chain gets no deeper. Without it, a stream
-that keeps a bank's intake op or event queue busy in every cycle would hold
-the tests off for as long as it lasts, and every later query behind them.
+``ksb_squash`` counts the cycles its op has waited without a grant, and the
+count moves with an op that moves from the spare port to a test port. When
+the count reaches 2 (``TEST_AHEAD_LIMIT``), the port's bank is set in the
+registered mask ``test_ahead``, and the scheduler strikes that bank out of
+the intake requests, so the test takes the next cycle that no wake or event
+op wants. Intake is on no release path, so this only slows the intake of
+that bank. When the count reaches 8 (``TEST_WAIT_LIMIT``), the bank is also
+set in ``test_urgent``, and in the next cycle the scheduler strikes it out
+of the wake and event requests as well, so the test takes it. The wake op
+of that bank then waits a cycle as it does behind an urgent event op, and
+an event op stays in its queue or goes into it. A test only gets that far
+when wake and event ops have taken its bank in each of the six cycles
+before, and the cycle it claims delays every op of that busy stretch,
+releases included (see Release, section Latency). The three ports always
+name different banks, so the test is the only one at its bank. The masks
+are registers, and each enters a request as one more term, so the
+arbitration chain gets no deeper. Without them, a stream that keeps a
+bank's intake op or event queue busy in every cycle would hold the tests
+off for as long as it lasts, and every later query behind them.
 
 Lane 0 of the event queues carries late-z ops and lane 1 completion ops.
 When both name one bank in one cycle, lane 0 goes in first and lane 1 needs
@@ -618,8 +625,9 @@ no events in the next cycle, so the woken read gets the SRAM then, unless the
 other half's woken read has its turn there. Without these two holds a stream
 of late-z results for one SRAM kept a completion waiting for 68 cycles, and a
 retest for 61, in release 1.0 (see *Lough-KSB design review*). A squash
-lookup that has waited 8 cycles for its SRAM holds the stage for one cycle in
-the same way (see Squash queries).
+lookup that has waited 8 cycles for its SRAM holds back, for one cycle, the
+link head whose slot lies in that SRAM, and a completion whose older late-z
+result is that head (see Squash queries). Events for the other SRAMs go on.
 
 The read address is registered at the next edge, the record comes out of
 the SRAM in the cycle after it, and the op is formed from it in that same
@@ -840,6 +848,11 @@ The shared resources on these paths are these.
        Two woken reads that meet in one SRAM take turns, also when both
        lost to event reads. The wait grows with the number of woken quads
        of one slot group, which share one read port.
+   * - slot-table read, squash lookup
+     - 1 cycle for each urgent lookup at the SRAM while the read waits
+     - A lookup that event and woken reads kept off its SRAM for 8 cycles
+       takes the next one. The link head that reads that SRAM, and a
+       completion behind it, wait a cycle, and so does a woken read there.
    * - wake pick, one a cycle in each half
      - 1 cycle for each woken entry picked ahead of it in its half
      - Up to four quads woken by one retire, one per pixel, and more when
@@ -854,8 +867,16 @@ The shared resources on these paths are these.
    * - bank, one op a cycle
      - 1 cycle for each older op ahead in the bank's event queue, and 1 for
        each wake op at the bank ahead of it
-     - Second events and first-event kill ops at one bank. Intake and tests
-       never hold up an event or wake op.
+     - Second events and first-event kill ops at one bank. Intake never
+       holds up an event or wake op, and a squash test only when it is
+       urgent (next row).
+   * - bank, squash test
+     - 1 cycle for each urgent test at the bank while the op waits
+     - A test that wake and event ops kept off its bank from its third cycle
+       to its eighth takes the next cycle there. Event ops at one bank one
+       a cycle, which the conflict rule allows, keep the bank busy in
+       every cycle, and each urgent test then adds a cycle to every later
+       op of that stretch.
    * - the bank's two-place event queue
      - up to 3 cycles
      - When wake ops hold back the retire ops in a bank's event queue, the
@@ -886,15 +907,20 @@ cycles. The interface's conflict rule exempts a quad when either of these
 queues holds more than one op at its start, so the sum can be at most 8
 only while that rule holds.
 
-The rule limits each queue to one op ahead, and it does not count wake ops
-or read waits, so a quad can still lose more than the spare cycles with the
-rule met. A completion that waits a cycle for its read and then finds a
-wake op and one older retire op of its half ahead of it at the grant loses
-3 cycles. Woken quads are the other case. A half picks one woken quad a
-cycle and retires one quad a cycle, and the woken quads of one slot group
-share one SRAM read port, so a burst of woken silent quads holds up the one
-that writes. The figures are under Verification, and both cases are listed
-under Open items.
+The rule limits each queue to one op ahead, and it does not count wake ops,
+read waits or squash claims, so a quad can still lose more than the spare
+cycles with the rule met. A completion that waits a cycle for its read and
+then finds a wake op and one older retire op of its half ahead of it at the
+grant loses 3 cycles. Woken quads are the second case. A half picks one
+woken quad a cycle and retires one quad a cycle, and the woken quads of one
+slot group share one SRAM read port, so a burst of woken silent quads holds
+up the one that writes. The third is a squash query at a bank or SRAM that
+event traffic keeps busy in every cycle. The bank or SRAM has no free cycle
+to give, so each lookup or test that claims one after 8 cycles delays every
+event behind it by a cycle until the traffic pauses. Keeping both the
+squash waits and the release bound there would take a second op a cycle at
+the bank. The figures are under Verification, and all three cases are
+listed under Open items.
 
 Squash queries
 --------------
@@ -969,14 +995,15 @@ Other traffic can slow a lookup or a test but can't hold it off. Each SRAM's
 lookup counts the cycles it has waited (``READ_WAIT_LIMIT``, one count per
 SRAM, because the pick of an SRAM changes only at its grant). When the count
 reaches 8, a register marks the lookup urgent, and in the next cycle the
-slot table gives it the port ahead of the event and woken reads while
-``ksb_retire`` takes no events, as after a lost woken read. Tests have the
-same limit at their bank (see Scheduler). A lane therefore waits at most 9
-cycles for its read and 9 for its test once its turn has come, and the
-stream cases are answered within the bound of *Lough-KSB interface*, section
-Throughput and latency. A lookup or test that claims its cycle takes one
-cycle in nine from a bank or SRAM that is busy with other work. None of the
-standard bench runs has a lookup or test wait that long.
+slot table gives it the port ahead of the woken reads, while ``ksb_retire``
+holds back the link head that would read that SRAM. Tests have the same
+limit at their bank, and go ahead of intake after 2 cycles (see Scheduler).
+A lane therefore waits at most 9 cycles for its read and 9 for its test once
+its turn has come, and the stream cases are answered within the bound of
+*Lough-KSB interface*, section Throughput and latency. A lookup or test that
+claims its cycle takes one cycle in nine from an SRAM or bank that reads or
+retires in every cycle, and that cycle is lost to the events behind it.
+None of the standard bench runs has a lookup or test wait that long.
 
 The fallback that causes this is rare in the bench's workloads. Every run
 prints the count of quads whose slot lies outside their warp's group and of
@@ -1581,6 +1608,18 @@ alike (no edge over at either, release 2.0 run). One trial of the release
 south-west corner of slot-table SRAM 2, and padding the cells around it
 moved the edge along the row rather than clearing it.
 
+Over the SRAMs M6 needs a reserve of its own. There the SRAM blocks M4, so
+every east-west wire through the row crosses on M6, and with no reserve
+global route filled up to 456 of the 525 M6 tracks over slot-table SRAM 1,
+which the detailed router could not close (213 markers, mostly M6 shorts,
+netlist of commit 7114b00). While global route runs, every eighth M6 track
+over each SRAM is blocked, starting one gcell in from the SRAM's sides, so
+the gcells that the SRAM's edge cuts keep their full capacity. The
+blockages are removed before the routed database is written. The same
+netlist then uses at most 386 tracks there and routes with no marker
+(release 2.2 run). A region adjustment of global route was tried first,
+but it cut the capacity at the region's own edges to one track.
+
 The density ceiling is 95% of the free area in every bin of 10.8 x 10.8 um
 (40 rows), macros left out. It is taken from the congestion map of the
 release 1.1 placement after global route. There the median bin was at 76%
@@ -1592,7 +1631,8 @@ therefore shows bins up to 95% routing within every reserve, and none above.
 ``make check-util`` holds the placement that global route judged to the
 ceiling, and CI's placement step holds the global placement to it. In
 release 2.0 the densest bin is at 89.2% at global route, at x = 118.8 um and
-y = 21.6 um in the south band (``make check-util``, release 2.0 run).
+y = 21.6 um in the south band (``make check-util``, release 2.0 run). In
+release 2.2 one bin is over the ceiling (see Open items).
 
 The clock enters at the middle of the west edge. A trunk, with one repeater
 in the pin channel of banks 2 and 3, takes it to a driver at the center of
@@ -1770,7 +1810,11 @@ messages and one for a bank's pipeline (see Protocol models).
        occluders, no intake while it is measured; then two queries for five
        heads at bank 1 while a stream of quads keeps that bank busy in every
        cycle, and again with the stream's event reads filling the heads'
-       slot-table SRAM
+       slot-table SRAM; then 32 rounds of a stream of quads at bank 4 with
+       no events, queried four lanes at a time, beside quads at their own
+       words of bank 4 whose releases are all held to the bound; then one
+       query for four heads of bank 4 while 240 quads there get both events
+       one quad a cycle, answered within 8 + 4 x 9 + 4 x 9 = 80 cycles
      - ``squash_per_kcycle`` (at least 500), ``squash_wait_max`` (at most
        98)
    * - ``+test=same_word``
@@ -1782,8 +1826,10 @@ messages and one for a bank's pipeline (see Protocol models).
      - both events in either order, zero to eight cycles apart, late-z result
        second at head alone and in the completion's cycle, woken quads (four
        at once among them), reverse-order completions at one word, more than
-       48 quads waiting at once, and a completion and a retest behind a
-       stream of late-z reads at their slot-table SRAM
+       48 quads waiting at once, a completion and a retest behind a
+       stream of late-z reads at their slot-table SRAM, and completions
+       beside late-z results of another SRAM while a lookup waits at each
+       of the two, each released at most 7 cycles after it is accepted
      - ``release_latency_max`` (at most 8), ``parked_release_latency_max``
        (at most 8)
    * - ``+test=parking``
@@ -1826,11 +1872,14 @@ The bench also holds ``+test=wake_burst``, which is not among the runs that
 sign-off reads. It wakes eight quads in one cycle, four at a word in each
 half, with seven of them silent, and fails when the release bound is missed
 (``make check-wake-burst``). ``make check-random-seeds`` runs the random run
-at seeds 3 to 202, and ``make check-conflict-cases`` runs eight cases from
-the review of the key table (*Lough-KSB design review*, section Key table):
-woken bursts in one half and in one slot-table SRAM, silent chains, a long
-``rel_ready`` stall behind silent retires, a core reset in mid-cascade and
-the slot-group fallback inside a half.
+at seeds 3 to 202, and ``make check-conflict-cases`` runs nine cases. Eight
+come from the review of the key table (*Lough-KSB design review*, section
+Key table): woken bursts in one half and in one slot-table SRAM, silent
+chains, a long ``rel_ready`` stall behind silent retires, a core reset in
+mid-cascade and the slot-group fallback inside a half. The ninth,
+``+test=squash_dense_bank``, sends one bank-op message a cycle to bank 4 for
+480 cycles, over quads that are each at head, while four-lane queries at
+that bank follow one another.
 
 Each run prints its figures as ``FIGURE name value`` lines, which sign-off
 reads as ``bench_name``. In every run the reference model checks each
@@ -1867,7 +1916,7 @@ For release 1.0 (61f28cb), sign-off's own simulator gave
      - +test=squash_rate
      - at least 500
    * - ``squash_wait_max``
-     - 52
+     - 52 (7e4f762)
      - +test=squash_rate
      - at most 98
    * - ``same_word_per_kcycle``
@@ -1875,7 +1924,7 @@ For release 1.0 (61f28cb), sign-off's own simulator gave
      - +test=same_word
      - at least 1000
    * - ``release_latency_max``
-     - 7 (af1e17b)
+     - 7 (7e4f762)
      - +test=release_latency
      - at most 8
    * - ``parked_release_latency_max``
@@ -1887,11 +1936,11 @@ For release 1.0 (61f28cb), sign-off's own simulator gave
      - +test=wake_burst
      - at most 8
    * - failing seeds of the random run
-     - 18 of 200, worst 9 cycles (af1e17b)
+     - 15 of 200, worst 9 cycles (7e4f762)
      - ``make check-random-seeds``, seeds 3 to 202
      - 0
    * - failing conflict cases
-     - 5 of 8, worst 51 cycles (af1e17b)
+     - 6 of 9, worst 51 cycles (7e4f762)
      - ``make check-conflict-cases``
      - 0
    * - ``intake_per_kcycle_all_links``
@@ -2344,7 +2393,7 @@ Open items
   wake ops at the quad's bank and read conflicts between the links, which
   the rule does not count. Ten fail the STATUS window check, whose expected
   slot and tile counts assume that silent quads retire within the bound
-  (``make check-random-seeds``, release 2.1 run, as in releases 1.2 to 2.0). The bound for
+  (``make check-random-seeds``, release 2.2 run, the same seeds as in release 2.1). The bound for
   every quad would need the event stage to take a second event only when its op can reach
   the bank within the spare cycles, which the ports cannot know.
 * Woken quads of one half retire one a cycle and woken quads of one slot
@@ -2352,7 +2401,22 @@ Open items
   that writes: 16 cycles with sixteen woken in one half, 11 with eight
   woken in one slot group (19 with late-z reads of that SRAM in every
   cycle), 51 in silent chains after a core reset (``make
-  check-conflict-cases``, 5 of 8 cases fail, release 2.1 run, as in releases 1.2 to 2.0).
+  check-conflict-cases``, these five of its nine cases fail, release 2.2
+  run, as in releases 1.2 to 2.1).
+* Squash claims at a bank that event ops keep busy. A test that has waited
+  8 cycles takes its bank in the next cycle, whatever op has it (see
+  Scheduler). Tests go ahead of intake after 2 cycles, so only wake and
+  event ops can keep a test waiting that long. The conflict rule allows one
+  bank op a cycle at one bank, and such a stream leaves the bank no free
+  cycle, so each test there delays the ops behind it. ``+test=squash_dense_bank``
+  sends 480 such messages to bank 4 while queries at that bank follow one
+  another. One of its 240 releases takes 9 cycles, and the queries are
+  answered within 288 cycles, eight queued queries of four lanes at 9
+  cycles each (``make check-conflict-cases``, release 2.2 run, and the same
+  on the release 2.1 RTL). Most of the delay shows at the ports as a
+  refused late-z result, about one cycle in nine, which moves the start of
+  the quads behind it. Keeping both the squash waits and the release bound
+  there would take a second op a cycle at the bank.
 * Two runs outside the bench's standard set miss the release bound, and in
   both the RTL is slower than the interface allows in cases that its
   conflict rule does not exempt. ``+test=resets +seed=8`` gives quad 4657
@@ -2379,6 +2443,15 @@ Open items
   stream, where completions come one a cycle and the releases leave about
   one every two cycles. The interface's start cycle and conflict rule relax
   the requirement, and the block holds the bound only in that measure.
+* The density ceiling. In release 2.2 the densest 10.8 um bin of the
+  placement that global route judged holds 96.3% of its free area, at
+  x = 226.8 um and y = 64.8 um in the north band, against 95% (``make
+  check-util``, listed in ``signoff/pending``). It holds 82.9% at detailed
+  placement and 92.7% after the clock tree's repair, and the repair at
+  global route adds 44 cells there while its estimates from the route
+  guides leave setup 43.8 ps short. The layout routes with no overflow and
+  no marker, and sign-off's setup is +29.7 ps, so the ceiling's purpose is
+  met there, but the check fails.
 * The reference model's slot-group check is conservative since release
   1.3: while an earlier quad may still release, a silently retired slot is
   not counted as free.

@@ -366,3 +366,31 @@ cell area in um2.
      - 0
      - 0
      - 19,892 cells, 3,371 SRAM, 78.5% of the core
+   * - *Release 2.2* (first route of the new netlist)
+     - 7114b00 RTL, flow of dd9b3ab
+     - make flow, detailed route left 213 markers, extraction refused
+     -
+     -
+     -
+     - 0
+     - 213
+     - 78% utilization
+   * - *Release 2.2* (trial: one M6 supply pair over each SRAM)
+     - 7114b00 RTL, flow of 2cc9012
+     - make flow, detailed route left 411 markers
+     -
+     -
+     -
+     - 0
+     - 411
+     - 78% utilization
+   * - *Release 2.2*
+     - 063df84 (sign-off at 7e4f762)
+     - make signoff from empty; the command OPEN on three listed goals and
+       the frozen check's tool fault
+     - +27.4 (sign-off +29.7)
+     - 0
+     - +33.4 SS, +12.5 FF (sign-off +33.2 SS, +12.4 FF); 2,701 hold cells
+     - 0
+     - 0
+     - 19,783 cells, 3,371 SRAM, 78.1% of the core

@@ -13,17 +13,17 @@ ksb,bench_squash_sweep_per_kcycle,580
 ksb,bench_squash_wait_max,54
 ksb,bench_steady_end_ns,9543
 ksb,bench_steady_start_ns,655
-ksb,cell_area_um2,19892.3
+ksb,cell_area_um2,19783
 ksb,core_area_um2,29857.2
 ksb,die_area_um2,30800.2
 ksb,excepted_endpoints,1228
 ksb,exceptions,23
-ksb,hold_slack_ns,0.012317
+ksb,hold_slack_ns,0.012356
 ksb,max_delays_ns,1.111
 ksb,period_ns,1.111
-ksb,placed_cells_without_spares,128210
-ksb,power_mw,43.2866
-ksb,setup_slack_ns,0.037229
-ksb,synth_cells,111867
-ksb,timed_endpoints,101429
-ksb,wire_length_um,846125
+ksb,placed_cells_without_spares,126476
+ksb,power_mw,43.0164
+ksb,setup_slack_ns,0.029666
+ksb,synth_cells,110292
+ksb,timed_endpoints,101457
+ksb,wire_length_um,864292
