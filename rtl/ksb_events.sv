@@ -86,6 +86,7 @@ module ksb_events
   word_t [3:0] squash_read_index;
   logic [3:0] squash_read_gnt;
   logic [3:0] squash_read_urgent;
+  logic link_refuse;
   slot_record_t [3:0] read_data;
   logic [3:0] error_event;
   logic error_squash;
@@ -97,6 +98,7 @@ module ksb_events
     .clk(clk),
     .reset(reset),
     .port_open(port_open),
+    .link_refuse(link_refuse),
     .kill_valid(kill_valid),
     .kill_ready(kill_ready),
     .kill_data(kill_data),
@@ -155,6 +157,7 @@ module ksb_events
     .wake_read_slot(wake_read_slot),
     .wake_read_gnt(wake_read_gnt),
     .squash_read_urgent(squash_read_urgent),
+    .link_refuse(link_refuse),
     .read_data(read_data),
     .wake_valid(wake_valid),
     .wake_op(wake_op),
@@ -199,6 +202,7 @@ module ksb_events
     .test_gnt(squash_test_gnt),
     .test_urgent(test_urgent),
     .test_ahead(test_ahead),
+    .link_refuse(link_refuse),
     .bank_result(bank_result),
     .count_squash(count_squash),
     .error_squash(error_squash)

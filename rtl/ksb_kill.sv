@@ -5,6 +5,7 @@ module ksb_kill
   input  logic         clk,
   input  logic         reset,
   input  logic         port_open,
+  input  logic         link_refuse,
 
   input  logic         kill_valid,
   output logic         kill_ready,
@@ -40,6 +41,7 @@ module ksb_kill
     .clk(clk),
     .reset(reset),
     .enable(port_open),
+    .refuse(link_refuse),
     .in_valid(kill_valid),
     .in_ready(kill_ready),
     .in_data(kill_data[13:0]),

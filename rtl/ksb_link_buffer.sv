@@ -5,6 +5,7 @@ module ksb_link_buffer #(
   input  logic             clk,
   input  logic             reset,
   input  logic             enable,
+  input  logic             refuse,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -27,9 +28,9 @@ module ksb_link_buffer #(
   logic head_returned;
   logic second_returned;
 
-  // The ready register only says there is room. The enable is low in reset
-  // and during the sweep, which keeps the link closed while the logic behind
-  // it is cleared.
+  // The ready register says there is room and no refusal is asked for. The
+  // enable is low in reset and during the sweep, which keeps the link closed
+  // while the logic behind it is cleared.
   assign in_ready = ready_q & enable;
   assign push = in_valid & in_ready;
   assign out_valid = fill != 2'd0;
@@ -50,7 +51,7 @@ module ksb_link_buffer #(
       ready_q <= 1'b0;
     end else begin
       fill <= fill_next;
-      ready_q <= fill_next != 2'd2;
+      ready_q <= (fill_next != 2'd2) & ~refuse;
     end
   end
 

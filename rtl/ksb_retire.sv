@@ -49,6 +49,7 @@ module ksb_retire
   output slot_t [1:0]              wake_read_slot,
   input  logic [1:0]               wake_read_gnt,
   input  logic [3:0]               squash_read_urgent,
+  input  logic                     link_refuse,
   input  slot_record_t [3:0]       read_data,
 
   output logic [1:0]               wake_valid,
@@ -149,6 +150,7 @@ module ksb_retire
     .clk(clk),
     .reset(reset),
     .enable(port_open),
+    .refuse(link_refuse),
     .in_valid(cmpl_valid),
     .in_ready(cmpl_ready),
     .in_data(cmpl_data),

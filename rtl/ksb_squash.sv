@@ -37,6 +37,7 @@ module ksb_squash
   input  logic [2:0]          test_gnt,
   output logic [BANKS-1:0]    test_urgent,
   output logic [BANKS-1:0]    test_ahead,
+  output logic                link_refuse,
 
   input  bank_result_t [BANKS-1:0] bank_result,
 
@@ -52,6 +53,8 @@ module ksb_squash
   localparam int READ_WAIT_LIMIT = 8;
   localparam int TEST_WAIT_LIMIT = 8;
   localparam int TEST_AHEAD_LIMIT = 2;
+  localparam int READ_REFUSE_AT = 6;
+  localparam int TEST_REFUSE_AT = 4;
   localparam int READ_WAIT_W = $clog2(READ_WAIT_LIMIT + 1);
   localparam int TEST_WAIT_W = $clog2(TEST_WAIT_LIMIT + 1);
 
@@ -519,6 +522,27 @@ module ksb_squash
       port_wait <= port_wait_next;
       test_urgent <= test_urgent_next;
       test_ahead <= test_ahead_next;
+    end
+  end
+
+  // Link refusal
+  // A lookup or test that is near its age limit closes the late-z and
+  // completion links for one cycle. The gap that leaves in the event stream
+  // reaches the event stage two cycles later, in the cycle that a lookup's
+  // limit would claim, and the bank three or four cycles later, at or before
+  // a test's claim, so the lookup or test takes the gap and not a cycle of
+  // an accepted event.
+  always_comb begin
+    link_refuse = 1'b0;
+    for (int group = 0; group < 4; group++) begin
+      if (read_wait[group] == READ_WAIT_W'(READ_REFUSE_AT)) begin
+        link_refuse = 1'b1;
+      end
+    end
+    for (int port = 0; port < TEST_PORTS; port++) begin
+      if (port_wait[port] == TEST_WAIT_W'(TEST_REFUSE_AT)) begin
+        link_refuse = 1'b1;
+      end
     end
   end
 
