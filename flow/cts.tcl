@@ -348,7 +348,38 @@ foreach clock_pin $sram_clock_pins {
   set toward_channel [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
   $buffer setLocation [expr {$x + $toward_channel * 5 * $dbu}] $y
   $buffer setPlacementStatus PLACED
-  lappend hung [list [$sram getName]/$pin_name $early $level [$feed getName] clkbuf_${name}]
+  lappend hung [list [$sram getName]/$pin_name $early $level [$feed getName] clkbuf_${name} $chain $aim]
+}
+
+# Second look at the feeds
+# The feed was chosen before its new buffer and wire existed, and that
+# estimate can leave a pin a whole stage later than its aim, with a delay
+# cell on each of its inputs. A pin that arrives more than 20 ps after its
+# aim moves one level up its chain, for at most two rounds.
+set feed_tolerance 20.0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set checked {}
+  foreach entry $hung {
+    lassign $entry pin early level feed buffer chain aim
+    set sink [get_pins -of_objects [get_nets [string map {clkbuf_ clknet_} $buffer]] -filter "direction == input"]
+    set arrival [get_property $sink arrival_max_rise]
+    if {$early > 0 && $arrival > $aim + $feed_tolerance && $level < [llength $chain] - 1} {
+      incr level
+      set feed_net [lindex $chain $level 0]
+      set input [[$block findInst $buffer] findITerm A]
+      $input disconnect
+      $input connect $feed_net
+      set feed [$feed_net getName]
+      incr moved
+    }
+    lappend checked [list $pin $early $level $feed $buffer $chain $aim]
+  }
+  set hung $checked
+  if {$moved == 0} {
+    break
+  }
 }
 
 # Arrivals of the SRAM clocks against the aim
@@ -357,7 +388,7 @@ set out [open $reports_dir/5_1_sram_clocks.txt w]
 puts $out [format "registers of clk: mean arrival %.1f ps at the slow corner" $register_mean]
 puts $out [format "%-48s %6s %6s %8s  %s" pin early levels arrival feed]
 foreach entry $hung {
-  lassign $entry pin early level feed buffer
+  lassign $entry pin early level feed buffer chain aim
   set sink [get_pins -of_objects [get_nets [string map {clkbuf_ clknet_} $buffer]] -filter "direction == input"]
   set arrival [get_property $sink arrival_max_rise]
   puts $out [format "%-48s %6.0f %6d %8.1f  %s" $pin $early $level $arrival $feed]
