@@ -1211,6 +1211,8 @@ module ksb_tb;
       $display("FIGURE squash_wait_max %0d", worst);
       squash_beside_intake(BESIDE_ROUNDS);
       squash_beside_events();
+      squash_beside_group_stream();
+      squash_beside_event_stream();
     end
   endtask
 
@@ -1414,6 +1416,115 @@ module ksb_tb;
       queue_latez(heads[h], 4'hF, 0);
       queue_complete(heads[h]);
     end
+    drain();
+  endtask
+
+  // Completions of `stream` first, then its late-z results one a cycle in
+  // acceptance order, so each late-z result is its quad's second event.
+  // Every write_every-th result is opaque and passes, the rest pass nothing
+  // and retire silently, so each release starts from its own late-z result.
+  // Queries over `queried` are offered whenever sq_ready is high while the
+  // results go in.
+  task automatic events_beside_queries(string name, int stream[$], int queried[$], int complete_gap,
+                                       int write_every);
+    int first_accept;
+    int first_response;
+    int saved_limit = model.error_limit;
+    int refused = 0;
+    int checked;
+    int worst;
+    int at_bound;
+    int over = 0;
+    int query_worst = 0;
+
+    foreach (stream[i]) queue_complete(stream[i], complete_gap * i);
+    wait_quiet(40);
+
+    // Raise the mismatch limit for the case, so that a failing block still reaches the summary
+    model.error_limit = model.errors + 20 + stream.size() / write_every;
+    first_accept = squash_accepts.size();
+    first_response = squash_responses.size();
+    stream_ids = queried;
+    foreach (stream[i]) queue_latez(stream[i], i % write_every == 0 ? 4'hF : 4'h0, 1, i);
+    stream_queries = 1;
+    do begin
+      @(negedge clk);
+      if (kill_valid === 1'b1 && kill_ready !== 1'b1) refused++;
+    end while (kill_queue.size() != 0);
+    stream_queries = 0;
+    wait_links_empty();
+    stream_ids.delete();
+
+    // Releases
+    bounded_releases(stream, checked, worst, at_bound);
+    foreach (stream[i]) begin
+      ksb_quad q = model.quads[stream[i]];
+      if (q.released && !q.uncertain && !q.queued && !q.unbounded && q.latency > LATENCY_BOUND) over++;
+    end
+
+    // Queries, each from its acceptance or the previous response, whichever is later, since
+    // no lane of an older query is ahead of its lanes from then on
+    if (squash_accepts.size() == first_accept) model.fail($sformatf("%s: no query accepted", name));
+    for (int n = 0; first_response + n < squash_responses.size(); n++) begin
+      int turn = squash_accepts[first_accept + n];
+      int latency;
+      if (n > 0 && squash_responses[first_response + n - 1] > turn) turn = squash_responses[first_response + n - 1];
+      latency = squash_responses[first_response + n] - turn;
+      if (latency > query_worst) query_worst = latency;
+      if (latency > SQUASH_FOUR_LANE_BOUND)
+        model.fail($sformatf("%s: query accepted in cycle %0d answered %0d cycles after its turn in cycle %0d, bound %0d",
+                             name, squash_accepts[first_accept + n], latency, turn, SQUASH_FOUR_LANE_BOUND));
+    end
+
+    $display("%s: %0d releases checked, worst %0d cycles, %0d at %0d, %0d over, %0d queries, worst %0d cycles from its turn, late-z results in cycles %0d to %0d, kill_ready low in %0d cycles",
+             name, checked, worst, at_bound, LATENCY_BOUND, over, squash_responses.size() - first_response,
+             query_worst, model.quads[stream[0]].latez, model.quads[stream[stream.size() - 1]].latez, refused);
+    model.error_limit = saved_limit;
+  endtask
+
+  // 256 quads at the 64 words of bank 6 in eight tiles, each covering its
+  // own pixel, so every quad is at head and the quads fill the 256 slots of
+  // half 1. The last 16 are only queried, four in each slot group. The other
+  // 240 get their late-z results one a cycle, which keeps bank 6 busy in
+  // every cycle, while the queries keep a test waiting there.
+  task automatic squash_beside_event_stream();
+    int stream[$];
+    int queried[$];
+    release_force = 1;
+    for (int p = 0; p < 4; p++)
+      for (int tile = 0; tile < 8; tile++)
+        for (int row = 0; row < 8; row++) begin
+          int k = 64 * p + 8 * tile + row;
+          int id = add_quad(8 * tile + bank_column(6, row), 80 + row, 4'b0001 << p, {14'(k), 2'(k)});
+          if (k < 240) stream.push_back(id);
+          else queried.push_back(id);
+        end
+    wait_returned_within(queried[15], 2000);
+    wait_quiet(40);
+    events_beside_queries("squash beside event stream", stream, queried, 2, 8);
+    drain();
+  endtask
+
+  // 128 quads of slot group 1 at their own positions in two tiles, which
+  // walk the eight banks, so slot-table SRAM 1 reads a record for every
+  // late-z result. The last eight are only queried, so every lookup waits
+  // at that SRAM.
+  task automatic squash_beside_group_stream();
+    int stream[$];
+    int queried[$];
+    int outside = 0;
+    release_force = 1;
+    for (int k = 0; k < 128; k++) begin
+      int id = add_quad(64 + 8 * (k / 64) + k % 8, 96 + (k % 64) / 8, 4'hF, {14'(k), 2'd1});
+      if (k < 120) stream.push_back(id);
+      else queried.push_back(id);
+    end
+    wait_returned_within(queried[7], 2000);
+    foreach (stream[i]) outside += model.quads[stream[i]].slot % 4 != 1;
+    foreach (queried[i]) outside += model.quads[queried[i]].slot % 4 != 1;
+    if (outside != 0) model.fail($sformatf("squash beside group stream: %0d quads outside slot group 1", outside));
+    wait_quiet(40);
+    events_beside_queries("squash beside group stream", stream, queried, 1, 4);
     drain();
   endtask
 
