@@ -186,13 +186,16 @@ puts "$upsized clock gates with more than four registers upsized to [$strong_gat
 # has the polarity of the clock port. The tree aims about 15 ps under the
 # 60 ps clock-pin slew at the slow corner (4/5 of clock_slew, less what
 # routing adds), because the routed tree of a first run built to 60 ps
-# read 59.9 ps there. Leaves take up to 30 sinks within 50 um: with the
+# read 59.9 ps there. Leaves take up to 40 sinks within 70 um: with the
 # tree builder's own clusters, a leaf buffer drove five clock gates on
 # average, and the buffers of the ungated tree took 8.8 of the 10.5 mW of
-# clock power in release 1.3.
+# clock power in release 1.3. Sign-off holds each register within 55.6 ps
+# (5% of the period) of the mean arrival, and the skew limit stays at that
+# spread. At 30 ps the tree builder balanced one netlist with 755 more
+# buffers than at 55 ps, where it stops at the 46 ps its clusters give.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_slew 56
-set clock_skew 30
+set clock_skew 55
 set leaf_sinks 40
 set leaf_diameter 70
 clock_tree_synthesis \
