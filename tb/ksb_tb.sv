@@ -1907,6 +1907,63 @@ module ksb_tb;
     drain(0);
   endtask
 
+  // A completion that reads SRAM 1 follows two that read SRAM 2 on its link,
+  // among opaque first late-z results that read SRAM 2 one a cycle, while a
+  // one-lane query waits at SRAM 2. In cycles from the first offer: the query
+  // is accepted in cycle 0, so its lookup waits from cycle 1 and claims the
+  // SRAM in cycle 9, and the completions come in cycles 3, 5 and 6. The first
+  // loses its read to the late-z result accepted with it and holds the next
+  // late-z head, so the second finds two late-z results ahead and then loses
+  // its read to the second of them. The checked completion thus reaches the
+  // head in cycle 9, older than every buffered late-z result. The lookup holds
+  // back the late-z head there but not the completion, which leaves after two
+  // cycles of waiting and releases at DIRECT_LATENCY + 2. The two completions
+  // ahead release as well, so the release just ahead sets the checked quad's
+  // start.
+  task automatic completion_beside_held_latez();
+    int cells[$];
+    int results[$];
+    int ahead[2];
+    int checked;
+    int witness;
+    int delay;
+    int groups_missed = 0;
+    release_force = 1;
+    for (int qy = 88; qy < 96; qy++)
+      for (int qx = 192; qx < 224; qx++)
+        if (bank_at(position_of(qx, qy)) < 4) cells.push_back(position_of(qx, qy));
+    for (int i = 0; i < 16; i++)
+      results.push_back(add_quad(cells[i] & 'hfff, cells[i] >> 12, 4'hF, {14'(i), 2'd2}));
+
+    // Banks 4 to 7, one quad each
+    for (int i = 0; i < 2; i++) ahead[i] = add_quad(196 + i, 88, 4'hF, {14'(16 + i), 2'd2});
+    checked = add_quad(198, 88, 4'hF, {14'(18), 2'd1});
+    witness = add_quad(199, 88, 4'hF, {14'(19), 2'd2});
+    wait_returned_within(witness, 1000);
+    foreach (results[i]) groups_missed += model.quads[results[i]].slot % 4 != 2;
+    foreach (ahead[i]) groups_missed += model.quads[ahead[i]].slot % 4 != 2;
+    groups_missed += model.quads[checked].slot % 4 != 1;
+    groups_missed += model.quads[witness].slot % 4 != 2;
+    if (groups_missed != 0)
+      model.fail($sformatf("completion beside a held late-z result: %0d quads outside their slot group", groups_missed));
+    foreach (ahead[i]) queue_latez(ahead[i], 4'hF, 0, i);
+    queue_latez(checked, 4'hF, 0, 2);
+    wait_quiet(20);
+
+    foreach (results[i]) queue_latez(results[i], 4'hF, 1, 1 + i);
+    queue_query({30'b0, lane(witness)});
+    queue_complete(ahead[0], 4);
+    queue_complete(ahead[1], 6);
+    queue_complete(checked, 7);
+    wait_released_within(checked, 500);
+    delay = model.quads[checked].offered - model.quads[checked].completed;
+    if (delay != DIRECT_LATENCY + 2)
+      model.fail($sformatf("completion beside a held late-z result: release of %s offered %0d cycles after its completion in cycle %0d, expected %0d",
+                           model.describe(checked), delay, model.quads[checked].completed, DIRECT_LATENCY + 2));
+    $display("completion beside a held late-z result: release %0d cycles after its completion", delay);
+    drain(0);
+  endtask
+
   // Release latency in every way a quad reaches head
   task automatic test_release_latency();
     int blockers[4];
@@ -2115,6 +2172,7 @@ module ksb_tb;
     direct_latency();
     for (int lag = 1; lag <= 3; lag++) lookups_beside_links(1, lag);
     lookups_beside_links(2, 1);
+    completion_beside_held_latez();
 
     if (model.latency_count == 0 || model.parked_latency_count == 0)
       model.fail("release latency run measured no release");
