@@ -891,13 +891,38 @@ from its failing case at the ports.
      - ``+test=squash_rate``: the case beside an intake stream (every
        release held to the bound) and the query behind a burst of event
        ops (within 80 cycles)
-   * - One bank op a cycle at one bank leaves no cycle for a test. The
-       conflict rule allows it, and each test that claims its cycle there
-       delays the ops behind it until the stream pauses.
-     - low
-     - None within one op a cycle at each bank. The block refuses a
-       late-z result about one cycle in nine, which moves the start of the
-       quads behind, and one release of 240 takes 9 cycles. The miss is
-       listed with its figure.
-     - ``make check-conflict-cases`` (``+test=squash_dense_bank``), listed
-       in ``signoff/pending``
+
+Release 2.3
+-----------
+
+Release 2.3 mends one fault of the release 2.2 RTL that shows at the ports,
+and is laid out again in the same outline and pins. The row was worked from
+its failing case at the ports, and its bench case fails on the release 2.2
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A squash test's claimed cycle delays releases in a stream of event
+       ops. At bank 6, 240 quads at head get their completions first and
+       then their late-z results one a cycle, most of them silent, while
+       four-lane queries at that bank follow one another. Each test waits
+       behind the stream until it claims the bank after 8 cycles, and each
+       claim delays every later op of the stream by a cycle, because the
+       links go on accepting one message a cycle. The claims add up, and 26
+       of the 30 writing quads release 9 cycles after their late-z
+       results. A lookup's claim holds a link head in the same way.
+     - high
+     - Fixed. A test that has waited 4 cycles, or a lookup that has waited
+       6, makes the late-z and completion links refuse one cycle. The gap
+       reaches the bank or SRAM no later than the cycle that the age limit
+       would claim, so the lookup or test takes it, and a claim that still
+       comes stands in for the refused cycle.
+     - ``+test=squash_rate``: the event stream at one bank and the same
+       shape at one slot-table SRAM, every release held to the bound;
+       ``make check-conflict-cases`` (``+test=squash_dense_bank``)

@@ -509,7 +509,10 @@ measured by ``+test=squash_rate``, which offers a query every cycle.
 
 Other traffic can delay a squash response but never holds it off. A lane's
 record lookup or dead test that other traffic has kept waiting for 8 cycles
-goes ahead of that traffic in the next cycle. An unhindered query with one
+goes ahead of that traffic in the next cycle. A few cycles before that, the
+block lowers ``kill_ready`` and ``cmpl_ready`` for one cycle, so the cycle
+that the lane takes is one that no accepted late-z result or completion
+needs, and the release bound below holds beside squash traffic. An unhindered query with one
 lane is answered 8 cycles after it is accepted. For example, four heads at
 one bank in one query and a fifth in the next, all with slots in one group,
 are answered within 8 + 5 x 9 + 5 x 9 = 98 cycles of acceptance while a

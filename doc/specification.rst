@@ -538,18 +538,23 @@ the count reaches 2 (``TEST_AHEAD_LIMIT``), the port's bank is set in the
 registered mask ``test_ahead``, and the scheduler strikes that bank out of
 the intake requests, so the test takes the next cycle that no wake or event
 op wants. Intake is on no release path, so this only slows the intake of
-that bank. When the count reaches 8 (``TEST_WAIT_LIMIT``), the bank is also
+that bank. When the count reaches 4 (``TEST_REFUSE_AT``), the late-z and
+completion links refuse one cycle (see Event path). No event op then
+reaches any bank three cycles later if it would have gone straight from its
+record, or four cycles later through its bank's queue, which is no later
+than the test's eighth cycle, so a test that event ops keep waiting takes
+that cycle. When the count reaches 8 (``TEST_WAIT_LIMIT``), the bank is also
 set in ``test_urgent``, and in the next cycle the scheduler strikes it out
 of the wake and event requests as well, so the test takes it. The wake op
 of that bank then waits a cycle as it does behind an urgent event op, and
 an event op stays in its queue or goes into it. A test only gets that far
-when wake and event ops have taken its bank in each of the six cycles
-before, and the cycle it claims delays every op of that busy stretch,
-releases included (see Release, section Latency). The three ports always
-name different banks, so the test is the only one at its bank. The masks
-are registers, and each enters a request as one more term, so the
-arbitration chain gets no deeper. Without them, a stream that keeps a
-bank's intake op or event queue busy in every cycle would hold the tests
+when a wake op or an op already queued at the bank took the refused cycle,
+so the cycle it claims stands in for that one, and the accepted ops behind
+it wait no longer than they would with no test at the bank. The three
+ports always name different banks, so the test is the only one at its
+bank. The masks are registers, and each enters a request as one more term,
+so the arbitration chain gets no deeper. Without them, a stream that keeps
+a bank's intake op or event queue busy in every cycle would hold the tests
 off for as long as it lasts, and every later query behind them.
 
 Lane 0 of the event queues carries late-z ops and lane 1 completion ops.
@@ -628,6 +633,18 @@ retest for 61, in release 1.0 (see *Lough-KSB design review*). A squash
 lookup that has waited 8 cycles for its SRAM holds back, for one cycle, the
 link head whose slot lies in that SRAM, and a completion whose older late-z
 result is that head (see Squash queries). Events for the other SRAMs go on.
+
+Both links refuse a message for one cycle when ``ksb_squash`` asks for it,
+which it does once for each lookup that has waited 6 cycles
+(``READ_REFUSE_AT``) and each test that has waited 4. The request enters the
+links' ready registers, so ``kill_ready`` and ``cmpl_ready`` stay driven from
+registers. Behind a stream of one message a cycle, the refused cycle reaches
+the event stage two cycles later, which is the cycle that such a lookup's
+limit claims, so the held link head is normally empty and no accepted event
+waits for the lookup. Every claim of a lookup or test is preceded by one
+refused cycle in this way. A stream at one SRAM or bank therefore loses
+about one message in nine at the ports, and the messages it accepts keep
+their latency.
 
 The read address is registered at the next edge, the record comes out of
 the SRAM in the cycle after it, and the op is formed from it in that same
@@ -849,10 +866,13 @@ The shared resources on these paths are these.
        lost to event reads. The wait grows with the number of woken quads
        of one slot group, which share one read port.
    * - slot-table read, squash lookup
-     - 1 cycle for each urgent lookup at the SRAM while the read waits
+     - 1 cycle for a woken read for each urgent lookup at the SRAM while
+       it waits, and for an event only after a hold of the first row
      - A lookup that event and woken reads kept off its SRAM for 8 cycles
-       takes the next one. The link head that reads that SRAM, and a
-       completion behind it, wait a cycle, and so does a woken read there.
+       takes the next one, and the link head that reads that SRAM, with a
+       completion behind it, is held for that cycle. The links refused a
+       message two cycles before, so behind a stream the head is empty
+       then, unless the event stage was held in between.
    * - wake pick, one a cycle in each half
      - 1 cycle for each woken entry picked ahead of it in its half
      - Up to four quads woken by one retire, one per pixel, and more when
@@ -871,12 +891,12 @@ The shared resources on these paths are these.
        holds up an event or wake op, and a squash test only when it is
        urgent (next row).
    * - bank, squash test
-     - 1 cycle for each urgent test at the bank while the op waits
-     - A test that wake and event ops kept off its bank from its third cycle
-       to its eighth takes the next cycle there. Event ops at one bank one
-       a cycle, which the conflict rule allows, keep the bank busy in
-       every cycle, and each urgent test then adds a cycle to every later
-       op of that stretch.
+     - none for an accepted event op
+     - A test that wake and event ops kept off its bank from its third
+       cycle to its eighth takes the next cycle there. The links refused a
+       message four cycles before, so the test claims its cycle only when a
+       wake op or an op already queued at the bank took the refused one,
+       and the claimed cycle stands in for it.
    * - the bank's two-place event queue
      - up to 3 cycles
      - When wake ops hold back the retire ops in a bank's event queue, the
@@ -907,20 +927,17 @@ cycles. The interface's conflict rule exempts a quad when either of these
 queues holds more than one op at its start, so the sum can be at most 8
 only while that rule holds.
 
-The rule limits each queue to one op ahead, and it does not count wake ops,
-read waits or squash claims, so a quad can still lose more than the spare
-cycles with the rule met. A completion that waits a cycle for its read and
-then finds a wake op and one older retire op of its half ahead of it at the
-grant loses 3 cycles. Woken quads are the second case. A half picks one
-woken quad a cycle and retires one quad a cycle, and the woken quads of one
-slot group share one SRAM read port, so a burst of woken silent quads holds
-up the one that writes. The third is a squash query at a bank or SRAM that
-event traffic keeps busy in every cycle. The bank or SRAM has no free cycle
-to give, so each lookup or test that claims one after 8 cycles delays every
-event behind it by a cycle until the traffic pauses. Keeping both the
-squash waits and the release bound there would take a second op a cycle at
-the bank. The figures are under Verification, and all three cases are
-listed under Open items.
+The rule limits each queue to one op ahead, and it does not count wake ops
+or read waits, so a quad can still lose more than the spare cycles with the
+rule met. A completion that waits a cycle for its read and then finds a wake
+op and one older retire op of its half ahead of it at the grant loses 3
+cycles. Woken quads are the second case. A half picks one woken quad a cycle
+and retires one quad a cycle, and the woken quads of one slot group share
+one SRAM read port, so a burst of woken silent quads holds up the one that
+writes. The figures are under Verification, and both cases are listed under
+Open items. Squash lookups and tests add nothing here, because each cycle
+that one claims at a busy SRAM or bank follows a cycle that the links
+refused (see Event path).
 
 Squash queries
 --------------
@@ -1000,10 +1017,10 @@ holds back the link head that would read that SRAM. Tests have the same
 limit at their bank, and go ahead of intake after 2 cycles (see Scheduler).
 A lane therefore waits at most 9 cycles for its read and 9 for its test once
 its turn has come, and the stream cases are answered within the bound of
-*Lough-KSB interface*, section Throughput and latency. A lookup or test that
-claims its cycle takes one cycle in nine from an SRAM or bank that reads or
-retires in every cycle, and that cycle is lost to the events behind it.
-None of the standard bench runs has a lookup or test wait that long.
+*Lough-KSB interface*, section Throughput and latency. Two cycles before a
+lookup's limit and four before a test's, the links refuse one message, so a
+lookup or test behind a stream of events takes the cycle that the refused
+message would have used (see Event path).
 
 The fallback that causes this is rare in the bench's workloads. Every run
 prints the count of quads whose slot lies outside their warp's group and of
@@ -1632,7 +1649,8 @@ therefore shows bins up to 95% routing within every reserve, and none above.
 ceiling, and CI's placement step holds the global placement to it. In
 release 2.0 the densest bin is at 89.2% at global route, at x = 118.8 um and
 y = 21.6 um in the south band (``make check-util``, release 2.0 run). In
-release 2.2 one bin is over the ceiling (see Open items).
+release 2.3 it is at 90.6%, at x = 162.0 um and y = 75.6 um in the north
+band (release 2.3 run).
 
 The clock enters at the middle of the west edge. A trunk, with one repeater
 in the pin channel of banks 2 and 3, takes it to a driver at the center of
@@ -1648,7 +1666,12 @@ stand at most 1.5 pair pitches (about 87 um) apart. ``reg_clk`` feeds
 only the register port at the west end and has a tree of its own.
 
 Leaves of the tree take up to 40 sinks within 70 um, and the tree aims at
-about 45 ps of slew at the registers at SS, under the 60 ps limit. Of the
+about 45 ps of slew at the registers at SS, under the 60 ps limit. Its skew
+limit is 55 ps, the spread that sign-off allows each register around the
+mean (5% of the period). On the release 2.3 netlist a limit of 30 ps made
+the tree builder balance with 1,664 buffers and 10.70 mW of clock power,
+against 909 buffers and 9.22 mW at 55 ps, where the tree stops at the
+46 ps that its clusters give. Of the
 2,825 clock gates, 1,536 gate one register and 512 two, and the 745 that
 gate more than four are ``ICGx5``. ``ICGx1`` gives 86 ps of slew into
 11 fF at SS, so in release 1.3 the tree builder hung a buffer under each
@@ -1663,7 +1686,13 @@ data bit then needs one or two delay cells, 1,286 in release 1.3, most of
 them on write data. Each SRAM clock pin therefore gets a buffer of its own
 beside the macro, and the flow feeds it from the lowest tree net whose
 arrival, plus one buffer stage, lies the planned lead ahead of the mean
-register arrival at SS.
+register arrival at SS. That choice is made before the new buffer and its
+wire exist, so the flow estimates the arrivals again once every buffer is
+hung, and moves a pin that is more than 20 ps after its aim one level up
+its feed chain, for at most two rounds. On the netlist of commit a12f985
+the first choice left bank SRAMs 5 to 7 only 29 ps ahead, with 108 delay
+cells on SRAM inputs, and the second look brought them to 63 to 75 ps
+ahead and the count to 50.
 
 .. list-table:: SRAM clock leads at SS, ahead of the registers' mean arrival
    :header-rows: 1
@@ -1814,7 +1843,12 @@ messages and one for a bank's pipeline (see Protocol models).
        no events, queried four lanes at a time, beside quads at their own
        words of bank 4 whose releases are all held to the bound; then one
        query for four heads of bank 4 while 240 quads there get both events
-       one quad a cycle, answered within 8 + 4 x 9 + 4 x 9 = 80 cycles
+       one quad a cycle, answered within 8 + 4 x 9 + 4 x 9 = 80 cycles;
+       then late-z results one a cycle as second events, most of them
+       silent, first over 120 quads of slot group 1 while lookups wait at
+       its SRAM, then over 240 quads at bank 6 while tests wait there, with
+       every release held to the bound and each query answered within 80
+       cycles of its turn
      - ``squash_per_kcycle`` (at least 500), ``squash_wait_max`` (at most
        98)
    * - ``+test=same_word``
@@ -1829,7 +1863,9 @@ messages and one for a bank's pipeline (see Protocol models).
        48 quads waiting at once, a completion and a retest behind a
        stream of late-z reads at their slot-table SRAM, and completions
        beside late-z results of another SRAM while a lookup waits at each
-       of the two, each released at most 7 cycles after it is accepted
+       of the two, each released at most 7 cycles after it is accepted, and
+       a completion older than a late-z head that a lookup holds, released
+       exactly 8 cycles after it is accepted
      - ``release_latency_max`` (at most 8), ``parked_release_latency_max``
        (at most 8)
    * - ``+test=parking``
@@ -1879,7 +1915,8 @@ chains, a long ``rel_ready`` stall behind silent retires, a core reset in
 mid-cascade and the slot-group fallback inside a half. The ninth,
 ``+test=squash_dense_bank``, sends one bank-op message a cycle to bank 4 for
 480 cycles, over quads that are each at head, while four-lane queries at
-that bank follow one another.
+that bank follow one another, and passes with every release within 7 cycles
+(release 2.3 run).
 
 Each run prints its figures as ``FIGURE name value`` lines, which sign-off
 reads as ``bench_name``. In every run the reference model checks each
@@ -1916,7 +1953,7 @@ For release 1.0 (61f28cb), sign-off's own simulator gave
      - +test=squash_rate
      - at least 500
    * - ``squash_wait_max``
-     - 52 (7e4f762)
+     - 52 (3b10e95)
      - +test=squash_rate
      - at most 98
    * - ``same_word_per_kcycle``
@@ -1924,7 +1961,7 @@ For release 1.0 (61f28cb), sign-off's own simulator gave
      - +test=same_word
      - at least 1000
    * - ``release_latency_max``
-     - 7 (7e4f762)
+     - 7 (3b10e95)
      - +test=release_latency
      - at most 8
    * - ``parked_release_latency_max``
@@ -1936,11 +1973,11 @@ For release 1.0 (61f28cb), sign-off's own simulator gave
      - +test=wake_burst
      - at most 8
    * - failing seeds of the random run
-     - 15 of 200, worst 9 cycles (7e4f762)
+     - 15 of 200, worst 9 cycles (3b10e95)
      - ``make check-random-seeds``, seeds 3 to 202
      - 0
    * - failing conflict cases
-     - 6 of 9, worst 51 cycles (7e4f762)
+     - 5 of 9, worst 51 cycles (3b10e95)
      - ``make check-conflict-cases``
      - 0
    * - ``intake_per_kcycle_all_links``
@@ -2393,7 +2430,12 @@ Open items
   wake ops at the quad's bank and read conflicts between the links, which
   the rule does not count. Ten fail the STATUS window check, whose expected
   slot and tile counts assume that silent quads retire within the bound
-  (``make check-random-seeds``, release 2.2 run, the same seeds as in release 2.1). The bound for
+  (``make check-random-seeds``, release 2.3 run, the same seeds as in releases 2.1 and 2.2). A lookup's
+  claim can add its cycle to such read waits. When the event stage was held
+  between the refused cycle and the claim, a link head is there to hold: a
+  probe of the case of ``+test=release_latency`` that reaches the lookup
+  hold, offered one cycle off its directed timing, gave a completion
+  9 cycles with the rule met (bench of c3c6336, outside the standard runs). The bound for
   every quad would need the event stage to take a second event only when its op can reach
   the bank within the spare cycles, which the ports cannot know.
 * Woken quads of one half retire one a cycle and woken quads of one slot
@@ -2401,22 +2443,8 @@ Open items
   that writes: 16 cycles with sixteen woken in one half, 11 with eight
   woken in one slot group (19 with late-z reads of that SRAM in every
   cycle), 51 in silent chains after a core reset (``make
-  check-conflict-cases``, these five of its nine cases fail, release 2.2
-  run, as in releases 1.2 to 2.1).
-* Squash claims at a bank that event ops keep busy. A test that has waited
-  8 cycles takes its bank in the next cycle, whatever op has it (see
-  Scheduler). Tests go ahead of intake after 2 cycles, so only wake and
-  event ops can keep a test waiting that long. The conflict rule allows one
-  bank op a cycle at one bank, and such a stream leaves the bank no free
-  cycle, so each test there delays the ops behind it. ``+test=squash_dense_bank``
-  sends 480 such messages to bank 4 while queries at that bank follow one
-  another. One of its 240 releases takes 9 cycles, and the queries are
-  answered within 288 cycles, eight queued queries of four lanes at 9
-  cycles each (``make check-conflict-cases``, release 2.2 run, and the same
-  on the release 2.1 RTL). Most of the delay shows at the ports as a
-  refused late-z result, about one cycle in nine, which moves the start of
-  the quads behind it. Keeping both the squash waits and the release bound
-  there would take a second op a cycle at the bank.
+  check-conflict-cases``, these five of its nine cases fail, release 2.3
+  run, as in releases 1.2 to 2.2).
 * Two runs outside the bench's standard set miss the release bound, and in
   both the RTL is slower than the interface allows in cases that its
   conflict rule does not exempt. ``+test=resets +seed=8`` gives quad 4657
@@ -2443,15 +2471,6 @@ Open items
   stream, where completions come one a cycle and the releases leave about
   one every two cycles. The interface's start cycle and conflict rule relax
   the requirement, and the block holds the bound only in that measure.
-* The density ceiling. In release 2.2 the densest 10.8 um bin of the
-  placement that global route judged holds 96.3% of its free area, at
-  x = 226.8 um and y = 64.8 um in the north band, against 95% (``make
-  check-util``, listed in ``signoff/pending``). It holds 82.9% at detailed
-  placement and 92.7% after the clock tree's repair, and the repair at
-  global route adds 44 cells there while its estimates from the route
-  guides leave setup 43.8 ps short. The layout routes with no overflow and
-  no marker, and sign-off's setup is +29.7 ps, so the ceiling's purpose is
-  met there, but the check fails.
 * The reference model's slot-group check is conservative since release
   1.3: while an earlier quad may still release, a silently retired slot is
   not counted as free.

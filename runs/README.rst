@@ -394,3 +394,32 @@ cell area in um2.
      - 0
      - 0
      - 19,783 cells, 3,371 SRAM, 78.1% of the core
+   * - *Release 2.3* (first layout of the new netlist)
+     - a12f985 RTL, flow of 063df84
+     - make flow; hold repair put 108 cells on SRAM inputs against 100
+     - +29.4
+     - 0
+     - +33.7 SS, +10.9 FF; 2,321 hold cells
+     - 0
+     - 0
+     - 78% utilization
+   * - *Release 2.3* (tree balanced to 30 ps)
+     - 4ad0d52 (sign-off at 445f931)
+     - make signoff; the command OPEN, power 44.00 mW with 1,664 clock
+       buffers
+     - +30.5 (sign-off +37.5)
+     - 0
+     - +31.3 SS, +11.4 FF (sign-off +30.8 SS, +11.1 FF); 2,092 hold cells
+     - 0
+     - 0
+     - 19,782 cells, 3,371 SRAM, 78.1% of the core
+   * - *Release 2.3*
+     - 3b10e95 (synthesis at a12f985)
+     - make signoff from empty; the command OPEN on three listed goals and
+       the frozen check's tool fault
+     - +31.5 (sign-off +34.3)
+     - 0
+     - +34.0 SS, +12.7 FF (sign-off +33.2 SS, +12.2 FF); 2,355 hold cells
+     - 0
+     - 0
+     - 19,720 cells, 3,371 SRAM, 77.9% of the core
