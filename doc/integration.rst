@@ -7,25 +7,28 @@ abuts) and the shader interface hub (north, farther away). The outline is
 351.000 x 87.750 um, fixed at RTL freeze, and the hand-off LEF carries it.
 The ports and their behaviour are specified in *Lough-KSB interface*.
 
-Release 2.2 mends one fault of the release 2.1 RTL that was seen at the
-ports. A squash test that had waited 8 cycles took its bank's cycle from
-whatever op held it, at times a retire op that the release bound counts on,
-and a squash lookup that had waited 8 cycles held the whole event stage. A
-test that has waited 2 cycles now goes ahead of its bank's intake op, so
-tests under an intake stream are served from intake cycles, the 8-cycle
-claim stays for a bank that wake and event ops keep busy, and a lookup's
-claim holds back only the link head whose slot is in that SRAM
+Release 2.3 mends one fault of the release 2.2 RTL that was seen at the
+ports. A squash test or lookup that had waited 8 cycles took its bank's or
+SRAM's cycle from an accepted event, so where event ops came one a cycle at
+one bank, as the interface's conflict rule allows, the losses of successive
+claims added up and releases came 9 cycles after their late-z results. Now a
+test that has waited 4 cycles, or a lookup that has waited 6, makes the
+late-z and completion links refuse one cycle (``kill_ready`` and
+``cmpl_ready`` low for a cycle, from their registers), and the gap reaches
+the bank or SRAM no later than the cycle that the 8-cycle limit would claim,
+so the lookup or test takes it and accepted events keep their latency
 (*Lough-KSB interface*, section Throughput and latency). The block is laid
 out again by the same flow, in the same outline and with the same pins and
-pin order, with two changes. The SRAM clocks' feed chains stop below the
-spine's dont_touch nets, and global route reserves every eighth M6 track
-over each SRAM, because the router could not close over the slot-table
-SRAMs without it. The blockages that hold the reserve are removed before
-the routed database is written. There is no ECO, so the hand-off views come
-from the layout flow's own final database (``build/pnr``). Release 2.1 is
-the previous release, and it rebuilds from commit 2933062, whose RTL, bench
+pin order, with two changes to the clock tree. Once the tree has hung the
+SRAM clock buffers, the arrivals are estimated again, and a pin more than
+20 ps after its aim moves one level up its feed chain, for at most two
+rounds. The tree is also built to a skew limit of 55 ps, close to the
+55.6 ps that sign-off allows between any register and the mean, where
+release 2.2 built it to 30 ps. There is no ECO, so the hand-off views come
+from the layout flow's own final database (``build/pnr``). Release 2.2 is
+the previous release, and it rebuilds from commit 4646625, whose RTL, bench
 and flow are those of its run. Every measured figure below comes from the
-release 2.2 run and names it.
+release 2.3 run and names it.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +36,14 @@ release 2.2 run and names it.
    * - run
      - what it is
      - record
-   * - release 2.2 run (make signoff at 7e4f762)
-     - a clean clone: synthesis at commit 7114b00 and the layout flow to GDS
-       at 063df84 (between them only the clock tree and global route scripts
-       differ), then ``make signoff`` at 7e4f762 in the same build folder
-       (the commits between change only the bench and the conflict-case
-       list), which found every stage up to date and ran the clock-tree
+   * - release 2.3 run (make signoff at 3b10e95)
+     - a clean clone: synthesis at commit a12f985 and the layout flow to GDS
+       at 3b10e95 (the commits between change only the clock-tree script
+       and the bench), then ``make signoff`` at 3b10e95 in the same build
+       folder, which found every stage up to date and ran the clock-tree
        check, ``signoff run signoff/ksb.toml -j 8 --record``, the project's
        own checks and ``make handoff``
-     - *Release 2.2*
+     - *Release 2.3*
 
 Edges and pins
 --------------
@@ -87,9 +89,13 @@ Edges and pins
 
 The delays are the neighbor's share of the cycle, given in the
 specification's limits for each edge. Every output is driven from a register,
-through the reset gating of readies, valids and the acknowledge. The south
-count includes the 52 reserved bits of ``quad_data``, which are ports and have
-pins. The block ignores them, so they may be tied off.
+through the reset gating of readies, valids and the acknowledge.
+``kill_ready`` and ``cmpl_ready`` fall for single cycles while squash
+lookups or tests wait inside the block, also under a steady stream of
+late-z results and completions (*Lough-KSB interface*, section Throughput
+and latency). The south count includes the 52 reserved bits of
+``quad_data``, which are ports and have pins. The block ignores them, so
+they may be tied off.
 
 Inside the block signals are routed on M2 to M7, and M8 and M9 carry only
 the block's power mesh. The LEF obstructs M1 to M9 over the whole
@@ -107,7 +113,7 @@ edge, with its layer, position and pitch. ``make handoff`` generates it
 with ``checks/pin_order.py`` from the hand-off LEF whenever the LEF changes,
 so the two can't drift apart.
 
-.. list-table:: Pins by edge, release 2.2 run (make signoff at 7e4f762), from ``build/pnr/pin_order.txt``
+.. list-table:: Pins by edge, release 2.3 run (make signoff at 3b10e95), from ``build/pnr/pin_order.txt``
    :header-rows: 1
 
    * - edge
@@ -153,7 +159,7 @@ West to east on the south edge, the quad comes in, its slot goes back, its
 late-z result comes in and its write leaves. On the north edge the squash
 query comes first, then its response, then the completions.
 
-.. list-table:: Pin groups, release 2.2 run (make signoff at 7e4f762), from ``build/pnr/pin_order.txt``
+.. list-table:: Pin groups, release 2.3 run (make signoff at 3b10e95), from ``build/pnr/pin_order.txt``
    :header-rows: 1
 
    * - edge
@@ -238,10 +244,10 @@ Both clocks enter at the west edge on M4, ``clk`` at y = 43.884 um and
 uncertainty. Inside, ``clk`` runs from the pin along a spine over the SRAM
 row, with taps at x = 30.1, 88.4, 175.5, 262.7 and 320.8 um, one per bank
 pair and one at the center (``build/pnr/reports/5_1_clock_spine.txt`` of
-the release 2.2 run). The south and north port registers sit near the
+the release 2.3 run). The south and north port registers sit near the
 center tap. ``reg_clk`` has a small tree of its own at the west end.
 
-.. list-table:: Insertion delay from the pin to the registers, release 2.2 run (make signoff at 7e4f762)
+.. list-table:: Insertion delay from the pin to the registers, release 2.3 run (make signoff at 3b10e95)
    :header-rows: 1
 
    * - clock, corner
@@ -249,38 +255,38 @@ center tap. ``reg_clk`` has a small tree of its own at the west end.
      - range and skew (clock-tree check)
      - port registers from the mean (sign-off)
    * - ``clk``, SS
-     - 398.5 ps
-     - 366.2 to 429.4 ps, 63.2 ps
-     - within 26.6 ps (822 registers)
+     - 403.2 ps
+     - 371.4 to 437.1 ps, 65.7 ps
+     - within 28.0 ps (820 registers)
    * - ``clk``, TT
-     - 306.3 ps
+     - 311.0 ps
      - not measured
-     - within 20.4 ps
+     - within 25.3 ps
    * - ``clk``, FF
-     - 253.6 ps
-     - 230.8 to 277.5 ps, 46.7 ps
-     - within 19.2 ps
+     - 257.7 ps
+     - 232.3 to 278.8 ps, 46.5 ps
+     - within 23.4 ps
    * - ``reg_clk``, SS
-     - 126.2 ps
-     - 124.4 to 126.2 ps, 1.8 ps
-     - within 0.8 ps (75 registers)
+     - 119.6 ps
+     - 118.4 to 120.9 ps, 2.5 ps
+     - within 0.7 ps (75 registers)
    * - ``reg_clk``, TT
-     - 91.3 ps
+     - 87.0 ps
      - not measured
-     - within 0.7 ps
+     - within 0.9 ps
    * - ``reg_clk``, FF
-     - 71.9 ps
-     - 71.1 to 72.2 ps, 1.1 ps
-     - within 0.6 ps
+     - 68.6 ps
+     - 68.0 to 69.4 ps, 1.3 ps
+     - within 1.0 ps
 
 The specification allows each register to sit at most 55.6 ps (5% of the
 period) from the mean. The clock-tree check found that met for all 23,423
 registers of ``clk`` and the 80 of ``reg_clk`` at SS and FF, clock gates
 aside, and sign-off held the port registers to the same bound (last
-column). The worst clock-pin slew is 53.7 ps on ``clk`` and 25.6 ps on
-``reg_clk`` over SS and FF (clock-tree check), and 36.9 ps at TT
+column). The worst clock-pin slew is 49.8 ps on ``clk`` and 26.6 ps on
+``reg_clk`` over SS and FF (clock-tree check), and 35.2 ps at TT
 (sign-off), against 60 ps. The ``clk`` pin loads the chip's tree with
-2.48 fF at SS and 2.94 fF at FF, and ``reg_clk`` with 4.03 fF and 4.49 fF
+2.45 fF at SS and 2.91 fF at FF, and ``reg_clk`` with 3.48 fF and 3.94 fF
 (the hand-off Liberty views).
 
 The SRAM clocks are not balanced with the registers. Every SRAM asks for
@@ -294,7 +300,7 @@ slot-table read clocks stay with the registers, because the read address
 comes through the wake-up pick with little setup margin, and they pay for
 their hold with delay cells instead.
 
-.. list-table:: SRAM clock pins at the clock-tree stage, SS with placement estimates, register mean 423.9 ps, release 2.2 run (make signoff at 7e4f762), from ``build/pnr/reports/5_1_sram_clocks.txt``
+.. list-table:: SRAM clock pins at the clock-tree stage, SS with placement estimates, register mean 425.9 ps, release 2.3 run (make signoff at 3b10e95), from ``build/pnr/reports/5_1_sram_clocks.txt``
    :header-rows: 1
 
    * - pins
@@ -303,23 +309,24 @@ their hold with delay cells instead.
      - from the register mean
    * - banks 0 to 7, ``rclk`` and ``wclk``
      - 75 ps ahead
-     - 326.5 to 352.9 ps
-     - 71.0 to 97.4 ps ahead
+     - 333.5 to 369.1 ps
+     - 56.8 to 92.4 ps ahead
    * - slot table 0 to 3, ``wclk``
      - 50 ps ahead
-     - 348.2 to 352.6 ps
-     - 71.3 to 75.7 ps ahead
+     - 357.7 to 364.6 ps
+     - 61.3 to 68.2 ps ahead
    * - slot table 0 to 3, ``rclk``
      - with the registers
-     - 432.8 to 436.5 ps
-     - 8.9 to 12.6 ps behind
+     - 420.1 to 452.0 ps
+     - 5.8 ps ahead to 26.1 ps behind
 
 On the final database with extracted parasitics, the clock-tree check times
-the twelve read clocks (``rclk``), which are the SRAM pins that the timer
-takes as register clock pins. At SS they arrive from 92.2 ps ahead of the
-register mean (395.8 ps) to 14.8 ps behind it, and at FF from 51.4 ps ahead
-of the mean (250.4 ps) to 6.6 ps behind it. The earliest is bank 1's read
-clock at SS and bank 5's at FF. The check allows SRAM clock pins to lead
+the twelve read clocks (``rclk``) of the eight bank and four slot-table
+SRAMs, which are the SRAM pins that the timer takes as register clock pins.
+At SS they arrive from 84.1 ps ahead of the register mean (401.0 ps) to
+19.1 ps behind it, and at FF from 44.2 ps ahead of the mean (255.0 ps) to
+5.8 ps behind it. At both corners the earliest is bank 1's read clock and
+the latest slot-table SRAM 2's. The check allows SRAM clock pins to lead
 the mean by at most 111.1 ps (10% of the period) and to trail it by at most
 55.6 ps. The write clocks (``wclk``) are planned and reported only at the
 clock-tree stage, with placement estimates (table above).
@@ -417,7 +424,7 @@ the clock tree is built, along the tree of each clock, so that most links
 join two flops on one leaf of the tree. The scan ports sit on the west edge,
 and each chain starts and ends wherever its part of the tree lies.
 
-.. list-table:: Chains of the final DEF, release 2.2 run (make signoff at 7e4f762), from ``build/pnr/scan_chains.txt``
+.. list-table:: Chains of the final DEF, release 2.3 run (make signoff at 3b10e95), from ``build/pnr/scan_chains.txt``
    :header-rows: 1
 
    * - chain
@@ -428,48 +435,48 @@ and each chain starts and ends wherever its part of the tree lies.
    * - 0
      - ``clk``
      - 2,927
-     - ``events.retire.key_table.g_entry[329].key[12]``
-     - ``events.retire.key_table.g_entry[311].key[14]``
+     - ``regs.counters[1].count[8]``
+     - ``intake.second_q[43]``
    * - 1
      - ``clk``
      - 2,927
-     - ``events.retire.key_table.g_entry[311].key[9]``
-     - ``events.retire.flags.g_row[9].row_completed[9]``
+     - ``intake.second_q[33]``
+     - ``events.squash.g_query[7].g_lane[2].tickets[6]``
    * - 2
      - ``clk``
      - 2,928
-     - ``events.retire.flags.g_row[29].row_completed[9]``
-     - ``events.retire.key_table.g_entry[440].key[7]``
+     - ``events.squash.g_query[7].g_lane[2].tickets[9]``
+     - ``events.retire.pairs[127]``
    * - 3
      - ``clk``
      - 2,927
-     - ``events.retire.key_table.g_entry[440].key[6]``
-     - ``bank_sched.grant_op_q[286]``
+     - ``events.retire.pairs[188]``
+     - ``events.retire.key_table.held[422]``
    * - 4
      - ``clk``
      - 2,927
-     - ``events.squash.g_query[4].g_lane[0].coverage[3]``
-     - ``events.retire.fifo_entry[20][3]``
+     - ``events.retire.key_table.woken[422]``
+     - ``events.retire.key_table.g_entry[444].key[3]``
    * - 5
      - ``clk``
      - 2,928
-     - ``events.retire.fifo_entry[21][4]``
-     - ``events.retire.silent_mark[50][1]``
+     - ``events.retire.key_table.g_entry[415].key[13]``
+     - ``events.retire.key_table.g_entry[105].key[1]``
    * - 6
      - ``clk``
      - 2,927
-     - ``events.retire.silent_mark[52][5]``
-     - ``intake.g_ring[5].tickets_q[5]``
+     - ``events.retire.key_table.g_entry[105].key[3]``
+     - ``intake.g_bank[4].queue.entries[46]``
    * - 7
      - ``clk``
      - 2,928
-     - ``intake.g_ring[5].tickets_q[8]``
-     - ``events.retire.key_table.g_entry[220].key[2]``
+     - ``intake.g_bank[4].queue.entries[48]``
+     - ``events.retire.key_table.g_entry[477].key[13]``
    * - 8
      - ``reg_clk``
      - 78
-     - ``reg_reset_sync.hold[0]``
-     - ``regs.access_write``
+     - ``regs.ack_sync.q``
+     - ``regs.access_wdata[25]``
    * - all
      -
      - 23,497
@@ -478,17 +485,17 @@ and each chain starts and ends wherever its part of the tree lies.
 
 The flops are named by their register, without the cell suffix that
 synthesis adds (``$_DFF_P_`` and the like). A full load takes 2,928 shift
-cycles, 29.28 us at 10 ns. Of the 23,488 links, 20,126 join two flops on
-one leaf of the tree and 3,362 run between leaves. Of those, 1,668 capture
-on a later clock than they launch, 103 of them by more than 5 ps at FF when
+cycles, 29.28 us at 10 ns. Of the 23,488 links, 20,310 join two flops on
+one leaf of the tree and 3,178 run between leaves. Of those, 1,599 capture
+on a later clock than they launch, 65 of them by more than 5 ps at FF when
 the chains were stitched (``build/pnr/reports/5_1_scan_links.txt``).
 
 In shift mode the ports are timed at 5 ns of the 10 ns period, counted from
-the mean clock arrival at the registers. Sign-off in the release 2.2 run
-gives a setup slack of 288.5 ps at SS and hold slacks of 33.2 ps and
-12.4 ps at SS and FF in shift. The project's scan shift simulation of the
+the mean clock arrival at the registers. Sign-off in the release 2.3 run
+gives a setup slack of 330.4 ps at SS and hold slacks of 33.2 ps and
+12.2 ps at SS and FF in shift. The project's scan shift simulation of the
 final DEF shifted through all nine chains, 23,497 flops, and passed.
-Layout repair drives 196 of the links through inverter pairs, which keep
+Layout repair drives 215 of the links through inverter pairs, which keep
 the bit (the same check).
 
 Only the functional and shift modes are timed. A capture cycle, with
@@ -511,10 +518,10 @@ The supply pins in the hand-off LEF are the straps of the mesh's two top
 layers, each 1.6 um wide. On M9, VDD has 54 straps centered at x = 5.88 +
 6.4k um and VSS 55 at x = 2.68 + 6.4k um, running the full core height. On
 M8, VDD has 13 straps centered at y = 5.88 + 6.4k um and VSS 14 at y = 2.68 +
-6.4k um (``build/pnr/final.def`` of the release 2.2 run). The chip must
+6.4k um (``build/pnr/final.def`` of the release 2.3 run). The chip must
 connect the bumps to the M9 straps and route nothing else over the block.
 
-.. list-table:: Grid layers (flow/pdn.tcl), with the strap area per rail as a share of the core, measured on ``build/pnr/final.def`` of the release 2.2 run (make signoff at 7e4f762)
+.. list-table:: Grid layers (flow/pdn.tcl), with the strap area per rail as a share of the core, measured on ``build/pnr/final.def`` of the release 2.3 run (make signoff at 3b10e95)
    :header-rows: 1
 
    * - layer
@@ -561,7 +568,7 @@ come out of the chip's own budget. Every power and IR figure below is an
 estimate, because the SRAM model is abstract and each SRAM is simply counted
 at 1.5 mW.
 
-.. list-table:: Power on the peak workload, release 2.2 run (make signoff at 7e4f762), sign-off (``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
+.. list-table:: Power on the peak workload, release 2.3 run (make signoff at 3b10e95), sign-off (``+test=peak_workload``, func, TT, 655 to 9,543 ns of the run)
    :header-rows: 1
 
    * - group
@@ -569,38 +576,38 @@ at 1.5 mW.
    * - SRAMs, 12 at 1.5 mW, with 0.02 mW switching on the nets they drive
      - 18.02 mW
    * - clock tree and clock pins
-     - 9.46 mW
+     - 9.22 mW
    * - sequential logic
-     - 8.49 mW
+     - 8.50 mW
    * - combinational logic
-     - 7.04 mW
+     - 6.74 mW
    * - total
-     - 43.02 mW
+     - 42.48 mW
    * - of the total, leakage
-     - 0.24 mW
+     - 0.20 mW
    * - 1.25 times the total
-     - 53.77 mW, 76.8 mA per rail at 0.7 V
+     - 53.10 mW, 75.9 mA per rail at 0.7 V
 
 Activity comes from a simulation without cell delays, so glitch power is left
 out. The total misses the release's own goal of at most 41.3 mW
 (``signoff/ksb.toml``), which stands open in sign-off (see Sign-off).
-Outside the SRAMs the block takes 24.99 mW.
+Outside the SRAMs the block takes 24.46 mW.
 
-.. list-table:: Clock power on the peak workload by part, release 2.2 run (make signoff at 7e4f762), the project's clock-power check at sign-off's conditions (``build/checks/clock_power/table.txt``)
+.. list-table:: Clock power on the peak workload by part, release 2.3 run (make signoff at 3b10e95), the project's clock-power check at sign-off's conditions (``build/checks/clock_power/table.txt``)
    :header-rows: 1
 
    * - part
      - power
      - count
    * - tree buffers
-     - 2.55 mW
-     - 1,283 cells
+     - 2.42 mW
+     - 962 cells
    * - clock gates
      - 0.94 mW
      - 2,825 cells
    * - clock wire
-     - 1.17 mW
-     - 4,110 nets, 6,712.1 fF
+     - 1.09 mW
+     - 3,789 nets, 5,504.8 fF
    * - register clock pins
      - 1.36 mW
      - 23,503 pins
@@ -608,18 +615,18 @@ Outside the SRAMs the block takes 24.99 mW.
      - 0.26 mW
      - 24 pins
    * - tree and gate inputs
-     - 3.17 mW
-     - 4,108 pins
+     - 3.14 mW
+     - 3,787 pins
    * - sum
-     - 9.46 mW
+     - 9.22 mW
      -
 
-The parts add up to sign-off's clock figure of 9.46 mW, of which
-0.0014 mW lies on the nets of the two clock ports. Clock edges also cost
+The parts add up to sign-off's clock figure of 9.22 mW, of which
+0.0013 mW lies on the nets of the two clock ports. Clock edges also cost
 6.98 mW inside the registers (of their 8.18 mW), which sign-off counts as
 sequential power.
 
-.. list-table:: Worst static drop per rail, release 2.2 run (make signoff at 7e4f762), sign-off, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times the power above
+.. list-table:: Worst static drop per rail, release 2.3 run (make signoff at 3b10e95), sign-off, estimates against limits of 2.4% at 1.0 times and 3% at 1.25 times the power above
    :header-rows: 1
 
    * - rail
@@ -627,19 +634,19 @@ sequential power.
      - at 1.25 times (scaled)
      - where
    * - VDD
-     - 7.69 mV, 1.10%
-     - 9.61 mV, 1.37%
-     - ``bank_sched.g_bank[6].bank.result_word_q[7]``, (301.779, 31.59) um
+     - 6.63 mV, 0.95%
+     - 8.29 mV, 1.18%
+     - ``events.retire.silent_mark[56][5]``, (9.963, 86.13) um
    * - VSS
-     - 9.68 mV, 1.38%
-     - 12.10 mV, 1.73%
-     - ``clkbuf_1_1__f_clk_tap_4``, (349.326, 19.98) um
+     - 7.20 mV, 1.03%
+     - 9.00 mV, 1.29%
+     - ``_134240_``, (245.403, 39.42) um
 
 Sign-off has no setting for the power scale, so its figures at 1.25 times
 are those at 1.0 times scaled by 1.25, which is exact for a linear network.
-Both worst points lie in the east part of the strip, the VDD one at a
-register of bank 6's pipeline just west of its SRAM and the VSS one at a
-clock buffer of the east tap on the east edge of the core.
+The worst point on VDD is a scan flop of the retire unit in the top row of
+the core at its west end, and the worst point on VSS is an ``AO332x1`` at
+mid-height just west of bank 4's SRAM, between it and slot-table SRAM 3.
 
 Sign-off feeds each rail at three points on each M9 strap under a bump's
 16 um pad, centered on the die's bump rows, which makes 51 points on VDD and
@@ -647,7 +654,7 @@ Sign-off feeds each rail at three points on each M9 strap under a bump's
 three straps, depending on where the 6.4 um strap pitch falls under it, so
 VSS has two fewer straps fed than VDD.
 
-.. list-table:: Feed points of the release 2.2 run (make signoff at 7e4f762), per bump, from ``signoff/ksb.toml`` at 7e4f762
+.. list-table:: Feed points of the release 2.3 run (make signoff at 3b10e95), per bump, from ``signoff/ksb.toml`` at 3b10e95
    :header-rows: 1
 
    * - rail
@@ -725,8 +732,8 @@ twice the 5% of the standard cells. Every timing figure of a path through an
 SRAM is therefore an estimate. The block's own timing has further limits.
 
 * One set of RC rules serves the slow and the fast corner, so the wire
-  capacitance is the same at both, 150.0 pF in all in the release 2.2 run
-  (make signoff at 7e4f762).
+  capacitance is the same at both, 135.5 pF in all in the release 2.3 run
+  (make signoff at 3b10e95).
 * OCV is a flat 5% derate on cells and nets. No crosstalk analysis has been
   run.
 * Timing at SS assumes 0.63 V at every cell, and the grid's drop is not
@@ -735,7 +742,7 @@ SRAM is therefore an estimate. The block's own timing has further limits.
 Sign-off
 --------
 
-In the release 2.2 run (make signoff at 7e4f762) the sign-off command
+In the release 2.3 run (make signoff at 3b10e95) the sign-off command
 ended with:
 
 .. code-block:: text
@@ -744,9 +751,9 @@ ended with:
 
 Every other check passed or had nothing to judge, and the two open ones
 stand in ``signoff/pending``. Three of the release's own goals in
-``signoff/ksb.toml`` are missed: the power on the peak workload (43.02 mW
-against 41.3), the placed cells without the spares (126,476 against
-125,000) and the placed use (78.14% against under 77%). The frozen check
+``signoff/ksb.toml`` are missed: the power on the peak workload (42.48 mW
+against 41.3), the placed cells without the spares (125,389 against
+125,000) and the placed use (77.93% against under 77%). The frozen check
 should hold the pins, pin order and outline to release 1.3's, but it turns
 its start (``signoff/release13_pins.def``, which holds only the die, rows
 and pins) into a netlist and stops because that netlist has no cell. It is
@@ -754,7 +761,7 @@ listed as a fault of the command, and the project's own pin check holds
 the same three in its place (see below). The goals are the release's, not
 the specification's, and the block is not signed off.
 
-.. list-table:: Checks of the release 2.2 run (make signoff at 7e4f762), sign-off
+.. list-table:: Checks of the release 2.3 run (make signoff at 3b10e95), sign-off
    :header-rows: 1
 
    * - group
@@ -764,34 +771,34 @@ the specification's, and the block is not signed off.
      - design, bench, coverage, mutants, rtl, gatesim, equiv, structure,
        crossings
      - All 12 bench runs pass on the RTL, and on the synthesized and the final
-       netlist from four start states each. Coverage is 99.7% of lines (1,373
-       of 1,377) and 98.8% of branches (486 of 492). The mutants check catches
+       netlist from four start states each. Coverage is 99.7% of lines (1,381
+       of 1,385) and 98.8% of branches (490 of 496). The mutants check catches
        26 of 30 (86.7%, at least 85%) and proves one more equivalent, and 16
        of 20 in control logic (80%, at least 70%). The final netlist's 23,503
        registers and 97 outputs are proved equal to the synthesized netlist.
-       Against the RTL, 23,502 registers are proved, and the next state of
-       ``intake.tile_table.busy_tiles[1]`` rests on 64 random runs of 20,000
-       cycles with no difference. All 2,128 crossings are listed.
+       Against the RTL, 23,501 registers are proved, and the next states of
+       ``intake.tile_table.busy_tiles[1]`` and ``[2]`` rest on 64 random runs
+       of 20,000 cycles with no difference. All 2,128 crossings are listed.
    * - timing
      - slack, corners, parasitics, clocks, constrained, exceptions, sdc,
        electrical
-     - Worst setup is +29.7 ps at SS in ``func``, from the south input
-       ``rel_ready`` into the retire unit's head register, and worst hold
-       +33.2 ps at SS and +12.4 ps at FF over both modes, on scan links in
-       the retire unit's slot flags and key table. The port registers sit
-       within 26.6 ps of the mean ``clk`` arrival at SS. Each of the 23 timing
-       exceptions has a reason. No slew or capacitance is over its limit,
-       and every port is buffered.
+     - Worst setup is +34.3 ps at SS in ``func``, from the north input
+       ``cmpl_data[7]`` into a register of the completion link, and worst
+       hold +33.2 ps at SS and +12.2 ps at FF over both modes, on scan links
+       in the retire unit's key table at both corners. The port registers
+       sit within 28.0 ps of the mean ``clk`` arrival at SS.
+       Each of the 23 timing exceptions has a reason. No slew or capacitance
+       is over its limit, and every port is buffered.
    * - layout
      - placement, macros, grid, routing, drc, lvs, size
      - DRC and LVS pass. The router's checker finds no violation, the trace no
-       open or short, and no signal runs above M7, on 864,292 um of wire.
-       Synthesis gives 110,292 cells, 109,541 of them with buffers and ties
-       aside (at most 180,000), and 127,916 standard cells are placed,
-       126,476 of them without the spare cells.
+       open or short, and no signal runs above M7, on 813,978 um of wire.
+       Synthesis gives 110,615 cells, 109,779 of them with buffers and ties
+       aside (at most 180,000), and 126,829 standard cells are placed,
+       125,389 of them without the spare cells.
    * - power
      - power, ir
-     - 43.02 mW, and a worst drop of 1.10% on VDD and 1.38% on VSS (at most
+     - 42.48 mW, and a worst drop of 0.95% on VDD and 1.03% on VSS (at most
        2.4%)
    * - frozen
      - frozen
@@ -802,12 +809,12 @@ the specification's, and the block is not signed off.
      - lock, goals
      - Intake and retire at 1000, squash at 685, same word at 1000, release
        latency at 8 and parked release latency at 5 meet their goals, and so
-       do setup of at least +29 ps at SS in both modes (+29.7 and
-       +288.5 ps), hold of at least +5 ps at SS and FF (+33.2 and +12.4 ps),
-       a clock-pin slew of at most 60 ps at TT (36.9 ps), and no router
-       violation or DRC marker. The power of 43.02 mW misses its goal of at
-       most 41.3 mW, the 126,476 placed cells without the spares their goal
-       of at most 125,000, and the utilization of 78.14% its goal of at most
+       do setup of at least +29 ps at SS in both modes (+34.3 and
+       +330.4 ps), hold of at least +5 ps at SS and FF (+33.2 and +12.2 ps),
+       a clock-pin slew of at most 60 ps at TT (35.2 ps), and no router
+       violation or DRC marker. The power of 42.48 mW misses its goal of at
+       most 41.3 mW, the 125,389 placed cells without the spares their goal
+       of at most 125,000, and the utilization of 77.93% its goal of at most
        77%. The lock check had nothing to compare outside the project's
        workspace (N/A).
 
@@ -817,14 +824,14 @@ Sign-off's own notes say what it left out.
   pins in DRC and LVS.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins,
   and no device was extracted.
-* The DRC deck ran on 65 of the die's 324 windows, and 91,572 markers in
+* The DRC deck ran on 65 of the die's 324 windows, and 94,152 markers in
   16 rules that stock blocks break too were not judged.
 * The routing check held nets with a non-default rule to the LEF's spacing,
   not to that rule's.
 * The kit has no antenna rules, so antennas were not checked (N/A).
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
-  nine ``scan_out`` ports were not compared. One of the 72,358 compare
-  points against the RTL rests on random simulation (see the table).
+  nine ``scan_out`` ports were not compared. Two of the 72,358 compare
+  points against the RTL rest on random simulation (see the table).
 * The crossing check searched ``func`` only and judged structure, leaving
   Gray coding, pulse widths and data stability to the bench.
 * Power and IR rest on the SRAM model, and glitch power is left out. The
@@ -842,22 +849,25 @@ passed:
   netlist, with no unknown control output after reset,
 * the scan shift simulation through all nine chains of the final DEF (see
   Scan),
-* the SLVT share, 8.7% of 127,916 placed standard cells (at most 35%),
+* the density check, whose densest 10.8 um bin of the placement that
+  global route judged is at 90.6%, at (162.0, 75.6) um, against a ceiling
+  of 95%,
+* the SLVT share, 6.0% of 126,829 placed standard cells (at most 35%),
 * the clock-tree check at SS and FF (see Clocks),
 * the floorplan check (52.86% of the core at RTL freeze, every layer's
   routing reserve, macro row and order, pins, chains and ``scan_en``),
 * the pin check (``make check-frozen-pins``), which found the outline, the
   core, all 345 pins and the order along every edge unchanged from
   release 1.3 (``signoff/release13_pins.def``),
-* the hold-cell count of the final DEF, 2,701 cells (2,543 of them on HB
-  delay masters): 974 on scan links only, 1 on an SRAM input, 1,475 on
-  functional D pins and 251 elsewhere, against limits of 3,000 in all,
+* the hold-cell count of the final DEF, 2,355 cells (2,290 of them on HB
+  delay masters): 851 on scan links only, 30 on SRAM inputs, 1,218 on
+  functional D pins and 256 elsewhere, against limits of 3,000 in all,
   1,000 on scan links and 100 on SRAM inputs
   (``build/checks/hold_cells/table.txt``),
 * the hold correlation between the flow's final timing and sign-off,
   endpoint by endpoint. Near the flow's worst endpoints sign-off reads at
-  most 1.6 ps less hold slack at FF and 2.0 ps at SS, and the check derives
-  a hold margin of 11 ps for the flow, against the 9 ps that this layout
+  most 3.2 ps less hold slack at FF and 2.3 ps at SS, and the check derives
+  a hold margin of 12 ps for the flow, against the 9 ps that this layout
   was repaired to (``build/checks/hold_correlation/table.txt``),
 * the clock power by part, whose parts add up to sign-off's clock figure
   (see Power),
@@ -866,45 +876,50 @@ passed:
 * ``make handoff``, whose views and read-back are described under Hand-off
   views.
 
-Five of the project's own checks failed in the same run. The density check
-found the densest 10.8 um bin of the placement that global route judged at
-96.3%, at (226.8, 64.8) um, against a ceiling of 95%, and this miss is not
-listed in ``signoff/pending``. The other four stand there as open items of
-the RTL. The bench's random run over seeds 3 to 202 failed on 15 of 200
-seeds, 5 of them on a release latency of 9 cycles against the bound of 8
-and 10 on the STATUS window. The conflict-case check failed 6 of its 9
-cases, with a worst release latency of 51 cycles (silent chains after a
-core reset). One of the six is the case of squash tests at a bank that
-event ops keep busy in every cycle, where one release takes 9 cycles. The
-skewed squash check gave 331 queries per 1000 cycles against 500, with a
-warp's slots two to one slot-table SRAM and both event links at full rate.
-The release bound counted from the acceptance of the completion, as the
-requirements state it, was missed by 12 of the 6,599 releases of the peak
-workload that it covers, with a worst of 17 cycles, all in one burst of
-releases offered in cycles 14050 to 14072 of the run (``make
+Four of the project's own checks failed in the same run, and all four stand
+in ``signoff/pending`` as open items of the RTL. The bench's random run over
+seeds 3 to 202 failed on 15 of 200 seeds, 5 of them on a release latency of
+9 cycles against the bound of 8 and 10 on the STATUS window. The
+conflict-case check failed 5 of its 9 cases, with a worst release latency of
+51 cycles (silent chains after a core reset). Its case of squash tests at a
+bank that event ops keep busy in every cycle passes, with all 240 releases
+within 7 cycles, 59 cycles refused at the links and every query answered
+within 288 cycles. The skewed squash check gave 331 queries per 1000 cycles
+against 500, with a warp's slots two to one slot-table SRAM and both event
+links at full rate. The release bound counted from the acceptance of the
+completion, as the requirements state it, was missed by 12 of the 6,599
+releases of the peak workload that it covers, with a worst of 17 cycles, all
+in one burst of releases offered in cycles 14050 to 14072 of the run (``make
 check-release-from-completion``). The interface counts the bound from a
 later start cycle and with its conflict rule, and in that measure the same
 run passes, since the reference model checks the bound on every release it
 covers.
 
-At SS the three worst setup paths start at the south input ``rel_ready``
-and end in the retire unit's head register (+29.7 to +33.8 ps). The next
-one, at +34.5 ps, runs from a slot-table read into the bank scheduler's
-grant register, so it rests on the SRAM's typical timing view. At TT and FF
-the worst setup paths start at the north input ``sq_valid``. A chip team
-that times the block flat with its own clock should expect the least
-margin at ``rel_ready``, at the north inputs and at the slot-table reads.
+Of the eight worst setup endpoints at SS, two are registers of the
+completion link, reached from the north input ``cmpl_data[7]`` (+34.3 and
++41.8 ps), and two are in the squash unit, reached from ``sq_data``
+(+40.9 and +41.0 ps). Three are bits of the bank scheduler's grant
+register, reached from a read of slot-table SRAM 2 (+43.8 to +47.8 ps), so
+they rest on the SRAM's typical timing view, and the eighth is a squash
+response register, reached from bank 1's result register (+48.6 ps). At TT
+the worst setup path starts at ``cmpl_data[7]`` and at FF at the north
+input ``sq_valid``. A chip team that times the block flat with its own
+clock should expect the least margin at the north inputs and at the
+slot-table SRAMs.
 
 Spare cells
 -----------
 
 The layout holds 96 groups of spare cells for metal-only changes, 1,440
 cells and 163.8 um2 in all (``build/pnr/logs/3_place.log`` of the release
-2.2 run). The groups are placed on a grid of 20 columns and 6 rows over the
+2.3 run). The groups are placed on a grid of 20 columns and 6 rows over the
 core, 17.4 um apart along the strip and 14.3 um across it, at the 96 points
 that are clear of the SRAMs and their halo. Placement legalizes them with
-the other cells, so the cells of a group end up around its point, in the
-release 2.2 run at most 6.7 um apart. Each group contains these cells:
+the other cells, so the cells of a group end up around its point. In the
+release 2.3 run the high tie and the logic spares of a group lie at most
+3.5 um apart, while the low tie and the two flops, which connect only to
+each other, lie up to 32.4 um from them (group 57). Each group contains
+these cells:
 
 .. list-table::
    :header-rows: 1
@@ -934,8 +949,8 @@ connect its clock as well.
 The flow's final stage (``flow/final.tcl``) lists every spare cell with its
 master and the lower-left corner of its place in um, as
 ``build/pnr/reports/spare_cells.txt`` on every run, and a metal-only change
-takes its cells from the nearest groups there. ``runs/spare_cells.txt`` is
-that table from the release 2.2 run.
+takes its cells from the nearest groups there. ``runs/spare_cells.txt`` holds
+that table from the release 2.3 run (make signoff at 3b10e95).
 
 Hand-off views
 --------------
@@ -1028,60 +1043,60 @@ on the reference register that our port budgets count from, which the
 timers pick differently. The read-back takes its ports and their sign-off
 figures from the sign-off's setup report at SS, which lists the worst paths
 of each path group, and compares the first input and the first output that
-the report names. In the release 2.2 run these are ``rel_ready``, which
+the report names. In the release 2.3 run these are ``cmpl_data[7]``, which
 starts the worst path of ``clk``, and ``reg_rdata[27]``, which ends the
 worst path of ``reg_clk``.
 
 A figure must be within 10 ps of sign-off. Our SPEF leaves out the via
 resistance that sign-off's extraction adds, and the model interpolates its
-tables at the top's own slews and loads. 10 ps is about a third of the
+tables at the top's own slews and loads. 10 ps is under a third of the
 worst setup slack at SS, so a view that is further off could hide a miss at
 the top.
 
-The results below come from ``make handoff`` in the release 2.2 run (make
-signoff at 7e4f762), which read the setup report of its sign-off at SS. The
+The results below come from ``make handoff`` in the release 2.3 run (make
+signoff at 3b10e95), which read the setup report of its sign-off at SS. The
 views are in ``build/handoff`` and the read-back's logs in
 ``build/handoff/readback``, and every check passed. The hand-off LEF and
 Liberty views are the same files that the flow wrote into
-``build/pnr/views``. ``ksb_physical.v`` holds 302,951 instances, 168,963 of
+``build/pnr/views``. ``ksb_physical.v`` holds 305,054 instances, 172,153 of
 them fill and 6,060 taps.
 
-.. list-table:: Read-back at SS in ``func``, release 2.2 run (make signoff at 7e4f762), from ``build/handoff/readback/summary.txt``
+.. list-table:: Read-back at SS in ``func``, release 2.3 run (make signoff at 3b10e95), from ``build/handoff/readback/summary.txt``
    :header-rows: 1
 
    * - figure
      - sign-off
      - netlist and SPEF
      - macro in the top
-   * - ``rel_ready``, latest arrival after ``clk``
-     - 926.3 ps
-     - 925.1 ps (-1.2)
-     - 923.5 ps (-2.8)
+   * - ``cmpl_data[7]``, latest arrival after ``clk``
+     - 1027.7 ps
+     - 1023.8 ps (-3.9)
+     - 1025.4 ps (-2.3)
    * - ``reg_rdata[27]``, arrival after ``reg_clk``
-     - 485.7 ps
-     - 489.1 ps (+3.4)
-     - 492.4 ps (+6.7)
+     - 469.8 ps
+     - 473.1 ps (+3.3)
+     - 476.2 ps (+6.4)
    * - worst setup slack, ``func``
-     - 29.7 ps
-     - 27.4 ps
+     - 34.3 ps
+     - 17.5 ps
      -
    * - worst hold slack, ``func``
      - 33.2 ps
-     - 33.4 ps
+     - 34.0 ps
      -
    * - worst setup slack, ``shift``
-     - 288.5 ps
-     - 280.3 ps
+     - 330.4 ps
+     - 322.8 ps
      -
    * - worst hold slack, ``shift``
      - 33.2 ps
-     - 33.4 ps
+     - 34.0 ps
      -
 
 The worst slacks are shown but not judged, because they depend on the
 reference register, which sign-off picks before it reads parasitics. In the
-top, ``reg_rdata[27]`` keeps 183.5 ps of hold slack at SS and 98.7 ps at
-FF. ``rel_ready`` misses hold by 175.6 ps at SS and 141.5 ps at FF,
+top, ``reg_rdata[27]`` keeps 170.3 ps of hold slack at SS and 92.5 ps at
+FF. ``cmpl_data[7]`` misses hold by 158.4 ps at SS and 146.2 ps at FF,
 because the top's register that drives it is clocked straight from the
 top's clock pin. That is the late input hold described under Using the
 models, and the read-back shows it without judging it.
@@ -1090,14 +1105,14 @@ models, and the read-back shows it without judging it.
 read-back of the macro at SS to fail on both. The first copy has no
 ``rel_valid`` pin in its LEF, and the second has every value of the
 clock-to-output arcs of ``reg_rdata[0]`` raised by 50 ps. ``make signoff``
-does not run it, and it has not been run on the views of the release 2.2
+does not run it, and it has not been run on the views of the release 2.3
 run.
 
 Using the models
 ~~~~~~~~~~~~~~~~
 
 Time the top with propagated clocks. With an ideal clock, the router's
-timer takes the model's clock-tree path (``min_clock_tree_path``, 285.0 ps
+timer takes the model's clock-tree path (``min_clock_tree_path``, 298.1 ps
 at SS for a rising edge at zero input slew) as a clock network delay of minus
 that at ``clk``, so a top timed that way asks for every input about one
 insertion delay earlier than sign-off does.
@@ -1107,19 +1122,19 @@ arcs carry no derate, while their setup and hold arcs already include our
 5%, and a cell derate leaves setup and hold arcs alone.
 
 Our registers are clocked well after ``clk`` reaches the pin, so the inputs
-need a late hold. At SS the hold arc of ``quad_valid`` runs from 210 to
-318 ps over its table, so a register clocked straight from the top's clock
+need a late hold. At SS the hold arc of ``quad_valid`` runs from 226.5 to
+318.4 ps over its table, so a register clocked straight from the top's clock
 pin would miss hold at our inputs. The chip's clock tree must therefore
 balance its registers against our internal latency, which the models give
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` (285.0 and 423.4 ps
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` (298.1 and 432.7 ps
 for a rising edge at SS and zero input slew). Note that the minimum lies
-well below the registers' arrivals (366.2 to 429.4 ps at SS, see Clocks)
-and below the earliest SRAM read clock (303.6 ps). The SRAM clock pins lead
+well below the registers' arrivals (371.4 to 437.1 ps at SS, see Clocks)
+and below the earliest SRAM read clock (316.9 ps). The SRAM clock pins lead
 the registers by plan, and the pin that sets the model's minimum was not
 traced.
 
 The figures of this section are read from the hand-off ``ksb_slow.lib`` of
-the release 2.2 run (make signoff at 7e4f762).
+the release 2.3 run (make signoff at 3b10e95).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
