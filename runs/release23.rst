@@ -211,7 +211,8 @@ the completion. With the mutant on a copy of the RTL it gives 9::
 
   ERROR cycle 11486: completion beside a held late-z result: release of quad 2368 (slot 257 at 198,88 coverage 1111) offered 9 cycles after its completion in cycle 11477, expected 8
 
-The other three survivors, and the four in the control draw, are those of
+CI's mutant check at c3c6336 catches 27 of 30 with the same draw. The
+other three survivors, and the four in the control draw, are those of
 release 2.2. While the case was aligned, the same input one cycle off gave
 the checked completion 9 cycles on the RTL itself, with the conflict rule
 met: the event stage had been held after the refused cycle, so the lookup
